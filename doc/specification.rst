@@ -1,0 +1,479 @@
+SAFRANBOLU-OFS specification
+============================
+
+SAFRANBOLU-OFS is a flat ASAP7 block that buffers packets from the upstream
+queue manager, shapes each client to its ODUflex rate and maps the shaped
+stream into 256-bit words for the ODUC2 framer. It carries 200 Gb/s of client
+load at a core clock of 1.0 GHz. The top module is ``safranbolu_ofs`` and it
+is the only level. The chip carries four of these shapers, one per ODUC2 line.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. The ports and registers are given in full in the
+interface specification (doc/interface.rst), and the integration notes
+(doc/integration.rst) list what the queue manager and the framer must do.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``N_CLIENTS``
+     - 32 (legal 24, 32, 40)
+     - clients served, in groups of eight
+   * - ``CLIENT_BITS``
+     - 6
+     - width of every client number
+   * - ``N_GROUPS``
+     - ``N_CLIENTS / 8``
+     - scheduler groups
+
+The default of ``N_CLIENTS`` is the legal value whose synthesized cell count
+is nearest 50,000. The testbench never overrides it. Throughput does not
+depend on it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Contents
+   * - ``core_clk``
+     - 1.0000 ns
+     - chip packet PLL, synchronous with the queue manager
+     - everything but the egress read side and the register port front end
+   * - ``odu_clk``
+     - 1.2161 ns (822.3 MHz)
+     - framer, asynchronous
+     - egress FIFO read side, egress output stage, ramp tick input
+   * - ``reg_clk``
+     - 10.0 ns
+     - management, asynchronous
+     - register port front end
+   * - ``scan_clk``
+     - 10.0 ns
+     - tester
+     - every register in shift mode
+
+In the functional mode (``func``) you hold ``dft_mode`` and ``dft_se`` at 0.
+In the scan shift mode (``shift``) both are 1, and a test clock multiplexer at
+the root of each functional tree selects ``scan_clk``. Capture with
+``dft_se`` = 0 and ``dft_mode`` = 1 runs at ``scan_clk`` too, but it is not a
+signed mode.
+
+Data path
+---------
+
+Ingress
+~~~~~~~
+
+The queue manager sends at most one 256-bit word per ``core_clk`` cycle on
+the west port. Byte ``i`` of a word is ``ing_data[8*i+7:8*i]``, and byte 0 is
+the first byte of the stream. Words of different clients may interleave. The
+words of one client arrive in order, from start to end of packet, and packets
+are 64 to 9,600 bytes long. ``ing_empty`` counts the unused bytes at the top
+of an end-of-packet word (0 to 31). It is ignored on other words.
+
+Every accepted word is appended to its client's chain of cells, packet after
+packet with no gap. The ingress checks each word in this order:
+
+#. A client number of ``N_CLIENTS`` or more: the word is dropped and
+   ``DROP_RANGE_COUNT`` is incremented.
+#. The word would open a new cell and the client has no credit left: the word
+   is dropped and ``DROP_CREDIT_COUNT`` is incremented. No credit was spent on
+   it by a correct queue manager.
+#. The packet order check. A word without ``ing_sop`` while the client is
+   outside a packet (a missing start), or a word with ``ing_sop`` while the
+   client is inside a packet (a missing end), is stored as a void word and
+   ``VOID_WORD_COUNT`` is incremented. A void word leaves the client outside
+   a packet, so the rest of a packet whose start was void is void too, up to
+   and including its end word.
+
+A void word fills its place in the cell, so the cell still completes and
+returns its credit, but it carries no data bytes and the reader skips it.
+Because a void word is always followed by a packet start or by nothing, the
+fill bytes that a void word can cause (below) land between packets.
+
+Credits
+~~~~~~~
+
+The queue manager spends one credit for every four words that it sends to a
+client, counted across packets. The block spends the matching credit when a
+client's word opens a new cell. The block keeps, for each client, the cells
+that it holds (open, full or being read) and the credits that the queue
+manager still holds. Whenever held cells plus outstanding credits are below
+the client's ``QUOTA``, the block returns one credit to that client
+(``ing_crd_valid`` high for one cycle with ``ing_crd_client``). At most one
+credit is returned per cycle, and deficits are served round robin over the
+clients.
+
+The queue manager resets its credit counters for this block to zero with
+``core_rst_n``. After a core reset the block therefore issues every client's
+whole quota, and it does the same after you raise a ``QUOTA``. After you lower
+a ``QUOTA``, freed cells are not returned until the client is within its new
+quota. You must keep the sum over clients of (``QUOTA`` + 1) at or below 256,
+since every client can hold one partly written and one partly read cell.
+
+Cell buffer
+~~~~~~~~~~~
+
+A cell is four words (128 bytes). The buffer holds 256 cells in four bank
+pairs. Each pair is two 256 x 128 macros side by side, low and high halves of
+the word, with the cell number as the row. Word ``k`` (0 to 3) of a cell
+belonging to client ``c`` is stored in pair ``(k + c) mod 4``. Consecutive
+words of a client's stream are therefore always in consecutive pairs, across
+cell boundaries too, and clients that reach word 0 together use different
+pairs.
+
+Free cells are kept in a 256-bit map. A cell is taken when a client's word
+opens it and freed when the reader has consumed its last data byte, or has
+passed it when its last words are void.
+
+The link memory (256 x 32) holds for each cell its next-cell pointer in bits
+7:0 and, for word ``k``, an end-of-packet flag and a 5-bit empty count in bits
+``8+6k+5`` and ``8+6k+4:8+6k``. A void word is coded as end-of-packet 0 with
+an empty count of 31. The memory has no write mask, so a cell's row is
+written once, when the client's next cell is opened. Until then the flags of
+the open cell are held in the writer's registers for that client, and the
+reader takes them from there.
+
+Write staging
+~~~~~~~~~~~~~
+
+Accepted words wait in the write staging until their pair is free of reads.
+The staging holds at least eight words. Reads have priority over writes. In
+every cycle the staging writes one word into each pair that no read uses,
+under one rule: a word is written only after every earlier word of the same
+client has been written. The globally oldest staged word always meets that
+rule, so the staging cannot deadlock. A word counts as queued for the reader,
+and its bytes count as fill, only once it has been written.
+
+The west port has no ready signal, so the staging must never overflow. When
+the staging for any pair reaches its high-water mark, the writer asserts
+``stage_hold`` and the scheduler makes no grant in that cycle. The mark
+leaves room for every word that can arrive while the grants already in flight
+still read. Each cycle with ``stage_hold`` set is a lost grant cycle (bank
+contention), and the capacity run of the testbench fails if one occurs.
+
+Scheduler and shaper
+--------------------
+
+Each client is a constant-rate ODUflex stream of 256-bit words, set by its
+token bucket. Data in the queue is not a condition for a grant: a client with
+an empty queue still gets its words, filled with stuff bytes.
+
+A client is eligible when its bucket is not negative. The scheduler grants at
+most one word per cycle, and none while any of these holds: the context sweep
+after reset is running, ``stage_hold`` is set, or the egress FIFO lacks room
+for every grant in flight. Level one is a weighted round robin over groups
+that have an eligible client. A group keeps the grant for up to
+``GROUP_WEIGHTS[g]`` consecutive grants while it has an eligible client, then
+the next group with an eligible client takes it. Level two is a plain round
+robin over the eligible clients inside the group.
+
+``RATE`` is the client's word rate in units of 2\ :sup:`-16` words per core
+cycle. ``BURST`` is the bucket depth in words. On every grant of client ``c``
+the bucket is updated as
+
+``tokens = min(tokens + RATE * cycles_since_last_update, BURST) - 1``
+
+in units of 2\ :sup:`-16` words. The credit term is formed a cycle ahead from
+per-client registers, so no multiplier is in the loop. The add, saturation
+compare and forwarding take one cycle, so a client granted on consecutive
+cycles sees its own previous result. The bucket state sits in context macros
+0 and 1, and eligibility is kept in flops. A bucket that goes negative is
+given the cycle at which it becomes eligible again.
+
+Grant pipeline
+--------------
+
+Cycle ``k`` is the cycle that ends with the ``k``-th rising edge after the
+grant decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - arbiter picks client ``c``, grant register loaded at its end
+   * - 1
+     - context read address ``c``; credit term from per-client flops; the
+       mapper forms ``n``, the data bytes of this word, from per-client flops
+   * - 2
+     - bucket update and forwarding; the read request (``c``, ``n``) is
+       registered at the start of this cycle, and the reader registers the
+       bank-pair addresses at its end
+   * - 3
+     - bank-pair read
+   * - 4
+     - read data captured in the pair's channel
+   * - 5
+     - window multiplexer and aligner; mapper input register at its end
+   * - 6 to 8
+     - data mask, byte placement, egress FIFO write
+
+A grant reaches the mapper input register in six cycles. State written back
+in cycle 3 is forwarded to a grant of the same client still in flight.
+
+Reader and aligner
+~~~~~~~~~~~~~~~~~~
+
+Each client has a read position: cell, word and byte offset in its stream.
+A read covers the word at the position and the next one. When the second
+word ends a packet with fewer valid bytes than the grant still needs, the
+read also covers the third word, which opens the next packet and is full
+because packets are at least 64 bytes. The aligner takes ``n`` bytes from
+this window of up to 96 bytes. The valid bytes of an end-of-packet word are
+bytes 0 to ``31 - empty``, and a void word has none. The position then moves
+past the ``n`` bytes and past any void word in the window.
+
+A grant needs at most ``n`` bytes, and the Cm rule below never asks for more
+bytes than are queued. When the window still runs short (a void word, or an
+illegal packet shorter than 64 bytes), the missing bytes are sent as the fill
+byte 0x00 and counted in ``UNDERRUN_BYTE_COUNT``.
+
+GMP mapper
+----------
+
+A client's GMP frame is 8 words, so P = 256 byte positions, and the
+sigma-delta arithmetic is modulo 256. Byte ``j`` (1 to 256) of the frame
+carries data when ``(j * Cm) mod 256 < Cm`` and stuff otherwise. Word ``w``
+(0 to 7) of the frame covers bytes ``32w + 1`` to ``32w + 32``, so it carries
+
+``n = floor((w + 1) * Cm / 8) - floor(w * Cm / 8)``
+
+data bytes. The data bytes are the client's queued bytes in order, without
+the empty bytes of end-of-packet words and without void words. Stuff bytes
+are 0x00. Byte ``i`` of the east word is frame byte ``32w + i + 1``, and the
+data bytes take the data positions in ascending order.
+
+Cm for the next frame is decided when word 7 of the current frame is
+granted:
+
+``Cm = min(clamp(accepted + fill - target, CM_MIN, CM_MAX), fill, 256)``
+
+``accepted`` is the count of the client's data bytes accepted at the
+ingress since the previous decision, and ``fill`` is the client's queued
+bytes not yet claimed by any grant, word 7's own bytes removed. ``target``
+is the client's ``TARGET_FILL``. For the client under resize it is the
+middle of the PI loop's bounds instead, and for a client that has accepted
+nothing for ``IDLE_FRAMES`` frames in a row it is zero, so that the last
+bytes before a client goes quiet are sent. The cap at ``fill`` means that a
+frame never promises bytes that have not arrived, so a fall in load never
+puts fill bytes inside a packet. A client's first frame after reset has
+Cm = 0.
+
+The east port carries the client number as ``egr_tag``, ``egr_sof`` on word 0
+of each frame, and the frame's Cm as ``egr_cm`` on every word.
+
+Resize
+------
+
+You start a hitless resize by writing ``RESIZE_CONTROL`` with the client and
+the start bit. The ramp controller takes the client's ``RATE`` as its start
+and, on every synchronized ``egr_ramp_tick``, moves its rate one
+``RESIZE_STEP`` towards ``RESIZE_NEW_RATE``, so the rate is linear in ticks.
+Meanwhile the PI loop samples the client's fill every ``PI_INTERVAL`` cycles
+and forms the error ``fill - (PI_FILL_LOW + PI_FILL_HIGH) / 2``. The trim is
+``error >>> KP_SHIFT`` plus the integral of the error shifted by
+``KI_SHIFT``, clamped to plus or minus ``PI_TRIM_LIMIT``, and the integral
+stops growing while the trim is clamped. The shaper uses the ramp rate plus
+the trim for that client, held between 0 and 65,535. When the ramp rate
+reaches the new rate, the resize ends, ``RATE`` takes the new rate and the
+trim returns to zero. Only one resize runs at a time, and a start written
+during a resize is ignored. ``PI_FILL_MIN`` and ``PI_FILL_MAX`` record the
+least and greatest fill sampled during the last resize.
+
+Egress
+------
+
+The egress FIFO is 64 words of 256 bits in four 64 x 64 two-clock macros,
+with the tag, start of frame and Cm in a flop sidecar. Write and read
+pointers cross as Gray codes through two-stage synchronizers. The output
+stage is a two-entry skid buffer. A word crosses the east port when
+``egr_valid`` and ``egr_ready`` are both high, and ``egr_ready`` drives only
+the register enables of the skid buffer.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. All other registers use a synchronous reset
+from that synchronizer. With ``dft_mode`` = 1 the synchronizer outputs are
+bypassed by the reset pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+   * - ``core_rst_n``
+     - Returns every core register, configuration included, to its reset
+       value and discards every queued cell. The sweep then writes the reset
+       value into rows 0 to ``N_CLIENTS - 1`` of the four context macros, one
+       row a cycle, and the scheduler grants nothing until it ends. The block
+       then issues every client's quota as credits. The egress FIFO is
+       flushed by the handshake below. A register access in flight is
+       completed after the reset ends.
+   * - ``odu_rst_n``
+     - Clears the odu side of the egress FIFO and the output stage, so
+       ``egr_valid`` is low. The core side flushes the FIFO through the
+       handshake, and the scheduler grants nothing until both sides have left
+       the flush. Words in the FIFO are lost, and no word is duplicated or
+       reordered.
+   * - ``reg_rst_n``
+     - Clears the register port front end, so ``cfg_ack`` is low. An access
+       whose request the core side had already taken completes in the core;
+       its acknowledge is not seen. You repeat any access that was in flight.
+
+The egress flush is a handshake. When either side is reset, each side holds
+its own pointers and its synchronized copy of the other side's pointer at
+zero, and leaves the flush only when a second level synchronizer shows that
+the other side has cleared its pointers too.
+
+No port accepts a transfer while the logic behind it is in reset. The west
+port is covered by the credits, which the queue manager holds at zero during
+a core reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Job
+   * - ``safranbolu_ofs``
+     - all
+     - top: ports, clock and reset unit, units below
+   * - ``ofs_clock_reset``
+     - all
+     - test clock multiplexers (``ofs_clock_mux``), reset synchronizers
+       (``ofs_reset_sync``) and their scan bypass
+   * - ``ofs_packet_buffer``
+     - core
+     - groups ``ofs_ingress``, ``ofs_cell_writer``, four ``ofs_bank_pair``,
+       ``ofs_cell_reader`` and ``ofs_aligner``
+   * - ``ofs_ingress``
+     - core
+     - input registers, client range, credit and order checks, drops and
+       counters
+   * - ``ofs_cell_writer``
+     - core
+     - open cell per client, free-cell map, write staging, link writes,
+       credit return
+   * - ``ofs_bank_pair``
+     - core
+     - two ``ofs_sram_256x128`` with their address, write-data and
+       read-capture registers
+   * - ``ofs_cell_reader``
+     - core
+     - read position per client, window read, void-word skip, cell release
+   * - ``ofs_aligner``
+     - core
+     - ``n`` data bytes from the window at the client's byte offset
+   * - ``ofs_grant_engine``
+     - core
+     - groups ``ofs_scheduler``, ``ofs_shaper``, ``ofs_ramp_pi``,
+       ``ofs_gmp_mapper`` and the four context macros
+   * - ``ofs_scheduler``
+     - core
+     - two-level arbiter, one grant per cycle
+   * - ``ofs_shaper``
+     - core
+     - token buckets (context macros 0 and 1), eligibility
+   * - ``ofs_ramp_pi``
+     - core
+     - ramp controller and PI fill loop for the client under resize
+   * - ``ofs_gmp_mapper``
+     - core
+     - Cm per frame (context macros 2 and 3), data mask, byte placement
+   * - ``ofs_egress_fifo``
+     - core to odu
+     - four ``ofs_regfile_64x64``, Gray pointers, tag sidecar, flush
+       handshake, output skid buffer
+   * - ``ofs_tick_sync``
+     - odu to core
+     - ramp tick toggle, synchronizer and edge detect
+   * - ``ofs_cfg_port``
+     - reg to core
+     - four-phase handshake across the two domains
+   * - ``ofs_cfg_regs``
+     - core
+     - configuration and status registers, counters
+   * - ``ofs_sync``, ``ofs_reset_sync``, ``ofs_clock_gate``,
+       ``ofs_clock_mux``
+     - any
+     - two-stage synchronizer, reset synchronizer, clock gate (ICGx1), test
+       clock multiplexer
+   * - ``ofs_sram_256x128``, ``ofs_sram_256x32``, ``ofs_regfile_64x64``
+     - any
+     - wrappers of ``fakeram_256x128``, ``fakeram7_256x32`` and
+       ``fakeregfile_64x64``
+
+Signals between the unit groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per-client values travel as flat vectors, client ``c`` in bits
+``[W*c +: W]``. Every signal below leaves its unit from a flop unless the
+table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Width
+     - Meaning
+   * - ``stage_hold``
+     - packet buffer, grant engine
+     - 1
+     - make no grant in this cycle
+   * - ``client_fill``
+     - packet buffer, grant engine and registers
+     - 16 per client
+     - queued bytes not yet claimed by a read request
+   * - ``client_accepted``
+     - packet buffer, grant engine
+     - 16 per client
+     - data bytes accepted at the ingress, free running, wraps
+   * - ``read_valid``, ``read_client``, ``read_bytes``
+     - grant engine, packet buffer
+     - 1, 6, 6
+     - read request of cycle 2, ``read_bytes`` = ``n`` (0 to 32); one per
+       grant, ``n`` = 0 included
+   * - ``align_valid``, ``align_client``, ``align_bytes``, ``align_data``
+     - packet buffer, grant engine
+     - 1, 6, 6, 256
+     - mapper input register, exactly four cycles after the request; bytes 0
+       to ``n - 1`` hold the data in order, all other bytes are 0x00
+   * - ``init_done``
+     - grant engine, packet buffer and registers
+     - 1
+     - context sweep ended
+   * - ``fifo_write``, ``fifo_data``, ``fifo_tag``, ``fifo_sof``,
+       ``fifo_cm``
+     - grant engine, egress FIFO
+     - 1, 256, 6, 1, 9
+     - one mapped word
+   * - ``fifo_free``
+     - egress FIFO, grant engine
+     - 7
+     - free entries seen from the core side (0 while the FIFO is flushed)
+   * - ``egress_up``
+     - egress FIFO, registers
+     - 1
+     - no flush in progress
+   * - ``ramp_tick``
+     - tick synchronizer, grant engine
+     - 1
+     - one core cycle per ramp tick
