@@ -1,0 +1,696 @@
+SAFRANBOLU-OFS implementation
+=============================
+
+The block is a landscape rectangle, 1.6 wide to 1 tall, with the data
+flowing from the west edge to the east edge. The eight cell-bank macros and
+the link memory form one row along the north edge, the logic fills the
+southern half, and the context and egress macros sit in two small 2 x 2
+blocks within it. The sizes and margins below are derived from the
+specification and the statement of work. Every figure here is planned.
+None has been measured on a layout yet, and the figures that rest on the
+macros' typical-only Liberty are marked as estimates.
+
+The worked numbers use the kit's Liberty at SS (0.63 V, 100 C) and FF, the
+flow's wire figures for ASAP7 and these cell values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell or macro
+     - Area (um2)
+     - Figure used
+   * - ``SDFHx1`` (LVT)
+     - 0.3645
+     - clock to Q 75 ps at SS and 39 ps at FF, setup 25 ps at SS
+   * - ``BUFx12f`` (LVT)
+     - 0.2624
+     - 31 ps a trunk stage at SS
+   * - ``ICGx1`` (RVT)
+     - 0.2624
+     - 53 ps at SS and 24 ps at FF into a leaf buffer
+   * - ``BUFx2`` (hold buffer)
+     - 0.0729
+     - 12 to 16 ps at FF
+   * - ``TAPCELL``
+     - 0.0292
+     - one every 25 um of row
+   * - macros, typical view only
+     - LEF size
+     - clock to output 218 ps, setup and hold 50 ps, all derated by 10%
+
+Area and outline
+----------------
+
+The macro areas come from the LEF sizes. The standard-cell figure is an
+estimate from the planned cell count (50,000 cells, about 10,000 of them
+scan flops) and will be replaced by the measured area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Each
+     - Area (um2)
+   * - ``fakeram_256x128``, 16.72 x 84.0 um
+     - 8
+     - 1,404.5
+     - 11,235.8
+   * - ``fakeram7_256x32``, 8.36 x 42.0 um
+     - 1
+     - 351.1
+     - 351.1
+   * - ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - 8
+     - 234.1
+     - 1,872.6
+   * - scan flops (``SDFHx1``)
+     - 10,000
+     - 0.3645
+     - 3,645
+   * - other cells, about 0.09 um2 on average
+     - 40,000
+     - 0.09
+     - 3,600
+   * - clock tree, timing repair and hold buffers, 15% of cells
+     -
+     -
+     - 1,087
+   * - tap cells, about 15 a row over 598 rows
+     - 8,970
+     - 0.0292
+     - 262
+   * - total counted by utilization
+     -
+     -
+     - 22,022
+
+Utilization counts standard cells (taps, clock and repair buffers
+included, fill and decap excluded) and macros over the core area. At 52% the
+core needs 22,022 / 0.52 = 42,350 um2.
+
+Because the locked goal is on the die, you size the die first and take the core
+from it. With a core margin of 3.24 um on every side (12 rows, 60 sites),
+the die height H solves (1.6 H - 6.48)(H - 6.48) = 42,350, which gives
+H = 167.96 um. Rounded up to a whole number, the die is 268.8 x 168.0 um,
+exactly 1.6 to 1. The core is then cut down to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 268.800
+     - 168.000
+     - 45,158
+   * - core, 4,857 sites by 598 rows
+     - 262.278
+     - 161.460
+     - 42,347
+   * - utilization (estimate)
+     -
+     -
+     - 52.0%
+
+Note that a core drawn at 1.6 to 1 with equal margins does not give a
+1.6 to 1 die. A 259 x 162 um core with 2.16 um margins gives a die of
+263.3 x 166.3 um (1.583), outside the goal's 1.59 to 1.61.
+
+Floorplan
+---------
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every fakeram and fakeregfile pin is on the macro's left edge on M4, and
+the supply pins are horizontal M4 stripes across the whole macro. The clock,
+address and enable pins are at the top end of that edge (``clk`` of the
+256 x 128 macro is 0.4 um from its top), and the read outputs at the bottom.
+The placement rules follow from this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Orientation
+     - Placement
+   * - cell banks
+     - 8 x ``fakeram_256x128``, pairs P0 to P3, macros ``a`` (west) and
+       ``b`` (east)
+     - ``a`` R180, ``b`` MX
+     - one row against the north core edge, east of the link macro. The
+       two macros of a pair face each other across an 18 um channel, and
+       pairs stand back to back with no gap.
+   * - link memory
+     - ``fakeram7_256x32``
+     - R180
+     - at the west end of the row, level with the bottom of the bank row,
+       with a 6 um channel between it and P0a
+   * - context
+     - 4 x ``fakeregfile_64x64``
+     - upper row R180 (west) and MX (east), lower row MY and R0
+     - a 2 x 2 block around a 10 um channel, next to the shaper at about
+       0.58 of the core width, clear of the south edge
+   * - egress FIFO
+     - 4 x ``fakeregfile_64x64``
+     - as the context block
+     - a 2 x 2 block with about 24 um between it and the east core edge for
+       the odu output stage
+
+The flipped orientations put the clock, address and enable pins at the
+south end of each bank macro, 83 um nearer the clock root and the logic,
+and the read outputs at the north end next to their capture registers. The
+link macro sits low in the row for the same reason. Its pins face east
+because P0a shows it a pinless back, and the 6 um channel holds its 75
+signal pins and their registers. In the 2 x 2 blocks the four clock pins
+meet at the middle of the channel and the read data leaves through the two
+channel mouths. The floorplan script finds each macro by query and places
+it from these rules, with no coordinate typed in.
+
+With these widths the bank row runs from x = 0 to 220.1 um of the core and
+from y = 77.5 um to the top. The remaining 42.2 um at the east end of the
+row holds the register port and the configuration registers. The logic area
+below the row is 262.3 x 77.5 um less the two 2 x 2 blocks.
+
+Soft blockages 8 um deep keep logic out of each channel mouth, so that the
+channel's nets can leave it. The macro halo is 1 um.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+A channel must hold its registers and give each of its nets a vertical
+track out of the mouth. Vertical tracks on M3, M5 and M7 (pitches 0.036,
+0.048 and 0.064 um) give 64.2 tracks per micrometre. Half of them are
+counted as usable, because M3 also serves the cells and M5 carries supply
+straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Nets
+     - Width needed
+     - Width used
+     - Registers
+   * - bank pair
+     - 2 x 267 = 534, one mouth
+     - 534 / 32.1 = 16.6 um
+     - 18 um
+     - 532 flops, 194 um2 in 84 um of height, 13% of the channel
+   * - link
+     - 75, one mouth
+     - 2.3 um
+     - 6 um (room for rows, taps and registers)
+     - 74 flops
+   * - context and egress
+     - 4 x 144 = 576 live pins (write masks tied), two mouths
+     - 576 / (2 x 32.1) = 9.0 um
+     - 10 um
+     - 568 flops, 207 um2 in 56 um of height, 37% of the channel
+
+Pins
+~~~~
+
+Pins are placed by script on the side of their interface, on M4 on the west
+and east edges and on M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Pins
+     - Span
+     - Pitch
+   * - west
+     - ``ing_*``, ``core_rst_n``
+     - 278
+     - the 74 um below the bank row
+     - 0.27 um (5.5 M4 tracks)
+   * - east
+     - ``egr_*``, ``odu_clk``, ``odu_rst_n``
+     - 282
+     - centred on the egress block, 76 um or more
+     - 0.27 um or more
+   * - north
+     - ``cfg_*``, ``reg_clk``, ``reg_rst_n``
+     - 85
+     - the 42 um east of the bank row
+     - 0.49 um (10 M5 tracks)
+   * - south
+     - ``dft_*``, ``scan_clk``, ``core_clk``
+     - 36
+     - ``core_clk`` at the die centre (x = 134.4 um), the rest beside it
+       and near their chain ends
+     -
+
+The north edge is covered by the bank row for its first 220 um, so the
+register port pins must stay east of it.
+
+Clock trees
+-----------
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the south edge below the die centre and passes the
+test clock multiplexer (``ofs_clock_mux``, an ``AO22x2``) placed next to the
+pin. A root buffer drives a trunk of double-width, double-spacing wire on M5
+to M7 with ``BUFx12f`` stages about 60 um apart. The trunk ends in leaf
+clusters, where ``ofs_clock_gate`` (``ICGx1``) drives a ``BUFx4f`` leaf
+buffer for about 30 flops. The farthest balanced sinks are the
+configuration registers in the north-east corner, about 131 + 161 = 292 um
+of wire from the root. Estimate clock wires with the M5 figure (19 ohm/um)
+rather than the platform's default of 51 ohm/um, or the tree is
+over-buffered.
+
+The insertion budget for the farthest balanced sink, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load
+     - Delay (ps)
+   * - pin and test clock multiplexer
+     - ``AO22x2``
+     - root buffer and 10 um of wire, about 8 fF
+     - 50
+   * - root buffer
+     - ``BUFx12f``
+     - first trunk segment
+     - 30
+   * - trunk, 4 stages of about 60 um
+     - ``BUFx12f``
+     - 60 um of wire and two buffer inputs, about 17 fF
+     - 124
+   * - leaf clock gate
+     - ``ICGx1``
+     - one leaf buffer
+     - 53
+   * - leaf buffer
+     - ``BUFx4f``
+     - about 30 flops, 23 fF
+     - 49
+   * - leaf wire
+     -
+     -
+     - 5
+   * - total
+     -
+     -
+     - 311
+   * - with the 5% late derate, LVT trunk
+     -
+     -
+     - 327
+   * - with the 5% late derate, SLVT root and trunk
+     -
+     -
+     - 299
+
+Against the cap of 350 ps the LVT tree has 23 ps in hand and
+the SLVT trunk 51 ps. The trunk costs about 0.52 ps per micrometre of wire
+at SS. Both figures are estimates until the first tree is built.
+
+Skew and scheduled offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Skew among balanced sinks must stay within 80 ps. Scheduled sinks are only
+ever early, at most 100 ps from balance. They lower insertion instead of
+raising it. Port registers are never scheduled and stay within 25 ps of
+their clock's mean arrival at every corner, with the scheduled sinks counted
+in the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Offset at SS
+     - Offset at FF
+     - Purpose
+   * - macro clock pins on ``core_clk`` (banks, link, context write and
+       read, egress write)
+     - 21
+     - about -70 ps
+     - -40 ps or more
+     - macro input hold, and time for the macro read paths
+   * - egress read clock pins on ``odu_clk``
+     - 4
+     - about -70 ps
+     - -40 ps or more
+     - macro input hold
+   * - bank-pair read-capture flops
+     - 1,024
+     - -40 ps
+     - about -22 ps
+     - window multiplexer path
+   * - context read-capture flops
+     - 256
+     - -40 ps
+     - about -22 ps
+     - arbiter path
+   * - credit loop, port registers and all other sinks
+     - the rest
+     - 0
+     - 0
+     - balanced
+
+The macro offsets are set from the fast corner, where hold binds. Buffer
+delay at FF is about 0.56 of its SS value, and an offset built from cells
+shrinks by almost half between the corners. A 40 ps offset at SS leaves
+only about 22 ps at FF, and then each of the 1,770 switching macro inputs
+misses hold by about 11 ps.
+
+You build the offsets from position and from the missing clock gate, not
+from added delay. The macro clock pins are detached before clock tree
+synthesis and joined to the trunk after it, without a clock gate, which
+alone makes them about 53 ps early at SS. With the flipped orientations
+the bank and link clock pins are 150 to 200 um of wire from the root,
+against 292 um for the farthest balanced sink, which adds 48 to 74 ps at
+SS. At FF the same pins are still 51 to 65 ps early. The pins are
+therefore naturally early by more than the offset and are padded back to
+it, so no balanced sink is delayed. Every scheduled sink is listed in the
+clock report with its offset and the slack that it recovered.
+
+Other clocks
+~~~~~~~~~~~~
+
+``odu_clk`` enters on the east edge beside the egress block and its tree
+serves only the east strip (egress read side, output stage, ramp tick
+toggle). It needs two trunk stages and has an estimated insertion of
+200 ps at SS. ``reg_clk`` enters on the north edge above the register port
+and serves about 100 flops. ``scan_clk`` enters on the south edge and is
+routed to the three test clock multiplexers. In shift it drives each
+functional tree from that tree's own root. The chip team balances each
+block's mean port-register arrival against the neighbour's tree, as the
+integration notes describe.
+
+Timing budgets
+--------------
+
+Setup at SS
+~~~~~~~~~~~
+
+A path sees the 5% late derate on its data cells and wires, 10% on the
+macros, and 5% on each side of the clock tree below the point where launch
+and capture part. That divergent part is about 120 ps (leaf gate, leaf
+buffer and one trunk stage), which costs 2 x 0.05 x 120 = 12 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ps)
+     - Flop to flop
+     - Macro read to capture flop
+     - Flop to macro input
+   * - period
+     - 1,000
+     - 1,000
+     - 1,000
+   * - scheduled offsets (capture minus launch)
+     - 0
+     - +70 - 40 = +30
+     - -70
+   * - setup uncertainty
+     - -30
+     - -30
+     - -30
+   * - clock to output, derated
+     - -79
+     - -240
+     - -79
+   * - setup at the capture pin
+     - -25
+     - -25
+     - -55
+   * - divergent clock derate
+     - -12
+     - -12
+     - -12
+   * - left for logic and wire, after the derate
+     - 854
+     - 723
+     - 754
+   * - left at the Liberty's SS values (divided by 1.05)
+     - 813
+     - 689
+     - 718
+
+Synthesis and the pipeline plan must hold a flop-to-flop stage under about
+815 ps of logic and wire at SS. The macro paths have large margins because
+every macro input comes straight from a flop and every output is captured in
+the channel, and the macro figures rest on the typical-only Liberty.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external budgets are given in the integration notes. Inside the block
+the port register can sit up to 25 ps on either side of the mean arrival,
+which the figures below allow for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period (ps)
+     - External delay (ps)
+     - Left inside the block at SS (ps)
+   * - ``ing_*`` inputs
+     - 1,000
+     - 450
+     - 448 from pin to input register
+   * - ``ing_crd_*`` outputs
+     - 1,000
+     - 450
+     - 396 from clock to Q to pin
+   * - ``egr_*`` outputs
+     - 1,216.1
+     - 610
+     - 444
+   * - ``egr_ready``, ``egr_ramp_tick``
+     - 1,216.1
+     - 550
+     - 552, of which the ``egr_ready`` fan-out to about 560 enables takes
+       about 140
+   * - ``cfg_*`` inputs and outputs
+     - 10,000
+     - 4,000
+     - 5,381 and 5,330
+   * - ``dft_si``, ``dft_so`` (shift)
+     - 10,000
+     - 4,000
+     - as the register port
+
+Hold at FF
+~~~~~~~~~~
+
+A macro input needs 50 ps of hold, 55 ps after the 10% derate, plus 8 ps of
+uncertainty. A channel register launches it 37 ps after its clock (39 ps,
+early derate 0.95). The divergent clock paths at FF cost about 7 ps. The
+macro clock must therefore arrive at least 63 - 37 + 7 = 33 ps before the
+register's, which the 40 ps offset at FF covers with 7 ps to spare.
+
+Input ports have a minimum delay of 0 and their registers may be 25 ps late,
+so each of the about 340 input pins needs about 43 ps between pin and
+register at FF, which is two hold buffers on a short path.
+
+The hold-buffer limit is 10% of standard-cell area, about 830 um2 with the
+estimated 8,300 um2. It is shared out as follows, and the hold-buffer report
+shows each share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Endpoints
+     - Expected
+     - Budget (um2)
+   * - macro inputs
+     - 1,770 switching inputs
+     - near zero with the FF offsets, 130 to 260 um2 without them
+     - 300
+   * - scan chains, stitched by location
+     - about 10,000 hops
+     - one ``BUFx2`` on about a fifth of them, 150 um2
+     - 250
+   * - fan-out of the early read-capture flops
+     - 1,280 flops
+     - short paths only
+     - 130
+   * - input ports
+     - about 340
+     - two ``BUFx2`` each, 50 um2
+     - 60
+   * - reserve
+     -
+     -
+     - 90
+   * - total
+     -
+     -
+     - 830
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT, with LVT flops. SLVT is used only by timing
+repair and by the clock root and trunk buffers, and must stay at or below 25%
+of cells, 12,500 of 50,000.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Direction
+     - Width and pitch
+   * - M1, M2
+     - followpin rails
+     - horizontal
+     - 0.018 um, one pair a row
+   * - M5
+     - straps over the macros to their M4 supply stripes
+     - vertical
+     - 0.12 um, 5.4 um pitch
+   * - M8
+     - mesh
+     - horizontal
+     - 1.6 um, 25 um pitch for each net
+   * - M9
+     - mesh and bump landing
+     - vertical
+     - 1.6 um, 10 um pitch for each net, VSS 5 um from VDD
+
+The bumps sit on a 50 um pitch for each rail, the VSS array offset from the
+VDD array by 25 um in both axes. With a 10 um strap pitch and VSS straps 5 um
+from VDD straps, every fifth strap of each net lies under a column of its
+bumps. The rails join the mesh through single-cut via stacks from M2 to M9
+at every crossing of a rail and an M9 strap of its net, which blocks about
+two tracks in 10 um on M3 to M7.
+
+The M9 pitch is set by the rails, not by the mesh. A VDD rail serves 0.54 um
+of row height, and at the planning power below it carries 1.7 uA per
+micrometre. Fed from straps L apart, its drop is r i L^2 / 8 with r = 27.8
+ohm/um for M1 and M2 together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 pitch for each net
+     - Rail drop
+     - Share of 0.7 V
+   * - 50 um
+     - 15.0 mV
+     - 2.14%
+   * - 25 um
+     - 3.8 mV
+     - 0.54%
+   * - 10 um
+     - 0.6 mV
+     - 0.09%
+
+The power figures for the drop are the statement of work's macro powers and
+a planning allowance for the standard cells. The allowance will be replaced
+by the workload run's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+   * - 8 x ``fakeram_256x128`` at 3.0 mW
+     - 24.0
+   * - ``fakeram7_256x32`` at 1.0 mW
+     - 1.0
+   * - 8 x ``fakeregfile_64x64`` at 1.2 mW
+     - 9.6
+   * - standard cells, planning allowance
+     - 65
+   * - total
+     - about 100, 143 mA at 0.7 V, about 8 mA a bump
+
+The block's share of the 3% static drop is 2.0% of each rail (14 mV at
+0.7 V). Sign-off's notes give 1.3% for an ASAP7 mesh fed the same way at
+1.6 W/mm2. Scaled to this block's planning density of 2.2 W/mm2 over the
+die, that is about 1.8% for the mesh and bumps, plus 0.1% for the rails,
+which leaves only 0.1% of the share. The standard-cell power of the workload
+run decides the real margin, and the drop must be measured by the ``ir``
+check.
+
+Throughput
+----------
+
+In one microsecond there are 1,000 core cycles and 822.3 odu cycles, and
+200 Gb/s of client load is 200,000 / 256 = 781.25 full words. At the
+specified clocks the egress therefore limits grants to 822.3 words a
+microsecond, 5.3% above the load. The capacity run clocks ``odu_clk`` at
+0.9 ns (1,111 words a microsecond) so that the core's one word per cycle is
+the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Goal
+   * - ``client_mbps``
+     - workload
+     - at least 200,000
+   * - ``core_words_per_kcycle``
+     - capacity
+     - at least 1,000
+
+Scan
+----
+
+Every flop except the reset synchronizer flops is replaced by an ``SDFH``
+cell and stitched by location into 16 chains of at most 1,000 flops. Each
+chain stays inside one clock domain, so no lockup latch is needed even
+though the trees are driven from different roots in shift. No chain ends
+on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops (estimate)
+     - Chains
+     - Longest chain
+   * - core
+     - about 9,250
+     - 14
+     - about 661
+   * - odu
+     - about 650
+     - 1
+     - about 650
+   * - reg
+     - about 100
+     - 1
+     - about 100
+
+A shift of the longest chain takes about 661 cycles, 6.6 us at 100 MHz.
+``dft_se`` and ``dft_mode`` are held by case analysis in the signed
+constraints. The flow's shift-mode constraints leave ``dft_se`` free,
+because with the clock gates' SE pin held at 1 the timer passes no clock
+edge through them and the registers behind them would get no hold repair.
+
+What is planned and what is measured
+------------------------------------
+
+Nothing in this document has been measured yet. The area, utilization,
+insertion, offsets, setup margins, hold-buffer shares, power and drop are
+estimates from the kit's Liberty and LEF and the flow's wire figures. The
+macro timing rests on a typical-only view. Each figure is replaced by its
+measured value in the run records once the flow reaches the stage that
+produces it.
