@@ -1,0 +1,28 @@
+// Two-port register file macro model
+module fakeregfile_64x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:63];
+
+  // Write the masked bits of the row
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Read the row as it was before this edge
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule

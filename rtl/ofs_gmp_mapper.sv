@@ -1,0 +1,384 @@
+// GMP mapper
+module ofs_gmp_mapper #(
+  parameter int N_CLIENTS = 32
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_enable,
+  input  logic                    sweep_valid,
+  input  logic [5:0]              sweep_row,
+  input  logic                    grant_valid,
+  input  logic [5:0]              grant_client,
+  input  logic [N_CLIENTS-1:0]    grant_onehot,
+  input  logic [N_CLIENTS*16-1:0] client_fill,
+  input  logic [N_CLIENTS*16-1:0] client_accepted,
+  input  logic [N_CLIENTS*9-1:0]  cfg_cm_min,
+  input  logic [N_CLIENTS*9-1:0]  cfg_cm_max,
+  input  logic [N_CLIENTS*16-1:0] cfg_target_fill,
+  input  logic [3:0]              cfg_idle_frames,
+  input  logic                    resize_active,
+  input  logic [5:0]              active_client,
+  input  logic [15:0]             pi_fill_low,
+  input  logic [15:0]             pi_fill_high,
+  output logic                    read_valid,
+  output logic [5:0]              read_client,
+  output logic [5:0]              read_bytes,
+  input  logic [255:0]            align_data,
+  output logic                    fifo_write,
+  output logic [255:0]            fifo_data,
+  output logic [5:0]              fifo_tag,
+  output logic                    fifo_sof,
+  output logic [8:0]              fifo_cm,
+  output logic                    context_wen,
+  output logic [5:0]              context_waddr,
+  output logic [63:0]             context_wdata,
+  input  logic [19:0]             context_rdata,
+  output logic [N_CLIENTS*9-1:0]  client_cm,
+  output logic [N_CLIENTS-1:0]    client_hold
+);
+
+  logic [N_CLIENTS*3-1:0] client_word;
+  logic [N_CLIENTS-1:0]   decision_pending;
+  logic [N_CLIENTS-1:0]   last_word_granted;
+
+  logic [8:0]  grant_cm;
+  logic [2:0]  grant_word;
+  logic [2:0]  grant_phase;
+  logic [5:0]  grant_bytes;
+
+  logic signed [16:0] sample_fill;
+  logic [15:0]        sample_accepted;
+  logic [15:0]        sample_target;
+  logic [8:0]         sample_low;
+  logic [8:0]         sample_high;
+  logic [15:0]        resize_target;
+
+  logic               decide_valid;
+  logic [5:0]         decide_client;
+  logic signed [16:0] decide_fill;
+  logic [15:0]        decide_accepted;
+  logic signed [16:0] decide_less_target;
+  logic [8:0]         decide_low;
+  logic [8:0]         decide_high;
+
+  logic [15:0]        accepted_snapshot;
+  logic [3:0]         idle_count;
+  logic [3:0]         idle_next;
+  logic [3:0]         idle_limit;
+
+  logic               bound_valid;
+  logic [5:0]         bound_client;
+  logic signed [18:0] bound_fill;
+  logic signed [18:0] bound_plain;
+  logic signed [18:0] bound_targeted;
+  logic               bound_no_target;
+  logic [8:0]         bound_low;
+  logic [8:0]         bound_high;
+  logic [8:0]         cm_next;
+
+  logic        stage_valid [2:6];
+  logic [5:0]  stage_client [2:6];
+  logic [8:0]  stage_cm [2:6];
+  logic [2:0]  stage_phase [2:6];
+  logic        stage_sof [2:6];
+  logic [11:0] multiple [1:8];
+  logic [13:0] base [0:3];
+  logic [5:0]  select [32];
+  logic [255:0] placed;
+  logic        multiple_clk;
+  logic        select_clk;
+  logic        fifo_clk;
+
+  // Form n from the client's Cm and word index
+  // The phase is (w * Cm) mod 8, so n = (Cm + phase) / 8.
+  assign grant_cm = client_cm[9*grant_client +: 9];
+  assign grant_word = client_word[3*grant_client +: 3];
+  assign grant_phase = 3'(grant_word * grant_cm[2:0]);
+  assign grant_bytes = 6'((grant_cm + 9'(grant_phase)) >> 3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_client <= '0;
+      read_bytes <= '0;
+    end else begin
+      read_valid <= grant_valid;
+      read_client <= grant_client;
+      read_bytes <= grant_bytes;
+    end
+  end
+
+  // Hold word 0 until the new Cm is stored
+  // The decision of word 7 writes Cm at the end of cycle 3, so the client
+  // may not be granted in the two cycles after the grant of word 7.
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      last_word_granted[c] = grant_onehot[c] && client_word[3*c +: 3] == 3'd7;
+      client_hold[c] = last_word_granted[c] || decision_pending[c];
+    end
+  end
+
+  // Advance the word index
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        client_word[3*c +: 3] <= 3'd0;
+        decision_pending[c] <= 1'b0;
+      end else begin
+        if (grant_onehot[c]) begin
+          client_word[3*c +: 3] <= client_word[3*c +: 3] + 3'd1;
+        end
+        decision_pending[c] <= last_word_granted[c];
+      end
+    end
+  end
+
+  // Sample the client on word 7
+  // The previous request of the same client may still be in the read
+  // register, where the packet buffer has not yet taken it off the fill.
+  always_comb begin
+    logic [15:0] fill;
+    logic [15:0] pending;
+    fill = client_fill[16*grant_client +: 16];
+    pending = (read_valid && read_client == grant_client) ? 16'(read_bytes) : 16'd0;
+    sample_fill = signed'({1'b0, fill}) - signed'({1'b0, pending});
+    sample_accepted = client_accepted[16*grant_client +: 16];
+    if (resize_active && active_client == grant_client) begin
+      sample_target = resize_target;
+    end else begin
+      sample_target = cfg_target_fill[16*grant_client +: 16];
+    end
+    sample_low = cfg_cm_min[9*grant_client +: 9];
+    sample_high = cfg_cm_max[9*grant_client +: 9];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_valid <= 1'b0;
+    end else begin
+      decide_valid <= grant_valid && grant_word == 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resize_target <= 16'(({1'b0, pi_fill_low} + {1'b0, pi_fill_high}) >> 1);
+    decide_client <= grant_client;
+    decide_fill <= sample_fill;
+    decide_accepted <= sample_accepted;
+    decide_less_target <= 17'(sample_accepted) - 17'(sample_target);
+    decide_low <= (sample_low > 9'd256) ? 9'd256 : sample_low;
+    decide_high <= (sample_high > 9'd256) ? 9'd256 : sample_high;
+  end
+
+  // Form both sums against the snapshot
+  // Word 7's own bytes are in the read register now. The accepted count
+  // wraps, so 65536 is added back when it is below the snapshot.
+  assign accepted_snapshot = context_rdata[15:0];
+  assign idle_count = context_rdata[19:16];
+  assign idle_limit = (cfg_idle_frames == 4'd0) ? 4'd1 : cfg_idle_frames;
+
+  always_comb begin
+    if (decide_accepted != accepted_snapshot) begin
+      idle_next = 4'd0;
+    end else if (idle_count == 4'hF) begin
+      idle_next = 4'hF;
+    end else begin
+      idle_next = idle_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_valid <= 1'b0;
+      context_wen <= 1'b0;
+    end else begin
+      bound_valid <= decide_valid;
+      context_wen <= decide_valid || sweep_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [18:0] fill;
+    logic signed [18:0] snapshot;
+    logic signed [18:0] wrap;
+    fill = 19'(decide_fill) - 19'(signed'({1'b0, read_bytes}));
+    snapshot = 19'(signed'({1'b0, accepted_snapshot}));
+    wrap = (decide_accepted < accepted_snapshot) ? 19'sd65536 : 19'sd0;
+    bound_client <= decide_client;
+    bound_fill <= fill;
+    bound_plain <= 19'(signed'({1'b0, decide_accepted})) + fill - snapshot + wrap;
+    bound_targeted <= 19'(decide_less_target) + fill - snapshot + wrap;
+    bound_no_target <= idle_next >= idle_limit;
+    bound_low <= decide_low;
+    bound_high <= decide_high;
+
+    // Store the snapshot and idle count
+    if (sweep_valid) begin
+      context_waddr <= sweep_row;
+      context_wdata <= '0;
+    end else begin
+      context_waddr <= decide_client;
+      context_wdata <= {44'd0, idle_next, decide_accepted};
+    end
+  end
+
+  // Clamp to the limits and cap at the fill
+  // Every comparison is made in parallel and the result picked from four
+  // candidates, so that the new Cm is stored one cycle after the sums.
+  always_comb begin
+    logic signed [18:0] sum;
+    logic [8:0]         fill_cap;
+    logic               fill_negative;
+    logic               fill_large;
+    logic               sum_below_low;
+    logic               sum_above_high;
+    logic               sum_above_fill;
+    logic               high_above_fill;
+    logic               low_above_cap;
+    logic               sum_above_cap;
+    logic [8:0]         cap;
+    sum = bound_no_target ? bound_plain : bound_targeted;
+    fill_negative = bound_fill[18];
+    fill_large = bound_fill > 19'sd256;
+    if (fill_negative) begin
+      fill_cap = 9'd0;
+    end else if (fill_large) begin
+      fill_cap = 9'd256;
+    end else begin
+      fill_cap = bound_fill[8:0];
+    end
+    sum_below_low = sum < 19'(signed'({1'b0, bound_low}));
+    sum_above_high = sum > 19'(signed'({1'b0, bound_high}));
+    if (fill_negative) begin
+      sum_above_fill = sum > 19'sd0;
+    end else if (fill_large) begin
+      sum_above_fill = sum > 19'sd256;
+    end else begin
+      sum_above_fill = sum > bound_fill;
+    end
+    high_above_fill = bound_high > fill_cap;
+    cap = high_above_fill ? fill_cap : bound_high;
+    low_above_cap = bound_low > bound_high || bound_low > fill_cap;
+    sum_above_cap = sum_above_high || sum_above_fill;
+    if (sum_below_low) begin
+      cm_next = low_above_cap ? cap : bound_low;
+    end else begin
+      cm_next = sum_above_cap ? cap : sum[8:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        client_cm[9*c +: 9] <= 9'd0;
+      end else if (bound_valid && bound_client == 6'(c)) begin
+        client_cm[9*c +: 9] <= cm_next;
+      end
+    end
+  end
+
+  // Carry the word through to the aligned data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 2; s <= 6; s++) begin
+        stage_valid[s] <= 1'b0;
+      end
+    end else begin
+      stage_valid[2] <= grant_valid;
+      for (int s = 3; s <= 6; s++) begin
+        stage_valid[s] <= stage_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_client[2] <= grant_client;
+    stage_cm[2] <= grant_cm;
+    stage_phase[2] <= grant_phase;
+    stage_sof[2] <= grant_word == 3'd0;
+    for (int s = 3; s <= 6; s++) begin
+      stage_client[s] <= stage_client[s-1];
+      stage_cm[s] <= stage_cm[s-1];
+      stage_phase[s] <= stage_phase[s-1];
+      stage_sof[s] <= stage_sof[s-1];
+    end
+  end
+
+  // Gate the wide stages
+  ofs_clock_gate u_multiple_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (test_enable),
+    .gated_clk   (multiple_clk)
+  );
+
+  ofs_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (stage_valid[5]),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  ofs_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (stage_valid[6]),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
+
+  // Form the multiples of Cm in cycle 4
+  // Position i = 8a + b - 1 of the word needs 32 * phase + (i + 1) * Cm,
+  // which is split into a base for every group of eight and b * Cm.
+  always_ff @(posedge multiple_clk) begin
+    for (int b = 1; b <= 8; b++) begin
+      multiple[b] <= 12'(b) * 12'(stage_cm[4]);
+    end
+    for (int a = 0; a < 4; a++) begin
+      base[a] <= 14'({stage_phase[4], 5'd0}) + 14'(a * 8) * 14'(stage_cm[4]);
+    end
+  end
+
+  // Count the data bytes up to every position in cycle 5
+  // The top bits of that sum count the data bytes of the word up to byte i.
+  // Byte i is data when the count rises there, and it then takes data byte
+  // count - 1. A select of 0 marks a stuff byte.
+  always_ff @(posedge select_clk) begin
+    logic [5:0] count;
+    logic [5:0] previous;
+    previous = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      count = 6'((base[i / 8] + 14'(multiple[i % 8 + 1])) >> 8);
+      select[i] <= (count != previous) ? count : 6'd0;
+      previous = count;
+    end
+  end
+
+  // Place the data bytes in cycle 6
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      placed[8*i +: 8] = 8'h00;
+      for (int m = 1; m <= i + 1; m++) begin
+        if (select[i] == 6'(m)) begin
+          placed[8*i +: 8] = align_data[8*(m-1) +: 8];
+        end
+      end
+    end
+  end
+
+  // Write the FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_write <= 1'b0;
+    end else begin
+      fifo_write <= stage_valid[6];
+    end
+  end
+
+  always_ff @(posedge fifo_clk) begin
+    fifo_data <= placed;
+    fifo_tag <= stage_client[6];
+    fifo_sof <= stage_sof[6];
+    fifo_cm <= stage_cm[6];
+  end
+
+endmodule

@@ -1,0 +1,236 @@
+// Resize ramp and fill loop
+module ofs_ramp_pi #(
+  parameter int N_CLIENTS = 32
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    ramp_tick,
+  input  logic                    resize_start,
+  input  logic [5:0]              resize_client,
+  input  logic [15:0]             resize_new_rate,
+  input  logic [15:0]             resize_step,
+  input  logic [N_CLIENTS*16-1:0] cfg_rate,
+  input  logic [N_CLIENTS*16-1:0] client_fill,
+  input  logic [15:0]             pi_fill_low,
+  input  logic [15:0]             pi_fill_high,
+  input  logic [15:0]             pi_interval,
+  input  logic [3:0]              pi_kp_shift,
+  input  logic [3:0]              pi_ki_shift,
+  input  logic [15:0]             pi_trim_limit,
+  output logic                    resize_active,
+  output logic [5:0]              active_client,
+  output logic [15:0]             resize_rate,
+  output logic [31:0]             pi_trim,
+  output logic [15:0]             pi_fill_min,
+  output logic [15:0]             pi_fill_max,
+  output logic                    resize_done,
+  output logic [5:0]              resize_done_client,
+  output logic [15:0]             resize_done_rate,
+  output logic                    override_valid,
+  output logic [5:0]              override_client,
+  output logic [15:0]             override_rate
+);
+
+  logic               start;
+  logic               finishing;
+  logic [15:0]        step;
+  logic [16:0]        rate_gap;
+  logic [15:0]        rate_next;
+
+  logic [15:0]        interval_count;
+  logic               sample;
+  logic               sample_valid;
+  logic [15:0]        fill_sample;
+  logic [15:0]        fill_middle;
+  logic               error_valid;
+  logic signed [16:0] error;
+  logic               integral_valid;
+  logic signed [16:0] integral_error;
+  logic signed [31:0] integral;
+  logic signed [32:0] integral_sum;
+  logic               shift_valid;
+  logic signed [16:0] proportional;
+  logic signed [31:0] integral_term;
+  logic               sum_valid;
+  logic signed [32:0] trim_sum;
+  logic signed [16:0] trim;
+  logic signed [16:0] trim_limit;
+  logic               clamped_high;
+  logic               clamped_low;
+  logic               windup;
+  logic signed [17:0] rate_trimmed;
+  logic [15:0]        rate_effective;
+
+  assign start = resize_start && !resize_active;
+  assign finishing = resize_active && resize_rate == resize_new_rate;
+
+  // Step the ramp rate on a tick
+  assign step = (resize_step == 16'd0) ? 16'd1 : resize_step;
+
+  always_comb begin
+    if (resize_rate < resize_new_rate) begin
+      rate_gap = {1'b0, resize_new_rate} - {1'b0, resize_rate};
+      rate_next = (rate_gap > {1'b0, step}) ? resize_rate + step : resize_new_rate;
+    end else begin
+      rate_gap = {1'b0, resize_rate} - {1'b0, resize_new_rate};
+      rate_next = (rate_gap > {1'b0, step}) ? resize_rate - step : resize_new_rate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resize_active <= 1'b0;
+      active_client <= '0;
+      resize_rate <= '0;
+      resize_done <= 1'b0;
+      resize_done_client <= '0;
+      resize_done_rate <= '0;
+    end else begin
+      resize_done <= finishing;
+      if (start) begin
+        resize_active <= 1'b1;
+        active_client <= resize_client;
+        resize_rate <= cfg_rate[16*resize_client +: 16];
+      end else if (finishing) begin
+        resize_active <= 1'b0;
+        resize_done_client <= active_client;
+        resize_done_rate <= resize_rate;
+      end else if (resize_active && ramp_tick) begin
+        resize_rate <= rate_next;
+      end
+    end
+  end
+
+  // Time the fill samples
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      interval_count <= 16'd1;
+    end else if (sample) begin
+      interval_count <= 16'd1;
+    end else begin
+      interval_count <= interval_count + 16'd1;
+    end
+  end
+
+  assign sample = resize_active && !finishing && interval_count >= pi_interval;
+
+  // Sample the fill and form the error
+  always_ff @(posedge clk) begin
+    fill_middle <= 16'(({1'b0, pi_fill_low} + {1'b0, pi_fill_high}) >> 1);
+    fill_sample <= client_fill[16*active_client +: 16];
+    error <= signed'({1'b0, fill_sample}) - signed'({1'b0, fill_middle});
+    integral_error <= error;
+    proportional <= integral_error >>> pi_kp_shift;
+    integral_term <= integral >>> pi_ki_shift;
+    trim_sum <= 33'(proportional) + 33'(integral_term);
+  end
+
+  // Track a sample through the loop
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || finishing) begin
+      sample_valid <= 1'b0;
+      error_valid <= 1'b0;
+      integral_valid <= 1'b0;
+      shift_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      sample_valid <= sample;
+      error_valid <= sample_valid;
+      integral_valid <= error_valid;
+      shift_valid <= integral_valid;
+      sum_valid <= shift_valid;
+    end
+  end
+
+  // Record the fill range of the resize
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      pi_fill_min <= 16'hFFFF;
+      pi_fill_max <= 16'h0000;
+    end else if (sample_valid) begin
+      if (fill_sample < pi_fill_min) begin
+        pi_fill_min <= fill_sample;
+      end
+      if (fill_sample > pi_fill_max) begin
+        pi_fill_max <= fill_sample;
+      end
+    end
+  end
+
+  // Integrate unless the trim is held at a limit
+  // The clamp of the trim now in force decides, so the integral keeps
+  // moving back from a limit while the trim sits at it.
+  assign windup = (clamped_high && !error[16]) || (clamped_low && error[16]);
+  assign integral_sum = 33'(integral) + 33'(error);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || finishing) begin
+      integral <= '0;
+    end else if (error_valid && !windup) begin
+      if (integral_sum[32] != integral_sum[31]) begin
+        integral <= integral_sum[32] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
+      end else begin
+        integral <= integral_sum[31:0];
+      end
+    end
+  end
+
+  // Clamp the trim
+  assign trim_limit = signed'({1'b0, pi_trim_limit});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || finishing) begin
+      trim <= '0;
+      clamped_high <= 1'b0;
+      clamped_low <= 1'b0;
+    end else if (sum_valid) begin
+      if (trim_sum > 33'(trim_limit)) begin
+        trim <= trim_limit;
+        clamped_high <= 1'b1;
+        clamped_low <= 1'b0;
+      end else if (trim_sum < -33'(trim_limit)) begin
+        trim <= -trim_limit;
+        clamped_high <= 1'b0;
+        clamped_low <= 1'b1;
+      end else begin
+        trim <= trim_sum[16:0];
+        clamped_high <= 1'b0;
+        clamped_low <= 1'b0;
+      end
+    end
+  end
+
+  assign pi_trim = 32'(trim);
+
+  // Hand the shaper its rate for the client under resize
+  assign rate_trimmed = 18'(signed'({1'b0, resize_rate})) + 18'(trim);
+
+  always_comb begin
+    if (rate_trimmed[17]) begin
+      rate_effective = 16'h0000;
+    end else if (rate_trimmed[16]) begin
+      rate_effective = 16'hFFFF;
+    end else begin
+      rate_effective = rate_trimmed[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      override_valid <= 1'b0;
+      override_client <= '0;
+      override_rate <= '0;
+    end else if (start) begin
+      override_valid <= 1'b1;
+      override_client <= resize_client;
+      override_rate <= cfg_rate[16*resize_client +: 16];
+    end else if (finishing) begin
+      override_rate <= resize_rate;
+    end else if (resize_active) begin
+      override_rate <= rate_effective;
+    end else begin
+      override_valid <= 1'b0;
+    end
+  end
+
+endmodule

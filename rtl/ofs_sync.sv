@@ -1,0 +1,25 @@
+// Two-stage synchronizer
+module ofs_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  // Each bit has its own chain, so only Gray-coded or level signals may cross here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= '0;
+      q     <= '0;
+    end
+    else begin
+      stage <= d;
+      q     <= stage;
+    end
+  end
+
+endmodule
