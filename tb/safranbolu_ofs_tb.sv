@@ -1,0 +1,1034 @@
+// SAFRANBOLU-OFS top-level testbench
+module safranbolu_ofs_tb;
+
+  import ofs_model_pkg::*;
+
+  // Global registers
+  localparam int ID_ADDRESS = 'h0000;
+  localparam int STATUS_ADDRESS = 'h0004;
+  localparam int GROUP_WEIGHTS_ADDRESS = 'h0008;
+  localparam int IDLE_FRAMES_ADDRESS = 'h000C;
+  localparam int RESIZE_CONTROL_ADDRESS = 'h0010;
+  localparam int RESIZE_NEW_RATE_ADDRESS = 'h0014;
+  localparam int RESIZE_STEP_ADDRESS = 'h0018;
+  localparam int RESIZE_RATE_ADDRESS = 'h0030;
+  localparam int PI_TRIM_ADDRESS = 'h0034;
+  localparam int PI_FILL_MIN_ADDRESS = 'h0038;
+  localparam int PI_FILL_MAX_ADDRESS = 'h003C;
+  localparam int DROP_RANGE_COUNT_ADDRESS = 'h0040;
+  localparam int DROP_CREDIT_COUNT_ADDRESS = 'h0044;
+  localparam int VOID_WORD_COUNT_ADDRESS = 'h0048;
+  localparam int UNDERRUN_BYTE_COUNT_ADDRESS = 'h004C;
+  localparam int WORDS_ACCEPTED_ADDRESS = 'h0050;
+  localparam int WORDS_GRANTED_ADDRESS = 'h0054;
+  localparam int CREDITS_RETURNED_ADDRESS = 'h0058;
+
+  // Client registers
+  localparam int CLIENT_BASE = 'h1000;
+  localparam int CLIENT_STRIDE = 'h20;
+  localparam int RATE_OFFSET = 'h00;
+  localparam int BURST_OFFSET = 'h04;
+  localparam int QUOTA_OFFSET = 'h08;
+  localparam int CM_LIMITS_OFFSET = 'h0C;
+  localparam int TARGET_FILL_OFFSET = 'h10;
+  localparam int FILL_OFFSET = 'h14;
+  localparam int CREDITS_OFFSET = 'h1C;
+
+  localparam int ID_VALUE = 'h5AF0A0;
+  localparam int STATUS_INIT_DONE = 1;
+  localparam int STATUS_RESIZE_ACTIVE = 2;
+  localparam int STATUS_EGRESS_UP = 4;
+  localparam int FULL_RATE_SUM = 65536;
+
+  // Clocks and resets
+  real core_period = 1.0;
+  real odu_period = 1.2161;
+  real reg_period = 10.0;
+  real scan_period = 10.0;
+
+  logic core_clk = 0;
+  logic odu_clk = 0;
+  logic reg_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic odu_rst_n = 0;
+  logic reg_rst_n = 0;
+  bit   clocks_on = 0;
+
+  // Block ports
+  logic         ing_valid;
+  logic         ing_sop;
+  logic         ing_eop;
+  logic [4:0]   ing_empty;
+  logic [5:0]   ing_client;
+  logic [255:0] ing_data;
+  logic         ing_crd_valid;
+  logic [5:0]   ing_crd_client;
+  logic         egr_valid;
+  logic         egr_ready;
+  logic [255:0] egr_data;
+  logic [5:0]   egr_tag;
+  logic         egr_sof;
+  logic [13:0]  egr_cm;
+  logic         egr_ramp_tick;
+  logic         cfg_req;
+  logic         cfg_write;
+  logic [15:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         dft_mode = 0;
+  logic         dft_se = 0;
+  logic [15:0]  dft_si = '0;
+  logic [15:0]  dft_so;
+
+  initial begin
+    wait (clocks_on);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(0.137);
+    forever #(odu_period / 2.0) odu_clk = ~odu_clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(0.291);
+    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Scan clock runs in the functional mode too, with dft_mode low
+  initial begin
+    wait (clocks_on);
+    #(0.413);
+    forever #(scan_period / 2.0) scan_clk = ~scan_clk;
+  end
+
+  safranbolu_ofs dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ing_valid      (ing_valid),
+    .ing_sop        (ing_sop),
+    .ing_eop        (ing_eop),
+    .ing_empty      (ing_empty),
+    .ing_client     (ing_client),
+    .ing_data       (ing_data),
+    .ing_crd_valid  (ing_crd_valid),
+    .ing_crd_client (ing_crd_client),
+    .odu_clk        (odu_clk),
+    .odu_rst_n      (odu_rst_n),
+    .egr_valid      (egr_valid),
+    .egr_ready      (egr_ready),
+    .egr_data       (egr_data),
+    .egr_tag        (egr_tag),
+    .egr_sof        (egr_sof),
+    .egr_cm         (egr_cm),
+    .egr_ramp_tick  (egr_ramp_tick),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .cfg_req        (cfg_req),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .scan_clk       (scan_clk),
+    .dft_mode       (dft_mode),
+    .dft_se         (dft_se),
+    .dft_si         (dft_si),
+    .dft_so         (dft_so)
+  );
+
+  ofs_tb_queue_manager queue_manager (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ing_valid      (ing_valid),
+    .ing_sop        (ing_sop),
+    .ing_eop        (ing_eop),
+    .ing_empty      (ing_empty),
+    .ing_client     (ing_client),
+    .ing_data       (ing_data),
+    .ing_crd_valid  (ing_crd_valid),
+    .ing_crd_client (ing_crd_client)
+  );
+
+  ofs_tb_framer framer (
+    .odu_clk       (odu_clk),
+    .odu_rst_n     (odu_rst_n),
+    .egr_valid     (egr_valid),
+    .egr_ready     (egr_ready),
+    .egr_data      (egr_data),
+    .egr_tag       (egr_tag),
+    .egr_sof       (egr_sof),
+    .egr_cm        (egr_cm),
+    .egr_ramp_tick (egr_ramp_tick)
+  );
+
+  ofs_tb_management management (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  // Run state
+  string test_name = "workload";
+  int seed = 1;
+  int n_clients = 0;
+  int quota [MAX_CLIENTS];
+  int rate [MAX_CLIENTS];
+  longint unsigned words_at_core_reset = 0;
+  longint unsigned window_words [MAX_CLIENTS];
+  int unsigned drop_credit_slack = 0;
+
+  function automatic int client_address(int client, int offset);
+    return CLIENT_BASE + CLIENT_STRIDE * client + offset;
+  endfunction
+
+  function automatic real now_ns();
+    return $realtime;
+  endfunction
+
+  // Forget the block's state when the core is reset
+  always @(negedge core_rst_n) begin
+    if (n_clients > 0) begin
+      scoreboard.core_reset();
+      ingress.reset();
+      words_at_core_reset = framer.words_taken;
+      scoreboard.old_words = 0;
+      for (int c = 0; c < MAX_CLIENTS; c++) begin
+        rate[c] = 0;
+        quota[c] = c < n_clients ? 256 / n_clients - 1 : 0;
+        queue_manager.quota[c] = quota[c];
+      end
+    end
+  end
+
+  // Wait for the sweep, the flush and every client's quota
+  task automatic wait_ready();
+    int unsigned status;
+    int polls = 0;
+    forever begin
+      management.read(STATUS_ADDRESS, status);
+      if ((status & (STATUS_INIT_DONE | STATUS_EGRESS_UP)) == (STATUS_INIT_DONE | STATUS_EGRESS_UP))
+        break;
+      polls++;
+      if (polls > 200)
+        bench_fail($sformatf("STATUS stays at 0x%08x after reset", status));
+    end
+    for (int c = 0; c < n_clients; c++) begin
+      int waited = 0;
+      while (queue_manager.credits[c] + (queue_manager.words_sent[c] != 0) < quota[c]) begin
+        #(10.0);
+        waited++;
+        if (waited > 500)
+          bench_fail($sformatf("client %0d: queue manager holds %0d of its %0d credits after reset",
+                               c, queue_manager.credits[c], quota[c]));
+      end
+    end
+  endtask
+
+  task automatic start_block();
+    int unsigned id;
+    $display("bench: %s, seed %0d, core %.4f ns, odu %.4f ns", test_name, seed, core_period, odu_period);
+    clocks_on = 1;
+    #(30.0);
+    @(posedge reg_clk);
+    #(1.0);
+    reg_rst_n = 1;
+    #(3.3);
+    odu_rst_n = 1;
+    #(2.1);
+    core_rst_n = 1;
+
+    management.check_reset = 1;
+    management.read(ID_ADDRESS, id);
+    if (id[31:8] != ID_VALUE)
+      bench_fail($sformatf("ID reads 0x%08x", id));
+    n_clients = id[7:0];
+    if (n_clients != 24 && n_clients != 32 && n_clients != 40)
+      bench_fail($sformatf("ID gives N_CLIENTS = %0d", n_clients));
+    ingress.n_clients = n_clients;
+    scoreboard.n_clients = n_clients;
+    for (int c = 0; c < MAX_CLIENTS; c++) begin
+      quota[c] = c < n_clients ? 256 / n_clients - 1 : 0;
+      queue_manager.quota[c] = quota[c];
+      rate[c] = 0;
+    end
+    queue_manager.n_clients = n_clients;
+    $display("bench: N_CLIENTS %0d, quota %0d cells", n_clients, quota[0]);
+
+    wait_ready();
+    $display("bench: block ready at %0.1f ns", now_ns());
+  endtask
+
+  task automatic set_rate(int client, int value);
+    management.write(client_address(client, RATE_OFFSET), value);
+    rate[client] = value;
+  endtask
+
+  task automatic set_cm_limits(int client, int minimum, int maximum);
+    management.write(client_address(client, CM_LIMITS_OFFSET), (maximum << 16) | minimum);
+    scoreboard.set_cm_limits(client, maximum);
+  endtask
+
+  task automatic configure_all(int client_rate, int target_fill);
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, client_rate);
+      if (target_fill != 384)
+        management.write(client_address(c, TARGET_FILL_OFFSET), target_fill);
+    end
+  endtask
+
+  // Give every client the same traffic
+  task automatic load_all(real gbps, int min_length, int max_length);
+    for (int c = 0; c < n_clients; c++) begin
+      queue_manager.min_length[c] = min_length;
+      queue_manager.max_length[c] = max_length;
+      queue_manager.set_load(c, gbps, core_period);
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.enabled = 1;
+  endtask
+
+  function automatic real capacity_gbps(int client_rate);
+    return real'(client_rate) * 256.0 / 65536.0 / core_period;
+  endfunction
+
+  // Client data rate at the east port over a window
+  task automatic measure_mbps(real window_ns, int client, output real mbps);
+    longint unsigned first;
+    longint unsigned last;
+    real start;
+    first = client < 0 ? scoreboard.data_bytes_seen : scoreboard.client_bytes[client];
+    start = now_ns();
+    #(window_ns);
+    last = client < 0 ? scoreboard.data_bytes_seen : scoreboard.client_bytes[client];
+    mbps = real'(last - first) * 8.0 * 1000.0 / (now_ns() - start);
+  endtask
+
+  // Words at the east port per 1,000 core cycles
+  task automatic measure_grant_rate(int cycles, output longint unsigned words, output real per_kcycle);
+    longint unsigned first;
+    longint unsigned client_first [MAX_CLIENTS];
+    @(posedge core_clk);
+    first = framer.words_taken;
+    for (int c = 0; c < MAX_CLIENTS; c++)
+      client_first[c] = scoreboard.client_words[c];
+    repeat (cycles) @(posedge core_clk);
+    words = framer.words_taken - first;
+    for (int c = 0; c < MAX_CLIENTS; c++)
+      window_words[c] = scoreboard.client_words[c] - client_first[c];
+    per_kcycle = real'(words) * 1000.0 / real'(cycles);
+  endtask
+
+  task automatic wait_delivered(int client, real limit_ns, string what);
+    real start = now_ns();
+    while (!scoreboard.delivered(client)) begin
+      #(20.0);
+      if (now_ns() - start > limit_ns)
+        bench_fail($sformatf("client %0d: %0d bytes %s still undelivered after %0.0f ns",
+                             client, scoreboard.outstanding(client), what, limit_ns));
+    end
+  endtask
+
+  task automatic check_counter(int address, string name, longint unsigned expected);
+    int unsigned value;
+    management.read(address, value);
+    $display("bench:   %-20s %0d", name, value);
+    if (value != 32'(expected))
+      bench_fail($sformatf("%s is %0d, expected %0d", name, value, expected));
+  endtask
+
+  // Stop traffic, drain and check credits and counters
+  task automatic finish_run();
+    int unsigned value;
+    longint unsigned words_before;
+    longint unsigned granted_words;
+    $display("bench: stopping traffic at %0.1f ns", now_ns());
+    for (int c = 0; c < n_clients; c++)
+      queue_manager.packet_limit[c] = 0;
+    queue_manager.range_drop_permille = 0;
+    for (int c = 0; c < n_clients; c++) begin
+      int waited = 0;
+      while (queue_manager.packet_remaining[c] != 0) begin
+        #(20.0);
+        waited++;
+        if (waited > 2000)
+          bench_fail($sformatf("client %0d: queue manager cannot finish its packet", c));
+      end
+    end
+    framer.ready_permille = 1000;
+
+    $display("bench: draining");
+    for (int c = 0; c < n_clients; c++)
+      wait_delivered(c, 20000.0, "accepted before the stop");
+    #(300.0);
+
+    // The last cell of a client stays held, full or not, until a later word opens the next one,
+    // because its link row is written only then.
+    $display("bench: checking credits");
+    for (int c = 0; c < n_clients; c++) begin
+      int open_cell;
+      open_cell = queue_manager.words_sent[c] != 0;
+      management.read(client_address(c, CREDITS_OFFSET), value);
+      if (queue_manager.credits[c] + open_cell != quota[c])
+        bench_fail($sformatf("client %0d: queue manager holds %0d credits with %0d open cell, quota %0d (CREDITS reads %0d cells held, %0d credits, %0d words sent)",
+                             c, queue_manager.credits[c], open_cell, quota[c], value[7:0], value[15:8], queue_manager.words_sent[c]));
+      if (value[7:0] != 8'(open_cell) || value[15:8] != 8'(queue_manager.credits[c]))
+        bench_fail($sformatf("client %0d: CREDITS reads %0d cells held and %0d credits, expected %0d and %0d",
+                             c, value[7:0], value[15:8], open_cell, queue_manager.credits[c]));
+    end
+
+    $display("bench: checking counters");
+    check_counter(DROP_RANGE_COUNT_ADDRESS, "DROP_RANGE_COUNT", ingress.drop_range_count);
+    management.read(DROP_CREDIT_COUNT_ADDRESS, value);
+    $display("bench:   %-20s %0d", "DROP_CREDIT_COUNT", value);
+    if (value > ingress.drop_credit_count || value + drop_credit_slack < ingress.drop_credit_count)
+      bench_fail($sformatf("DROP_CREDIT_COUNT is %0d, expected %0d", value, ingress.drop_credit_count));
+    check_counter(VOID_WORD_COUNT_ADDRESS, "VOID_WORD_COUNT", ingress.void_count);
+    check_counter(WORDS_ACCEPTED_ADDRESS, "WORDS_ACCEPTED", ingress.accepted_count);
+    check_counter(CREDITS_RETURNED_ADDRESS, "CREDITS_RETURNED", queue_manager.credits_received);
+    management.read(UNDERRUN_BYTE_COUNT_ADDRESS, value);
+    $display("bench:   %-20s %0d", "UNDERRUN_BYTE_COUNT", value);
+    if (scoreboard.loss_allowed ? value < scoreboard.fill_bytes_seen : value != scoreboard.fill_bytes_seen)
+      bench_fail($sformatf("UNDERRUN_BYTE_COUNT is %0d, the east port carried %0d fill bytes",
+                           value, scoreboard.fill_bytes_seen));
+
+    // Granted words run ahead of the east port by the FIFO and the pipeline
+    words_before = framer.words_taken - words_at_core_reset - scoreboard.old_words;
+    management.read(WORDS_GRANTED_ADDRESS, value);
+    granted_words = framer.words_taken - words_at_core_reset - scoreboard.old_words;
+    $display("bench:   %-20s %0d (east port %0d)", "WORDS_GRANTED", value, granted_words);
+    if (!scoreboard.loss_allowed && value < words_before)
+      bench_fail($sformatf("WORDS_GRANTED %0d is below the %0d words taken at the east port", value, words_before));
+    if (value > granted_words + 128)
+      bench_fail($sformatf("WORDS_GRANTED %0d runs %0d words ahead of the east port", value, value - granted_words));
+
+    if (!scoreboard.loss_allowed && (scoreboard.bytes_lost != 0 || scoreboard.words_unchecked != 0))
+      bench_fail($sformatf("%0d bytes lost and %0d words unchecked", scoreboard.bytes_lost, scoreboard.words_unchecked));
+    $display("bench: %0d words and %0d data bytes checked, %0d fill bytes, %0d bytes lost to resets, %0d old words after a core reset",
+             scoreboard.words_seen, scoreboard.data_bytes_seen, scoreboard.fill_bytes_seen, scoreboard.bytes_lost, scoreboard.old_words);
+    $display("bench: %s ends at %0.1f ns", test_name, now_ns());
+    if (!bench_failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    real mbps;
+    start_block();
+    configure_all(FULL_RATE_SUM * 13 / 16 / n_clients, 256);
+    load_all(201.0 / n_clients, 64, 1518);
+    $display("bench: 201 Gb/s offered over %0d clients, egress capacity %0.1f Gb/s",
+             n_clients, capacity_gbps(rate[0]) * n_clients);
+    #(6000.0);
+    $display("bench: measuring at %0.1f ns", now_ns());
+    measure_mbps(16000.0, -1, mbps);
+    $display("FIGURE client_mbps %0d", longint'(mbps));
+    finish_run();
+  endtask
+
+  // Count grants over a window and check that none is lost and that shares follow the weights
+  task automatic count_grants(int cycles, int cm_limit, int weight_register, output real per_kcycle, output int lost);
+    longint unsigned words;
+    real east_per_kcycle;
+    int unsigned granted_first;
+    int unsigned granted_last;
+    int granted;
+    int weight_sum = 0;
+    scoreboard.clear_frame_tally();
+    for (int g = 0; g < n_clients / 8; g++)
+      weight_sum += (weight_register >> (4 * g)) & 'hF;
+
+    // Two WORDS_GRANTED reads started exactly this many core cycles apart, at the same phase of
+    // reg_clk, are sampled the same number of cycles after their requests.
+    $display("bench: counting grants over %0d core cycles", cycles);
+    @(posedge reg_clk);
+    #(1.0);
+    fork
+      management.read(WORDS_GRANTED_ADDRESS, granted_first);
+      measure_grant_rate(cycles, words, east_per_kcycle);
+      begin
+        #(real'(cycles) * core_period);
+        management.read(WORDS_GRANTED_ADDRESS, granted_last);
+      end
+    join
+    granted = granted_last - granted_first;
+    per_kcycle = real'(granted) * 1000.0 / real'(cycles);
+    $display("bench: %0d grants and %0d east words in %0d cycles, %0d of %0d frames at Cm %0d",
+             granted, words, cycles, scoreboard.frames_at_cm[cm_limit], scoreboard.frames_seen, cm_limit);
+
+    // Shares follow the weights between groups and are equal inside a group
+    for (int g = 0; g < n_clients / 8; g++) begin
+      int weight = (weight_register >> (4 * g)) & 'hF;
+      real expected = real'(words) * real'(weight) / real'(weight_sum) / 8.0;
+      string shares = "";
+      for (int c = 8 * g; c < 8 * g + 8; c++)
+        shares = {shares, $sformatf(" %0d", window_words[c])};
+      $display("bench: group %0d weight %0d grants%s", g, weight, shares);
+      for (int c = 8 * g; c < 8 * g + 8; c++)
+        if (real'(window_words[c]) < expected * 0.95 - 4.0 || real'(window_words[c]) > expected * 1.05 + 4.0)
+          bench_fail($sformatf("client %0d got %0d grants of %0d, expected %0.1f from group %0d weight %0d of %0d",
+                               c, window_words[c], words, expected, g, weight, weight_sum));
+    end
+
+    lost = granted < cycles ? cycles - granted : 0;
+    if (words + 16 < longint'(cycles) || words > longint'(cycles) + 16)
+      bench_fail($sformatf("%0d words at the east port in %0d cycles with %0d grants", words, cycles, granted));
+    if (scoreboard.frames_at_cm[cm_limit] * 10 < scoreboard.frames_seen * 9)
+      bench_fail("clients were not backlogged at CM_MAX during the count");
+  endtask
+
+  task automatic test_capacity(bit equal_packets);
+    real equal_rate;
+    real weighted_rate;
+    int equal_lost;
+    int weighted_lost;
+    int cycles = 8000;
+    int cm_limit = 192;
+    int weight_register = 0;
+    start_block();
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, FULL_RATE_SUM * 9 / 8 / n_clients);
+      set_cm_limits(c, equal_packets ? cm_limit : 0, cm_limit);
+      queue_manager.min_length[c] = equal_packets ? 256 : 64;
+      queue_manager.max_length[c] = equal_packets ? 256 : 1518;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.enabled = 1;
+    $display("bench: every client backlogged, rates sum to 1.125 words per cycle, CM_MAX %0d, %s packets",
+             cm_limit, equal_packets ? "256-byte" : "64 to 1518 byte");
+    #(4000.0);
+    count_grants(cycles, cm_limit, 'h11111, equal_rate, equal_lost);
+    if (equal_packets) begin
+      $display("bench: in-phase grant rate %0d words per 1000 cycles", longint'($floor(equal_rate)));
+      if (equal_lost > 0)
+        bench_fail($sformatf("%0d grant cycles lost while every client is backlogged", equal_lost));
+      finish_run();
+      return;
+    end
+
+    // Unequal group weights need rates above the largest share
+    for (int g = 0; g < n_clients / 8; g++)
+      weight_register |= (g % 2 == 0 ? 3 - g / 2 : 1) << (4 * g);
+    management.write(GROUP_WEIGHTS_ADDRESS, weight_register);
+    for (int c = 0; c < n_clients; c++)
+      set_rate(c, FULL_RATE_SUM * 2 / n_clients);
+    $display("bench: GROUP_WEIGHTS 0x%05x, rates sum to 2 words per cycle", weight_register);
+    #(1000.0);
+    count_grants(cycles, cm_limit, weight_register, weighted_rate, weighted_lost);
+    $display("FIGURE core_words_per_kcycle %0d", longint'($floor(equal_rate < weighted_rate ? equal_rate : weighted_rate)));
+    if (equal_lost + weighted_lost > 0)
+      bench_fail($sformatf("%0d and %0d grant cycles lost while every client is backlogged, with equal and unequal weights",
+                           equal_lost, weighted_lost));
+    finish_run();
+  endtask
+
+  // A pulse shorter than the cycle is released where it falls, a longer one early in a cycle
+  task automatic core_reset_pulse(real width_ns, real phase);
+    @(posedge core_clk);
+    #(core_period * phase);
+    $display("bench: core_rst_n low for %0.1f ns at %0.1f ns", width_ns, now_ns());
+    core_rst_n = 0;
+    #(width_ns);
+    if (width_ns >= core_period) begin
+      @(posedge core_clk);
+      #(core_period * 0.2);
+    end
+    core_rst_n = 1;
+  endtask
+
+  task automatic test_reset_core();
+    int unsigned id;
+    real widths [2] = '{23.3, 0.6};
+    real phases [2] = '{0.37, 0.29};
+    start_block();
+    configure_all(FULL_RATE_SUM * 13 / 16 / n_clients, 384);
+    load_all(160.0 / n_clients, 64, 1518);
+    #(4000.0);
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      // Reset with a register read in flight
+      fork
+        begin
+          management.read(ID_ADDRESS, id);
+        end
+        begin
+          #(15.0);
+          core_reset_pulse(widths[pulse], phases[pulse]);
+          queue_manager.enabled = 0;
+          queue_manager.forced_client = 0;
+          $display("bench: uncredited word for client 0 in the first cycle after reset");
+          repeat (8) @(posedge core_clk);
+          queue_manager.forced_client = 1;
+          repeat (8) @(posedge core_clk);
+          queue_manager.forced_client = 2;
+          $display("bench: uncredited words for clients 1 and 2 in the ninth and seventeenth cycles");
+        end
+      join
+      drop_credit_slack = 1;
+      if (id != (ID_VALUE << 8 | n_clients))
+        bench_fail($sformatf("ID read across the core reset returns 0x%08x", id));
+      management.expect_read(ID_ADDRESS, ID_VALUE << 8 | n_clients, 32'hFFFF_FFFF, "ID after the core reset");
+      management.expect_read(client_address(3, RATE_OFFSET), 0, 32'hFFFF_FFFF, "RATE after the core reset");
+
+      // Resume with the quota that the block issues again
+      wait_ready();
+      $display("bench: block ready again at %0.1f ns", now_ns());
+      configure_all(FULL_RATE_SUM * 13 / 16 / n_clients, 384);
+      queue_manager.enabled = 1;
+      #(3000.0);
+    end
+    finish_run();
+  endtask
+
+  // Release between a falling and a rising edge, so that the first rising edge sees ready and the tick
+  task automatic odu_reset_pulse(real width_ns, real phase);
+    @(posedge odu_clk);
+    #(odu_period * phase);
+    $display("bench: odu_rst_n low for %0.1f ns at %0.1f ns", width_ns, now_ns());
+    odu_rst_n = 0;
+    #(width_ns);
+    if (odu_clk) begin
+      @(negedge odu_clk);
+      #(odu_period * 0.1);
+    end
+    odu_rst_n = 1;
+    framer.release_access();
+  endtask
+
+  task automatic test_reset_odu();
+    int unsigned value;
+    int start_rate;
+    int new_rate;
+    int step = 10;
+    int ramp_ticks = 20;
+    int ticks_certain;
+    int counted;
+    start_block();
+    configure_all(FULL_RATE_SUM * 13 / 16 / n_clients, 384);
+    load_all(160.0 / n_clients, 64, 1518);
+    scoreboard.loss_allowed = 1;
+    start_rate = rate[2];
+    new_rate = start_rate + ramp_ticks * step;
+    #(3000.0);
+
+    // Resize client 2 so that the ticks are seen
+    management.write(RESIZE_NEW_RATE_ADDRESS, new_rate);
+    management.write(RESIZE_STEP_ADDRESS, step);
+    management.write(RESIZE_CONTROL_ADDRESS, 32'h8000_0000 | 2);
+    framer.tick_spacing = 40;
+    framer.ticks_wanted = 5;
+    #(1000.0);
+
+    odu_reset_pulse(0.3, 0.55);
+    #(2500.0);
+    odu_reset_pulse(7.3, 0.77);
+    #(2500.0);
+    odu_reset_pulse(40.0, 0.13);
+    #(2500.0);
+
+    // The tick in the first cycle after a reset may meet the synchronizer still in reset
+    ticks_certain = framer.ticks_sent - framer.ticks_at_release;
+    management.read(RESIZE_RATE_ADDRESS, value);
+    counted = (int'(value[15:0]) - start_rate) / step;
+    $display("bench: RESIZE_RATE %0d after %0d ticks, %0d of them in the first cycle after a reset",
+             value[15:0], framer.ticks_sent, framer.ticks_at_release);
+    if ((int'(value[15:0]) - start_rate) % step != 0 || counted < ticks_certain
+        || counted > ticks_certain + int'(framer.ticks_at_release))
+      bench_fail($sformatf("RESIZE_RATE %0d does not match %0d ticks", value[15:0], framer.ticks_sent));
+
+    // Finish the ramp one tick at a time
+    while (counted < ramp_ticks) begin
+      management.expect_read(STATUS_ADDRESS, STATUS_RESIZE_ACTIVE, STATUS_RESIZE_ACTIVE, "STATUS during the resize");
+      framer.ticks_wanted = 1;
+      #(100.0);
+      counted++;
+    end
+    #(100.0);
+    management.expect_read(STATUS_ADDRESS, 0, STATUS_RESIZE_ACTIVE, "STATUS after the last tick");
+    management.expect_read(client_address(2, RATE_OFFSET), new_rate, 32'hFFFF, "RATE of client 2");
+    rate[2] = new_rate;
+    finish_run();
+  endtask
+
+  task automatic reg_reset_pulse(real width_ns, real phase);
+    @(posedge reg_clk);
+    #(reg_period * phase);
+    $display("bench: reg_rst_n low for %0.1f ns at %0.1f ns", width_ns, now_ns());
+    reg_rst_n = 0;
+    #(width_ns);
+    @(posedge reg_clk);
+    #(0.5);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic test_reset_reg();
+    bit polling = 1;
+    int unsigned polls = 0;
+    start_block();
+    configure_all(FULL_RATE_SUM * 13 / 16 / n_clients, 384);
+    load_all(160.0 / n_clients, 64, 1518);
+    #(3000.0);
+
+    // Keep reads in flight while the port is reset
+    fork
+      begin
+        while (polling) begin
+          int unsigned value;
+          bit done;
+          management.access(0, STATUS_ADDRESS, 0, value, done);
+          if (done && (value & STATUS_INIT_DONE) == 0)
+            bench_fail($sformatf("STATUS reads 0x%08x during traffic", value));
+          polls++;
+        end
+      end
+      begin
+        #(317.0);
+        reg_reset_pulse(35.0, 0.23);
+        #(400.0);
+        reg_reset_pulse(3.0, 0.61);
+        polling = 0;
+      end
+    join
+    $display("bench: %0d polls, %0d cut off by the resets", polls, management.aborted);
+
+    reg_reset_pulse(12.0, 0.5);
+    management.expect_read(ID_ADDRESS, ID_VALUE << 8 | n_clients, 32'hFFFF_FFFF, "ID in the first cycle after reset");
+    management.write(client_address(5, TARGET_FILL_OFFSET), 320);
+    management.expect_read(client_address(5, TARGET_FILL_OFFSET), 320, 32'hFFFF_FFFF, "TARGET_FILL of client 5");
+    management.expect_read(client_address(5, RATE_OFFSET), rate[5], 32'hFFFF_FFFF, "RATE of client 5 after the resets");
+
+    // Unnamed bits, read-only registers and unused addresses
+    $display("bench: checking unused addresses and bits");
+    management.write(IDLE_FRAMES_ADDRESS, 32'hFFFF_FFF2);
+    management.expect_read(IDLE_FRAMES_ADDRESS, 2, 32'hFFFF_FFFF, "IDLE_FRAMES after a write of 0xFFFFFFF2");
+    management.write(ID_ADDRESS, 0);
+    management.expect_read(ID_ADDRESS, ID_VALUE << 8 | n_clients, 32'hFFFF_FFFF, "ID after a write");
+    management.write('h0FFC, 32'hFFFF_FFFF);
+    management.expect_read('h0FFC, 0, 32'hFFFF_FFFF, "unused address 0x0FFC");
+    management.write(client_address(n_clients, RATE_OFFSET), 32'h1234);
+    management.expect_read(client_address(n_clients, RATE_OFFSET), 0, 32'hFFFF_FFFF, "RATE of a client above N_CLIENTS");
+    management.expect_read(client_address(5, RATE_OFFSET) + 2, rate[5], 32'hFFFF_FFFF, "RATE of client 5 with address bit 1 set");
+    #(2000.0);
+    finish_run();
+  endtask
+
+  // Ramp one client to a new rate with its load following, and hold its fill inside the bounds
+  task automatic run_resize(int client, int new_rate, int step, real margin);
+    int unsigned value;
+    int start_rate = rate[client];
+    int ticks = (new_rate > start_rate ? new_rate - start_rate : start_rate - new_rate) / step;
+    int ticks_before = framer.ticks_sent;
+    int fill_low = 256;
+    int fill_high = 768;
+    int fill_least = 65535;
+    int fill_most = 0;
+    int samples = 0;
+    int ticks_low;
+    int ticks_high;
+    int moved;
+    int trim_limit = 'h400;
+    management.write(RESIZE_NEW_RATE_ADDRESS, new_rate);
+    management.write(RESIZE_STEP_ADDRESS, step);
+    management.write(RESIZE_CONTROL_ADDRESS, 32'h8000_0000 | client);
+    management.expect_read(STATUS_ADDRESS, STATUS_RESIZE_ACTIVE, STATUS_RESIZE_ACTIVE, "STATUS at the start of the resize");
+    $display("bench: resizing client %0d from %0d to %0d in %0d ticks", client, start_rate, new_rate, ticks);
+    framer.tick_spacing = 30;
+    framer.ticks_wanted = ticks;
+
+    // Follow the ramp with the load and sample the fill
+    forever begin
+      int ramp;
+      ramp = start_rate + (new_rate > start_rate ? step : -step) * (int'(framer.ticks_sent) - ticks_before);
+      queue_manager.set_load(client, capacity_gbps(ramp) * margin, core_period);
+      management.read(client_address(client, FILL_OFFSET), value);
+      samples++;
+      if (int'(value[15:0]) < fill_least)
+        fill_least = value[15:0];
+      if (int'(value[15:0]) > fill_most)
+        fill_most = value[15:0];
+      if (int'(value[15:0]) < fill_low || int'(value[15:0]) > fill_high)
+        bench_fail($sformatf("client %0d: FILL %0d outside %0d to %0d during the resize", client, value[15:0], fill_low, fill_high));
+
+      // Ramp rate is linear in ticks, allowing two ticks still crossing into the core
+      ticks_low = int'(framer.ticks_sent) - ticks_before - 2;
+      management.read(RESIZE_RATE_ADDRESS, value);
+      ticks_high = int'(framer.ticks_sent) - ticks_before;
+      moved = new_rate > start_rate ? int'(value[15:0]) - start_rate : start_rate - int'(value[15:0]);
+      if (int'(value[15:0]) != new_rate && (moved % step != 0 || moved / step < ticks_low || moved / step > ticks_high))
+        bench_fail($sformatf("RESIZE_RATE %0d after %0d to %0d ticks of %0d from %0d", value[15:0],
+                             ticks_low + 2, ticks_high, step, start_rate));
+      management.read(PI_TRIM_ADDRESS, value);
+      if (int'(value) > trim_limit || int'(value) < -trim_limit)
+        bench_fail($sformatf("PI_TRIM %0d beyond PI_TRIM_LIMIT %0d", int'(value), trim_limit));
+      if (framer.ticks_wanted == 0) begin
+        management.read(STATUS_ADDRESS, value);
+        if ((value & STATUS_RESIZE_ACTIVE) == 0)
+          break;
+        if (samples > 2000)
+          bench_fail("the resize does not end after its last tick");
+      end
+    end
+    $display("bench: resize ended at %0.1f ns, %0d fill samples from %0d to %0d", now_ns(), samples, fill_least, fill_most);
+
+    management.expect_read(client_address(client, RATE_OFFSET), new_rate, 32'hFFFF, "RATE after the resize");
+    rate[client] = new_rate;
+    management.expect_read(RESIZE_RATE_ADDRESS, new_rate, 32'hFFFF, "RESIZE_RATE after the resize");
+    management.expect_read(PI_TRIM_ADDRESS, 0, 32'hFFFF_FFFF, "PI_TRIM after the resize");
+    management.read(PI_FILL_MIN_ADDRESS, value);
+    $display("bench: PI_FILL_MIN %0d", value[15:0]);
+    if (int'(value[15:0]) < fill_low || int'(value[15:0]) > fill_high)
+      bench_fail($sformatf("PI_FILL_MIN is %0d", value[15:0]));
+    management.read(PI_FILL_MAX_ADDRESS, value);
+    $display("bench: PI_FILL_MAX %0d", value[15:0]);
+    if (int'(value[15:0]) < fill_low || int'(value[15:0]) > fill_high)
+      bench_fail($sformatf("PI_FILL_MAX is %0d", value[15:0]));
+  endtask
+
+  task automatic test_resize();
+    int client = 4;
+    real margin = 0.92;
+    int other_rate;
+    start_block();
+    other_rate = (FULL_RATE_SUM * 3 / 4 - 2400) / (n_clients - 1);
+    for (int c = 0; c < n_clients; c++)
+      set_rate(c, c == client ? 1200 : other_rate);
+    management.write(client_address(client, TARGET_FILL_OFFSET), 512);
+    load_all(capacity_gbps(other_rate) * margin, 64, 1518);
+    queue_manager.set_load(client, capacity_gbps(1200) * margin, core_period);
+    #(3000.0);
+
+    run_resize(client, 2400, 12, margin);
+    #(500.0);
+    run_resize(client, 1800, 20, margin);
+    #(1000.0);
+    finish_run();
+  endtask
+
+  task automatic test_malformed();
+    int client_rate;
+    start_block();
+    client_rate = FULL_RATE_SUM * 9 / 16 / n_clients;
+    configure_all(client_rate, 384);
+    load_all(capacity_gbps(client_rate) * 0.8, 64, 600);
+    for (int c = 1; c < n_clients; c += 5)
+      queue_manager.malformed_permille[c] = 250;
+    queue_manager.range_drop_permille = 2;
+    framer.ready_permille = 850;
+    $display("bench: missing starts and ends on every fifth client, egr_ready 85%%");
+    #(8000.0);
+    for (int c = 0; c < n_clients; c++)
+      queue_manager.malformed_permille[c] = 0;
+    $display("bench: %0d void words, %0d out-of-range words so far", ingress.void_count, ingress.drop_range_count);
+    if (ingress.void_count == 0 || ingress.drop_range_count == 0)
+      bench_fail("no malformed traffic was sent");
+    #(2000.0);
+    finish_run();
+  endtask
+
+  task automatic test_short_packets();
+    int active_clients;
+    int cm = 243;
+    start_block();
+    active_clients = n_clients / 2;
+    for (int c = 0; c < active_clients; c++) begin
+      set_rate(c, FULL_RATE_SUM / 2 / active_clients);
+      set_cm_limits(c, cm, cm);
+      queue_manager.min_length[c] = 65;
+      queue_manager.alternate_length[c] = 75;
+      queue_manager.max_length[c] = 75;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.enabled = 1;
+    $display("bench: 65 and 75 byte packets on %0d backlogged clients at Cm %0d", active_clients, cm);
+    #(2000.0);
+    scoreboard.clear_frame_tally();
+    #(6000.0);
+    $display("bench: %0d of %0d frames at Cm %0d, %0d fill bytes", scoreboard.frames_at_cm[cm], scoreboard.frames_seen,
+             cm, scoreboard.fill_bytes_seen);
+    if (scoreboard.frames_at_cm[cm] * 10 < scoreboard.frames_seen * 9)
+      bench_fail("clients were not held at Cm 243");
+    finish_run();
+  endtask
+
+  task automatic test_load_step();
+    int client = 7;
+    int client_rate;
+    real offered;
+    real mbps;
+    real frame_ns;
+    start_block();
+    client_rate = FULL_RATE_SUM * 13 / 16 / n_clients;
+    configure_all(client_rate, 256);
+    frame_ns = 8.0 * 65536.0 / real'(client_rate) * core_period;
+
+    // Move one cell of quota from client 0 to client 1 while both are idle
+    management.write(client_address(0, QUOTA_OFFSET), quota[0] - 1);
+    quota[0]--;
+    queue_manager.quota[0] = quota[0];
+    quota[1]++;
+    queue_manager.quota[1] = quota[1];
+    management.write(client_address(1, QUOTA_OFFSET), quota[1]);
+    management.expect_read(client_address(0, QUOTA_OFFSET), quota[0], 32'hFFFF_FFFF, "QUOTA of client 0");
+    #(2000.0);
+    if (queue_manager.credits[1] != quota[1])
+      bench_fail($sformatf("client 1 holds %0d credits after its QUOTA was raised to %0d", queue_manager.credits[1], quota[1]));
+
+    // Idle to full load
+    load_all(201.0 / n_clients, 64, 1518);
+    queue_manager.set_load(client, capacity_gbps(client_rate) * 0.3, core_period);
+    offered = (201.0 / n_clients * (n_clients - 1) + capacity_gbps(client_rate) * 0.3) * 1000.0;
+    $display("bench: full load from idle at %0.1f ns, frame %0.1f ns", now_ns(), frame_ns);
+    #(6.0 * frame_ns);
+    measure_mbps(3000.0, -1, mbps);
+    $display("bench: %0d Mb/s delivered six frames after the start, %0d offered", longint'(mbps), longint'(offered));
+    if (mbps < offered * 0.97)
+      bench_fail("delivered rate does not follow the load");
+
+    // Step one client from 30% to 90%
+    queue_manager.set_load(client, capacity_gbps(client_rate) * 0.9, core_period);
+    offered = capacity_gbps(client_rate) * 0.9 * 1000.0;
+    $display("bench: client %0d steps from 30%% to 90%% at %0.1f ns", client, now_ns());
+    #(5.0 * frame_ns);
+    measure_mbps(3000.0, client, mbps);
+    $display("bench: client %0d delivers %0d Mb/s of %0d offered", client, longint'(mbps), longint'(offered));
+    if (mbps < offered * 0.95)
+      bench_fail("delivered rate of the stepped client does not follow the load");
+
+    // Fall back and go quiet
+    queue_manager.set_load(client, capacity_gbps(client_rate) * 0.3, core_period);
+    #(2000.0);
+    queue_manager.packet_limit[client] = 0;
+    while (queue_manager.packet_remaining[client] != 0)
+      #(10.0);
+    $display("bench: client %0d quiet at %0.1f ns", client, now_ns());
+    wait_delivered(client, 12.0 * frame_ns, "of its last packet");
+    finish_run();
+  endtask
+
+  task automatic test_near_empty();
+    int client_rate;
+    int first_sparse;
+    start_block();
+    client_rate = FULL_RATE_SUM * 13 / 16 / n_clients;
+    first_sparse = n_clients - 4;
+    configure_all(client_rate, 384);
+    for (int c = first_sparse; c < n_clients; c++)
+      management.write(client_address(c, TARGET_FILL_OFFSET), 0);
+    load_all(capacity_gbps(client_rate) * 0.93, 64, 1518);
+    for (int c = first_sparse; c < n_clients; c++) begin
+      queue_manager.set_load(c, 0.8, core_period);
+      queue_manager.min_length[c] = 64;
+      queue_manager.max_length[c] = 200;
+    end
+    $display("bench: clients %0d and up run near empty with TARGET_FILL 0", first_sparse);
+    #(4000.0);
+
+    // Bursts that end inside a cell, then silence
+    for (int burst = 0; burst < 2; burst++) begin
+      real frame_ns = 8.0 * 65536.0 / real'(client_rate) * core_period;
+      for (int c = first_sparse; c < n_clients; c++) begin
+        queue_manager.set_load(c, 4.0, core_period);
+        queue_manager.packet_limit[c] = 3;
+      end
+      for (int c = first_sparse; c < n_clients; c++)
+        while (queue_manager.packet_remaining[c] != 0 || queue_manager.packet_limit[c] != 0)
+          #(10.0);
+      $display("bench: burst %0d sent, words in open cells:%s", burst, open_cells(first_sparse));
+      for (int c = first_sparse; c < n_clients; c++)
+        wait_delivered(c, 12.0 * frame_ns, "of the last packet before silence");
+      $display("bench: burst %0d delivered at %0.1f ns", burst, now_ns());
+      for (int c = first_sparse; c < n_clients; c++) begin
+        queue_manager.set_load(c, 0.8, core_period);
+        queue_manager.packet_limit[c] = -1;
+      end
+      #(1500.0);
+    end
+    finish_run();
+  endtask
+
+  task automatic test_backpressure();
+    int client_rate;
+    start_block();
+    client_rate = FULL_RATE_SUM * 13 / 16 / n_clients;
+    configure_all(client_rate, 384);
+    for (int c = 0; c < n_clients; c += 2)
+      management.write(client_address(c, BURST_OFFSET), 8);
+    management.write(IDLE_FRAMES_ADDRESS, 1);
+    load_all(capacity_gbps(client_rate) * 0.45, 64, 1518);
+    $display("bench: egr_ready high for 40%% of cycles, BURST 8 on even clients, IDLE_FRAMES 1");
+    framer.ready_permille = 400;
+    #(4000.0);
+
+    // Fill the FIFO with egr_ready held low
+    $display("bench: egr_ready low for 400 cycles at %0.1f ns", now_ns());
+    framer.ready_permille = 0;
+    #(400.0 * odu_period);
+    framer.ready_permille = 400;
+    #(4000.0);
+    finish_run();
+  endtask
+
+  function automatic string open_cells(int first);
+    string text = "";
+    for (int c = first; c < n_clients; c++)
+      text = {text, $sformatf(" %0d", queue_manager.words_sent[c] % CELL_WORDS)};
+    return text;
+  endfunction
+
+  // Run selection and watchdog
+  initial begin
+    string message;
+    real watchdog_ns;
+    watchdog_ns = 120000.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    if (test_name == "capacity" || test_name == "in_phase")
+      odu_period = 0.9;
+
+    ingress = new(MAX_CLIENTS);
+    scoreboard = new(ingress);
+    framer.monitor_on = 1;
+    message = gmp_self_check();
+    if (message != "")
+      bench_fail(message);
+
+    fork
+      begin
+        #(watchdog_ns);
+        bench_fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "capacity": test_capacity(0);
+      "in_phase": test_capacity(1);
+      "reset_core": test_reset_core();
+      "reset_odu": test_reset_odu();
+      "reset_reg": test_reset_reg();
+      "resize": test_resize();
+      "malformed": test_malformed();
+      "short_packets": test_short_packets();
+      "load_step": test_load_step();
+      "near_empty": test_near_empty();
+      "backpressure": test_backpressure();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
