@@ -1,0 +1,74 @@
+# Synthesis
+source flow/settings.tcl
+
+set n_clients $::env(N_CLIENTS)
+set rtl_files $::env(RTL_FILES)
+set netlist $build_dir/1_synth.v
+puts "synth: $design_top, N_CLIENTS=$n_clients, [llength $rtl_files] source files"
+
+# Read kit cells and macros as black boxes
+set slow_logic [cell_liberty SS $synth_flavours]
+foreach lib [concat $slow_logic [cell_liberty SS SLVT] [macro_liberty]] {
+  yosys read_liberty -lib -overwrite $lib
+}
+
+# Elaborate
+set parameter_args {}
+if {$n_clients ne ""} {
+  set parameter_args [list -G N_CLIENTS=$n_clients]
+}
+yosys read_slang --threads $thread_count --top $design_top {*}$parameter_args {*}$rtl_files
+yosys hierarchy -check -top $design_top
+
+# Drop assertions, which the bench checks and the netlist must not carry
+yosys chformal -remove
+
+# Generic synthesis, flat
+yosys synth -top $design_top -flatten -booth -noabc
+yosys opt_clean -purge
+
+# Name flops after their outputs so that sign-off can match registers by name
+yosys splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Map flops to LVT cells that have a scan twin
+set flop_liberty [lindex [cell_liberty SS $flop_flavour] end]
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+yosys dfflibmap -liberty $flop_liberty {*}$dont_use_args
+yosys opt -purge
+
+# Write the ABC constraints
+set constraint_file $build_dir/abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell $abc_driver"
+puts $handle "set_load $abc_load_ff"
+close $handle
+
+# Map logic for delay at the clock period
+set liberty_args {}
+foreach lib $slow_logic {
+  lappend liberty_args -liberty $lib
+}
+yosys abc -D $clock_period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+yosys opt_clean -purge
+
+# Tie constants and buffer port feedthroughs
+yosys setundef -zero
+yosys hilomap -singleton -hicell {*}[lrange $tie_cells 0 1] -locell {*}[lrange $tie_cells 2 3]
+yosys splitnets
+yosys opt_clean -purge
+yosys insbuf -buf {*}$buffer_cell
+yosys check -assert
+
+# Report and write
+file mkdir $report_dir
+set stat_args {}
+foreach lib [concat $slow_logic [cell_liberty SS SLVT] [macro_liberty]] {
+  lappend stat_args -liberty $lib
+}
+yosys tee -o $report_dir/synth_stat.txt stat {*}$stat_args
+yosys write_verilog -noattr -noexpr -nohex -nodec $netlist
+puts "synth: wrote $netlist"

@@ -1,0 +1,255 @@
+# Floorplan and scan check
+set failures 0
+proc result {ok what} {
+  puts [format "check_floorplan: %s %s" [expr {$ok ? "ok  " : "FAIL"}] $what]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# Return the flop whose SI the net reaches, through buffers that repair added, or the output port it reaches
+proc scan_successor {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list $inst ""]
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_nets [$output getNet]
+            }
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match "$::scan_out_port*" [$bterm getName]]} {
+          return [list "" [$bterm getName]]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return {"" ""}
+}
+
+# Run every check at the top level, where the settings and their procedures live
+set status [catch {
+  source flow/settings.tcl
+  set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/5_place.odb"}]
+  puts "check_floorplan: reading $database"
+  if {![file exists $database]} {
+    error "$database does not exist"
+  }
+  read_db $database
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set die_width [expr {[$die dx] / $dbu}]
+  set die_height [expr {[$die dy] / $dbu}]
+
+  # Outline and utilization
+  set aspect [expr {$die_width / $die_height}]
+  result [expr {$aspect >= 1.59 && $aspect <= 1.61}] [format "die %.3f x %.3f um, aspect %.4f" $die_width $die_height $aspect]
+  set used 0.0
+  set macros {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+      lappend macros $inst
+      set used [expr {$used + $area}]
+    } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      lappend cells $inst
+      set used [expr {$used + $area}]
+    }
+  }
+  set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
+  lassign $placed_utilization_range low high
+  result [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f%% (cells, taps, buffers and macros over the core; %.0f to %.0f%% allowed)" \
+      [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+
+  # Macros: count, fixed, inside the core, pins facing a channel
+  result [expr {[llength $macros] == 17}] "[llength $macros] macros"
+  set boxes {}
+  foreach macro $macros {
+    lappend boxes [$macro getBBox]
+  }
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set name [$macro getName]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] - 0.05 * $dbu &&
+                      [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax] + 0.05 * $dbu}]
+    result [expr {[$macro getPlacementStatus] in {FIRM LOCKED} && $inside}] "$name fixed inside the core"
+
+    # Find the pin edge from the signal pin shapes
+    set pin_x 0.0
+    set pin_count 0
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+      incr pin_count
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {$pin_x / $pin_count > $centre} {
+      set edge [$box xMax]
+      set face [list $edge [$box yMin] [expr {$edge + ($channel_width - 1.0) * $dbu}] [$box yMax]]
+    } else {
+      set edge [$box xMin]
+      set face [list [expr {$edge - ($channel_width - 1.0) * $dbu}] [$box yMin] $edge [$box yMax]]
+    }
+    lassign $face x0 y0 x1 y1
+    set clear [expr {$x0 >= [$core xMin] && $x1 <= [$core xMax]}]
+    foreach other $boxes {
+      if {[$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0} {
+        set clear 0
+      }
+    }
+    result $clear "$name ([$macro getOrient]) has its pins facing an open channel"
+  }
+
+  # Keep-outs: halos around macros and the soft blockages at channel mouths
+  set halo [expr {($macro_halo - 0.01) * $dbu}]
+  set intruders 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach other $boxes {
+      if {[$box xMin] < [$other xMax] + $halo && [$box xMax] > [$other xMin] - $halo &&
+          [$box yMin] < [$other yMax] + $halo && [$box yMax] > [$other yMin] - $halo} {
+        incr intruders
+      }
+    }
+  }
+  result [expr {$intruders == 0}] "$intruders standard cells inside a macro halo of $macro_halo um"
+  set soft 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      incr soft
+    }
+  }
+  result [expr {$soft >= 7}] "$soft soft blockages at channel mouths"
+
+  # Pin sides
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set side ""
+    dict for {edge patterns} $pin_sides {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set side $edge
+        }
+      }
+    }
+    set box [$bterm getBBox]
+    switch $side {
+      west  { set ok [expr {[$box xMin] == [$die xMin]}] }
+      east  { set ok [expr {[$box xMax] == [$die xMax]}] }
+      north { set ok [expr {[$box yMax] == [$die yMax]}] }
+      south { set ok [expr {[$box yMin] == [$die yMin]}] }
+      default { set ok 0 }
+    }
+    if {$name eq "core_clk"} {
+      set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / $dbu}]
+      set ok [expr {$ok && $offset <= $core_clock_window / 2}]
+    }
+    if {!$ok} {
+      lappend wrong $name
+    }
+  }
+  result [expr {[llength $wrong] == 0}] "[llength $wrong] ports off their side [lrange $wrong 0 5]"
+
+  # Scan chains: count, length, one domain each, every scan flop in exactly one chain
+  set scan_flops 0
+  foreach inst $cells {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set seen {}
+  set chains 0
+  for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set port [$block findBTerm "$scan_in_port\[$index\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set domains {}
+    set ends_on_port 0
+    while {$net ne "NULL" && $length <= $scan_chain_max_length + 1} {
+      lassign [scan_successor $net] next port
+      if {$next eq ""} {
+        set ends_on_port [expr {$port eq "$scan_out_port\[$index\]"}]
+        break
+      }
+      if {[dict exists $seen $next]} {
+        break
+      }
+      dict set seen $next 1
+      lappend domains [clock_domain [$next findITerm CLK]]
+      incr length
+      set net [[$next findITerm QN] getNet]
+    }
+    set domains [lsort -unique $domains]
+    set ok [expr {$ends_on_port && $length > 0 && $length <= $scan_chain_max_length && [llength $domains] == 1}]
+    if {$ok} {
+      incr chains
+    }
+    result $ok "chain $index: $length flops, domain $domains, ends on $scan_out_port\[$index\]: $ends_on_port"
+  }
+  result [expr {$chains == $scan_chain_count}] "$chains of $scan_chain_count chains complete"
+  result [expr {[dict size $seen] == $scan_flops}] "[dict size $seen] of $scan_flops scan flops stitched"
+
+  # Layers: signals and pins on M1 to M7, supply straps only on the grid layers with M8 and M9 on top
+  set signal_top [lindex $signal_layers 1]
+  set signal_level [[[$block getTech] findLayer $signal_top] getRoutingLevel]
+  result [expr {$signal_top eq "M7" && [lindex $power_layers 0] eq "M8" && [lindex $power_layers 1] eq "M9"}] \
+    "flow settings: signals up to $signal_top, power on $power_layers"
+  set high_pins 0
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $signal_level} {
+          incr high_pins
+        }
+      }
+    }
+  }
+  result [expr {$high_pins == 0}] "$high_pins pin shapes above $signal_top"
+  set supply_layers {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && max([$box getDX], [$box getDY]) > 2.0 * $dbu} {
+          dict set supply_layers [[$box getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  set layers [lsort [dict keys $supply_layers]]
+  result [expr {"M8" in $layers && "M9" in $layers && [llength [lsearch -all -inline -not -regexp $layers {^M[125]$|^M[89]$}]] == 0}] \
+    "supply straps on $layers"
+} message]
+
+if {$status} {
+  puts "check_floorplan: FAIL could not run: $message"
+  exit 1
+}
+if {$failures > 0} {
+  puts "check_floorplan: FAIL, $failures problems"
+  exit 1
+}
+puts "check_floorplan: PASS"
+exit 0

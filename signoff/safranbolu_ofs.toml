@@ -1,0 +1,583 @@
+# SAFRANBOLU-OFS sign-off configuration, following the implementation
+include = "signoff/safranbolu_ofs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/safranbolu_ofs/1_synth.v"
+odb = "build/safranbolu_ofs/final.odb"
+gds = "build/safranbolu_ofs/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit ships no usable models for these macros, so the project's own are named.
+[[macro]]
+name = "fakeram_256x128"
+model = ["memory/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["memory/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["memory/fakeregfile_64x64.v"]
+
+# In shift the tester drives and strobes the functional ports against scan_clk
+# with the scan budget.
+[[timing.port]]
+name = "ing_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# In func the scan ports keep the shift budget, so that every port has a delay.
+[[timing.port]]
+name = "dft_si*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "dft_so*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { dft_se = 0 }
+ports = ["dft_si*", "dft_so*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after global placement"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "odu_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the two-stage synchronizers in ofs_clock_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "odu_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass their synchronizers and are held released while shifting"
+
+# Egress FIFO pointers and flush handshake, core_clk and odu_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.write_gray*", "u_egress_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.write_flush*", "u_egress_fifo.read_reset_pending*", "u_egress_fifo.write_flush_seen*"]
+reason = "flush handshake levels"
+
+# Ramp tick, odu_clk to core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tick_sync.tick_toggle*"]
+reason = "the tick is carried as a toggle and edge-detected in the core domain"
+
+# Register port request and acknowledge, reg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_level*", "u_cfg_port.ack_level*"]
+reason = "four-phase handshake levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.address_input*", "u_cfg_port.wdata_input*"]
+reason = "address and write data are held until the synchronized request has been taken"
+
+# Bumps on a 50 um pitch for each rail, VDD and VSS offset by 25 um in both axes. Each bump
+# feeds its M9 strap at nine points across its 16 um width. Written by the pdn stage.
+[power]
+sources.VDD = [
+  ["M9", 25.000, 17.000],
+  ["M9", 25.000, 19.000],
+  ["M9", 25.000, 21.000],
+  ["M9", 25.000, 23.000],
+  ["M9", 25.000, 25.000],
+  ["M9", 25.000, 27.000],
+  ["M9", 25.000, 29.000],
+  ["M9", 25.000, 31.000],
+  ["M9", 25.000, 33.000],
+  ["M9", 25.000, 67.000],
+  ["M9", 25.000, 69.000],
+  ["M9", 25.000, 71.000],
+  ["M9", 25.000, 73.000],
+  ["M9", 25.000, 75.000],
+  ["M9", 25.000, 77.000],
+  ["M9", 25.000, 79.000],
+  ["M9", 25.000, 81.000],
+  ["M9", 25.000, 83.000],
+  ["M9", 25.000, 117.000],
+  ["M9", 25.000, 119.000],
+  ["M9", 25.000, 121.000],
+  ["M9", 25.000, 123.000],
+  ["M9", 25.000, 125.000],
+  ["M9", 25.000, 127.000],
+  ["M9", 25.000, 129.000],
+  ["M9", 25.000, 131.000],
+  ["M9", 25.000, 133.000],
+  ["M9", 25.000, 167.000],
+  ["M9", 25.000, 169.000],
+  ["M9", 25.000, 171.000],
+  ["M9", 25.000, 173.000],
+  ["M9", 25.000, 175.000],
+  ["M9", 25.000, 177.000],
+  ["M9", 25.000, 179.000],
+  ["M9", 25.000, 181.000],
+  ["M9", 25.000, 183.000],
+  ["M9", 75.000, 17.000],
+  ["M9", 75.000, 19.000],
+  ["M9", 75.000, 21.000],
+  ["M9", 75.000, 23.000],
+  ["M9", 75.000, 25.000],
+  ["M9", 75.000, 27.000],
+  ["M9", 75.000, 29.000],
+  ["M9", 75.000, 31.000],
+  ["M9", 75.000, 33.000],
+  ["M9", 75.000, 67.000],
+  ["M9", 75.000, 69.000],
+  ["M9", 75.000, 71.000],
+  ["M9", 75.000, 73.000],
+  ["M9", 75.000, 75.000],
+  ["M9", 75.000, 77.000],
+  ["M9", 75.000, 79.000],
+  ["M9", 75.000, 81.000],
+  ["M9", 75.000, 83.000],
+  ["M9", 75.000, 117.000],
+  ["M9", 75.000, 119.000],
+  ["M9", 75.000, 121.000],
+  ["M9", 75.000, 123.000],
+  ["M9", 75.000, 125.000],
+  ["M9", 75.000, 127.000],
+  ["M9", 75.000, 129.000],
+  ["M9", 75.000, 131.000],
+  ["M9", 75.000, 133.000],
+  ["M9", 75.000, 167.000],
+  ["M9", 75.000, 169.000],
+  ["M9", 75.000, 171.000],
+  ["M9", 75.000, 173.000],
+  ["M9", 75.000, 175.000],
+  ["M9", 75.000, 177.000],
+  ["M9", 75.000, 179.000],
+  ["M9", 75.000, 181.000],
+  ["M9", 75.000, 183.000],
+  ["M9", 125.000, 17.000],
+  ["M9", 125.000, 19.000],
+  ["M9", 125.000, 21.000],
+  ["M9", 125.000, 23.000],
+  ["M9", 125.000, 25.000],
+  ["M9", 125.000, 27.000],
+  ["M9", 125.000, 29.000],
+  ["M9", 125.000, 31.000],
+  ["M9", 125.000, 33.000],
+  ["M9", 125.000, 67.000],
+  ["M9", 125.000, 69.000],
+  ["M9", 125.000, 71.000],
+  ["M9", 125.000, 73.000],
+  ["M9", 125.000, 75.000],
+  ["M9", 125.000, 77.000],
+  ["M9", 125.000, 79.000],
+  ["M9", 125.000, 81.000],
+  ["M9", 125.000, 83.000],
+  ["M9", 125.000, 117.000],
+  ["M9", 125.000, 119.000],
+  ["M9", 125.000, 121.000],
+  ["M9", 125.000, 123.000],
+  ["M9", 125.000, 125.000],
+  ["M9", 125.000, 127.000],
+  ["M9", 125.000, 129.000],
+  ["M9", 125.000, 131.000],
+  ["M9", 125.000, 133.000],
+  ["M9", 125.000, 167.000],
+  ["M9", 125.000, 169.000],
+  ["M9", 125.000, 171.000],
+  ["M9", 125.000, 173.000],
+  ["M9", 125.000, 175.000],
+  ["M9", 125.000, 177.000],
+  ["M9", 125.000, 179.000],
+  ["M9", 125.000, 181.000],
+  ["M9", 125.000, 183.000],
+  ["M9", 175.000, 17.000],
+  ["M9", 175.000, 19.000],
+  ["M9", 175.000, 21.000],
+  ["M9", 175.000, 23.000],
+  ["M9", 175.000, 25.000],
+  ["M9", 175.000, 27.000],
+  ["M9", 175.000, 29.000],
+  ["M9", 175.000, 31.000],
+  ["M9", 175.000, 33.000],
+  ["M9", 175.000, 67.000],
+  ["M9", 175.000, 69.000],
+  ["M9", 175.000, 71.000],
+  ["M9", 175.000, 73.000],
+  ["M9", 175.000, 75.000],
+  ["M9", 175.000, 77.000],
+  ["M9", 175.000, 79.000],
+  ["M9", 175.000, 81.000],
+  ["M9", 175.000, 83.000],
+  ["M9", 175.000, 117.000],
+  ["M9", 175.000, 119.000],
+  ["M9", 175.000, 121.000],
+  ["M9", 175.000, 123.000],
+  ["M9", 175.000, 125.000],
+  ["M9", 175.000, 127.000],
+  ["M9", 175.000, 129.000],
+  ["M9", 175.000, 131.000],
+  ["M9", 175.000, 133.000],
+  ["M9", 175.000, 167.000],
+  ["M9", 175.000, 169.000],
+  ["M9", 175.000, 171.000],
+  ["M9", 175.000, 173.000],
+  ["M9", 175.000, 175.000],
+  ["M9", 175.000, 177.000],
+  ["M9", 175.000, 179.000],
+  ["M9", 175.000, 181.000],
+  ["M9", 175.000, 183.000],
+  ["M9", 225.000, 17.000],
+  ["M9", 225.000, 19.000],
+  ["M9", 225.000, 21.000],
+  ["M9", 225.000, 23.000],
+  ["M9", 225.000, 25.000],
+  ["M9", 225.000, 27.000],
+  ["M9", 225.000, 29.000],
+  ["M9", 225.000, 31.000],
+  ["M9", 225.000, 33.000],
+  ["M9", 225.000, 67.000],
+  ["M9", 225.000, 69.000],
+  ["M9", 225.000, 71.000],
+  ["M9", 225.000, 73.000],
+  ["M9", 225.000, 75.000],
+  ["M9", 225.000, 77.000],
+  ["M9", 225.000, 79.000],
+  ["M9", 225.000, 81.000],
+  ["M9", 225.000, 83.000],
+  ["M9", 225.000, 117.000],
+  ["M9", 225.000, 119.000],
+  ["M9", 225.000, 121.000],
+  ["M9", 225.000, 123.000],
+  ["M9", 225.000, 125.000],
+  ["M9", 225.000, 127.000],
+  ["M9", 225.000, 129.000],
+  ["M9", 225.000, 131.000],
+  ["M9", 225.000, 133.000],
+  ["M9", 225.000, 167.000],
+  ["M9", 225.000, 169.000],
+  ["M9", 225.000, 171.000],
+  ["M9", 225.000, 173.000],
+  ["M9", 225.000, 175.000],
+  ["M9", 225.000, 177.000],
+  ["M9", 225.000, 179.000],
+  ["M9", 225.000, 181.000],
+  ["M9", 225.000, 183.000],
+  ["M9", 275.000, 17.000],
+  ["M9", 275.000, 19.000],
+  ["M9", 275.000, 21.000],
+  ["M9", 275.000, 23.000],
+  ["M9", 275.000, 25.000],
+  ["M9", 275.000, 27.000],
+  ["M9", 275.000, 29.000],
+  ["M9", 275.000, 31.000],
+  ["M9", 275.000, 33.000],
+  ["M9", 275.000, 67.000],
+  ["M9", 275.000, 69.000],
+  ["M9", 275.000, 71.000],
+  ["M9", 275.000, 73.000],
+  ["M9", 275.000, 75.000],
+  ["M9", 275.000, 77.000],
+  ["M9", 275.000, 79.000],
+  ["M9", 275.000, 81.000],
+  ["M9", 275.000, 83.000],
+  ["M9", 275.000, 117.000],
+  ["M9", 275.000, 119.000],
+  ["M9", 275.000, 121.000],
+  ["M9", 275.000, 123.000],
+  ["M9", 275.000, 125.000],
+  ["M9", 275.000, 127.000],
+  ["M9", 275.000, 129.000],
+  ["M9", 275.000, 131.000],
+  ["M9", 275.000, 133.000],
+  ["M9", 275.000, 167.000],
+  ["M9", 275.000, 169.000],
+  ["M9", 275.000, 171.000],
+  ["M9", 275.000, 173.000],
+  ["M9", 275.000, 175.000],
+  ["M9", 275.000, 177.000],
+  ["M9", 275.000, 179.000],
+  ["M9", 275.000, 181.000],
+  ["M9", 275.000, 183.000],
+  ["M9", 325.000, 17.000],
+  ["M9", 325.000, 19.000],
+  ["M9", 325.000, 21.000],
+  ["M9", 325.000, 23.000],
+  ["M9", 325.000, 25.000],
+  ["M9", 325.000, 27.000],
+  ["M9", 325.000, 29.000],
+  ["M9", 325.000, 31.000],
+  ["M9", 325.000, 33.000],
+  ["M9", 325.000, 67.000],
+  ["M9", 325.000, 69.000],
+  ["M9", 325.000, 71.000],
+  ["M9", 325.000, 73.000],
+  ["M9", 325.000, 75.000],
+  ["M9", 325.000, 77.000],
+  ["M9", 325.000, 79.000],
+  ["M9", 325.000, 81.000],
+  ["M9", 325.000, 83.000],
+  ["M9", 325.000, 117.000],
+  ["M9", 325.000, 119.000],
+  ["M9", 325.000, 121.000],
+  ["M9", 325.000, 123.000],
+  ["M9", 325.000, 125.000],
+  ["M9", 325.000, 127.000],
+  ["M9", 325.000, 129.000],
+  ["M9", 325.000, 131.000],
+  ["M9", 325.000, 133.000],
+  ["M9", 325.000, 167.000],
+  ["M9", 325.000, 169.000],
+  ["M9", 325.000, 171.000],
+  ["M9", 325.000, 173.000],
+  ["M9", 325.000, 175.000],
+  ["M9", 325.000, 177.000],
+  ["M9", 325.000, 179.000],
+  ["M9", 325.000, 181.000],
+  ["M9", 325.000, 183.000]
+]
+sources.VSS = [
+  ["M9", 50.000, 42.000],
+  ["M9", 50.000, 44.000],
+  ["M9", 50.000, 46.000],
+  ["M9", 50.000, 48.000],
+  ["M9", 50.000, 50.000],
+  ["M9", 50.000, 52.000],
+  ["M9", 50.000, 54.000],
+  ["M9", 50.000, 56.000],
+  ["M9", 50.000, 58.000],
+  ["M9", 50.000, 92.000],
+  ["M9", 50.000, 94.000],
+  ["M9", 50.000, 96.000],
+  ["M9", 50.000, 98.000],
+  ["M9", 50.000, 100.000],
+  ["M9", 50.000, 102.000],
+  ["M9", 50.000, 104.000],
+  ["M9", 50.000, 106.000],
+  ["M9", 50.000, 108.000],
+  ["M9", 50.000, 142.000],
+  ["M9", 50.000, 144.000],
+  ["M9", 50.000, 146.000],
+  ["M9", 50.000, 148.000],
+  ["M9", 50.000, 150.000],
+  ["M9", 50.000, 152.000],
+  ["M9", 50.000, 154.000],
+  ["M9", 50.000, 156.000],
+  ["M9", 50.000, 158.000],
+  ["M9", 50.000, 192.000],
+  ["M9", 50.000, 194.000],
+  ["M9", 50.000, 196.000],
+  ["M9", 50.000, 198.000],
+  ["M9", 50.000, 200.000],
+  ["M9", 50.000, 202.000],
+  ["M9", 50.000, 204.000],
+  ["M9", 50.000, 206.000],
+  ["M9", 50.000, 208.000],
+  ["M9", 100.000, 42.000],
+  ["M9", 100.000, 44.000],
+  ["M9", 100.000, 46.000],
+  ["M9", 100.000, 48.000],
+  ["M9", 100.000, 50.000],
+  ["M9", 100.000, 52.000],
+  ["M9", 100.000, 54.000],
+  ["M9", 100.000, 56.000],
+  ["M9", 100.000, 58.000],
+  ["M9", 100.000, 92.000],
+  ["M9", 100.000, 94.000],
+  ["M9", 100.000, 96.000],
+  ["M9", 100.000, 98.000],
+  ["M9", 100.000, 100.000],
+  ["M9", 100.000, 102.000],
+  ["M9", 100.000, 104.000],
+  ["M9", 100.000, 106.000],
+  ["M9", 100.000, 108.000],
+  ["M9", 100.000, 142.000],
+  ["M9", 100.000, 144.000],
+  ["M9", 100.000, 146.000],
+  ["M9", 100.000, 148.000],
+  ["M9", 100.000, 150.000],
+  ["M9", 100.000, 152.000],
+  ["M9", 100.000, 154.000],
+  ["M9", 100.000, 156.000],
+  ["M9", 100.000, 158.000],
+  ["M9", 100.000, 192.000],
+  ["M9", 100.000, 194.000],
+  ["M9", 100.000, 196.000],
+  ["M9", 100.000, 198.000],
+  ["M9", 100.000, 200.000],
+  ["M9", 100.000, 202.000],
+  ["M9", 100.000, 204.000],
+  ["M9", 100.000, 206.000],
+  ["M9", 100.000, 208.000],
+  ["M9", 150.000, 42.000],
+  ["M9", 150.000, 44.000],
+  ["M9", 150.000, 46.000],
+  ["M9", 150.000, 48.000],
+  ["M9", 150.000, 50.000],
+  ["M9", 150.000, 52.000],
+  ["M9", 150.000, 54.000],
+  ["M9", 150.000, 56.000],
+  ["M9", 150.000, 58.000],
+  ["M9", 150.000, 92.000],
+  ["M9", 150.000, 94.000],
+  ["M9", 150.000, 96.000],
+  ["M9", 150.000, 98.000],
+  ["M9", 150.000, 100.000],
+  ["M9", 150.000, 102.000],
+  ["M9", 150.000, 104.000],
+  ["M9", 150.000, 106.000],
+  ["M9", 150.000, 108.000],
+  ["M9", 150.000, 142.000],
+  ["M9", 150.000, 144.000],
+  ["M9", 150.000, 146.000],
+  ["M9", 150.000, 148.000],
+  ["M9", 150.000, 150.000],
+  ["M9", 150.000, 152.000],
+  ["M9", 150.000, 154.000],
+  ["M9", 150.000, 156.000],
+  ["M9", 150.000, 158.000],
+  ["M9", 150.000, 192.000],
+  ["M9", 150.000, 194.000],
+  ["M9", 150.000, 196.000],
+  ["M9", 150.000, 198.000],
+  ["M9", 150.000, 200.000],
+  ["M9", 150.000, 202.000],
+  ["M9", 150.000, 204.000],
+  ["M9", 150.000, 206.000],
+  ["M9", 150.000, 208.000],
+  ["M9", 200.000, 42.000],
+  ["M9", 200.000, 44.000],
+  ["M9", 200.000, 46.000],
+  ["M9", 200.000, 48.000],
+  ["M9", 200.000, 50.000],
+  ["M9", 200.000, 52.000],
+  ["M9", 200.000, 54.000],
+  ["M9", 200.000, 56.000],
+  ["M9", 200.000, 58.000],
+  ["M9", 200.000, 92.000],
+  ["M9", 200.000, 94.000],
+  ["M9", 200.000, 96.000],
+  ["M9", 200.000, 98.000],
+  ["M9", 200.000, 100.000],
+  ["M9", 200.000, 102.000],
+  ["M9", 200.000, 104.000],
+  ["M9", 200.000, 106.000],
+  ["M9", 200.000, 108.000],
+  ["M9", 200.000, 142.000],
+  ["M9", 200.000, 144.000],
+  ["M9", 200.000, 146.000],
+  ["M9", 200.000, 148.000],
+  ["M9", 200.000, 150.000],
+  ["M9", 200.000, 152.000],
+  ["M9", 200.000, 154.000],
+  ["M9", 200.000, 156.000],
+  ["M9", 200.000, 158.000],
+  ["M9", 200.000, 192.000],
+  ["M9", 200.000, 194.000],
+  ["M9", 200.000, 196.000],
+  ["M9", 200.000, 198.000],
+  ["M9", 200.000, 200.000],
+  ["M9", 200.000, 202.000],
+  ["M9", 200.000, 204.000],
+  ["M9", 200.000, 206.000],
+  ["M9", 200.000, 208.000],
+  ["M9", 250.000, 42.000],
+  ["M9", 250.000, 44.000],
+  ["M9", 250.000, 46.000],
+  ["M9", 250.000, 48.000],
+  ["M9", 250.000, 50.000],
+  ["M9", 250.000, 52.000],
+  ["M9", 250.000, 54.000],
+  ["M9", 250.000, 56.000],
+  ["M9", 250.000, 58.000],
+  ["M9", 250.000, 92.000],
+  ["M9", 250.000, 94.000],
+  ["M9", 250.000, 96.000],
+  ["M9", 250.000, 98.000],
+  ["M9", 250.000, 100.000],
+  ["M9", 250.000, 102.000],
+  ["M9", 250.000, 104.000],
+  ["M9", 250.000, 106.000],
+  ["M9", 250.000, 108.000],
+  ["M9", 250.000, 142.000],
+  ["M9", 250.000, 144.000],
+  ["M9", 250.000, 146.000],
+  ["M9", 250.000, 148.000],
+  ["M9", 250.000, 150.000],
+  ["M9", 250.000, 152.000],
+  ["M9", 250.000, 154.000],
+  ["M9", 250.000, 156.000],
+  ["M9", 250.000, 158.000],
+  ["M9", 250.000, 192.000],
+  ["M9", 250.000, 194.000],
+  ["M9", 250.000, 196.000],
+  ["M9", 250.000, 198.000],
+  ["M9", 250.000, 200.000],
+  ["M9", 250.000, 202.000],
+  ["M9", 250.000, 204.000],
+  ["M9", 250.000, 206.000],
+  ["M9", 250.000, 208.000],
+  ["M9", 300.000, 42.000],
+  ["M9", 300.000, 44.000],
+  ["M9", 300.000, 46.000],
+  ["M9", 300.000, 48.000],
+  ["M9", 300.000, 50.000],
+  ["M9", 300.000, 52.000],
+  ["M9", 300.000, 54.000],
+  ["M9", 300.000, 56.000],
+  ["M9", 300.000, 58.000],
+  ["M9", 300.000, 92.000],
+  ["M9", 300.000, 94.000],
+  ["M9", 300.000, 96.000],
+  ["M9", 300.000, 98.000],
+  ["M9", 300.000, 100.000],
+  ["M9", 300.000, 102.000],
+  ["M9", 300.000, 104.000],
+  ["M9", 300.000, 106.000],
+  ["M9", 300.000, 108.000],
+  ["M9", 300.000, 142.000],
+  ["M9", 300.000, 144.000],
+  ["M9", 300.000, 146.000],
+  ["M9", 300.000, 148.000],
+  ["M9", 300.000, 150.000],
+  ["M9", 300.000, 152.000],
+  ["M9", 300.000, 154.000],
+  ["M9", 300.000, 156.000],
+  ["M9", 300.000, 158.000],
+  ["M9", 300.000, 192.000],
+  ["M9", 300.000, 194.000],
+  ["M9", 300.000, 196.000],
+  ["M9", 300.000, 198.000],
+  ["M9", 300.000, 200.000],
+  ["M9", 300.000, 202.000],
+  ["M9", 300.000, 204.000],
+  ["M9", 300.000, 206.000],
+  ["M9", 300.000, 208.000]
+]
