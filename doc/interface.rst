@@ -100,7 +100,7 @@ Ports
      - out
      - 14
      - odu_clk
-     - Cm of the word's frame (0 to 256)
+     - Cm of the word's frame (0 to 256), bits 13:9 always 0
    * - ``egr_ramp_tick``
      - in
      - 1
@@ -194,6 +194,7 @@ grant order.
 
 ``egr_ramp_tick`` is sampled on every rising ``odu_clk`` edge. Two ticks must
 be at least four ``odu_clk`` cycles apart, so that each reaches the core.
+Ticks are ignored while ``EGRESS_UP`` is 0.
 
 Register port
 ~~~~~~~~~~~~~

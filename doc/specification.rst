@@ -133,8 +133,22 @@ cell boundaries too, and clients that reach word 0 together use different
 pairs.
 
 Free cells are kept in a 256-bit map. A cell is taken when a client's word
-opens it and freed when the reader has consumed its last data byte, or has
-passed it when its last words are void.
+opens it and freed when the reader has consumed its last data byte (or
+passed its last void word) and the client's next cell is open. The last
+cell of a client is therefore held until its next word arrives, so after a
+drain a client that has sent anything holds one cell, and the queue manager
+holds ``QUOTA - 1`` of its credits.
+
+The writer holds one free cell on offer in a register, and a word that opens
+a cell takes it. The next offer is searched in two cycles. The first cycle
+finds the two lowest free cells of each group of 16, without the offered cell,
+and the second picks the lowest group with a cell other than the one on offer.
+A cell released in the cycle before is not yet in the groups, so it is
+offered when no group has a cell.
+
+A word that would open a cell is dropped as ``DROP_CREDIT`` when fewer than
+two cells are free, because the word behind it in the ingress check may take
+the last one.
 
 The link memory (256 x 32) holds for each cell its next-cell pointer in bits
 7:0 and, for word ``k``, an end-of-packet flag and a 5-bit empty count in bits
@@ -142,25 +156,45 @@ The link memory (256 x 32) holds for each cell its next-cell pointer in bits
 an empty count of 31. The memory has no write mask, so a cell's row is
 written once, when the client's next cell is opened. Until then the flags of
 the open cell are held in the writer's registers for that client, and the
-reader takes them from there.
+reader takes them from there. The writer's row write has priority on the
+link port, and the reader fetches rows in the cycles that the writer leaves
+free.
+
+The reader starts at most one fetch per cycle. The pick is round robin over
+the clients that miss a row, starting after the last client fetched, so no
+client waits for more than one round of fetches. The fetch is issued in the
+cycle of the pick, because a further cycle of fetch latency lets a window
+run past the rows that it needs.
 
 Write staging
 ~~~~~~~~~~~~~
 
 Accepted words wait in the write staging until their pair is free of reads.
-The staging holds at least eight words. Reads have priority over writes. In
-every cycle the staging writes one word into each pair that no read uses,
-under one rule: a word is written only after every earlier word of the same
-client has been written. The globally oldest staged word always meets that
-rule, so the staging cannot deadlock. A word counts as queued for the reader,
-and its bytes count as fill, only once it has been written.
+The staging is one pool of 22 slots shared by the four pairs. Reads have
+priority over writes. In every cycle each pair that no read uses writes its
+oldest eligible slot. A slot is eligible once the word before it in its
+client's stream has been written. That word is always in the previous pair,
+and the slot records where it is staged when the word arrives. The globally
+oldest staged word is always eligible, so the staging cannot deadlock. A
+word counts as queued for the reader, and its bytes count as fill, only once
+it has been written.
 
-The west port has no ready signal, so the staging must never overflow. When
-the staging for any pair reaches its high-water mark, the writer asserts
-``stage_hold`` and the scheduler makes no grant in that cycle. The mark
-leaves room for every word that can arrive while the grants already in flight
-still read. Each cycle with ``stage_hold`` set is a lost grant cycle (bank
-contention), and the capacity run of the testbench fails if one occurs.
+The west port has no ready signal, so the staging must never overflow. The
+writer registers ``stage_hold`` when the words staged after this cycle's
+writes, plus the word in the ingress check, reach the high-water mark of 20.
+The scheduler makes no grant in the cycle that ``stage_hold`` is set. Each
+cycle with ``stage_hold`` set is a lost grant cycle (bank contention), and the
+capacity run of the testbench fails if one occurs.
+
+The mark is two below the pool size for this reason. At most one word
+arrives per cycle, so the count rises by at most one per cycle, and the
+first cycle at the mark holds exactly 20. The two grants already decided
+still read in the next two cycles, so at most 21 slots are occupied at the
+start of any cycle, and an arriving word always finds a free slot. In the
+third cycle no read is made, and the pair of the oldest word writes it, so
+the count cannot rise further while the hold lasts. In the capacity run of
+the testbench the staged words stay at or below 17, under the mark, so the
+run has no hold.
 
 Scheduler and shaper
 --------------------
@@ -182,14 +216,56 @@ robin over the eligible clients inside the group.
 cycle. ``BURST`` is the bucket depth in words. On every grant of client ``c``
 the bucket is updated as
 
-``tokens = min(tokens + RATE * cycles_since_last_update, BURST) - 1``
+``tokens = min(tokens + RATE * cycles_since_last_grant, BURST) - 1``
 
-in units of 2\ :sup:`-16` words. The credit term is formed a cycle ahead from
-per-client registers, so no multiplier is in the loop. The add, saturation
-compare and forwarding take one cycle, so a client granted on consecutive
-cycles sees its own previous result. The bucket state sits in context macros
-0 and 1, and eligibility is kept in flops. A bucket that goes negative is
-given the cycle at which it becomes eligible again.
+in units of 2\ :sup:`-16` words. ``cycles_since_last_grant`` counts from the
+client's previous grant, or from its row of the context sweep, and ``RATE`` is
+the value at the grant (for the client under resize, the ramp rate plus the
+trim). After a core reset every bucket holds -1 word, so a client is first
+granted once it has earned a whole word, and a client with ``RATE`` 0 is never
+granted. A client that has not been granted for more than 2\ :sup:`25` cycles
+gets a full bucket on its next grant.
+
+The credit term is formed by one shared multiplier over two pipeline stages,
+so no multiplier is in the loop. The add, saturation compare and forwarding
+take one cycle, so a client granted on consecutive cycles sees its own
+previous result. Context macros 0 and 1 hold the bucket state, one client per
+row, and bits that the table does not name are written as 0. The sweep writes
+the current cycle count into macro 0 and -1 word into macro 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Bits
+     - Field
+     - Written
+     - Read
+   * - ``u_context_bucket_0``
+     - 25:0
+     - free-running cycle count at the client's last grant
+     - cycle 2 of every grant
+     - cycle 1 of every grant
+   * - ``u_context_bucket_1``
+     - 25:0
+     - tokens after the last update, two's complement
+     - cycle 8 of every grant
+     - cycle 5 of every grant
+
+Eligibility is kept in flops and is updated in cycle 9 of every grant. The
+update judges the bucket at the first grant that it can still allow, ten
+cycles after the grant, and counts every grant of the client made since as
+already spent. When that value is negative, the client's recovery counter is
+loaded with it and adds ``RATE`` every cycle until it is no longer negative. The client under resize has a
+separate counter that adds the ramp rate and starts each resize at zero. The
+bucket itself is exact, so every client receives exactly its ``RATE`` in the
+long run while its bucket stays below ``BURST``.
+
+Note that the first grant of a client reaches the flags only in cycle 9, so
+a client granted on consecutive cycles can take up to ten words before its
+flag falls, even with less in its bucket. The bucket then goes negative by
+the difference (at most 10 words) and the client waits to match. Every later
+update counts the grants made since, so the excess does not build up.
 
 Grant pipeline
 --------------
@@ -205,40 +281,91 @@ grant decision.
    * - 0
      - arbiter picks client ``c``, grant register loaded at its end
    * - 1
-     - context read address ``c``; credit term from per-client flops; the
-       mapper forms ``n``, the data bytes of this word, from per-client flops
+     - ``grant_valid`` and ``grant_client`` seen by the packet buffer; read
+       address ``c`` on context macros 0, 2 and 3; rate and burst of the
+       client; the mapper forms ``n``, the data bytes of this word, from
+       per-client flops
    * - 2
-     - bucket update and forwarding; the read request (``c``, ``n``) is
-       registered at the start of this cycle, and the reader registers the
-       bank-pair addresses at its end
+     - last grant time captured from macro 0, and this grant's time written
+       to it; the read request (``c``, ``n``) is registered at the start of
+       this cycle, and the reader registers the bank-pair addresses at its end
    * - 3
-     - bank-pair read
+     - bank-pair read; time since the client's last grant; Cm multiples for
+       the data mask
    * - 4
-     - read data captured in the pair's channel
+     - read data captured in the pair's channel; credit multiply, first
+       stage; data mask and stuff counts
    * - 5
-     - window multiplexer and aligner; mapper input register at its end
-   * - 6 to 8
-     - data mask, byte placement, egress FIFO write
+     - window multiplexer and aligner, mapper input register at its end;
+       credit multiply, second stage; read address ``c`` on macro 1;
+       placement controls
+   * - 6
+     - byte placement, egress FIFO write register at its end; bucket terms
+       and forwarding of older results
+   * - 7
+     - bucket add, saturation and forwarding; egress FIFO write
+   * - 8
+     - tokens written to macro 1
+   * - 9
+     - eligibility of the client updated
 
-A grant reaches the mapper input register in six cycles. State written back
-in cycle 3 is forwarded to a grant of the same client still in flight.
+A grant reaches the mapper input register in six cycles. A grant of the same
+client in the previous cycle is not yet in macro 0, and the elapsed time is
+then one cycle. The results of the client's grants in the three previous
+cycles are not yet in macro 1, and they are forwarded to the update instead.
 
 Reader and aligner
 ~~~~~~~~~~~~~~~~~~
 
 Each client has a read position: cell, word and byte offset in its stream.
-A read covers the word at the position and the next one. When the second
-word ends a packet with fewer valid bytes than the grant still needs, the
-read also covers the third word, which opens the next packet and is full
-because packets are at least 64 bytes. The aligner takes ``n`` bytes from
-this window of up to 96 bytes. The valid bytes of an end-of-packet word are
-bytes 0 to ``31 - empty``, and a void word has none. The position then moves
-past the ``n`` bytes and past any void word in the window.
+The reader also keeps, for each client, the link rows of the cell at the
+position and of the next two cells of its chain. A row is copied when the
+writer writes it, or fetched from the link memory, and a row is never fetched
+for the client's open cell. A read covers the word at the position and the
+next one. When the second word ends a packet with fewer valid bytes than the
+grant still needs, the read also covers the third word, which opens the
+next packet and is full because packets are at least 64 bytes. The aligner
+takes ``n`` bytes from this window of up to 96 bytes. The valid bytes of an
+end-of-packet word are bytes 0 to ``31 - empty``, and a void word has none.
+The position then moves past the ``n`` bytes and past any void word in the
+window.
 
 A grant needs at most ``n`` bytes, and the Cm rule below never asks for more
 bytes than are queued. When the window still runs short (a void word, or an
 illegal packet shorter than 64 bytes), the missing bytes are sent as the fill
-byte 0x00 and counted in ``UNDERRUN_BYTE_COUNT``.
+byte 0x00 and counted in ``UNDERRUN_BYTE_COUNT``. ``client_fill`` drops by
+``n`` at the end of cycle 2, and the bytes that the window could not supply
+are added back two cycles later. A window whose first word is not known yet
+leaves the position where it is.
+
+When the position reaches the end of a cell whose next cell does not exist
+yet, it stays at the end of word 3. The cell is freed by the first grant
+after the next cell opens, and grants with ``n`` = 0 count.
+
+The reader takes the granted client's record in cycle 1, from
+``grant_valid`` and ``grant_client`` (the grant register), so that cycle 2
+only compares the reach of the grant with the word ends held in the record
+and selects the new position. When the same client is granted in two
+consecutive cycles, the second grant starts from the first one's result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Reader
+   * - 1
+     - record of ``grant_client``: position, link rows, open cell of the
+       writer, byte counts of the three words of the window
+   * - 2
+     - reach, word ends, new position and its window; bank-pair addresses,
+       read enables and the window for the aligner registered
+   * - 3
+     - bank-pair read; each pair's rotation and byte range registered
+   * - 4
+     - each pair rotates its word as it is captured
+   * - 5
+     - aligner merges the captured words under byte ranges into
+       ``align_data``
 
 GMP mapper
 ----------
@@ -271,6 +398,37 @@ frame never promises bytes that have not arrived, so a fall in load never
 puts fill bytes inside a packet. A client's first frame after reset has
 Cm = 0.
 
+The decision takes three cycles and the new Cm is stored at the end of
+cycle 3 of the word 7 grant. The scheduler therefore does not grant that
+client in the two cycles after its word 7. Other clients take those cycles,
+so no grant cycle is lost while another client is eligible.
+
+Context macros 2 and 3 hold the decision state, one client per row. Both are
+read in cycle 1 of every grant, with the data used on word 7, and written at
+the end of cycle 3 of word 7. Bits that the table does not name are written
+as 0, and the sweep writes 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Bits
+     - Field
+   * - ``u_context_mapper_0``
+     - 15:0
+     - the client's accepted-byte count (``client_accepted``) at its last
+       decision
+   * - ``u_context_mapper_1``
+     - 3:0
+     - decisions in a row with nothing accepted, held at 15
+
+The data bytes arrive at bytes 0 to ``n - 1`` of the mapper input register
+and move up to the data positions through five stages of byte multiplexers,
+with shifts of 16, 8, 4, 2 and 1 bytes. Each byte moves up by the number of
+stuff positions below its place, which never decreases from one data byte to
+the next, so no two bytes meet in a stage. The stage controls depend only on
+Cm and the word number, and they are formed in cycles 3 to 5.
+
 The east port carries the client number as ``egr_tag``, ``egr_sof`` on word 0
 of each frame, and the frame's Cm as ``egr_cm`` on every word.
 
@@ -298,9 +456,20 @@ Egress
 The egress FIFO is 64 words of 256 bits in four 64 x 64 two-clock macros,
 with the tag, start of frame and Cm in a flop sidecar. Write and read
 pointers cross as Gray codes through two-stage synchronizers. The output
-stage is a two-entry skid buffer. A word crosses the east port when
-``egr_valid`` and ``egr_ready`` are both high, and ``egr_ready`` drives only
-the register enables of the skid buffer.
+stage reads ahead of the framer and holds up to three words: the two
+entries of a skid buffer and the read data held at the macro outputs. A word
+crosses the east port when ``egr_valid`` and ``egr_ready`` are both high, and
+``egr_ready`` drives only register enables of the output stage.
+
+The core side counts free entries from its write pointer and the
+synchronized read pointer, so ``fifo_free`` is never more than the true free
+space. The scheduler counts its own grants from decision to FIFO write, and
+grants only while ``fifo_free`` exceeds them.
+
+The ramp tick crosses as a toggle in the odu domain, a two-stage
+synchronizer and an edge detect in the core. Ticks that arrive while the
+egress is flushed (``EGRESS_UP`` = 0) are dropped, so an odu reset never
+produces a false tick.
 
 Resets
 ------
@@ -320,17 +489,21 @@ bypassed by the reset pins.
        value and discards every queued cell. The sweep then writes the reset
        value into rows 0 to ``N_CLIENTS - 1`` of the four context macros, one
        row a cycle, and the scheduler grants nothing until it ends. The block
-       then issues every client's quota as credits. The egress FIFO is
-       flushed by the handshake below. A register access in flight is
-       completed after the reset ends.
+       then issues every client's quota as credits, and ``INIT_DONE`` rises
+       once every client's cells held plus credits returned have reached its
+       quota. The egress FIFO is flushed by the handshake below. Words that
+       the odu side had already read ahead are still delivered, in order. A
+       register access that the reset interrupts is completed after the reset
+       ends, so a write then takes effect on the reset configuration.
    * - ``odu_rst_n``
      - Clears the odu side of the egress FIFO and the output stage, so
-       ``egr_valid`` is low. The core side flushes the FIFO through the
+       ``egr_valid`` falls as soon as the reset is asserted. The core side flushes the FIFO through the
        handshake, and the scheduler grants nothing until both sides have left
        the flush. Words in the FIFO are lost, and no word is duplicated or
        reordered.
    * - ``reg_rst_n``
-     - Clears the register port front end, so ``cfg_ack`` is low. An access
+     - Clears the register port front end, so ``cfg_ack`` falls as soon as
+       the reset is asserted. An access
        whose request the core side had already taken completes in the core;
        its acknowledge is not seen. You repeat any access that was in flight.
 
@@ -339,9 +512,12 @@ its own pointers and its synchronized copy of the other side's pointer at
 zero, and leaves the flush only when a second level synchronizer shows that
 the other side has cleared its pointers too.
 
-No port accepts a transfer while the logic behind it is in reset. The west
-port is covered by the credits, which the queue manager holds at zero during
-a core reset.
+No port accepts a transfer while the logic behind it is in reset. A domain
+leaves reset two cycles of its clock after its reset pin rises, when the
+synchronizer releases. The west port is covered by the credits, which the
+queue manager holds at zero during a core reset, and a word that arrives
+before the core leaves reset is neither stored nor counted. A credit return
+is never presented while the core is in reset.
 
 Units
 -----
@@ -410,6 +586,13 @@ Units
    * - ``ofs_cfg_regs``
      - core
      - configuration and status registers, counters
+   * - ``ofs_first_one``, ``ofs_first_two``, ``ofs_first_value``
+     - core
+     - lowest set bits and their values, for the free-cell map and the
+       staging and fetch picks
+   * - ``ofs_prefix_adder``
+     - core
+     - parallel-prefix adder of the bucket loop
    * - ``ofs_sync``, ``ofs_reset_sync``, ``ofs_clock_gate``,
        ``ofs_clock_mux``
      - any
@@ -446,6 +629,11 @@ table says otherwise.
      - packet buffer, grant engine
      - 16 per client
      - data bytes accepted at the ingress, free running, wraps
+   * - ``grant_valid``, ``grant_client``
+     - grant engine, packet buffer
+     - 1, 6
+     - the grant register, valid in cycle 1, one cycle ahead of the read
+       request of the same grant
    * - ``read_valid``, ``read_client``, ``read_bytes``
      - grant engine, packet buffer
      - 1, 6, 6

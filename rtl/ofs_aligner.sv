@@ -9,7 +9,8 @@ module ofs_aligner (
   input  logic [4:0]       window_offset,
   input  logic [5:0]       window_first,
   input  logic [6:0]       window_second,
-  input  logic [5:0]       window_taken,
+  input  logic [5:0]       window_third,
+  input  logic [1:0]       window_limit,
   input  logic [4*256-1:0] pair_data,
   output logic [4*5-1:0]   pair_rotate,
   output logic             align_valid,
@@ -24,27 +25,44 @@ module ofs_aligner (
   logic [5:0]       read_client;
   logic [5:0]       read_bytes;
   logic [5:0]       read_underrun;
-  logic [31:0]      read_mask [4];
+  logic [6:0]       read_low [4];
+  logic [5:0]       read_high [4];
 
   // Cycle 5 copy of the window
   logic             select_valid;
   logic [5:0]       select_client;
   logic [5:0]       select_bytes;
   logic [5:0]       select_underrun;
-  logic [31:0]      select_mask [4];
+  logic [6:0]       select_low [4];
+  logic [5:0]       select_high [4];
 
-  logic [31:0]      slot_mask [4];
+  logic [5:0]       window_taken;
+  logic [6:0]       slot_low [4];
+  logic [5:0]       slot_high [4];
   logic [4:0]       slot_rotate [4];
+  logic [31:0]      select_mask [4];
   logic [255:0]     merged;
 
-  // Mark the output bytes that each window word supplies
+  // Decode the bytes that the window supplies
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      slot_mask[0][i] = (6'(i) < window_taken) & (6'(i) < window_first);
-      slot_mask[1][i] = (6'(i) < window_taken) & (6'(i) >= window_first) & (7'(i) < window_second);
-      slot_mask[2][i] = (6'(i) < window_taken) & (7'(i) >= window_second);
-      slot_mask[3][i] = 1'b0;
-    end
+    case (window_limit)
+      2'd0:    window_taken = 6'd0;
+      2'd1:    window_taken = window_bytes;
+      2'd2:    window_taken = window_second[5:0];
+      default: window_taken = window_third;
+    endcase
+  end
+
+  // Find the output bytes that each window word supplies
+  always_comb begin
+    slot_low[0]  = 7'd0;
+    slot_high[0] = (window_first < window_taken) ? window_first : window_taken;
+    slot_low[1]  = {1'b0, window_first};
+    slot_high[1] = (window_second < {1'b0, window_taken}) ? window_second[5:0] : window_taken;
+    slot_low[2]  = window_second;
+    slot_high[2] = window_taken;
+    slot_low[3]  = 7'd0;
+    slot_high[3] = 6'd0;
   end
 
   // Rotate each word so that its first needed byte lands on its first output byte
@@ -59,7 +77,8 @@ module ofs_aligner (
       logic [1:0] slot;
       slot = 2'(p) - window_pair;
       pair_rotate[5*p +: 5] <= slot_rotate[slot];
-      read_mask[p]          <= slot_mask[slot];
+      read_low[p]           <= slot_low[slot];
+      read_high[p]          <= slot_high[slot];
     end
   end
 
@@ -81,7 +100,19 @@ module ofs_aligner (
     select_client   <= read_client;
     select_bytes    <= read_bytes;
     select_underrun <= read_underrun;
-    select_mask     <= read_mask;
+    for (int p = 0; p < 4; p++) begin
+      select_low[p]  <= read_low[p];
+      select_high[p] <= read_high[p];
+    end
+  end
+
+  // Mark the bytes of each pair that go out
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 32; i++) begin
+        select_mask[p][i] = (7'(i) >= select_low[p]) & (6'(i) < select_high[p]);
+      end
+    end
   end
 
   // Merge the rotated words by their byte masks

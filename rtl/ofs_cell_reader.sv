@@ -4,11 +4,18 @@ module ofs_cell_reader #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      grant_valid,
+  input  logic [5:0]                grant_client,
   input  logic                      read_valid,
   input  logic [5:0]                read_client,
   input  logic [5:0]                read_bytes,
   input  logic [N_CLIENTS*8-1:0]    open_cell,
   input  logic [N_CLIENTS*28-1:0]   open_words,
+  input  logic                      word_valid,
+  input  logic [5:0]                word_client,
+  input  logic [1:0]                word_index,
+  input  logic                      word_eop,
+  input  logic [5:0]                word_bytes,
   input  logic                      link_valid,
   input  logic [5:0]                link_client,
   input  logic [7:0]                link_opened_cell,
@@ -32,61 +39,105 @@ module ofs_cell_reader #(
   output logic [4:0]                window_offset,
   output logic [5:0]                window_first,
   output logic [6:0]                window_second,
-  output logic [5:0]                window_taken
+  output logic [5:0]                window_third,
+  output logic [1:0]                window_limit
 );
 
   localparam int CLIENT_BITS  = 6;
   localparam int CLIENT_INDEX = $clog2(N_CLIENTS);
 
-  // Read position and the next three link rows, word flags decoded
-  logic                   started [N_CLIENTS];
-  logic [7:0]             head_cell [N_CLIENTS];
-  logic [1:0]             head_word [N_CLIENTS];
-  logic [5:0]             head_offset [N_CLIENTS];
-  logic [35:0]            row [N_CLIENTS][3];
-  logic [2:0]             loaded [N_CLIENTS];
+  // Read position and the link rows of the next three cells
+  typedef struct packed {
+    logic        started;
+    logic [7:0]  head_cell;
+    logic [1:0]  word;
+    logic [5:0]  offset;
+    logic        have_next;
+    logic [7:0]  next_cell;
+    logic [27:0] cell_words;
+    logic        have_after;
+    logic [7:0]  after_cell;
+    logic [27:0] next_words;
+    logic        have_beyond;
+    logic [7:0]  beyond_cell;
+    logic [27:0] after_words;
+  } position_t;
+
+  // Window of three words at a position, valid bytes of each word
+  typedef struct packed {
+    logic [2:0]  known;
+    logic        second_eop;
+    logic [5:0]  first_bytes;
+    logic [5:0]  second_bytes;
+    logic [5:0]  third_bytes;
+  } window_t;
+
+  // Per-client store
+  position_t [N_CLIENTS-1:0] store;
+  position_t              loaded [N_CLIENTS];
+  logic                   cell_open [N_CLIENTS];
+  logic                   next_open [N_CLIENTS];
+  logic                   after_open [N_CLIENTS];
+  logic [N_CLIENTS-1:0][2:0] open_flags;
+  logic [7:0]             open_after [N_CLIENTS];
+  logic [7:0]             granted_open;
+  logic [2:0]             staying_flags;
+  logic [2:0]             current_flags;
+  logic [2:0]             staying_marks;
+  logic [2:0]             shifted_flags;
   logic                   fetch_busy [N_CLIENTS];
   logic [15:0]            fill [N_CLIENTS];
 
-  // Granted client
+  // Cycle 1 lookup
+  position_t              lookup;
+  logic                   lookup_cell_open;
+  logic                   lookup_next_open;
+  logic [7:0]             lookup_open_cell;
+  logic [27:0]            lookup_open_words;
+  logic [7:0]             ahead_open_cell;
+  logic [27:0]            ahead_open_words;
+  window_t                lookup_window;
+
+  // Cycle 2 record
+  position_t              record_position;
+  window_t                record_window;
+  logic [7:0]             record_open_cell;
+  logic [27:0]            record_open_words;
+
+  // Previous grant result
+  logic                   last_same;
+  position_t              last_position;
+  window_t                last_window;
+
+  // Grant
+  position_t              current;
+  window_t                window;
   logic                   grant;
-  logic [CLIENT_INDEX-1:0] client_index;
-  logic                   client_started;
-  logic [7:0]             client_cell;
-  logic [1:0]             client_word;
-  logic [5:0]             client_offset;
-  logic [35:0]            client_row_a;
-  logic [27:0]            client_words_b;
-  logic [1:0]             client_loaded;
-  logic [7:0]             client_open_cell;
-  logic [27:0]            client_open_words;
-
-  logic                   a_known;
-  logic [27:0]            a_words;
-  logic                   b_exists;
-  logic [7:0]             b_cell;
-  logic                   b_known;
-  logic [27:0]            b_words;
-
-  logic [2:0]             word_known;
-  logic                   second_eop;
-  logic [5:0]             word_bytes [3];
-  logic [2:0]             word_in_b;
-
+  logic [11:0]            source_known;
+  logic [12*7-1:0]        source_words;
+  window_t                candidate [8];
+  window_t                relative [4];
+  logic [5:0]             park_offset;
+  logic [3:0]             relative_cross;
   logic [6:0]             reach;
   logic [6:0]             first_end;
   logic [6:0]             second_end;
   logic [6:0]             third_end;
   logic                   third;
-  logic [6:0]             window_end;
   logic [5:0]             first_bytes;
-  logic [5:0]             taken;
-  logic [1:0]             advance;
+  logic                   over_second;
+  logic                   over_third;
+  logic [1:0]             limit;
+  logic                   window_granted;
+  logic [5:0]             window_taken;
+  logic [3:0]             advance;
   logic [5:0]             new_offset;
-  logic [2:0]             new_word;
   logic                   crossing;
-  logic [5:0]             last_word_bytes;
-  logic [35:0]            fetched_row;
+  logic                   moving;
+  position_t              staying;
+  position_t              shifted;
+  window_t                moved_window;
+  position_t              result;
   logic                   short_valid;
   logic [5:0]             short_client;
   logic [5:0]             short_bytes;
@@ -99,9 +150,16 @@ module ofs_cell_reader #(
   logic [31:0]            link_read_data;
   logic [2:0]             fetch_need [N_CLIENTS];
   logic [N_CLIENTS-1:0]   fetch_want;
-  logic [7:0]             fetch_target [N_CLIENTS];
-  logic                   fetch_found;
+  logic [N_CLIENTS*8-1:0] fetch_target;
+  logic [N_CLIENTS-1:0]   fetch_upper;
+  logic [7:0]             fetch_any_cell;
+  logic [7:0]             fetch_upper_cell;
   logic [CLIENT_INDEX-1:0] fetch_index;
+  logic                   fetch_found;
+  logic                   fetch_upper_found;
+  logic [CLIENT_INDEX-1:0] fetch_any_index;
+  logic [CLIENT_INDEX-1:0] fetch_upper_index;
+  logic [CLIENT_INDEX-1:0] fetch_last;
   logic                   fetch_start;
   logic [5:0]             fetch_client;
   logic [7:0]             fetch_cell;
@@ -111,115 +169,321 @@ module ofs_cell_reader #(
   logic                   return_valid;
   logic [5:0]             return_client;
   logic [7:0]             return_cell;
+  logic [35:0]            fetched_row;
 
-  // Look up the granted client
-  assign client_index      = read_client[CLIENT_INDEX-1:0];
-  assign client_started    = started[client_index];
-  assign client_cell       = head_cell[client_index];
-  assign client_word       = head_word[client_index];
-  assign client_offset     = head_offset[client_index];
-  assign client_row_a      = row[client_index][0];
-  assign client_words_b    = row[client_index][1][35:8];
-  assign client_loaded     = loaded[client_index][1:0];
-  assign client_open_cell  = open_cell[8*client_index +: 8];
-  assign client_open_words = open_words[28*client_index +: 28];
+  // Apply the row loads and the first cell of a client to a position
+  function automatic position_t apply_loads(input position_t state, input logic [5:0] client);
+    position_t next;
+    next = state;
+    if (link_valid & (link_client == client) & !state.started) begin
+      next.started    = 1'b1;
+      next.head_cell       = link_opened_cell;
+      next.word       = 2'd0;
+      next.offset     = 6'd0;
+      next.have_next   = 1'b0;
+      next.have_after  = 1'b0;
+      next.have_beyond = 1'b0;
+    end
+    if (link_valid & link_closed & (link_client == client)) begin
+      if (state.started & !state.have_next & (state.head_cell == link_closed_cell)) begin
+        next.have_next  = 1'b1;
+        next.next_cell  = link_opened_cell;
+        next.cell_words = link_words;
+      end else if (state.have_next & !state.have_after & (state.next_cell == link_closed_cell)) begin
+        next.have_after = 1'b1;
+        next.after_cell = link_opened_cell;
+        next.next_words = link_words;
+      end else if (state.have_after & !state.have_beyond & (state.after_cell == link_closed_cell)) begin
+        next.have_beyond = 1'b1;
+        next.beyond_cell = link_opened_cell;
+        next.after_words = link_words;
+      end
+    end
+    if (return_valid & (return_client == client)) begin
+      if (state.started & !state.have_next & (state.head_cell == return_cell)) begin
+        next.have_next  = 1'b1;
+        next.next_cell  = fetched_row[7:0];
+        next.cell_words = fetched_row[35:8];
+      end else if (state.have_next & !state.have_after & (state.next_cell == return_cell)) begin
+        next.have_after = 1'b1;
+        next.after_cell = fetched_row[7:0];
+        next.next_words = fetched_row[35:8];
+      end else if (state.have_after & !state.have_beyond & (state.after_cell == return_cell)) begin
+        next.have_beyond = 1'b1;
+        next.beyond_cell = fetched_row[7:0];
+        next.after_words = fetched_row[35:8];
+      end
+    end
+    return next;
+  endfunction
 
-  assign grant = read_valid & client_started & (read_client < CLIENT_BITS'(N_CLIENTS));
+  // Mark which of the first three cells of a position is the open cell
+  function automatic logic [2:0] flags_of(input logic [2:0] have, input logic [23:0] cells, input logic [7:0] open);
+    logic [2:0] flags;
+    for (int k = 0; k < 3; k++) begin
+      flags[k] = have[k] & (cells[8*k +: 8] == open);
+    end
+    return flags;
+  endfunction
 
-  // Take word flags from a loaded row or from the writer's open cell
-  assign a_known  = client_loaded[0] | (client_started & (client_cell == client_open_cell));
-  assign a_words  = client_loaded[0] ? client_row_a[35:8] : client_open_words;
-  assign b_exists = client_loaded[0];
-  assign b_cell   = client_row_a[7:0];
-  assign b_known  = client_loaded[1] | (b_exists & (b_cell == client_open_cell));
-  assign b_words  = client_loaded[1] ? client_words_b : client_open_words;
-
-  // Select the three words of the window
-  always_comb begin
-    second_eop = 1'b0;
+  // Form the window that starts at word w of the twelve source words
+  function automatic window_t window_at(input logic [11:0] known, input logic [12*7-1:0] words, input int w);
+    window_t    next;
+    logic [2:0] chain;
+    logic [5:0] bytes [3];
+    chain[0] = known[w];
+    chain[1] = chain[0] & known[w+1];
+    chain[2] = chain[1] & known[w+2];
     for (int i = 0; i < 3; i++) begin
-      logic [2:0] position;
-      logic [6:0] info;
-      logic       known;
-      position     = {1'b0, client_word} + 3'(i);
-      word_in_b[i] = position[2];
-      info         = position[2] ? b_words[7*position[1:0] +: 7] : a_words[7*position[1:0] +: 7];
-      known        = position[2] ? b_known : a_known;
-      if (i == 0) begin
-        word_known[i] = known & client_started;
-      end else begin
-        word_known[i] = known & word_known[i-1];
-      end
-      if (i == 1) begin
-        second_eop = info[6];
-      end
-      word_bytes[i] = word_known[i] ? info[5:0] : 6'd0;
+      bytes[i] = chain[i] ? words[7*(w+i) +: 6] : 6'd0;
+    end
+    next.known        = chain;
+    next.second_eop   = words[7*(w+1) + 6];
+    next.first_bytes  = bytes[0];
+    next.second_bytes = bytes[1];
+    next.third_bytes  = bytes[2];
+    return next;
+  endfunction
+
+  // Compare every client's cells with its open cell
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      cell_open[c]  = open_flags[c][0];
+      next_open[c]  = open_flags[c][1];
+      after_open[c] = open_flags[c][2];
+      loaded[c]     = apply_loads(store[c], CLIENT_BITS'(c));
     end
   end
 
-  // Compare the reach of the grant with the word ends, all from the start of the first word
-  assign reach       = {1'b0, client_offset} + {1'b0, read_bytes};
-  assign first_end   = {1'b0, word_bytes[0]};
-  assign second_end  = {1'b0, word_bytes[0]} + {1'b0, word_bytes[1]};
-  assign third_end   = second_end + {1'b0, word_bytes[2]};
-  assign third       = word_known[1] & second_eop & (reach > second_end);
-  assign window_end  = third ? third_end : second_end;
-  assign first_bytes = (word_bytes[0] > client_offset) ? word_bytes[0] - client_offset : 6'd0;
-  assign taken       = !word_known[0] ? 6'd0 : (reach > window_end) ? 6'(window_end - {1'b0, client_offset}) : read_bytes;
+  // Look up the granted client in cycle 1
+  always_comb begin
+    logic [CLIENT_INDEX-1:0] index;
+    logic [11:0]             known;
+    logic [12*7-1:0]         words;
+    window_t                 windows [4];
+    index             = grant_client[CLIENT_INDEX-1:0];
+    lookup            = loaded[index];
+    lookup_cell_open  = cell_open[index];
+    lookup_next_open  = next_open[index];
+    lookup_open_cell  = open_cell[8*index +: 8];
+    lookup_open_words = open_words[28*index +: 28];
+
+    known[3:0]     = {4{lookup.have_next | lookup_cell_open}};
+    known[7:4]     = {4{lookup.have_after | lookup_next_open}};
+    known[11:8]    = 4'd0;
+    words[27:0]    = lookup.have_next ? lookup.cell_words : lookup_open_words;
+    words[55:28]   = lookup.have_after ? lookup.next_words : lookup_open_words;
+    words[83:56]   = lookup_open_words;
+    for (int w = 0; w < 4; w++) begin
+      windows[w] = window_at(known, words, w);
+    end
+    lookup_window = windows[lookup.word];
+  end
+
+  // Bring the open cell up to date with the word the writer takes in this cycle
+  always_comb begin
+    ahead_open_cell  = lookup_open_cell;
+    ahead_open_words = lookup_open_words;
+    if (word_valid & (word_client == grant_client)) begin
+      if (word_index == 2'd0) begin
+        ahead_open_cell  = link_opened_cell;
+        ahead_open_words = {{3{7'd32}}, word_eop, word_bytes};
+      end else begin
+        ahead_open_words[7*word_index +: 7] = {word_eop, word_bytes};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      record_position   <= lookup;
+      record_window     <= lookup_window;
+      record_open_cell  <= ahead_open_cell;
+      record_open_words <= ahead_open_words;
+    end
+  end
+
+  // Take the previous result when the same client was granted in the cycle before
+  // The record misses that grant's own update, which is written at the edge that loads the
+  // record, so the result register stands in for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_same <= 1'b0;
+    end else begin
+      last_same <= grant_valid & read_valid & (read_client == grant_client);
+    end
+  end
+
+  assign current = last_same ? last_position : record_position;
+  assign window  = last_same ? last_window : record_window;
+
+  assign grant = read_valid & current.started & (read_client < CLIENT_BITS'(N_CLIENTS));
+
+  // Gather the words of the current, next and following cell, with this cycle's row loads
+  assign staying = apply_loads(current, read_client);
+
+  // Take the open-cell marks of the position from the kept compares
+  // They hold for the open cell of this cycle, which is the record's open cell. Only a
+  // cell added by this cycle's loads is compared here, and the compare is off the
+  // position multiplexer.
+  assign current_flags = open_flags[read_client[CLIENT_INDEX-1:0]];
+
+  always_comb begin
+    staying_marks = current_flags;
+    if (link_valid & (link_client == read_client) & !current.started) begin
+      staying_marks = {2'b00, link_opened_cell == record_open_cell};
+    end
+    if (link_valid & link_closed & (link_client == read_client)) begin
+      if (current.started & !current.have_next & (current.head_cell == link_closed_cell)) begin
+        staying_marks[1] = 1'b0;
+      end else if (current.have_next & !current.have_after & (current.next_cell == link_closed_cell)) begin
+        staying_marks[2] = 1'b0;
+      end
+    end
+    if (return_valid & (return_client == read_client)) begin
+      if (current.started & !current.have_next & (current.head_cell == return_cell)) begin
+        staying_marks[1] = fetched_row[7:0] == record_open_cell;
+      end else if (current.have_next & !current.have_after & (current.next_cell == return_cell)) begin
+        staying_marks[2] = fetched_row[7:0] == record_open_cell;
+      end
+    end
+  end
+
+  always_comb begin
+    source_known[3:0]   = {4{staying.have_next | staying_marks[0]}};
+    source_known[7:4]   = {4{staying.have_after | staying_marks[1]}};
+    source_known[11:8]  = {4{staying.have_beyond | staying_marks[2]}};
+    source_words[27:0]  = staying.have_next ? staying.cell_words : record_open_words;
+    source_words[55:28] = staying.have_after ? staying.next_words : record_open_words;
+    source_words[83:56] = staying.have_beyond ? staying.after_words : record_open_words;
+  end
+
+  // Form the window of every position the grant can move to
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      candidate[w] = window_at(source_known, source_words, w);
+    end
+    park_offset = source_known[3] ? source_words[21 +: 6] : 6'd0;
+    for (int a = 0; a < 4; a++) begin
+      logic [2:0] target;
+      target            = {1'b0, current.word} + 3'(a);
+      relative_cross[a] = target[2];
+      if (target[2] & !current.have_next) begin
+        relative[a] = candidate[3];
+      end else begin
+        relative[a] = candidate[target];
+      end
+    end
+  end
+
+  // Compare the reach of the grant with the word ends
+  assign reach       = {1'b0, current.offset} + {1'b0, read_bytes};
+  assign first_end   = {1'b0, window.first_bytes};
+  assign second_end  = {1'b0, window.first_bytes} + {1'b0, window.second_bytes};
+  assign third_end   = {1'b0, window.first_bytes} + {1'b0, window.second_bytes} + {1'b0, window.third_bytes};
+  assign third       = window.known[1] & window.second_eop & (reach > second_end);
+  assign first_bytes = (window.first_bytes > current.offset) ? window.first_bytes - current.offset : 6'd0;
+  assign over_second = reach > second_end;
+  assign over_third  = reach > third_end;
+
+  // Code the bytes taken for cycle 3: none, all n, up to the second or third word end
+  always_comb begin
+    if (!grant | !window.known[0]) begin
+      limit = 2'd0;
+    end else if (third) begin
+      limit = over_third ? 2'd3 : 2'd1;
+    end else begin
+      limit = over_second ? 2'd2 : 2'd1;
+    end
+  end
 
   // Move past the bytes taken and past void words in the window
   always_comb begin
-    if (!word_known[0] | (reach < first_end)) begin
-      advance    = 2'd0;
+    if (!window.known[0]) begin
+      advance    = 4'b0001;
+      new_offset = current.offset;
+    end else if (reach < first_end) begin
+      advance    = 4'b0001;
       new_offset = reach[5:0];
-    end else if (!word_known[1]) begin
-      advance    = 2'd1;
+    end else if (!window.known[1]) begin
+      advance    = 4'b0010;
       new_offset = 6'd0;
     end else if (reach < second_end) begin
-      advance    = 2'd1;
+      advance    = 4'b0010;
       new_offset = 6'(reach - first_end);
-    end else if (!third | !word_known[2]) begin
-      advance    = 2'd2;
+    end else if (!third | !window.known[2]) begin
+      advance    = 4'b0100;
       new_offset = 6'd0;
     end else if (reach < third_end) begin
-      advance    = 2'd2;
+      advance    = 4'b0100;
       new_offset = 6'(reach - second_end);
     end else begin
-      advance    = 2'd3;
+      advance    = 4'b1000;
       new_offset = 6'd0;
     end
   end
 
-  assign new_word = {1'b0, client_word} + {1'b0, advance};
-  assign crossing = new_word[2];
-
-  // Park on the last word of an open cell that has no successor yet
+  // Select the new position and its window
   always_comb begin
-    last_word_bytes = 6'd0;
-    for (int i = 0; i < 3; i++) begin
-      if ({1'b0, client_word} + 3'(i) == 3'd3) begin
-        last_word_bytes = word_bytes[i];
+    crossing     = (advance & relative_cross) != 4'd0;
+    moving       = crossing & current.have_next;
+    moved_window = '0;
+    for (int a = 0; a < 4; a++) begin
+      if (advance[a]) begin
+        moved_window = relative[a];
       end
     end
+    shifted = current;
+    shifted.head_cell   = current.next_cell;
+    shifted.have_next   = current.have_after;
+    shifted.next_cell   = current.after_cell;
+    shifted.cell_words  = current.next_words;
+    shifted.have_after  = current.have_beyond;
+    shifted.after_cell  = current.beyond_cell;
+    shifted.next_words  = current.after_words;
+    shifted.have_beyond = 1'b0;
+
+    // Apply this cycle's row loads to both outcomes ahead of the grant decision
+    shifted = apply_loads(shifted, read_client);
+    result  = moving ? shifted : staying;
+
+    if (!current.started) begin
+      result = staying;
+    end else if (crossing & !current.have_next) begin
+      // Park at the end of word 3 until the next cell exists
+      result.word   = 2'd3;
+      result.offset = park_offset;
+    end else begin
+      result.word   = current.word + 2'(advance[1]) + 2'(advance[2]) * 2'd2 + 2'(advance[3]) * 2'd3;
+      result.offset = new_offset;
+    end
+  end
+
+  // Keep the result for a request of the same client in the next cycle
+  always_ff @(posedge clk) begin
+    last_position <= result;
+    last_window   <= moved_window;
   end
 
   // Read the pairs that hold the needed bytes
   always_comb begin
     pair_read    = 4'd0;
-    pair_address = {4{client_cell}};
+    pair_address = {4{current.head_cell}};
     for (int i = 0; i < 3; i++) begin
+      logic       in_next;
       logic [1:0] pair;
       logic       needed;
-      pair = client_word + read_client[1:0] + 2'(i);
+      in_next  = ({1'b0, current.word} + 3'(i)) > 3'd3;
+      pair     = current.word + read_client[1:0] + 2'(i);
       if (i == 0) begin
         needed = (first_bytes != 6'd0) & (read_bytes != 6'd0);
       end else if (i == 1) begin
-        needed = (word_bytes[1] != 6'd0) & (reach > first_end);
+        needed = (window.second_bytes != 6'd0) & (reach > first_end);
       end else begin
-        needed = third & (word_bytes[2] != 6'd0);
+        needed = third & (window.third_bytes != 6'd0);
       end
       pair_read[pair] = grant & needed;
-      pair_address[8*pair +: 8] = word_in_b[i] ? b_cell : client_cell;
+      pair_address[8*pair +: 8] = in_next ? current.next_cell : current.head_cell;
     end
   end
 
@@ -235,11 +499,12 @@ module ofs_cell_reader #(
   always_ff @(posedge clk) begin
     window_client <= read_client;
     window_bytes  <= read_bytes;
-    window_pair   <= client_word + read_client[1:0];
-    window_offset <= client_offset[4:0];
+    window_pair   <= current.word + read_client[1:0];
+    window_offset <= current.offset[4:0];
     window_first  <= first_bytes;
-    window_second <= 7'(second_end - {1'b0, client_offset});
-    window_taken  <= grant ? taken : 6'd0;
+    window_second <= 7'(second_end - {1'b0, current.offset});
+    window_third  <= 6'(third_end - {1'b0, current.offset});
+    window_limit  <= limit;
   end
 
   // Free the cell that the position has left
@@ -247,50 +512,136 @@ module ofs_cell_reader #(
     if (!rst_n) begin
       release_valid <= 1'b0;
     end else begin
-      release_valid <= grant & crossing & b_exists;
+      release_valid <= grant & moving;
     end
   end
 
   always_ff @(posedge clk) begin
     release_client <= read_client;
-    release_cell   <= client_cell;
+    release_cell   <= current.head_cell;
   end
 
-  // Ask for the first missing row of each client, never for the open cell
+  // Keep the open-cell compare of every position in flops
+  // The compare is made against the open cell of the next cycle, so the fetch pick reads
+  // it from a flop. The granted client compares both outcomes of its grant.
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      logic [7:0] cell_of [3];
-      logic       exists [3];
-      cell_of[0] = head_cell[c];
-      cell_of[1] = row[c][0][7:0];
-      cell_of[2] = row[c][1][7:0];
-      exists[0]  = started[c];
-      exists[1]  = loaded[c][0];
-      exists[2]  = loaded[c][1];
-      fetch_target[c] = cell_of[2];
-      for (int j = 0; j < 3; j++) begin
-        fetch_need[c][j] = exists[j] & !loaded[c][j] & (cell_of[j] != open_cell[8*c +: 8]);
+      if (link_valid & (link_client == CLIENT_BITS'(c))) begin
+        open_after[c] = link_opened_cell;
+      end else begin
+        open_after[c] = open_cell[8*c +: 8];
       end
-      for (int j = 2; j >= 0; j--) begin
-        if (fetch_need[c][j]) begin
-          fetch_target[c] = cell_of[j];
-        end
-      end
-      fetch_want[c] = (fetch_need[c] != 3'd0) & !fetch_busy[c];
     end
   end
 
-  ofs_first_one #(
-    .WIDTH (N_CLIENTS)
+  assign granted_open  = open_after[read_client[CLIENT_INDEX-1:0]];
+  assign staying_flags = flags_of({staying.have_after, staying.have_next, staying.started},
+                                  {staying.after_cell, staying.next_cell, staying.head_cell}, granted_open);
+  assign shifted_flags = flags_of({shifted.have_after, shifted.have_next, shifted.started},
+                                  {shifted.after_cell, shifted.next_cell, shifted.head_cell}, granted_open);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        open_flags[c] <= 3'd0;
+      end else if (grant & (read_client == CLIENT_BITS'(c))) begin
+        open_flags[c] <= moving ? shifted_flags : staying_flags;
+      end else begin
+        open_flags[c] <= flags_of({loaded[c].have_after, loaded[c].have_next, loaded[c].started},
+                                  {loaded[c].after_cell, loaded[c].next_cell, loaded[c].head_cell}, open_after[c]);
+      end
+    end
+  end
+
+  // Update every client's position and rows
+  // Only the valid flags take the reset, so the rows need no reset multiplexer.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      position_t next;
+      if (grant & (read_client == CLIENT_BITS'(c))) begin
+        next = result;
+      end else begin
+        next = loaded[c];
+      end
+      if (!rst_n) begin
+        next.started     = 1'b0;
+        next.have_next   = 1'b0;
+        next.have_after  = 1'b0;
+        next.have_beyond = 1'b0;
+      end
+      store[c] <= next;
+    end
+  end
+
+  // Mark fetches in flight
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        fetch_busy[c] <= 1'b0;
+      end else if (fetch_start & (fetch_client == CLIENT_BITS'(c))) begin
+        fetch_busy[c] <= 1'b1;
+      end else if (return_valid & (return_client == CLIENT_BITS'(c))) begin
+        fetch_busy[c] <= 1'b0;
+      end
+    end
+  end
+
+  // Ask for the first missing row of each client, never for the open cell
+  // The target is chosen from the row flags alone and the open cell only blocks the ask,
+  // to keep the open-cell compare out of the target multiplexer.
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      fetch_need[c][0] = store[c].started & !store[c].have_next & !cell_open[c];
+      fetch_need[c][1] = store[c].have_next & !store[c].have_after & !next_open[c];
+      fetch_need[c][2] = store[c].have_after & !store[c].have_beyond & !after_open[c];
+      if (!store[c].have_next) begin
+        fetch_target[8*c +: 8] = store[c].head_cell;
+      end else if (!store[c].have_after) begin
+        fetch_target[8*c +: 8] = store[c].next_cell;
+      end else begin
+        fetch_target[8*c +: 8] = store[c].after_cell;
+      end
+      fetch_want[c]  = (fetch_need[c] != 3'd0) & !fetch_busy[c];
+      fetch_upper[c] = fetch_want[c] & (CLIENT_INDEX'(c) > fetch_last);
+    end
+  end
+
+  // Pick a client round robin after the last fetch
+  // Each search carries the target cell up its tree, so the cell is ready with the pick.
+  ofs_first_value #(
+    .WIDTH      (N_CLIENTS),
+    .VALUE_BITS (8)
   ) u_fetch_search (
-    .bits  (fetch_want),
-    .found (fetch_found),
-    .index (fetch_index)
+    .bits   (fetch_want),
+    .values (fetch_target),
+    .found  (fetch_found),
+    .index  (fetch_any_index),
+    .value  (fetch_any_cell)
+  );
+
+  ofs_first_value #(
+    .WIDTH      (N_CLIENTS),
+    .VALUE_BITS (8)
+  ) u_fetch_upper_search (
+    .bits   (fetch_upper),
+    .values (fetch_target),
+    .found  (fetch_upper_found),
+    .index  (fetch_upper_index),
+    .value  (fetch_upper_cell)
   );
 
   assign fetch_start  = fetch_found & !(link_valid & link_closed);
+  assign fetch_index  = fetch_upper_found ? fetch_upper_index : fetch_any_index;
   assign fetch_client = CLIENT_BITS'(fetch_index);
-  assign fetch_cell   = fetch_target[fetch_index];
+  assign fetch_cell   = fetch_upper_found ? fetch_upper_cell : fetch_any_cell;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_last <= '0;
+    end else if (fetch_start) begin
+      fetch_last <= fetch_index;
+    end
+  end
 
   // Decode the fetched row
   always_comb begin
@@ -357,116 +708,38 @@ module ofs_cell_reader #(
     return_cell   <= flight_cell;
   end
 
-  // Update every client's position and rows
+  // Return the bytes that a grant could not take two cycles later, off the grant path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        started[c]     <= 1'b0;
-        head_cell[c]   <= 8'd0;
-        head_word[c]   <= 2'd0;
-        head_offset[c] <= 6'd0;
-        loaded[c]      <= 3'd0;
-        fetch_busy[c]  <= 1'b0;
-      end
+      window_granted <= 1'b0;
     end else begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        logic        next_started;
-        logic [7:0]  next_cell;
-        logic [1:0]  next_word;
-        logic [5:0]  next_offset;
-        logic [35:0] next_row [3];
-        logic [2:0]  next_loaded;
-        logic [7:0]  slot_cell [3];
-        logic [2:0]  slot_exists;
-
-        next_started = started[c];
-        next_cell    = head_cell[c];
-        next_word    = head_word[c];
-        next_offset  = head_offset[c];
-        next_row     = row[c];
-        next_loaded  = loaded[c];
-
-        // Apply the grant
-        if (grant & (read_client == CLIENT_BITS'(c))) begin
-          if (crossing & b_exists) begin
-            next_cell   = b_cell;
-            next_word   = new_word[1:0];
-            next_offset = new_offset;
-            next_row[0] = row[c][1];
-            next_row[1] = row[c][2];
-            next_loaded = {1'b0, loaded[c][2:1]};
-          end else if (crossing) begin
-            next_word   = 2'd3;
-            next_offset = last_word_bytes;
-          end else begin
-            next_word   = new_word[1:0];
-            next_offset = new_offset;
-          end
-        end
-
-        // Start at the client's first cell
-        if (link_valid & (link_client == CLIENT_BITS'(c)) & !started[c]) begin
-          next_started = 1'b1;
-          next_cell    = link_opened_cell;
-          next_word    = 2'd0;
-          next_offset  = 6'd0;
-          next_loaded  = 3'd0;
-        end
-
-        // Load rows from the writer's close and from fetches
-        slot_cell[0]   = next_cell;
-        slot_cell[1]   = next_row[0][7:0];
-        slot_cell[2]   = next_row[1][7:0];
-        slot_exists[0] = next_started;
-        slot_exists[1] = next_loaded[0];
-        slot_exists[2] = next_loaded[1];
-        for (int j = 0; j < 3; j++) begin
-          if (slot_exists[j] & !next_loaded[j]) begin
-            if (link_valid & link_closed & (link_client == CLIENT_BITS'(c)) & (slot_cell[j] == link_closed_cell)) begin
-              row[c][j]    <= {link_words, link_opened_cell};
-              next_loaded[j] = 1'b1;
-            end else if (return_valid & (return_client == CLIENT_BITS'(c)) & (slot_cell[j] == return_cell)) begin
-              row[c][j]    <= fetched_row;
-              next_loaded[j] = 1'b1;
-            end else begin
-              row[c][j] <= next_row[j];
-            end
-          end else begin
-            row[c][j] <= next_row[j];
-          end
-        end
-
-        started[c]     <= next_started;
-        head_cell[c]   <= next_cell;
-        head_word[c]   <= next_word;
-        head_offset[c] <= next_offset;
-        loaded[c]      <= next_loaded;
-
-        // Mark fetches in flight
-        if (fetch_start & (fetch_client == CLIENT_BITS'(c))) begin
-          fetch_busy[c] <= 1'b1;
-        end else if (return_valid & (return_client == CLIENT_BITS'(c))) begin
-          fetch_busy[c] <= 1'b0;
-        end
-      end
+      window_granted <= grant;
     end
   end
 
-  // Return the bytes that a grant could not take a cycle later, off the grant path
+  always_comb begin
+    case (window_limit)
+      2'd0:    window_taken = 6'd0;
+      2'd1:    window_taken = window_bytes;
+      2'd2:    window_taken = window_second[5:0];
+      default: window_taken = window_third;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       short_valid <= 1'b0;
     end else begin
-      short_valid <= grant & (taken != read_bytes);
+      short_valid <= window_granted & (window_taken != window_bytes);
     end
   end
 
   always_ff @(posedge clk) begin
-    short_client <= read_client;
-    short_bytes  <= read_bytes - taken;
+    short_client <= window_client;
+    short_bytes  <= window_bytes - window_taken;
   end
 
-  // Add written bytes, remove claimed ones
+  // Add written bytes, remove claimed ones through one adder per client
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
@@ -477,6 +750,7 @@ module ofs_cell_reader #(
         logic [5:0] added;
         logic [5:0] removed;
         logic [5:0] returned;
+        logic [7:0] change;
         added    = 6'd0;
         removed  = 6'd0;
         returned = 6'd0;
@@ -491,7 +765,8 @@ module ofs_cell_reader #(
         if (short_valid & (short_client == CLIENT_BITS'(c))) begin
           returned = short_bytes;
         end
-        fill[c] <= fill[c] + {10'd0, added} + {10'd0, returned} - {10'd0, removed};
+        change  = {2'd0, added} + {2'd0, returned} - {2'd0, removed};
+        fill[c] <= fill[c] + {{8{change[7]}}, change};
       end
     end
   end
@@ -500,6 +775,18 @@ module ofs_cell_reader #(
     for (int c = 0; c < N_CLIENTS; c++) begin
       client_fill[16*c +: 16] = fill[c];
     end
+  end
+
+  // Check the open-cell marks of the granted position
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !grant | (staying_marks == flags_of({staying.have_after, staying.have_next, staying.started},
+                                        {staying.after_cell, staying.next_cell, staying.head_cell}, record_open_cell)));
+
+  // Check the kept compares against the cells
+  for (genvar c = 0; c < N_CLIENTS; c++) begin : g_open_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      open_flags[c] == flags_of({store[c].have_after, store[c].have_next, store[c].started},
+                                {store[c].after_cell, store[c].next_cell, store[c].head_cell}, open_cell[8*c +: 8]));
   end
 
 endmodule

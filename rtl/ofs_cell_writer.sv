@@ -8,7 +8,6 @@ module ofs_cell_writer #(
   input  logic                      init_done,
   input  logic [N_CLIENTS*8-1:0]    cfg_quota,
   input  logic                      check_valid,
-  input  logic [1:0]                check_pair,
   input  logic                      word_valid,
   input  logic [5:0]                word_client,
   input  logic [1:0]                word_index,
@@ -44,10 +43,9 @@ module ofs_cell_writer #(
 
   localparam int CLIENT_BITS  = 6;
   localparam int CLIENT_INDEX = $clog2(N_CLIENTS);
-  localparam int STAGE_DEPTH  = 9;
-  localparam int STAGE_BITS   = $clog2(STAGE_DEPTH);
-  localparam int ENTRY_BITS   = 256 + 8 + 6 + 6 + 6;
-
+  localparam int STAGE_SLOTS  = 22;
+  localparam int SLOT_BITS    = $clog2(STAGE_SLOTS);
+  localparam int STAGE_MARK   = STAGE_SLOTS - 2;
 
   // Per-client state
   logic [7:0]             cells_held [N_CLIENTS];
@@ -56,24 +54,42 @@ module ofs_cell_writer #(
   logic [7:0]             current_cell [N_CLIENTS];
   logic [27:0]            current_words [N_CLIENTS];
   logic                   current_valid [N_CLIENTS];
-  logic [5:0]             accepted_sequence [N_CLIENTS];
-  logic [5:0]             written_sequence [N_CLIENTS];
 
-  // Staging entries, one queue per pair
-  logic [ENTRY_BITS-1:0]  stage_entry [4][STAGE_DEPTH];
-  logic [ENTRY_BITS-1:0]  head_entry [4];
-  logic [STAGE_BITS-1:0]  stage_head [4];
-  logic [STAGE_BITS-1:0]  stage_tail [4];
-  logic [3:0]             stage_count [4];
-  logic [3:0]             stage_count_next [4];
+  // Staging slots, one pool for the four pairs
+  logic [STAGE_SLOTS-1:0] slot_valid;
+  logic [STAGE_SLOTS-1:0] slot_wait;
+  logic [STAGE_SLOTS-1:0] slot_last;
+  logic [STAGE_SLOTS-1:0] slot_older [STAGE_SLOTS];
+  logic [SLOT_BITS-1:0]   slot_before [STAGE_SLOTS];
+  logic [1:0]             slot_pair [STAGE_SLOTS];
+  logic [5:0]             slot_client [STAGE_SLOTS];
+  logic [7:0]             slot_cell [STAGE_SLOTS];
+  logic [5:0]             slot_bytes [STAGE_SLOTS];
+  logic [255:0]           slot_data [STAGE_SLOTS];
+  logic [SLOT_BITS:0]     stage_count;
+  logic [SLOT_BITS:0]     stage_count_next;
 
   logic [255:0]           free_map;
   logic [8:0]             free_count;
   logic [7:0]             free_cell;
   logic                   free_cell_valid;
   logic [255:0]           free_candidates;
-  logic [7:0]             free_cell_next;
-  logic                   free_cell_next_valid;
+  logic [15:0]            search_one;
+  logic [15:0]            search_two;
+  logic [3:0]             search_first [16];
+  logic [3:0]             search_second [16];
+  logic [15:0]            group_one;
+  logic [15:0]            group_two;
+  logic [3:0]             group_first [16];
+  logic [3:0]             group_second [16];
+  logic [15:0]            group_usable;
+  logic [3:0]             group_choice [16];
+  logic                   pick_found;
+  logic [3:0]             free_pick;
+  logic [3:0]             pick_group;
+  logic                   take_cell;
+  logic                   recent_valid;
+  logic [7:0]             recent_cell;
 
   logic                   opens_cell;
   logic [1:0]             push_pair;
@@ -82,12 +98,20 @@ module ofs_cell_writer #(
   logic [27:0]            client_words;
   logic [23:0]            client_flags;
   logic                   client_current;
-  logic [5:0]             client_sequence;
 
-  logic [3:0]             head_eligible;
+  logic [STAGE_SLOTS-1:0] push_free;
+  logic [STAGE_SLOTS-1:0] push_slot;
+  logic [STAGE_SLOTS-1:0] before_match;
+  logic [SLOT_BITS-1:0]   before_index;
+  logic                   push_wait;
+
+  logic [STAGE_SLOTS-1:0] eligible [4];
+  logic [STAGE_SLOTS-1:0] chosen [4];
+  logic [STAGE_SLOTS-1:0] written_slots;
   logic [3:0]             pop;
-  logic [5:0]             head_client [4];
-  logic [5:0]             head_sequence [4];
+  logic [5:0]             pop_client [4];
+  logic [5:0]             pop_bytes [4];
+  logic [2:0]             pop_count;
 
   logic [N_CLIENTS-1:0]   return_candidates;
   logic [N_CLIENTS-1:0]   return_upper;
@@ -96,12 +120,19 @@ module ofs_cell_writer #(
   logic [CLIENT_INDEX-1:0] return_any_index;
   logic [CLIENT_INDEX-1:0] return_upper_index;
   logic [5:0]             return_client;
+  logic                   credit_previous_valid;
+  logic [N_CLIENTS-1:0]   opened;
+  logic [5:0]             credit_previous_client;
+
+  // Count up or down by one through a single adder
+  function automatic logic [7:0] step(input logic [7:0] value, input logic up, input logic down);
+    return value + {{7{down & !up}}, up ^ down};
+  endfunction
 
   // Look up the writing client
   assign client_cell     = current_cell[word_client[CLIENT_INDEX-1:0]];
   assign client_words    = current_words[word_client[CLIENT_INDEX-1:0]];
   assign client_current  = current_valid[word_client[CLIENT_INDEX-1:0]];
-  assign client_sequence = accepted_sequence[word_client[CLIENT_INDEX-1:0]];
 
   assign opens_cell = word_index == 2'd0;
   assign push_pair  = word_index + word_client[1:0];
@@ -140,12 +171,10 @@ module ofs_cell_writer #(
         current_cell[c]      <= 8'd0;
         current_words[c]     <= {4{7'd32}};
         current_valid[c]     <= 1'b0;
-        accepted_sequence[c] <= 6'd0;
       end
     end else if (word_valid) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
         if (word_client == CLIENT_BITS'(c)) begin
-          accepted_sequence[c] <= accepted_sequence[c] + 6'd1;
           if (opens_cell) begin
             current_cell[c]  <= free_cell;
             current_words[c] <= {{3{7'd32}}, word_eop, word_bytes};
@@ -165,22 +194,83 @@ module ofs_cell_writer #(
     end
   end
 
-  // Pick the next free cell a cycle ahead
+  // Search the free map over two cycles, sixteen groups of sixteen cells
+  // The first cycle keeps the two lowest free cells of every group without the offered
+  // cell. The second cycle skips the offered cell once more, because it may have been
+  // loaded after the groups were searched, and picks the lowest group. A cell released in
+  // the cycle before is not in the groups yet, so it is taken when no group has a cell,
+  // to keep a cell on offer whenever one is free.
+  assign take_cell = word_valid & opens_cell;
+
   always_comb begin
     free_candidates = free_map;
-    if (word_valid & opens_cell) begin
+    if (free_cell_valid) begin
       free_candidates[free_cell] = 1'b0;
     end
   end
 
+  for (genvar g = 0; g < 16; g++) begin : g_free_group
+    ofs_first_two #(
+      .WIDTH (16)
+    ) u_group_search (
+      .bits      (free_candidates[16*g +: 16]),
+      .found     (search_one[g]),
+      .first     (search_first[g]),
+      .found_two (search_two[g]),
+      .second    (search_second[g])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_one <= '0;
+      group_two <= '0;
+    end else begin
+      group_one <= search_one;
+      group_two <= search_two;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      group_first[g]  <= search_first[g];
+      group_second[g] <= search_second[g];
+    end
+  end
+
+  // Pick the lowest group that still has a cell other than the offered one
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic hit;
+      hit             = free_cell_valid & (free_cell == {4'(g), group_first[g]});
+      group_usable[g] = hit ? group_two[g] : group_one[g];
+      group_choice[g] = hit ? group_second[g] : group_first[g];
+    end
+  end
+
   ofs_first_one #(
-    .WIDTH (256)
-  ) u_free_search (
-    .bits  (free_candidates),
-    .found (free_cell_next_valid),
-    .index (free_cell_next)
+    .WIDTH (16)
+  ) u_group_pick (
+    .bits  (group_usable),
+    .found (pick_found),
+    .index (pick_group)
   );
 
+  assign free_pick = group_choice[pick_group];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid <= 1'b0;
+    end else begin
+      recent_valid <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_cell <= release_cell;
+  end
+
+  // Hold the offered cell until a word takes it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map        <= '1;
@@ -188,100 +278,159 @@ module ofs_cell_writer #(
       free_cell       <= 8'd0;
       free_cell_valid <= 1'b0;
     end else begin
-      free_cell       <= free_cell_next;
-      free_cell_valid <= free_cell_next_valid;
-      if (word_valid & opens_cell) begin
+      if (!free_cell_valid | take_cell) begin
+        free_cell       <= pick_found ? {pick_group, free_pick} : recent_cell;
+        free_cell_valid <= pick_found | recent_valid;
+      end
+      if (take_cell) begin
         free_map[free_cell] <= 1'b0;
       end
       if (release_valid) begin
         free_map[release_cell] <= 1'b1;
       end
-      free_count <= free_count + {8'd0, release_valid} - {8'd0, word_valid & opens_cell};
+      free_count <= free_count + {8'd0, release_valid} - {8'd0, take_cell};
     end
   end
 
   // Keep two cells in reserve because the word behind the checked one may take the last
   assign cell_available = free_cell_valid & (free_count >= 9'd2);
 
-  // Find the eligible head of each pair queue
+  // Pick the oldest eligible slot of each pair
+  // A slot waits until the word before it in its client's stream has been written. The
+  // oldest staged word never waits, so the staging cannot deadlock.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      head_entry[p]    = stage_entry[p][stage_head[p]];
-      head_client[p]   = head_entry[p][17:12];
-      head_sequence[p] = head_entry[p][11:6];
-      head_eligible[p] = written_sequence[head_client[p][CLIENT_INDEX-1:0]] == head_sequence[p];
-
-      // Offer the head only after every earlier word of its client is written
-      write_request[p]         = (stage_count[p] != 4'd0) & head_eligible[p];
-      write_address[8*p +: 8]  = head_entry[p][25:18];
-      write_data[256*p +: 256] = head_entry[p][281:26];
-      pop[p]                   = write_request[p] & !pair_read[p];
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        eligible[p][i] = slot_valid[i] & !slot_wait[i] & (slot_pair[i] == 2'(p));
+      end
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        chosen[p][i] = eligible[p][i] & ((eligible[p] & slot_older[i]) == '0);
+      end
     end
   end
 
-  // Push accepted words and pop written ones
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      stage_count_next[p] = stage_count[p] + {3'd0, word_valid & (push_pair == 2'(p))} - {3'd0, pop[p]};
+      write_request[p]         = chosen[p] != '0;
+      write_address[8*p +: 8]  = 8'd0;
+      write_data[256*p +: 256] = 256'd0;
+      pop_client[p]            = 6'd0;
+      pop_bytes[p]             = 6'd0;
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        if (chosen[p][i]) begin
+          write_address[8*p +: 8]  = write_address[8*p +: 8] | slot_cell[i];
+          write_data[256*p +: 256] = write_data[256*p +: 256] | slot_data[i];
+          pop_client[p]            = pop_client[p] | slot_client[i];
+          pop_bytes[p]             = pop_bytes[p] | slot_bytes[i];
+        end
+      end
+      pop[p] = write_request[p] & !pair_read[p];
     end
   end
 
+  always_comb begin
+    written_slots = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (pop[p]) begin
+        written_slots = written_slots | chosen[p];
+      end
+    end
+  end
+
+  // Take the lowest free slot for the arriving word
+  assign push_free = ~slot_valid;
+  assign push_slot = push_free & (~push_free + 1'b1);
+
+  // Find the word before it while that word is still staged
+  always_comb begin
+    before_index = '0;
+    for (int i = 0; i < STAGE_SLOTS; i++) begin
+      before_match[i] = slot_valid[i] & slot_last[i] & (slot_client[i] == word_client);
+      if (before_match[i]) begin
+        before_index = SLOT_BITS'(i);
+      end
+    end
+  end
+
+  assign push_wait = (before_match & ~written_slots) != '0;
+
+  // Update the slot flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        stage_head[p]  <= '0;
-        stage_tail[p]  <= '0;
-        stage_count[p] <= 4'd0;
-      end
+      slot_valid  <= '0;
+      slot_wait   <= '0;
+      slot_last   <= '0;
+      stage_count <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        stage_count[p] <= stage_count_next[p];
-        if (pop[p]) begin
-          stage_head[p] <= (stage_head[p] == STAGE_BITS'(STAGE_DEPTH - 1)) ? '0 : stage_head[p] + 1'b1;
-        end
-        if (word_valid & (push_pair == 2'(p))) begin
-          stage_tail[p] <= (stage_tail[p] == STAGE_BITS'(STAGE_DEPTH - 1)) ? '0 : stage_tail[p] + 1'b1;
+      logic [STAGE_SLOTS-1:0] valid;
+      logic [STAGE_SLOTS-1:0] wait_flags;
+      logic [STAGE_SLOTS-1:0] last;
+      valid      = slot_valid & ~written_slots;
+      wait_flags = slot_wait;
+      last       = slot_last;
+
+      // Release the words whose predecessor is written now
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        if (written_slots[slot_before[i]]) begin
+          wait_flags[i] = 1'b0;
         end
       end
+
+      // The arriving word becomes its client's last staged word
+      if (word_valid) begin
+        last       = (last & ~before_match) | push_slot;
+        valid      = valid | push_slot;
+        wait_flags = (wait_flags & ~push_slot) | (push_wait ? push_slot : '0);
+      end
+
+      slot_valid  <= valid;
+      slot_wait   <= wait_flags;
+      slot_last   <= last;
+      stage_count <= stage_count_next;
     end
   end
 
-  // Load each staging entry on its own gated clock
-  for (genvar p = 0; p < 4; p++) begin : g_stage_pair
-    for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_stage_entry
-      logic                  entry_clock;
-      logic [ENTRY_BITS-1:0] entry;
-
-      ofs_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (word_valid & (push_pair == 2'(p)) & (stage_tail[p] == STAGE_BITS'(e))),
-        .test_enable (test_enable),
-        .gated_clk   (entry_clock)
-      );
-
-      always_ff @(posedge entry_clock) begin
-        entry <= {word_data, push_cell, word_client, client_sequence, word_bytes};
-      end
-
-      assign stage_entry[p][e] = entry;
-    end
-  end
-
-  // Count written words per client
+  // Record the age order and the slot of the word before
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        written_sequence[c] <= 6'd0;
-      end
-    end else begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        for (int p = 0; p < 4; p++) begin
-          if (pop[p] & (head_client[p] == CLIENT_BITS'(c))) begin
-            written_sequence[c] <= written_sequence[c] + 6'd1;
-          end
-        end
+    for (int i = 0; i < STAGE_SLOTS; i++) begin
+      if (word_valid & push_slot[i]) begin
+        slot_older[i]  <= slot_valid & ~push_slot;
+        slot_before[i] <= before_index;
+        slot_pair[i]   <= push_pair;
+        slot_client[i] <= word_client;
+        slot_cell[i]   <= push_cell;
+        slot_bytes[i]  <= word_bytes;
+      end else if (word_valid) begin
+        slot_older[i] <= slot_older[i] & ~push_slot;
       end
     end
+  end
+
+  always_comb begin
+    pop_count = 3'd0;
+    for (int p = 0; p < 4; p++) begin
+      pop_count = pop_count + {2'd0, pop[p]};
+    end
+    stage_count_next = stage_count + {{SLOT_BITS{1'b0}}, word_valid} - (SLOT_BITS+1)'(pop_count);
+  end
+
+  // Load each slot's data on its own gated clock
+  for (genvar e = 0; e < STAGE_SLOTS; e++) begin : g_stage_slot
+    logic         slot_clock;
+    logic [255:0] slot_word;
+
+    ofs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_valid & push_slot[e]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_word <= word_data;
+    end
+
+    assign slot_data[e] = slot_word;
   end
 
   // Report written words for the fill count
@@ -295,23 +444,31 @@ module ofs_cell_writer #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      written_client[6*p +: 6] <= head_client[p];
-      written_bytes[6*p +: 6]  <= head_entry[p][5:0];
+      written_client[6*p +: 6] <= pop_client[p];
+      written_bytes[6*p +: 6]  <= pop_bytes[p];
     end
   end
 
-  // Hold grants while a pair queue could overflow. Without a hold, reads can block a
-  // pair for the next three cycles while three more words arrive, and only the one
-  // now in the ingress check is known.
+  // Hold grants before the pool can overflow
+  // The mark is two below the pool size, because the two grants already made may still
+  // block the pairs for two more cycles while words keep arriving.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_hold <= 1'b0;
     end else begin
-      stage_hold <= 1'b0;
-      for (int p = 0; p < 4; p++) begin
-        if (stage_count_next[p] + {3'd0, check_valid & (check_pair == 2'(p))} >= 4'(STAGE_DEPTH - 1)) begin
-          stage_hold <= 1'b1;
-        end
+      stage_hold <= stage_count_next + {{SLOT_BITS{1'b0}}, check_valid} >= (SLOT_BITS+1)'(STAGE_MARK);
+    end
+  end
+
+  // Decode cell opens a cycle ahead of the counts
+  // The next open of the same client is at least four words later, so the credit check
+  // in the ingress still sees every open that it must.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        opened[c] <= 1'b0;
+      end else begin
+        opened[c] <= take_cell & (word_client == CLIENT_BITS'(c));
       end
     end
   end
@@ -326,12 +483,12 @@ module ofs_cell_writer #(
       end
     end else begin
       for (int c = 0; c < N_CLIENTS; c++) begin
-        cells_held[c] <= cells_held[c]
-                       + {7'd0, word_valid & opens_cell & (word_client == CLIENT_BITS'(c))}
-                       - {7'd0, release_valid & (release_client == CLIENT_BITS'(c))};
-        credits[c]    <= credits[c]
-                       - {7'd0, word_valid & opens_cell & (word_client == CLIENT_BITS'(c))}
-                       + {7'd0, return_found & (return_client == CLIENT_BITS'(c))};
+        logic released;
+        logic returned;
+        released      = release_valid & (release_client == CLIENT_BITS'(c));
+        returned      = credit_valid & (credit_client == CLIENT_BITS'(c));
+        cells_held[c] <= step(cells_held[c], opened[c], released);
+        credits[c]    <= step(credits[c], returned, opened[c]);
         deficit[c]    <= ({1'b0, cells_held[c]} + {1'b0, credits[c]}) < {1'b0, cfg_quota[8*c +: 8]};
       end
     end
@@ -345,9 +502,13 @@ module ofs_cell_writer #(
   end
 
   // Return one credit per cycle, round robin after the last one returned
+  // A return reaches the credit count a cycle after it is presented and the deficit a
+  // cycle after that, so the clients of the last two returns are skipped.
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      return_candidates[c] = init_done & deficit[c] & !(credit_valid & (credit_client == CLIENT_BITS'(c)));
+      return_candidates[c] = init_done & deficit[c]
+                           & !(credit_valid & (credit_client == CLIENT_BITS'(c)))
+                           & !(credit_previous_valid & (credit_previous_client == CLIENT_BITS'(c)));
       return_upper[c]      = return_candidates[c] & (CLIENT_BITS'(c) > credit_client);
     end
   end
@@ -382,9 +543,19 @@ module ofs_cell_writer #(
     end
   end
 
-  // Check the staging bound
-  for (genvar p = 0; p < 4; p++) begin : g_bound
-    assert property (@(posedge clk) disable iff (!rst_n) stage_count_next[p] <= 4'(STAGE_DEPTH));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_previous_valid <= 1'b0;
+    end else begin
+      credit_previous_valid <= credit_valid;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    credit_previous_client <= credit_client;
+  end
+
+  // Check the staging bound
+  assert property (@(posedge clk) disable iff (!rst_n) !(word_valid & (slot_valid == '1)));
 
 endmodule

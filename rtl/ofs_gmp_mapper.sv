@@ -31,8 +31,10 @@ module ofs_gmp_mapper #(
   output logic [8:0]              fifo_cm,
   output logic                    context_wen,
   output logic [5:0]              context_waddr,
-  output logic [63:0]             context_wdata,
-  input  logic [19:0]             context_rdata,
+  output logic [63:0]             snapshot_wdata,
+  input  logic [15:0]             snapshot_rdata,
+  output logic [63:0]             idle_wdata,
+  input  logic [3:0]              idle_rdata,
   output logic [N_CLIENTS*9-1:0]  client_cm,
   output logic [N_CLIENTS-1:0]    client_hold
 );
@@ -83,16 +85,27 @@ module ofs_gmp_mapper #(
   logic        stage_sof [2:6];
   logic [11:0] multiple [1:8];
   logic [13:0] base [0:3];
-  logic [5:0]  select [32];
+  logic [31:0] data_mask;
+  logic [4:0]  stuff_below [32];
+  logic [31:0] move_up [5];
+  logic [31:0] place_mask;
   logic [255:0] placed;
   logic        multiple_clk;
-  logic        select_clk;
+  logic        count_clk;
+  logic        route_clk;
   logic        fifo_clk;
 
   // Form n from the client's Cm and word index
   // The phase is (w * Cm) mod 8, so n = (Cm + phase) / 8.
-  assign grant_cm = client_cm[9*grant_client +: 9];
-  assign grant_word = client_word[3*grant_client +: 3];
+  always_comb begin
+    grant_cm = '0;
+    grant_word = '0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      grant_cm = grant_cm | (client_cm[9*c +: 9] & {9{grant_onehot[c]}});
+      grant_word = grant_word | (client_word[3*c +: 3] & {3{grant_onehot[c]}});
+    end
+  end
+
   assign grant_phase = 3'(grant_word * grant_cm[2:0]);
   assign grant_bytes = 6'((grant_cm + 9'(grant_phase)) >> 3);
 
@@ -139,17 +152,26 @@ module ofs_gmp_mapper #(
   always_comb begin
     logic [15:0] fill;
     logic [15:0] pending;
-    fill = client_fill[16*grant_client +: 16];
+    logic [15:0] target;
+    fill = '0;
+    target = '0;
+    sample_accepted = '0;
+    sample_low = '0;
+    sample_high = '0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      fill = fill | (client_fill[16*c +: 16] & {16{grant_onehot[c]}});
+      target = target | (cfg_target_fill[16*c +: 16] & {16{grant_onehot[c]}});
+      sample_accepted = sample_accepted | (client_accepted[16*c +: 16] & {16{grant_onehot[c]}});
+      sample_low = sample_low | (cfg_cm_min[9*c +: 9] & {9{grant_onehot[c]}});
+      sample_high = sample_high | (cfg_cm_max[9*c +: 9] & {9{grant_onehot[c]}});
+    end
     pending = (read_valid && read_client == grant_client) ? 16'(read_bytes) : 16'd0;
     sample_fill = signed'({1'b0, fill}) - signed'({1'b0, pending});
-    sample_accepted = client_accepted[16*grant_client +: 16];
     if (resize_active && active_client == grant_client) begin
       sample_target = resize_target;
     end else begin
-      sample_target = cfg_target_fill[16*grant_client +: 16];
+      sample_target = target;
     end
-    sample_low = cfg_cm_min[9*grant_client +: 9];
-    sample_high = cfg_cm_max[9*grant_client +: 9];
   end
 
   always_ff @(posedge clk) begin
@@ -173,8 +195,8 @@ module ofs_gmp_mapper #(
   // Form both sums against the snapshot
   // Word 7's own bytes are in the read register now. The accepted count
   // wraps, so 65536 is added back when it is below the snapshot.
-  assign accepted_snapshot = context_rdata[15:0];
-  assign idle_count = context_rdata[19:16];
+  assign accepted_snapshot = snapshot_rdata;
+  assign idle_count = idle_rdata;
   assign idle_limit = (cfg_idle_frames == 4'd0) ? 4'd1 : cfg_idle_frames;
 
   always_comb begin
@@ -215,10 +237,12 @@ module ofs_gmp_mapper #(
     // Store the snapshot and idle count
     if (sweep_valid) begin
       context_waddr <= sweep_row;
-      context_wdata <= '0;
+      snapshot_wdata <= '0;
+      idle_wdata <= '0;
     end else begin
       context_waddr <= decide_client;
-      context_wdata <= {44'd0, idle_next, decide_accepted};
+      snapshot_wdata <= 64'(decide_accepted);
+      idle_wdata <= 64'(idle_next);
     end
   end
 
@@ -307,16 +331,23 @@ module ofs_gmp_mapper #(
   // Gate the wide stages
   ofs_clock_gate u_multiple_gate (
     .clk         (clk),
-    .enable      (stage_valid[4]),
+    .enable      (stage_valid[3]),
     .test_enable (test_enable),
     .gated_clk   (multiple_clk)
   );
 
-  ofs_clock_gate u_select_gate (
+  ofs_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  ofs_clock_gate u_route_gate (
     .clk         (clk),
     .enable      (stage_valid[5]),
     .test_enable (test_enable),
-    .gated_clk   (select_clk)
+    .gated_clk   (route_clk)
   );
 
   ofs_clock_gate u_fifo_gate (
@@ -326,42 +357,81 @@ module ofs_gmp_mapper #(
     .gated_clk   (fifo_clk)
   );
 
-  // Form the multiples of Cm in cycle 4
+  // Form the multiples of Cm in cycle 3
   // Position i = 8a + b - 1 of the word needs 32 * phase + (i + 1) * Cm,
   // which is split into a base for every group of eight and b * Cm.
   always_ff @(posedge multiple_clk) begin
     for (int b = 1; b <= 8; b++) begin
-      multiple[b] <= 12'(b) * 12'(stage_cm[4]);
+      multiple[b] <= 12'(b) * 12'(stage_cm[3]);
     end
     for (int a = 0; a < 4; a++) begin
-      base[a] <= 14'({stage_phase[4], 5'd0}) + 14'(a * 8) * 14'(stage_cm[4]);
+      base[a] <= 14'({stage_phase[3], 5'd0}) + 14'(a * 8) * 14'(stage_cm[3]);
     end
   end
 
-  // Count the data bytes up to every position in cycle 5
-  // The top bits of that sum count the data bytes of the word up to byte i.
-  // Byte i is data when the count rises there, and it then takes data byte
-  // count - 1. A select of 0 marks a stuff byte.
-  always_ff @(posedge select_clk) begin
+  // Count the stuff bytes below every position in cycle 4
+  // The top bits of the sum count the data bytes of the word up to byte i.
+  always_ff @(posedge count_clk) begin
     logic [5:0] count;
     logic [5:0] previous;
     previous = 6'd0;
     for (int i = 0; i < 32; i++) begin
       count = 6'((base[i / 8] + 14'(multiple[i % 8 + 1])) >> 8);
-      select[i] <= (count != previous) ? count : 6'd0;
+      data_mask[i] <= count != previous;
+      stuff_below[i] <= 5'(6'(i) - previous);
       previous = count;
     end
   end
 
-  // Place the data bytes in cycle 6
+  // Route the compress of the mask in cycle 5
+  // Compressing the data positions down by their stuff counts, smallest
+  // shift first, never collides. Each stage records where an element lands,
+  // and the expand below undoes the stages in reverse order.
+  always_ff @(posedge route_clk) begin
+    logic [31:0]    present;
+    logic [4:0]     shift [32];
+    logic [31:0]    next_present;
+    logic [4:0]     next_shift [32];
+    logic           arriving;
+    present = data_mask;
+    shift = stuff_below;
+    for (int b = 0; b < 5; b++) begin
+      for (int r = 0; r < 32; r++) begin
+        arriving = 1'b0;
+        next_shift[r] = shift[r];
+        if (r + (1 << b) < 32) begin
+          arriving = present[r + (1 << b)] && shift[r + (1 << b)][b];
+          if (arriving) begin
+            next_shift[r] = shift[r + (1 << b)];
+          end
+        end
+        move_up[b][r] <= arriving;
+        next_present[r] = arriving || (present[r] && !shift[r][b]);
+      end
+      present = next_present;
+      shift = next_shift;
+    end
+    place_mask <= data_mask;
+  end
+
+  // Expand the data bytes to their positions in cycle 6
   always_comb begin
+    logic [7:0] level [32];
+    logic [7:0] next_level [32];
     for (int i = 0; i < 32; i++) begin
-      placed[8*i +: 8] = 8'h00;
-      for (int m = 1; m <= i + 1; m++) begin
-        if (select[i] == 6'(m)) begin
-          placed[8*i +: 8] = align_data[8*(m-1) +: 8];
+      level[i] = align_data[8*i +: 8];
+    end
+    for (int b = 4; b >= 0; b--) begin
+      for (int q = 0; q < 32; q++) begin
+        next_level[q] = level[q];
+        if (q >= (1 << b) && move_up[b][q - (1 << b)]) begin
+          next_level[q] = level[q - (1 << b)];
         end
       end
+      level = next_level;
+    end
+    for (int i = 0; i < 32; i++) begin
+      placed[8*i +: 8] = place_mask[i] ? level[i] : 8'h00;
     end
   end
 

@@ -13,6 +13,8 @@ module ofs_grant_engine #(
   output logic                      read_valid,
   output logic [5:0]                read_client,
   output logic [5:0]                read_bytes,
+  output logic                      grant_valid,
+  output logic [5:0]                grant_client,
   // The grant pipeline carries its own copy of these three.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      align_valid,
@@ -65,8 +67,6 @@ module ofs_grant_engine #(
   logic [5:0]           sweep_row;
   logic                 sweep_tail;
 
-  logic                 grant_valid;
-  logic [5:0]           grant_client;
   logic [N_CLIENTS-1:0] grant_onehot;
   logic [N_CLIENTS-1:0] client_eligible;
   logic [N_CLIENTS-1:0] client_hold;
@@ -76,15 +76,23 @@ module ofs_grant_engine #(
   logic [15:0]          override_rate;
   logic [5:0]           active_client;
 
-  logic                 bucket_wen;
-  logic [5:0]           bucket_waddr;
-  logic [63:0]          bucket_wdata;
+  logic                 stamp_wen;
+  logic [5:0]           stamp_waddr;
+  logic [63:0]          stamp_wdata;
+  logic                 tokens_wen;
+  logic [5:0]           tokens_waddr;
+  logic [63:0]          tokens_wdata;
+  logic                 tokens_ren;
+  logic [5:0]           tokens_raddr;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]          bucket_rdata;
+  logic [63:0]          stamp_rdata;
+  logic [63:0]          tokens_rdata;
   logic                 context_wen;
   logic [5:0]           context_waddr;
-  logic [63:0]          context_wdata;
-  logic [63:0]          context_rdata;
+  logic [63:0]          snapshot_wdata;
+  logic [63:0]          snapshot_rdata;
+  logic [63:0]          idle_wdata;
+  logic [63:0]          idle_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Sweep the context rows after reset
@@ -140,15 +148,22 @@ module ofs_grant_engine #(
     .sweep_row       (sweep_row),
     .grant_valid     (grant_valid),
     .grant_client    (grant_client),
+    .grant_onehot    (grant_onehot),
     .cfg_rate        (cfg_rate),
     .cfg_burst       (cfg_burst),
     .override_valid  (override_valid),
     .override_client (override_client),
     .override_rate   (override_rate),
-    .bucket_wen      (bucket_wen),
-    .bucket_waddr    (bucket_waddr),
-    .bucket_wdata    (bucket_wdata),
-    .bucket_rdata    (bucket_rdata[25:0]),
+    .stamp_wen       (stamp_wen),
+    .stamp_waddr     (stamp_waddr),
+    .stamp_wdata     (stamp_wdata),
+    .stamp_rdata     (stamp_rdata[25:0]),
+    .tokens_wen      (tokens_wen),
+    .tokens_waddr    (tokens_waddr),
+    .tokens_wdata    (tokens_wdata),
+    .tokens_ren      (tokens_ren),
+    .tokens_raddr    (tokens_raddr),
+    .tokens_rdata    (tokens_rdata[25:0]),
     .client_eligible (client_eligible)
   );
 
@@ -218,34 +233,60 @@ module ofs_grant_engine #(
     .fifo_cm         (fifo_cm),
     .context_wen     (context_wen),
     .context_waddr   (context_waddr),
-    .context_wdata   (context_wdata),
-    .context_rdata   (context_rdata[19:0]),
+    .snapshot_wdata  (snapshot_wdata),
+    .snapshot_rdata  (snapshot_rdata[15:0]),
+    .idle_wdata      (idle_wdata),
+    .idle_rdata      (idle_rdata[3:0]),
     .client_cm       (client_cm),
     .client_hold     (client_hold)
   );
 
-  // Bucket context
-  ofs_regfile_64x64 u_context_bucket (
+  // Time of the last grant
+  ofs_regfile_64x64 u_context_bucket_0 (
     .wclk  (clk),
-    .wen   (bucket_wen),
-    .waddr (bucket_waddr),
-    .wdata (bucket_wdata),
+    .wen   (stamp_wen),
+    .waddr (stamp_waddr),
+    .wdata (stamp_wdata),
     .rclk  (clk),
     .ren   (grant_valid),
     .raddr (grant_client),
-    .rdata (bucket_rdata)
+    .rdata (stamp_rdata)
   );
 
-  // Mapper context
-  ofs_regfile_64x64 u_context_mapper (
+  // Tokens after the last update
+  ofs_regfile_64x64 u_context_bucket_1 (
+    .wclk  (clk),
+    .wen   (tokens_wen),
+    .waddr (tokens_waddr),
+    .wdata (tokens_wdata),
+    .rclk  (clk),
+    .ren   (tokens_ren),
+    .raddr (tokens_raddr),
+    .rdata (tokens_rdata)
+  );
+
+  // Accepted bytes at the last Cm decision
+  ofs_regfile_64x64 u_context_mapper_0 (
     .wclk  (clk),
     .wen   (context_wen),
     .waddr (context_waddr),
-    .wdata (context_wdata),
+    .wdata (snapshot_wdata),
     .rclk  (clk),
     .ren   (grant_valid),
     .raddr (grant_client),
-    .rdata (context_rdata)
+    .rdata (snapshot_rdata)
+  );
+
+  // Frames without accepted bytes
+  ofs_regfile_64x64 u_context_mapper_1 (
+    .wclk  (clk),
+    .wen   (context_wen),
+    .waddr (context_waddr),
+    .wdata (idle_wdata),
+    .rclk  (clk),
+    .ren   (grant_valid),
+    .raddr (grant_client),
+    .rdata (idle_rdata)
   );
 
 endmodule

@@ -13,7 +13,6 @@ module ofs_ingress #(
   input  logic [N_CLIENTS*8-1:0]    client_credits,
   input  logic                      cell_available,
   output logic                      check_valid,
-  output logic [1:0]                check_pair,
   output logic                      word_valid,
   output logic [5:0]                word_client,
   output logic [1:0]                word_index,
@@ -82,9 +81,8 @@ module ofs_ingress #(
   assign accept         = port_valid & in_range & !credit_missing;
   assign void_word      = port_sop ? client_inside : !client_inside;
 
-  // Tell the staging which pair the word of the next cycle goes to
+  // Tell the staging that a word follows in the next cycle
   assign check_valid = accept;
-  assign check_pair  = client_index + port_client[1:0];
 
   // Advance the client's word index and packet state
   always_ff @(posedge clk) begin

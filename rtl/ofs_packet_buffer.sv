@@ -24,6 +24,8 @@ module ofs_packet_buffer #(
   output logic [5:0]                align_bytes,
   output logic [255:0]              align_data,
   input  logic                      init_done,
+  input  logic                      grant_valid,
+  input  logic [5:0]                grant_client,
   input  logic [N_CLIENTS*8-1:0]    cfg_quota,
   output logic [N_CLIENTS*8-1:0]    client_cells_held,
   output logic [N_CLIENTS*8-1:0]    client_credits,
@@ -37,7 +39,6 @@ module ofs_packet_buffer #(
 
   // Accepted words
   logic                      check_valid;
-  logic [1:0]                check_pair;
   logic                      word_valid;
   logic [5:0]                word_client;
   logic [1:0]                word_index;
@@ -80,8 +81,15 @@ module ofs_packet_buffer #(
   logic [4:0]                window_offset;
   logic [5:0]                window_first;
   logic [6:0]                window_second;
-  logic [5:0]                window_taken;
+  logic [5:0]                window_third;
+  logic [1:0]                window_limit;
 
+  logic                      credit_valid;
+
+  // Mask the credit return with the reset
+  // The reset is asserted asynchronously and the return flop clears only at the next
+  // edge, so the output is gated to keep a credit off the port while the core is in reset.
+  assign ing_crd_valid       = credit_valid & rst_n;
   assign count_credit_return = ing_crd_valid;
 
   ofs_ingress #(
@@ -98,7 +106,6 @@ module ofs_packet_buffer #(
     .client_credits    (client_credits),
     .cell_available    (cell_available),
     .check_valid       (check_valid),
-    .check_pair        (check_pair),
     .word_valid        (word_valid),
     .word_client       (word_client),
     .word_index        (word_index),
@@ -121,7 +128,6 @@ module ofs_packet_buffer #(
     .init_done         (init_done),
     .cfg_quota         (cfg_quota),
     .check_valid       (check_valid),
-    .check_pair        (check_pair),
     .word_valid        (word_valid),
     .word_client       (word_client),
     .word_index        (word_index),
@@ -135,7 +141,7 @@ module ofs_packet_buffer #(
     .cell_available    (cell_available),
     .client_credits    (client_credits),
     .client_cells_held (client_cells_held),
-    .credit_valid      (ing_crd_valid),
+    .credit_valid      (credit_valid),
     .credit_client     (ing_crd_client),
     .open_cell         (open_cell),
     .open_words        (open_words),
@@ -175,11 +181,18 @@ module ofs_packet_buffer #(
   ) u_cell_reader (
     .clk              (clk),
     .rst_n            (rst_n),
+    .grant_valid      (grant_valid),
+    .grant_client     (grant_client),
     .read_valid       (read_valid),
     .read_client      (read_client),
     .read_bytes       (read_bytes),
     .open_cell        (open_cell),
     .open_words       (open_words),
+    .word_valid       (word_valid),
+    .word_client      (word_client),
+    .word_index       (word_index),
+    .word_eop         (word_eop),
+    .word_bytes       (word_bytes),
     .link_valid       (link_valid),
     .link_client      (link_client),
     .link_opened_cell (link_opened_cell),
@@ -203,7 +216,8 @@ module ofs_packet_buffer #(
     .window_offset    (window_offset),
     .window_first     (window_first),
     .window_second    (window_second),
-    .window_taken     (window_taken)
+    .window_third     (window_third),
+    .window_limit     (window_limit)
   );
 
   ofs_aligner u_aligner (
@@ -216,7 +230,8 @@ module ofs_packet_buffer #(
     .window_offset  (window_offset),
     .window_first   (window_first),
     .window_second  (window_second),
-    .window_taken   (window_taken),
+    .window_third   (window_third),
+    .window_limit   (window_limit),
     .pair_data      (pair_data),
     .pair_rotate    (pair_rotate),
     .align_valid    (align_valid),

@@ -32,6 +32,9 @@ module ofs_ramp_pi #(
 );
 
   logic               start;
+  logic [15:0]        start_rate;
+  logic [N_CLIENTS-1:0] active_onehot;
+  logic [15:0]        active_fill;
   logic               finishing;
   logic [15:0]        step;
   logic [16:0]        rate_gap;
@@ -62,6 +65,28 @@ module ofs_ramp_pi #(
   logic [15:0]        rate_effective;
 
   assign start = resize_start && !resize_active;
+
+  // Select the rate and fill of the client under resize
+  always_comb begin
+    start_rate = '0;
+    active_fill = '0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (resize_client == 6'(c)) begin
+        start_rate = start_rate | cfg_rate[16*c +: 16];
+      end
+      active_fill = active_fill | (client_fill[16*c +: 16] & {16{active_onehot[c]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        active_onehot[c] <= 1'b0;
+      end else if (start) begin
+        active_onehot[c] <= resize_client == 6'(c);
+      end
+    end
+  end
   assign finishing = resize_active && resize_rate == resize_new_rate;
 
   // Step the ramp rate on a tick
@@ -90,7 +115,7 @@ module ofs_ramp_pi #(
       if (start) begin
         resize_active <= 1'b1;
         active_client <= resize_client;
-        resize_rate <= cfg_rate[16*resize_client +: 16];
+        resize_rate <= start_rate;
       end else if (finishing) begin
         resize_active <= 1'b0;
         resize_done_client <= active_client;
@@ -117,7 +142,7 @@ module ofs_ramp_pi #(
   // Sample the fill and form the error
   always_ff @(posedge clk) begin
     fill_middle <= 16'(({1'b0, pi_fill_low} + {1'b0, pi_fill_high}) >> 1);
-    fill_sample <= client_fill[16*active_client +: 16];
+    fill_sample <= active_fill;
     error <= signed'({1'b0, fill_sample}) - signed'({1'b0, fill_middle});
     integral_error <= error;
     proportional <= integral_error >>> pi_kp_shift;
@@ -223,7 +248,7 @@ module ofs_ramp_pi #(
     end else if (start) begin
       override_valid <= 1'b1;
       override_client <= resize_client;
-      override_rate <= cfg_rate[16*resize_client +: 16];
+      override_rate <= start_rate;
     end else if (finishing) begin
       override_rate <= resize_rate;
     end else if (resize_active) begin

@@ -8,125 +8,350 @@ module ofs_shaper #(
   input  logic [5:0]              sweep_row,
   input  logic                    grant_valid,
   input  logic [5:0]              grant_client,
+  input  logic [N_CLIENTS-1:0]    grant_onehot,
   input  logic [N_CLIENTS*16-1:0] cfg_rate,
   input  logic [N_CLIENTS*8-1:0]  cfg_burst,
   input  logic                    override_valid,
   input  logic [5:0]              override_client,
   input  logic [15:0]             override_rate,
-  output logic                    bucket_wen,
-  output logic [5:0]              bucket_waddr,
-  output logic [63:0]             bucket_wdata,
-  input  logic [25:0]             bucket_rdata,
+  output logic                    stamp_wen,
+  output logic [5:0]              stamp_waddr,
+  output logic [63:0]             stamp_wdata,
+  input  logic [25:0]             stamp_rdata,
+  output logic                    tokens_wen,
+  output logic [5:0]              tokens_waddr,
+  output logic [63:0]             tokens_wdata,
+  output logic                    tokens_ren,
+  output logic [5:0]              tokens_raddr,
+  input  logic [25:0]             tokens_rdata,
   output logic [N_CLIENTS-1:0]    client_eligible
 );
 
-  // Token and credit values are in units of 2^-16 words.
+  // Token values are in units of 2^-16 words.
   localparam int TOKEN_BITS = 26;
-  localparam int CREDIT_BITS = 25;
-  localparam int DEFICIT_BITS = 20;
+  localparam int TIME_BITS = 26;
   localparam int SUM_BITS = 28;
+  localparam int DEFICIT_BITS = 21;
 
   // Buckets start one word below empty, so that a client is first granted
   // once it has earned a whole word.
   localparam logic [TOKEN_BITS-1:0] TOKEN_RESET = -TOKEN_BITS'(65536);
 
-  logic [N_CLIENTS*16-1:0] rate;
-  logic [N_CLIENTS*CREDIT_BITS-1:0] credit;
+  logic [N_CLIENTS-1:0]    override_onehot;
+  logic                    override_grant;
+
+  logic [TIME_BITS-1:0]   now;
+  logic                   epoch_tick;
+  logic [1:0]             age [N_CLIENTS];
+
+  logic                   history_valid [1:7];
+  logic [5:0]             history_client [1:7];
+
+  logic                   time_valid;
+  logic [5:0]             time_client;
+  logic [TIME_BITS-1:0]   time_next;
+  logic [15:0]            time_rate;
+  logic [7:0]             time_burst;
+  logic                   time_stale;
+  logic [3:1]             time_match;
+
+  logic                   capture_valid;
+  logic [5:0]             capture_client;
+  logic [TIME_BITS-1:0]   capture_stamp;
+  logic [TIME_BITS-1:0]   capture_next;
+  logic [15:0]            capture_rate;
+  logic [7:0]             capture_burst;
+  logic                   capture_stale;
+  logic [3:1]             capture_match;
+
+  logic [TIME_BITS-1:0]   since;
+  logic                   elapsed_valid;
+  logic [5:0]             elapsed_client;
+  logic [24:0]            elapsed_count;
+  logic                   elapsed_big;
+  logic [15:0]            elapsed_rate;
+  logic [7:0]             elapsed_burst;
+  logic [3:1]             elapsed_match;
+
+  logic                   product_valid;
+  logic [5:0]             product_client;
+  logic [28:0]            product_low;
+  logic [27:0]            product_high;
+  logic                   product_big;
+  logic [15:0]            product_rate;
+  logic [7:0]             product_burst;
+  logic [3:1]             product_match;
+
+  logic                   credit_valid;
+  logic [5:0]             credit_client;
+  logic [24:0]            credit_amount;
+  logic                   credit_big;
+  logic [7:0]             credit_burst;
+  logic [3:1]             credit_match;
+
+  logic                   update_valid;
+  logic [5:0]             update_client;
+  logic [TOKEN_BITS-1:0]  credit_less_word;
+  logic [SUM_BITS-1:0]    credit_less_burst;
+  logic [19:0]            credit_lead;
+  logic [19:0]            credit_lead_update;
+  logic [3:0]             later_grants;
+  logic [TOKEN_BITS-1:0]  burst_less_word;
+  logic                   update_big;
+  logic                   forward_newest;
+  logic [TOKEN_BITS-1:0]  older_tokens;
+
+  logic [TOKEN_BITS-1:0]  previous;
+  logic [TOKEN_BITS-1:0]  spent;
+  logic [SUM_BITS-1:0]    over_burst;
+  logic [TOKEN_BITS-1:0]  tokens_next;
+  logic [TOKEN_BITS-1:0]  result_tokens [1:2];
+
+  logic                   result_valid [1:2];
+  logic [5:0]             result_client [1:2];
+  logic [19:0]            result_lead [1:2];
+  logic [SUM_BITS-1:0]    tokens_ahead;
+  logic                   recovery_valid;
+  logic [5:0]             recovery_client;
+  logic [DEFICIT_BITS-1:0] recovery_load;
   logic [DEFICIT_BITS-1:0] deficit [N_CLIENTS];
+  logic [DEFICIT_BITS-1:0] resize_deficit;
 
-  logic                    update_valid;
-  logic [5:0]              update_client;
-  logic [TOKEN_BITS-1:0]   credit_less_word;
-  logic signed [SUM_BITS-1:0] credit_less_burst;
-  logic [TOKEN_BITS-1:0]   burst_less_word;
-  logic [15:0]             update_rate;
-  logic                    forward_newest;
-  logic                    forward_older;
-
-  logic signed [SUM_BITS-1:0] previous;
-  logic [TOKEN_BITS-1:0]   spent;
-  logic signed [SUM_BITS-1:0] over_burst;
-  logic [TOKEN_BITS-1:0]   tokens_next;
-
-  logic                    result_valid;
-  logic [5:0]              result_client;
-  logic [TOKEN_BITS-1:0]   result_tokens;
-  logic [15:0]             result_rate;
-  logic [TOKEN_BITS-1:0]   older_tokens;
-  logic signed [TOKEN_BITS:0] recovery;
-  logic [DEFICIT_BITS-1:0] deficit_load;
-
-  // Select the rate of every client
-  always_comb begin
+  // Mark the client under resize
+  always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (override_valid && override_client == 6'(c)) begin
-        rate[16*c +: 16] = override_rate;
-      end else begin
-        rate[16*c +: 16] = cfg_rate[16*c +: 16];
-      end
+      override_onehot[c] <= override_valid && override_client == 6'(c);
     end
   end
 
-  // Accumulate credit since the last capture
-  // A capture restarts the count at one rate step, because the cycle of
-  // the capture already belongs to the next grant.
+  assign override_grant = |(override_onehot & grant_onehot);
+
+  // Count time and mark every 2^25 cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + TIME_BITS'(1);
+    end
+  end
+
+  assign epoch_tick = &now[24:0];
+
+  // Age every client by epochs since its last grant
+  // Two epochs mean more than 2^25 cycles, which fills any bucket with a
+  // nonzero rate, so the stored timestamp is then no longer used.
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!rst_n) begin
-        credit[CREDIT_BITS*c +: CREDIT_BITS] <= '0;
-      end else if (grant_valid && grant_client == 6'(c)) begin
-        credit[CREDIT_BITS*c +: CREDIT_BITS] <= CREDIT_BITS'(rate[16*c +: 16]);
-      end else begin
-        logic [CREDIT_BITS:0] sum;
-        sum = {1'b0, credit[CREDIT_BITS*c +: CREDIT_BITS]} + (CREDIT_BITS+1)'(rate[16*c +: 16]);
-        credit[CREDIT_BITS*c +: CREDIT_BITS] <= sum[CREDIT_BITS] ? '1 : sum[CREDIT_BITS-1:0];
+        age[c] <= 2'd0;
+      end else if (grant_onehot[c]) begin
+        age[c] <= {1'b0, epoch_tick};
+      end else if (epoch_tick && age[c] != 2'd2) begin
+        age[c] <= age[c] + 2'd1;
       end
     end
   end
 
-  // Prepare the update terms in cycle 1
+  // Keep the last seven grants for forwarding and eligibility
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= 7; k++) begin
+        history_valid[k] <= 1'b0;
+      end
+    end else begin
+      history_valid[1] <= grant_valid;
+      for (int k = 2; k <= 7; k++) begin
+        history_valid[k] <= history_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_client[1] <= grant_client;
+    for (int k = 2; k <= 7; k++) begin
+      history_client[k] <= history_client[k-1];
+    end
+  end
+
+  // Select the rate, burst and recent grants in cycle 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      time_valid <= 1'b0;
+    end else begin
+      time_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [15:0] selected_rate;
+    logic [7:0]  selected_burst;
+    logic        selected_stale;
+    selected_rate = '0;
+    selected_burst = '0;
+    selected_stale = 1'b0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      selected_rate = selected_rate | (cfg_rate[16*c +: 16] & {16{grant_onehot[c]}});
+      selected_burst = selected_burst | (cfg_burst[8*c +: 8] & {8{grant_onehot[c]}});
+      selected_stale = selected_stale | (age[c] == 2'd2 && grant_onehot[c]);
+    end
+    if (selected_burst == 8'd0) begin
+      selected_burst = 8'd1;
+    end
+    time_client <= grant_client;
+    time_next <= now + TIME_BITS'(1);
+    time_rate <= override_grant ? override_rate : selected_rate;
+    time_burst <= selected_burst;
+    time_stale <= selected_stale;
+    for (int k = 1; k <= 3; k++) begin
+      time_match[k] <= history_valid[k] && history_client[k] == grant_client;
+    end
+  end
+
+  // Store the grant time in cycle 2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp_wen <= 1'b0;
+    end else begin
+      stamp_wen <= grant_valid || sweep_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_valid) begin
+      stamp_waddr <= sweep_row;
+      stamp_wdata <= 64'(now);
+    end else begin
+      stamp_waddr <= grant_client;
+      stamp_wdata <= 64'(now);
+    end
+  end
+
+  // Capture the last grant time in cycle 2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= time_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_client <= time_client;
+    capture_stamp <= stamp_rdata;
+    capture_next <= time_next;
+    capture_rate <= time_rate;
+    capture_burst <= time_burst;
+    capture_stale <= time_stale;
+    capture_match <= time_match;
+  end
+
+  // Measure the time since the last grant in cycle 3
+  // The time of a grant in the previous cycle is still being written, so
+  // the elapsed time is then one cycle.
+  always_comb begin
+    logic [13:0]           lower;
+    logic [TIME_BITS-14:0] upper_plain;
+    logic [TIME_BITS-14:0] upper_carry;
+    lower = {1'b0, capture_next[12:0]} + {1'b0, ~capture_stamp[12:0]};
+    upper_plain = capture_next[TIME_BITS-1:13] + ~capture_stamp[TIME_BITS-1:13];
+    upper_carry = capture_next[TIME_BITS-1:13] + ~capture_stamp[TIME_BITS-1:13] + 1'b1;
+    since = {lower[13] ? upper_carry : upper_plain, lower[12:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      elapsed_valid <= 1'b0;
+    end else begin
+      elapsed_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_match[1]) begin
+      elapsed_count <= 25'd1;
+      elapsed_big <= 1'b0;
+    end else begin
+      elapsed_count <= since[24:0];
+      elapsed_big <= since[25] || capture_stale;
+    end
+    elapsed_client <= capture_client;
+    elapsed_rate <= capture_rate;
+    elapsed_burst <= capture_burst;
+    elapsed_match <= capture_match;
+  end
+
+  // Multiply the rate by the elapsed time in cycles 4 and 5
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      credit_valid <= 1'b0;
+    end else begin
+      product_valid <= elapsed_valid;
+      credit_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_low <= elapsed_rate * elapsed_count[12:0];
+    product_high <= elapsed_rate * elapsed_count[24:13];
+    product_big <= elapsed_big && elapsed_rate != 16'd0;
+    product_client <= elapsed_client;
+    product_rate <= elapsed_rate;
+    product_burst <= elapsed_burst;
+    product_match <= elapsed_match;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [40:0] full;
+    full = 41'(product_low) + {product_high, 13'd0};
+    credit_amount <= full[24:0];
+    credit_big <= product_big || full[40:25] != '0;
+    credit_client <= product_client;
+    credit_lead <= 20'({product_rate, 3'b000}) + 20'({product_rate, 1'b0});
+    credit_burst <= product_burst;
+    credit_match <= product_match;
+  end
+
+  // Read the tokens in cycle 5
+  // The tokens are read three cycles after the timestamp, so that only
+  // grants of the client in the last three cycles need forwarding.
+  assign tokens_ren = product_valid;
+  assign tokens_raddr = product_client;
+
+  // Prepare the update terms and the older forward in cycle 6
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
       forward_newest <= 1'b0;
-      forward_older <= 1'b0;
     end else begin
-      update_valid <= grant_valid;
-      forward_newest <= grant_valid && update_valid && update_client == grant_client;
-      forward_older <= grant_valid && result_valid && result_client == grant_client;
+      update_valid <= credit_valid;
+      forward_newest <= credit_valid && credit_match[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [7:0] words;
-    words = cfg_burst[8*grant_client +: 8];
-    if (words == 8'd0) begin
-      words = 8'd1;
-    end
-    update_client <= grant_client;
-    update_rate <= rate[16*grant_client +: 16];
-    credit_less_word <= TOKEN_BITS'(credit[CREDIT_BITS*grant_client +: CREDIT_BITS]) - TOKEN_BITS'(65536);
-    credit_less_burst <= SUM_BITS'(credit[CREDIT_BITS*grant_client +: CREDIT_BITS]) - SUM_BITS'({words, 16'h0000});
-    burst_less_word <= TOKEN_BITS'({words, 16'h0000}) - TOKEN_BITS'(65536);
-  end
-
-  // Add, saturate and forward in cycle 2
-  always_comb begin
-    if (forward_newest) begin
-      previous = SUM_BITS'(signed'(result_tokens));
-    end else if (forward_older) begin
-      previous = SUM_BITS'(signed'(older_tokens));
+    update_client <= credit_client;
+    update_big <= credit_big;
+    credit_less_word <= TOKEN_BITS'(credit_amount) - TOKEN_BITS'(65536);
+    credit_less_burst <= SUM_BITS'(credit_amount) - SUM_BITS'({credit_burst, 16'h0000});
+    burst_less_word <= TOKEN_BITS'({credit_burst, 16'h0000}) - TOKEN_BITS'(65536);
+    credit_lead_update <= credit_lead;
+    if (credit_match[2]) begin
+      older_tokens <= result_tokens[1];
+    end else if (credit_match[3]) begin
+      older_tokens <= result_tokens[2];
     end else begin
-      previous = SUM_BITS'(signed'(bucket_rdata));
+      older_tokens <= tokens_rdata;
     end
-    tokens_next = over_burst[SUM_BITS-1] ? spent : burst_less_word;
   end
 
-  // Use prefix adders because the macro data arrives late in the cycle
+  // Add, saturate and forward in cycle 7
+  assign previous = forward_newest ? result_tokens[1] : older_tokens;
+
   ofs_prefix_adder #(
     .WIDTH (TOKEN_BITS)
   ) u_spent_adder (
-    .a   (previous[TOKEN_BITS-1:0]),
+    .a   (previous),
     .b   (credit_less_word),
     .sum (spent)
   );
@@ -134,60 +359,93 @@ module ofs_shaper #(
   ofs_prefix_adder #(
     .WIDTH (SUM_BITS)
   ) u_burst_adder (
-    .a   (previous),
+    .a   (SUM_BITS'(signed'(previous))),
     .b   (credit_less_burst),
     .sum (over_burst)
   );
 
-  // Write back in cycle 3
+  assign tokens_next = (update_big || !over_burst[SUM_BITS-1]) ? burst_less_word : spent;
+
+  // Write back in cycle 8
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
-      bucket_wen <= 1'b0;
+      tokens_wen <= 1'b0;
+      result_valid[1] <= 1'b0;
+      result_valid[2] <= 1'b0;
     end else begin
-      result_valid <= update_valid;
-      bucket_wen <= update_valid || sweep_valid;
+      tokens_wen <= update_valid || sweep_valid;
+      result_valid[1] <= update_valid;
+      result_valid[2] <= result_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    result_client <= update_client;
-    result_tokens <= tokens_next;
-    result_rate <= update_rate;
-    older_tokens <= result_tokens;
+    result_tokens[1] <= tokens_next;
+    result_tokens[2] <= result_tokens[1];
+    result_client[1] <= update_client;
+    result_client[2] <= result_client[1];
+    result_lead[1] <= credit_lead_update;
+    result_lead[2] <= result_lead[1];
     if (sweep_valid) begin
-      bucket_waddr <= sweep_row;
-      bucket_wdata <= 64'(TOKEN_RESET);
+      tokens_waddr <= sweep_row;
+      tokens_wdata <= 64'(TOKEN_RESET);
     end else begin
-      bucket_waddr <= update_client;
-      bucket_wdata <= 64'(tokens_next);
+      tokens_waddr <= update_client;
+      tokens_wdata <= 64'(tokens_next);
     end
   end
 
-  // Track a negative bucket until it recovers
-  // The result of a grant reaches the deficit four cycles after the grant,
-  // so it is loaded with the four rate steps that have passed by then.
-  assign recovery = (TOKEN_BITS+1)'(signed'(result_tokens)) + (TOKEN_BITS+1)'({result_rate, 2'b00});
-  assign deficit_load = recovery[TOKEN_BITS] ? recovery[DEFICIT_BITS-1:0] : '0;
+  // Judge eligibility at the first grant that the flag can still allow
+  // That grant comes ten cycles after this one, so ten rate steps are
+  // added, and every grant of the client made since counts as spent.
+  always_comb begin
+    later_grants = 4'(grant_valid && grant_client == result_client[2]);
+    for (int k = 1; k <= 7; k++) begin
+      later_grants = later_grants + 4'(history_valid[k] && history_client[k] == result_client[2]);
+    end
+    tokens_ahead = SUM_BITS'(signed'(result_tokens[2])) + SUM_BITS'(result_lead[2]) - SUM_BITS'({later_grants, 16'h0000});
+    recovery_valid = result_valid[2];
+    recovery_client = result_client[2];
+    recovery_load = tokens_ahead[SUM_BITS-1] ? tokens_ahead[DEFICIT_BITS-1:0] : '0;
+  end
 
+  // Count a negative bucket back up to zero
+  // Counting stops at the first value that is not negative, so the counter
+  // needs no clamp.
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!rst_n) begin
         deficit[c] <= TOKEN_RESET[DEFICIT_BITS-1:0];
-      end else if (result_valid && result_client == 6'(c)) begin
-        deficit[c] <= deficit_load;
+      end else if (recovery_valid && recovery_client == 6'(c)) begin
+        deficit[c] <= recovery_load;
       end else if (deficit[c][DEFICIT_BITS-1]) begin
-        logic [DEFICIT_BITS-1:0] sum;
-        sum = deficit[c] + DEFICIT_BITS'(rate[16*c +: 16]);
-        deficit[c] <= sum[DEFICIT_BITS-1] ? sum : '0;
+        deficit[c] <= deficit[c] + DEFICIT_BITS'(cfg_rate[16*c +: 16]);
       end
+    end
+  end
+
+  // Count the client under resize at its ramp rate
+  // A separate counter takes over that client, so the per-client counters
+  // need no rate multiplexer. It starts each resize at zero, which can let
+  // one grant through early but leaves the bucket itself exact.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !override_valid) begin
+      resize_deficit <= '0;
+    end else if (recovery_valid && recovery_client == override_client) begin
+      resize_deficit <= recovery_load;
+    end else if (resize_deficit[DEFICIT_BITS-1]) begin
+      resize_deficit <= resize_deficit + DEFICIT_BITS'(override_rate);
     end
   end
 
   // Flag the eligible clients
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      client_eligible[c] = !deficit[c][DEFICIT_BITS-1];
+      if (override_onehot[c]) begin
+        client_eligible[c] = !resize_deficit[DEFICIT_BITS-1];
+      end else begin
+        client_eligible[c] = !deficit[c][DEFICIT_BITS-1];
+      end
     end
   end
 

@@ -79,6 +79,8 @@ module safranbolu_ofs #(
   logic                    read_valid;
   logic [5:0]              read_client;
   logic [5:0]              read_bytes;
+  logic                    grant_valid;
+  logic [5:0]              grant_client;
   logic                    align_valid;
   logic [5:0]              align_client;
   logic [5:0]              align_bytes;
@@ -162,6 +164,8 @@ module safranbolu_ofs #(
     .read_valid           (read_valid),
     .read_client          (read_client),
     .read_bytes           (read_bytes),
+    .grant_valid          (grant_valid),
+    .grant_client         (grant_client),
     .align_valid          (align_valid),
     .align_client         (align_client),
     .align_bytes          (align_bytes),
@@ -191,6 +195,8 @@ module safranbolu_ofs #(
     .read_valid         (read_valid),
     .read_client        (read_client),
     .read_bytes         (read_bytes),
+    .grant_valid        (grant_valid),
+    .grant_client       (grant_client),
     .align_valid        (align_valid),
     .align_client       (align_client),
     .align_bytes        (align_bytes),
