@@ -1,6 +1,6 @@
 // SAFRANBOLU-OFS top
 module safranbolu_ofs #(
-  parameter int N_CLIENTS = 32
+  parameter int N_CLIENTS = 24
 ) (
   // west
   input  logic         core_clk,
