@@ -8,6 +8,7 @@ REPAIR_TIMING ?= 1
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 YOSYS      ?= yosys
 OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
 
 KIT_DIR    := $(BUILD_DIR)/kit
 LOG_DIR    := $(BUILD_DIR)/logs
@@ -18,18 +19,23 @@ SETTINGS   := flow/settings.tcl
 SHELL      := bash
 .SHELLFLAGS := -eo pipefail -c
 
-export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING
+export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING PYTHON_EXE
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth scan floorplan pdn place check-floorplan utilization clean FORCE
-all: place
+.PHONY: all synth scan floorplan pdn gpl place cts route finish views check-floorplan utilization \
+  measure picture ci ci-function ci-early signoff clean FORCE
+all: finish
 
 synth:     $(BUILD_DIR)/1_synth.v
 scan:      $(BUILD_DIR)/2_scan.odb
 floorplan: $(BUILD_DIR)/3_floorplan.odb
 pdn:       $(BUILD_DIR)/4_pdn.odb
+gpl:       $(BUILD_DIR)/5_1_gpl.odb
 place:     $(BUILD_DIR)/5_place.odb
+cts:       $(BUILD_DIR)/6_cts.odb
+route:     $(BUILD_DIR)/7_route.odb
+finish:    $(BUILD_DIR)/final.gds
 
 # Unpack the kit's Liberty at run time
 KIT_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT, \
@@ -69,8 +75,20 @@ $(STAMP_DIR)/floorplan: $(BUILD_DIR)/2_scan.odb flow/floorplan.tcl $(SETTINGS) F
 $(STAMP_DIR)/pdn: $(BUILD_DIR)/3_floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
 	$(call update_stamp,$(THREADS))
 
-$(STAMP_DIR)/place: $(BUILD_DIR)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) constraints/func.sdc FORCE
+$(STAMP_DIR)/gpl: $(BUILD_DIR)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(SETTINGS) constraints/func.sdc FORCE
+	$(call update_stamp,$(THREADS))
+
+$(STAMP_DIR)/place: $(BUILD_DIR)/5_1_gpl.odb flow/place.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(THREADS) $(REPAIR_TIMING))
+
+$(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb flow/cts.tcl $(SETTINGS) constraints/func.sdc FORCE
+	$(call update_stamp,$(THREADS) $(REPAIR_TIMING))
+
+$(STAMP_DIR)/route: $(BUILD_DIR)/6_cts.odb flow/route.tcl $(SETTINGS) constraints/func.sdc FORCE
+	$(call update_stamp,$(THREADS))
+
+$(STAMP_DIR)/finish: $(BUILD_DIR)/7_route.odb flow/finish.tcl scripts/merge_gds.py $(SETTINGS) FORCE
+	$(call update_stamp,$(THREADS))
 
 # Run a stage and note its runtime
 define timed
@@ -92,15 +110,93 @@ $(BUILD_DIR)/3_floorplan.odb: $(STAMP_DIR)/floorplan
 $(BUILD_DIR)/4_pdn.odb: $(STAMP_DIR)/pdn
 	$(call timed,$(RUN_OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/4_pdn.log)
 
+$(BUILD_DIR)/5_1_gpl.odb: $(STAMP_DIR)/gpl
+	$(call timed,$(RUN_OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/5_1_gpl.log)
+
 $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
 	$(call timed,$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/5_place.log)
 
-# Project checks
-check-floorplan: $(BUILD_DIR)/5_place.odb
-	$(RUN_OPENROAD) scripts/check_floorplan.tcl
+$(BUILD_DIR)/6_cts.odb: $(STAMP_DIR)/cts
+	$(call timed,$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log)
 
-utilization: $(BUILD_DIR)/5_place.odb
-	$(RUN_OPENROAD) scripts/report_utilization.tcl
+$(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
+	$(call timed,$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log)
+
+$(BUILD_DIR)/final.gds: $(STAMP_DIR)/finish
+	$(call timed,$(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/8_finish.log)
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.gds ;
+
+# Hand-off views beside the GDS, netlist and SPEF: an abstract LEF and one Liberty
+# model a corner, each corner in a session of its own
+VIEW_CORNERS := ss tt ff
+views: $(BUILD_DIR)/final.gds
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/9_views_$$corner.log; \
+	done
+
+# Project checks. check-floorplan reads the database after global placement unless
+# CHECK_DB names another, and judges keep-outs by cell centres until it is legalized.
+CHECK_DB ?= $(BUILD_DIR)/5_1_gpl.odb
+MEASURE_DB ?= $(BUILD_DIR)/final.odb
+export CHECK_DB MEASURE_DB
+
+check-floorplan: $(CHECK_DB)
+	@mkdir -p $(LOG_DIR)
+	$(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+utilization: $(MEASURE_DB)
+	@mkdir -p $(LOG_DIR)
+	$(RUN_OPENROAD) scripts/report_utilization.tcl 2>&1 | tee $(LOG_DIR)/utilization.log
+
+# Targets that sign-off does not measure: insertion, skew and offsets, hold buffers, Vt share
+measure: $(MEASURE_DB)
+	@mkdir -p $(LOG_DIR)
+	$(RUN_OPENROAD) scripts/report_clocks.tcl 2>&1 | tee $(LOG_DIR)/report_clocks.log
+	$(RUN_OPENROAD) scripts/report_hold_buffers.tcl 2>&1 | tee $(LOG_DIR)/report_hold_buffers.log
+	$(RUN_OPENROAD) scripts/report_vt_share.tcl 2>&1 | tee $(LOG_DIR)/report_vt_share.log
+	$(RUN_OPENROAD) scripts/report_utilization.tcl 2>&1 | tee $(LOG_DIR)/utilization.log
+
+picture: $(BUILD_DIR)/5_place.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/5_place.def runs/place.png
+
+# Sign-off. Its verdict is the last line of its output, and SIGNOFF PARTIAL is the
+# best that --only and --early can give, with exit code 0.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+define signoff_verdict
+	@verdict=$$(grep -E '^SIGNOFF ' $(1) | tail -n 1); \
+	echo "verdict: $${verdict:-none}"; \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) ;; *) exit 1 ;; esac
+endef
+
+ci-function:
+	@mkdir -p $(LOG_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/ci-function \
+	  2>&1 | tee $(LOG_DIR)/ci_function.log
+	$(call signoff_verdict,$(LOG_DIR)/ci_function.log)
+
+ci-early: $(BUILD_DIR)/5_1_gpl.odb
+	@mkdir -p $(LOG_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff/ci-early \
+	  2>&1 | tee $(LOG_DIR)/ci_early.log
+	$(call signoff_verdict,$(LOG_DIR)/ci_early.log)
+
+# CI has the machine to itself, so it runs with more threads than a shared session
+CI_THREADS ?= 12
+ci:
+	$(MAKE) ci-function THREADS=$(CI_THREADS)
+	$(MAKE) gpl THREADS=$(CI_THREADS)
+	$(MAKE) ci-early THREADS=$(CI_THREADS)
+	$(MAKE) check-floorplan THREADS=$(CI_THREADS) CHECK_DB=$(BUILD_DIR)/5_1_gpl.odb
+	@echo "ci: passed"
+
+# Run the project's own measurements even when sign-off fails, and fail afterwards
+signoff: $(BUILD_DIR)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	$(MAKE) measure MEASURE_DB=$(BUILD_DIR)/final.odb || status=1; \
+	exit $$status
+	$(call signoff_verdict,$(LOG_DIR)/signoff.log)
 
 clean:
 	rm -rf $(BUILD_DIR)

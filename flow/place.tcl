@@ -1,43 +1,14 @@
-# Placement
+# Placement after global placement
 source flow/settings.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/4_pdn.odb
+read_db $build_dir/5_1_gpl.odb
 set start_time [clock seconds]
 proc progress {step} {
   puts [format "place: %s at %d s" $step [expr {[clock seconds] - $::start_time}]]
 }
 
-# Timing views at the slow and fast corners
-define_corners ss ff
-foreach lib [concat [cell_liberty SS {LVT RVT SLVT}] [macro_liberty]] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat [cell_liberty FF {LVT RVT SLVT}] [macro_liberty]] {
-  read_liberty -corner ff $lib
-}
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $dont_use_cells
-
-# Spread the cells without the pins
-global_placement -skip_io -density $place_density
-progress "global placement without pins done"
-
-# Stitch the chains while the cells sit near their final places, then place pins
-source flow/scan_stitch.tcl
-constrain_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0 -min_distance 0.096
-
-# Full placement. The timing-driven mode is a setting because its rebuffering pass
-# handled only about 2,500 driver pins a minute at 165,000 cells.
-if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density
-} else {
-  global_placement -density $place_density
-}
-progress "global placement done"
+read_timing_views {ss ff}
 
 # Repair slew, capacitance and fanout, then setup at the slow corner
 estimate_parasitics -placement
@@ -53,35 +24,16 @@ if {$::env(REPAIR_TIMING)} {
 }
 progress "timing repair done"
 
-# Legalize
+# Legalize and tie the new buffers to the supplies
 detailed_placement
+global_connect
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
 # Report timing per clock at SS for setup and at FF for hold
 file mkdir $report_dir
-set handle [open $report_dir/place_timing.txt w]
-foreach clock $functional_clocks {
-  foreach {side corner} {max ss min ff} {
-    set ends [find_timing_paths -path_delay $side -corner $corner \
-      -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    set worst 1e9
-    set total 0.0
-    foreach path_end $ends {
-      set slack [sta::time_sta_ui [$path_end slack]]
-      set worst [expr {min($worst, $slack)}]
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-      }
-    }
-    set line [format "%-8s %-5s %-3s WNS %8.1f ps  TNS %10.1f ps  endpoints %d" \
-      $clock [expr {$side eq "max" ? "setup" : "hold"}] $corner $worst $total [llength $ends]]
-    puts "place: $line"
-    puts $handle $line
-  }
-}
-close $handle
+report_slack_summary place $report_dir/place_timing.txt
 report_checks -path_delay max -corner ss -group_path_count 3 -fields {fanout} -format full_clock_expanded \
   > $report_dir/place_setup_paths.txt
 report_checks -path_delay min -corner ff -group_path_count 3 > $report_dir/place_hold_paths.txt

@@ -3,41 +3,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Return the functional clocks of the flops that launch into a pin within a few gates
-set launch_cache {}
-proc launching_domains {net depth} {
-  if {$net eq "NULL" || $depth > 4} {
-    return {}
-  }
-  set key "[$net getId],$depth"
-  if {[dict exists $::launch_cache $key]} {
-    return [dict get $::launch_cache $key]
-  }
-  set found {}
-  set iterm [$net getFirstOutput]
-  if {$iterm ne "NULL"} {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL" && ![string match ICG* [$master getName]]} {
-      lappend found [clock_domain $clock_pin]
-    } elseif {![$master isBlock]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend found {*}[launching_domains [$input getNet] [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-  set found [lsort -unique $found]
-  dict set ::launch_cache $key $found
-  return $found
-}
-
-# Group the scan flops by clock domain and mark those fed from another domain,
-# which include every synchronizer first stage
+# Group the scan flops by clock domain and find the synchronizer stages among them
 set flops {}
-set foreign {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -48,16 +15,25 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   dict lappend flops $domain [list $inst $x $y]
-  foreach source [launching_domains [[$inst findITerm D] getNet] 0] {
-    if {$source ne "" && $source ne $domain} {
-      dict set foreign $inst 1
-    }
-  }
 }
 dict for {domain members} $flops {
   puts "stitch: $domain has [llength $members] scan flops"
 }
-puts "stitch: [dict size $foreign] flops are fed from another domain"
+set foreign [synchronizer_stages]
+set second_stages {}
+dict for {first second} $foreign {
+  if {$second ne ""} {
+    dict set second_stages $second $first
+  }
+}
+set launchers {}
+dict for {first second} $foreign {
+  foreach launcher [crossing_launchers $first] {
+    dict set launchers $launcher 1
+  }
+}
+puts "stitch: [dict size $foreign] flops are fed from another domain by [dict size $launchers] flops,\
+  [dict size $second_stages] of them synchronizer first stages"
 
 # Start every domain with one chain and give each further chain to the domain with the
 # longest chains, which keeps the longest chain as short as the ports allow
@@ -103,22 +79,36 @@ dict for {domain count} $chain_counts {
     set down_last [expr {int(round((2 * $chain + 2) * $strip_size)) - 1}]
     set up [lsort -integer -index 2 [lrange $members $up_first [expr {$down_first - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $members $down_first $down_last]]
+    # Put every second stage right behind its first stage, so that the first stage still
+    # feeds only its own second stage once the scan path is added
     set order {}
     foreach member [concat $up $down] {
-      lappend order [lindex $member 0]
-    }
-
-    # Move a flop that no other domain feeds to the end, so no chain ends on a synchronizer
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      if {![dict exists $foreign [lindex $order $index]]} {
-        break
+      set inst [lindex $member 0]
+      if {[dict exists $second_stages $inst]} {
+        continue
+      }
+      lappend order $inst
+      set second [expr {[dict exists $foreign $inst] ? [dict get $foreign $inst] : ""}]
+      if {$second ne "" && [dict get $second_stages $second] eq $inst} {
+        lappend order $second
       }
     }
-    if {$index < 0} {
-      error "stitch: every flop of a $domain chain is fed from another domain"
+
+    # End the chain on a flop that takes no part in a crossing, because the scan output
+    # port would otherwise hang on a synchronizer or on a crossing's launching flop
+    set last [lindex $order end]
+    if {[dict exists $foreign $last] || [dict exists $launchers $last]} {
+      for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $order $index]
+        if {![dict exists $foreign $inst] && ![dict exists $second_stages $inst] && ![dict exists $launchers $inst]} {
+          break
+        }
+      }
+      if {$index < 0} {
+        error "stitch: no flop of a $domain chain can end it"
+      }
+      set order [concat [lreplace $order $index $index] [list $inst]]
     }
-    set last [lindex $order $index]
-    set order [concat [lreplace $order $index $index] [list $last]]
     lappend chains [list [lindex [lindex $up 0] 1] $domain $order]
   }
 }
@@ -176,6 +166,10 @@ foreach chain $chains {
         odb::dbInst_destroy $driver
       }
       odb::dbNet_destroy $old_net
+    } elseif {[$old_net getName] eq [$out_port getName]} {
+      # Synthesis shares this tie with constant outputs. Under the port's name a written
+      # netlist would join it to the port, shorting the tie to the last flop of the chain.
+      $old_net rename "[$out_port getName]_tie"
     }
   }
   set output [$previous findITerm QN]

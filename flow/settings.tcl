@@ -40,6 +40,21 @@ proc macro_liberty {} {
   return $files
 }
 
+# Read the timing views of the given corners (ss, tt, ff) and the functional constraints
+proc read_timing_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [cell_liberty [string toupper $corner] {LVT RVT SLVT}] [macro_liberty]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_sdc $::functional_sdc
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+  set_dont_use $::dont_use_cells
+}
+set functional_sdc constraints/func.sdc
+
 # Synthesis
 set clock_period_ps 1000
 set synth_flavours {LVT RVT}
@@ -86,7 +101,8 @@ set pin_layer_vertical M5
 # Power grid
 set rail_width 0.018
 set mesh_width 1.6
-set m8_pitch 25.0
+# Each 28 um register file must see an M8 strap of each net, so VDD and VSS alternate every 6.25 um
+set m8_pitch 12.5
 set m9_pitch 50.0
 set bump_pitch 50.0
 set bump_offset 25.0
@@ -110,6 +126,114 @@ set placed_utilization_range {0.45 0.53}
 set setup_margin_ps 0
 set slow_corner SS
 set fast_corner FF
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+set clock_gate_cluster_size 8
+set macro_clock_pins {fakeram_256x128 {clk} fakeram7_256x32 {clk} fakeregfile_64x64 {wclk rclk}}
+set hold_margin_ps 10
+set hold_buffer_percent 20
+set port_register_window_ps 25
+set macro_clock_offset_ps 70
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set port_groups {
+  core_clk {inputs {ing_valid ing_sop ing_eop ing_empty* ing_client* ing_data*} outputs {ing_crd_*}}
+  odu_clk {inputs {egr_ready egr_ramp_tick} outputs {egr_valid egr_sof egr_data* egr_tag* egr_cm*}}
+  reg_clk {inputs {cfg_req cfg_write cfg_addr* cfg_wdata*} outputs {cfg_ack cfg_rdata*}}
+}
+
+# Routing
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+set antenna_iterations 5
+set route_end_iteration 64
+
+# Finishing
+# Fill each threshold voltage with its own masters, because the placer fills a gap
+# only with cells of the implant of its neighbours (DPL-0050)
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}
+set cell_gds_files [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set empty_gds_cells {fakeram.*|fakeregfile.*}
+
+# Write the worst and total slack of every functional clock, setup at SS and hold at FF
+proc report_slack_summary {stage file} {
+  set handle [open $file w]
+  foreach clock $::functional_clocks {
+    foreach {side corner} {max ss min ff} {
+      set ends [find_timing_paths -path_delay $side -corner $corner \
+        -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set worst 1e9
+      set total 0.0
+      foreach path_end $ends {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+        }
+      }
+      set worst [expr {[llength $ends] ? [format %.1f $worst] : "none"}]
+      set line [format "%-8s %-5s %-3s WNS %8s ps  TNS %10.1f ps  endpoints %d" \
+        $clock [expr {$side eq "max" ? "setup" : "hold"}] $corner $worst $total [llength $ends]]
+      puts "$stage: $line"
+      puts $handle $line
+    }
+  }
+  close $handle
+}
+
+# Clock queries, with the timing views and constraints loaded
+
+# Return {name latency} of every clock sink at the end of a path, capture or launch side.
+# Capture latencies come from hold paths and launch latencies from setup paths, so that
+# both sides carry the late derate.
+proc sink_latencies {clock corner} {
+  set latencies {}
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -to [get_clocks $clock] \
+                      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_full_name [$path_end pin]]
+    if {[string first / $pin] < 0} {
+      continue
+    }
+    dict set latencies [file dirname $pin] [sta::time_sta_ui [$path_end target_clk_delay]]
+  }
+  return $latencies
+}
+
+# Return the registers that capture from or launch to the given ports, with their latency
+proc port_registers {clock corner} {
+  set inputs [get_ports -quiet [ports_matching [dict get $::port_groups $clock inputs]]]
+  set outputs [get_ports -quiet [ports_matching [dict get $::port_groups $clock outputs]]]
+  set registers {}
+  if {[llength $inputs]} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -from $inputs -to [get_clocks $clock] \
+                        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_full_name [$path_end pin]]
+      dict set registers [file dirname $pin] [sta::time_sta_ui [$path_end target_clk_delay]]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -from [get_clocks $clock] -to $outputs \
+                        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_full_name [lindex [[$path_end path] pins] end]]
+      if {[string first / $pin] < 0} {
+        continue
+      }
+      dict set registers [file dirname $pin] [sta::time_sta_ui [$path_end source_clk_latency]]
+    }
+  }
+  return $registers
+}
 
 # Netlist queries
 
@@ -163,6 +287,132 @@ proc clock_domain {iterm} {
   return [lindex $domains 0]
 }
 
+# Return the functional clocks of the flops that launch into a net within a few gates
+set launch_cache {}
+proc launching_domains {net depth} {
+  if {$net eq "NULL" || $depth > 4} {
+    return {}
+  }
+  set key "[$net getId],$depth"
+  if {[dict exists $::launch_cache $key]} {
+    return [dict get $::launch_cache $key]
+  }
+  set found {}
+  set iterm [$net getFirstOutput]
+  if {$iterm ne "NULL"} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && ![string match ICG* [$master getName]]} {
+      lappend found [clock_domain $clock_pin]
+    } elseif {![$master isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend found {*}[launching_domains [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::launch_cache $key $found
+  return $found
+}
+
+# Return the scan flops whose D input a net reaches within a few gates, or "other" for
+# any other load. Scan inputs do not count, so the answer holds after stitching too.
+proc downstream_flops {net depth} {
+  set found {}
+  if {[llength [$net getBTerms]]} {
+    lappend found other
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+        lappend found other
+      }
+      continue
+    }
+    if {[$master isBlock] || $depth >= 4} {
+      lappend found other
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[downstream_flops [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Find the synchronizers among the scan flops. A first stage is fed from a flop of another
+# domain, and its second stage is the only flop that the first stage feeds. Returns a dict
+# of every scan flop fed from another domain, with its second stage or an empty string.
+proc synchronizer_stages {} {
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set domain [clock_domain [$inst findITerm CLK]]
+    set foreign 0
+    foreach source [launching_domains [[$inst findITerm D] getNet] 0] {
+      if {$source ne "" && $source ne $domain} {
+        set foreign 1
+      }
+    }
+    if {!$foreign} {
+      continue
+    }
+    set second ""
+    set reached [lsearch -all -inline -not -exact [downstream_flops [[$inst findITerm QN] getNet] 0] $inst]
+    if {[llength $reached] == 1 && $reached ne "other" && [clock_domain [$reached findITerm CLK]] eq $domain} {
+      set second $reached
+    }
+    dict set stages $inst $second
+  }
+  return $stages
+}
+
+# Return the flops of other domains that launch into the D input of a flop within a few gates
+proc crossing_launchers {inst} {
+  set domain [clock_domain [$inst findITerm CLK]]
+  set launchers {}
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth <= 4 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      set clock_pin [$source findITerm CLK]
+      if {$clock_pin ne "NULL" && ![string match ICG* [$master getName]]} {
+        if {[clock_domain $clock_pin] ne $domain} {
+          lappend launchers $source
+        }
+      } elseif {![$master isBlock]} {
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next_nets [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return [lsort -unique $launchers]
+}
+
 # Return the ports whose names match any of the patterns
 proc ports_matching {patterns} {
   set names {}
@@ -191,6 +441,9 @@ proc constrain_pins {} {
   set centre [expr {$die_width / 2}]
   set window $::core_clock_window
   set south [lsearch -all -inline -not [dict get $::pin_sides south] core_clk]
+
+  # Constraints are kept in the database, so clear those of an earlier stage first
+  clear_io_pin_constraints
   set_io_pin_constraint -pin_names [ports_matching [dict get $::pin_sides west]] -region left:*
   set_io_pin_constraint -pin_names [ports_matching [dict get $::pin_sides east]] -region right:*
   set_io_pin_constraint -pin_names [ports_matching [dict get $::pin_sides north]] \

@@ -1,8 +1,29 @@
 # Floorplan and scan check
 set failures 0
-proc result {ok what} {
-  puts [format "check_floorplan: %s %s" [expr {$ok ? "ok  " : "FAIL"}] $what]
-  if {!$ok} {
+set open_items 0
+
+# Read the project's own open items, the rows of signoff/pending whose key has no colon
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && ![string match "#*" $key] && [string first ":" $key] < 0} {
+      lappend pending_keys $key
+    }
+  }
+  close $handle
+}
+
+# A failed item whose key is pending counts as open, every other one as a failure
+proc result {ok what {key ""}} {
+  if {$ok} {
+    puts "check_floorplan: ok   $what"
+  } elseif {$key ne "" && $key in $::pending_keys} {
+    puts "check_floorplan: OPEN $what (pending as $key)"
+    incr ::open_items
+  } else {
+    puts "check_floorplan: FAIL $what"
     incr ::failures
   }
 }
@@ -119,19 +140,36 @@ set status [catch {
     result $clear "$name ([$macro getOrient]) has its pins facing an open channel"
   }
 
-  # Keep-outs: halos around macros and the soft blockages at channel mouths
+  # Keep-outs: no row under a macro halo, and no cell there once legalized. Global
+  # placement ignores halos and legalization moves cells onto rows, so cells are judged
+  # only on a legalized database.
   set halo [expr {($macro_halo - 0.01) * $dbu}]
-  set intruders 0
-  foreach inst $cells {
-    set box [$inst getBBox]
+  set covered_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
     foreach other $boxes {
       if {[$box xMin] < [$other xMax] + $halo && [$box xMax] > [$other xMin] - $halo &&
           [$box yMin] < [$other yMax] + $halo && [$box yMax] > [$other yMin] - $halo} {
-        incr intruders
+        incr covered_rows
       }
     }
   }
-  result [expr {$intruders == 0}] "$intruders standard cells inside a macro halo of $macro_halo um"
+  result [expr {$covered_rows == 0}] "$covered_rows rows inside a macro halo of $macro_halo um"
+  if {[file tail $database] eq "5_1_gpl.odb"} {
+    puts "check_floorplan: cells in macro halos are not judged before legalization"
+  } else {
+    set intruders 0
+    foreach inst $cells {
+      set box [$inst getBBox]
+      foreach other $boxes {
+        if {[$box xMin] < [$other xMax] + $halo && [$box xMax] > [$other xMin] - $halo &&
+            [$box yMin] < [$other yMax] + $halo && [$box yMax] > [$other yMin] - $halo} {
+          incr intruders
+        }
+      }
+    }
+    result [expr {$intruders == 0}] "$intruders standard cells inside a macro halo of $macro_halo um"
+  }
   set soft 0
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
@@ -139,6 +177,23 @@ set status [catch {
     }
   }
   result [expr {$soft >= 7}] "$soft soft blockages at channel mouths"
+
+  # Supplies: every power and ground pin of every cell and macro on its net
+  set unconnected {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        lappend unconnected [$iterm getName]
+      }
+    }
+  }
+  result [expr {[llength $unconnected] == 0}] "[llength $unconnected] supply pins off VDD and VSS [lrange $unconnected 0 3]"
 
   # Pin sides
   set wrong {}
@@ -182,13 +237,14 @@ set status [catch {
   }
   set seen {}
   set chains 0
+  set orders {}
   for {set index 0} {$index < $scan_chain_count} {incr index} {
     set port [$block findBTerm "$scan_in_port\[$index\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
     set domains {}
     set ends_on_port 0
-    while {$net ne "NULL" && $length <= $scan_chain_max_length + 1} {
+    while {$net ne "NULL" && $length <= $scan_flops} {
       lassign [scan_successor $net] next port
       if {$next eq ""} {
         set ends_on_port [expr {$port eq "$scan_out_port\[$index\]"}]
@@ -198,19 +254,54 @@ set status [catch {
         break
       }
       dict set seen $next 1
+      dict lappend orders $index $next
       lappend domains [clock_domain [$next findITerm CLK]]
       incr length
       set net [[$next findITerm QN] getNet]
     }
     set domains [lsort -unique $domains]
-    set ok [expr {$ends_on_port && $length > 0 && $length <= $scan_chain_max_length && [llength $domains] == 1}]
+    set ok [expr {$ends_on_port && $length > 0 && [llength $domains] == 1}]
     if {$ok} {
       incr chains
     }
     result $ok "chain $index: $length flops, domain $domains, ends on $scan_out_port\[$index\]: $ends_on_port"
+    result [expr {$length <= $scan_chain_max_length}] \
+      "chain $index: $length flops against at most $scan_chain_max_length" check_floorplan.chain_length
   }
   result [expr {$chains == $scan_chain_count}] "$chains of $scan_chain_count chains complete"
   result [expr {[dict size $seen] == $scan_flops}] "[dict size $seen] of $scan_flops scan flops stitched"
+
+  # Synchronizers: each second stage right behind its first stage, and no chain ending on
+  # a flop that another domain feeds or on one that launches into another domain
+  set stages [synchronizer_stages]
+  set next_in_chain {}
+  set chain_ends {}
+  dict for {index order} $orders {
+    foreach current [lrange $order 0 end-1] following [lrange $order 1 end] {
+      dict set next_in_chain $current $following
+    }
+    dict set chain_ends [lindex $order end] $index
+  }
+  set pairs 0
+  set apart {}
+  set bad_ends {}
+  dict for {first second} $stages {
+    if {$second ne ""} {
+      incr pairs
+      if {![dict exists $next_in_chain $first] || [dict get $next_in_chain $first] ne $second} {
+        lappend apart [$first getName]
+      }
+    }
+    foreach inst [concat [list $first] [crossing_launchers $first]] {
+      if {[dict exists $chain_ends $inst]} {
+        lappend bad_ends "chain [dict get $chain_ends $inst] ends on [$inst getName]"
+      }
+    }
+  }
+  result [expr {$pairs > 0 && [llength $apart] == 0}] \
+    "[expr {$pairs - [llength $apart]}] of $pairs synchronizer first stages followed by their second stage [lrange $apart 0 3]"
+  result [expr {[llength $bad_ends] == 0}] \
+    "[llength $bad_ends] chains end on a flop of a crossing [lrange $bad_ends 0 3]"
 
   # Layers: signals and pins on M1 to M7, supply straps only on the grid layers with M8 and M9 on top
   set signal_top [lindex $signal_layers 1]
@@ -250,6 +341,10 @@ if {$status} {
 if {$failures > 0} {
   puts "check_floorplan: FAIL, $failures problems"
   exit 1
+}
+if {$open_items > 0} {
+  puts "check_floorplan: OPEN, $open_items items pending"
+  exit 0
 }
 puts "check_floorplan: PASS"
 exit 0

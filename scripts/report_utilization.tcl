@@ -1,7 +1,7 @@
 # Utilization report
 proc report {} {
   source flow/settings.tcl
-  set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/5_place.odb"}]
+  set database $::env(MEASURE_DB)
   puts "report_utilization: reading $database"
   if {![file exists $database]} {
     error "$database does not exist"
@@ -47,12 +47,20 @@ proc report {} {
     set used [expr {$used + $area}]
     puts [format "report_utilization: %-8s %8d %12.1f %7.2f" $kind [dict get $counts $kind] $area [expr {100 * $area / $core_area}]]
   }
-  puts [format "report_utilization: core %.1f um2, utilization %.2f%% (target %.0f%%)" \
-    $core_area [expr {100 * $used / $core_area}] [expr {100 * $core_utilization}]]
+  set utilization [expr {$used / $core_area}]
+  lassign $placed_utilization_range low high
+  puts [format "report_utilization: core %.1f um2, utilization %.2f%% (target %.0f%%, %.0f to %.0f%% allowed)" \
+    $core_area [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+  return [expr {$utilization >= $low && $utilization <= $high}]
 }
 
-if {[catch {report} message]} {
-  puts "report_utilization: FAIL could not run: $message"
+if {[catch {report} passed]} {
+  puts "report_utilization: FAIL could not run: $passed"
   exit 1
 }
+if {!$passed} {
+  puts "report_utilization: FAIL, utilization outside the allowed range"
+  exit 1
+}
+puts "report_utilization: PASS"
 exit 0

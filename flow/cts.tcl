@@ -1,0 +1,246 @@
+# Clock tree synthesis
+source flow/settings.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/5_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start_time [clock seconds]
+proc progress {step} {
+  puts [format "cts: %s at %d s" $step [expr {[clock seconds] - $::start_time}]]
+}
+
+read_timing_views {ss ff}
+file mkdir $report_dir
+
+# Estimate clock wires on M5, whose resistance is well below the platform's default
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Move each test clock multiplexer next to its clock pin. Placement leaves it where its
+# other inputs pull it, and a long wire from the pin adds about 130 ps at SS.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port $functional_clocks {
+  set bterm [$block findBTerm $port]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  if {[llength $loads] != 1 || ![string match AO22* [[[lindex $loads 0] getMaster] getName]]} {
+    error "cts: $port does not drive exactly one test clock multiplexer"
+  }
+  set mux [lindex $loads 0]
+  set pin_box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$mux getMaster] getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $row_height, ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  puts [format "cts: %s moved to its pin at %.1f %.1f um" [$mux getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+detailed_placement
+
+# Tell whether a clock net lies behind a clock gate, through tree buffers and inverters
+proc behind_gate {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "cts: clock net [$net getName] is deeper than 40 buffers"
+}
+
+# Detach the ungated macro clock pins. The tree builder would put every macro on one macro
+# tree clocked well before the flops, so the pins are hung on the register tree afterwards.
+set detached {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $macro_clock_pins $master]} {
+    continue
+  }
+  foreach pin [dict get $macro_clock_pins $master] {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "cts: [$inst getName]/$pin is not connected"
+    }
+    if {[behind_gate $net]} {
+      puts "cts: keeping [$inst getName]/$pin behind its clock gate"
+      continue
+    }
+    set domain [clock_domain $iterm]
+    if {$domain eq ""} {
+      error "cts: [$inst getName]/$pin has no functional clock"
+    }
+    lappend detached [list $iterm $domain]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $detached] macro clock pins detached"
+
+# Build the trees. The tree builder takes the clock gates for macros and clusters them
+# over 168 um by default, which cost 170 ps in one leaf, so they get the register
+# diameter. Dummy loads are left out because the inverter that the tree builder picks
+# for them has no layout in the kit's LEF (CTS-0118).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets -dont_use_dummy_load
+progress "trees built"
+
+# List the tree buffers that drive register clock pins, with the net at their input
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set drives_registers 0
+    foreach load [[$output getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK"} {
+        set drives_registers 1
+        break
+      }
+    }
+    if {!$drives_registers || [behind_gate [$input getNet]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend leaves [list [$input getNet] $x $y]
+  }
+  return $leaves
+}
+
+# Hang each macro clock pin on the input of the nearest ungated leaf buffer of its
+# domain. It then arrives one buffer stage ahead of the flops, which covers the
+# macros' 50 ps input hold and gives the read paths the same time.
+set clock_root_cache {}
+set leaves [leaf_buffers]
+foreach entry $detached {
+  lassign $entry iterm domain
+  set box [[$iterm getInst] getBBox]
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    if {$domain ni [clock_roots $net]} {
+      continue
+    }
+    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no $domain leaf buffer for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / $dbu}]]
+}
+progress "macro clock pins joined"
+
+# Time the built trees. Port budgets count from the mean arrival, which the
+# constraints can only compute once clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $functional_sdc
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Pull the port registers towards their clock's mean arrival at SS. An early one gets a
+# delay buffer on its clock pin, and a late one moves to the input of its leaf buffer.
+set moved 0
+foreach clock {core_clk odu_clk} {
+  estimate_parasitics -placement
+  set latencies [dict values [sink_latencies $clock ss]]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
+  dict for {register latency} [port_registers $clock ss] {
+    set clock_pin [get_pins $register/CLK]
+    if {$latency < $mean - $port_register_window_ps} {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $clock_pin \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+      incr moved
+    } elseif {$latency > $mean + $port_register_window_ps} {
+      set iterm [sta::sta_to_db_pin $clock_pin]
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        $iterm connect [[[$driver getInst] findITerm A] getNet]
+        incr moved
+      }
+    }
+  }
+  puts [format "cts: %s mean arrival %.1f ps at SS" $clock $mean]
+}
+puts "cts: $moved port registers moved towards the mean arrival"
+estimate_parasitics -placement
+
+# Move a macro clock pin that arrives later than its planned offset one stage up the tree
+set raised 0
+foreach clock {core_clk odu_clk} {
+  estimate_parasitics -placement
+  set latencies [sink_latencies $clock ss]
+  set balanced {}
+  set macro_sinks [lmap entry $detached {string map {\\ {}} [[[lindex $entry 0] getInst] getName]}]
+  dict for {sink latency} $latencies {
+    if {$sink ni $macro_sinks} {
+      lappend balanced $latency
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$balanced] / double([llength $balanced])}]
+  foreach entry $detached {
+    lassign $entry iterm domain
+    set sink [string map {\\ {}} [[$iterm getInst] getName]]
+    if {$domain ne $clock || ![dict exists $latencies $sink]} {
+      continue
+    }
+    set offset [expr {[dict get $latencies $sink] - $mean}]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$offset > -$macro_clock_offset_ps && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      $iterm connect [[[$driver getInst] findITerm A] getNet]
+      incr raised
+    }
+  }
+}
+puts "cts: $raised macro clock pins moved one stage up"
+estimate_parasitics -placement
+report_slack_summary cts $report_dir/cts_timing_before_repair.txt
+
+# Repair setup at SS, then hold at FF with a margin for the flat extraction
+# at sign-off. The hold buffers are capped to stay near their area budget.
+if {$::env(REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent \
+    -max_iterations $repair_max_iterations
+  progress "setup repair done"
+}
+# Stopping at the cap (RSZ-0060) keeps the database, so that the hold report can show
+# which share ran over.
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "cts: WARNING hold repair stopped: $message"
+}
+progress "hold repair done"
+
+# Legalize the new buffers and tie them to the supplies
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_slack_summary cts $report_dir/cts_timing.txt
+report_clock_latency -clocks [get_clocks $functional_clocks] > $report_dir/cts_latency.txt
+
+# Save
+write_db $build_dir/6_cts.odb
+puts "cts: wrote $build_dir/6_cts.odb"

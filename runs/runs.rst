@@ -1,0 +1,64 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, with its record.
+Timing is at SS for setup and FF for hold, estimated from placement unless the
+stage is routed. A dash means that the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synthesis at 24, 32 and 40 clients, first RTL
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,861 / 32,538 / 18,634 with macros
+     - Synthesis size at 24, 32 and 40 clients
+   * - first placement, 32 clients
+     - placement
+     - -2,814
+     - -14,531
+     - -13.0
+     - -
+     - -
+     - 36,389 with macros
+     - First placement of the full RTL
+   * - clock tree trial on the first placement
+     - clock tree, hold repair capped
+     - -3,287
+     - -15,091
+     - -179.9
+     - -
+     - -
+     - 24,711 standard cells
+     - Clock tree trial on the first placement
+   * - routing and finishing on a 5,013-cell window
+     - GDS
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - Routing and finishing trial on a window
+   * - crossings and early checks on the first placed netlist
+     - sign-off crossings and early checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Crossing names and early checks on the first netlist
