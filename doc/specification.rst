@@ -163,8 +163,8 @@ free.
 The reader starts at most one fetch per cycle. The pick is round robin over
 the clients that miss a row, starting after the last client fetched, so no
 client waits for more than one round of fetches. The fetch is issued in the
-cycle of the pick, because a further cycle of fetch latency lets a window
-run past the rows that it needs.
+cycle of the pick, and the row is in the reader's store from the third cycle
+after the pick. A client starts its next fetch only after that.
 
 Write staging
 ~~~~~~~~~~~~~
@@ -319,16 +319,22 @@ Reader and aligner
 
 Each client has a read position: cell, word and byte offset in its stream.
 The reader also keeps, for each client, the link rows of the cell at the
-position and of the next two cells of its chain. A row is copied when the
-writer writes it, or fetched from the link memory, and a row is never fetched
-for the client's open cell. A read covers the word at the position and the
-next one. When the second word ends a packet with fewer valid bytes than the
-grant still needs, the read also covers the third word, which opens the
-next packet and is full because packets are at least 64 bytes. The aligner
-takes ``n`` bytes from this window of up to 96 bytes. The valid bytes of an
-end-of-packet word are bytes 0 to ``31 - empty``, and a void word has none.
-The position then moves past the ``n`` bytes and past any void word in the
-window.
+position and of the next three cells of its chain. A grant and the window
+after it use only the first three rows, and the fourth is margin for the
+times when fetches fall behind. Backlogged clients that send in turn open
+their cells in consecutive cycles, and the writer's row writes then hold the
+link port for one cycle per such client. A client granted on consecutive
+cycles can also pass a cell in two or three grants, while it has at most one
+fetch in flight. A row is copied when the writer writes it, or fetched from
+the link memory, and a row is never fetched for the client's open cell. The
+fetch asks for the first missing row of the four. A read covers the word at
+the position and the next one. When the second word ends a packet with fewer
+valid bytes than the grant still needs, the read also covers the third word,
+which opens the next packet and is full because packets are at least 64
+bytes. The aligner takes ``n`` bytes from this window of up to 96 bytes. The
+valid bytes of an end-of-packet word are bytes 0 to ``31 - empty``, and a
+void word has none. The position then moves past the ``n`` bytes and past any
+void word in the window.
 
 A grant needs at most ``n`` bytes, and the Cm rule below never asks for more
 bytes than are queued. When the window still runs short (a void word, or an

@@ -46,7 +46,7 @@ module ofs_cell_reader #(
   localparam int CLIENT_BITS  = 6;
   localparam int CLIENT_INDEX = $clog2(N_CLIENTS);
 
-  // Read position and the link rows of the next three cells
+  // Read position and the link rows of the next four cells
   typedef struct packed {
     logic        started;
     logic [7:0]  head_cell;
@@ -61,6 +61,9 @@ module ofs_cell_reader #(
     logic        have_beyond;
     logic [7:0]  beyond_cell;
     logic [27:0] after_words;
+    logic        have_far;
+    logic [7:0]  far_cell;
+    logic [27:0] beyond_words;
   } position_t;
 
   // Window of three words at a position, valid bytes of each word
@@ -78,13 +81,14 @@ module ofs_cell_reader #(
   logic                   cell_open [N_CLIENTS];
   logic                   next_open [N_CLIENTS];
   logic                   after_open [N_CLIENTS];
-  logic [N_CLIENTS-1:0][2:0] open_flags;
+  logic                   beyond_open [N_CLIENTS];
+  logic [N_CLIENTS-1:0][3:0] open_flags;
   logic [7:0]             open_after [N_CLIENTS];
   logic [7:0]             granted_open;
-  logic [2:0]             staying_flags;
+  logic [3:0]             staying_flags;
   logic [2:0]             current_flags;
   logic [2:0]             staying_marks;
-  logic [2:0]             shifted_flags;
+  logic [3:0]             shifted_flags;
   logic                   fetch_busy [N_CLIENTS];
   logic [15:0]            fill [N_CLIENTS];
 
@@ -148,7 +152,7 @@ module ofs_cell_reader #(
   logic [7:0]             link_address;
   logic [31:0]            link_write_data;
   logic [31:0]            link_read_data;
-  logic [2:0]             fetch_need [N_CLIENTS];
+  logic [3:0]             fetch_need [N_CLIENTS];
   logic [N_CLIENTS-1:0]   fetch_want;
   logic [N_CLIENTS*8-1:0] fetch_target;
   logic [N_CLIENTS-1:0]   fetch_upper;
@@ -183,6 +187,7 @@ module ofs_cell_reader #(
       next.have_next   = 1'b0;
       next.have_after  = 1'b0;
       next.have_beyond = 1'b0;
+      next.have_far    = 1'b0;
     end
     if (link_valid & link_closed & (link_client == client)) begin
       if (state.started & !state.have_next & (state.head_cell == link_closed_cell)) begin
@@ -197,6 +202,10 @@ module ofs_cell_reader #(
         next.have_beyond = 1'b1;
         next.beyond_cell = link_opened_cell;
         next.after_words = link_words;
+      end else if (state.have_beyond & !state.have_far & (state.beyond_cell == link_closed_cell)) begin
+        next.have_far     = 1'b1;
+        next.far_cell     = link_opened_cell;
+        next.beyond_words = link_words;
       end
     end
     if (return_valid & (return_client == client)) begin
@@ -212,15 +221,19 @@ module ofs_cell_reader #(
         next.have_beyond = 1'b1;
         next.beyond_cell = fetched_row[7:0];
         next.after_words = fetched_row[35:8];
+      end else if (state.have_beyond & !state.have_far & (state.beyond_cell == return_cell)) begin
+        next.have_far     = 1'b1;
+        next.far_cell     = fetched_row[7:0];
+        next.beyond_words = fetched_row[35:8];
       end
     end
     return next;
   endfunction
 
-  // Mark which of the first three cells of a position is the open cell
-  function automatic logic [2:0] flags_of(input logic [2:0] have, input logic [23:0] cells, input logic [7:0] open);
-    logic [2:0] flags;
-    for (int k = 0; k < 3; k++) begin
+  // Mark which of the first four cells of a position is the open cell
+  function automatic logic [3:0] flags_of(input logic [3:0] have, input logic [31:0] cells, input logic [7:0] open);
+    logic [3:0] flags;
+    for (int k = 0; k < 4; k++) begin
       flags[k] = have[k] & (cells[8*k +: 8] == open);
     end
     return flags;
@@ -248,10 +261,11 @@ module ofs_cell_reader #(
   // Compare every client's cells with its open cell
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      cell_open[c]  = open_flags[c][0];
-      next_open[c]  = open_flags[c][1];
-      after_open[c] = open_flags[c][2];
-      loaded[c]     = apply_loads(store[c], CLIENT_BITS'(c));
+      cell_open[c]   = open_flags[c][0];
+      next_open[c]   = open_flags[c][1];
+      after_open[c]  = open_flags[c][2];
+      beyond_open[c] = open_flags[c][3];
+      loaded[c]      = apply_loads(store[c], CLIENT_BITS'(c));
     end
   end
 
@@ -326,7 +340,7 @@ module ofs_cell_reader #(
   // They hold for the open cell of this cycle, which is the record's open cell. Only a
   // cell added by this cycle's loads is compared here, and the compare is off the
   // position multiplexer.
-  assign current_flags = open_flags[read_client[CLIENT_INDEX-1:0]];
+  assign current_flags = open_flags[read_client[CLIENT_INDEX-1:0]][2:0];
 
   always_comb begin
     staying_marks = current_flags;
@@ -441,7 +455,10 @@ module ofs_cell_reader #(
     shifted.have_after  = current.have_beyond;
     shifted.after_cell  = current.beyond_cell;
     shifted.next_words  = current.after_words;
-    shifted.have_beyond = 1'b0;
+    shifted.have_beyond = current.have_far;
+    shifted.beyond_cell = current.far_cell;
+    shifted.after_words = current.beyond_words;
+    shifted.have_far    = 1'b0;
 
     // Apply this cycle's row loads to both outcomes ahead of the grant decision
     shifted = apply_loads(shifted, read_client);
@@ -535,20 +552,23 @@ module ofs_cell_reader #(
   end
 
   assign granted_open  = open_after[read_client[CLIENT_INDEX-1:0]];
-  assign staying_flags = flags_of({staying.have_after, staying.have_next, staying.started},
-                                  {staying.after_cell, staying.next_cell, staying.head_cell}, granted_open);
-  assign shifted_flags = flags_of({shifted.have_after, shifted.have_next, shifted.started},
-                                  {shifted.after_cell, shifted.next_cell, shifted.head_cell}, granted_open);
+  assign staying_flags = flags_of({staying.have_beyond, staying.have_after, staying.have_next, staying.started},
+                                  {staying.beyond_cell, staying.after_cell, staying.next_cell, staying.head_cell},
+                                  granted_open);
+  assign shifted_flags = flags_of({shifted.have_beyond, shifted.have_after, shifted.have_next, shifted.started},
+                                  {shifted.beyond_cell, shifted.after_cell, shifted.next_cell, shifted.head_cell},
+                                  granted_open);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!rst_n) begin
-        open_flags[c] <= 3'd0;
+        open_flags[c] <= 4'd0;
       end else if (grant & (read_client == CLIENT_BITS'(c))) begin
         open_flags[c] <= moving ? shifted_flags : staying_flags;
       end else begin
-        open_flags[c] <= flags_of({loaded[c].have_after, loaded[c].have_next, loaded[c].started},
-                                  {loaded[c].after_cell, loaded[c].next_cell, loaded[c].head_cell}, open_after[c]);
+        open_flags[c] <= flags_of({loaded[c].have_beyond, loaded[c].have_after, loaded[c].have_next, loaded[c].started},
+                                  {loaded[c].beyond_cell, loaded[c].after_cell, loaded[c].next_cell, loaded[c].head_cell},
+                                  open_after[c]);
       end
     end
   end
@@ -568,6 +588,7 @@ module ofs_cell_reader #(
         next.have_next   = 1'b0;
         next.have_after  = 1'b0;
         next.have_beyond = 1'b0;
+        next.have_far    = 1'b0;
       end
       store[c] <= next;
     end
@@ -594,14 +615,17 @@ module ofs_cell_reader #(
       fetch_need[c][0] = store[c].started & !store[c].have_next & !cell_open[c];
       fetch_need[c][1] = store[c].have_next & !store[c].have_after & !next_open[c];
       fetch_need[c][2] = store[c].have_after & !store[c].have_beyond & !after_open[c];
+      fetch_need[c][3] = store[c].have_beyond & !store[c].have_far & !beyond_open[c];
       if (!store[c].have_next) begin
         fetch_target[8*c +: 8] = store[c].head_cell;
       end else if (!store[c].have_after) begin
         fetch_target[8*c +: 8] = store[c].next_cell;
-      end else begin
+      end else if (!store[c].have_beyond) begin
         fetch_target[8*c +: 8] = store[c].after_cell;
+      end else begin
+        fetch_target[8*c +: 8] = store[c].beyond_cell;
       end
-      fetch_want[c]  = (fetch_need[c] != 3'd0) & !fetch_busy[c];
+      fetch_want[c]  = (fetch_need[c] != 4'd0) & !fetch_busy[c];
       fetch_upper[c] = fetch_want[c] & (CLIENT_INDEX'(c) > fetch_last);
     end
   end
@@ -779,14 +803,16 @@ module ofs_cell_reader #(
 
   // Check the open-cell marks of the granted position
   assert property (@(posedge clk) disable iff (!rst_n)
-    !grant | (staying_marks == flags_of({staying.have_after, staying.have_next, staying.started},
-                                        {staying.after_cell, staying.next_cell, staying.head_cell}, record_open_cell)));
+    !grant | ({1'b0, staying_marks} == flags_of({1'b0, staying.have_after, staying.have_next, staying.started},
+                                                {8'd0, staying.after_cell, staying.next_cell, staying.head_cell},
+                                                record_open_cell)));
 
   // Check the kept compares against the cells
   for (genvar c = 0; c < N_CLIENTS; c++) begin : g_open_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      open_flags[c] == flags_of({store[c].have_after, store[c].have_next, store[c].started},
-                                {store[c].after_cell, store[c].next_cell, store[c].head_cell}, open_cell[8*c +: 8]));
+      open_flags[c] == flags_of({store[c].have_beyond, store[c].have_after, store[c].have_next, store[c].started},
+                                {store[c].beyond_cell, store[c].after_cell, store[c].next_cell, store[c].head_cell},
+                                open_cell[8*c +: 8]));
   end
 
 endmodule
