@@ -283,7 +283,8 @@ Global registers
    * - 0x0028
      - ``PI_GAINS``
      - RW
-     - 3:0 ``KP_SHIFT``, 11:8 ``KI_SHIFT``
+     - 3:0 ``KP_SHIFT``, 11:8 ``KI_SHIFT`` (right shifts of 64 times the
+       error and of 64 times its integral)
      - 0x0604
    * - 0x002C
      - ``PI_TRIM_LIMIT``

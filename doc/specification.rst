@@ -393,11 +393,15 @@ granted:
 
 ``Cm = min(clamp(accepted + fill - target, CM_MIN, CM_MAX), fill, 256)``
 
-``accepted`` is the count of the client's data bytes accepted at the
-ingress since the previous decision, and ``fill`` is the client's queued
-bytes not yet claimed by any grant, word 7's own bytes removed. ``target``
-is the client's ``TARGET_FILL``. For the client under resize it is the
-middle of the PI loop's bounds instead, and for a client that has accepted
+``fill`` is the client's queued bytes not yet claimed by any grant, word
+7's own bytes removed. ``accepted`` is half the count of the client's data
+bytes accepted at the ingress over the current frame and the one before,
+and the sum is rounded down before the clamp. A client is granted in bursts
+of several words, so its frames last from 0.2 to 2 times their nominal
+length. With a count over one frame, a single short frame would set a low Cm
+and push fill far above its target in the next frame. ``target`` is the
+client's ``TARGET_FILL``. For the client under resize it is the middle of
+the PI loop's bounds instead, and for a client that has accepted
 nothing for ``IDLE_FRAMES`` frames in a row it is zero, so that the last
 bytes before a client goes quiet are sent. The cap at ``fill`` means that a
 frame never promises bytes that have not arrived, so a fall in load never
@@ -424,6 +428,9 @@ as 0, and the sweep writes 0.
      - 15:0
      - the client's accepted-byte count (``client_accepted``) at its last
        decision
+   * - ``u_context_mapper_0``
+     - 31:16
+     - bytes accepted in the frame before the last decision, modulo 65,536
    * - ``u_context_mapper_1``
      - 3:0
      - decisions in a row with nothing accepted, held at 15
@@ -447,9 +454,16 @@ and, on every synchronized ``egr_ramp_tick``, moves its rate one
 ``RESIZE_STEP`` towards ``RESIZE_NEW_RATE``, so the rate is linear in ticks.
 Meanwhile the PI loop samples the client's fill every ``PI_INTERVAL`` cycles
 and forms the error ``fill - (PI_FILL_LOW + PI_FILL_HIGH) / 2``. The trim is
-``error >>> KP_SHIFT`` plus the integral of the error shifted by
-``KI_SHIFT``, clamped to plus or minus ``PI_TRIM_LIMIT``, and the integral
-stops growing while the trim is clamped. The shaper uses the ramp rate plus
+
+``(64 * error) >>> KP_SHIFT + (64 * integral) >>> KI_SHIFT``
+
+clamped to plus or minus ``PI_TRIM_LIMIT``, where ``integral`` is the sum of
+the sampled errors. The integral stops growing while the trim is clamped.
+With the reset gains the trim is 4 rate units per byte of error plus the
+integral itself. The factor of 64 is there because the Cm rule cannot
+drain fill faster than the rate allows. A client loaded at 92% of its rate
+has 8% headroom, so a trim of a few percent (what the shifts alone gave)
+leaves fill above ``PI_FILL_HIGH`` through a ramp. The shaper uses the ramp rate plus
 the trim for that client, held between 0 and 65,535. When the ramp rate
 reaches the new rate, the resize ends, ``RATE`` takes the new rate and the
 trim returns to zero. Only one resize runs at a time, and a start written

@@ -32,7 +32,7 @@ module ofs_gmp_mapper #(
   output logic                    context_wen,
   output logic [5:0]              context_waddr,
   output logic [63:0]             snapshot_wdata,
-  input  logic [15:0]             snapshot_rdata,
+  input  logic [31:0]             snapshot_rdata,
   output logic [63:0]             idle_wdata,
   input  logic [3:0]              idle_rdata,
   output logic [N_CLIENTS*9-1:0]  client_cm,
@@ -51,6 +51,7 @@ module ofs_gmp_mapper #(
   logic signed [16:0] sample_fill;
   logic [15:0]        sample_accepted;
   logic [15:0]        sample_target;
+  logic               sample_resize;
   logic [8:0]         sample_low;
   logic [8:0]         sample_high;
   logic [15:0]        resize_target;
@@ -59,11 +60,13 @@ module ofs_gmp_mapper #(
   logic [5:0]         decide_client;
   logic signed [16:0] decide_fill;
   logic [15:0]        decide_accepted;
-  logic signed [16:0] decide_less_target;
+  logic [15:0]        decide_target;
   logic [8:0]         decide_low;
   logic [8:0]         decide_high;
 
   logic [15:0]        accepted_snapshot;
+  logic [15:0]        accepted_previous;
+  logic [15:0]        accepted_frame;
   logic [3:0]         idle_count;
   logic [3:0]         idle_next;
   logic [3:0]         idle_limit;
@@ -167,7 +170,8 @@ module ofs_gmp_mapper #(
     end
     pending = (read_valid && read_client == grant_client) ? 16'(read_bytes) : 16'd0;
     sample_fill = signed'({1'b0, fill}) - signed'({1'b0, pending});
-    if (resize_active && active_client == grant_client) begin
+    sample_resize = resize_active && active_client == grant_client;
+    if (sample_resize) begin
       sample_target = resize_target;
     end else begin
       sample_target = target;
@@ -187,7 +191,7 @@ module ofs_gmp_mapper #(
     decide_client <= grant_client;
     decide_fill <= sample_fill;
     decide_accepted <= sample_accepted;
-    decide_less_target <= 17'(sample_accepted) - 17'(sample_target);
+    decide_target <= sample_target;
     decide_low <= (sample_low > 9'd256) ? 9'd256 : sample_low;
     decide_high <= (sample_high > 9'd256) ? 9'd256 : sample_high;
   end
@@ -195,7 +199,13 @@ module ofs_gmp_mapper #(
   // Form both sums against the snapshot
   // Word 7's own bytes are in the read register now. The accepted count
   // wraps, so 65536 is added back when it is below the snapshot.
-  assign accepted_snapshot = snapshot_rdata;
+  // Average the bytes accepted over this frame and the one before. A
+  // client's frames last from 0.2 to 2 times their nominal length when the
+  // bucket lets it take several words in a row, and one short frame would
+  // otherwise set a low Cm and push fill far above its target in the next.
+  assign accepted_snapshot = snapshot_rdata[15:0];
+  assign accepted_previous = snapshot_rdata[31:16];
+  assign accepted_frame = decide_accepted - accepted_snapshot;
   assign idle_count = idle_rdata;
   assign idle_limit = (cfg_idle_frames == 4'd0) ? 4'd1 : cfg_idle_frames;
 
@@ -223,13 +233,18 @@ module ofs_gmp_mapper #(
     logic signed [18:0] fill;
     logic signed [18:0] snapshot;
     logic signed [18:0] wrap;
+    logic signed [19:0] twice_plain;
+    logic signed [19:0] twice_target;
     fill = 19'(decide_fill) - 19'(signed'({1'b0, read_bytes}));
     snapshot = 19'(signed'({1'b0, accepted_snapshot}));
     wrap = (decide_accepted < accepted_snapshot) ? 19'sd65536 : 19'sd0;
     bound_client <= decide_client;
     bound_fill <= fill;
-    bound_plain <= 19'(signed'({1'b0, decide_accepted})) + fill - snapshot + wrap;
-    bound_targeted <= 19'(decide_less_target) + fill - snapshot + wrap;
+    twice_plain = 20'(signed'({1'b0, decide_accepted})) - 20'(snapshot) + 20'(wrap)
+                  + 20'(signed'({1'b0, accepted_previous})) + 20'(fill) + 20'(fill);
+    twice_target = twice_plain - 20'(signed'({1'b0, decide_target})) - 20'(signed'({1'b0, decide_target}));
+    bound_plain <= 19'(twice_plain >>> 1);
+    bound_targeted <= 19'(twice_target >>> 1);
     bound_no_target <= idle_next >= idle_limit;
     bound_low <= decide_low;
     bound_high <= decide_high;
@@ -241,7 +256,7 @@ module ofs_gmp_mapper #(
       idle_wdata <= '0;
     end else begin
       context_waddr <= decide_client;
-      snapshot_wdata <= 64'(decide_accepted);
+      snapshot_wdata <= {32'd0, accepted_frame, decide_accepted};
       idle_wdata <= 64'(idle_next);
     end
   end

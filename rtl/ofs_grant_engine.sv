@@ -234,7 +234,7 @@ module ofs_grant_engine #(
     .context_wen     (context_wen),
     .context_waddr   (context_waddr),
     .snapshot_wdata  (snapshot_wdata),
-    .snapshot_rdata  (snapshot_rdata[15:0]),
+    .snapshot_rdata  (snapshot_rdata[31:0]),
     .idle_wdata      (idle_wdata),
     .idle_rdata      (idle_rdata[3:0]),
     .client_cm       (client_cm),

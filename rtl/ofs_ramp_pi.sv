@@ -52,10 +52,10 @@ module ofs_ramp_pi #(
   logic signed [31:0] integral;
   logic signed [32:0] integral_sum;
   logic               shift_valid;
-  logic signed [16:0] proportional;
-  logic signed [31:0] integral_term;
+  logic signed [22:0] proportional;
+  logic signed [37:0] integral_term;
   logic               sum_valid;
-  logic signed [32:0] trim_sum;
+  logic signed [38:0] trim_sum;
   logic signed [16:0] trim;
   logic signed [16:0] trim_limit;
   logic               clamped_high;
@@ -145,9 +145,11 @@ module ofs_ramp_pi #(
     fill_sample <= active_fill;
     error <= signed'({1'b0, fill_sample}) - signed'({1'b0, fill_middle});
     integral_error <= error;
-    proportional <= integral_error >>> pi_kp_shift;
-    integral_term <= integral >>> pi_ki_shift;
-    trim_sum <= 33'(proportional) + 33'(integral_term);
+    // Scale the error by 64 ahead of the gain shifts. Unscaled, the reset
+    // gains gave a trim of about 1% of the rate, far too weak to hold fill.
+    proportional <= signed'({integral_error, 6'd0}) >>> pi_kp_shift;
+    integral_term <= signed'({integral, 6'd0}) >>> pi_ki_shift;
+    trim_sum <= 39'(proportional) + 39'(integral_term);
   end
 
   // Track a sample through the loop
@@ -209,11 +211,11 @@ module ofs_ramp_pi #(
       clamped_high <= 1'b0;
       clamped_low <= 1'b0;
     end else if (sum_valid) begin
-      if (trim_sum > 33'(trim_limit)) begin
+      if (trim_sum > 39'(trim_limit)) begin
         trim <= trim_limit;
         clamped_high <= 1'b1;
         clamped_low <= 1'b0;
-      end else if (trim_sum < -33'(trim_limit)) begin
+      end else if (trim_sum < -39'(trim_limit)) begin
         trim <= -trim_limit;
         clamped_high <= 1'b0;
         clamped_low <= 1'b1;
