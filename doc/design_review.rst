@@ -10,8 +10,10 @@ derivation of the floorplan, clock, power and timing budgets in the
 implementation document. The fixes are already in the specification and the
 implementation document.
 
-A row stays open until its run has passed. The testbench runs are planned
-and none has run yet. Every row is therefore open.
+A row stays open until its run has passed. The testbench runs named below
+all pass on the RTL of commit f842f75 at 24 clients (sign-off's bench check,
+18 of 18 items). The rows that need a clock tree, routing or a whole sign-off
+run stay open.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +51,8 @@ Plan review
      - The read also covers a third word when the second one ends a packet
        short of the bytes needed. That word is full because packets are at
        least 64 bytes, and the aligner selects from 96 bytes.
-     - short_packets (planned)
-     - open
+     - short_packets
+     - passed (bench, commit f842f75)
    * - R2
      - 32 clients at 6.25 Gb/s with a quota of 7 cells (896 bytes), Cm taken
        from the bytes accepted in the last frame. An idle client starts at
@@ -60,8 +62,8 @@ Plan review
      - Cm adds the fill at the frame decision and subtracts a configured
        target fill. For the client under resize the target is the middle of
        the PI loop's bounds.
-     - load_step, workload, resize (planned)
-     - open
+     - load_step, workload, resize
+     - passed (bench, commit f842f75)
    * - R3
      - A client's queue is empty when its next word enters the write
        staging, and another client's read holds the word's pair. The
@@ -73,8 +75,8 @@ Plan review
      - A word counts as queued only after its bank write. The open cell's
        flags are held in the writer's registers for the client, and a link
        row is written once, when the next cell opens.
-     - near_empty (planned)
-     - open
+     - near_empty
+     - passed (bench, commit f842f75)
    * - R4
      - A 1,000-byte packet whose first word lacks ``ing_sop`` is dropped.
        The queue manager spent a credit for every four of its words, no
@@ -84,8 +86,8 @@ Plan review
      - A word that fails the order check is stored as a void word, so its
        cell fills and returns its credit, and the reader skips it. Only a
        word with an out-of-range client or no credit is discarded.
-     - malformed (planned)
-     - open
+     - malformed
+     - passed (bench, commit f842f75)
    * - R5
      - Client 9 holds 5 cells when ``core_rst_n`` pulses. The block forgets
        them and nothing returns their credits. The client runs on a
@@ -93,8 +95,8 @@ Plan review
      - high
      - The queue manager reset its credits to the quotas with the same
        ``core_rst_n``. This fix is replaced by the one in S4.
-     - reset_core (planned)
-     - open, fix replaced by S4
+     - reset_core
+     - replaced by S4
    * - R6
      - A 0.3 ns pulse on ``odu_rst_n`` with 45 words in the egress FIFO.
        The odu side restarts before the core's cleared write pointer has
@@ -105,8 +107,8 @@ Plan review
      - The flush is a handshake. Each side holds its pointers and its copy
        of the other side's pointer at zero until a second level
        synchronizer shows that the other side has cleared too.
-     - reset_odu, reset_core (planned)
-     - open
+     - reset_odu, reset_core
+     - passed (bench, commit f842f75)
    * - R7
      - The first grant after a core reset reads a context row that was
        never written. In four-state simulation the tokens, Cm and byte
@@ -115,9 +117,10 @@ Plan review
      - medium
      - After a core reset a sweep writes rows 0 to ``N_CLIENTS - 1`` of the
        four context macros, and no grant is made until it ends.
-     - reset_core (planned), the four-state reset run, gate-level
+     - reset_core, the four-state reset run, gate-level
        simulation from random memory contents
-     - open
+     - open: reset_core passes (commit f842f75); the four-state run and
+       gate-level simulation have not been run
    * - R8
      - ``core_clk`` entering at a west pin needs about 320 um of clock wire
        to the east sinks. At SS the stages add to about 353 ps, and 371 ps
@@ -148,8 +151,8 @@ Plan review
      - Two runs with two goals. The workload run at the specified clocks
        gives ``client_mbps``, and the capacity run, with ``odu_clk`` at
        0.9 ns, gives ``core_words_per_kcycle``.
-     - workload, capacity (planned)
-     - open
+     - workload, capacity
+     - passed (bench, commit f842f75)
    * - R11
      - The outline goal divided ``width_um`` by ``height_um``, which
        sign-off does not report. The goal could not be evaluated and
@@ -191,8 +194,8 @@ Second review
      - high
      - The GMP frame is 8 words (P = 256), and Cm is capped at the bytes
        queued and not yet claimed when it is decided.
-     - load_step (planned)
-     - open
+     - load_step
+     - passed (bench, commit f842f75)
    * - S2
      - A client's later staged word is written to a free pair while an
        earlier word of the same client still waits for its pair. The later
@@ -202,8 +205,8 @@ Second review
      - A staged word is written only after every earlier word of its
        client. The oldest staged word always qualifies, so the staging
        cannot deadlock.
-     - near_empty, in_phase (planned)
-     - open
+     - near_empty, in_phase
+     - passed (bench, commit f842f75)
    * - S3
      - A client's last packet leaves a fill below its target fill (384 bytes
        by default). Cm = accepted + fill - target then stays at 0, and those
@@ -211,8 +214,8 @@ Second review
      - medium
      - The target counts as zero once the client has accepted nothing for
        ``IDLE_FRAMES`` frames in a row.
-     - load_step, near_empty (planned)
-     - open
+     - load_step, near_empty
+     - passed (bench, commit f842f75)
    * - S4
      - With the R5 fix the queue manager leaves reset with full credits and
        sends a word while the block's ingress is still held by its reset
@@ -221,9 +224,9 @@ Second review
      - The queue manager resets its credits to zero, and the block issues
        each client's quota as credits after its own reset ends. This
        replaces the R5 fix.
-     - reset_core (planned), with an ingress word in the first cycle after
+     - reset_core, with an ingress word in the first cycle after
        the reset ends
-     - open
+     - passed (bench, commit f842f75)
    * - S5
      - Clients that reach word 0 of a cell together all read bank pairs 0
        and 1 in the same cycles. Their staged writes wait behind the reads,
@@ -232,8 +235,8 @@ Second review
      - Word k of client c's cell is placed in pair (k + c) mod 4. A grant is
        withheld (``stage_hold``) when the staging of any pair reaches its
        high-water mark, which keeps it from overflowing.
-     - in_phase, capacity (planned)
-     - open
+     - in_phase, capacity
+     - passed (bench, commit f842f75)
 
 Implementation budgets
 ----------------------
@@ -256,7 +259,8 @@ Implementation budgets
      - The die is sized first at exactly 1.6 to 1 (268.8 x 168.0 um) and
        the core is taken from it with 3.24 um margins.
      - sign-off goal ``die_aspect_ratio``, the floorplan check in CI
-     - open
+     - passed in the floorplan check (die 343.440 x 214.650 um, 1.600);
+       the sign-off goal waits for a whole run
    * - D2
      - Macro clock offsets of 40 ps set at SS and built from buffers shrink
        to about 22 ps at FF, where buffers run at 0.56 of their SS delay.

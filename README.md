@@ -1,0 +1,101 @@
+# SAFRANBOLU-OFS
+
+SAFRANBOLU-OFS is a 200 Gb/s ODUflex packet shaper and GMP mapper for one
+ODUC2 line of a packet-optical transport chip. It takes 256-bit packet words
+from the upstream queue manager into a 256-cell buffer in eight 256 x 128
+SRAMs, shapes each client to its ODUflex rate with a two-level scheduler and
+token buckets, maps the shaped stream into 256-bit words by sigma-delta, and
+hands them to the framer through a two-clock FIFO. It is a flat ASAP7 block at
+1.0 GHz with 17 SRAM macros, written in SystemVerilog and implemented with the
+project's own Yosys and OpenROAD scripts driven by make.
+
+![Placement at 24 clients](runs/place.png)
+
+*Placement of commit e61a55c at 24 clients: bank pairs along the north edge,
+link memory at the west end, context and egress register files along the
+south edge.*
+
+**Status: not signed off.** The RTL passes its testbench, and the design is
+placed with all 17 macros, but core setup misses 1.0 GHz by 744 ps at the
+slow corner after placement. No clock tree, routing or whole sign-off run
+exists for the current RTL.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Client data delivered (workload run) | at least 200,000 Mb/s | 201,300 Mb/s | sign-off bench check, f842f75 |
+| Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check, f842f75 |
+| Setup at SS, core_clk | slack at least 0 (placement within -50 ps) | -744 ps after placement | runs/placement_24_clients.rst, e61a55c |
+| Setup at SS, odu_clk | slack at least 0 | +90 ps after placement | same |
+| Setup at SS, reg_clk | slack at least 0 | +756 ps after placement | same |
+| Hold at SS and FF | slack at least 0 | -13 ps at FF with ideal clocks | same |
+| Die outline | rectangle 1.59 to 1.61 | 343.440 x 214.650 um, 1.600 | same |
+| Utilization | 52% | 47.7% at the floorplan, 50% after placement | same |
+| Cells | about 50,000 | 138,196 synthesized at 24 clients | runs/synthesis_size.rst, 367bca4 |
+| SLVT share | at most 25% of cells | 3.2% after placement | runs/placement_24_clients.rst, e61a55c |
+| Insertion delay, core_clk and odu_clk | at most 350 ps | not measured on this RTL | |
+| Skew among balanced sinks | at most 80 ps | not measured on this RTL | |
+| Hold buffers | under 10% of standard-cell area | not measured on this RTL | |
+| Static IR drop | at most 3% per rail | not measured | |
+| Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI |
+| Scan | 16 chains of at most 1,000 flops, one domain each | 16 chains, one domain each, core chains of about 1,575 flops | CI floorplan check |
+| DRC, LVS, antennas, routing | clean | not run on this RTL | |
+
+## What is closed
+
+- The specification (doc/specification.rst), the interface specification with
+  the register map (doc/interface.rst), the integration notes, the derived
+  implementation budgets and the design review table (doc/).
+- The reference model (model/) and the self-checking testbench (tb/) with
+  twelve runs: workload, capacity, each reset alone, resize, malformed and
+  short packets, a load step, a client near empty, clients in phase and
+  backpressure. All twelve pass at 24 clients on commit f842f75.
+- The full RTL of every unit at full size, with all 17 macros behind wrappers
+  and the project's own simulation models of the three macro types.
+- Constraints for the func and shift modes, and the flow through placement
+  with scan replacement and stitching by location. Scripts for the clock
+  tree, routing, finishing and views exist but have not run on this RTL.
+
+## What is open
+
+- Core setup: -744 ps after placement. The causes are in the RTL: the write
+  staging pool's pick into the bank write data, the reader's cycle-2 loop of
+  about 23 levels, and the fan-out of the grant and read-request registers to
+  every client's record (runs/placement_24_clients.rst).
+- Size: 138,196 cells at 24 clients against the planned 50,000, with about
+  22,700 flops against the planned 10,000. Twenty-four clients is the legal
+  value nearest 50,000. The flop count also makes the core scan chains about
+  1,575 flops long against 1,000 (signoff/pending).
+- The RTL as Yosys reads it (sign-off's mutants check, which simulates that
+  reading before any mutant) fails the workload run on a client's first data
+  byte, while Verilator's reading passes, also from random initial values.
+  Until the construct behind it is found, the synthesized netlist is not
+  known to match the RTL, and mutants cannot run.
+- Not yet run on the current RTL: the clock tree, routing, GDS, the whole
+  sign-off run, coverage, mutants, gate-level simulation, the scan shift
+  simulation and the four-state reset run.
+
+## Using the repository
+
+The project needs these tools on the path: `signoff` (the project's sign-off
+command), Yosys with `read_slang`, OpenROAD, Verilator, KLayout, GNU make and
+Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+The test command, which CI runs, is:
+
+```sh
+make ci
+```
+
+It runs sign-off's lock, design and bench checks, the flow through global
+placement, sign-off's early checks on the placed database and the
+floorplan and scan check. Open items stand in `signoff/pending`.
+
+Other targets: `make synth`, `make place`, `make cts`, `make route`,
+`make finish` (GDS), `make views`, `make measure` and `make signoff`. Results
+go to `build/safranbolu_ofs/`. A stage reruns when the content of its inputs
+changes.
+
+The figures in this README come from the commits named in the table. The
+run records are in runs/.
