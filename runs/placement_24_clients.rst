@@ -88,3 +88,48 @@ accepted counters to a shared adder with write-back. Placement cannot recover
 Utilization after placement is 50% (placer's figure, cells and macros over
 the core). SLVT is 3.2% of cells after repair. The odu and reg domains meet
 their periods.
+
+Repeat on the final RTL of this step
+------------------------------------
+
+The same flow ran on commit f842f75, which adds a fourth link row per client
+in the reader and averages the accepted bytes over two frames in the mapper:
+
+.. code-block:: sh
+
+   make place BUILD_DIR=build/p24b THREADS=6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e61a55c
+     - f842f75
+   * - Cells after synthesis
+     - 138,196
+     - 148,244
+   * - Flops
+     - 22,720
+     - 23,739
+   * - Die (um)
+     - 343.440 x 214.650
+     - 349.920 x 218.700
+   * - core_clk setup WNS at SS, before and after repair (ps)
+     - -1,463 / -744
+     - -1,379 / -837
+   * - core_clk setup TNS at SS (ns)
+     - -3,079
+     - -4,404
+   * - odu_clk and reg_clk setup WNS (ps)
+     - +90 / +756
+     - +179 / +720
+   * - Hold WNS at FF, ideal clocks (ps)
+     - -13.0
+     - -12.6
+   * - SLVT share
+     - 3.2%
+     - 3.8%
+
+The worst endpoints are now in the reader's per-client store
+(``u_cell_reader.store``, the fourth row's ``beyond_open`` flags), which the
+fourth row lengthened. The causes and the RTL work named above stand.

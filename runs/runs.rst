@@ -62,3 +62,30 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - -
      - Crossing names and early checks on the first netlist
+   * - synthesis at 24, 32 and 40 clients, restructured RTL (367bca4)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31,536 / 34,043 / 36,755 with macros
+     - Synthesis size at 24, 32 and 40 clients
+   * - placement at 24 clients (e61a55c)
+     - placement
+     - -744
+     - -3,079
+     - -13.0
+     - -
+     - -
+     - 35,271 with macros
+     - Placement of the restructured RTL at 24 clients
+   * - placement at 24 clients (f842f75)
+     - placement
+     - -837
+     - -4,404
+     - -12.6
+     - -
+     - -
+     - 36,543 with macros
+     - Placement of the restructured RTL at 24 clients

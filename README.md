@@ -11,12 +11,12 @@ project's own Yosys and OpenROAD scripts driven by make.
 
 ![Placement at 24 clients](runs/place.png)
 
-*Placement of commit e61a55c at 24 clients: bank pairs along the north edge,
+*Placement of commit f842f75 at 24 clients: bank pairs along the north edge,
 link memory at the west end, context and egress register files along the
 south edge.*
 
 **Status: not signed off.** The RTL passes its testbench, and the design is
-placed with all 17 macros, but core setup misses 1.0 GHz by 744 ps at the
+placed with all 17 macros, but core setup misses 1.0 GHz by 837 ps at the
 slow corner after placement. No clock tree, routing or whole sign-off run
 exists for the current RTL.
 
@@ -26,14 +26,14 @@ exists for the current RTL.
 |---|---|---|---|
 | Client data delivered (workload run) | at least 200,000 Mb/s | 201,300 Mb/s | sign-off bench check, f842f75 |
 | Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check, f842f75 |
-| Setup at SS, core_clk | slack at least 0 (placement within -50 ps) | -744 ps after placement | runs/placement_24_clients.rst, e61a55c |
-| Setup at SS, odu_clk | slack at least 0 | +90 ps after placement | same |
-| Setup at SS, reg_clk | slack at least 0 | +756 ps after placement | same |
-| Hold at SS and FF | slack at least 0 | -13 ps at FF with ideal clocks | same |
-| Die outline | rectangle 1.59 to 1.61 | 343.440 x 214.650 um, 1.600 | same |
-| Utilization | 52% | 47.7% at the floorplan, 50% after placement | same |
-| Cells | about 50,000 | 138,196 synthesized at 24 clients | runs/synthesis_size.rst, 367bca4 |
-| SLVT share | at most 25% of cells | 3.2% after placement | runs/placement_24_clients.rst, e61a55c |
+| Setup at SS, core_clk | slack at least 0 (placement within -50 ps) | -837 ps after placement | runs/placement_24_clients.rst, f842f75 |
+| Setup at SS, odu_clk | slack at least 0 | +179 ps after placement | same |
+| Setup at SS, reg_clk | slack at least 0 | +720 ps after placement | same |
+| Hold at SS and FF | slack at least 0 | -12.6 ps at FF with ideal clocks | same |
+| Die outline | rectangle 1.59 to 1.61 | 349.920 x 218.700 um, 1.600 | same |
+| Utilization | 52% | 47.6% at the floorplan, 50% after placement | same |
+| Cells | about 50,000 | 148,244 synthesized at 24 clients (23,739 flops) | runs/placement_24_clients.rst, f842f75 |
+| SLVT share | at most 25% of cells | 3.8% after placement | runs/placement_24_clients.rst, f842f75 |
 | Insertion delay, core_clk and odu_clk | at most 350 ps | not measured on this RTL | |
 | Skew among balanced sinks | at most 80 ps | not measured on this RTL | |
 | Hold buffers | under 10% of standard-cell area | not measured on this RTL | |
@@ -59,12 +59,12 @@ exists for the current RTL.
 
 ## What is open
 
-- Core setup: -744 ps after placement. The causes are in the RTL: the write
+- Core setup: -837 ps after placement. The causes are in the RTL: the write
   staging pool's pick into the bank write data, the reader's cycle-2 loop of
   about 23 levels, and the fan-out of the grant and read-request registers to
   every client's record (runs/placement_24_clients.rst).
-- Size: 138,196 cells at 24 clients against the planned 50,000, with about
-  22,700 flops against the planned 10,000. Twenty-four clients is the legal
+- Size: 148,244 cells at 24 clients against the planned 50,000, with 23,739
+  flops against the planned 10,000. Twenty-four clients is the legal
   value nearest 50,000. The flop count also makes the core scan chains about
   1,575 flops long against 1,000 (signoff/pending).
 - The RTL as Yosys reads it (sign-off's mutants check, which simulates that
