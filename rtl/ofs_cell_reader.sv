@@ -303,7 +303,13 @@ module ofs_cell_reader #(
         ahead_open_cell  = link_opened_cell;
         ahead_open_words = {{3{7'd32}}, word_eop, word_bytes};
       end else begin
-        ahead_open_words[7*word_index +: 7] = {word_eop, word_bytes};
+        // Decode the index rather than write a variable part-select. Yosys writes that
+        // part-select back as a select with a negative base, which Verilator reads from bit 0.
+        for (int k = 0; k < 4; k++) begin
+          if (word_index == 2'(k)) begin
+            ahead_open_words[7*k +: 7] = {word_eop, word_bytes};
+          end
+        end
       end
     end
   end
@@ -500,7 +506,13 @@ module ofs_cell_reader #(
         needed = third & (window.third_bytes != 6'd0);
       end
       pair_read[pair] = grant & needed;
-      pair_address[8*pair +: 8] = in_next ? current.next_cell : current.head_cell;
+
+      // Decode the pair for the address, as for the open-cell words above
+      for (int p = 0; p < 4; p++) begin
+        if (pair == 2'(p)) begin
+          pair_address[8*p +: 8] = in_next ? current.next_cell : current.head_cell;
+        end
+      end
     end
   end
 

@@ -180,7 +180,13 @@ module ofs_cell_writer #(
             current_words[c] <= {{3{7'd32}}, word_eop, word_bytes};
             current_valid[c] <= 1'b1;
           end else begin
-            current_words[c][7*word_index +: 7] <= {word_eop, word_bytes};
+            // Decode the index rather than write a variable part-select. Yosys writes that
+            // part-select back as a select with a negative base, which Verilator reads from bit 0.
+            for (int k = 0; k < 4; k++) begin
+              if (word_index == 2'(k)) begin
+                current_words[c][7*k +: 7] <= {word_eop, word_bytes};
+              end
+            end
           end
         end
       end
