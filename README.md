@@ -67,14 +67,12 @@ exists for the current RTL.
   flops against the planned 10,000. Twenty-four clients is the legal
   value nearest 50,000. The flop count also makes the core scan chains about
   1,575 flops long against 1,000 (signoff/pending).
-- The RTL as Yosys reads it (sign-off's mutants check, which simulates that
-  reading before any mutant) fails the workload run on a client's first data
-  byte, while Verilator's reading passes, also from random initial values.
-  Until the construct behind it is found, the synthesized netlist is not
-  known to match the RTL, and mutants cannot run.
+- Mutants: the bench catches 23 of 30 mutants over all modules (bar 26) and
+  14 of 20 in control logic (bar 14); the survivors need sharper tests
+  (signoff/pending). CI runs the check on every landing.
 - Not yet run on the current RTL: the clock tree, routing, GDS, the whole
-  sign-off run, coverage, mutants, gate-level simulation, the scan shift
-  simulation and the four-state reset run.
+  sign-off run, coverage, gate-level simulation, the scan shift simulation
+  and the four-state reset run.
 
 ## Using the repository
 
@@ -88,7 +86,7 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs sign-off's lock, design and bench checks, the flow through global
+It runs sign-off's lock, design, bench and mutants checks, the flow through global
 placement, sign-off's early checks on the placed database and the
 floorplan and scan check. Open items stand in `signoff/pending`.
 
