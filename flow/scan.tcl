@@ -13,6 +13,12 @@ foreach lib [concat [cell_liberty SS {LVT RVT SLVT}] [macro_liberty]] {
 read_verilog $build_dir/1_synth.v
 link_design $design_top
 
+# Remove the buffers of synthesis. ABC strings them in series along high-fanout nets
+# (seven in a row on one grant bit), and placement repair builds trees in their place.
+set cells_before [llength [[ord::get_db_block] getInsts]]
+remove_buffers
+puts "scan: [expr {$cells_before - [llength [[ord::get_db_block] getInsts]]}] synthesis buffers removed"
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
