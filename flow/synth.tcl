@@ -47,12 +47,15 @@ puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
 
-# Map logic for delay at the clock period
+# Map logic for delay at the clock period. The script is ABC's delay script without its
+# buffering and sizing steps, which string buffers in series along high-fanout nets
+# (seven in a row on one grant bit). Placement repair builds trees there instead.
+set abc_script "+strash;ifraig;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,{D};&put;stime,-p"
 set liberty_args {}
 foreach lib $slow_logic {
   lappend liberty_args -liberty $lib
 }
-yosys abc -D $clock_period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+yosys abc -D $clock_period_ps -script $abc_script -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 yosys opt_clean -purge
 
 # Tie constants and buffer port feedthroughs
