@@ -151,8 +151,8 @@ foreach chain $chains {
   # low, and that tie or buffer is removed once it drives nothing.
   set old_net [$out_port getNet]
   $out_port disconnect
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set loads 0
+  if {$old_net ne "NULL"} {
+    set loads [llength [$old_net getBTerms]]
     set driver ""
     foreach iterm [$old_net getITerms] {
       if {[$iterm isOutputSignal]} {
