@@ -20,6 +20,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # other inputs pull it, and a long wire from the pin adds about 130 ps at SS.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_muxes {}
 foreach port $functional_clocks {
   set bterm [$block findBTerm $port]
   set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
@@ -33,9 +34,36 @@ foreach port $functional_clocks {
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
   $mux setLocation $x $y
   $mux setPlacementStatus PLACED
+  lappend clock_muxes $mux
   puts [format "cts: %s moved to its pin at %.1f %.1f um" [$mux getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+  # Drive the trunk from a strong buffer beside the multiplexer. The tree builder puts its
+  # root buffer at the centroid of the sinks, and the multiplexer alone took 100 ps to
+  # drive the wire there.
+  set tree_net [[$mux findITerm Y] getNet]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${port}_root_buffer]
+  set root_net [odb::dbNet_create $block ${port}_root]
+  $root_net setSigType CLOCK
+  foreach iterm [$tree_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $tree_net
+  [$root findITerm Y] connect $root_net
+  $root setLocation [expr {min([$core xMax] - [[$root getMaster] getWidth], $x + [[$mux getMaster] getWidth])}] $y
+  $root setPlacementStatus PLACED
+  lappend clock_muxes $root
 }
 detailed_placement
+
+# Fix the legalized multiplexers and root buffers, because the tree builder otherwise
+# moves a root gate to the centroid of its sinks
+foreach mux $clock_muxes {
+  $mux setPlacementStatus FIRM
+}
 
 # Tell whether a clock net lies behind a clock gate, through tree buffers and inverters
 proc behind_gate {net} {
@@ -93,7 +121,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets -dont_use_dummy_load
+  -delay_buffer_derate $clock_delay_buffer_derate -repair_clock_nets -dont_use_dummy_load
 progress "trees built"
 
 # List the tree buffers that drive register clock pins, with the net at their input
@@ -124,11 +152,13 @@ proc leaf_buffers {} {
   return $leaves
 }
 
-# Hang each macro clock pin on the input of the nearest ungated leaf buffer of its
-# domain. It then arrives one buffer stage ahead of the flops, which covers the
-# macros' 50 ps input hold and gives the read paths the same time.
+# Give each macro clock pin a buffer of its own, fed from the input of the nearest ungated
+# leaf buffer of its domain. The pin then arrives about with the flops and loads the leaf's
+# input net with one buffer pin, where the macro pin and its wire slowed a whole branch.
 set clock_root_cache {}
 set leaves [leaf_buffers]
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers {}
 foreach entry $detached {
   lassign $entry iterm domain
   set box [[$iterm getInst] getBBox]
@@ -148,16 +178,28 @@ foreach entry $detached {
   if {$best eq ""} {
     error "cts: no $domain leaf buffer for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / $dbu}]]
+  set index [llength $macro_buffers]
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+  set buffer_net [odb::dbNet_create $block macro_clock_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  set pin_box [$iterm getBBox]
+  $buffer setLocation [expr {max([$core xMin], [$pin_box xMin] - [$macro_buffer_master getWidth])}] \
+    [expr {[$core yMin] + (([$pin_box yMin] - [$core yMin]) / $row_height) * $row_height}]
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers $buffer
+  puts [format "cts: %s/%s on %s through %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [$buffer getName] [expr {$best_distance / $dbu}]]
 }
+detailed_placement
 progress "macro clock pins joined"
 
 # Time the built trees. Port budgets count from the mean arrival, which the
 # constraints can only compute once clock_tree_built is set.
 set ::clock_tree_built 1
-read_sdc $functional_sdc
+read_flow_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
@@ -188,7 +230,8 @@ foreach clock {core_clk odu_clk} {
 puts "cts: $moved port registers moved towards the mean arrival"
 estimate_parasitics -placement
 
-# Move a macro clock pin that arrives later than its planned offset one stage up the tree
+# Feed a macro clock buffer one stage further up the tree when its pin arrives later
+# than the planned offset
 set raised 0
 foreach clock {core_clk odu_clk} {
   estimate_parasitics -placement
@@ -208,14 +251,15 @@ foreach clock {core_clk odu_clk} {
       continue
     }
     set offset [expr {[dict get $latencies $sink] - $mean}]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$offset > -$macro_clock_offset_ps && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      $iterm connect [[[$driver getInst] findITerm A] getNet]
+    set buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    set upstream [[$buffer_input getNet] getFirstOutput]
+    if {$offset > -$macro_clock_offset_ps && $upstream ne "NULL" && [regexp {^BUF} [[[$upstream getInst] getMaster] getName]]} {
+      $buffer_input connect [[[$upstream getInst] findITerm A] getNet]
       incr raised
     }
   }
 }
-puts "cts: $raised macro clock pins moved one stage up"
+puts "cts: $raised macro clock buffers moved one stage up"
 estimate_parasitics -placement
 report_slack_summary cts $report_dir/cts_timing_before_repair.txt
 

@@ -18,8 +18,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+# Route globally. A few dozen overflowing edges at the bank-pair channel mouths are left
+# to the detailed router, which resolves them, where fifty more rerouting passes took
+# fifty minutes and did not.
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $report_dir/route_congestion.rpt -verbose
 progress "global route done"
 estimate_parasitics -global_routing
 report_slack_summary route $report_dir/global_route_timing.txt

@@ -40,15 +40,27 @@ proc macro_liberty {} {
   return $files
 }
 
+# Read the functional constraints. The flow frees the scan enable, so that repair buffers
+# its net to every scan flop, which a constant net never gets, and so that the chains get
+# hold repair. Sign-off holds it at 0 in func and 1 in shift, so no mode times a path from
+# it. The hand-off views keep it constant.
+proc read_flow_constraints {{free_scan_enable 1}} {
+  read_sdc $::functional_sdc
+  if {$free_scan_enable} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    set_false_path -from [get_ports $::scan_enable_port]
+  }
+}
+
 # Read the timing views of the given corners (ss, tt, ff) and the functional constraints
-proc read_timing_views {corners} {
+proc read_timing_views {corners {free_scan_enable 1}} {
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [concat [cell_liberty [string toupper $corner] {LVT RVT SLVT}] [macro_liberty]] {
       read_liberty -corner $corner $lib
     }
   }
-  read_sdc $::functional_sdc
+  read_flow_constraints $free_scan_enable
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
   set_dont_use $::dont_use_cells
@@ -129,16 +141,18 @@ set fast_corner FF
 
 # Clock tree
 set clock_wire_layer M5
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cluster_size 30
+set clock_delay_buffer_derate 0.0
 set clock_cluster_diameter 60
 set clock_gate_cluster_size 8
 set macro_clock_pins {fakeram_256x128 {clk} fakeram7_256x32 {clk} fakeregfile_64x64 {wclk rclk}}
 set hold_margin_ps 10
 set hold_buffer_percent 20
 set port_register_window_ps 25
-set macro_clock_offset_ps 70
+set macro_clock_offset_ps 40
+set macro_clock_buffer BUFx4f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set port_groups {
   core_clk {inputs {ing_valid ing_sop ing_eop ing_empty* ing_client* ing_data*} outputs {ing_crd_*}}
@@ -148,6 +162,7 @@ set port_groups {
 
 # Routing
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+set congestion_iterations 15
 set antenna_iterations 5
 set route_end_iteration 64
 

@@ -15,7 +15,7 @@ if {$corner eq "ss"} {
 # Time one corner alone, because a view written with several corners loaded takes
 # the slow clock-to-output at the fast corner too
 set ::clock_tree_built 1
-read_timing_views [list $corner]
+read_timing_views [list $corner] 0
 read_spef -corner $corner $build_dir/final.spef
 
 # The port driver of the constraints would be counted into every arc of the model,
