@@ -24,7 +24,7 @@ export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING PYTHON_EXE
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all synth scan floorplan pdn gpl place cts route finish views check-floorplan utilization \
-  measure picture ci ci-function ci-early signoff clean FORCE
+  measure scan-shift reset-x picture ci ci-function ci-early signoff clean FORCE
 all: finish
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -44,6 +44,8 @@ KIT_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT, \
   $(KIT_DIR)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
   $(KIT_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
   $(KIT_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+KIT_TT_LIBS := $(foreach lib,$(KIT_LIBS),$(if $(findstring _TT_,$(lib)),$(lib)))
 
 $(KIT_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -156,6 +158,30 @@ measure: $(MEASURE_DB)
 	$(RUN_OPENROAD) scripts/report_hold_buffers.tcl 2>&1 | tee $(LOG_DIR)/report_hold_buffers.log
 	$(RUN_OPENROAD) scripts/report_vt_share.tcl 2>&1 | tee $(LOG_DIR)/report_vt_share.log
 	$(RUN_OPENROAD) scripts/report_utilization.tcl 2>&1 | tee $(LOG_DIR)/utilization.log
+
+# Scan shift simulation of a netlist through every chain. SCAN_CASE names a sed script
+# from tests/cases that breaks a copy of the netlist, to see the check fail.
+NETLIST ?= $(BUILD_DIR)/final.v
+SCAN_CASE ?=
+scan-shift: $(KIT_TT_LIBS)
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON_EXE) scripts/scan_shift.py $(NETLIST) $(BUILD_DIR)/scan_shift $(THREADS) $(SCAN_CASE) \
+	  2>&1 | tee $(LOG_DIR)/scan_shift.log
+
+# Four-state reset run of the RTL in Icarus. RESET_CASE names a sed script from
+# tests/cases that is applied to a copy of the RTL, to see the check fail.
+RESET_CASE ?=
+RESET_X_DIR := $(BUILD_DIR)/reset_x
+reset-x: $(KIT_TT_LIBS)
+	@mkdir -p $(LOG_DIR) $(RESET_X_DIR)/rtl
+	rm -f $(RESET_X_DIR)/rtl/*.sv
+	cp $(RTL_FILES) $(RESET_X_DIR)/rtl/
+	$(if $(RESET_CASE),sed -i -f $(RESET_CASE) $(RESET_X_DIR)/rtl/*.sv)
+	RTL_FILES="$$(ls $(RESET_X_DIR)/rtl/*.sv)" $(YOSYS) -q -l $(LOG_DIR)/reset_x_yosys.log -c scripts/reset_x.tcl
+	iverilog -g2012 -s reset_x_tb -o $(RESET_X_DIR)/reset_x.vvp tests/reset_x_tb.sv $(RESET_X_DIR)/rtl.v \
+	  $(RESET_X_DIR)/cells.v tests/clock_gate_cells.v memory/*.v
+	vvp -n $(RESET_X_DIR)/reset_x.vvp | tee $(LOG_DIR)/reset_x.log
+	grep -q '^reset-x: PASS' $(LOG_DIR)/reset_x.log
 
 picture: $(BUILD_DIR)/5_place.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/5_place.def runs/place.png

@@ -70,9 +70,14 @@ exists for the current RTL.
 - Mutants: the bench catches 23 of 30 mutants over all modules (bar 26) and
   14 of 20 in control logic (bar 14); the survivors need sharper tests
   (signoff/pending). CI runs the check on every landing.
+- Scan shift: on the netlist written from the placed database of commit
+  a9be70e, 15 of the 16 chains shift correctly. Chain 0 gives unknown values
+  because the tie-low net that feeds the constant outputs keeps the name
+  `dft_so[0]` after stitching, so the written netlist joins it to the port
+  and to the last flop of chain 0 (signoff/pending).
 - Not yet run on the current RTL: the clock tree, routing, GDS, the whole
-  sign-off run, coverage, gate-level simulation, the scan shift simulation
-  and the four-state reset run.
+  sign-off run, coverage and gate-level simulation. The four-state reset run
+  passes on commit a9be70e.
 
 ## Using the repository
 
@@ -94,6 +99,24 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make finish` (GDS), `make views`, `make measure` and `make signoff`. Results
 go to `build/safranbolu_ofs/`. A stage reruns when the content of its inputs
 changes.
+
+Two checks of the project's own run outside CI:
+
+- `make scan-shift` simulates a shift through all 16 scan chains of a
+  netlist in Icarus, with `dft_mode` and `dft_se` high and `scan_clk` on every
+  domain. It traces each chain from `dft_si[i]` to `dft_so[i]`, prints its
+  length, and checks that a pseudo-random sequence comes out one chain length
+  later, inverted once for each flop, with no unknown bit. The netlist is
+  `$(BUILD_DIR)/final.v` unless `NETLIST` names another, and the cell models
+  are written from the kit's Liberty at run time.
+- `make reset-x` runs the RTL in Icarus from an unknown state of every register
+  and macro row, applies the power-up resets and then each reset alone in
+  mid-traffic, and fails when a control output or valid flag is unknown
+  after its domain has left reset.
+
+`SCAN_CASE` and `RESET_CASE` name one of the sed scripts in `tests/cases/`,
+which breaks a copy of the netlist or of the RTL so that you can see the
+check fail.
 
 The figures in this README come from the commits named in the table. The
 run records are in runs/.
