@@ -11,6 +11,9 @@ module safranbolu_ofs_tb;
   localparam int RESIZE_CONTROL_ADDRESS = 'h0010;
   localparam int RESIZE_NEW_RATE_ADDRESS = 'h0014;
   localparam int RESIZE_STEP_ADDRESS = 'h0018;
+  localparam int PI_INTERVAL_ADDRESS = 'h0024;
+  localparam int PI_GAINS_ADDRESS = 'h0028;
+  localparam int PI_TRIM_LIMIT_ADDRESS = 'h002C;
   localparam int RESIZE_RATE_ADDRESS = 'h0030;
   localparam int PI_TRIM_ADDRESS = 'h0034;
   localparam int PI_FILL_MIN_ADDRESS = 'h0038;
@@ -54,6 +57,7 @@ module safranbolu_ofs_tb;
   logic odu_rst_n = 0;
   logic reg_rst_n = 0;
   bit   clocks_on = 0;
+  bit   scan_running = 1;
 
   // Block ports
   logic         ing_valid;
@@ -103,7 +107,7 @@ module safranbolu_ofs_tb;
   initial begin
     wait (clocks_on);
     #(0.413);
-    forever #(scan_period / 2.0) scan_clk = ~scan_clk;
+    forever #(scan_period / 2.0) scan_clk = scan_running ? ~scan_clk : 1'b0;
   end
 
   safranbolu_ofs dut (
@@ -346,6 +350,38 @@ module safranbolu_ofs_tb;
       bench_fail($sformatf("%s is %0d, expected %0d", name, value, expected));
   endtask
 
+  // In test mode the clock multiplexers take scan_clk, so with scan_clk stopped no
+  // register moves, whatever the functional clocks do. The east port is filled with
+  // egr_ready low first, so that a word would leave if the odu domain still ran.
+  task automatic check_test_mode();
+    logic [255:0] data;
+    logic [5:0]   tag;
+    logic         valid;
+    logic         sof;
+    logic         credit;
+    $display("bench: test mode with scan_clk stopped at %0.1f ns", now_ns());
+    framer.monitor_on = 0;
+    framer.ready_permille = 0;
+    #(100.0 * odu_period);
+    scan_running = 0;
+    @(negedge scan_clk);
+    dft_mode = 1;
+    framer.ready_permille = 1000;
+    @(negedge odu_clk);
+    valid = egr_valid;
+    data = egr_data;
+    tag = egr_tag;
+    sof = egr_sof;
+    credit = ing_crd_valid;
+    if (!valid)
+      bench_fail("no word waits at the east port for the test mode check");
+    repeat (200) begin
+      @(negedge odu_clk);
+      if (egr_valid != valid || egr_data != data || egr_tag != tag || egr_sof != sof || ing_crd_valid != credit)
+        bench_fail("the east or west port moves in test mode with scan_clk stopped");
+    end
+  endtask
+
   // Stop traffic, drain and check credits and counters
   task automatic finish_run();
     int unsigned value;
@@ -415,6 +451,8 @@ module safranbolu_ofs_tb;
       bench_fail($sformatf("%0d bytes lost and %0d words unchecked", scoreboard.bytes_lost, scoreboard.words_unchecked));
     $display("bench: %0d words and %0d data bytes checked, %0d fill bytes, %0d bytes lost to resets, %0d old words after a core reset",
              scoreboard.words_seen, scoreboard.data_bytes_seen, scoreboard.fill_bytes_seen, scoreboard.bytes_lost, scoreboard.old_words);
+    if (test_name == "backpressure")
+      check_test_mode();
     $display("bench: %s ends at %0.1f ns", test_name, now_ns());
     if (!bench_failed)
       $display("BENCH PASS");
@@ -497,6 +535,17 @@ module safranbolu_ofs_tb;
     int cm_limit = 192;
     int weight_register = 0;
     start_block();
+
+    // Give clients 0 to 15 one more cell, so that the quotas and open cells of every
+    // client take the whole buffer and the free-cell search runs dry
+    if (!equal_packets) begin
+      for (int c = 0; c < 16; c++) begin
+        quota[c]++;
+        queue_manager.quota[c] = quota[c];
+        management.write(client_address(c, QUOTA_OFFSET), quota[c]);
+      end
+      $display("bench: QUOTA %0d on clients 0 to 15, %0d on the others", quota[0], quota[16]);
+    end
     for (int c = 0; c < n_clients; c++) begin
       set_rate(c, FULL_RATE_SUM * 9 / 8 / n_clients);
       set_cm_limits(c, equal_packets ? cm_limit : 0, cm_limit);
@@ -518,13 +567,18 @@ module safranbolu_ofs_tb;
       return;
     end
 
-    // Unequal group weights need rates above the largest share
+    // Unequal group weights need rates above the largest share. Packets of 64 and 65 bytes
+    // make reads take three pairs often, so that words queue deep in the write staging.
+    for (int c = 0; c < n_clients; c++) begin
+      queue_manager.min_length[c] = 64;
+      queue_manager.max_length[c] = 65;
+    end
     for (int g = 0; g < n_clients / 8; g++)
       weight_register |= (g % 2 == 0 ? 3 - g / 2 : 1) << (4 * g);
     management.write(GROUP_WEIGHTS_ADDRESS, weight_register);
     for (int c = 0; c < n_clients; c++)
       set_rate(c, FULL_RATE_SUM * 2 / n_clients);
-    $display("bench: GROUP_WEIGHTS 0x%05x, rates sum to 2 words per cycle", weight_register);
+    $display("bench: GROUP_WEIGHTS 0x%05x, rates sum to 2 words per cycle, 64 and 65-byte packets", weight_register);
     #(1000.0);
     count_grants(cycles, cm_limit, weight_register, weighted_rate, weighted_lost);
     $display("FIGURE core_words_per_kcycle %0d", longint'($floor(equal_rate < weighted_rate ? equal_rate : weighted_rate)));
@@ -796,6 +850,64 @@ module safranbolu_ofs_tb;
       bench_fail($sformatf("PI_FILL_MAX is %0d", value[15:0]));
   endtask
 
+  // Resize an idle client with no ticks, so that its fill error stays at -512 bytes,
+  // and count the fill samples from the integral. With both gain shifts at 15 every
+  // sample moves PI_TRIM by exactly -1.
+  task automatic check_pi_interval(int client);
+    int unsigned value;
+    int unsigned first;
+    int unsigned last;
+    int cycles = 3000;
+    int interval = 2;
+    int polls = 0;
+    queue_manager.packet_limit[client] = 0;
+    do begin
+      #(200.0);
+      management.read(client_address(client, FILL_OFFSET), value);
+      polls++;
+      if (polls > 100)
+        bench_fail($sformatf("client %0d: FILL stays at %0d with its traffic stopped", client, value[15:0]));
+    end while (value[15:0] != 0);
+    management.write(PI_INTERVAL_ADDRESS, interval);
+    management.write(PI_GAINS_ADDRESS, 'h0F0F);
+    management.write(PI_TRIM_LIMIT_ADDRESS, 'hFFFF);
+    management.write(RESIZE_NEW_RATE_ADDRESS, rate[client] + 1);
+    management.write(RESIZE_STEP_ADDRESS, 1);
+    management.write(RESIZE_CONTROL_ADDRESS, 32'h8000_0000 | client);
+    #(500.0);
+
+    // Two reads started exactly this many core cycles apart, at the same phase of reg_clk
+    @(posedge reg_clk);
+    #(1.0);
+    fork
+      management.read(PI_TRIM_ADDRESS, first);
+      begin
+        #(real'(cycles) * core_period);
+        management.read(PI_TRIM_ADDRESS, last);
+      end
+    join
+    $display("bench: PI_TRIM moves from %0d to %0d in %0d cycles at PI_INTERVAL %0d",
+             int'(first), int'(last), cycles, interval);
+    if (int'(first) - int'(last) < cycles / interval - 2 || int'(first) - int'(last) > cycles / interval + 2)
+      bench_fail($sformatf("PI_TRIM moves by %0d in %0d cycles, expected %0d samples",
+                           int'(first) - int'(last), cycles, cycles / interval));
+
+    // End the resize with one tick and restore the loop settings
+    framer.ticks_wanted = 1;
+    polls = 0;
+    do begin
+      management.read(STATUS_ADDRESS, value);
+      polls++;
+      if (polls > 100)
+        bench_fail("the resize of the idle client does not end");
+    end while (value & STATUS_RESIZE_ACTIVE);
+    rate[client] = rate[client] + 1;
+    management.write(PI_INTERVAL_ADDRESS, 256);
+    management.write(PI_GAINS_ADDRESS, 'h0604);
+    management.write(PI_TRIM_LIMIT_ADDRESS, 'h0400);
+    queue_manager.packet_limit[client] = -1;
+  endtask
+
   task automatic test_resize();
     int client = 4;
     real margin = 0.92;
@@ -813,6 +925,7 @@ module safranbolu_ofs_tb;
     #(500.0);
     run_resize(client, 1800, 20, margin);
     #(1000.0);
+    check_pi_interval(9);
     finish_run();
   endtask
 
