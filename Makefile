@@ -221,6 +221,8 @@ signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	$(MAKE) measure MEASURE_DB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) scan-shift NETLIST=$(BUILD_DIR)/final.v || status=1; \
+	$(MAKE) reset-x || status=1; \
 	exit $$status
 	$(call signoff_verdict,$(LOG_DIR)/signoff.log)
 

@@ -53,6 +53,9 @@ exists for the current RTL.
   backpressure. All twelve pass at 24 clients on commit f842f75.
 - The full RTL of every unit at full size, with all 17 macros behind wrappers
   and the project's own simulation models of the three macro types.
+- Mutants: the bench catches 26 of 30 mutants over all modules (bar 26) and
+  14 of 20 in control logic (bar 14) on commit 6f23a83. CI runs the check on
+  every landing.
 - Constraints for the func and shift modes, and the flow through placement
   with scan replacement and stitching by location. Scripts for the clock
   tree, routing, finishing and views exist but have not run on this RTL.
@@ -65,11 +68,9 @@ exists for the current RTL.
   every client's record (runs/placement_24_clients.rst).
 - Size: 148,244 cells at 24 clients against the planned 50,000, with 23,739
   flops against the planned 10,000. Twenty-four clients is the legal
-  value nearest 50,000. The flop count also makes the core scan chains about
-  1,575 flops long against 1,000 (signoff/pending).
-- Mutants: the bench catches 23 of 30 mutants over all modules (bar 26) and
-  14 of 20 in control logic (bar 14); the survivors need sharper tests
-  (signoff/pending). CI runs the check on every landing.
+  value nearest 50,000. The flop count also makes the core scan chains 1,643
+  to 1,651 flops long against 1,000, as traced on the placed netlist of
+  a9be70e (signoff/pending).
 - Scan shift: on the netlist written from the placed database of commit
   a9be70e, 15 of the 16 chains shift correctly. Chain 0 gives unknown values
   because the tie-low net that feeds the constant outputs keeps the name
@@ -114,7 +115,8 @@ Two checks of the project's own run outside CI:
   mid-traffic, and fails when a control output or valid flag is unknown
   after its domain has left reset.
 
-`SCAN_CASE` and `RESET_CASE` name one of the sed scripts in `tests/cases/`,
+`make signoff` runs both after sign-off and the measurements. `SCAN_CASE`
+and `RESET_CASE` name one of the sed scripts in `tests/cases/`,
 which breaks a copy of the netlist or of the RTL so that you can see the
 check fail.
 
