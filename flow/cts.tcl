@@ -36,30 +36,10 @@ foreach port $functional_clocks {
   $mux setPlacementStatus PLACED
   lappend clock_muxes $mux
   puts [format "cts: %s moved to its pin at %.1f %.1f um" [$mux getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-
-  # Drive the trunk from a strong buffer beside the multiplexer. The tree builder puts its
-  # root buffer at the centroid of the sinks, and the multiplexer alone took 100 ps to
-  # drive the wire there.
-  set tree_net [[$mux findITerm Y] getNet]
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${port}_root_buffer]
-  set root_net [odb::dbNet_create $block ${port}_root]
-  $root_net setSigType CLOCK
-  foreach iterm [$tree_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $root_net
-  }
-  [$root findITerm A] connect $tree_net
-  [$root findITerm Y] connect $root_net
-  $root setLocation [expr {min([$core xMax] - [[$root getMaster] getWidth], $x + [[$mux getMaster] getWidth])}] $y
-  $root setPlacementStatus PLACED
-  lappend clock_muxes $root
 }
 detailed_placement
 
-# Fix the legalized multiplexers and root buffers, because the tree builder otherwise
+# Fix the legalized multiplexers, because the tree builder otherwise
 # moves a root gate to the centroid of its sinks
 foreach mux $clock_muxes {
   $mux setPlacementStatus FIRM
@@ -121,7 +101,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_cluster_diameter \
-  -delay_buffer_derate $clock_delay_buffer_derate -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load
 progress "trees built"
 
 # List the tree buffers that drive register clock pins, with the net at their input

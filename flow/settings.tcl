@@ -144,7 +144,6 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cluster_size 30
-set clock_delay_buffer_derate 0.0
 set clock_cluster_diameter 60
 set clock_gate_cluster_size 8
 set macro_clock_pins {fakeram_256x128 {clk} fakeram7_256x32 {clk} fakeregfile_64x64 {wclk rclk}}
