@@ -341,8 +341,10 @@ bytes than are queued. When the window still runs short (a void word, or an
 illegal packet shorter than 64 bytes), the missing bytes are sent as the fill
 byte 0x00 and counted in ``UNDERRUN_BYTE_COUNT``. ``client_fill`` drops by
 ``n`` at the end of cycle 2, and the bytes that the window could not supply
-are added back two cycles later. A window whose first word is not known yet
-leaves the position where it is.
+are added back three cycles later. Written bytes are added one cycle after
+the bank write reports them. Additions may come late because a late addition
+only understates the fill, while a removal is never delayed. A window whose
+first word is not known yet leaves the position where it is.
 
 When the position reaches the end of a cell whose next cell does not exist
 yet, it stays at the end of word 3. The cell is freed by the first grant
@@ -353,6 +355,9 @@ The reader takes the granted client's record in cycle 1, from
 only compares the reach of the grant with the word ends held in the record
 and selects the new position. When the same client is granted in two
 consecutive cycles, the second grant starts from the first one's result.
+The new position is written to the client's record in cycle 3, so a grant
+of the same client two cycles later takes it from the result register in
+its cycle 1.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +371,8 @@ consecutive cycles, the second grant starts from the first one's result.
      - reach, word ends, new position and its window; bank-pair addresses,
        read enables and the window for the aligner registered
    * - 3
-     - bank-pair read; each pair's rotation and byte range registered
+     - bank-pair read; each pair's rotation and byte range registered; new
+       position written to the client's record
    * - 4
      - each pair rotates its word as it is captured
    * - 5

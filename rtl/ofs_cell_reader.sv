@@ -77,7 +77,12 @@ module ofs_cell_reader #(
 
   // Per-client store
   position_t [N_CLIENTS-1:0] store;
+  position_t              base [N_CLIENTS];
   position_t              loaded [N_CLIENTS];
+  logic [N_CLIENTS-1:0]   read_hit;
+  logic [N_CLIENTS-1:0]   pending_hit;
+  logic                   pending_valid;
+  logic [5:0]             pending_client;
   logic                   cell_open [N_CLIENTS];
   logic                   next_open [N_CLIENTS];
   logic                   after_open [N_CLIENTS];
@@ -91,8 +96,12 @@ module ofs_cell_reader #(
   logic [3:0]             shifted_flags;
   logic                   fetch_busy [N_CLIENTS];
   logic [15:0]            fill [N_CLIENTS];
+  logic [6:0]             fill_added [N_CLIENTS];
 
   // Cycle 1 lookup
+  logic                   forward;
+  position_t              lookup_stored;
+  logic [3:0]             lookup_flags;
   position_t              lookup;
   logic                   lookup_cell_open;
   logic                   lookup_next_open;
@@ -112,6 +121,7 @@ module ofs_cell_reader #(
   logic                   last_same;
   position_t              last_position;
   window_t                last_window;
+  logic [3:0]             last_flags;
 
   // Grant
   position_t              current;
@@ -258,15 +268,43 @@ module ofs_cell_reader #(
     return next;
   endfunction
 
-  // Compare every client's cells with its open cell
+  // Bring every client's position up to date
+  // The result of a grant is written to the store one cycle after cycle 2, so the
+  // position of that client is taken from the result register until then.
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       cell_open[c]   = open_flags[c][0];
       next_open[c]   = open_flags[c][1];
       after_open[c]  = open_flags[c][2];
       beyond_open[c] = open_flags[c][3];
-      loaded[c]      = apply_loads(store[c], CLIENT_BITS'(c));
+      base[c]        = pending_hit[c] ? last_position : store[c];
+      loaded[c]      = apply_loads(base[c], CLIENT_BITS'(c));
     end
+  end
+
+  // Decode the read register and the write-back a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        read_hit[c]    <= 1'b0;
+        pending_hit[c] <= 1'b0;
+      end else begin
+        read_hit[c]    <= grant_valid & (grant_client == CLIENT_BITS'(c));
+        pending_hit[c] <= read_hit[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_client <= read_client;
   end
 
   // Look up the granted client in cycle 1
@@ -276,9 +314,17 @@ module ofs_cell_reader #(
     logic [12*7-1:0]         words;
     window_t                 windows [4];
     index             = grant_client[CLIENT_INDEX-1:0];
-    lookup            = loaded[index];
-    lookup_cell_open  = cell_open[index];
-    lookup_next_open  = next_open[index];
+    forward           = pending_valid & (pending_client == grant_client);
+    if (forward) begin
+      lookup_stored = last_position;
+      lookup_flags  = last_flags;
+    end else begin
+      lookup_stored = store[index];
+      lookup_flags  = open_flags[index];
+    end
+    lookup            = apply_loads(lookup_stored, grant_client);
+    lookup_cell_open  = lookup_flags[0];
+    lookup_next_open  = lookup_flags[1];
     lookup_open_cell  = open_cell[8*index +: 8];
     lookup_open_words = open_words[28*index +: 28];
 
@@ -346,7 +392,7 @@ module ofs_cell_reader #(
   // They hold for the open cell of this cycle, which is the record's open cell. Only a
   // cell added by this cycle's loads is compared here, and the compare is off the
   // position multiplexer.
-  assign current_flags = open_flags[read_client[CLIENT_INDEX-1:0]][2:0];
+  assign current_flags = last_same ? last_flags[2:0] : open_flags[read_client[CLIENT_INDEX-1:0]][2:0];
 
   always_comb begin
     staying_marks = current_flags;
@@ -486,6 +532,7 @@ module ofs_cell_reader #(
   always_ff @(posedge clk) begin
     last_position <= result;
     last_window   <= moved_window;
+    last_flags    <= moving ? shifted_flags : staying_flags;
   end
 
   // Read the pairs that hold the needed bytes
@@ -575,8 +622,6 @@ module ofs_cell_reader #(
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!rst_n) begin
         open_flags[c] <= 4'd0;
-      end else if (grant & (read_client == CLIENT_BITS'(c))) begin
-        open_flags[c] <= moving ? shifted_flags : staying_flags;
       end else begin
         open_flags[c] <= flags_of({loaded[c].have_beyond, loaded[c].have_after, loaded[c].have_next, loaded[c].started},
                                   {loaded[c].beyond_cell, loaded[c].after_cell, loaded[c].next_cell, loaded[c].head_cell},
@@ -590,11 +635,7 @@ module ofs_cell_reader #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       position_t next;
-      if (grant & (read_client == CLIENT_BITS'(c))) begin
-        next = result;
-      end else begin
-        next = loaded[c];
-      end
+      next = loaded[c];
       if (!rst_n) begin
         next.started     = 1'b0;
         next.have_next   = 1'b0;
@@ -637,7 +678,7 @@ module ofs_cell_reader #(
       end else begin
         fetch_target[8*c +: 8] = store[c].beyond_cell;
       end
-      fetch_want[c]  = (fetch_need[c] != 4'd0) & !fetch_busy[c];
+      fetch_want[c]  = (fetch_need[c] != 4'd0) & !fetch_busy[c] & !pending_hit[c];
       fetch_upper[c] = fetch_want[c] & (CLIENT_INDEX'(c) > fetch_last);
     end
   end
@@ -775,34 +816,39 @@ module ofs_cell_reader #(
     short_bytes  <= window_bytes - window_taken;
   end
 
-  // Add written bytes, remove claimed ones through one adder per client
+  // Gather the written and returned bytes of each client
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        fill[c] <= 16'd0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      logic [5:0] added;
+      logic [5:0] returned;
+      added    = 6'd0;
+      returned = 6'd0;
+      for (int p = 0; p < 4; p++) begin
+        if (written_valid[p] & (written_client[6*p +: 6] == CLIENT_BITS'(c))) begin
+          added = written_bytes[6*p +: 6];
+        end
       end
-    end else begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        logic [5:0] added;
-        logic [5:0] removed;
-        logic [5:0] returned;
-        logic [7:0] change;
-        added    = 6'd0;
-        removed  = 6'd0;
-        returned = 6'd0;
-        for (int p = 0; p < 4; p++) begin
-          if (written_valid[p] & (written_client[6*p +: 6] == CLIENT_BITS'(c))) begin
-            added = written_bytes[6*p +: 6];
-          end
-        end
-        if (grant & (read_client == CLIENT_BITS'(c))) begin
-          removed = read_bytes;
-        end
-        if (short_valid & (short_client == CLIENT_BITS'(c))) begin
-          returned = short_bytes;
-        end
-        change  = {2'd0, added} + {2'd0, returned} - {2'd0, removed};
-        fill[c] <= fill[c] + {{8{change[7]}}, change};
+      if (short_valid & (short_client == CLIENT_BITS'(c))) begin
+        returned = short_bytes;
+      end
+      if (!rst_n) begin
+        fill_added[c] <= 7'd0;
+      end else begin
+        fill_added[c] <= {1'b0, added} + {1'b0, returned};
+      end
+    end
+  end
+
+  // Add those bytes a cycle late and remove the granted bytes in cycle 2
+  // A removal may never wait, because the mapper reads the fill for Cm in the next cycle.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      logic [5:0] removed;
+      removed = (read_hit[c] & base[c].started) ? read_bytes : 6'd0;
+      if (!rst_n) begin
+        fill[c] <= 16'd0;
+      end else begin
+        fill[c] <= fill[c] + {9'd0, fill_added[c]} - {10'd0, removed};
       end
     end
   end
