@@ -106,6 +106,8 @@ module ofs_cell_reader #(
   logic                   lookup_cell_open;
   logic                   lookup_next_open;
   logic [7:0]             lookup_open_cell;
+  logic [7:0]             lookup_open_after;
+  logic [3:0]             lookup_open_flags;
   logic [27:0]            lookup_open_words;
   logic [7:0]             ahead_open_cell;
   logic [27:0]            ahead_open_words;
@@ -115,12 +117,13 @@ module ofs_cell_reader #(
   position_t              record_position;
   window_t                record_window;
   logic [7:0]             record_open_cell;
+  logic [2:0]             record_flags;
   logic [27:0]            record_open_words;
 
   // Previous grant result
-  logic                   last_same;
+  logic                   same_next;
+  logic [3:0]             result_flags;
   position_t              last_position;
-  window_t                last_window;
   logic [3:0]             last_flags;
 
   // Grant
@@ -360,39 +363,48 @@ module ofs_cell_reader #(
     end
   end
 
+  // Compare the looked-up cells with the open cell of the next cycle
+  assign lookup_open_after = (link_valid & (link_client == grant_client)) ? link_opened_cell : lookup_open_cell;
+  assign lookup_open_flags = flags_of({lookup.have_beyond, lookup.have_after, lookup.have_next, lookup.started},
+                                      {lookup.beyond_cell, lookup.after_cell, lookup.next_cell, lookup.head_cell},
+                                      lookup_open_after);
+
+  // Load the record, or the result when the same client is granted again
+  // The lookup misses the result of the grant in cycle 2, which is taken straight into
+  // the record, so that cycle 2 starts from a register without a multiplexer.
+  assign same_next = grant_valid & read_valid & (read_client == grant_client);
+
+  always_ff @(posedge clk) begin
+    if (same_next) begin
+      record_position <= result;
+      record_window   <= moved_window;
+      record_flags    <= result_flags[2:0];
+    end else if (grant_valid) begin
+      record_position <= lookup;
+      record_window   <= lookup_window;
+      record_flags    <= lookup_open_flags[2:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (grant_valid) begin
-      record_position   <= lookup;
-      record_window     <= lookup_window;
       record_open_cell  <= ahead_open_cell;
       record_open_words <= ahead_open_words;
     end
   end
 
-  // Take the previous result when the same client was granted in the cycle before
-  // The record misses that grant's own update, which is written at the edge that loads the
-  // record, so the result register stands in for it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_same <= 1'b0;
-    end else begin
-      last_same <= grant_valid & read_valid & (read_client == grant_client);
-    end
-  end
-
-  assign current = last_same ? last_position : record_position;
-  assign window  = last_same ? last_window : record_window;
+  assign current = record_position;
+  assign window  = record_window;
 
   assign grant = read_valid & current.started & (read_client < CLIENT_BITS'(N_CLIENTS));
 
   // Gather the words of the current, next and following cell, with this cycle's row loads
   assign staying = apply_loads(current, read_client);
 
-  // Take the open-cell marks of the position from the kept compares
+  // Take the open-cell marks of the position from the record
   // They hold for the open cell of this cycle, which is the record's open cell. Only a
-  // cell added by this cycle's loads is compared here, and the compare is off the
-  // position multiplexer.
-  assign current_flags = last_same ? last_flags[2:0] : open_flags[read_client[CLIENT_INDEX-1:0]][2:0];
+  // cell added by this cycle's loads is compared here.
+  assign current_flags = record_flags;
 
   always_comb begin
     staying_marks = current_flags;
@@ -528,11 +540,12 @@ module ofs_cell_reader #(
     end
   end
 
-  // Keep the result for a request of the same client in the next cycle
+  // Keep the result until it is written to the store
+  assign result_flags = moving ? shifted_flags : staying_flags;
+
   always_ff @(posedge clk) begin
     last_position <= result;
-    last_window   <= moved_window;
-    last_flags    <= moving ? shifted_flags : staying_flags;
+    last_flags    <= result_flags;
   end
 
   // Read the pairs that hold the needed bytes
@@ -610,7 +623,7 @@ module ofs_cell_reader #(
     end
   end
 
-  assign granted_open  = open_after[read_client[CLIENT_INDEX-1:0]];
+  assign granted_open  = (link_valid & (link_client == read_client)) ? link_opened_cell : record_open_cell;
   assign staying_flags = flags_of({staying.have_beyond, staying.have_after, staying.have_next, staying.started},
                                   {staying.beyond_cell, staying.after_cell, staying.next_cell, staying.head_cell},
                                   granted_open);
