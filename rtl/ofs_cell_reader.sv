@@ -79,6 +79,7 @@ module ofs_cell_reader #(
   position_t [N_CLIENTS-1:0] store;
   position_t              base [N_CLIENTS];
   position_t              loaded [N_CLIENTS];
+  logic [3:0]             base_flags [N_CLIENTS];
   logic [N_CLIENTS-1:0]   read_hit;
   logic [N_CLIENTS-1:0]   pending_hit;
   logic                   pending_valid;
@@ -117,7 +118,10 @@ module ofs_cell_reader #(
   position_t              record_position;
   window_t                record_window;
   logic [7:0]             record_open_cell;
-  logic [2:0]             record_flags;
+  logic [3:0]             record_flags;
+  logic [3:0]             current_link_match;
+  logic [3:0]             current_return_match;
+  logic [3:0]             shifted_open;
   logic [27:0]            record_open_words;
 
   // Previous grant result
@@ -188,59 +192,88 @@ module ofs_cell_reader #(
   logic [7:0]             return_cell;
   logic [35:0]            fetched_row;
 
-  // Apply the row loads and the first cell of a client to a position
-  function automatic position_t apply_loads(input position_t state, input logic [5:0] client);
+  // Mark the cell of a position whose row a load of the given cell fills
+  function automatic logic [3:0] match_of(input position_t state, input logic [7:0] row_cell);
+    logic [3:0] match;
+    match[0] = state.started & !state.have_next & (state.head_cell == row_cell);
+    match[1] = state.have_next & !state.have_after & (state.next_cell == row_cell);
+    match[2] = state.have_after & !state.have_beyond & (state.after_cell == row_cell);
+    match[3] = state.have_beyond & !state.have_far & (state.beyond_cell == row_cell);
+    return match;
+  endfunction
+
+  // Mark the last cell of a position whose row is missing
+  function automatic logic [3:0] tail_of(input position_t state);
+    logic [3:0] tail;
+    tail[0] = state.started & !state.have_next;
+    tail[1] = state.have_next & !state.have_after;
+    tail[2] = state.have_after & !state.have_beyond;
+    tail[3] = state.have_beyond & !state.have_far;
+    return tail;
+  endfunction
+
+  // Apply the row loads and the first cell of a client, with the cell compares given
+  function automatic position_t place_loads(input position_t state, input logic [5:0] client,
+                                            input logic [3:0] link_match, input logic [3:0] return_match);
     position_t next;
     next = state;
     if (link_valid & (link_client == client) & !state.started) begin
-      next.started    = 1'b1;
-      next.head_cell       = link_opened_cell;
-      next.word       = 2'd0;
-      next.offset     = 6'd0;
+      next.started     = 1'b1;
+      next.head_cell   = link_opened_cell;
+      next.word        = 2'd0;
+      next.offset      = 6'd0;
       next.have_next   = 1'b0;
       next.have_after  = 1'b0;
       next.have_beyond = 1'b0;
       next.have_far    = 1'b0;
     end
     if (link_valid & link_closed & (link_client == client)) begin
-      if (state.started & !state.have_next & (state.head_cell == link_closed_cell)) begin
+      if (link_match[0]) begin
         next.have_next  = 1'b1;
         next.next_cell  = link_opened_cell;
         next.cell_words = link_words;
-      end else if (state.have_next & !state.have_after & (state.next_cell == link_closed_cell)) begin
+      end else if (link_match[1]) begin
         next.have_after = 1'b1;
         next.after_cell = link_opened_cell;
         next.next_words = link_words;
-      end else if (state.have_after & !state.have_beyond & (state.after_cell == link_closed_cell)) begin
+      end else if (link_match[2]) begin
         next.have_beyond = 1'b1;
         next.beyond_cell = link_opened_cell;
         next.after_words = link_words;
-      end else if (state.have_beyond & !state.have_far & (state.beyond_cell == link_closed_cell)) begin
+      end else if (link_match[3]) begin
         next.have_far     = 1'b1;
         next.far_cell     = link_opened_cell;
         next.beyond_words = link_words;
       end
     end
     if (return_valid & (return_client == client)) begin
-      if (state.started & !state.have_next & (state.head_cell == return_cell)) begin
+      if (return_match[0]) begin
         next.have_next  = 1'b1;
         next.next_cell  = fetched_row[7:0];
         next.cell_words = fetched_row[35:8];
-      end else if (state.have_next & !state.have_after & (state.next_cell == return_cell)) begin
+      end else if (return_match[1]) begin
         next.have_after = 1'b1;
         next.after_cell = fetched_row[7:0];
         next.next_words = fetched_row[35:8];
-      end else if (state.have_after & !state.have_beyond & (state.after_cell == return_cell)) begin
+      end else if (return_match[2]) begin
         next.have_beyond = 1'b1;
         next.beyond_cell = fetched_row[7:0];
         next.after_words = fetched_row[35:8];
-      end else if (state.have_beyond & !state.have_far & (state.beyond_cell == return_cell)) begin
+      end else if (return_match[3]) begin
         next.have_far     = 1'b1;
         next.far_cell     = fetched_row[7:0];
         next.beyond_words = fetched_row[35:8];
       end
     end
     return next;
+  endfunction
+
+  // Apply the row loads to a position whose open-cell marks are known
+  // The writer closes only a client's open cell, so a row from the writer lands on the
+  // last cell when that cell is the open one. A fetch is made only for the last cell, which
+  // is closed and so stays last until the row returns, so a fetched row always lands there.
+  function automatic position_t apply_loads(input position_t state, input logic [5:0] client, input logic [3:0] open);
+    return place_loads(state, client, tail_of(state) & open, tail_of(state));
   endfunction
 
   // Mark which of the first four cells of a position is the open cell
@@ -280,8 +313,14 @@ module ofs_cell_reader #(
       next_open[c]   = open_flags[c][1];
       after_open[c]  = open_flags[c][2];
       beyond_open[c] = open_flags[c][3];
-      base[c]        = pending_hit[c] ? last_position : store[c];
-      loaded[c]      = apply_loads(base[c], CLIENT_BITS'(c));
+      if (pending_hit[c]) begin
+        base[c]       = last_position;
+        base_flags[c] = last_flags;
+      end else begin
+        base[c]       = store[c];
+        base_flags[c] = open_flags[c];
+      end
+      loaded[c] = apply_loads(base[c], CLIENT_BITS'(c), base_flags[c]);
     end
   end
 
@@ -325,7 +364,7 @@ module ofs_cell_reader #(
       lookup_stored = store[index];
       lookup_flags  = open_flags[index];
     end
-    lookup            = apply_loads(lookup_stored, grant_client);
+    lookup            = apply_loads(lookup_stored, grant_client, lookup_flags);
     lookup_cell_open  = lookup_flags[0];
     lookup_next_open  = lookup_flags[1];
     lookup_open_cell  = open_cell[8*index +: 8];
@@ -378,11 +417,11 @@ module ofs_cell_reader #(
     if (same_next) begin
       record_position <= result;
       record_window   <= moved_window;
-      record_flags    <= result_flags[2:0];
+      record_flags    <= result_flags;
     end else if (grant_valid) begin
       record_position <= lookup;
       record_window   <= lookup_window;
-      record_flags    <= lookup_open_flags[2:0];
+      record_flags    <= lookup_open_flags;
     end
   end
 
@@ -399,12 +438,14 @@ module ofs_cell_reader #(
   assign grant = read_valid & current.started & (read_client < CLIENT_BITS'(N_CLIENTS));
 
   // Gather the words of the current, next and following cell, with this cycle's row loads
-  assign staying = apply_loads(current, read_client);
+  assign current_link_match   = tail_of(current) & record_flags;
+  assign current_return_match = tail_of(current);
+  assign staying              = place_loads(current, read_client, current_link_match, current_return_match);
 
   // Take the open-cell marks of the position from the record
   // They hold for the open cell of this cycle, which is the record's open cell. Only a
   // cell added by this cycle's loads is compared here.
-  assign current_flags = record_flags;
+  assign current_flags = record_flags[2:0];
 
   always_comb begin
     staying_marks = current_flags;
@@ -412,16 +453,16 @@ module ofs_cell_reader #(
       staying_marks = {2'b00, link_opened_cell == record_open_cell};
     end
     if (link_valid & link_closed & (link_client == read_client)) begin
-      if (current.started & !current.have_next & (current.head_cell == link_closed_cell)) begin
+      if (current_link_match[0]) begin
         staying_marks[1] = 1'b0;
-      end else if (current.have_next & !current.have_after & (current.next_cell == link_closed_cell)) begin
+      end else if (current_link_match[1]) begin
         staying_marks[2] = 1'b0;
       end
     end
     if (return_valid & (return_client == read_client)) begin
-      if (current.started & !current.have_next & (current.head_cell == return_cell)) begin
+      if (current_return_match[0]) begin
         staying_marks[1] = fetched_row[7:0] == record_open_cell;
-      end else if (current.have_next & !current.have_after & (current.next_cell == return_cell)) begin
+      end else if (current_return_match[1]) begin
         staying_marks[2] = fetched_row[7:0] == record_open_cell;
       end
     end
@@ -525,7 +566,7 @@ module ofs_cell_reader #(
     shifted.have_far    = 1'b0;
 
     // Apply this cycle's row loads to both outcomes ahead of the grant decision
-    shifted = apply_loads(shifted, read_client);
+    shifted = apply_loads(shifted, read_client, shifted_open);
     result  = moving ? shifted : staying;
 
     if (!current.started) begin
@@ -539,6 +580,9 @@ module ofs_cell_reader #(
       result.offset = new_offset;
     end
   end
+
+  // Mark the open cell among the cells after the head
+  assign shifted_open = {current.have_far & (current.far_cell == link_closed_cell), record_flags[3:1]};
 
   // Keep the result until it is written to the store
   assign result_flags = moving ? shifted_flags : staying_flags;
@@ -877,6 +921,16 @@ module ofs_cell_reader #(
     !grant | ({1'b0, staying_marks} == flags_of({1'b0, staying.have_after, staying.have_next, staying.started},
                                                 {8'd0, staying.after_cell, staying.next_cell, staying.head_cell},
                                                 record_open_cell)));
+
+  // Check the load marks against the cell compares
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(link_valid & link_closed & (link_client < CLIENT_BITS'(N_CLIENTS)))
+    | ((tail_of(base[link_client[CLIENT_INDEX-1:0]]) & base_flags[link_client[CLIENT_INDEX-1:0]])
+       == match_of(base[link_client[CLIENT_INDEX-1:0]], link_closed_cell)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(return_valid & (return_client < CLIENT_BITS'(N_CLIENTS)))
+    | (tail_of(base[return_client[CLIENT_INDEX-1:0]]) == match_of(base[return_client[CLIENT_INDEX-1:0]], return_cell)));
 
   // Check the kept compares against the cells
   for (genvar c = 0; c < N_CLIENTS; c++) begin : g_open_check
