@@ -80,6 +80,12 @@ module ofs_cell_reader #(
   position_t              base [N_CLIENTS];
   position_t              loaded [N_CLIENTS];
   logic [3:0]             base_flags [N_CLIENTS];
+  position_t              stored_loaded [N_CLIENTS];
+  logic [3:0]             stored_flags [N_CLIENTS];
+  logic [7:0]             return_open_cell;
+  logic                   return_open;
+  position_t              pending_loaded;
+  logic [3:0]             pending_flags;
   logic [N_CLIENTS-1:0]   read_hit;
   logic [N_CLIENTS-1:0]   pending_hit;
   logic                   pending_valid;
@@ -89,8 +95,7 @@ module ofs_cell_reader #(
   logic                   after_open [N_CLIENTS];
   logic                   beyond_open [N_CLIENTS];
   logic [N_CLIENTS-1:0][3:0] open_flags;
-  logic [7:0]             open_after [N_CLIENTS];
-  logic [7:0]             granted_open;
+  position_t              shifted_start;
   logic [3:0]             staying_flags;
   logic [2:0]             current_flags;
   logic [2:0]             staying_marks;
@@ -107,7 +112,6 @@ module ofs_cell_reader #(
   logic                   lookup_cell_open;
   logic                   lookup_next_open;
   logic [7:0]             lookup_open_cell;
-  logic [7:0]             lookup_open_after;
   logic [3:0]             lookup_open_flags;
   logic [27:0]            lookup_open_words;
   logic [7:0]             ahead_open_cell;
@@ -276,6 +280,32 @@ module ofs_cell_reader #(
     return place_loads(state, client, tail_of(state) & open, tail_of(state));
   endfunction
 
+  // Mark the open cell of the next cycle after this cycle's loads
+  // A cell that the writer opens is new to every chain, so it is the only marked cell of
+  // its client, and the other cells keep their marks. Only a fetched next cell is compared.
+  function automatic logic [3:0] flags_after(input position_t state, input logic [3:0] open,
+                                             input logic [5:0] client, input logic return_open);
+    logic [3:0] tail;
+    logic [3:0] next;
+    logic       link_hit;
+    logic       return_hit;
+    tail       = tail_of(state);
+    link_hit   = link_valid & (link_client == client);
+    return_hit = return_valid & (return_client == client);
+    if (link_hit & !state.started) begin
+      next = 4'b0001;
+    end else begin
+      next = link_hit ? 4'd0 : open;
+      if (link_hit & link_closed) begin
+        next[3:1] = next[3:1] | (tail[2:0] & open[2:0]);
+      end
+      if (return_hit & !link_hit & return_open) begin
+        next[3:1] = next[3:1] | tail[2:0];
+      end
+    end
+    return next;
+  endfunction
+
   // Mark which of the first four cells of a position is the open cell
   function automatic logic [3:0] flags_of(input logic [3:0] have, input logic [31:0] cells, input logic [7:0] open);
     logic [3:0] flags;
@@ -313,16 +343,27 @@ module ofs_cell_reader #(
       next_open[c]   = open_flags[c][1];
       after_open[c]  = open_flags[c][2];
       beyond_open[c] = open_flags[c][3];
+      stored_loaded[c] = apply_loads(store[c], CLIENT_BITS'(c), open_flags[c]);
+      stored_flags[c]  = flags_after(store[c], open_flags[c], CLIENT_BITS'(c), return_open);
       if (pending_hit[c]) begin
         base[c]       = last_position;
         base_flags[c] = last_flags;
+        loaded[c]     = pending_loaded;
       end else begin
         base[c]       = store[c];
         base_flags[c] = open_flags[c];
+        loaded[c]     = stored_loaded[c];
       end
-      loaded[c] = apply_loads(base[c], CLIENT_BITS'(c), base_flags[c]);
     end
   end
+
+  // Compare the fetched next cell with the open cell of its client
+  assign return_open_cell = open_cell[8*return_client[CLIENT_INDEX-1:0] +: 8];
+  assign return_open      = fetched_row[7:0] == return_open_cell;
+
+  // Bring the result waiting for write-back up to date, once for its client
+  assign pending_loaded = apply_loads(last_position, pending_client, last_flags);
+  assign pending_flags  = flags_after(last_position, last_flags, pending_client, return_open);
 
   // Decode the read register and the write-back a cycle ahead
   always_ff @(posedge clk) begin
@@ -403,10 +444,7 @@ module ofs_cell_reader #(
   end
 
   // Compare the looked-up cells with the open cell of the next cycle
-  assign lookup_open_after = (link_valid & (link_client == grant_client)) ? link_opened_cell : lookup_open_cell;
-  assign lookup_open_flags = flags_of({lookup.have_beyond, lookup.have_after, lookup.have_next, lookup.started},
-                                      {lookup.beyond_cell, lookup.after_cell, lookup.next_cell, lookup.head_cell},
-                                      lookup_open_after);
+  assign lookup_open_flags = flags_after(lookup_stored, lookup_flags, grant_client, return_open);
 
   // Load the record, or the result when the same client is granted again
   // The lookup misses the result of the grant in cycle 2, which is taken straight into
@@ -566,7 +604,8 @@ module ofs_cell_reader #(
     shifted.have_far    = 1'b0;
 
     // Apply this cycle's row loads to both outcomes ahead of the grant decision
-    shifted = apply_loads(shifted, read_client, shifted_open);
+    shifted_start = shifted;
+    shifted       = apply_loads(shifted_start, read_client, shifted_open);
     result  = moving ? shifted : staying;
 
     if (!current.started) begin
@@ -582,7 +621,7 @@ module ofs_cell_reader #(
   end
 
   // Mark the open cell among the cells after the head
-  assign shifted_open = {current.have_far & (current.far_cell == link_closed_cell), record_flags[3:1]};
+  assign shifted_open = {current.have_far & (current.far_cell == record_open_cell), record_flags[3:1]};
 
   // Keep the result until it is written to the store
   assign result_flags = moving ? shifted_flags : staying_flags;
@@ -654,35 +693,20 @@ module ofs_cell_reader #(
     release_cell   <= current.head_cell;
   end
 
-  // Keep the open-cell compare of every position in flops
-  // The compare is made against the open cell of the next cycle, so the fetch pick reads
-  // it from a flop. The granted client compares both outcomes of its grant.
-  always_comb begin
-    for (int c = 0; c < N_CLIENTS; c++) begin
-      if (link_valid & (link_client == CLIENT_BITS'(c))) begin
-        open_after[c] = link_opened_cell;
-      end else begin
-        open_after[c] = open_cell[8*c +: 8];
-      end
-    end
-  end
-
-  assign granted_open  = (link_valid & (link_client == read_client)) ? link_opened_cell : record_open_cell;
-  assign staying_flags = flags_of({staying.have_beyond, staying.have_after, staying.have_next, staying.started},
-                                  {staying.beyond_cell, staying.after_cell, staying.next_cell, staying.head_cell},
-                                  granted_open);
-  assign shifted_flags = flags_of({shifted.have_beyond, shifted.have_after, shifted.have_next, shifted.started},
-                                  {shifted.beyond_cell, shifted.after_cell, shifted.next_cell, shifted.head_cell},
-                                  granted_open);
+  // Keep the open-cell marks of every position in flops
+  // The marks hold for the open cell of the next cycle, so the fetch pick reads them from
+  // a flop. The granted client marks both outcomes of its grant.
+  assign staying_flags = flags_after(current, record_flags, read_client, return_open);
+  assign shifted_flags = flags_after(shifted_start, shifted_open, read_client, return_open);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!rst_n) begin
         open_flags[c] <= 4'd0;
+      end else if (pending_hit[c]) begin
+        open_flags[c] <= pending_flags;
       end else begin
-        open_flags[c] <= flags_of({loaded[c].have_beyond, loaded[c].have_after, loaded[c].have_next, loaded[c].started},
-                                  {loaded[c].beyond_cell, loaded[c].after_cell, loaded[c].next_cell, loaded[c].head_cell},
-                                  open_after[c]);
+        open_flags[c] <= stored_flags[c];
       end
     end
   end
@@ -901,7 +925,7 @@ module ofs_cell_reader #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       logic [5:0] removed;
-      removed = (read_hit[c] & base[c].started) ? read_bytes : 6'd0;
+      removed = (read_hit[c] & store[c].started) ? read_bytes : 6'd0;
       if (!rst_n) begin
         fill[c] <= 16'd0;
       end else begin
@@ -931,6 +955,12 @@ module ofs_cell_reader #(
   assert property (@(posedge clk) disable iff (!rst_n)
     !(return_valid & (return_client < CLIENT_BITS'(N_CLIENTS)))
     | (tail_of(base[return_client[CLIENT_INDEX-1:0]]) == match_of(base[return_client[CLIENT_INDEX-1:0]], return_cell)));
+
+  // Check that a record waiting for the result has started exactly when the result has
+  for (genvar c = 0; c < N_CLIENTS; c++) begin : g_started_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      store[c].started == base[c].started);
+  end
 
   // Check the kept compares against the cells
   for (genvar c = 0; c < N_CLIENTS; c++) begin : g_open_check
