@@ -85,6 +85,9 @@ module ofs_cell_reader #(
   logic [7:0]             return_open_cell;
   logic                   return_open;
   position_t              pending_loaded;
+  window_t                client_window [N_CLIENTS];
+  window_t                pending_window;
+  logic [N_CLIENTS-1:0]   returned;
   logic [3:0]             pending_flags;
   logic [N_CLIENTS-1:0]   read_hit;
   logic [N_CLIENTS-1:0]   pending_hit;
@@ -160,6 +163,7 @@ module ofs_cell_reader #(
   logic                   crossing;
   logic                   moving;
   position_t              staying;
+  position_t              window_state;
   position_t              shifted;
   window_t                moved_window;
   position_t              result;
@@ -195,6 +199,10 @@ module ofs_cell_reader #(
   logic [5:0]             return_client;
   logic [7:0]             return_cell;
   logic [35:0]            fetched_row;
+  logic [35:0]            landed_row;
+  logic                   landed_valid;
+  logic [5:0]             landed_client;
+  logic [7:0]             landed_cell;
 
   // Mark the cell of a position whose row a load of the given cell fills
   function automatic logic [3:0] match_of(input position_t state, input logic [7:0] row_cell);
@@ -334,6 +342,40 @@ module ofs_cell_reader #(
     return next;
   endfunction
 
+  // Form the window at a position, with a fetched row that lands in this cycle
+  // The rows from the writer leave the window as it is, because a closed open cell keeps
+  // its words and the cell opened after it is not yet marked.
+  function automatic window_t window_of(input position_t state, input logic [1:0] open,
+                                        input logic [27:0] open_words_now, input logic returned);
+    logic [3:0]      tail;
+    logic            have_next;
+    logic            have_after;
+    logic [11:0]     known;
+    logic [12*7-1:0] words;
+    window_t         windows [4];
+    tail        = tail_of(state);
+    have_next   = state.have_next | (returned & tail[0]);
+    have_after  = state.have_after | (returned & tail[1]);
+    known[3:0]  = {4{have_next | open[0]}};
+    known[7:4]  = {4{have_after | open[1]}};
+    known[11:8] = 4'd0;
+    if (returned & tail[0]) begin
+      words[27:0] = fetched_row[35:8];
+    end else begin
+      words[27:0] = state.have_next ? state.cell_words : open_words_now;
+    end
+    if (returned & tail[1]) begin
+      words[55:28] = fetched_row[35:8];
+    end else begin
+      words[55:28] = state.have_after ? state.next_words : open_words_now;
+    end
+    words[83:56] = open_words_now;
+    for (int w = 0; w < 4; w++) begin
+      windows[w] = window_at(known, words, w);
+    end
+    return windows[state.word];
+  endfunction
+
   // Bring every client's position up to date
   // The result of a grant is written to the store one cycle after cycle 2, so the
   // position of that client is taken from the result register until then.
@@ -344,6 +386,7 @@ module ofs_cell_reader #(
       after_open[c]  = open_flags[c][2];
       beyond_open[c] = open_flags[c][3];
       stored_loaded[c] = apply_loads(store[c], CLIENT_BITS'(c), open_flags[c]);
+      client_window[c] = window_of(store[c], open_flags[c][1:0], open_words[28*c +: 28], returned[c]);
       stored_flags[c]  = flags_after(store[c], open_flags[c], CLIENT_BITS'(c), return_open);
       if (pending_hit[c]) begin
         base[c]       = last_position;
@@ -363,6 +406,8 @@ module ofs_cell_reader #(
 
   // Bring the result waiting for write-back up to date, once for its client
   assign pending_loaded = apply_loads(last_position, pending_client, last_flags);
+  assign pending_window = window_of(last_position, last_flags[1:0], open_words[28*pending_client[CLIENT_INDEX-1:0] +: 28],
+                                    return_valid & (return_client == pending_client));
   assign pending_flags  = flags_after(last_position, last_flags, pending_client, return_open);
 
   // Decode the read register and the write-back a cycle ahead
@@ -393,34 +438,22 @@ module ofs_cell_reader #(
   // Look up the granted client in cycle 1
   always_comb begin
     logic [CLIENT_INDEX-1:0] index;
-    logic [11:0]             known;
-    logic [12*7-1:0]         words;
-    window_t                 windows [4];
     index             = grant_client[CLIENT_INDEX-1:0];
     forward           = pending_valid & (pending_client == grant_client);
     if (forward) begin
       lookup_stored = last_position;
       lookup_flags  = last_flags;
+      lookup_window = pending_window;
     end else begin
       lookup_stored = store[index];
       lookup_flags  = open_flags[index];
+      lookup_window = client_window[index];
     end
     lookup            = apply_loads(lookup_stored, grant_client, lookup_flags);
     lookup_cell_open  = lookup_flags[0];
     lookup_next_open  = lookup_flags[1];
     lookup_open_cell  = open_cell[8*index +: 8];
     lookup_open_words = open_words[28*index +: 28];
-
-    known[3:0]     = {4{lookup.have_next | lookup_cell_open}};
-    known[7:4]     = {4{lookup.have_after | lookup_next_open}};
-    known[11:8]    = 4'd0;
-    words[27:0]    = lookup.have_next ? lookup.cell_words : lookup_open_words;
-    words[55:28]   = lookup.have_after ? lookup.next_words : lookup_open_words;
-    words[83:56]   = lookup_open_words;
-    for (int w = 0; w < 4; w++) begin
-      windows[w] = window_at(known, words, w);
-    end
-    lookup_window = windows[lookup.word];
   end
 
   // Bring the open cell up to date with the word the writer takes in this cycle
@@ -480,6 +513,11 @@ module ofs_cell_reader #(
   assign current_return_match = tail_of(current);
   assign staying              = place_loads(current, read_client, current_link_match, current_return_match);
 
+  // Leave out the writer's rows for the windows
+  // A row that closes the open cell brings the words already taken from the open cell, and
+  // the cell opened after it is not yet marked, so the windows do not wait for the match.
+  assign window_state = place_loads(current, read_client, 4'd0, current_return_match);
+
   // Take the open-cell marks of the position from the record
   // They hold for the open cell of this cycle, which is the record's open cell. Only a
   // cell added by this cycle's loads is compared here.
@@ -489,13 +527,6 @@ module ofs_cell_reader #(
     staying_marks = current_flags;
     if (link_valid & (link_client == read_client) & !current.started) begin
       staying_marks = {2'b00, link_opened_cell == record_open_cell};
-    end
-    if (link_valid & link_closed & (link_client == read_client)) begin
-      if (current_link_match[0]) begin
-        staying_marks[1] = 1'b0;
-      end else if (current_link_match[1]) begin
-        staying_marks[2] = 1'b0;
-      end
     end
     if (return_valid & (return_client == read_client)) begin
       if (current_return_match[0]) begin
@@ -507,12 +538,12 @@ module ofs_cell_reader #(
   end
 
   always_comb begin
-    source_known[3:0]   = {4{staying.have_next | staying_marks[0]}};
-    source_known[7:4]   = {4{staying.have_after | staying_marks[1]}};
-    source_known[11:8]  = {4{staying.have_beyond | staying_marks[2]}};
-    source_words[27:0]  = staying.have_next ? staying.cell_words : record_open_words;
-    source_words[55:28] = staying.have_after ? staying.next_words : record_open_words;
-    source_words[83:56] = staying.have_beyond ? staying.after_words : record_open_words;
+    source_known[3:0]   = {4{window_state.have_next | staying_marks[0]}};
+    source_known[7:4]   = {4{window_state.have_after | staying_marks[1]}};
+    source_known[11:8]  = {4{window_state.have_beyond | staying_marks[2]}};
+    source_words[27:0]  = window_state.have_next ? window_state.cell_words : record_open_words;
+    source_words[55:28] = window_state.have_after ? window_state.next_words : record_open_words;
+    source_words[83:56] = window_state.have_beyond ? window_state.after_words : record_open_words;
   end
 
   // Form the window of every position the grant can move to
@@ -803,18 +834,18 @@ module ofs_cell_reader #(
 
   // Decode the fetched row
   always_comb begin
-    fetched_row[7:0] = link_read_data[7:0];
+    landed_row[7:0] = link_read_data[7:0];
     for (int k = 0; k < 4; k++) begin
       logic       eop;
       logic [4:0] empty;
       eop   = link_read_data[8 + 6*k + 5];
       empty = link_read_data[8 + 6*k +: 5];
       if (eop) begin
-        fetched_row[8 + 7*k +: 7] = {1'b1, 6'd32 - {1'b0, empty}};
+        landed_row[8 + 7*k +: 7] = {1'b1, 6'd32 - {1'b0, empty}};
       end else if (empty == 5'd31) begin
-        fetched_row[8 + 7*k +: 7] = 7'd0;
+        landed_row[8 + 7*k +: 7] = 7'd0;
       end else begin
-        fetched_row[8 + 7*k +: 7] = 7'd32;
+        landed_row[8 + 7*k +: 7] = 7'd32;
       end
     end
   end
@@ -849,21 +880,44 @@ module ofs_cell_reader #(
   );
 
   // Track fetches in flight
+  // The row is registered as it leaves the link memory, so that the macro's output delay
+  // does not lead the loads into all records.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid <= 1'b0;
+      landed_valid <= 1'b0;
       return_valid <= 1'b0;
     end else begin
       flight_valid <= fetch_start;
-      return_valid <= flight_valid;
+      landed_valid <= flight_valid;
+      return_valid <= landed_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     flight_client <= fetch_client;
     flight_cell   <= fetch_cell;
-    return_client <= flight_client;
-    return_cell   <= flight_cell;
+    landed_client <= flight_client;
+    landed_cell   <= flight_cell;
+    return_client <= landed_client;
+    return_cell   <= landed_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    if (landed_valid) begin
+      fetched_row <= landed_row;
+    end
+  end
+
+  // Decode the returning client a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        returned[c] <= 1'b0;
+      end else begin
+        returned[c] <= landed_valid & (landed_client == CLIENT_BITS'(c));
+      end
+    end
   end
 
   // Return the bytes that a grant could not take two cycles later, off the grant path
