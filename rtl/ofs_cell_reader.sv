@@ -112,8 +112,6 @@ module ofs_cell_reader #(
   position_t              lookup_stored;
   logic [3:0]             lookup_flags;
   position_t              lookup;
-  logic                   lookup_cell_open;
-  logic                   lookup_next_open;
   logic [7:0]             lookup_open_cell;
   logic [3:0]             lookup_open_flags;
   logic [27:0]            lookup_open_words;
@@ -450,8 +448,6 @@ module ofs_cell_reader #(
       lookup_window = client_window[index];
     end
     lookup            = apply_loads(lookup_stored, grant_client, lookup_flags);
-    lookup_cell_open  = lookup_flags[0];
-    lookup_next_open  = lookup_flags[1];
     lookup_open_cell  = open_cell[8*index +: 8];
     lookup_open_words = open_words[28*index +: 28];
   end
@@ -476,7 +472,7 @@ module ofs_cell_reader #(
     end
   end
 
-  // Compare the looked-up cells with the open cell of the next cycle
+  // Mark the open cell of the next cycle for the record
   assign lookup_open_flags = flags_after(lookup_stored, lookup_flags, grant_client, return_open);
 
   // Load the record, or the result when the same client is granted again
