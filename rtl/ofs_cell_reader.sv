@@ -178,6 +178,10 @@ module ofs_cell_reader #(
   logic [3:0]             fetch_need [N_CLIENTS];
   logic [N_CLIENTS-1:0]   fetch_want;
   logic [N_CLIENTS*8-1:0] fetch_target;
+  logic [N_CLIENTS-1:0]   asked;
+  logic                   row_valid;
+  logic [7:0]             row_cell;
+  logic [31:0]            row_data;
   logic [N_CLIENTS-1:0]   fetch_upper;
   logic [7:0]             fetch_any_cell;
   logic [7:0]             fetch_upper_cell;
@@ -770,7 +774,10 @@ module ofs_cell_reader #(
 
   // Ask for the first missing row of each client, never for the open cell
   // The target is chosen from the row flags alone and the open cell only blocks the ask,
-  // to keep the open-cell compare out of the target multiplexer.
+  // to keep the open-cell compare out of the target multiplexer. The asks are registered
+  // before the pick, while the target is read from the record then, since the last cell
+  // stays the same. A client whose row returns or whose record waits for the result is
+  // not asked for in that cycle, because its record does not yet show the row it holds.
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       fetch_need[c][0] = store[c].started & !store[c].have_next & !cell_open[c];
@@ -786,7 +793,22 @@ module ofs_cell_reader #(
       end else begin
         fetch_target[8*c +: 8] = store[c].beyond_cell;
       end
-      fetch_want[c]  = (fetch_need[c] != 4'd0) & !fetch_busy[c] & !pending_hit[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        asked[c] <= 1'b0;
+      end else begin
+        asked[c] <= (fetch_need[c] != 4'd0) & !fetch_busy[c] & !pending_hit[c] & !returned[c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      fetch_want[c]  = asked[c] & !fetch_busy[c];
       fetch_upper[c] = fetch_want[c] & (CLIENT_INDEX'(c) > fetch_last);
     end
   end
@@ -815,7 +837,7 @@ module ofs_cell_reader #(
     .value  (fetch_upper_cell)
   );
 
-  assign fetch_start  = fetch_found & !(link_valid & link_closed);
+  assign fetch_start  = fetch_found & !row_valid;
   assign fetch_index  = fetch_upper_found ? fetch_upper_index : fetch_any_index;
   assign fetch_client = CLIENT_BITS'(fetch_index);
   assign fetch_cell   = fetch_upper_found ? fetch_upper_cell : fetch_any_cell;
@@ -846,24 +868,40 @@ module ofs_cell_reader #(
     end
   end
 
+  // Hold the writer's row for a cycle
+  // The row leaves the writer through its client multiplexer, so it is registered here
+  // before it takes the link port. A fetch of the row comes several cycles later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= link_valid & link_closed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_cell <= link_closed_cell;
+    row_data <= link_row;
+  end
+
   // Register the link port, writer rows first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_select <= 1'b0;
       link_write  <= 1'b0;
     end else begin
-      link_select <= (link_valid & link_closed) | fetch_start;
-      link_write  <= link_valid & link_closed;
+      link_select <= row_valid | fetch_start;
+      link_write  <= row_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (link_valid & link_closed) begin
-      link_address <= link_closed_cell;
+    if (row_valid) begin
+      link_address <= row_cell;
     end else begin
       link_address <= fetch_cell;
     end
-    link_write_data <= link_row;
+    link_write_data <= row_data;
   end
 
   ofs_sram_256x32 u_link (
