@@ -327,14 +327,17 @@ link port for one cycle per such client. A client granted on consecutive
 cycles can also pass a cell in two or three grants, while it has at most one
 fetch in flight. A row is copied when the writer writes it, or fetched from
 the link memory, and a row is never fetched for the client's open cell. The
-fetch asks for the first missing row of the four. A read covers the word at
-the position and the next one. When the second word ends a packet with fewer
-valid bytes than the grant still needs, the read also covers the third word,
-which opens the next packet and is full because packets are at least 64
-bytes. The aligner takes ``n`` bytes from this window of up to 96 bytes. The
-valid bytes of an end-of-packet word are bytes 0 to ``31 - empty``, and a
-void word has none. The position then moves past the ``n`` bytes and past any
-void word in the window.
+fetch asks for the first missing row of the four. The reader sees the
+writer's open cells, accepted words and rows one cycle after the writer
+shows them. This is safe because a word's bytes reach ``client_fill`` no
+earlier than two cycles after the reader sees the word. A read covers the
+word at the position and the next one. When the second word ends a packet
+with fewer valid bytes than the grant still needs, the read also covers the
+third word, which opens the next packet and is full because packets are at
+least 64 bytes. The aligner takes ``n`` bytes from this window of up to 96
+bytes. The valid bytes of an end-of-packet word are bytes 0 to
+``31 - empty``, and a void word has none. The position then moves past the
+``n`` bytes and past any void word in the window.
 
 A grant needs at most ``n`` bytes, and the Cm rule below never asks for more
 bytes than are queued. When the window still runs short (a void word, or an

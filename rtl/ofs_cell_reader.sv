@@ -46,6 +46,22 @@ module ofs_cell_reader #(
   localparam int CLIENT_BITS  = 6;
   localparam int CLIENT_INDEX = $clog2(N_CLIENTS);
 
+  // Writer outputs as the reader sees them, one cycle late
+  logic [N_CLIENTS*8-1:0]    seen_open_cell;
+  logic [N_CLIENTS*28-1:0]   seen_open_words;
+  logic                      seen_word_valid;
+  logic [5:0]                seen_word_client;
+  logic [1:0]                seen_word_index;
+  logic                      seen_word_eop;
+  logic [5:0]                seen_word_bytes;
+  logic                      seen_link_valid;
+  logic [5:0]                seen_link_client;
+  logic [7:0]                seen_link_opened_cell;
+  logic                      seen_link_closed;
+  logic [7:0]                seen_link_closed_cell;
+  logic [31:0]               seen_link_row;
+  logic [27:0]               seen_link_words;
+
   // Read position and the link rows of the next four cells
   typedef struct packed {
     logic        started;
@@ -231,9 +247,9 @@ module ofs_cell_reader #(
                                             input logic [3:0] link_match, input logic [3:0] return_match);
     position_t next;
     next = state;
-    if (link_valid & (link_client == client) & !state.started) begin
+    if (seen_link_valid & (seen_link_client == client) & !state.started) begin
       next.started     = 1'b1;
-      next.head_cell   = link_opened_cell;
+      next.head_cell   = seen_link_opened_cell;
       next.word        = 2'd0;
       next.offset      = 6'd0;
       next.have_next   = 1'b0;
@@ -241,23 +257,23 @@ module ofs_cell_reader #(
       next.have_beyond = 1'b0;
       next.have_far    = 1'b0;
     end
-    if (link_valid & link_closed & (link_client == client)) begin
+    if (seen_link_valid & seen_link_closed & (seen_link_client == client)) begin
       if (link_match[0]) begin
         next.have_next  = 1'b1;
-        next.next_cell  = link_opened_cell;
-        next.cell_words = link_words;
+        next.next_cell  = seen_link_opened_cell;
+        next.cell_words = seen_link_words;
       end else if (link_match[1]) begin
         next.have_after = 1'b1;
-        next.after_cell = link_opened_cell;
-        next.next_words = link_words;
+        next.after_cell = seen_link_opened_cell;
+        next.next_words = seen_link_words;
       end else if (link_match[2]) begin
         next.have_beyond = 1'b1;
-        next.beyond_cell = link_opened_cell;
-        next.after_words = link_words;
+        next.beyond_cell = seen_link_opened_cell;
+        next.after_words = seen_link_words;
       end else if (link_match[3]) begin
         next.have_far     = 1'b1;
-        next.far_cell     = link_opened_cell;
-        next.beyond_words = link_words;
+        next.far_cell     = seen_link_opened_cell;
+        next.beyond_words = seen_link_words;
       end
     end
     if (return_valid & (return_client == client)) begin
@@ -300,13 +316,13 @@ module ofs_cell_reader #(
     logic       link_hit;
     logic       return_hit;
     tail       = tail_of(state);
-    link_hit   = link_valid & (link_client == client);
+    link_hit   = seen_link_valid & (seen_link_client == client);
     return_hit = return_valid & (return_client == client);
     if (link_hit & !state.started) begin
       next = 4'b0001;
     end else begin
       next = link_hit ? 4'd0 : open;
-      if (link_hit & link_closed) begin
+      if (link_hit & seen_link_closed) begin
         next[3:1] = next[3:1] | (tail[2:0] & open[2:0]);
       end
       if (return_hit & !link_hit & return_open) begin
@@ -343,6 +359,35 @@ module ofs_cell_reader #(
     next.third_bytes  = bytes[2];
     return next;
   endfunction
+
+  // Register what the writer shows of its open cells, words and rows
+  // The reader works on the writer's state of the cycle before, everywhere alike. The
+  // writer's outputs leave its client multiplexers and cross the die, and the position
+  // updates of all clients fan out from them, so they start the cycle from flops here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_word_valid <= 1'b0;
+      seen_link_valid <= 1'b0;
+    end else begin
+      seen_word_valid <= word_valid;
+      seen_link_valid <= link_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_open_cell        <= open_cell;
+    seen_open_words       <= open_words;
+    seen_word_client      <= word_client;
+    seen_word_index       <= word_index;
+    seen_word_eop         <= word_eop;
+    seen_word_bytes       <= word_bytes;
+    seen_link_client      <= link_client;
+    seen_link_opened_cell <= link_opened_cell;
+    seen_link_closed      <= link_closed;
+    seen_link_closed_cell <= link_closed_cell;
+    seen_link_row         <= link_row;
+    seen_link_words       <= link_words;
+  end
 
   // Form the window at a position, with a fetched row that lands in this cycle
   // The rows from the writer leave the window as it is, because a closed open cell keeps
@@ -388,7 +433,7 @@ module ofs_cell_reader #(
       after_open[c]  = open_flags[c][2];
       beyond_open[c] = open_flags[c][3];
       stored_loaded[c] = apply_loads(store[c], CLIENT_BITS'(c), open_flags[c]);
-      client_window[c] = window_of(store[c], open_flags[c][1:0], open_words[28*c +: 28], returned[c]);
+      client_window[c] = window_of(store[c], open_flags[c][1:0], seen_open_words[28*c +: 28], returned[c]);
       stored_flags[c]  = flags_after(store[c], open_flags[c], CLIENT_BITS'(c), return_open);
       if (pending_hit[c]) begin
         base[c]       = last_position;
@@ -403,12 +448,12 @@ module ofs_cell_reader #(
   end
 
   // Compare the fetched next cell with the open cell of its client
-  assign return_open_cell = open_cell[8*return_client[CLIENT_INDEX-1:0] +: 8];
+  assign return_open_cell = seen_open_cell[8*return_client[CLIENT_INDEX-1:0] +: 8];
   assign return_open      = fetched_row[7:0] == return_open_cell;
 
   // Bring the result waiting for write-back up to date, once for its client
   assign pending_loaded = apply_loads(last_position, pending_client, last_flags);
-  assign pending_window = window_of(last_position, last_flags[1:0], open_words[28*pending_client[CLIENT_INDEX-1:0] +: 28],
+  assign pending_window = window_of(last_position, last_flags[1:0], seen_open_words[28*pending_client[CLIENT_INDEX-1:0] +: 28],
                                     return_valid & (return_client == pending_client));
   assign pending_flags  = flags_after(last_position, last_flags, pending_client, return_open);
 
@@ -452,24 +497,24 @@ module ofs_cell_reader #(
       lookup_window = client_window[index];
     end
     lookup            = apply_loads(lookup_stored, grant_client, lookup_flags);
-    lookup_open_cell  = open_cell[8*index +: 8];
-    lookup_open_words = open_words[28*index +: 28];
+    lookup_open_cell  = seen_open_cell[8*index +: 8];
+    lookup_open_words = seen_open_words[28*index +: 28];
   end
 
   // Bring the open cell up to date with the word the writer takes in this cycle
   always_comb begin
     ahead_open_cell  = lookup_open_cell;
     ahead_open_words = lookup_open_words;
-    if (word_valid & (word_client == grant_client)) begin
-      if (word_index == 2'd0) begin
-        ahead_open_cell  = link_opened_cell;
-        ahead_open_words = {{3{7'd32}}, word_eop, word_bytes};
+    if (seen_word_valid & (seen_word_client == grant_client)) begin
+      if (seen_word_index == 2'd0) begin
+        ahead_open_cell  = seen_link_opened_cell;
+        ahead_open_words = {{3{7'd32}}, seen_word_eop, seen_word_bytes};
       end else begin
         // Decode the index rather than write a variable part-select. Yosys writes that
         // part-select back as a select with a negative base, which Verilator reads from bit 0.
         for (int k = 0; k < 4; k++) begin
-          if (word_index == 2'(k)) begin
-            ahead_open_words[7*k +: 7] = {word_eop, word_bytes};
+          if (seen_word_index == 2'(k)) begin
+            ahead_open_words[7*k +: 7] = {seen_word_eop, seen_word_bytes};
           end
         end
       end
@@ -525,8 +570,8 @@ module ofs_cell_reader #(
 
   always_comb begin
     staying_marks = current_flags;
-    if (link_valid & (link_client == read_client) & !current.started) begin
-      staying_marks = {2'b00, link_opened_cell == record_open_cell};
+    if (seen_link_valid & (seen_link_client == read_client) & !current.started) begin
+      staying_marks = {2'b00, seen_link_opened_cell == record_open_cell};
     end
     if (return_valid & (return_client == read_client)) begin
       if (current_return_match[0]) begin
@@ -875,13 +920,13 @@ module ofs_cell_reader #(
     if (!rst_n) begin
       row_valid <= 1'b0;
     end else begin
-      row_valid <= link_valid & link_closed;
+      row_valid <= seen_link_valid & seen_link_closed;
     end
   end
 
   always_ff @(posedge clk) begin
-    row_cell <= link_closed_cell;
-    row_data <= link_row;
+    row_cell <= seen_link_closed_cell;
+    row_data <= seen_link_row;
   end
 
   // Register the link port, writer rows first
@@ -1036,9 +1081,9 @@ module ofs_cell_reader #(
 
   // Check the load marks against the cell compares
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(link_valid & link_closed & (link_client < CLIENT_BITS'(N_CLIENTS)))
-    | ((tail_of(base[link_client[CLIENT_INDEX-1:0]]) & base_flags[link_client[CLIENT_INDEX-1:0]])
-       == match_of(base[link_client[CLIENT_INDEX-1:0]], link_closed_cell)));
+    !(seen_link_valid & seen_link_closed & (seen_link_client < CLIENT_BITS'(N_CLIENTS)))
+    | ((tail_of(base[seen_link_client[CLIENT_INDEX-1:0]]) & base_flags[seen_link_client[CLIENT_INDEX-1:0]])
+       == match_of(base[seen_link_client[CLIENT_INDEX-1:0]], seen_link_closed_cell)));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(return_valid & (return_client < CLIENT_BITS'(N_CLIENTS)))
@@ -1055,7 +1100,7 @@ module ofs_cell_reader #(
     assert property (@(posedge clk) disable iff (!rst_n)
       open_flags[c] == flags_of({store[c].have_beyond, store[c].have_after, store[c].have_next, store[c].started},
                                 {store[c].beyond_cell, store[c].after_cell, store[c].next_cell, store[c].head_cell},
-                                open_cell[8*c +: 8]));
+                                seen_open_cell[8*c +: 8]));
   end
 
 endmodule
