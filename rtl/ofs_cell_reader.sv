@@ -104,6 +104,13 @@ module ofs_cell_reader #(
   window_t                client_window [N_CLIENTS];
   window_t                pending_window;
   logic [N_CLIENTS-1:0]   returned;
+  logic [N_CLIENTS-1:0]   linked;
+  logic                   lookup_linked;
+  logic                   lookup_returned;
+  logic                   read_linked;
+  logic                   read_returned;
+  logic                   pending_linked;
+  logic                   pending_returned;
   logic [3:0]             pending_flags;
   logic [N_CLIENTS-1:0]   read_hit;
   logic [N_CLIENTS-1:0]   pending_hit;
@@ -243,11 +250,11 @@ module ofs_cell_reader #(
   endfunction
 
   // Apply the row loads and the first cell of a client, with the cell compares given
-  function automatic position_t place_loads(input position_t state, input logic [5:0] client,
+  function automatic position_t place_loads(input position_t state, input logic link_hit, input logic return_hit,
                                             input logic [3:0] link_match, input logic [3:0] return_match);
     position_t next;
     next = state;
-    if (seen_link_valid & (seen_link_client == client) & !state.started) begin
+    if (link_hit & !state.started) begin
       next.started     = 1'b1;
       next.head_cell   = seen_link_opened_cell;
       next.word        = 2'd0;
@@ -257,7 +264,7 @@ module ofs_cell_reader #(
       next.have_beyond = 1'b0;
       next.have_far    = 1'b0;
     end
-    if (seen_link_valid & seen_link_closed & (seen_link_client == client)) begin
+    if (link_hit & seen_link_closed) begin
       if (link_match[0]) begin
         next.have_next  = 1'b1;
         next.next_cell  = seen_link_opened_cell;
@@ -276,7 +283,7 @@ module ofs_cell_reader #(
         next.beyond_words = seen_link_words;
       end
     end
-    if (return_valid & (return_client == client)) begin
+    if (return_hit) begin
       if (return_match[0]) begin
         next.have_next  = 1'b1;
         next.next_cell  = fetched_row[7:0];
@@ -302,22 +309,19 @@ module ofs_cell_reader #(
   // The writer closes only a client's open cell, so a row from the writer lands on the
   // last cell when that cell is the open one. A fetch is made only for the last cell, which
   // is closed and so stays last until the row returns, so a fetched row always lands there.
-  function automatic position_t apply_loads(input position_t state, input logic [5:0] client, input logic [3:0] open);
-    return place_loads(state, client, tail_of(state) & open, tail_of(state));
+  function automatic position_t apply_loads(input position_t state, input logic link_hit, input logic return_hit,
+                                            input logic [3:0] open);
+    return place_loads(state, link_hit, return_hit, tail_of(state) & open, tail_of(state));
   endfunction
 
   // Mark the open cell of the next cycle after this cycle's loads
   // A cell that the writer opens is new to every chain, so it is the only marked cell of
   // its client, and the other cells keep their marks. Only a fetched next cell is compared.
-  function automatic logic [3:0] flags_after(input position_t state, input logic [3:0] open,
-                                             input logic [5:0] client, input logic return_open);
+  function automatic logic [3:0] flags_after(input position_t state, input logic [3:0] open, input logic link_hit,
+                                             input logic return_hit, input logic return_open);
     logic [3:0] tail;
     logic [3:0] next;
-    logic       link_hit;
-    logic       return_hit;
     tail       = tail_of(state);
-    link_hit   = seen_link_valid & (seen_link_client == client);
-    return_hit = return_valid & (return_client == client);
     if (link_hit & !state.started) begin
       next = 4'b0001;
     end else begin
@@ -432,9 +436,9 @@ module ofs_cell_reader #(
       next_open[c]   = open_flags[c][1];
       after_open[c]  = open_flags[c][2];
       beyond_open[c] = open_flags[c][3];
-      stored_loaded[c] = apply_loads(store[c], CLIENT_BITS'(c), open_flags[c]);
+      stored_loaded[c] = apply_loads(store[c], linked[c], returned[c], open_flags[c]);
       client_window[c] = window_of(store[c], open_flags[c][1:0], seen_open_words[28*c +: 28], returned[c]);
-      stored_flags[c]  = flags_after(store[c], open_flags[c], CLIENT_BITS'(c), return_open);
+      stored_flags[c]  = flags_after(store[c], open_flags[c], linked[c], returned[c], return_open);
       if (pending_hit[c]) begin
         base[c]       = last_position;
         base_flags[c] = last_flags;
@@ -452,10 +456,10 @@ module ofs_cell_reader #(
   assign return_open      = fetched_row[7:0] == return_open_cell;
 
   // Bring the result waiting for write-back up to date, once for its client
-  assign pending_loaded = apply_loads(last_position, pending_client, last_flags);
+  assign pending_loaded = apply_loads(last_position, pending_linked, pending_returned, last_flags);
   assign pending_window = window_of(last_position, last_flags[1:0], seen_open_words[28*pending_client[CLIENT_INDEX-1:0] +: 28],
-                                    return_valid & (return_client == pending_client));
-  assign pending_flags  = flags_after(last_position, last_flags, pending_client, return_open);
+                                    pending_returned);
+  assign pending_flags  = flags_after(last_position, last_flags, pending_linked, pending_returned, return_open);
 
   // Decode the read register and the write-back a cycle ahead
   always_ff @(posedge clk) begin
@@ -496,7 +500,7 @@ module ofs_cell_reader #(
       lookup_flags  = open_flags[index];
       lookup_window = client_window[index];
     end
-    lookup            = apply_loads(lookup_stored, grant_client, lookup_flags);
+    lookup            = apply_loads(lookup_stored, lookup_linked, lookup_returned, lookup_flags);
     lookup_open_cell  = seen_open_cell[8*index +: 8];
     lookup_open_words = seen_open_words[28*index +: 28];
   end
@@ -521,8 +525,12 @@ module ofs_cell_reader #(
     end
   end
 
+  // Match this cycle's loads to the looked-up client
+  assign lookup_linked   = seen_link_valid & (seen_link_client == grant_client);
+  assign lookup_returned = return_valid & (return_client == grant_client);
+
   // Mark the open cell of the next cycle for the record
-  assign lookup_open_flags = flags_after(lookup_stored, lookup_flags, grant_client, return_open);
+  assign lookup_open_flags = flags_after(lookup_stored, lookup_flags, lookup_linked, lookup_returned, return_open);
 
   // Load the record, or the result when the same client is granted again
   // The lookup misses the result of the grant in cycle 2, which is taken straight into
@@ -556,12 +564,12 @@ module ofs_cell_reader #(
   // Gather the words of the current, next and following cell, with this cycle's row loads
   assign current_link_match   = tail_of(current) & record_flags;
   assign current_return_match = tail_of(current);
-  assign staying              = place_loads(current, read_client, current_link_match, current_return_match);
+  assign staying              = place_loads(current, read_linked, read_returned, current_link_match, current_return_match);
 
   // Leave out the writer's rows for the windows
   // A row that closes the open cell brings the words already taken from the open cell, and
   // the cell opened after it is not yet marked, so the windows do not wait for the match.
-  assign window_state = place_loads(current, read_client, 4'd0, current_return_match);
+  assign window_state = place_loads(current, read_linked, read_returned, 4'd0, current_return_match);
 
   // Take the open-cell marks of the position from the record
   // They hold for the open cell of this cycle, which is the record's open cell. Only a
@@ -570,10 +578,10 @@ module ofs_cell_reader #(
 
   always_comb begin
     staying_marks = current_flags;
-    if (seen_link_valid & (seen_link_client == read_client) & !current.started) begin
+    if (read_linked & !current.started) begin
       staying_marks = {2'b00, seen_link_opened_cell == record_open_cell};
     end
-    if (return_valid & (return_client == read_client)) begin
+    if (read_returned) begin
       if (current_return_match[0]) begin
         staying_marks[1] = fetched_row[7:0] == record_open_cell;
       end else if (current_return_match[1]) begin
@@ -681,7 +689,7 @@ module ofs_cell_reader #(
 
     // Apply this cycle's row loads to both outcomes ahead of the grant decision
     shifted_start = shifted;
-    shifted       = apply_loads(shifted_start, read_client, shifted_open);
+    shifted       = apply_loads(shifted_start, read_linked, read_returned, shifted_open);
     result  = moving ? shifted : staying;
 
     if (!current.started) begin
@@ -772,8 +780,8 @@ module ofs_cell_reader #(
   // Keep the open-cell marks of every position in flops
   // The marks hold for the open cell of the next cycle, so the fetch pick reads them from
   // a flop. The granted client marks both outcomes of its grant.
-  assign staying_flags = flags_after(current, record_flags, read_client, return_open);
-  assign shifted_flags = flags_after(shifted_start, shifted_open, read_client, return_open);
+  assign staying_flags = flags_after(current, record_flags, read_linked, read_returned, return_open);
+  assign shifted_flags = flags_after(shifted_start, shifted_open, read_linked, read_returned, return_open);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
@@ -811,7 +819,7 @@ module ofs_cell_reader #(
         fetch_busy[c] <= 1'b0;
       end else if (fetch_start & (fetch_client == CLIENT_BITS'(c))) begin
         fetch_busy[c] <= 1'b1;
-      end else if (return_valid & (return_client == CLIENT_BITS'(c))) begin
+      end else if (returned[c]) begin
         fetch_busy[c] <= 1'b0;
       end
     end
@@ -996,6 +1004,33 @@ module ofs_cell_reader #(
       end else begin
         returned[c] <= landed_valid & (landed_client == CLIENT_BITS'(c));
       end
+    end
+  end
+
+  // Decode the clients of next cycle's loads from the writer's and the memory's outputs
+  // The granted client of cycle 1 is the client of cycle 2, and the client read in cycle 2
+  // is the one waiting for write-back in the cycle after.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        linked[c] <= 1'b0;
+      end else begin
+        linked[c] <= link_valid & (link_client == CLIENT_BITS'(c));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_linked      <= 1'b0;
+      read_returned    <= 1'b0;
+      pending_linked   <= 1'b0;
+      pending_returned <= 1'b0;
+    end else begin
+      read_linked      <= link_valid & (link_client == grant_client);
+      read_returned    <= landed_valid & (landed_client == grant_client);
+      pending_linked   <= link_valid & (link_client == read_client);
+      pending_returned <= landed_valid & (landed_client == read_client);
     end
   end
 
