@@ -203,8 +203,6 @@ module ofs_cell_reader #(
   logic [N_CLIENTS*8-1:0] fetch_target;
   logic [N_CLIENTS-1:0]   asked;
   logic                   row_valid;
-  logic [7:0]             row_cell;
-  logic [31:0]            row_data;
   logic [N_CLIENTS-1:0]   fetch_upper;
   logic [7:0]             fetch_any_cell;
   logic [7:0]             fetch_upper_cell;
@@ -921,21 +919,10 @@ module ofs_cell_reader #(
     end
   end
 
-  // Hold the writer's row for a cycle
-  // The row leaves the writer through its client multiplexer, so it is registered here
-  // before it takes the link port. A fetch of the row comes several cycles later.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_valid <= 1'b0;
-    end else begin
-      row_valid <= seen_link_valid & seen_link_closed;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    row_cell <= seen_link_closed_cell;
-    row_data <= seen_link_row;
-  end
+  // Write the writer's rows a cycle after it shows them
+  // A fetch of such a row comes several cycles later, once the cell is the last one of a
+  // position and closed.
+  assign row_valid = seen_link_valid & seen_link_closed;
 
   // Register the link port, writer rows first
   always_ff @(posedge clk) begin
@@ -950,11 +937,11 @@ module ofs_cell_reader #(
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
-      link_address <= row_cell;
+      link_address <= seen_link_closed_cell;
     end else begin
       link_address <= fetch_cell;
     end
-    link_write_data <= row_data;
+    link_write_data <= seen_link_row;
   end
 
   ofs_sram_256x32 u_link (
