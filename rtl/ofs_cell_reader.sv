@@ -46,6 +46,9 @@ module ofs_cell_reader #(
   localparam int CLIENT_BITS  = 6;
   localparam int CLIENT_INDEX = $clog2(N_CLIENTS);
 
+  // Reset of the records and the fetch logic
+  logic                      clear;
+
   // Writer outputs as the reader sees them, one cycle late
   logic [N_CLIENTS*8-1:0]    seen_open_cell;
   logic [N_CLIENTS*28-1:0]   seen_open_words;
@@ -361,6 +364,14 @@ module ofs_cell_reader #(
     next.third_bytes  = bytes[2];
     return next;
   endfunction
+
+  // Hold the core reset for one more cycle in the records and the fetch logic
+  // The reset net spans the die, so the reader takes it into a flop of its own. The
+  // writer's rows of the first cycle after the reset pass through the input flops and the
+  // load decodes, which take no reset from this flop, so that none is lost.
+  always_ff @(posedge clk) begin
+    clear <= !rst_n;
+  end
 
   // Register what the writer shows of its open cells, words and rows
   // The reader works on the writer's state of the cycle before, everywhere alike. The
@@ -783,7 +794,7 @@ module ofs_cell_reader #(
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (!rst_n) begin
+      if (clear) begin
         open_flags[c] <= 4'd0;
       end else if (pending_hit[c]) begin
         open_flags[c] <= pending_flags;
@@ -799,7 +810,7 @@ module ofs_cell_reader #(
     for (int c = 0; c < N_CLIENTS; c++) begin
       position_t next;
       next = loaded[c];
-      if (!rst_n) begin
+      if (clear) begin
         next.started     = 1'b0;
         next.have_next   = 1'b0;
         next.have_after  = 1'b0;
@@ -813,7 +824,7 @@ module ofs_cell_reader #(
   // Mark fetches in flight
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (!rst_n) begin
+      if (clear) begin
         fetch_busy[c] <= 1'b0;
       end else if (fetch_start & (fetch_client == CLIENT_BITS'(c))) begin
         fetch_busy[c] <= 1'b1;
@@ -849,7 +860,7 @@ module ofs_cell_reader #(
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (!rst_n) begin
+      if (clear) begin
         asked[c] <= 1'b0;
       end else begin
         asked[c] <= (fetch_need[c] != 4'd0) & !fetch_busy[c] & !pending_hit[c] & !returned[c];
@@ -894,7 +905,7 @@ module ofs_cell_reader #(
   assign fetch_cell   = fetch_upper_found ? fetch_upper_cell : fetch_any_cell;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       fetch_last <= '0;
     end else if (fetch_start) begin
       fetch_last <= fetch_index;
@@ -926,7 +937,7 @@ module ofs_cell_reader #(
 
   // Register the link port, writer rows first
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       link_select <= 1'b0;
       link_write  <= 1'b0;
     end else begin
@@ -957,7 +968,7 @@ module ofs_cell_reader #(
   // The row is registered as it leaves the link memory, so that the macro's output delay
   // does not lead the loads into all records.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       flight_valid <= 1'b0;
       landed_valid <= 1'b0;
       return_valid <= 1'b0;
@@ -986,7 +997,7 @@ module ofs_cell_reader #(
   // Decode the returning client a cycle ahead
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (!rst_n) begin
+      if (clear) begin
         returned[c] <= 1'b0;
       end else begin
         returned[c] <= landed_valid & (landed_client == CLIENT_BITS'(c));
@@ -999,24 +1010,21 @@ module ofs_cell_reader #(
   // is the one waiting for write-back in the cycle after.
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (!rst_n) begin
-        linked[c] <= 1'b0;
-      end else begin
-        linked[c] <= link_valid & (link_client == CLIENT_BITS'(c));
-      end
+      linked[c] <= link_valid & (link_client == CLIENT_BITS'(c));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_linked      <= 1'b0;
+    read_linked    <= link_valid & (link_client == grant_client);
+    pending_linked <= link_valid & (link_client == read_client);
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
       read_returned    <= 1'b0;
-      pending_linked   <= 1'b0;
       pending_returned <= 1'b0;
     end else begin
-      read_linked      <= link_valid & (link_client == grant_client);
       read_returned    <= landed_valid & (landed_client == grant_client);
-      pending_linked   <= link_valid & (link_client == read_client);
       pending_returned <= landed_valid & (landed_client == read_client);
     end
   end
