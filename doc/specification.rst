@@ -327,22 +327,27 @@ link port for one cycle per such client. A client granted on consecutive
 cycles can also pass a cell in two or three grants, while it has at most one
 fetch in flight. A row is copied when the writer writes it, or fetched from
 the link memory, and a row is never fetched for the client's open cell. The
-fetch asks for the first missing row of the four. A read covers the word at
-the position and the next one. When the second word ends a packet with fewer
-valid bytes than the grant still needs, the read also covers the third word,
-which opens the next packet and is full because packets are at least 64
-bytes. The aligner takes ``n`` bytes from this window of up to 96 bytes. The
-valid bytes of an end-of-packet word are bytes 0 to ``31 - empty``, and a
-void word has none. The position then moves past the ``n`` bytes and past any
-void word in the window.
+fetch asks for the first missing row of the four. The reader sees the
+writer's open cells, accepted words and rows one cycle after the writer
+shows them. This is safe because a word's bytes reach ``client_fill`` no
+earlier than two cycles after the reader sees the word. A read covers the
+word at the position and the next one. When the second word ends a packet
+with fewer valid bytes than the grant still needs, the read also covers the
+third word, which opens the next packet and is full because packets are at
+least 64 bytes. The aligner takes ``n`` bytes from this window of up to 96
+bytes. The valid bytes of an end-of-packet word are bytes 0 to
+``31 - empty``, and a void word has none. The position then moves past the
+``n`` bytes and past any void word in the window.
 
 A grant needs at most ``n`` bytes, and the Cm rule below never asks for more
 bytes than are queued. When the window still runs short (a void word, or an
 illegal packet shorter than 64 bytes), the missing bytes are sent as the fill
 byte 0x00 and counted in ``UNDERRUN_BYTE_COUNT``. ``client_fill`` drops by
 ``n`` at the end of cycle 2, and the bytes that the window could not supply
-are added back two cycles later. A window whose first word is not known yet
-leaves the position where it is.
+are added back three cycles later. Written bytes are added one cycle after
+the bank write reports them. Additions may come late because a late addition
+only understates the fill, while a removal is never delayed. A window whose
+first word is not known yet leaves the position where it is.
 
 When the position reaches the end of a cell whose next cell does not exist
 yet, it stays at the end of word 3. The cell is freed by the first grant
@@ -353,6 +358,9 @@ The reader takes the granted client's record in cycle 1, from
 only compares the reach of the grant with the word ends held in the record
 and selects the new position. When the same client is granted in two
 consecutive cycles, the second grant starts from the first one's result.
+The new position is written to the client's record in cycle 3, so a grant
+of the same client two cycles later takes it from the result register in
+its cycle 1.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +374,8 @@ consecutive cycles, the second grant starts from the first one's result.
      - reach, word ends, new position and its window; bank-pair addresses,
        read enables and the window for the aligner registered
    * - 3
-     - bank-pair read; each pair's rotation and byte range registered
+     - bank-pair read; each pair's rotation and byte range registered; new
+       position written to the client's record
    * - 4
      - each pair rotates its word as it is captured
    * - 5

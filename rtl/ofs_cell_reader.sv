@@ -46,6 +46,25 @@ module ofs_cell_reader #(
   localparam int CLIENT_BITS  = 6;
   localparam int CLIENT_INDEX = $clog2(N_CLIENTS);
 
+  // Reset of the records and the fetch logic
+  logic                      clear;
+
+  // Writer outputs as the reader sees them, one cycle late
+  logic [N_CLIENTS*8-1:0]    seen_open_cell;
+  logic [N_CLIENTS*28-1:0]   seen_open_words;
+  logic                      seen_word_valid;
+  logic [5:0]                seen_word_client;
+  logic [1:0]                seen_word_index;
+  logic                      seen_word_eop;
+  logic [5:0]                seen_word_bytes;
+  logic                      seen_link_valid;
+  logic [5:0]                seen_link_client;
+  logic [7:0]                seen_link_opened_cell;
+  logic                      seen_link_closed;
+  logic [7:0]                seen_link_closed_cell;
+  logic [31:0]               seen_link_row;
+  logic [27:0]               seen_link_words;
+
   // Read position and the link rows of the next four cells
   typedef struct packed {
     logic        started;
@@ -77,26 +96,50 @@ module ofs_cell_reader #(
 
   // Per-client store
   position_t [N_CLIENTS-1:0] store;
+  position_t              base [N_CLIENTS];
   position_t              loaded [N_CLIENTS];
+  logic [3:0]             base_flags [N_CLIENTS];
+  position_t              stored_loaded [N_CLIENTS];
+  logic [3:0]             stored_flags [N_CLIENTS];
+  logic [7:0]             return_open_cell;
+  logic                   return_open;
+  position_t              pending_loaded;
+  window_t                client_window [N_CLIENTS];
+  window_t                pending_window;
+  logic [N_CLIENTS-1:0]   returned;
+  logic [N_CLIENTS-1:0]   linked;
+  logic                   lookup_linked;
+  logic                   lookup_returned;
+  logic                   read_linked;
+  logic                   read_returned;
+  logic                   pending_linked;
+  logic                   pending_returned;
+  logic [3:0]             pending_flags;
+  logic [N_CLIENTS-1:0]   read_hit;
+  logic [N_CLIENTS-1:0]   pending_hit;
+  logic                   pending_valid;
+  logic [5:0]             pending_client;
   logic                   cell_open [N_CLIENTS];
   logic                   next_open [N_CLIENTS];
   logic                   after_open [N_CLIENTS];
   logic                   beyond_open [N_CLIENTS];
   logic [N_CLIENTS-1:0][3:0] open_flags;
-  logic [7:0]             open_after [N_CLIENTS];
-  logic [7:0]             granted_open;
+  position_t              shifted_start;
   logic [3:0]             staying_flags;
   logic [2:0]             current_flags;
   logic [2:0]             staying_marks;
   logic [3:0]             shifted_flags;
   logic                   fetch_busy [N_CLIENTS];
   logic [15:0]            fill [N_CLIENTS];
+  logic [6:0]             fill_added [N_CLIENTS];
 
   // Cycle 1 lookup
+  logic                   forward;
+  position_t              lookup_stored;
+  logic [3:0]             lookup_flags;
   position_t              lookup;
-  logic                   lookup_cell_open;
-  logic                   lookup_next_open;
   logic [7:0]             lookup_open_cell;
+  logic [3:0]             lookup_open_flags;
   logic [27:0]            lookup_open_words;
   logic [7:0]             ahead_open_cell;
   logic [27:0]            ahead_open_words;
@@ -106,12 +149,17 @@ module ofs_cell_reader #(
   position_t              record_position;
   window_t                record_window;
   logic [7:0]             record_open_cell;
+  logic [3:0]             record_flags;
+  logic [3:0]             current_link_match;
+  logic [3:0]             current_return_match;
+  logic [3:0]             shifted_open;
   logic [27:0]            record_open_words;
 
   // Previous grant result
-  logic                   last_same;
+  logic                   same_next;
+  logic [3:0]             result_flags;
   position_t              last_position;
-  window_t                last_window;
+  logic [3:0]             last_flags;
 
   // Grant
   position_t              current;
@@ -139,6 +187,7 @@ module ofs_cell_reader #(
   logic                   crossing;
   logic                   moving;
   position_t              staying;
+  position_t              window_state;
   position_t              shifted;
   window_t                moved_window;
   position_t              result;
@@ -155,6 +204,8 @@ module ofs_cell_reader #(
   logic [3:0]             fetch_need [N_CLIENTS];
   logic [N_CLIENTS-1:0]   fetch_want;
   logic [N_CLIENTS*8-1:0] fetch_target;
+  logic [N_CLIENTS-1:0]   asked;
+  logic                   row_valid;
   logic [N_CLIENTS-1:0]   fetch_upper;
   logic [7:0]             fetch_any_cell;
   logic [7:0]             fetch_upper_cell;
@@ -174,57 +225,113 @@ module ofs_cell_reader #(
   logic [5:0]             return_client;
   logic [7:0]             return_cell;
   logic [35:0]            fetched_row;
+  logic [35:0]            landed_row;
+  logic                   landed_valid;
+  logic [5:0]             landed_client;
+  logic [7:0]             landed_cell;
 
-  // Apply the row loads and the first cell of a client to a position
-  function automatic position_t apply_loads(input position_t state, input logic [5:0] client);
+  // Mark the cell of a position whose row a load of the given cell fills
+  function automatic logic [3:0] match_of(input position_t state, input logic [7:0] row_cell);
+    logic [3:0] match;
+    match[0] = state.started & !state.have_next & (state.head_cell == row_cell);
+    match[1] = state.have_next & !state.have_after & (state.next_cell == row_cell);
+    match[2] = state.have_after & !state.have_beyond & (state.after_cell == row_cell);
+    match[3] = state.have_beyond & !state.have_far & (state.beyond_cell == row_cell);
+    return match;
+  endfunction
+
+  // Mark the last cell of a position whose row is missing
+  function automatic logic [3:0] tail_of(input position_t state);
+    logic [3:0] tail;
+    tail[0] = state.started & !state.have_next;
+    tail[1] = state.have_next & !state.have_after;
+    tail[2] = state.have_after & !state.have_beyond;
+    tail[3] = state.have_beyond & !state.have_far;
+    return tail;
+  endfunction
+
+  // Apply the row loads and the first cell of a client, with the cell compares given
+  function automatic position_t place_loads(input position_t state, input logic link_hit, input logic return_hit,
+                                            input logic [3:0] link_match, input logic [3:0] return_match);
     position_t next;
     next = state;
-    if (link_valid & (link_client == client) & !state.started) begin
-      next.started    = 1'b1;
-      next.head_cell       = link_opened_cell;
-      next.word       = 2'd0;
-      next.offset     = 6'd0;
+    if (link_hit & !state.started) begin
+      next.started     = 1'b1;
+      next.head_cell   = seen_link_opened_cell;
+      next.word        = 2'd0;
+      next.offset      = 6'd0;
       next.have_next   = 1'b0;
       next.have_after  = 1'b0;
       next.have_beyond = 1'b0;
       next.have_far    = 1'b0;
     end
-    if (link_valid & link_closed & (link_client == client)) begin
-      if (state.started & !state.have_next & (state.head_cell == link_closed_cell)) begin
+    if (link_hit & seen_link_closed) begin
+      if (link_match[0]) begin
         next.have_next  = 1'b1;
-        next.next_cell  = link_opened_cell;
-        next.cell_words = link_words;
-      end else if (state.have_next & !state.have_after & (state.next_cell == link_closed_cell)) begin
+        next.next_cell  = seen_link_opened_cell;
+        next.cell_words = seen_link_words;
+      end else if (link_match[1]) begin
         next.have_after = 1'b1;
-        next.after_cell = link_opened_cell;
-        next.next_words = link_words;
-      end else if (state.have_after & !state.have_beyond & (state.after_cell == link_closed_cell)) begin
+        next.after_cell = seen_link_opened_cell;
+        next.next_words = seen_link_words;
+      end else if (link_match[2]) begin
         next.have_beyond = 1'b1;
-        next.beyond_cell = link_opened_cell;
-        next.after_words = link_words;
-      end else if (state.have_beyond & !state.have_far & (state.beyond_cell == link_closed_cell)) begin
+        next.beyond_cell = seen_link_opened_cell;
+        next.after_words = seen_link_words;
+      end else if (link_match[3]) begin
         next.have_far     = 1'b1;
-        next.far_cell     = link_opened_cell;
-        next.beyond_words = link_words;
+        next.far_cell     = seen_link_opened_cell;
+        next.beyond_words = seen_link_words;
       end
     end
-    if (return_valid & (return_client == client)) begin
-      if (state.started & !state.have_next & (state.head_cell == return_cell)) begin
+    if (return_hit) begin
+      if (return_match[0]) begin
         next.have_next  = 1'b1;
         next.next_cell  = fetched_row[7:0];
         next.cell_words = fetched_row[35:8];
-      end else if (state.have_next & !state.have_after & (state.next_cell == return_cell)) begin
+      end else if (return_match[1]) begin
         next.have_after = 1'b1;
         next.after_cell = fetched_row[7:0];
         next.next_words = fetched_row[35:8];
-      end else if (state.have_after & !state.have_beyond & (state.after_cell == return_cell)) begin
+      end else if (return_match[2]) begin
         next.have_beyond = 1'b1;
         next.beyond_cell = fetched_row[7:0];
         next.after_words = fetched_row[35:8];
-      end else if (state.have_beyond & !state.have_far & (state.beyond_cell == return_cell)) begin
+      end else if (return_match[3]) begin
         next.have_far     = 1'b1;
         next.far_cell     = fetched_row[7:0];
         next.beyond_words = fetched_row[35:8];
+      end
+    end
+    return next;
+  endfunction
+
+  // Apply the row loads to a position whose open-cell marks are known
+  // The writer closes only a client's open cell, so a row from the writer lands on the
+  // last cell when that cell is the open one. A fetch is made only for the last cell, which
+  // is closed and so stays last until the row returns, so a fetched row always lands there.
+  function automatic position_t apply_loads(input position_t state, input logic link_hit, input logic return_hit,
+                                            input logic [3:0] open);
+    return place_loads(state, link_hit, return_hit, tail_of(state) & open, tail_of(state));
+  endfunction
+
+  // Mark the open cell of the next cycle after this cycle's loads
+  // A cell that the writer opens is new to every chain, so it is the only marked cell of
+  // its client, and the other cells keep their marks. Only a fetched next cell is compared.
+  function automatic logic [3:0] flags_after(input position_t state, input logic [3:0] open, input logic link_hit,
+                                             input logic return_hit, input logic return_open);
+    logic [3:0] tail;
+    logic [3:0] next;
+    tail       = tail_of(state);
+    if (link_hit & !state.started) begin
+      next = 4'b0001;
+    end else begin
+      next = link_hit ? 4'd0 : open;
+      if (link_hit & seen_link_closed) begin
+        next[3:1] = next[3:1] | (tail[2:0] & open[2:0]);
+      end
+      if (return_hit & !link_hit & return_open) begin
+        next[3:1] = next[3:1] | tail[2:0];
       end
     end
     return next;
@@ -258,124 +365,247 @@ module ofs_cell_reader #(
     return next;
   endfunction
 
-  // Compare every client's cells with its open cell
+  // Hold the core reset for one more cycle in the records and the fetch logic
+  // The reset net spans the die, so the reader takes it into a flop of its own. The
+  // writer's rows of the first cycle after the reset pass through the input flops and the
+  // load decodes, which take no reset from this flop, so that none is lost.
+  always_ff @(posedge clk) begin
+    clear <= !rst_n;
+  end
+
+  // Register what the writer shows of its open cells, words and rows
+  // The reader works on the writer's state of the cycle before, everywhere alike. The
+  // writer's outputs leave its client multiplexers and cross the die, and the position
+  // updates of all clients fan out from them, so they start the cycle from flops here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_word_valid <= 1'b0;
+      seen_link_valid <= 1'b0;
+    end else begin
+      seen_word_valid <= word_valid;
+      seen_link_valid <= link_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_open_cell        <= open_cell;
+    seen_open_words       <= open_words;
+    seen_word_client      <= word_client;
+    seen_word_index       <= word_index;
+    seen_word_eop         <= word_eop;
+    seen_word_bytes       <= word_bytes;
+    seen_link_client      <= link_client;
+    seen_link_opened_cell <= link_opened_cell;
+    seen_link_closed      <= link_closed;
+    seen_link_closed_cell <= link_closed_cell;
+    seen_link_row         <= link_row;
+    seen_link_words       <= link_words;
+  end
+
+  // Form the window at a position, with a fetched row that lands in this cycle
+  // The rows from the writer leave the window as it is, because a closed open cell keeps
+  // its words and the cell opened after it is not yet marked.
+  function automatic window_t window_of(input position_t state, input logic [1:0] open,
+                                        input logic [27:0] open_words_now, input logic returned);
+    logic [3:0]      tail;
+    logic            have_next;
+    logic            have_after;
+    logic [11:0]     known;
+    logic [12*7-1:0] words;
+    window_t         windows [4];
+    tail        = tail_of(state);
+    have_next   = state.have_next | (returned & tail[0]);
+    have_after  = state.have_after | (returned & tail[1]);
+    known[3:0]  = {4{have_next | open[0]}};
+    known[7:4]  = {4{have_after | open[1]}};
+    known[11:8] = 4'd0;
+    if (returned & tail[0]) begin
+      words[27:0] = fetched_row[35:8];
+    end else begin
+      words[27:0] = state.have_next ? state.cell_words : open_words_now;
+    end
+    if (returned & tail[1]) begin
+      words[55:28] = fetched_row[35:8];
+    end else begin
+      words[55:28] = state.have_after ? state.next_words : open_words_now;
+    end
+    words[83:56] = open_words_now;
+    for (int w = 0; w < 4; w++) begin
+      windows[w] = window_at(known, words, w);
+    end
+    return windows[state.word];
+  endfunction
+
+  // Bring every client's position up to date
+  // The result of a grant is written to the store one cycle after cycle 2, so the
+  // position of that client is taken from the result register until then.
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       cell_open[c]   = open_flags[c][0];
       next_open[c]   = open_flags[c][1];
       after_open[c]  = open_flags[c][2];
       beyond_open[c] = open_flags[c][3];
-      loaded[c]      = apply_loads(store[c], CLIENT_BITS'(c));
+      stored_loaded[c] = apply_loads(store[c], linked[c], returned[c], open_flags[c]);
+      client_window[c] = window_of(store[c], open_flags[c][1:0], seen_open_words[28*c +: 28], returned[c]);
+      stored_flags[c]  = flags_after(store[c], open_flags[c], linked[c], returned[c], return_open);
+      if (pending_hit[c]) begin
+        base[c]       = last_position;
+        base_flags[c] = last_flags;
+        loaded[c]     = pending_loaded;
+      end else begin
+        base[c]       = store[c];
+        base_flags[c] = open_flags[c];
+        loaded[c]     = stored_loaded[c];
+      end
     end
+  end
+
+  // Compare the fetched next cell with the open cell of its client
+  assign return_open_cell = seen_open_cell[8*return_client[CLIENT_INDEX-1:0] +: 8];
+  assign return_open      = fetched_row[7:0] == return_open_cell;
+
+  // Bring the result waiting for write-back up to date, once for its client
+  assign pending_loaded = apply_loads(last_position, pending_linked, pending_returned, last_flags);
+  assign pending_window = window_of(last_position, last_flags[1:0], seen_open_words[28*pending_client[CLIENT_INDEX-1:0] +: 28],
+                                    pending_returned);
+  assign pending_flags  = flags_after(last_position, last_flags, pending_linked, pending_returned, return_open);
+
+  // Decode the read register and the write-back a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!rst_n) begin
+        read_hit[c]    <= 1'b0;
+        pending_hit[c] <= 1'b0;
+      end else begin
+        read_hit[c]    <= grant_valid & (grant_client == CLIENT_BITS'(c));
+        pending_hit[c] <= read_hit[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_client <= read_client;
   end
 
   // Look up the granted client in cycle 1
   always_comb begin
     logic [CLIENT_INDEX-1:0] index;
-    logic [11:0]             known;
-    logic [12*7-1:0]         words;
-    window_t                 windows [4];
     index             = grant_client[CLIENT_INDEX-1:0];
-    lookup            = loaded[index];
-    lookup_cell_open  = cell_open[index];
-    lookup_next_open  = next_open[index];
-    lookup_open_cell  = open_cell[8*index +: 8];
-    lookup_open_words = open_words[28*index +: 28];
-
-    known[3:0]     = {4{lookup.have_next | lookup_cell_open}};
-    known[7:4]     = {4{lookup.have_after | lookup_next_open}};
-    known[11:8]    = 4'd0;
-    words[27:0]    = lookup.have_next ? lookup.cell_words : lookup_open_words;
-    words[55:28]   = lookup.have_after ? lookup.next_words : lookup_open_words;
-    words[83:56]   = lookup_open_words;
-    for (int w = 0; w < 4; w++) begin
-      windows[w] = window_at(known, words, w);
+    forward           = pending_valid & (pending_client == grant_client);
+    if (forward) begin
+      lookup_stored = last_position;
+      lookup_flags  = last_flags;
+      lookup_window = pending_window;
+    end else begin
+      lookup_stored = store[index];
+      lookup_flags  = open_flags[index];
+      lookup_window = client_window[index];
     end
-    lookup_window = windows[lookup.word];
+    lookup            = apply_loads(lookup_stored, lookup_linked, lookup_returned, lookup_flags);
+    lookup_open_cell  = seen_open_cell[8*index +: 8];
+    lookup_open_words = seen_open_words[28*index +: 28];
   end
 
   // Bring the open cell up to date with the word the writer takes in this cycle
   always_comb begin
     ahead_open_cell  = lookup_open_cell;
     ahead_open_words = lookup_open_words;
-    if (word_valid & (word_client == grant_client)) begin
-      if (word_index == 2'd0) begin
-        ahead_open_cell  = link_opened_cell;
-        ahead_open_words = {{3{7'd32}}, word_eop, word_bytes};
+    if (seen_word_valid & (seen_word_client == grant_client)) begin
+      if (seen_word_index == 2'd0) begin
+        ahead_open_cell  = seen_link_opened_cell;
+        ahead_open_words = {{3{7'd32}}, seen_word_eop, seen_word_bytes};
       end else begin
         // Decode the index rather than write a variable part-select. Yosys writes that
         // part-select back as a select with a negative base, which Verilator reads from bit 0.
         for (int k = 0; k < 4; k++) begin
-          if (word_index == 2'(k)) begin
-            ahead_open_words[7*k +: 7] = {word_eop, word_bytes};
+          if (seen_word_index == 2'(k)) begin
+            ahead_open_words[7*k +: 7] = {seen_word_eop, seen_word_bytes};
           end
         end
       end
     end
   end
 
+  // Match this cycle's loads to the looked-up client
+  assign lookup_linked   = seen_link_valid & (seen_link_client == grant_client);
+  assign lookup_returned = return_valid & (return_client == grant_client);
+
+  // Mark the open cell of the next cycle for the record
+  assign lookup_open_flags = flags_after(lookup_stored, lookup_flags, lookup_linked, lookup_returned, return_open);
+
+  // Load the record, or the result when the same client is granted again
+  // The lookup misses the result of the grant in cycle 2, which is taken straight into
+  // the record, so that cycle 2 starts from a register without a multiplexer.
+  assign same_next = grant_valid & read_valid & (read_client == grant_client);
+
+  always_ff @(posedge clk) begin
+    if (same_next) begin
+      record_position <= result;
+      record_window   <= moved_window;
+      record_flags    <= result_flags;
+    end else if (grant_valid) begin
+      record_position <= lookup;
+      record_window   <= lookup_window;
+      record_flags    <= lookup_open_flags;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (grant_valid) begin
-      record_position   <= lookup;
-      record_window     <= lookup_window;
       record_open_cell  <= ahead_open_cell;
       record_open_words <= ahead_open_words;
     end
   end
 
-  // Take the previous result when the same client was granted in the cycle before
-  // The record misses that grant's own update, which is written at the edge that loads the
-  // record, so the result register stands in for it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_same <= 1'b0;
-    end else begin
-      last_same <= grant_valid & read_valid & (read_client == grant_client);
-    end
-  end
-
-  assign current = last_same ? last_position : record_position;
-  assign window  = last_same ? last_window : record_window;
+  assign current = record_position;
+  assign window  = record_window;
 
   assign grant = read_valid & current.started & (read_client < CLIENT_BITS'(N_CLIENTS));
 
   // Gather the words of the current, next and following cell, with this cycle's row loads
-  assign staying = apply_loads(current, read_client);
+  assign current_link_match   = tail_of(current) & record_flags;
+  assign current_return_match = tail_of(current);
+  assign staying              = place_loads(current, read_linked, read_returned, current_link_match, current_return_match);
 
-  // Take the open-cell marks of the position from the kept compares
+  // Leave out the writer's rows for the windows
+  // A row that closes the open cell brings the words already taken from the open cell, and
+  // the cell opened after it is not yet marked, so the windows do not wait for the match.
+  assign window_state = place_loads(current, read_linked, read_returned, 4'd0, current_return_match);
+
+  // Take the open-cell marks of the position from the record
   // They hold for the open cell of this cycle, which is the record's open cell. Only a
-  // cell added by this cycle's loads is compared here, and the compare is off the
-  // position multiplexer.
-  assign current_flags = open_flags[read_client[CLIENT_INDEX-1:0]][2:0];
+  // cell added by this cycle's loads is compared here.
+  assign current_flags = record_flags[2:0];
 
   always_comb begin
     staying_marks = current_flags;
-    if (link_valid & (link_client == read_client) & !current.started) begin
-      staying_marks = {2'b00, link_opened_cell == record_open_cell};
+    if (read_linked & !current.started) begin
+      staying_marks = {2'b00, seen_link_opened_cell == record_open_cell};
     end
-    if (link_valid & link_closed & (link_client == read_client)) begin
-      if (current.started & !current.have_next & (current.head_cell == link_closed_cell)) begin
-        staying_marks[1] = 1'b0;
-      end else if (current.have_next & !current.have_after & (current.next_cell == link_closed_cell)) begin
-        staying_marks[2] = 1'b0;
-      end
-    end
-    if (return_valid & (return_client == read_client)) begin
-      if (current.started & !current.have_next & (current.head_cell == return_cell)) begin
+    if (read_returned) begin
+      if (current_return_match[0]) begin
         staying_marks[1] = fetched_row[7:0] == record_open_cell;
-      end else if (current.have_next & !current.have_after & (current.next_cell == return_cell)) begin
+      end else if (current_return_match[1]) begin
         staying_marks[2] = fetched_row[7:0] == record_open_cell;
       end
     end
   end
 
   always_comb begin
-    source_known[3:0]   = {4{staying.have_next | staying_marks[0]}};
-    source_known[7:4]   = {4{staying.have_after | staying_marks[1]}};
-    source_known[11:8]  = {4{staying.have_beyond | staying_marks[2]}};
-    source_words[27:0]  = staying.have_next ? staying.cell_words : record_open_words;
-    source_words[55:28] = staying.have_after ? staying.next_words : record_open_words;
-    source_words[83:56] = staying.have_beyond ? staying.after_words : record_open_words;
+    source_known[3:0]   = {4{window_state.have_next | staying_marks[0]}};
+    source_known[7:4]   = {4{window_state.have_after | staying_marks[1]}};
+    source_known[11:8]  = {4{window_state.have_beyond | staying_marks[2]}};
+    source_words[27:0]  = window_state.have_next ? window_state.cell_words : record_open_words;
+    source_words[55:28] = window_state.have_after ? window_state.next_words : record_open_words;
+    source_words[83:56] = window_state.have_beyond ? window_state.after_words : record_open_words;
   end
 
   // Form the window of every position the grant can move to
@@ -467,7 +697,8 @@ module ofs_cell_reader #(
     shifted.have_far    = 1'b0;
 
     // Apply this cycle's row loads to both outcomes ahead of the grant decision
-    shifted = apply_loads(shifted, read_client);
+    shifted_start = shifted;
+    shifted       = apply_loads(shifted_start, read_linked, read_returned, shifted_open);
     result  = moving ? shifted : staying;
 
     if (!current.started) begin
@@ -482,10 +713,15 @@ module ofs_cell_reader #(
     end
   end
 
-  // Keep the result for a request of the same client in the next cycle
+  // Mark the open cell among the cells after the head
+  assign shifted_open = {current.have_far & (current.far_cell == record_open_cell), record_flags[3:1]};
+
+  // Keep the result until it is written to the store
+  assign result_flags = moving ? shifted_flags : staying_flags;
+
   always_ff @(posedge clk) begin
     last_position <= result;
-    last_window   <= moved_window;
+    last_flags    <= result_flags;
   end
 
   // Read the pairs that hold the needed bytes
@@ -550,37 +786,20 @@ module ofs_cell_reader #(
     release_cell   <= current.head_cell;
   end
 
-  // Keep the open-cell compare of every position in flops
-  // The compare is made against the open cell of the next cycle, so the fetch pick reads
-  // it from a flop. The granted client compares both outcomes of its grant.
-  always_comb begin
-    for (int c = 0; c < N_CLIENTS; c++) begin
-      if (link_valid & (link_client == CLIENT_BITS'(c))) begin
-        open_after[c] = link_opened_cell;
-      end else begin
-        open_after[c] = open_cell[8*c +: 8];
-      end
-    end
-  end
-
-  assign granted_open  = open_after[read_client[CLIENT_INDEX-1:0]];
-  assign staying_flags = flags_of({staying.have_beyond, staying.have_after, staying.have_next, staying.started},
-                                  {staying.beyond_cell, staying.after_cell, staying.next_cell, staying.head_cell},
-                                  granted_open);
-  assign shifted_flags = flags_of({shifted.have_beyond, shifted.have_after, shifted.have_next, shifted.started},
-                                  {shifted.beyond_cell, shifted.after_cell, shifted.next_cell, shifted.head_cell},
-                                  granted_open);
+  // Keep the open-cell marks of every position in flops
+  // The marks hold for the open cell of the next cycle, so the fetch pick reads them from
+  // a flop. The granted client marks both outcomes of its grant.
+  assign staying_flags = flags_after(current, record_flags, read_linked, read_returned, return_open);
+  assign shifted_flags = flags_after(shifted_start, shifted_open, read_linked, read_returned, return_open);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (!rst_n) begin
+      if (clear) begin
         open_flags[c] <= 4'd0;
-      end else if (grant & (read_client == CLIENT_BITS'(c))) begin
-        open_flags[c] <= moving ? shifted_flags : staying_flags;
+      end else if (pending_hit[c]) begin
+        open_flags[c] <= pending_flags;
       end else begin
-        open_flags[c] <= flags_of({loaded[c].have_beyond, loaded[c].have_after, loaded[c].have_next, loaded[c].started},
-                                  {loaded[c].beyond_cell, loaded[c].after_cell, loaded[c].next_cell, loaded[c].head_cell},
-                                  open_after[c]);
+        open_flags[c] <= stored_flags[c];
       end
     end
   end
@@ -590,12 +809,8 @@ module ofs_cell_reader #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       position_t next;
-      if (grant & (read_client == CLIENT_BITS'(c))) begin
-        next = result;
-      end else begin
-        next = loaded[c];
-      end
-      if (!rst_n) begin
+      next = loaded[c];
+      if (clear) begin
         next.started     = 1'b0;
         next.have_next   = 1'b0;
         next.have_after  = 1'b0;
@@ -609,11 +824,11 @@ module ofs_cell_reader #(
   // Mark fetches in flight
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (!rst_n) begin
+      if (clear) begin
         fetch_busy[c] <= 1'b0;
       end else if (fetch_start & (fetch_client == CLIENT_BITS'(c))) begin
         fetch_busy[c] <= 1'b1;
-      end else if (return_valid & (return_client == CLIENT_BITS'(c))) begin
+      end else if (returned[c]) begin
         fetch_busy[c] <= 1'b0;
       end
     end
@@ -621,7 +836,10 @@ module ofs_cell_reader #(
 
   // Ask for the first missing row of each client, never for the open cell
   // The target is chosen from the row flags alone and the open cell only blocks the ask,
-  // to keep the open-cell compare out of the target multiplexer.
+  // to keep the open-cell compare out of the target multiplexer. The asks are registered
+  // before the pick, while the target is read from the record then, since the last cell
+  // stays the same. A client whose row returns or whose record waits for the result is
+  // not asked for in that cycle, because its record does not yet show the row it holds.
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       fetch_need[c][0] = store[c].started & !store[c].have_next & !cell_open[c];
@@ -637,7 +855,22 @@ module ofs_cell_reader #(
       end else begin
         fetch_target[8*c +: 8] = store[c].beyond_cell;
       end
-      fetch_want[c]  = (fetch_need[c] != 4'd0) & !fetch_busy[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (clear) begin
+        asked[c] <= 1'b0;
+      end else begin
+        asked[c] <= (fetch_need[c] != 4'd0) & !fetch_busy[c] & !pending_hit[c] & !returned[c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      fetch_want[c]  = asked[c] & !fetch_busy[c];
       fetch_upper[c] = fetch_want[c] & (CLIENT_INDEX'(c) > fetch_last);
     end
   end
@@ -666,13 +899,13 @@ module ofs_cell_reader #(
     .value  (fetch_upper_cell)
   );
 
-  assign fetch_start  = fetch_found & !(link_valid & link_closed);
+  assign fetch_start  = fetch_found & !row_valid;
   assign fetch_index  = fetch_upper_found ? fetch_upper_index : fetch_any_index;
   assign fetch_client = CLIENT_BITS'(fetch_index);
   assign fetch_cell   = fetch_upper_found ? fetch_upper_cell : fetch_any_cell;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       fetch_last <= '0;
     end else if (fetch_start) begin
       fetch_last <= fetch_index;
@@ -681,40 +914,45 @@ module ofs_cell_reader #(
 
   // Decode the fetched row
   always_comb begin
-    fetched_row[7:0] = link_read_data[7:0];
+    landed_row[7:0] = link_read_data[7:0];
     for (int k = 0; k < 4; k++) begin
       logic       eop;
       logic [4:0] empty;
       eop   = link_read_data[8 + 6*k + 5];
       empty = link_read_data[8 + 6*k +: 5];
       if (eop) begin
-        fetched_row[8 + 7*k +: 7] = {1'b1, 6'd32 - {1'b0, empty}};
+        landed_row[8 + 7*k +: 7] = {1'b1, 6'd32 - {1'b0, empty}};
       end else if (empty == 5'd31) begin
-        fetched_row[8 + 7*k +: 7] = 7'd0;
+        landed_row[8 + 7*k +: 7] = 7'd0;
       end else begin
-        fetched_row[8 + 7*k +: 7] = 7'd32;
+        landed_row[8 + 7*k +: 7] = 7'd32;
       end
     end
   end
 
+  // Write the writer's rows a cycle after it shows them
+  // A fetch of such a row comes several cycles later, once the cell is the last one of a
+  // position and closed.
+  assign row_valid = seen_link_valid & seen_link_closed;
+
   // Register the link port, writer rows first
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       link_select <= 1'b0;
       link_write  <= 1'b0;
     end else begin
-      link_select <= (link_valid & link_closed) | fetch_start;
-      link_write  <= link_valid & link_closed;
+      link_select <= row_valid | fetch_start;
+      link_write  <= row_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (link_valid & link_closed) begin
-      link_address <= link_closed_cell;
+    if (row_valid) begin
+      link_address <= seen_link_closed_cell;
     end else begin
       link_address <= fetch_cell;
     end
-    link_write_data <= link_row;
+    link_write_data <= seen_link_row;
   end
 
   ofs_sram_256x32 u_link (
@@ -727,21 +965,68 @@ module ofs_cell_reader #(
   );
 
   // Track fetches in flight
+  // The row is registered as it leaves the link memory, so that the macro's output delay
+  // does not lead the loads into all records.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       flight_valid <= 1'b0;
+      landed_valid <= 1'b0;
       return_valid <= 1'b0;
     end else begin
       flight_valid <= fetch_start;
-      return_valid <= flight_valid;
+      landed_valid <= flight_valid;
+      return_valid <= landed_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     flight_client <= fetch_client;
     flight_cell   <= fetch_cell;
-    return_client <= flight_client;
-    return_cell   <= flight_cell;
+    landed_client <= flight_client;
+    landed_cell   <= flight_cell;
+    return_client <= landed_client;
+    return_cell   <= landed_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    if (landed_valid) begin
+      fetched_row <= landed_row;
+    end
+  end
+
+  // Decode the returning client a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (clear) begin
+        returned[c] <= 1'b0;
+      end else begin
+        returned[c] <= landed_valid & (landed_client == CLIENT_BITS'(c));
+      end
+    end
+  end
+
+  // Decode the clients of next cycle's loads from the writer's and the memory's outputs
+  // The granted client of cycle 1 is the client of cycle 2, and the client read in cycle 2
+  // is the one waiting for write-back in the cycle after.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      linked[c] <= link_valid & (link_client == CLIENT_BITS'(c));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_linked    <= link_valid & (link_client == grant_client);
+    pending_linked <= link_valid & (link_client == read_client);
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      read_returned    <= 1'b0;
+      pending_returned <= 1'b0;
+    end else begin
+      read_returned    <= landed_valid & (landed_client == grant_client);
+      pending_returned <= landed_valid & (landed_client == read_client);
+    end
   end
 
   // Return the bytes that a grant could not take two cycles later, off the grant path
@@ -775,34 +1060,39 @@ module ofs_cell_reader #(
     short_bytes  <= window_bytes - window_taken;
   end
 
-  // Add written bytes, remove claimed ones through one adder per client
+  // Gather the written and returned bytes of each client
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        fill[c] <= 16'd0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      logic [5:0] added;
+      logic [5:0] returned;
+      added    = 6'd0;
+      returned = 6'd0;
+      for (int p = 0; p < 4; p++) begin
+        if (written_valid[p] & (written_client[6*p +: 6] == CLIENT_BITS'(c))) begin
+          added = written_bytes[6*p +: 6];
+        end
       end
-    end else begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        logic [5:0] added;
-        logic [5:0] removed;
-        logic [5:0] returned;
-        logic [7:0] change;
-        added    = 6'd0;
-        removed  = 6'd0;
-        returned = 6'd0;
-        for (int p = 0; p < 4; p++) begin
-          if (written_valid[p] & (written_client[6*p +: 6] == CLIENT_BITS'(c))) begin
-            added = written_bytes[6*p +: 6];
-          end
-        end
-        if (grant & (read_client == CLIENT_BITS'(c))) begin
-          removed = read_bytes;
-        end
-        if (short_valid & (short_client == CLIENT_BITS'(c))) begin
-          returned = short_bytes;
-        end
-        change  = {2'd0, added} + {2'd0, returned} - {2'd0, removed};
-        fill[c] <= fill[c] + {{8{change[7]}}, change};
+      if (short_valid & (short_client == CLIENT_BITS'(c))) begin
+        returned = short_bytes;
+      end
+      if (!rst_n) begin
+        fill_added[c] <= 7'd0;
+      end else begin
+        fill_added[c] <= {1'b0, added} + {1'b0, returned};
+      end
+    end
+  end
+
+  // Add those bytes a cycle late and remove the granted bytes in cycle 2
+  // A removal may never wait, because the mapper reads the fill for Cm in the next cycle.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      logic [5:0] removed;
+      removed = (read_hit[c] & store[c].started) ? read_bytes : 6'd0;
+      if (!rst_n) begin
+        fill[c] <= 16'd0;
+      end else begin
+        fill[c] <= fill[c] + {9'd0, fill_added[c]} - {10'd0, removed};
       end
     end
   end
@@ -819,12 +1109,28 @@ module ofs_cell_reader #(
                                                 {8'd0, staying.after_cell, staying.next_cell, staying.head_cell},
                                                 record_open_cell)));
 
+  // Check the load marks against the cell compares
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(seen_link_valid & seen_link_closed & (seen_link_client < CLIENT_BITS'(N_CLIENTS)))
+    | ((tail_of(base[seen_link_client[CLIENT_INDEX-1:0]]) & base_flags[seen_link_client[CLIENT_INDEX-1:0]])
+       == match_of(base[seen_link_client[CLIENT_INDEX-1:0]], seen_link_closed_cell)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(return_valid & (return_client < CLIENT_BITS'(N_CLIENTS)))
+    | (tail_of(base[return_client[CLIENT_INDEX-1:0]]) == match_of(base[return_client[CLIENT_INDEX-1:0]], return_cell)));
+
+  // Check that a record waiting for the result has started exactly when the result has
+  for (genvar c = 0; c < N_CLIENTS; c++) begin : g_started_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      store[c].started == base[c].started);
+  end
+
   // Check the kept compares against the cells
   for (genvar c = 0; c < N_CLIENTS; c++) begin : g_open_check
     assert property (@(posedge clk) disable iff (!rst_n)
       open_flags[c] == flags_of({store[c].have_beyond, store[c].have_after, store[c].have_next, store[c].started},
                                 {store[c].beyond_cell, store[c].after_cell, store[c].next_cell, store[c].head_cell},
-                                open_cell[8*c +: 8]));
+                                seen_open_cell[8*c +: 8]));
   end
 
 endmodule
