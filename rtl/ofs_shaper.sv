@@ -33,6 +33,9 @@ module ofs_shaper #(
   localparam int SUM_BITS = 28;
   localparam int DEFICIT_BITS = 21;
 
+  // Rows left after each level of full adders
+  localparam int REDUCE_ROWS [0:6] = '{16, 11, 8, 6, 4, 3, 2};
+
   // Buckets start one word below empty, so that a client is first granted
   // once it has earned a whole word.
   localparam logic [TOKEN_BITS-1:0] TOKEN_RESET = -TOKEN_BITS'(65536);
@@ -75,8 +78,9 @@ module ofs_shaper #(
 
   logic                   product_valid;
   logic [5:0]             product_client;
-  logic [28:0]            product_low;
-  logic [27:0]            product_high;
+  logic [40:0]            product_sum;
+  logic [40:0]            product_carry;
+  logic [40:0]            product_full;
   logic                   product_big;
   logic [15:0]            product_rate;
   logic [7:0]             product_burst;
@@ -85,6 +89,7 @@ module ofs_shaper #(
   logic                   credit_valid;
   logic [5:0]             credit_client;
   logic [24:0]            credit_amount;
+  logic [19:0]            lead_next;
   logic                   credit_big;
   logic [7:0]             credit_burst;
   logic [3:1]             credit_match;
@@ -95,27 +100,37 @@ module ofs_shaper #(
   logic [SUM_BITS-1:0]    credit_less_burst;
   logic [19:0]            credit_lead;
   logic [19:0]            credit_lead_update;
-  logic [3:0]             later_grants;
   logic [TOKEN_BITS-1:0]  burst_less_word;
   logic                   update_big;
   logic                   forward_newest;
   logic [TOKEN_BITS-1:0]  older_tokens;
 
-  logic [TOKEN_BITS-1:0]  previous;
+  logic [TOKEN_BITS-1:0]  forward_spent;
+  logic [SUM_BITS-1:0]    forward_over;
+  logic [TOKEN_BITS-1:0]  older_spent;
+  logic [SUM_BITS-1:0]    older_over;
+  logic                   saturate;
   logic [TOKEN_BITS-1:0]  spent;
-  logic [SUM_BITS-1:0]    over_burst;
   logic [TOKEN_BITS-1:0]  tokens_next;
   logic [TOKEN_BITS-1:0]  result_tokens [1:2];
 
-  logic                   result_valid [1:2];
-  logic [5:0]             result_client [1:2];
-  logic [19:0]            result_lead [1:2];
+  logic                   result_valid;
+  logic [5:0]             result_client;
+  logic [19:0]            result_lead;
+  logic [2:0]             later_grants;
   logic [SUM_BITS-1:0]    tokens_ahead;
+  logic [SUM_BITS-1:0]    tokens_ahead_less;
   logic                   recovery_valid;
-  logic [5:0]             recovery_client;
+  logic [N_CLIENTS-1:0]   recovery_onehot;
+  logic                   recovery_resize;
+  logic [DEFICIT_BITS-1:0] recovery_plain;
+  logic [DEFICIT_BITS-1:0] recovery_less;
+  logic                   recovery_granted;
   logic [DEFICIT_BITS-1:0] recovery_load;
   logic [DEFICIT_BITS-1:0] deficit [N_CLIENTS];
+  logic [DEFICIT_BITS-1:0] deficit_next [N_CLIENTS];
   logic [DEFICIT_BITS-1:0] resize_deficit;
+  logic [DEFICIT_BITS-1:0] resize_deficit_next;
 
   // Mark the client under resize
   always_ff @(posedge clk) begin
@@ -135,7 +150,14 @@ module ofs_shaper #(
     end
   end
 
-  assign epoch_tick = &now[24:0];
+  // Flag the last cycle of every epoch a cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_tick <= 1'b0;
+    end else begin
+      epoch_tick <= now[24:0] == 25'h1FF_FFFE;
+    end
+  end
 
   // Age every client by epochs since its last grant
   // Two epochs mean more than 2^25 cycles, which fills any bucket with a
@@ -248,15 +270,13 @@ module ofs_shaper #(
   // Measure the time since the last grant in cycle 3
   // The time of a grant in the previous cycle is still being written, so
   // the elapsed time is then one cycle.
-  always_comb begin
-    logic [13:0]           lower;
-    logic [TIME_BITS-14:0] upper_plain;
-    logic [TIME_BITS-14:0] upper_carry;
-    lower = {1'b0, capture_next[12:0]} + {1'b0, ~capture_stamp[12:0]};
-    upper_plain = capture_next[TIME_BITS-1:13] + ~capture_stamp[TIME_BITS-1:13];
-    upper_carry = capture_next[TIME_BITS-1:13] + ~capture_stamp[TIME_BITS-1:13] + 1'b1;
-    since = {lower[13] ? upper_carry : upper_plain, lower[12:0]};
-  end
+  ofs_prefix_adder #(
+    .WIDTH (TIME_BITS)
+  ) u_since_adder (
+    .a   (capture_next),
+    .b   (~capture_stamp),
+    .sum (since)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -281,6 +301,8 @@ module ofs_shaper #(
   end
 
   // Multiply the rate by the elapsed time in cycles 4 and 5
+  // Cycle 4 reduces the sixteen partial products to a sum and a carry row
+  // with full adders, and cycle 5 adds the two rows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -292,8 +314,26 @@ module ofs_shaper #(
   end
 
   always_ff @(posedge clk) begin
-    product_low <= elapsed_rate * elapsed_count[12:0];
-    product_high <= elapsed_rate * elapsed_count[24:13];
+    logic [40:0] rows [16];
+    logic [40:0] next_rows [16];
+    for (int j = 0; j < 16; j++) begin
+      rows[j] = elapsed_rate[j] ? 41'(elapsed_count) << j : 41'd0;
+    end
+    for (int l = 0; l < 6; l++) begin
+      for (int k = 0; k < 16; k++) begin
+        next_rows[k] = 41'd0;
+      end
+      for (int g = 0; g < REDUCE_ROWS[l] / 3; g++) begin
+        next_rows[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        next_rows[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+      end
+      for (int k = 3 * (REDUCE_ROWS[l] / 3); k < REDUCE_ROWS[l]; k++) begin
+        next_rows[k - REDUCE_ROWS[l] / 3] = rows[k];
+      end
+      rows = next_rows;
+    end
+    product_sum <= rows[0];
+    product_carry <= rows[1];
     product_big <= elapsed_big && elapsed_rate != 16'd0;
     product_client <= elapsed_client;
     product_rate <= elapsed_rate;
@@ -301,13 +341,28 @@ module ofs_shaper #(
     product_match <= elapsed_match;
   end
 
+  ofs_prefix_adder #(
+    .WIDTH (41)
+  ) u_product_adder (
+    .a   (product_sum),
+    .b   (product_carry),
+    .sum (product_full)
+  );
+
+  // Form ten rate steps, the lead of the eligibility judgement
+  ofs_prefix_adder #(
+    .WIDTH (20)
+  ) u_lead_adder (
+    .a   (20'({product_rate, 3'b000})),
+    .b   (20'({product_rate, 1'b0})),
+    .sum (lead_next)
+  );
+
   always_ff @(posedge clk) begin
-    logic [40:0] full;
-    full = 41'(product_low) + {product_high, 13'd0};
-    credit_amount <= full[24:0];
-    credit_big <= product_big || full[40:25] != '0;
+    credit_amount <= product_full[24:0];
+    credit_big <= product_big || product_full[40:25] != '0;
     credit_client <= product_client;
-    credit_lead <= 20'({product_rate, 3'b000}) + 20'({product_rate, 1'b0});
+    credit_lead <= lead_next;
     credit_burst <= product_burst;
     credit_match <= product_match;
   end
@@ -346,46 +401,61 @@ module ofs_shaper #(
   end
 
   // Add, saturate and forward in cycle 7
-  assign previous = forward_newest ? result_tokens[1] : older_tokens;
-
+  // Both the forwarded and the older tokens get their own adders, so that the
+  // forward select comes after the adds and the loop holds one adder and two
+  // multiplexers.
   ofs_prefix_adder #(
     .WIDTH (TOKEN_BITS)
-  ) u_spent_adder (
-    .a   (previous),
+  ) u_forward_spent_adder (
+    .a   (result_tokens[1]),
     .b   (credit_less_word),
-    .sum (spent)
+    .sum (forward_spent)
   );
 
   ofs_prefix_adder #(
     .WIDTH (SUM_BITS)
-  ) u_burst_adder (
-    .a   (SUM_BITS'(signed'(previous))),
+  ) u_forward_burst_adder (
+    .a   (SUM_BITS'(signed'(result_tokens[1]))),
     .b   (credit_less_burst),
-    .sum (over_burst)
+    .sum (forward_over)
   );
 
-  assign tokens_next = (update_big || !over_burst[SUM_BITS-1]) ? burst_less_word : spent;
+  ofs_prefix_adder #(
+    .WIDTH (TOKEN_BITS)
+  ) u_older_spent_adder (
+    .a   (older_tokens),
+    .b   (credit_less_word),
+    .sum (older_spent)
+  );
+
+  ofs_prefix_adder #(
+    .WIDTH (SUM_BITS)
+  ) u_older_burst_adder (
+    .a   (SUM_BITS'(signed'(older_tokens))),
+    .b   (credit_less_burst),
+    .sum (older_over)
+  );
+
+  assign saturate = update_big || (forward_newest ? !forward_over[SUM_BITS-1] : !older_over[SUM_BITS-1]);
+  assign spent = forward_newest ? forward_spent : older_spent;
+  assign tokens_next = saturate ? burst_less_word : spent;
 
   // Write back in cycle 8
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tokens_wen <= 1'b0;
-      result_valid[1] <= 1'b0;
-      result_valid[2] <= 1'b0;
+      result_valid <= 1'b0;
     end else begin
       tokens_wen <= update_valid || sweep_valid;
-      result_valid[1] <= update_valid;
-      result_valid[2] <= result_valid[1];
+      result_valid <= update_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     result_tokens[1] <= tokens_next;
     result_tokens[2] <= result_tokens[1];
-    result_client[1] <= update_client;
-    result_client[2] <= result_client[1];
-    result_lead[1] <= credit_lead_update;
-    result_lead[2] <= result_lead[1];
+    result_client <= update_client;
+    result_lead <= credit_lead_update;
     if (sweep_valid) begin
       tokens_waddr <= sweep_row;
       tokens_wdata <= 64'(TOKEN_RESET);
@@ -398,28 +468,77 @@ module ofs_shaper #(
   // Judge eligibility at the first grant that the flag can still allow
   // That grant comes ten cycles after this one, so ten rate steps are
   // added, and every grant of the client made since counts as spent.
+  // Cycle 8 counts the grants made up to the one before and forms the
+  // bucket with and without one more word spent. Cycle 9 picks one by the
+  // grant register, so that only a select sits in front of the counters.
   always_comb begin
-    later_grants = 4'(grant_valid && grant_client == result_client[2]);
-    for (int k = 1; k <= 7; k++) begin
-      later_grants = later_grants + 4'(history_valid[k] && history_client[k] == result_client[2]);
+    later_grants = 3'(grant_valid && grant_client == result_client);
+    for (int k = 1; k <= 6; k++) begin
+      later_grants = later_grants + 3'(history_valid[k] && history_client[k] == result_client);
     end
-    tokens_ahead = SUM_BITS'(signed'(result_tokens[2])) + SUM_BITS'(result_lead[2]) - SUM_BITS'({later_grants, 16'h0000});
-    recovery_valid = result_valid[2];
-    recovery_client = result_client[2];
-    recovery_load = tokens_ahead[SUM_BITS-1] ? tokens_ahead[DEFICIT_BITS-1:0] : '0;
   end
+
+  ofs_three_adder #(
+    .WIDTH (SUM_BITS)
+  ) u_ahead_adder (
+    .a     (SUM_BITS'(signed'(result_tokens[1]))),
+    .b     (SUM_BITS'(result_lead)),
+    .c     (~SUM_BITS'({later_grants, 16'h0000})),
+    .carry (2'b01),
+    .sum   (tokens_ahead)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (SUM_BITS)
+  ) u_ahead_less_adder (
+    .a     (SUM_BITS'(signed'(result_tokens[1]))),
+    .b     (SUM_BITS'(result_lead)),
+    .c     (~SUM_BITS'({4'(later_grants) + 4'd1, 16'h0000})),
+    .carry (2'b01),
+    .sum   (tokens_ahead_less)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recovery_valid <= 1'b0;
+    end else begin
+      recovery_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      recovery_onehot[c] <= result_client == 6'(c);
+    end
+    recovery_resize <= override_valid && result_client == override_client;
+    recovery_plain <= tokens_ahead[SUM_BITS-1] ? tokens_ahead[DEFICIT_BITS-1:0] : '0;
+    recovery_less <= tokens_ahead_less[SUM_BITS-1] ? tokens_ahead_less[DEFICIT_BITS-1:0] : '0;
+  end
+
+  assign recovery_granted = |(grant_onehot & recovery_onehot);
+  assign recovery_load = recovery_granted ? recovery_less : recovery_plain;
 
   // Count a negative bucket back up to zero
   // Counting stops at the first value that is not negative, so the counter
   // needs no clamp.
+  for (genvar c = 0; c < N_CLIENTS; c++) begin : g_deficit
+    ofs_prefix_adder #(
+      .WIDTH (DEFICIT_BITS)
+    ) u_deficit_adder (
+      .a   (deficit[c]),
+      .b   (DEFICIT_BITS'(cfg_rate[16*c +: 16])),
+      .sum (deficit_next[c])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!rst_n) begin
         deficit[c] <= TOKEN_RESET[DEFICIT_BITS-1:0];
-      end else if (recovery_valid && recovery_client == 6'(c)) begin
+      end else if (recovery_valid && recovery_onehot[c]) begin
         deficit[c] <= recovery_load;
       end else if (deficit[c][DEFICIT_BITS-1]) begin
-        deficit[c] <= deficit[c] + DEFICIT_BITS'(cfg_rate[16*c +: 16]);
+        deficit[c] <= deficit_next[c];
       end
     end
   end
@@ -428,13 +547,21 @@ module ofs_shaper #(
   // A separate counter takes over that client, so the per-client counters
   // need no rate multiplexer. It starts each resize at zero, which can let
   // one grant through early but leaves the bucket itself exact.
+  ofs_prefix_adder #(
+    .WIDTH (DEFICIT_BITS)
+  ) u_resize_deficit_adder (
+    .a   (resize_deficit),
+    .b   (DEFICIT_BITS'(override_rate)),
+    .sum (resize_deficit_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n || !override_valid) begin
       resize_deficit <= '0;
-    end else if (recovery_valid && recovery_client == override_client) begin
+    end else if (recovery_valid && recovery_resize) begin
       resize_deficit <= recovery_load;
     end else if (resize_deficit[DEFICIT_BITS-1]) begin
-      resize_deficit <= resize_deficit + DEFICIT_BITS'(override_rate);
+      resize_deficit <= resize_deficit_next;
     end
   end
 
