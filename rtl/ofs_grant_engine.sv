@@ -68,6 +68,9 @@ module ofs_grant_engine #(
   logic                 sweep_tail;
 
   logic [N_CLIENTS-1:0] grant_onehot;
+  logic [5:0]           shape_client;
+  logic [5:0]           map_client;
+  logic [N_CLIENTS-1:0] map_onehot;
   logic [N_CLIENTS-1:0] client_eligible;
   logic [N_CLIENTS-1:0] client_hold;
 
@@ -133,7 +136,10 @@ module ofs_grant_engine #(
     .group_weights   (cfg_group_weights),
     .grant_valid     (grant_valid),
     .grant_client    (grant_client),
-    .grant_onehot    (grant_onehot)
+    .grant_onehot    (grant_onehot),
+    .shape_client    (shape_client),
+    .map_client      (map_client),
+    .map_onehot      (map_onehot)
   );
 
   assign count_grant = grant_valid;
@@ -147,7 +153,7 @@ module ofs_grant_engine #(
     .sweep_valid     (sweep_valid),
     .sweep_row       (sweep_row),
     .grant_valid     (grant_valid),
-    .grant_client    (grant_client),
+    .grant_client    (shape_client),
     .grant_onehot    (grant_onehot),
     .cfg_rate        (cfg_rate),
     .cfg_burst       (cfg_burst),
@@ -210,8 +216,8 @@ module ofs_grant_engine #(
     .sweep_valid     (sweep_valid),
     .sweep_row       (sweep_row),
     .grant_valid     (grant_valid),
-    .grant_client    (grant_client),
-    .grant_onehot    (grant_onehot),
+    .grant_client    (map_client),
+    .grant_onehot    (map_onehot),
     .client_fill     (client_fill),
     .client_accepted (client_accepted),
     .cfg_cm_min      (cfg_cm_min),
@@ -249,7 +255,7 @@ module ofs_grant_engine #(
     .wdata (stamp_wdata),
     .rclk  (clk),
     .ren   (grant_valid),
-    .raddr (grant_client),
+    .raddr (shape_client),
     .rdata (stamp_rdata)
   );
 
@@ -273,7 +279,7 @@ module ofs_grant_engine #(
     .wdata (snapshot_wdata),
     .rclk  (clk),
     .ren   (grant_valid),
-    .raddr (grant_client),
+    .raddr (shape_client),
     .rdata (snapshot_rdata)
   );
 
@@ -285,7 +291,7 @@ module ofs_grant_engine #(
     .wdata (idle_wdata),
     .rclk  (clk),
     .ren   (grant_valid),
-    .raddr (grant_client),
+    .raddr (shape_client),
     .rdata (idle_rdata)
   );
 

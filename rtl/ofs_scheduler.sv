@@ -13,21 +13,25 @@ module ofs_scheduler #(
   input  logic [N_CLIENTS/2-1:0] group_weights,
   output logic                   grant_valid,
   output logic [5:0]             grant_client,
-  output logic [N_CLIENTS-1:0]   grant_onehot
+  output logic [N_CLIENTS-1:0]   grant_onehot,
+  output logic [5:0]             shape_client,
+  output logic [5:0]             map_client,
+  output logic [N_CLIENTS-1:0]   map_onehot
 );
 
   localparam int N_GROUPS = N_CLIENTS / 8;
-  localparam int GROUP_BITS = $clog2(N_GROUPS);
 
+  // The picks and the group choice are kept one-hot and formed in parallel,
+  // so that the grant is a single AND of the two.
   logic [N_CLIENTS-1:0] request;
   logic [N_GROUPS-1:0]  group_request;
-  logic [2:0]           group_pointer [N_GROUPS];
-  logic [2:0]           group_pick [N_GROUPS];
-  logic [GROUP_BITS-1:0] current_group;
+  logic [7:0]           group_above [N_GROUPS];
+  logic [7:0]           group_pick [N_GROUPS];
+  logic [N_GROUPS-1:0]  current_group;
   logic [3:0]           current_count;
-  logic [GROUP_BITS-1:0] next_group;
-  logic [3:0]           next_count;
+  logic [N_GROUPS-1:0]  next_group;
   logic [3:0]           current_weight;
+  logic                 below_weight;
   logic                 keep_group;
   logic                 any_request;
   logic                 room;
@@ -47,54 +51,56 @@ module ofs_scheduler #(
   assign any_request = |group_request;
 
   // Pick a client in every group
+  // The lowest request above the last pick wins, else the lowest request.
   always_comb begin
     for (int g = 0; g < N_GROUPS; g++) begin
       logic [7:0] local_request;
       logic [7:0] above;
-      logic       found;
+      logic [7:0] lower_above;
+      logic [7:0] lower_any;
       local_request = request[8*g +: 8];
-      above = local_request & ~((8'd2 << group_pointer[g]) - 8'd1);
-      group_pick[g] = 3'd0;
-      found = 1'b0;
-      for (int i = 0; i < 8; i++) begin
-        if (!found && above[i]) begin
-          group_pick[g] = 3'(i);
-          found = 1'b1;
-        end
+      above = local_request & group_above[g];
+      lower_above[0] = 1'b0;
+      lower_any[0] = 1'b0;
+      for (int i = 1; i < 8; i++) begin
+        lower_above[i] = lower_above[i-1] | above[i-1];
+        lower_any[i] = lower_any[i-1] | local_request[i-1];
       end
-      for (int i = 0; i < 8; i++) begin
-        if (!found && local_request[i]) begin
-          group_pick[g] = 3'(i);
-          found = 1'b1;
-        end
+      if (|above) begin
+        group_pick[g] = above & ~lower_above;
+      end else begin
+        group_pick[g] = local_request & ~lower_any;
       end
     end
   end
 
   // Keep the group or move on
   always_comb begin
-    current_weight = group_weights[4*current_group +: 4];
+    current_weight = '0;
+    for (int g = 0; g < N_GROUPS; g++) begin
+      current_weight = current_weight | (group_weights[4*g +: 4] & {4{current_group[g]}});
+    end
     if (current_weight == 4'd0) begin
       current_weight = 4'd1;
     end
-    keep_group = group_request[current_group] && (current_count < current_weight);
+    below_weight = current_count < current_weight;
+    keep_group = |(group_request & current_group) && below_weight;
   end
 
   // Search the other groups in order, the current one last
   always_comb begin
-    logic                  found;
-    logic [GROUP_BITS:0]   candidate;
-    logic [2*N_GROUPS-1:0] request_twice;
-    request_twice = {group_request, group_request};
-    next_group = current_group;
-    next_count = current_count + 4'd1;
+    logic found;
+    next_group = '0;
     found = keep_group;
+    if (keep_group) begin
+      next_group = current_group;
+    end
     for (int k = 1; k <= N_GROUPS; k++) begin
-      candidate = {1'b0, current_group} + (GROUP_BITS+1)'(k);
-      if (!found && request_twice[candidate]) begin
-        next_group = (candidate >= (GROUP_BITS+1)'(N_GROUPS)) ? GROUP_BITS'(candidate - (GROUP_BITS+1)'(N_GROUPS)) : GROUP_BITS'(candidate);
-        next_count = 4'd1;
-        found = 1'b1;
+      for (int g = 0; g < N_GROUPS; g++) begin
+        if (!found && current_group[(g + N_GROUPS - k) % N_GROUPS] && group_request[g]) begin
+          next_group[g] = 1'b1;
+          found = 1'b1;
+        end
       end
     end
   end
@@ -121,22 +127,61 @@ module ofs_scheduler #(
       grant_valid <= 1'b0;
       grant_client <= '0;
       grant_onehot <= '0;
-      current_group <= '0;
+      current_group <= N_GROUPS'(1);
       current_count <= '0;
       for (int g = 0; g < N_GROUPS; g++) begin
-        group_pointer[g] <= 3'd7;
+        group_above[g] <= 8'd0;
       end
     end else begin
       grant_valid <= grant_now;
-      grant_onehot <= '0;
+      for (int g = 0; g < N_GROUPS; g++) begin
+        grant_onehot[8*g +: 8] <= group_pick[g] & {8{grant_now && next_group[g]}};
+      end
       if (grant_now) begin
-        grant_client <= 6'({next_group, group_pick[next_group]});
-        grant_onehot[{next_group, group_pick[next_group]}] <= 1'b1;
+        grant_client <= encoded_grant(next_group, group_pick);
         current_group <= next_group;
-        current_count <= next_count;
-        group_pointer[next_group] <= group_pick[next_group];
+        current_count <= keep_group ? current_count + 4'd1 : 4'd1;
+        for (int g = 0; g < N_GROUPS; g++) begin
+          if (next_group[g]) begin
+            for (int i = 0; i < 8; i++) begin
+              group_above[g][i] <= |(group_pick[g] & ~(8'hFF << i));
+            end
+          end
+        end
       end
     end
   end
+
+  // Load the copies for the shaper and the mapper
+  // Each copy sits next to its own unit, so that the grant register does not
+  // drive the whole engine across the die. The copies differ from the grant
+  // register and from each other in reset or enable, so that synthesis keeps
+  // them apart. Every user qualifies them with grant_valid.
+  always_ff @(posedge clk) begin
+    if (grant_now) begin
+      shape_client <= encoded_grant(next_group, group_pick);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_client <= encoded_grant(next_group, group_pick);
+    for (int g = 0; g < N_GROUPS; g++) begin
+      map_onehot[8*g +: 8] <= group_pick[g] & {8{grant_now && next_group[g]}};
+    end
+  end
+
+  // Encode the granted client
+  function automatic logic [5:0] encoded_grant(input logic [N_GROUPS-1:0] groups, input logic [7:0] picks [N_GROUPS]);
+    logic [5:0] client;
+    client = '0;
+    for (int g = 0; g < N_GROUPS; g++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (groups[g] && picks[g][i]) begin
+          client = client | 6'(8 * g + i);
+        end
+      end
+    end
+    return client;
+  endfunction
 
 endmodule
