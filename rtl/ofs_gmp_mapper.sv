@@ -48,7 +48,8 @@ module ofs_gmp_mapper #(
   logic [2:0]  grant_phase;
   logic [5:0]  grant_bytes;
 
-  logic signed [16:0] sample_fill;
+  logic [15:0]        sample_fill;
+  logic [5:0]         sample_pending;
   logic [15:0]        sample_accepted;
   logic [15:0]        sample_target;
   logic               sample_resize;
@@ -58,7 +59,8 @@ module ofs_gmp_mapper #(
 
   logic               decide_valid;
   logic [5:0]         decide_client;
-  logic signed [16:0] decide_fill;
+  logic [15:0]        decide_fill;
+  logic [5:0]         decide_pending;
   logic [15:0]        decide_accepted;
   logic [15:0]        decide_target;
   logic [8:0]         decide_low;
@@ -72,13 +74,26 @@ module ofs_gmp_mapper #(
   logic [3:0]         idle_limit;
 
   logic               bound_valid;
-  logic [5:0]         bound_client;
+  logic [16:0]        frame_count;
+  logic [17:0]        accepted_raw;
+  logic [16:0]        accepted_twice;
+  logic [6:0]         taken_bytes;
+  logic [18:0]        fill_next;
+  logic [18:0]        fill_targeted_next;
+  logic [N_CLIENTS-1:0] bound_onehot;
+  logic [15:0]        bound_half;
   logic signed [18:0] bound_fill;
-  logic signed [18:0] bound_plain;
-  logic signed [18:0] bound_targeted;
+  logic signed [18:0] bound_fill_targeted;
   logic               bound_no_target;
   logic [8:0]         bound_low;
   logic [8:0]         bound_high;
+
+  logic [18:0]        bound_excess;
+  logic [8:0]         fill_cap;
+  logic [18:0]        sum;
+  logic [18:0]        sum_less_low;
+  logic [18:0]        high_less_sum;
+  logic [18:0]        fill_less_sum;
   logic [8:0]         cm_next;
 
   logic        stage_valid [2:6];
@@ -153,23 +168,20 @@ module ofs_gmp_mapper #(
   // The previous request of the same client may still be in the read
   // register, where the packet buffer has not yet taken it off the fill.
   always_comb begin
-    logic [15:0] fill;
-    logic [15:0] pending;
     logic [15:0] target;
-    fill = '0;
+    sample_fill = '0;
     target = '0;
     sample_accepted = '0;
     sample_low = '0;
     sample_high = '0;
     for (int c = 0; c < N_CLIENTS; c++) begin
-      fill = fill | (client_fill[16*c +: 16] & {16{grant_onehot[c]}});
+      sample_fill = sample_fill | (client_fill[16*c +: 16] & {16{grant_onehot[c]}});
       target = target | (cfg_target_fill[16*c +: 16] & {16{grant_onehot[c]}});
       sample_accepted = sample_accepted | (client_accepted[16*c +: 16] & {16{grant_onehot[c]}});
       sample_low = sample_low | (cfg_cm_min[9*c +: 9] & {9{grant_onehot[c]}});
       sample_high = sample_high | (cfg_cm_max[9*c +: 9] & {9{grant_onehot[c]}});
     end
-    pending = (read_valid && read_client == grant_client) ? 16'(read_bytes) : 16'd0;
-    sample_fill = signed'({1'b0, fill}) - signed'({1'b0, pending});
+    sample_pending = (read_valid && read_client == grant_client) ? read_bytes : 6'd0;
     sample_resize = resize_active && active_client == grant_client;
     if (sample_resize) begin
       sample_target = resize_target;
@@ -190,22 +202,25 @@ module ofs_gmp_mapper #(
     resize_target <= 16'(({1'b0, pi_fill_low} + {1'b0, pi_fill_high}) >> 1);
     decide_client <= grant_client;
     decide_fill <= sample_fill;
+    decide_pending <= sample_pending;
     decide_accepted <= sample_accepted;
     decide_target <= sample_target;
     decide_low <= (sample_low > 9'd256) ? 9'd256 : sample_low;
     decide_high <= (sample_high > 9'd256) ? 9'd256 : sample_high;
   end
 
-  // Form both sums against the snapshot
-  // Word 7's own bytes are in the read register now. The accepted count
-  // wraps, so 65536 is added back when it is below the snapshot.
+  // Form both sums against the snapshot in cycle 2
+  // Word 7's own bytes and the pending bytes of the grant before are taken
+  // off the fill here. The accepted count wraps, so the frame count is taken
+  // modulo 65536. Both sums are halved before the fill is added, since half
+  // of (frame + previous + 2 * fill) rounded down equals half of
+  // (frame + previous) rounded down plus the fill.
   // Average the bytes accepted over this frame and the one before. A
   // client's frames last from 0.2 to 2 times their nominal length when the
   // bucket lets it take several words in a row, and one short frame would
   // otherwise set a low Cm and push fill far above its target in the next.
   assign accepted_snapshot = snapshot_rdata[15:0];
   assign accepted_previous = snapshot_rdata[31:16];
-  assign accepted_frame = decide_accepted - accepted_snapshot;
   assign idle_count = idle_rdata;
   assign idle_limit = (cfg_idle_frames == 4'd0) ? 4'd1 : cfg_idle_frames;
 
@@ -219,6 +234,54 @@ module ofs_gmp_mapper #(
     end
   end
 
+  // Bit 16 of the frame count is set when the count did not wrap
+  ofs_three_adder #(
+    .WIDTH (17)
+  ) u_frame_adder (
+    .a     (17'(decide_accepted)),
+    .b     (17'(~accepted_snapshot)),
+    .c     (17'd0),
+    .carry (2'b01),
+    .sum   (frame_count)
+  );
+
+  assign accepted_frame = frame_count[15:0];
+
+  // Add the previous frame beside the frame count and take off the wrap after
+  ofs_three_adder #(
+    .WIDTH (18)
+  ) u_accepted_adder (
+    .a     (18'(decide_accepted)),
+    .b     (18'(accepted_previous)),
+    .c     (18'(~accepted_snapshot)),
+    .carry (2'b01),
+    .sum   (accepted_raw)
+  );
+
+  assign accepted_twice = {accepted_raw[16] ^ frame_count[16], accepted_raw[15:0]};
+
+  assign taken_bytes = 7'(decide_pending) + 7'(read_bytes);
+
+  ofs_three_adder #(
+    .WIDTH (19)
+  ) u_fill_adder (
+    .a     (19'(decide_fill)),
+    .b     (~19'(taken_bytes)),
+    .c     (19'd0),
+    .carry (2'b01),
+    .sum   (fill_next)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (19)
+  ) u_fill_targeted_adder (
+    .a     (19'(decide_fill)),
+    .b     (~19'(taken_bytes)),
+    .c     (~19'(decide_target)),
+    .carry (2'b11),
+    .sum   (fill_targeted_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bound_valid <= 1'b0;
@@ -230,21 +293,12 @@ module ofs_gmp_mapper #(
   end
 
   always_ff @(posedge clk) begin
-    logic signed [18:0] fill;
-    logic signed [18:0] snapshot;
-    logic signed [18:0] wrap;
-    logic signed [19:0] twice_plain;
-    logic signed [19:0] twice_target;
-    fill = 19'(decide_fill) - 19'(signed'({1'b0, read_bytes}));
-    snapshot = 19'(signed'({1'b0, accepted_snapshot}));
-    wrap = (decide_accepted < accepted_snapshot) ? 19'sd65536 : 19'sd0;
-    bound_client <= decide_client;
-    bound_fill <= fill;
-    twice_plain = 20'(signed'({1'b0, decide_accepted})) - 20'(snapshot) + 20'(wrap)
-                  + 20'(signed'({1'b0, accepted_previous})) + 20'(fill) + 20'(fill);
-    twice_target = twice_plain - 20'(signed'({1'b0, decide_target})) - 20'(signed'({1'b0, decide_target}));
-    bound_plain <= 19'(twice_plain >>> 1);
-    bound_targeted <= 19'(twice_target >>> 1);
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      bound_onehot[c] <= decide_client == 6'(c);
+    end
+    bound_half <= accepted_twice[16:1];
+    bound_fill <= fill_next;
+    bound_fill_targeted <= fill_targeted_next;
     bound_no_target <= idle_next >= idle_limit;
     bound_low <= decide_low;
     bound_high <= decide_high;
@@ -261,48 +315,68 @@ module ofs_gmp_mapper #(
     end
   end
 
-  // Clamp to the limits and cap at the fill
-  // Every comparison is made in parallel and the result picked from four
-  // candidates, so that the new Cm is stored one cycle after the sums.
+  // Clamp to the limits and cap at the fill in cycle 3
+  // The sum and its differences from the three bounds are formed side by
+  // side, so that only the signs and a select sit in front of client_cm.
+  assign bound_excess = bound_no_target ? bound_fill : bound_fill_targeted;
+
   always_comb begin
-    logic signed [18:0] sum;
-    logic [8:0]         fill_cap;
-    logic               fill_negative;
-    logic               fill_large;
-    logic               sum_below_low;
-    logic               sum_above_high;
-    logic               sum_above_fill;
-    logic               high_above_fill;
-    logic               low_above_cap;
-    logic               sum_above_cap;
-    logic [8:0]         cap;
-    sum = bound_no_target ? bound_plain : bound_targeted;
-    fill_negative = bound_fill[18];
-    fill_large = bound_fill > 19'sd256;
-    if (fill_negative) begin
+    if (bound_fill[18]) begin
       fill_cap = 9'd0;
-    end else if (fill_large) begin
+    end else if (bound_fill > 19'sd256) begin
       fill_cap = 9'd256;
     end else begin
       fill_cap = bound_fill[8:0];
     end
-    sum_below_low = sum < 19'(signed'({1'b0, bound_low}));
-    sum_above_high = sum > 19'(signed'({1'b0, bound_high}));
-    if (fill_negative) begin
-      sum_above_fill = sum > 19'sd0;
-    end else if (fill_large) begin
-      sum_above_fill = sum > 19'sd256;
-    end else begin
-      sum_above_fill = sum > bound_fill;
-    end
-    high_above_fill = bound_high > fill_cap;
-    cap = high_above_fill ? fill_cap : bound_high;
+  end
+
+  ofs_prefix_adder #(
+    .WIDTH (19)
+  ) u_sum_adder (
+    .a   (19'(bound_half)),
+    .b   (bound_excess),
+    .sum (sum)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (19)
+  ) u_low_adder (
+    .a     (19'(bound_half)),
+    .b     (bound_excess),
+    .c     (~19'(bound_low)),
+    .carry (2'b01),
+    .sum   (sum_less_low)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (19)
+  ) u_high_adder (
+    .a     (19'(bound_high)),
+    .b     (~19'(bound_half)),
+    .c     (~bound_excess),
+    .carry (2'b11),
+    .sum   (high_less_sum)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (19)
+  ) u_cap_adder (
+    .a     (19'(fill_cap)),
+    .b     (~19'(bound_half)),
+    .c     (~bound_excess),
+    .carry (2'b11),
+    .sum   (fill_less_sum)
+  );
+
+  always_comb begin
+    logic       low_above_cap;
+    logic [8:0] cap;
+    cap = (bound_high > fill_cap) ? fill_cap : bound_high;
     low_above_cap = bound_low > bound_high || bound_low > fill_cap;
-    sum_above_cap = sum_above_high || sum_above_fill;
-    if (sum_below_low) begin
+    if (sum_less_low[18]) begin
       cm_next = low_above_cap ? cap : bound_low;
     end else begin
-      cm_next = sum_above_cap ? cap : sum[8:0];
+      cm_next = (high_less_sum[18] || fill_less_sum[18]) ? cap : sum[8:0];
     end
   end
 
@@ -310,7 +384,7 @@ module ofs_gmp_mapper #(
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!rst_n) begin
         client_cm[9*c +: 9] <= 9'd0;
-      end else if (bound_valid && bound_client == 6'(c)) begin
+      end else if (bound_valid && bound_onehot[c]) begin
         client_cm[9*c +: 9] <= cm_next;
       end
     end
