@@ -38,6 +38,10 @@ module ofs_ramp_pi #(
   logic               finishing;
   logic [15:0]        step;
   logic [16:0]        rate_gap;
+  logic [17:0]        rate_above_step;
+  logic [17:0]        rate_below_step;
+  logic [16:0]        rate_plus;
+  logic [16:0]        rate_minus;
   logic [15:0]        rate_next;
 
   logic [15:0]        interval_count;
@@ -47,6 +51,7 @@ module ofs_ramp_pi #(
   logic [15:0]        fill_middle;
   logic               error_valid;
   logic signed [16:0] error;
+  logic signed [16:0] error_next;
   logic               integral_valid;
   logic signed [16:0] integral_error;
   logic signed [31:0] integral;
@@ -56,6 +61,9 @@ module ofs_ramp_pi #(
   logic signed [37:0] integral_term;
   logic               sum_valid;
   logic signed [38:0] trim_sum;
+  logic signed [38:0] trim_sum_next;
+  logic [39:0]        limit_less_sum;
+  logic [39:0]        sum_plus_limit;
   logic signed [16:0] trim;
   logic signed [16:0] trim_limit;
   logic               clamped_high;
@@ -92,13 +100,63 @@ module ofs_ramp_pi #(
   // Step the ramp rate on a tick
   assign step = (resize_step == 16'd0) ? 16'd1 : resize_step;
 
+  // Every sum and comparison is formed in parallel and the step then picked.
+  // The gap to the new rate exceeds the step when the new rate less the rate
+  // less the step is above zero going up, or when the new rate less the rate
+  // plus the step is below zero going down.
+  ofs_three_adder #(
+    .WIDTH (17)
+  ) u_gap_adder (
+    .a     (17'(resize_new_rate)),
+    .b     (~17'(resize_rate)),
+    .c     (17'd0),
+    .carry (2'b01),
+    .sum   (rate_gap)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (18)
+  ) u_above_adder (
+    .a     (18'(resize_new_rate)),
+    .b     (~18'(resize_rate)),
+    .c     (~18'(step)),
+    .carry (2'b11),
+    .sum   (rate_above_step)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (18)
+  ) u_below_adder (
+    .a     (18'(resize_new_rate)),
+    .b     (~18'(resize_rate)),
+    .c     (18'(step)),
+    .carry (2'b01),
+    .sum   (rate_below_step)
+  );
+
+  ofs_prefix_adder #(
+    .WIDTH (17)
+  ) u_plus_adder (
+    .a   (17'(resize_rate)),
+    .b   (17'(step)),
+    .sum (rate_plus)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (17)
+  ) u_minus_adder (
+    .a     (17'(resize_rate)),
+    .b     (~17'(step)),
+    .c     (17'd0),
+    .carry (2'b01),
+    .sum   (rate_minus)
+  );
+
   always_comb begin
-    if (resize_rate < resize_new_rate) begin
-      rate_gap = {1'b0, resize_new_rate} - {1'b0, resize_rate};
-      rate_next = (rate_gap > {1'b0, step}) ? resize_rate + step : resize_new_rate;
+    if (!rate_gap[16] && rate_gap != '0) begin
+      rate_next = (!rate_above_step[17] && rate_above_step != '0) ? rate_plus[15:0] : resize_new_rate;
     end else begin
-      rate_gap = {1'b0, resize_rate} - {1'b0, resize_new_rate};
-      rate_next = (rate_gap > {1'b0, step}) ? resize_rate - step : resize_new_rate;
+      rate_next = rate_below_step[17] ? rate_minus[15:0] : resize_new_rate;
     end
   end
 
@@ -143,14 +201,32 @@ module ofs_ramp_pi #(
   always_ff @(posedge clk) begin
     fill_middle <= 16'(({1'b0, pi_fill_low} + {1'b0, pi_fill_high}) >> 1);
     fill_sample <= active_fill;
-    error <= signed'({1'b0, fill_sample}) - signed'({1'b0, fill_middle});
+    error <= error_next;
     integral_error <= error;
     // Scale the error by 64 ahead of the gain shifts. Unscaled, the reset
     // gains gave a trim of about 1% of the rate, far too weak to hold fill.
     proportional <= signed'({integral_error, 6'd0}) >>> pi_kp_shift;
     integral_term <= signed'({integral, 6'd0}) >>> pi_ki_shift;
-    trim_sum <= 39'(proportional) + 39'(integral_term);
+    trim_sum <= trim_sum_next;
   end
+
+  ofs_three_adder #(
+    .WIDTH (17)
+  ) u_error_adder (
+    .a     (17'(fill_sample)),
+    .b     (~17'(fill_middle)),
+    .c     (17'd0),
+    .carry (2'b01),
+    .sum   (error_next)
+  );
+
+  ofs_prefix_adder #(
+    .WIDTH (39)
+  ) u_trim_adder (
+    .a   (39'(proportional)),
+    .b   (39'(integral_term)),
+    .sum (trim_sum_next)
+  );
 
   // Track a sample through the loop
   always_ff @(posedge clk) begin
@@ -188,7 +264,13 @@ module ofs_ramp_pi #(
   // The clamp of the trim now in force decides, so the integral keeps
   // moving back from a limit while the trim sits at it.
   assign windup = (clamped_high && !error[16]) || (clamped_low && error[16]);
-  assign integral_sum = 33'(integral) + 33'(error);
+  ofs_prefix_adder #(
+    .WIDTH (33)
+  ) u_integral_adder (
+    .a   (33'(integral)),
+    .b   (33'(error)),
+    .sum (integral_sum)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n || start || finishing) begin
@@ -205,17 +287,36 @@ module ofs_ramp_pi #(
   // Clamp the trim
   assign trim_limit = signed'({1'b0, pi_trim_limit});
 
+  // Compare the sum with both limits by the signs of two sums
+  ofs_three_adder #(
+    .WIDTH (40)
+  ) u_high_adder (
+    .a     (40'(trim_limit)),
+    .b     (~40'(trim_sum)),
+    .c     (40'd0),
+    .carry (2'b01),
+    .sum   (limit_less_sum)
+  );
+
+  ofs_prefix_adder #(
+    .WIDTH (40)
+  ) u_low_adder (
+    .a   (40'(trim_sum)),
+    .b   (40'(trim_limit)),
+    .sum (sum_plus_limit)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n || start || finishing) begin
       trim <= '0;
       clamped_high <= 1'b0;
       clamped_low <= 1'b0;
     end else if (sum_valid) begin
-      if (trim_sum > 39'(trim_limit)) begin
+      if (limit_less_sum[39]) begin
         trim <= trim_limit;
         clamped_high <= 1'b1;
         clamped_low <= 1'b0;
-      end else if (trim_sum < -39'(trim_limit)) begin
+      end else if (sum_plus_limit[39]) begin
         trim <= -trim_limit;
         clamped_high <= 1'b0;
         clamped_low <= 1'b1;
@@ -230,7 +331,13 @@ module ofs_ramp_pi #(
   assign pi_trim = 32'(trim);
 
   // Hand the shaper its rate for the client under resize
-  assign rate_trimmed = 18'(signed'({1'b0, resize_rate})) + 18'(trim);
+  ofs_prefix_adder #(
+    .WIDTH (18)
+  ) u_trimmed_adder (
+    .a   (18'(resize_rate)),
+    .b   (18'(trim)),
+    .sum (rate_trimmed)
+  );
 
   always_comb begin
     if (rate_trimmed[17]) begin
