@@ -33,13 +33,12 @@ module ofs_aligner (
   logic [5:0]       select_client;
   logic [5:0]       select_bytes;
   logic [5:0]       select_underrun;
-  logic [6:0]       select_low [4];
-  logic [5:0]       select_high [4];
 
   logic [5:0]       window_taken;
   logic [6:0]       slot_low [4];
   logic [5:0]       slot_high [4];
   logic [4:0]       slot_rotate [4];
+  logic [31:0]      read_mask [4];
   logic [31:0]      select_mask [4];
   logic [255:0]     merged;
 
@@ -101,16 +100,17 @@ module ofs_aligner (
     select_bytes    <= read_bytes;
     select_underrun <= read_underrun;
     for (int p = 0; p < 4; p++) begin
-      select_low[p]  <= read_low[p];
-      select_high[p] <= read_high[p];
+      select_mask[p] <= read_mask[p];
     end
   end
 
-  // Mark the bytes of each pair that go out
+  // Mark the bytes of each pair that go out in cycle 4
+  // The masks are registered so that the merge below starts from flops. Compared
+  // in cycle 5, the byte ranges formed a chain of about 25 gates in front of align_data.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 32; i++) begin
-        select_mask[p][i] = (7'(i) >= select_low[p]) & (6'(i) < select_high[p]);
+        read_mask[p][i] = (7'(i) >= read_low[p]) & (6'(i) < read_high[p]);
       end
     end
   end
