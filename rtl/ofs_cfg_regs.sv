@@ -63,6 +63,17 @@ module ofs_cfg_regs #(
   localparam logic [7:0]  QUOTA_RESET   = 8'(256 / N_CLIENTS - 1);
   localparam logic [31:0] ID_VALUE      = {24'h5AF0A0, 8'(N_CLIENTS)};
 
+  // Add one to a value when enabled
+  // Every carry is the AND of the bits below it, which synthesis builds as
+  // shared trees, so the carry never ripples through the word.
+  function automatic logic [31:0] incremented(input logic [31:0] value, input logic enable);
+    logic [31:0] carry;
+    for (int i = 0; i < 32; i++) begin
+      carry[i] = enable && &(value | ~((32'd1 << i) - 32'd1));
+    end
+    return value ^ carry;
+  endfunction
+
   // Global register indices (byte address / 4)
   localparam logic [4:0] ADDR_ID              = 5'h00;
   localparam logic [4:0] ADDR_STATUS          = 5'h01;
@@ -293,6 +304,12 @@ module ofs_cfg_regs #(
   logic [31:0] words_accepted;
   logic [31:0] words_granted;
   logic [31:0] credits_returned;
+  logic [6:0]  underrun_lower;
+  logic [25:0] underrun_upper;
+
+  // Add the underrun bytes to the low six bits and carry into the rest
+  assign underrun_lower = 7'(underrun_byte_count[5:0]) + 7'(count_underrun_bytes);
+  assign underrun_upper = 26'(incremented(32'(underrun_byte_count[31:6]), underrun_lower[6]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,13 +322,13 @@ module ofs_cfg_regs #(
       credits_returned    <= 32'd0;
     end
     else begin
-      drop_range_count    <= drop_range_count + 32'(count_drop_range);
-      drop_credit_count   <= drop_credit_count + 32'(count_drop_credit);
-      void_word_count     <= void_word_count + 32'(count_void);
-      underrun_byte_count <= underrun_byte_count + 32'(count_underrun_bytes);
-      words_accepted      <= words_accepted + 32'(count_accepted);
-      words_granted       <= words_granted + 32'(count_grant);
-      credits_returned    <= credits_returned + 32'(count_credit_return);
+      drop_range_count    <= incremented(drop_range_count, count_drop_range);
+      drop_credit_count   <= incremented(drop_credit_count, count_drop_credit);
+      void_word_count     <= incremented(void_word_count, count_void);
+      underrun_byte_count <= {underrun_upper, underrun_lower[5:0]};
+      words_accepted      <= incremented(words_accepted, count_accepted);
+      words_granted       <= incremented(words_granted, count_grant);
+      credits_returned    <= incremented(credits_returned, count_credit_return);
     end
   end
 
@@ -319,6 +336,7 @@ module ofs_cfg_regs #(
 
   logic [5:0]  scan_client;
   logic [5:0]  selected_client;
+  logic [N_CLIENTS-1:0] select_onehot;
   logic [15:0] selected_rate;
   logic [7:0]  selected_burst;
   logic [7:0]  selected_quota;
@@ -331,6 +349,13 @@ module ofs_cfg_regs #(
   logic [7:0]  selected_credits;
 
   assign selected_client = access_valid ? access_client : scan_client;
+
+  // Decode the client a cycle ahead of the select
+  always_ff @(posedge clk) begin
+    for (int client = 0; client < N_CLIENTS; client++) begin
+      select_onehot[client] <= selected_client == 6'(client);
+    end
+  end
 
   // Select one client's fields as an AND-OR tree
   always_comb begin
@@ -345,7 +370,7 @@ module ofs_cfg_regs #(
     selected_cells_held  = '0;
     selected_credits     = '0;
     for (int client = 0; client < N_CLIENTS; client++) begin
-      if (selected_client == 6'(client)) begin
+      if (select_onehot[client]) begin
         selected_rate        |= cfg_rate[16*client +: 16];
         selected_burst       |= burst_written[8*client +: 8];
         selected_quota       |= cfg_quota[8*client +: 8];
@@ -364,6 +389,7 @@ module ofs_cfg_regs #(
 
   // Sample one client per idle cycle and count clients in a row whose cells held plus
   // outstanding credits reach the quota. A full round of such clients ends the quota issue.
+  logic       scan_selected;
   logic       scan_sampled;
   logic [7:0] scan_quota;
   logic [7:0] scan_cells_held;
@@ -374,18 +400,20 @@ module ofs_cfg_regs #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_client  <= 6'd0;
-      scan_sampled <= 1'b0;
+      scan_client   <= 6'd0;
+      scan_selected <= 1'b0;
+      scan_sampled  <= 1'b0;
     end
     else begin
-      scan_sampled <= !access_valid;
+      scan_selected <= !access_valid;
+      scan_sampled  <= scan_selected;
       if (!access_valid)
         scan_client <= (scan_client == 6'(N_CLIENTS - 1)) ? 6'd0 : scan_client + 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!access_valid) begin
+    if (scan_selected) begin
       scan_quota      <= selected_quota;
       scan_cells_held <= selected_cells_held;
       scan_credits    <= selected_credits;
@@ -416,6 +444,11 @@ module ofs_cfg_regs #(
   logic [31:0] global_value;
   logic [31:0] client_value;
   logic        client_present;
+  logic        read_valid;
+  logic        read_global;
+  logic        read_present;
+  logic [2:0]  read_offset;
+  logic [31:0] read_global_value;
 
   always_comb begin
     case (global_index)
@@ -447,7 +480,7 @@ module ofs_cfg_regs #(
   end
 
   always_comb begin
-    case (client_offset)
+    case (read_offset)
       OFFSET_RATE:        client_value = {16'd0, selected_rate};
       OFFSET_BURST:       client_value = {24'd0, selected_burst};
       OFFSET_QUOTA:       client_value = {24'd0, selected_quota};
@@ -462,14 +495,31 @@ module ofs_cfg_regs #(
 
   assign client_present = client_region && (access_client < 6'(N_CLIENTS));
 
-  // Capture the read value at the end of the access cycle
+  // Decode the read in the access cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_valid <= 1'b0;
+    else
+      read_valid <= access_valid && !access_write;
+  end
+
+  always_ff @(posedge clk) begin
+    read_global       <= global_region;
+    read_present      <= client_present;
+    read_offset       <= client_offset;
+    read_global_value <= global_value;
+  end
+
+  // Capture the read value one cycle after the access cycle
+  // The acknowledge reaches reg_clk through a synchronizer, so the read data
+  // is still settled long before cfg_rdata samples it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       access_rdata <= 32'd0;
-    else if (access_valid && !access_write) begin
-      if (global_region)
-        access_rdata <= global_value;
-      else if (client_present)
+    else if (read_valid) begin
+      if (read_global)
+        access_rdata <= read_global_value;
+      else if (read_present)
         access_rdata <= client_value;
       else
         access_rdata <= 32'd0;
