@@ -63,17 +63,6 @@ module ofs_cfg_regs #(
   localparam logic [7:0]  QUOTA_RESET   = 8'(256 / N_CLIENTS - 1);
   localparam logic [31:0] ID_VALUE      = {24'h5AF0A0, 8'(N_CLIENTS)};
 
-  // Add one to a value when enabled
-  // Every carry is the AND of the bits below it, which synthesis builds as
-  // shared trees, so the carry never ripples through the word.
-  function automatic logic [31:0] incremented(input logic [31:0] value, input logic enable);
-    logic [31:0] carry;
-    for (int i = 0; i < 32; i++) begin
-      carry[i] = enable && &(value | ~((32'd1 << i) - 32'd1));
-    end
-    return value ^ carry;
-  endfunction
-
   // Global register indices (byte address / 4)
   localparam logic [4:0] ADDR_ID              = 5'h00;
   localparam logic [4:0] ADDR_STATUS          = 5'h01;
@@ -297,6 +286,8 @@ module ofs_cfg_regs #(
 
   // Event counters
 
+  localparam int N_COUNTERS = 7;
+
   logic [31:0] drop_range_count;
   logic [31:0] drop_credit_count;
   logic [31:0] void_word_count;
@@ -304,33 +295,50 @@ module ofs_cfg_regs #(
   logic [31:0] words_accepted;
   logic [31:0] words_granted;
   logic [31:0] credits_returned;
-  logic [6:0]  underrun_lower;
-  logic [25:0] underrun_upper;
+  logic        counter_rst_n;
+  logic [5:0]  event_amount [N_COUNTERS];
+  logic [31:0] count_value [N_COUNTERS];
+  logic [31:0] count_next [N_COUNTERS];
 
-  // Add the underrun bytes to the low six bits and carry into the rest
-  assign underrun_lower = 7'(underrun_byte_count[5:0]) + 7'(count_underrun_bytes);
-  assign underrun_upper = 26'(incremented(32'(underrun_byte_count[31:6]), underrun_lower[6]));
-
+  // Register the events and a copy of the reset next to the counters
+  // The synchronized reset reaches the counters through a tree that spans the
+  // die. Taking events and reset one cycle late together keeps every count,
+  // including an event in the first cycle after reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_range_count    <= 32'd0;
-      drop_credit_count   <= 32'd0;
-      void_word_count     <= 32'd0;
-      underrun_byte_count <= 32'd0;
-      words_accepted      <= 32'd0;
-      words_granted       <= 32'd0;
-      credits_returned    <= 32'd0;
-    end
-    else begin
-      drop_range_count    <= incremented(drop_range_count, count_drop_range);
-      drop_credit_count   <= incremented(drop_credit_count, count_drop_credit);
-      void_word_count     <= incremented(void_word_count, count_void);
-      underrun_byte_count <= {underrun_upper, underrun_lower[5:0]};
-      words_accepted      <= incremented(words_accepted, count_accepted);
-      words_granted       <= incremented(words_granted, count_grant);
-      credits_returned    <= incremented(credits_returned, count_credit_return);
+    counter_rst_n   <= rst_n;
+    event_amount[0] <= 6'(count_drop_range);
+    event_amount[1] <= 6'(count_drop_credit);
+    event_amount[2] <= 6'(count_void);
+    event_amount[3] <= count_underrun_bytes;
+    event_amount[4] <= 6'(count_accepted);
+    event_amount[5] <= 6'(count_grant);
+    event_amount[6] <= 6'(count_credit_return);
+  end
+
+  for (genvar counter = 0; counter < N_COUNTERS; counter++) begin : g_counter
+    ofs_prefix_adder #(
+      .WIDTH (32)
+    ) u_adder (
+      .a   (count_value[counter]),
+      .b   (32'(event_amount[counter])),
+      .sum (count_next[counter])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!counter_rst_n)
+        count_value[counter] <= 32'd0;
+      else
+        count_value[counter] <= count_next[counter];
     end
   end
+
+  assign drop_range_count    = count_value[0];
+  assign drop_credit_count   = count_value[1];
+  assign void_word_count     = count_value[2];
+  assign underrun_byte_count = count_value[3];
+  assign words_accepted      = count_value[4];
+  assign words_granted       = count_value[5];
+  assign credits_returned    = count_value[6];
 
   // Client select for reads and the quota scan
 
