@@ -118,6 +118,8 @@ module ofs_shaper #(
   logic [5:0]             result_client;
   logic [19:0]            result_lead;
   logic [2:0]             later_grants;
+  logic                   latest_granted;
+  logic [SUM_BITS-1:0]    ahead_spent [3];
   logic [SUM_BITS-1:0]    tokens_ahead;
   logic [SUM_BITS-1:0]    tokens_ahead_less;
   logic                   recovery_valid;
@@ -468,35 +470,35 @@ module ofs_shaper #(
   // Judge eligibility at the first grant that the flag can still allow
   // That grant comes ten cycles after this one, so ten rate steps are
   // added, and every grant of the client made since counts as spent.
-  // Cycle 8 counts the grants made up to the one before and forms the
-  // bucket with and without one more word spent. Cycle 9 picks one by the
-  // grant register, so that only a select sits in front of the counters.
-  always_comb begin
-    later_grants = 3'(grant_valid && grant_client == result_client);
-    for (int k = 1; k <= 6; k++) begin
-      later_grants = later_grants + 3'(history_valid[k] && history_client[k] == result_client);
+  // Cycle 7 counts the grants that cycle 8 will find in the history, and
+  // cycle 8 forms the bucket with zero, one and two more words spent and
+  // picks by the newest grant. Cycle 9 picks once more by the grant
+  // register, so that only a select sits in front of the counters.
+  always_ff @(posedge clk) begin
+    logic [2:0] count;
+    count = 3'(grant_valid && grant_client == update_client);
+    for (int k = 1; k <= 5; k++) begin
+      count = count + 3'(history_valid[k] && history_client[k] == update_client);
     end
+    later_grants <= count;
   end
 
-  ofs_three_adder #(
-    .WIDTH (SUM_BITS)
-  ) u_ahead_adder (
-    .a     (SUM_BITS'(signed'(result_tokens[1]))),
-    .b     (SUM_BITS'(result_lead)),
-    .c     (~SUM_BITS'({later_grants, 16'h0000})),
-    .carry (2'b01),
-    .sum   (tokens_ahead)
-  );
+  assign latest_granted = grant_valid && grant_client == result_client;
 
-  ofs_three_adder #(
-    .WIDTH (SUM_BITS)
-  ) u_ahead_less_adder (
-    .a     (SUM_BITS'(signed'(result_tokens[1]))),
-    .b     (SUM_BITS'(result_lead)),
-    .c     (~SUM_BITS'({4'(later_grants) + 4'd1, 16'h0000})),
-    .carry (2'b01),
-    .sum   (tokens_ahead_less)
-  );
+  for (genvar spent_words = 0; spent_words < 3; spent_words++) begin : g_ahead
+    ofs_three_adder #(
+      .WIDTH (SUM_BITS)
+    ) u_ahead_adder (
+      .a     (SUM_BITS'(signed'(result_tokens[1]))),
+      .b     (SUM_BITS'(result_lead)),
+      .c     (~SUM_BITS'({4'(later_grants) + 4'(spent_words), 16'h0000})),
+      .carry (2'b01),
+      .sum   (ahead_spent[spent_words])
+    );
+  end
+
+  assign tokens_ahead = latest_granted ? ahead_spent[1] : ahead_spent[0];
+  assign tokens_ahead_less = latest_granted ? ahead_spent[2] : ahead_spent[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
