@@ -98,7 +98,11 @@ module ofs_ramp_pi #(
   assign finishing = resize_active && resize_rate == resize_new_rate;
 
   // Step the ramp rate on a tick
-  assign step = (resize_step == 16'd0) ? 16'd1 : resize_step;
+  // The step is registered, so that its zero test does not lead the ramp
+  // sums. A step written during a resize is then used one cycle later.
+  always_ff @(posedge clk) begin
+    step <= (resize_step == 16'd0) ? 16'd1 : resize_step;
+  end
 
   // Every sum and comparison is formed in parallel and the step then picked.
   // The gap to the new rate exceeds the step when the new rate less the rate
