@@ -36,12 +36,11 @@ module ofs_gmp_mapper #(
   output logic [63:0]             idle_wdata,
   input  logic [3:0]              idle_rdata,
   output logic [N_CLIENTS*9-1:0]  client_cm,
-  output logic [N_CLIENTS-1:0]    client_hold
+  output logic [N_CLIENTS-1:0]    word_six,
+  output logic [N_CLIENTS-1:0]    word_seven
 );
 
   logic [N_CLIENTS*3-1:0] client_word;
-  logic [N_CLIENTS-1:0]   decision_pending;
-  logic [N_CLIENTS-1:0]   last_word_granted;
 
   logic [8:0]  grant_cm;
   logic [2:0]  grant_word;
@@ -83,12 +82,10 @@ module ofs_gmp_mapper #(
   logic [N_CLIENTS-1:0] bound_onehot;
   logic [15:0]        bound_half;
   logic signed [18:0] bound_fill;
-  logic signed [18:0] bound_fill_targeted;
-  logic               bound_no_target;
+  logic signed [18:0] bound_excess;
   logic [8:0]         bound_low;
   logic [8:0]         bound_high;
 
-  logic [18:0]        bound_excess;
   logic [8:0]         fill_cap;
   logic [18:0]        sum;
   logic [18:0]        sum_less_low;
@@ -139,28 +136,23 @@ module ofs_gmp_mapper #(
     end
   end
 
-  // Hold word 0 until the new Cm is stored
-  // The decision of word 7 writes Cm at the end of cycle 3, so the client
-  // may not be granted in the two cycles after the grant of word 7.
-  always_comb begin
-    for (int c = 0; c < N_CLIENTS; c++) begin
-      last_word_granted[c] = grant_onehot[c] && client_word[3*c +: 3] == 3'd7;
-      client_hold[c] = last_word_granted[c] || decision_pending[c];
-    end
-  end
-
   // Advance the word index
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!rst_n) begin
         client_word[3*c +: 3] <= 3'd0;
-        decision_pending[c] <= 1'b0;
-      end else begin
-        if (grant_onehot[c]) begin
-          client_word[3*c +: 3] <= client_word[3*c +: 3] + 3'd1;
-        end
-        decision_pending[c] <= last_word_granted[c];
+      end else if (grant_onehot[c]) begin
+        client_word[3*c +: 3] <= client_word[3*c +: 3] + 3'd1;
       end
+    end
+  end
+
+  // Tell the scheduler which clients are at words 6 and 7
+  // The scheduler holds word 0 until the new Cm is stored.
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      word_six[c] = client_word[3*c +: 3] == 3'd6;
+      word_seven[c] = client_word[3*c +: 3] == 3'd7;
     end
   end
 
@@ -298,8 +290,7 @@ module ofs_gmp_mapper #(
     end
     bound_half <= accepted_twice[16:1];
     bound_fill <= fill_next;
-    bound_fill_targeted <= fill_targeted_next;
-    bound_no_target <= idle_next >= idle_limit;
+    bound_excess <= (idle_next >= idle_limit) ? fill_next : fill_targeted_next;
     bound_low <= decide_low;
     bound_high <= decide_high;
 
@@ -318,8 +309,6 @@ module ofs_gmp_mapper #(
   // Clamp to the limits and cap at the fill in cycle 3
   // The sum and its differences from the three bounds are formed side by
   // side, so that only the signs and a select sit in front of client_cm.
-  assign bound_excess = bound_no_target ? bound_fill : bound_fill_targeted;
-
   always_comb begin
     if (bound_fill[18]) begin
       fill_cap = 9'd0;

@@ -72,7 +72,8 @@ module ofs_grant_engine #(
   logic [5:0]           map_client;
   logic [N_CLIENTS-1:0] map_onehot;
   logic [N_CLIENTS-1:0] client_eligible;
-  logic [N_CLIENTS-1:0] client_hold;
+  logic [N_CLIENTS-1:0] word_six;
+  logic [N_CLIENTS-1:0] word_seven;
 
   logic                 override_valid;
   logic [5:0]           override_client;
@@ -132,7 +133,8 @@ module ofs_grant_engine #(
     .fifo_free       (fifo_free),
     .fifo_write      (fifo_write),
     .client_eligible (client_eligible),
-    .client_hold     (client_hold),
+    .word_six        (word_six),
+    .word_seven      (word_seven),
     .group_weights   (cfg_group_weights),
     .grant_valid     (grant_valid),
     .grant_client    (grant_client),
@@ -244,7 +246,8 @@ module ofs_grant_engine #(
     .idle_wdata      (idle_wdata),
     .idle_rdata      (idle_rdata[3:0]),
     .client_cm       (client_cm),
-    .client_hold     (client_hold)
+    .word_six        (word_six),
+    .word_seven      (word_seven)
   );
 
   // Time of the last grant
