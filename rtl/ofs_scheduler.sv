@@ -28,9 +28,6 @@ module ofs_scheduler #(
   logic [N_CLIENTS-1:0] last_word;
   logic [N_CLIENTS-1:0] last_word_granted;
   logic [N_CLIENTS-1:0] decision_pending;
-  logic [N_GROUPS-1:0]  granted_group;
-  logic [7:0]           above_now [N_GROUPS];
-  logic [N_GROUPS-1:0]  current_now;
   logic [N_GROUPS-1:0]  group_request;
   logic [7:0]           group_above [N_GROUPS];
   logic [7:0]           group_pick [N_GROUPS];
@@ -77,20 +74,6 @@ module ofs_scheduler #(
 
   assign any_request = |group_request;
 
-  // Follow the last grant
-  // The pointers and the current group are taken from the grant register in
-  // the cycle after a grant, so that the decision does not also have to load
-  // them.
-  always_comb begin
-    for (int g = 0; g < N_GROUPS; g++) begin
-      granted_group[g] = |grant_onehot[8*g +: 8];
-      for (int i = 0; i < 8; i++) begin
-        above_now[g][i] = granted_group[g] ? |(grant_onehot[8*g +: 8] & ~(8'hFF << i)) : group_above[g][i];
-      end
-    end
-    current_now = (|granted_group) ? granted_group : current_group;
-  end
-
   // Pick a client in every group
   // The lowest request above the last pick wins, else the lowest request.
   always_comb begin
@@ -100,7 +83,7 @@ module ofs_scheduler #(
       logic [7:0] lower_above;
       logic [7:0] lower_any;
       local_request = request[8*g +: 8];
-      above = local_request & above_now[g];
+      above = local_request & group_above[g];
       lower_above[0] = 1'b0;
       lower_any[0] = 1'b0;
       for (int i = 1; i < 8; i++) begin
@@ -119,13 +102,13 @@ module ofs_scheduler #(
   always_comb begin
     current_weight = '0;
     for (int g = 0; g < N_GROUPS; g++) begin
-      current_weight = current_weight | (group_weights[4*g +: 4] & {4{current_now[g]}});
+      current_weight = current_weight | (group_weights[4*g +: 4] & {4{current_group[g]}});
     end
     if (current_weight == 4'd0) begin
       current_weight = 4'd1;
     end
     below_weight = current_count < current_weight;
-    keep_group = |(group_request & current_now) && below_weight;
+    keep_group = |(group_request & current_group) && below_weight;
   end
 
   // Search the other groups in order, the current one last
@@ -134,11 +117,11 @@ module ofs_scheduler #(
     next_group = '0;
     found = keep_group;
     if (keep_group) begin
-      next_group = current_now;
+      next_group = current_group;
     end
     for (int k = 1; k <= N_GROUPS; k++) begin
       for (int g = 0; g < N_GROUPS; g++) begin
-        if (!found && current_now[(g + N_GROUPS - k) % N_GROUPS] && group_request[g]) begin
+        if (!found && current_group[(g + N_GROUPS - k) % N_GROUPS] && group_request[g]) begin
           next_group[g] = 1'b1;
           found = 1'b1;
         end
@@ -178,13 +161,17 @@ module ofs_scheduler #(
       for (int g = 0; g < N_GROUPS; g++) begin
         grant_onehot[8*g +: 8] <= group_pick[g] & {8{grant_now && next_group[g]}};
       end
-      current_group <= current_now;
-      for (int g = 0; g < N_GROUPS; g++) begin
-        group_above[g] <= above_now[g];
-      end
       if (grant_now) begin
         grant_client <= encoded_grant(next_group, group_pick);
+        current_group <= next_group;
         current_count <= keep_group ? current_count + 4'd1 : 4'd1;
+        for (int g = 0; g < N_GROUPS; g++) begin
+          if (next_group[g]) begin
+            for (int i = 0; i < 8; i++) begin
+              group_above[g][i] <= |(group_pick[g] & ~(8'hFF << i));
+            end
+          end
+        end
       end
     end
   end
