@@ -298,7 +298,7 @@ module ofs_cfg_regs #(
   logic        counter_rst_n;
   logic [5:0]  event_amount [N_COUNTERS];
   logic [31:0] count_value [N_COUNTERS];
-  logic [31:0] count_next [N_COUNTERS];
+  logic [2:1]  count_ones [N_COUNTERS];
 
   // Register the events and a copy of the reset next to the counters
   // The synchronized reset reaches the counters through a tree that spans the
@@ -315,20 +315,36 @@ module ofs_cfg_regs #(
     event_amount[6] <= 6'(count_credit_return);
   end
 
+  // Count in bytes
+  // The low byte adds the event, and each higher byte adds the carry that
+  // reaches it. A flag per byte, registered with the byte, tells whether it
+  // is all ones, so the carry passes a byte through one gate instead of
+  // rippling through its bits.
   for (genvar counter = 0; counter < N_COUNTERS; counter++) begin : g_counter
-    ofs_prefix_adder #(
-      .WIDTH (32)
-    ) u_adder (
-      .a   (count_value[counter]),
-      .b   (32'(event_amount[counter])),
-      .sum (count_next[counter])
-    );
+    logic [8:0] low_sum;
+    logic [3:1] carry;
+    logic [7:0] byte_next [3:1];
+
+    assign low_sum  = 9'(count_value[counter][7:0]) + 9'(event_amount[counter]);
+    assign carry[1] = low_sum[8];
+    assign carry[2] = carry[1] && count_ones[counter][1];
+    assign carry[3] = carry[2] && count_ones[counter][2];
+
+    always_comb begin
+      for (int b = 1; b <= 3; b++) begin
+        byte_next[b] = count_value[counter][8*b +: 8] + 8'(carry[b]);
+      end
+    end
 
     always_ff @(posedge clk) begin
-      if (!counter_rst_n)
+      if (!counter_rst_n) begin
         count_value[counter] <= 32'd0;
-      else
-        count_value[counter] <= count_next[counter];
+        count_ones[counter]  <= 2'b00;
+      end
+      else begin
+        count_value[counter] <= {byte_next[3], byte_next[2], byte_next[1], low_sum[7:0]};
+        count_ones[counter]  <= {&byte_next[2], &byte_next[1]};
+      end
     end
   end
 
