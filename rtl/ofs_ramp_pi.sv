@@ -37,7 +37,6 @@ module ofs_ramp_pi #(
   logic [15:0]        active_fill;
   logic               finishing;
   logic [15:0]        step;
-  logic [16:0]        rate_gap;
   logic [17:0]        rate_above_step;
   logic [17:0]        rate_below_step;
   logic [16:0]        rate_plus;
@@ -54,8 +53,8 @@ module ofs_ramp_pi #(
   logic signed [16:0] error_next;
   logic               integral_valid;
   logic signed [16:0] integral_error;
-  logic signed [31:0] integral;
-  logic signed [32:0] integral_sum;
+  logic signed [26:0] integral;
+  logic signed [26:0] integral_sum;
   logic               shift_valid;
   logic signed [22:0] proportional;
   logic signed [37:0] integral_term;
@@ -105,19 +104,10 @@ module ofs_ramp_pi #(
   end
 
   // Every sum and comparison is formed in parallel and the step then picked.
-  // The gap to the new rate exceeds the step when the new rate less the rate
-  // less the step is above zero going up, or when the new rate less the rate
-  // plus the step is below zero going down.
-  ofs_three_adder #(
-    .WIDTH (17)
-  ) u_gap_adder (
-    .a     (17'(resize_new_rate)),
-    .b     (~17'(resize_rate)),
-    .c     (17'd0),
-    .carry (2'b01),
-    .sum   (rate_gap)
-  );
-
+  // The rate moves up by a step when the new rate less the rate less the step
+  // is above zero, and down by a step when the new rate less the rate plus
+  // the step is below zero. Each test implies its direction, and otherwise
+  // the rate lands on the new rate.
   ofs_three_adder #(
     .WIDTH (18)
   ) u_above_adder (
@@ -157,10 +147,12 @@ module ofs_ramp_pi #(
   );
 
   always_comb begin
-    if (!rate_gap[16] && rate_gap != '0) begin
-      rate_next = (!rate_above_step[17] && rate_above_step != '0) ? rate_plus[15:0] : resize_new_rate;
+    if (!rate_above_step[17] && rate_above_step != '0) begin
+      rate_next = rate_plus[15:0];
+    end else if (rate_below_step[17]) begin
+      rate_next = rate_minus[15:0];
     end else begin
-      rate_next = rate_below_step[17] ? rate_minus[15:0] : resize_new_rate;
+      rate_next = resize_new_rate;
     end
   end
 
@@ -210,7 +202,7 @@ module ofs_ramp_pi #(
     // Scale the error by 64 ahead of the gain shifts. Unscaled, the reset
     // gains gave a trim of about 1% of the rate, far too weak to hold fill.
     proportional <= signed'({integral_error, 6'd0}) >>> pi_kp_shift;
-    integral_term <= signed'({integral, 6'd0}) >>> pi_ki_shift;
+    integral_term <= 38'(signed'({integral, 6'd0})) >>> pi_ki_shift;
     trim_sum <= trim_sum_next;
   end
 
@@ -267,12 +259,17 @@ module ofs_ramp_pi #(
   // Integrate unless the trim is held at a limit
   // The clamp of the trim now in force decides, so the integral keeps
   // moving back from a limit while the trim sits at it.
+  // The integral grows only while its term is within PI_TRIM_LIMIT, so it
+  // stays below PI_TRIM_LIMIT * 2^KI_SHIFT / 64, at most 2^25, plus the few
+  // errors still in flight to the clamp. It is therefore held in 27 bits and
+  // needs no saturation.
   assign windup = (clamped_high && !error[16]) || (clamped_low && error[16]);
+
   ofs_prefix_adder #(
-    .WIDTH (33)
+    .WIDTH (27)
   ) u_integral_adder (
-    .a   (33'(integral)),
-    .b   (33'(error)),
+    .a   (integral),
+    .b   (27'(error)),
     .sum (integral_sum)
   );
 
@@ -280,11 +277,7 @@ module ofs_ramp_pi #(
     if (!rst_n || start || finishing) begin
       integral <= '0;
     end else if (error_valid && !windup) begin
-      if (integral_sum[32] != integral_sum[31]) begin
-        integral <= integral_sum[32] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
-      end else begin
-        integral <= integral_sum[31:0];
-      end
+      integral <= integral_sum;
     end
   end
 
