@@ -41,6 +41,7 @@ module ofs_shaper #(
   localparam logic [TOKEN_BITS-1:0] TOKEN_RESET = -TOKEN_BITS'(65536);
 
   logic [N_CLIENTS-1:0]    override_onehot;
+  logic [N_CLIENTS-1:0]    override_onehot_next;
   logic                    override_grant;
 
   logic [TIME_BITS-1:0]   now;
@@ -131,14 +132,20 @@ module ofs_shaper #(
   logic [DEFICIT_BITS-1:0] recovery_load;
   logic [DEFICIT_BITS-1:0] deficit [N_CLIENTS];
   logic [DEFICIT_BITS-1:0] deficit_next [N_CLIENTS];
+  logic [DEFICIT_BITS-1:0] deficit_load [N_CLIENTS];
   logic [DEFICIT_BITS-1:0] resize_deficit;
   logic [DEFICIT_BITS-1:0] resize_deficit_next;
+  logic [DEFICIT_BITS-1:0] resize_deficit_load;
 
   // Mark the client under resize
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      override_onehot[c] <= override_valid && override_client == 6'(c);
+      override_onehot_next[c] = override_valid && override_client == 6'(c);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    override_onehot <= override_onehot_next;
   end
 
   assign override_grant = |(override_onehot & grant_onehot);
@@ -533,16 +540,22 @@ module ofs_shaper #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!rst_n) begin
-        deficit[c] <= TOKEN_RESET[DEFICIT_BITS-1:0];
+        deficit_load[c] = TOKEN_RESET[DEFICIT_BITS-1:0];
       end else if (recovery_valid && recovery_onehot[c]) begin
-        deficit[c] <= recovery_load;
+        deficit_load[c] = recovery_load;
       end else if (deficit[c][DEFICIT_BITS-1]) begin
-        deficit[c] <= deficit_next[c];
+        deficit_load[c] = deficit_next[c];
+      end else begin
+        deficit_load[c] = deficit[c];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    deficit <= deficit_load;
   end
 
   // Count the client under resize at its ramp rate
@@ -557,23 +570,32 @@ module ofs_shaper #(
     .sum (resize_deficit_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n || !override_valid) begin
-      resize_deficit <= '0;
+      resize_deficit_load = '0;
     end else if (recovery_valid && recovery_resize) begin
-      resize_deficit <= recovery_load;
+      resize_deficit_load = recovery_load;
     end else if (resize_deficit[DEFICIT_BITS-1]) begin
-      resize_deficit <= resize_deficit_next;
+      resize_deficit_load = resize_deficit_next;
+    end else begin
+      resize_deficit_load = resize_deficit;
     end
   end
 
+  always_ff @(posedge clk) begin
+    resize_deficit <= resize_deficit_load;
+  end
+
   // Flag the eligible clients
-  always_comb begin
+  // The flags are registered from the counters' next values, so they equal
+  // the counters' signs, and the resize counter's sign no longer fans out to
+  // every client in front of the arbiter.
+  always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (override_onehot[c]) begin
-        client_eligible[c] = !resize_deficit[DEFICIT_BITS-1];
+      if (override_onehot_next[c]) begin
+        client_eligible[c] <= !resize_deficit_load[DEFICIT_BITS-1];
       end else begin
-        client_eligible[c] = !deficit[c][DEFICIT_BITS-1];
+        client_eligible[c] <= !deficit_load[c][DEFICIT_BITS-1];
       end
     end
   end
