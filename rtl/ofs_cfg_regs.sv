@@ -286,6 +286,8 @@ module ofs_cfg_regs #(
 
   // Event counters
 
+  localparam int N_COUNTERS = 7;
+
   logic [31:0] drop_range_count;
   logic [31:0] drop_credit_count;
   logic [31:0] void_word_count;
@@ -293,32 +295,72 @@ module ofs_cfg_regs #(
   logic [31:0] words_accepted;
   logic [31:0] words_granted;
   logic [31:0] credits_returned;
+  logic        counter_rst_n;
+  logic [5:0]  event_amount [N_COUNTERS];
+  logic [31:0] count_value [N_COUNTERS];
+  logic [2:1]  count_ones [N_COUNTERS];
 
+  // Register the events and a copy of the reset next to the counters
+  // The synchronized reset reaches the counters through a tree that spans the
+  // die. Taking events and reset one cycle late together keeps every count,
+  // including an event in the first cycle after reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_range_count    <= 32'd0;
-      drop_credit_count   <= 32'd0;
-      void_word_count     <= 32'd0;
-      underrun_byte_count <= 32'd0;
-      words_accepted      <= 32'd0;
-      words_granted       <= 32'd0;
-      credits_returned    <= 32'd0;
+    counter_rst_n   <= rst_n;
+    event_amount[0] <= 6'(count_drop_range);
+    event_amount[1] <= 6'(count_drop_credit);
+    event_amount[2] <= 6'(count_void);
+    event_amount[3] <= count_underrun_bytes;
+    event_amount[4] <= 6'(count_accepted);
+    event_amount[5] <= 6'(count_grant);
+    event_amount[6] <= 6'(count_credit_return);
+  end
+
+  // Count in bytes
+  // The low byte adds the event, and each higher byte adds the carry that
+  // reaches it. A flag per byte, registered with the byte, tells whether it
+  // is all ones, so the carry passes a byte through one gate instead of
+  // rippling through its bits.
+  for (genvar counter = 0; counter < N_COUNTERS; counter++) begin : g_counter
+    logic [8:0] low_sum;
+    logic [3:1] carry;
+    logic [7:0] byte_next [3:1];
+
+    assign low_sum  = 9'(count_value[counter][7:0]) + 9'(event_amount[counter]);
+    assign carry[1] = low_sum[8];
+    assign carry[2] = carry[1] && count_ones[counter][1];
+    assign carry[3] = carry[2] && count_ones[counter][2];
+
+    always_comb begin
+      for (int b = 1; b <= 3; b++) begin
+        byte_next[b] = count_value[counter][8*b +: 8] + 8'(carry[b]);
+      end
     end
-    else begin
-      drop_range_count    <= drop_range_count + 32'(count_drop_range);
-      drop_credit_count   <= drop_credit_count + 32'(count_drop_credit);
-      void_word_count     <= void_word_count + 32'(count_void);
-      underrun_byte_count <= underrun_byte_count + 32'(count_underrun_bytes);
-      words_accepted      <= words_accepted + 32'(count_accepted);
-      words_granted       <= words_granted + 32'(count_grant);
-      credits_returned    <= credits_returned + 32'(count_credit_return);
+
+    always_ff @(posedge clk) begin
+      if (!counter_rst_n) begin
+        count_value[counter] <= 32'd0;
+        count_ones[counter]  <= 2'b00;
+      end
+      else begin
+        count_value[counter] <= {byte_next[3], byte_next[2], byte_next[1], low_sum[7:0]};
+        count_ones[counter]  <= {&byte_next[2], &byte_next[1]};
+      end
     end
   end
+
+  assign drop_range_count    = count_value[0];
+  assign drop_credit_count   = count_value[1];
+  assign void_word_count     = count_value[2];
+  assign underrun_byte_count = count_value[3];
+  assign words_accepted      = count_value[4];
+  assign words_granted       = count_value[5];
+  assign credits_returned    = count_value[6];
 
   // Client select for reads and the quota scan
 
   logic [5:0]  scan_client;
   logic [5:0]  selected_client;
+  logic [N_CLIENTS-1:0] select_onehot;
   logic [15:0] selected_rate;
   logic [7:0]  selected_burst;
   logic [7:0]  selected_quota;
@@ -331,6 +373,13 @@ module ofs_cfg_regs #(
   logic [7:0]  selected_credits;
 
   assign selected_client = access_valid ? access_client : scan_client;
+
+  // Decode the client a cycle ahead of the select
+  always_ff @(posedge clk) begin
+    for (int client = 0; client < N_CLIENTS; client++) begin
+      select_onehot[client] <= selected_client == 6'(client);
+    end
+  end
 
   // Select one client's fields as an AND-OR tree
   always_comb begin
@@ -345,7 +394,7 @@ module ofs_cfg_regs #(
     selected_cells_held  = '0;
     selected_credits     = '0;
     for (int client = 0; client < N_CLIENTS; client++) begin
-      if (selected_client == 6'(client)) begin
+      if (select_onehot[client]) begin
         selected_rate        |= cfg_rate[16*client +: 16];
         selected_burst       |= burst_written[8*client +: 8];
         selected_quota       |= cfg_quota[8*client +: 8];
@@ -364,6 +413,7 @@ module ofs_cfg_regs #(
 
   // Sample one client per idle cycle and count clients in a row whose cells held plus
   // outstanding credits reach the quota. A full round of such clients ends the quota issue.
+  logic       scan_selected;
   logic       scan_sampled;
   logic [7:0] scan_quota;
   logic [7:0] scan_cells_held;
@@ -374,18 +424,20 @@ module ofs_cfg_regs #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_client  <= 6'd0;
-      scan_sampled <= 1'b0;
+      scan_client   <= 6'd0;
+      scan_selected <= 1'b0;
+      scan_sampled  <= 1'b0;
     end
     else begin
-      scan_sampled <= !access_valid;
+      scan_selected <= !access_valid;
+      scan_sampled  <= scan_selected;
       if (!access_valid)
         scan_client <= (scan_client == 6'(N_CLIENTS - 1)) ? 6'd0 : scan_client + 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!access_valid) begin
+    if (scan_selected) begin
       scan_quota      <= selected_quota;
       scan_cells_held <= selected_cells_held;
       scan_credits    <= selected_credits;
@@ -416,6 +468,11 @@ module ofs_cfg_regs #(
   logic [31:0] global_value;
   logic [31:0] client_value;
   logic        client_present;
+  logic        read_valid;
+  logic        read_global;
+  logic        read_present;
+  logic [2:0]  read_offset;
+  logic [31:0] read_global_value;
 
   always_comb begin
     case (global_index)
@@ -447,7 +504,7 @@ module ofs_cfg_regs #(
   end
 
   always_comb begin
-    case (client_offset)
+    case (read_offset)
       OFFSET_RATE:        client_value = {16'd0, selected_rate};
       OFFSET_BURST:       client_value = {24'd0, selected_burst};
       OFFSET_QUOTA:       client_value = {24'd0, selected_quota};
@@ -462,14 +519,31 @@ module ofs_cfg_regs #(
 
   assign client_present = client_region && (access_client < 6'(N_CLIENTS));
 
-  // Capture the read value at the end of the access cycle
+  // Decode the read in the access cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_valid <= 1'b0;
+    else
+      read_valid <= access_valid && !access_write;
+  end
+
+  always_ff @(posedge clk) begin
+    read_global       <= global_region;
+    read_present      <= client_present;
+    read_offset       <= client_offset;
+    read_global_value <= global_value;
+  end
+
+  // Capture the read value one cycle after the access cycle
+  // The acknowledge reaches reg_clk through a synchronizer, so the read data
+  // is still settled long before cfg_rdata samples it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       access_rdata <= 32'd0;
-    else if (access_valid && !access_write) begin
-      if (global_region)
-        access_rdata <= global_value;
-      else if (client_present)
+    else if (read_valid) begin
+      if (read_global)
+        access_rdata <= read_global_value;
+      else if (read_present)
         access_rdata <= client_value;
       else
         access_rdata <= 32'd0;

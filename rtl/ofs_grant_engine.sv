@@ -68,8 +68,12 @@ module ofs_grant_engine #(
   logic                 sweep_tail;
 
   logic [N_CLIENTS-1:0] grant_onehot;
+  logic [5:0]           shape_client;
+  logic [5:0]           map_client;
+  logic [N_CLIENTS-1:0] map_onehot;
   logic [N_CLIENTS-1:0] client_eligible;
-  logic [N_CLIENTS-1:0] client_hold;
+  logic [N_CLIENTS-1:0] word_six;
+  logic [N_CLIENTS-1:0] word_seven;
 
   logic                 override_valid;
   logic [5:0]           override_client;
@@ -129,11 +133,15 @@ module ofs_grant_engine #(
     .fifo_free       (fifo_free),
     .fifo_write      (fifo_write),
     .client_eligible (client_eligible),
-    .client_hold     (client_hold),
+    .word_six        (word_six),
+    .word_seven      (word_seven),
     .group_weights   (cfg_group_weights),
     .grant_valid     (grant_valid),
     .grant_client    (grant_client),
-    .grant_onehot    (grant_onehot)
+    .grant_onehot    (grant_onehot),
+    .shape_client    (shape_client),
+    .map_client      (map_client),
+    .map_onehot      (map_onehot)
   );
 
   assign count_grant = grant_valid;
@@ -147,7 +155,7 @@ module ofs_grant_engine #(
     .sweep_valid     (sweep_valid),
     .sweep_row       (sweep_row),
     .grant_valid     (grant_valid),
-    .grant_client    (grant_client),
+    .grant_client    (shape_client),
     .grant_onehot    (grant_onehot),
     .cfg_rate        (cfg_rate),
     .cfg_burst       (cfg_burst),
@@ -210,8 +218,8 @@ module ofs_grant_engine #(
     .sweep_valid     (sweep_valid),
     .sweep_row       (sweep_row),
     .grant_valid     (grant_valid),
-    .grant_client    (grant_client),
-    .grant_onehot    (grant_onehot),
+    .grant_client    (map_client),
+    .grant_onehot    (map_onehot),
     .client_fill     (client_fill),
     .client_accepted (client_accepted),
     .cfg_cm_min      (cfg_cm_min),
@@ -238,7 +246,8 @@ module ofs_grant_engine #(
     .idle_wdata      (idle_wdata),
     .idle_rdata      (idle_rdata[3:0]),
     .client_cm       (client_cm),
-    .client_hold     (client_hold)
+    .word_six        (word_six),
+    .word_seven      (word_seven)
   );
 
   // Time of the last grant
@@ -249,7 +258,7 @@ module ofs_grant_engine #(
     .wdata (stamp_wdata),
     .rclk  (clk),
     .ren   (grant_valid),
-    .raddr (grant_client),
+    .raddr (shape_client),
     .rdata (stamp_rdata)
   );
 
@@ -273,7 +282,7 @@ module ofs_grant_engine #(
     .wdata (snapshot_wdata),
     .rclk  (clk),
     .ren   (grant_valid),
-    .raddr (grant_client),
+    .raddr (shape_client),
     .rdata (snapshot_rdata)
   );
 
@@ -285,7 +294,7 @@ module ofs_grant_engine #(
     .wdata (idle_wdata),
     .rclk  (clk),
     .ren   (grant_valid),
-    .raddr (grant_client),
+    .raddr (shape_client),
     .rdata (idle_rdata)
   );
 

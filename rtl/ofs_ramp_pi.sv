@@ -37,7 +37,10 @@ module ofs_ramp_pi #(
   logic [15:0]        active_fill;
   logic               finishing;
   logic [15:0]        step;
-  logic [16:0]        rate_gap;
+  logic [17:0]        rate_above_step;
+  logic [17:0]        rate_below_step;
+  logic [16:0]        rate_plus;
+  logic [16:0]        rate_minus;
   logic [15:0]        rate_next;
 
   logic [15:0]        interval_count;
@@ -47,15 +50,19 @@ module ofs_ramp_pi #(
   logic [15:0]        fill_middle;
   logic               error_valid;
   logic signed [16:0] error;
+  logic signed [16:0] error_next;
   logic               integral_valid;
   logic signed [16:0] integral_error;
-  logic signed [31:0] integral;
-  logic signed [32:0] integral_sum;
+  logic signed [26:0] integral;
+  logic signed [26:0] integral_sum;
   logic               shift_valid;
   logic signed [22:0] proportional;
   logic signed [37:0] integral_term;
   logic               sum_valid;
   logic signed [38:0] trim_sum;
+  logic signed [38:0] trim_sum_next;
+  logic [39:0]        limit_less_sum;
+  logic [39:0]        sum_plus_limit;
   logic signed [16:0] trim;
   logic signed [16:0] trim_limit;
   logic               clamped_high;
@@ -90,15 +97,62 @@ module ofs_ramp_pi #(
   assign finishing = resize_active && resize_rate == resize_new_rate;
 
   // Step the ramp rate on a tick
-  assign step = (resize_step == 16'd0) ? 16'd1 : resize_step;
+  // The step is registered, so that its zero test does not lead the ramp
+  // sums. A step written during a resize is then used one cycle later.
+  always_ff @(posedge clk) begin
+    step <= (resize_step == 16'd0) ? 16'd1 : resize_step;
+  end
+
+  // Every sum and comparison is formed in parallel and the step then picked.
+  // The rate moves up by a step when the new rate less the rate less the step
+  // is above zero, and down by a step when the new rate less the rate plus
+  // the step is below zero. Each test implies its direction, and otherwise
+  // the rate lands on the new rate.
+  ofs_three_adder #(
+    .WIDTH (18)
+  ) u_above_adder (
+    .a     (18'(resize_new_rate)),
+    .b     (~18'(resize_rate)),
+    .c     (~18'(step)),
+    .carry (2'b11),
+    .sum   (rate_above_step)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (18)
+  ) u_below_adder (
+    .a     (18'(resize_new_rate)),
+    .b     (~18'(resize_rate)),
+    .c     (18'(step)),
+    .carry (2'b01),
+    .sum   (rate_below_step)
+  );
+
+  ofs_prefix_adder #(
+    .WIDTH (17)
+  ) u_plus_adder (
+    .a   (17'(resize_rate)),
+    .b   (17'(step)),
+    .sum (rate_plus)
+  );
+
+  ofs_three_adder #(
+    .WIDTH (17)
+  ) u_minus_adder (
+    .a     (17'(resize_rate)),
+    .b     (~17'(step)),
+    .c     (17'd0),
+    .carry (2'b01),
+    .sum   (rate_minus)
+  );
 
   always_comb begin
-    if (resize_rate < resize_new_rate) begin
-      rate_gap = {1'b0, resize_new_rate} - {1'b0, resize_rate};
-      rate_next = (rate_gap > {1'b0, step}) ? resize_rate + step : resize_new_rate;
+    if (!rate_above_step[17] && rate_above_step != '0) begin
+      rate_next = rate_plus[15:0];
+    end else if (rate_below_step[17]) begin
+      rate_next = rate_minus[15:0];
     end else begin
-      rate_gap = {1'b0, resize_rate} - {1'b0, resize_new_rate};
-      rate_next = (rate_gap > {1'b0, step}) ? resize_rate - step : resize_new_rate;
+      rate_next = resize_new_rate;
     end
   end
 
@@ -143,14 +197,32 @@ module ofs_ramp_pi #(
   always_ff @(posedge clk) begin
     fill_middle <= 16'(({1'b0, pi_fill_low} + {1'b0, pi_fill_high}) >> 1);
     fill_sample <= active_fill;
-    error <= signed'({1'b0, fill_sample}) - signed'({1'b0, fill_middle});
+    error <= error_next;
     integral_error <= error;
     // Scale the error by 64 ahead of the gain shifts. Unscaled, the reset
     // gains gave a trim of about 1% of the rate, far too weak to hold fill.
     proportional <= signed'({integral_error, 6'd0}) >>> pi_kp_shift;
-    integral_term <= signed'({integral, 6'd0}) >>> pi_ki_shift;
-    trim_sum <= 39'(proportional) + 39'(integral_term);
+    integral_term <= 38'(signed'({integral, 6'd0})) >>> pi_ki_shift;
+    trim_sum <= trim_sum_next;
   end
+
+  ofs_three_adder #(
+    .WIDTH (17)
+  ) u_error_adder (
+    .a     (17'(fill_sample)),
+    .b     (~17'(fill_middle)),
+    .c     (17'd0),
+    .carry (2'b01),
+    .sum   (error_next)
+  );
+
+  ofs_prefix_adder #(
+    .WIDTH (39)
+  ) u_trim_adder (
+    .a   (39'(proportional)),
+    .b   (39'(integral_term)),
+    .sum (trim_sum_next)
+  );
 
   // Track a sample through the loop
   always_ff @(posedge clk) begin
@@ -187,23 +259,49 @@ module ofs_ramp_pi #(
   // Integrate unless the trim is held at a limit
   // The clamp of the trim now in force decides, so the integral keeps
   // moving back from a limit while the trim sits at it.
+  // The integral grows only while its term is within PI_TRIM_LIMIT, so it
+  // stays below PI_TRIM_LIMIT * 2^KI_SHIFT / 64, at most 2^25, plus the few
+  // errors still in flight to the clamp. It is therefore held in 27 bits and
+  // needs no saturation.
   assign windup = (clamped_high && !error[16]) || (clamped_low && error[16]);
-  assign integral_sum = 33'(integral) + 33'(error);
+
+  ofs_prefix_adder #(
+    .WIDTH (27)
+  ) u_integral_adder (
+    .a   (integral),
+    .b   (27'(error)),
+    .sum (integral_sum)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n || start || finishing) begin
       integral <= '0;
     end else if (error_valid && !windup) begin
-      if (integral_sum[32] != integral_sum[31]) begin
-        integral <= integral_sum[32] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
-      end else begin
-        integral <= integral_sum[31:0];
-      end
+      integral <= integral_sum;
     end
   end
 
   // Clamp the trim
   assign trim_limit = signed'({1'b0, pi_trim_limit});
+
+  // Compare the sum with both limits by the signs of two sums
+  ofs_three_adder #(
+    .WIDTH (40)
+  ) u_high_adder (
+    .a     (40'(trim_limit)),
+    .b     (~40'(trim_sum)),
+    .c     (40'd0),
+    .carry (2'b01),
+    .sum   (limit_less_sum)
+  );
+
+  ofs_prefix_adder #(
+    .WIDTH (40)
+  ) u_low_adder (
+    .a   (40'(trim_sum)),
+    .b   (40'(trim_limit)),
+    .sum (sum_plus_limit)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n || start || finishing) begin
@@ -211,11 +309,11 @@ module ofs_ramp_pi #(
       clamped_high <= 1'b0;
       clamped_low <= 1'b0;
     end else if (sum_valid) begin
-      if (trim_sum > 39'(trim_limit)) begin
+      if (limit_less_sum[39]) begin
         trim <= trim_limit;
         clamped_high <= 1'b1;
         clamped_low <= 1'b0;
-      end else if (trim_sum < -39'(trim_limit)) begin
+      end else if (sum_plus_limit[39]) begin
         trim <= -trim_limit;
         clamped_high <= 1'b0;
         clamped_low <= 1'b1;
@@ -230,7 +328,13 @@ module ofs_ramp_pi #(
   assign pi_trim = 32'(trim);
 
   // Hand the shaper its rate for the client under resize
-  assign rate_trimmed = 18'(signed'({1'b0, resize_rate})) + 18'(trim);
+  ofs_prefix_adder #(
+    .WIDTH (18)
+  ) u_trimmed_adder (
+    .a   (18'(resize_rate)),
+    .b   (18'(trim)),
+    .sum (rate_trimmed)
+  );
 
   always_comb begin
     if (rate_trimmed[17]) begin
