@@ -8,9 +8,10 @@ module ofs_cell_writer #(
   input  logic                      init_done,
   input  logic [N_CLIENTS*8-1:0]    cfg_quota,
   input  logic                      check_valid,
+  input  logic [5:0]                check_client,
+  input  logic [1:0]                check_index,
   input  logic                      word_valid,
   input  logic [5:0]                word_client,
-  input  logic [1:0]                word_index,
   input  logic                      word_eop,
   input  logic [5:0]                word_bytes,
   input  logic [255:0]              word_data,
@@ -60,14 +61,23 @@ module ofs_cell_writer #(
   logic [STAGE_SLOTS-1:0] slot_wait;
   logic [STAGE_SLOTS-1:0] slot_last;
   logic [STAGE_SLOTS-1:0] slot_older [STAGE_SLOTS];
-  logic [SLOT_BITS-1:0]   slot_before [STAGE_SLOTS];
+  logic [STAGE_SLOTS-1:0] slot_before [STAGE_SLOTS];
   logic [1:0]             slot_pair [STAGE_SLOTS];
   logic [5:0]             slot_client [STAGE_SLOTS];
   logic [7:0]             slot_cell [STAGE_SLOTS];
   logic [5:0]             slot_bytes [STAGE_SLOTS];
   logic [255:0]           slot_data [STAGE_SLOTS];
-  logic [SLOT_BITS:0]     stage_count;
-  logic [SLOT_BITS:0]     stage_count_next;
+  logic [SLOT_BITS:0]     stage_level;
+  logic [SLOT_BITS:0]     stage_left;
+
+  // Arriving word, registered from the ingress check
+  logic [N_CLIENTS-1:0]   word_hit;
+  logic [3:0]             word_field;
+  logic                   opening;
+  logic [5:0]             arriving_client;
+  logic [1:0]             arriving_pair;
+  logic [STAGE_SLOTS-1:0] push_enable;
+  logic [STAGE_SLOTS-1:0] before_early;
 
   logic [255:0]           free_map;
   logic [8:0]             free_count;
@@ -84,30 +94,40 @@ module ofs_cell_writer #(
   logic [3:0]             group_second [16];
   logic [15:0]            group_usable;
   logic [3:0]             group_choice [16];
+  logic [15:0]            offer_hit;
+  logic [15:0]            offer_hit_next;
   logic                   pick_found;
   logic [3:0]             free_pick;
   logic [3:0]             pick_group;
   logic                   take_cell;
+  logic                   reload;
   logic                   recent_valid;
   logic [7:0]             recent_cell;
 
-  logic                   opens_cell;
-  logic [1:0]             push_pair;
   logic [7:0]             push_cell;
   logic [7:0]             client_cell;
   logic [27:0]            client_words;
   logic [23:0]            client_flags;
   logic                   client_current;
 
-  logic [STAGE_SLOTS-1:0] push_free;
-  logic [STAGE_SLOTS-1:0] push_slot;
   logic [STAGE_SLOTS-1:0] before_match;
-  logic [SLOT_BITS-1:0]   before_index;
   logic                   push_wait;
+  logic                   push_ready;
+  logic [STAGE_SLOTS-1:0] free_next;
+  logic [STAGE_SLOTS-1:0] push_next;
+  logic                   same_client;
+  logic [STAGE_SLOTS-1:0] client_match;
 
-  logic [STAGE_SLOTS-1:0] eligible [4];
   logic [STAGE_SLOTS-1:0] chosen [4];
+  logic [3:0]             request;
   logic [STAGE_SLOTS-1:0] written_slots;
+  logic [STAGE_SLOTS-1:0] released;
+  logic [STAGE_SLOTS-1:0] valid_kept;
+  logic [STAGE_SLOTS-1:0] wait_kept;
+  logic [STAGE_SLOTS-1:0] ready;
+  logic [STAGE_SLOTS-1:0] eligible [4];
+  logic [STAGE_SLOTS-1:0] chosen_next [4];
+  logic [3:0]             request_next;
   logic [3:0]             pop;
   logic [5:0]             pop_client [4];
   logic [5:0]             pop_bytes [4];
@@ -122,6 +142,7 @@ module ofs_cell_writer #(
   logic [5:0]             return_client;
   logic                   credit_previous_valid;
   logic [N_CLIENTS-1:0]   opened;
+  logic [N_CLIENTS-1:0]   freed;
   logic [5:0]             credit_previous_client;
 
   // Count up or down by one through a single adder
@@ -129,17 +150,50 @@ module ofs_cell_writer #(
     return value + {{7{down & !up}}, up ^ down};
   endfunction
 
-  // Look up the writing client
-  assign client_cell     = current_cell[word_client[CLIENT_INDEX-1:0]];
-  assign client_words    = current_words[word_client[CLIENT_INDEX-1:0]];
-  assign client_current  = current_valid[word_client[CLIENT_INDEX-1:0]];
+  // Register the arriving word's client, decoded, from the ingress check
+  // These copies feed only the writer, so the client and valid registers that the
+  // reader also loads are not spread across the die to every record here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_hit <= '0;
+      opening  <= 1'b0;
+    end else begin
+      for (int c = 0; c < N_CLIENTS; c++) begin
+        word_hit[c] <= check_valid & (check_client == CLIENT_BITS'(c));
+      end
+      opening <= check_valid & (check_index == 2'd0);
+    end
+  end
 
-  assign opens_cell = word_index == 2'd0;
-  assign push_pair  = word_index + word_client[1:0];
-  assign push_cell  = opens_cell ? free_cell : client_cell;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      word_field[k] <= check_index == 2'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      arriving_client <= check_client;
+      arriving_pair   <= check_index + check_client[1:0];
+    end
+  end
+
+  // Look up the writing client
+  always_comb begin
+    client_cell    = 8'd0;
+    client_words   = 28'd0;
+    client_current = 1'b0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      client_cell    = client_cell | ({8{word_hit[c]}} & current_cell[c]);
+      client_words   = client_words | ({28{word_hit[c]}} & current_words[c]);
+      client_current = client_current | (word_hit[c] & current_valid[c]);
+    end
+  end
+
+  assign push_cell = word_field[0] ? free_cell : client_cell;
 
   // Close the previous cell when a word opens a new one
-  assign link_valid       = word_valid & opens_cell;
+  assign link_valid       = opening;
   assign link_client      = word_client;
   assign link_opened_cell = free_cell;
   assign link_closed      = client_current;
@@ -168,25 +222,20 @@ module ofs_cell_writer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
-        current_cell[c]      <= 8'd0;
-        current_words[c]     <= {4{7'd32}};
-        current_valid[c]     <= 1'b0;
+        current_cell[c]  <= 8'd0;
+        current_words[c] <= {4{7'd32}};
+        current_valid[c] <= 1'b0;
       end
-    end else if (word_valid) begin
+    end else begin
       for (int c = 0; c < N_CLIENTS; c++) begin
-        if (word_client == CLIENT_BITS'(c)) begin
-          if (opens_cell) begin
-            current_cell[c]  <= free_cell;
-            current_words[c] <= {{3{7'd32}}, word_eop, word_bytes};
-            current_valid[c] <= 1'b1;
-          end else begin
-            // Decode the index rather than write a variable part-select. Yosys writes that
-            // part-select back as a select with a negative base, which Verilator reads from bit 0.
-            for (int k = 0; k < 4; k++) begin
-              if (word_index == 2'(k)) begin
-                current_words[c][7*k +: 7] <= {word_eop, word_bytes};
-              end
-            end
+        if (word_hit[c] & word_field[0]) begin
+          current_cell[c]  <= free_cell;
+          current_words[c] <= {{3{7'd32}}, word_eop, word_bytes};
+          current_valid[c] <= 1'b1;
+        end
+        for (int k = 1; k < 4; k++) begin
+          if (word_hit[c] & word_field[k]) begin
+            current_words[c][7*k +: 7] <= {word_eop, word_bytes};
           end
         end
       end
@@ -206,7 +255,8 @@ module ofs_cell_writer #(
   // loaded after the groups were searched, and picks the lowest group. A cell released in
   // the cycle before is not in the groups yet, so it is taken when no group has a cell,
   // to keep a cell on offer whenever one is free.
-  assign take_cell = word_valid & opens_cell;
+  assign take_cell = opening;
+  assign reload    = !free_cell_valid | take_cell;
 
   always_comb begin
     free_candidates = free_map;
@@ -247,10 +297,8 @@ module ofs_cell_writer #(
   // Pick the lowest group that still has a cell other than the offered one
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic hit;
-      hit             = free_cell_valid & (free_cell == {4'(g), group_first[g]});
-      group_usable[g] = hit ? group_two[g] : group_one[g];
-      group_choice[g] = hit ? group_second[g] : group_first[g];
+      group_usable[g] = offer_hit[g] ? group_two[g] : group_one[g];
+      group_choice[g] = offer_hit[g] ? group_second[g] : group_first[g];
     end
   end
 
@@ -263,6 +311,27 @@ module ofs_cell_writer #(
   );
 
   assign free_pick = group_choice[pick_group];
+
+  // Compare the next offer with the groups a cycle ahead
+  // The offer loaded now is the lowest cell of its group in this cycle's search exactly
+  // when the group's choice equals the search result, so the compare needs no offered cell.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic from_group;
+      logic from_recent;
+      from_group        = pick_found & (pick_group == 4'(g)) & (group_choice[g] == search_first[g]);
+      from_recent       = !pick_found & recent_valid & (recent_cell == {4'(g), search_first[g]});
+      offer_hit_next[g] = reload & (from_group | from_recent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_hit <= '0;
+    end else begin
+      offer_hit <= offer_hit_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,7 +353,7 @@ module ofs_cell_writer #(
       free_cell       <= 8'd0;
       free_cell_valid <= 1'b0;
     end else begin
-      if (!free_cell_valid | take_cell) begin
+      if (reload) begin
         free_cell       <= pick_found ? {pick_group, free_pick} : recent_cell;
         free_cell_valid <= pick_found | recent_valid;
       end
@@ -301,123 +370,146 @@ module ofs_cell_writer #(
   // Keep two cells in reserve because the word behind the checked one may take the last
   assign cell_available = free_cell_valid & (free_count >= 9'd2);
 
-  // Pick the oldest eligible slot of each pair
-  // A slot waits until the word before it in its client's stream has been written. The
-  // oldest staged word never waits, so the staging cannot deadlock.
+  // Write the slots picked in the cycle before
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < STAGE_SLOTS; i++) begin
-        eligible[p][i] = slot_valid[i] & !slot_wait[i] & (slot_pair[i] == 2'(p));
-      end
-      for (int i = 0; i < STAGE_SLOTS; i++) begin
-        chosen[p][i] = eligible[p][i] & ((eligible[p] & slot_older[i]) == '0);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      write_request[p]         = chosen[p] != '0;
+      write_request[p]         = request[p];
       write_address[8*p +: 8]  = 8'd0;
       write_data[256*p +: 256] = 256'd0;
       pop_client[p]            = 6'd0;
       pop_bytes[p]             = 6'd0;
       for (int i = 0; i < STAGE_SLOTS; i++) begin
-        if (chosen[p][i]) begin
-          write_address[8*p +: 8]  = write_address[8*p +: 8] | slot_cell[i];
-          write_data[256*p +: 256] = write_data[256*p +: 256] | slot_data[i];
-          pop_client[p]            = pop_client[p] | slot_client[i];
-          pop_bytes[p]             = pop_bytes[p] | slot_bytes[i];
-        end
+        write_address[8*p +: 8]  = write_address[8*p +: 8] | ({8{chosen[p][i]}} & slot_cell[i]);
+        write_data[256*p +: 256] = write_data[256*p +: 256] | ({256{chosen[p][i]}} & slot_data[i]);
+        pop_client[p]            = pop_client[p] | ({6{chosen[p][i]}} & slot_client[i]);
+        pop_bytes[p]             = pop_bytes[p] | ({6{chosen[p][i]}} & slot_bytes[i]);
       end
-      pop[p] = write_request[p] & !pair_read[p];
+      pop[p] = request[p] & !pair_read[p];
     end
   end
 
   always_comb begin
     written_slots = '0;
     for (int p = 0; p < 4; p++) begin
-      if (pop[p]) begin
-        written_slots = written_slots | chosen[p];
-      end
+      written_slots = written_slots | (chosen[p] & {STAGE_SLOTS{!pair_read[p]}});
     end
   end
 
-  // Take the lowest free slot for the arriving word
-  assign push_free = ~slot_valid;
-  assign push_slot = push_free & (~push_free + 1'b1);
+  // Find the word before the arriving one while that word is still staged
+  assign before_match = before_early & slot_valid;
+  assign push_wait    = (before_match & ~written_slots) != '0;
+  assign push_ready   = (push_enable != '0) & !push_wait;
 
-  // Find the word before it while that word is still staged
+  // Release the words whose predecessor is written now
   always_comb begin
-    before_index = '0;
     for (int i = 0; i < STAGE_SLOTS; i++) begin
-      before_match[i] = slot_valid[i] & slot_last[i] & (slot_client[i] == word_client);
-      if (before_match[i]) begin
-        before_index = SLOT_BITS'(i);
+      released[i] = (slot_before[i] & written_slots) != '0;
+    end
+  end
+
+  assign valid_kept = slot_valid & ~written_slots;
+  assign wait_kept  = slot_wait & ~released;
+  assign ready      = valid_kept & ~wait_kept;
+
+  // Pick the oldest eligible slot of each pair for the next cycle
+  // A slot waits until the word before it in its client's stream has been written. The
+  // oldest staged word never waits, so the staging cannot deadlock. The arriving word is
+  // younger than every staged one and is picked only when its pair has nothing else.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic push_here;
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        eligible[p][i] = ready[i] & (slot_pair[i] == 2'(p));
+      end
+      push_here = push_ready & (arriving_pair == 2'(p)) & (eligible[p] == '0);
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        chosen_next[p][i] = (eligible[p][i] & ((eligible[p] & slot_older[i]) == '0))
+                          | (push_here & push_enable[i]);
+      end
+      request_next[p] = (eligible[p] != '0) | (push_ready & (arriving_pair == 2'(p)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 4'd0;
+      for (int p = 0; p < 4; p++) begin
+        chosen[p] <= '0;
+      end
+    end else begin
+      request <= request_next;
+      for (int p = 0; p < 4; p++) begin
+        chosen[p] <= chosen_next[p];
       end
     end
   end
 
-  assign push_wait = (before_match & ~written_slots) != '0;
+  // Take the lowest slot that is free in the next cycle for the next word
+  assign free_next = ~(valid_kept | push_enable);
+  assign push_next = free_next & (~free_next + 1'b1);
+
+  // Find the last staged word of the next word's client
+  always_comb begin
+    same_client = word_valid & (arriving_client == check_client);
+    for (int i = 0; i < STAGE_SLOTS; i++) begin
+      client_match[i] = slot_valid[i] & slot_last[i] & (slot_client[i] == check_client);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_enable  <= '0;
+      before_early <= '0;
+    end else begin
+      push_enable  <= check_valid ? push_next : '0;
+      before_early <= !check_valid ? '0 : same_client ? push_enable : client_match;
+    end
+  end
 
   // Update the slot flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid  <= '0;
-      slot_wait   <= '0;
-      slot_last   <= '0;
-      stage_count <= '0;
+      slot_valid <= '0;
+      slot_wait  <= '0;
+      slot_last  <= '0;
     end else begin
-      logic [STAGE_SLOTS-1:0] valid;
-      logic [STAGE_SLOTS-1:0] wait_flags;
-      logic [STAGE_SLOTS-1:0] last;
-      valid      = slot_valid & ~written_slots;
-      wait_flags = slot_wait;
-      last       = slot_last;
-
-      // Release the words whose predecessor is written now
-      for (int i = 0; i < STAGE_SLOTS; i++) begin
-        if (written_slots[slot_before[i]]) begin
-          wait_flags[i] = 1'b0;
-        end
-      end
-
-      // The arriving word becomes its client's last staged word
-      if (word_valid) begin
-        last       = (last & ~before_match) | push_slot;
-        valid      = valid | push_slot;
-        wait_flags = (wait_flags & ~push_slot) | (push_wait ? push_slot : '0);
-      end
-
-      slot_valid  <= valid;
-      slot_wait   <= wait_flags;
-      slot_last   <= last;
-      stage_count <= stage_count_next;
+      slot_valid <= valid_kept | push_enable;
+      slot_wait  <= (wait_kept & ~push_enable) | (push_wait ? push_enable : '0);
+      slot_last  <= (slot_last & ~before_match) | push_enable;
     end
   end
 
   // Record the age order and the slot of the word before
   always_ff @(posedge clk) begin
     for (int i = 0; i < STAGE_SLOTS; i++) begin
-      if (word_valid & push_slot[i]) begin
-        slot_older[i]  <= slot_valid & ~push_slot;
-        slot_before[i] <= before_index;
-        slot_pair[i]   <= push_pair;
-        slot_client[i] <= word_client;
+      if (push_enable[i]) begin
+        slot_older[i]  <= slot_valid;
+        slot_before[i] <= before_match;
+        slot_pair[i]   <= arriving_pair;
+        slot_client[i] <= arriving_client;
         slot_cell[i]   <= push_cell;
         slot_bytes[i]  <= word_bytes;
-      end else if (word_valid) begin
-        slot_older[i] <= slot_older[i] & ~push_slot;
+      end else begin
+        slot_older[i] <= slot_older[i] & ~push_enable;
       end
     end
   end
 
+  // Count the staged words and the word arriving now
   always_comb begin
     pop_count = 3'd0;
     for (int p = 0; p < 4; p++) begin
       pop_count = pop_count + {2'd0, pop[p]};
     end
-    stage_count_next = stage_count + {{SLOT_BITS{1'b0}}, word_valid} - (SLOT_BITS+1)'(pop_count);
+    stage_left = stage_level - (SLOT_BITS+1)'(pop_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_level <= '0;
+    end else begin
+      stage_level <= stage_left + {{SLOT_BITS{1'b0}}, check_valid};
+    end
   end
 
   // Load each slot's data on its own gated clock
@@ -427,7 +519,7 @@ module ofs_cell_writer #(
 
     ofs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (word_valid & push_slot[e]),
+      .enable      (push_enable[e]),
       .test_enable (test_enable),
       .gated_clk   (slot_clock)
     );
@@ -457,24 +549,29 @@ module ofs_cell_writer #(
 
   // Hold grants before the pool can overflow
   // The mark is two below the pool size, because the two grants already made may still
-  // block the pairs for two more cycles while words keep arriving.
+  // block the pairs for two more cycles while words keep arriving. The late check result
+  // only chooses between the two compares.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_hold <= 1'b0;
     end else begin
-      stage_hold <= stage_count_next + {{SLOT_BITS{1'b0}}, check_valid} >= (SLOT_BITS+1)'(STAGE_MARK);
+      stage_hold <= (stage_left >= (SLOT_BITS+1)'(STAGE_MARK))
+                  | (check_valid & (stage_left >= (SLOT_BITS+1)'(STAGE_MARK - 1)));
     end
   end
 
-  // Decode cell opens a cycle ahead of the counts
+  // Decode cell opens and releases ahead of the counts
   // The next open of the same client is at least four words later, so the credit check
-  // in the ingress still sees every open that it must.
+  // in the ingress still sees every open that it must. A release only lowers the count,
+  // so its extra cycle delays a credit return and never adds one.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < N_CLIENTS; c++) begin
-      if (!rst_n) begin
-        opened[c] <= 1'b0;
-      end else begin
-        opened[c] <= take_cell & (word_client == CLIENT_BITS'(c));
+    if (!rst_n) begin
+      opened <= '0;
+      freed  <= '0;
+    end else begin
+      for (int c = 0; c < N_CLIENTS; c++) begin
+        opened[c] <= word_hit[c] & word_field[0];
+        freed[c]  <= release_valid & (release_client == CLIENT_BITS'(c));
       end
     end
   end
@@ -489,11 +586,9 @@ module ofs_cell_writer #(
       end
     end else begin
       for (int c = 0; c < N_CLIENTS; c++) begin
-        logic released;
         logic returned;
-        released      = release_valid & (release_client == CLIENT_BITS'(c));
         returned      = credit_valid & (credit_client == CLIENT_BITS'(c));
-        cells_held[c] <= step(cells_held[c], opened[c], released);
+        cells_held[c] <= step(cells_held[c], opened[c], freed[c]);
         credits[c]    <= step(credits[c], returned, opened[c]);
         deficit[c]    <= ({1'b0, cells_held[c]} + {1'b0, credits[c]}) < {1'b0, cfg_quota[8*c +: 8]};
       end
@@ -561,7 +656,9 @@ module ofs_cell_writer #(
     credit_previous_client <= credit_client;
   end
 
-  // Check the staging bound
+  // Check the staging bound and the registered push
   assert property (@(posedge clk) disable iff (!rst_n) !(word_valid & (slot_valid == '1)));
+  assert property (@(posedge clk) disable iff (!rst_n) word_valid == (push_enable != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) (push_enable & slot_valid) == '0);
 
 endmodule

@@ -13,6 +13,8 @@ module ofs_ingress #(
   input  logic [N_CLIENTS*8-1:0]    client_credits,
   input  logic                      cell_available,
   output logic                      check_valid,
+  output logic [5:0]                check_client,
+  output logic [1:0]                check_index,
   output logic                      word_valid,
   output logic [5:0]                word_client,
   output logic [1:0]                word_index,
@@ -27,29 +29,29 @@ module ofs_ingress #(
 );
 
   localparam int CLIENT_BITS  = 6;
-  localparam int CLIENT_INDEX = $clog2(N_CLIENTS);
 
   logic                   port_valid;
   logic                   port_sop;
   logic                   port_eop;
   logic [4:0]             port_empty;
   logic [CLIENT_BITS-1:0] port_client;
+  logic [N_CLIENTS-1:0]   port_select;
   logic [255:0]           port_data;
 
   logic [1:0]             next_index [N_CLIENTS];
   logic                   inside_packet [N_CLIENTS];
   logic [15:0]            accepted_bytes [N_CLIENTS];
+  logic [N_CLIENTS-1:0]   credit_empty;
+  logic [N_CLIENTS-1:0]   word_select;
 
   logic                   in_range;
   logic [1:0]             client_index;
   logic                   client_inside;
-  logic [7:0]             client_credit;
+  logic                   client_empty;
   logic                   opens_cell;
   logic                   credit_missing;
   logic                   accept;
   logic                   void_word;
-  logic [15:0]            selected_bytes;
-  logic [15:0]            updated_bytes;
 
   // Register the west port
   always_ff @(posedge clk) begin
@@ -68,21 +70,43 @@ module ofs_ingress #(
     port_data   <= ing_data;
   end
 
+  // Decode the client as it is registered, so that every lookup is a one-hot select
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      port_select[c] <= ing_client == CLIENT_BITS'(c);
+    end
+  end
+
   // Look up the client
   assign in_range = port_client < CLIENT_BITS'(N_CLIENTS);
 
-  assign client_index  = next_index[port_client[CLIENT_INDEX-1:0]];
-  assign client_inside = inside_packet[port_client[CLIENT_INDEX-1:0]];
-  assign client_credit = client_credits[8*port_client[CLIENT_INDEX-1:0] +: 8];
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      credit_empty[c] = client_credits[8*c +: 8] == 8'd0;
+    end
+  end
+
+  always_comb begin
+    client_index  = 2'd0;
+    client_inside = 1'b0;
+    client_empty  = 1'b0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      client_index  = client_index | ({2{port_select[c]}} & next_index[c]);
+      client_inside = client_inside | (port_select[c] & inside_packet[c]);
+      client_empty  = client_empty | (port_select[c] & credit_empty[c]);
+    end
+  end
 
   // Check range, then credit, then packet order
   assign opens_cell     = client_index == 2'd0;
-  assign credit_missing = opens_cell & ((client_credit == 8'd0) | !cell_available);
+  assign credit_missing = opens_cell & (client_empty | !cell_available);
   assign accept         = port_valid & in_range & !credit_missing;
   assign void_word      = port_sop ? client_inside : !client_inside;
 
   // Tell the staging that a word follows in the next cycle
-  assign check_valid = accept;
+  assign check_valid  = accept;
+  assign check_client = port_client;
+  assign check_index  = client_index;
 
   // Advance the client's word index and packet state
   always_ff @(posedge clk) begin
@@ -93,7 +117,7 @@ module ofs_ingress #(
       end
     end else if (accept) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
-        if (port_client == CLIENT_BITS'(c)) begin
+        if (port_select[c]) begin
           next_index[c]    <= next_index[c] + 2'd1;
           inside_packet[c] <= !void_word & !port_eop;
         end
@@ -135,21 +159,25 @@ module ofs_ingress #(
     end
   end
 
-  // Count accepted data bytes per client through one adder
-  assign selected_bytes = accepted_bytes[word_client[CLIENT_INDEX-1:0]];
-
-  assign updated_bytes = selected_bytes + {10'd0, word_bytes};
+  // Count accepted data bytes with an adder per client
+  // Each client adds its own gated byte count, so no shared select and no client
+  // broadcast sit in front of the adders.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_select <= '0;
+    end else begin
+      word_select <= {N_CLIENTS{accept}} & port_select;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
         accepted_bytes[c] <= 16'd0;
       end
-    end else if (word_valid) begin
+    end else begin
       for (int c = 0; c < N_CLIENTS; c++) begin
-        if (word_client == CLIENT_BITS'(c)) begin
-          accepted_bytes[c] <= updated_bytes;
-        end
+        accepted_bytes[c] <= accepted_bytes[c] + {10'd0, word_bytes & {6{word_select[c]}}};
       end
     end
   end

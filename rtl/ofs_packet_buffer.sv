@@ -39,6 +39,8 @@ module ofs_packet_buffer #(
 
   // Accepted words
   logic                      check_valid;
+  logic [5:0]                check_client;
+  logic [1:0]                check_index;
   logic                      word_valid;
   logic [5:0]                word_client;
   logic [1:0]                word_index;
@@ -106,6 +108,8 @@ module ofs_packet_buffer #(
     .client_credits    (client_credits),
     .cell_available    (cell_available),
     .check_valid       (check_valid),
+    .check_client      (check_client),
+    .check_index       (check_index),
     .word_valid        (word_valid),
     .word_client       (word_client),
     .word_index        (word_index),
@@ -128,9 +132,10 @@ module ofs_packet_buffer #(
     .init_done         (init_done),
     .cfg_quota         (cfg_quota),
     .check_valid       (check_valid),
+    .check_client      (check_client),
+    .check_index       (check_index),
     .word_valid        (word_valid),
     .word_client       (word_client),
-    .word_index        (word_index),
     .word_eop          (word_eop),
     .word_bytes        (word_bytes),
     .word_data         (word_data),
