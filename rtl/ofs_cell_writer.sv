@@ -21,6 +21,7 @@ module ofs_cell_writer #(
   input  logic [7:0]                release_cell,
   output logic                      cell_available,
   output logic [N_CLIENTS*8-1:0]    client_credits,
+  output logic [N_CLIENTS-1:0]      credit_empty,
   output logic [N_CLIENTS*8-1:0]    client_cells_held,
   output logic                      credit_valid,
   output logic [5:0]                credit_client,
@@ -47,6 +48,8 @@ module ofs_cell_writer #(
   localparam int STAGE_SLOTS  = 22;
   localparam int SLOT_BITS    = $clog2(STAGE_SLOTS);
   localparam int STAGE_MARK   = STAGE_SLOTS - 2;
+
+  logic                   reset_n;
 
   // Per-client state
   logic [7:0]             cells_held [N_CLIENTS];
@@ -81,6 +84,8 @@ module ofs_cell_writer #(
 
   logic [255:0]           free_map;
   logic [8:0]             free_count;
+  logic [8:0]             free_count_next;
+  logic                   free_valid_next;
   logic [7:0]             free_cell;
   logic                   free_cell_valid;
   logic [255:0]           free_candidates;
@@ -94,6 +99,8 @@ module ofs_cell_writer #(
   logic [3:0]             group_second [16];
   logic [15:0]            group_usable;
   logic [3:0]             group_choice [16];
+  logic [15:0]            offer_group;
+  logic [15:0]            offer_low;
   logic [15:0]            offer_hit;
   logic [15:0]            offer_hit_next;
   logic                   pick_found;
@@ -111,27 +118,40 @@ module ofs_cell_writer #(
   logic                   client_current;
 
   logic [STAGE_SLOTS-1:0] before_match;
+  logic [3:0]             before_chosen;
+  logic [3:0]             push_here;
   logic                   push_wait;
-  logic                   push_ready;
-  logic [STAGE_SLOTS-1:0] free_next;
+  logic [STAGE_SLOTS-1:0] free_now;
+  logic [STAGE_SLOTS-1:0] push_low;
+  logic [STAGE_SLOTS-1:0] push_fallback;
   logic [STAGE_SLOTS-1:0] push_next;
   logic                   same_client;
   logic [STAGE_SLOTS-1:0] client_match;
 
   logic [STAGE_SLOTS-1:0] chosen [4];
   logic [3:0]             request;
-  logic [STAGE_SLOTS-1:0] written_slots;
-  logic [STAGE_SLOTS-1:0] released;
-  logic [STAGE_SLOTS-1:0] valid_kept;
-  logic [STAGE_SLOTS-1:0] wait_kept;
-  logic [STAGE_SLOTS-1:0] ready;
-  logic [STAGE_SLOTS-1:0] eligible [4];
+  logic [STAGE_SLOTS-1:0] in_pair [4];
+  logic [STAGE_SLOTS-1:0] after_chosen [4];
+  logic [STAGE_SLOTS-1:0] second [4];
+  logic [STAGE_SLOTS-1:0] successor [4];
+  logic [STAGE_SLOTS-1:0] younger [4];
+  logic [3:0]             have_second;
+  logic [3:0]             have_successor;
+  logic [3:0]             successor_first;
+  logic [3:0]             successor_second;
   logic [STAGE_SLOTS-1:0] chosen_next [4];
   logic [3:0]             request_next;
+  logic [STAGE_SLOTS-1:0] written_slots;
+  logic [STAGE_SLOTS-1:0] released;
   logic [3:0]             pop;
   logic [5:0]             pop_client [4];
   logic [5:0]             pop_bytes [4];
   logic [2:0]             pop_count;
+  logic [SLOT_BITS:0]     level_less [5];
+  logic [4:0]             level_hold;
+  logic [4:0]             level_near;
+  logic                   hold_left;
+  logic                   near_left;
 
   logic [N_CLIENTS-1:0]   return_candidates;
   logic [N_CLIENTS-1:0]   return_upper;
@@ -145,6 +165,14 @@ module ofs_cell_writer #(
   logic [N_CLIENTS-1:0]   freed;
   logic [5:0]             credit_previous_client;
 
+  // Retime the core reset for the writer
+  // The core reset reaches every flop of the core through long buffer chains, so the
+  // writer takes it through a register of its own and leaves reset a cycle later. The
+  // port registers of the ingress stay on the core reset, so no transfer is lost.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Count up or down by one through a single adder
   function automatic logic [7:0] step(input logic [7:0] value, input logic up, input logic down);
     return value + {{7{down & !up}}, up ^ down};
@@ -154,7 +182,7 @@ module ofs_cell_writer #(
   // These copies feed only the writer, so the client and valid registers that the
   // reader also loads are not spread across the die to every record here.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       word_hit <= '0;
       opening  <= 1'b0;
     end else begin
@@ -220,7 +248,7 @@ module ofs_cell_writer #(
 
   // Track the open cell of every client
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
         current_cell[c]  <= 8'd0;
         current_words[c] <= {4{7'd32}};
@@ -259,9 +287,10 @@ module ofs_cell_writer #(
   assign reload    = !free_cell_valid | take_cell;
 
   always_comb begin
-    free_candidates = free_map;
-    if (free_cell_valid) begin
-      free_candidates[free_cell] = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      for (int l = 0; l < 16; l++) begin
+        free_candidates[16*g + l] = free_map[16*g + l] & !(offer_group[g] & offer_low[l]);
+      end
     end
   end
 
@@ -278,7 +307,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       group_one <= '0;
       group_two <= '0;
     end else begin
@@ -326,7 +355,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       offer_hit <= '0;
     end else begin
       offer_hit <= offer_hit_next;
@@ -334,7 +363,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       recent_valid <= 1'b0;
     end else begin
       recent_valid <= release_valid;
@@ -347,7 +376,7 @@ module ofs_cell_writer #(
 
   // Hold the offered cell until a word takes it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       free_map        <= '1;
       free_count      <= 9'd256;
       free_cell       <= 8'd0;
@@ -357,18 +386,51 @@ module ofs_cell_writer #(
         free_cell       <= pick_found ? {pick_group, free_pick} : recent_cell;
         free_cell_valid <= pick_found | recent_valid;
       end
-      if (take_cell) begin
-        free_map[free_cell] <= 1'b0;
+      for (int g = 0; g < 16; g++) begin
+        for (int l = 0; l < 16; l++) begin
+          if (take_cell & offer_group[g] & offer_low[l]) begin
+            free_map[16*g + l] <= 1'b0;
+          end
+        end
       end
       if (release_valid) begin
         free_map[release_cell] <= 1'b1;
       end
-      free_count <= free_count + {8'd0, release_valid} - {8'd0, take_cell};
+      free_count <= free_count_next;
+    end
+  end
+
+  // Keep the offered cell decoded for the map and the search
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      offer_group <= '0;
+    end else if (reload) begin
+      for (int g = 0; g < 16; g++) begin
+        offer_group[g] <= pick_found ? (pick_group == 4'(g)) : recent_valid & (recent_cell[7:4] == 4'(g));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reload) begin
+      for (int l = 0; l < 16; l++) begin
+        offer_low[l] <= pick_found ? (free_pick == 4'(l)) : (recent_cell[3:0] == 4'(l));
+      end
     end
   end
 
   // Keep two cells in reserve because the word behind the checked one may take the last
-  assign cell_available = free_cell_valid & (free_count >= 9'd2);
+  // Register it from the next offer and count, since the ingress check needs it early
+  assign free_count_next = free_count + {8'd0, release_valid} - {8'd0, take_cell};
+  assign free_valid_next = reload ? pick_found | recent_valid : free_cell_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cell_available <= 1'b0;
+    end else begin
+      cell_available <= free_valid_next & (free_count_next >= 9'd2);
+    end
+  end
 
   // Write the slots picked in the cycle before
   always_comb begin
@@ -388,50 +450,82 @@ module ofs_cell_writer #(
     end
   end
 
+  // Prepare every pick before the reads are known
+  // The reads of this cycle arrive late, so each pair's next pick is formed for the four
+  // cases of its own write and the write of the pair before it, and pair_read only
+  // selects among them. A pair's own write removes its chosen slot, and the write before
+  // it can release one waiting slot, the successor of that pair's chosen word.
   always_comb begin
-    written_slots = '0;
     for (int p = 0; p < 4; p++) begin
-      written_slots = written_slots | (chosen[p] & {STAGE_SLOTS{!pair_read[p]}});
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        after_chosen[p][i] = (slot_before[i] & chosen[p]) != '0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [STAGE_SLOTS-1:0] remaining;
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        in_pair[p][i] = slot_pair[i] == 2'(p);
+      end
+      remaining    = slot_valid & ~slot_wait & in_pair[p] & ~chosen[p];
+      successor[p] = slot_valid & slot_wait & in_pair[p] & after_chosen[(p + 3) % 4];
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        second[p][i] = remaining[i] & ((remaining & slot_older[i]) == '0);
+        younger[p][i] = (successor[p] & slot_older[i]) != '0;
+      end
+      have_second[p]      = remaining != '0;
+      have_successor[p]   = successor[p] != '0;
+      successor_first[p]  = (chosen[p] & younger[p]) != '0;
+      successor_second[p] = (second[p] & younger[p]) != '0;
     end
   end
 
   // Find the word before the arriving one while that word is still staged
   assign before_match = before_early & slot_valid;
-  assign push_wait    = (before_match & ~written_slots) != '0;
-  assign push_ready   = (push_enable != '0) & !push_wait;
 
-  // Release the words whose predecessor is written now
   always_comb begin
-    for (int i = 0; i < STAGE_SLOTS; i++) begin
-      released[i] = (slot_before[i] & written_slots) != '0;
+    for (int p = 0; p < 4; p++) begin
+      before_chosen[p] = (before_match & chosen[p]) != '0;
+      push_here[p]     = (push_enable != '0) & (arriving_pair == 2'(p));
     end
   end
 
-  assign valid_kept = slot_valid & ~written_slots;
-  assign wait_kept  = slot_wait & ~released;
-  assign ready      = valid_kept & ~wait_kept;
-
-  // Pick the oldest eligible slot of each pair for the next cycle
-  // A slot waits until the word before it in its client's stream has been written. The
-  // oldest staged word never waits, so the staging cannot deadlock. The arriving word is
-  // younger than every staged one and is picked only when its pair has nothing else.
+  // Select the picks with the reads of this cycle
   always_comb begin
+    push_wait = before_match != '0;
     for (int p = 0; p < 4; p++) begin
-      logic push_here;
-      for (int i = 0; i < STAGE_SLOTS; i++) begin
-        eligible[p][i] = ready[i] & (slot_pair[i] == 2'(p));
+      if (before_chosen[p] & !pair_read[p]) begin
+        push_wait = 1'b0;
       end
-      push_here = push_ready & (arriving_pair == 2'(p)) & (eligible[p] == '0);
-      for (int i = 0; i < STAGE_SLOTS; i++) begin
-        chosen_next[p][i] = (eligible[p][i] & ((eligible[p] & slot_older[i]) == '0))
-                          | (push_here & push_enable[i]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic own;
+      logic release_next;
+      logic base_valid;
+      logic successor_wins;
+      logic push_pick;
+      own            = request[p] & !pair_read[p];
+      release_next   = have_successor[p] & !pair_read[(p + 3) % 4];
+      base_valid     = own ? have_second[p] : request[p];
+      successor_wins = release_next & (!base_valid | (own ? successor_second[p] : successor_first[p]));
+      push_pick      = push_here[p] & !push_wait & !base_valid & !release_next;
+      if (successor_wins) begin
+        chosen_next[p] = successor[p];
+      end else if (push_pick) begin
+        chosen_next[p] = push_enable;
+      end else if (own) begin
+        chosen_next[p] = second[p];
+      end else begin
+        chosen_next[p] = chosen[p];
       end
-      request_next[p] = (eligible[p] != '0) | (push_ready & (arriving_pair == 2'(p)));
+      request_next[p] = base_valid | release_next | (push_here[p] & !push_wait);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       request <= 4'd0;
       for (int p = 0; p < 4; p++) begin
         chosen[p] <= '0;
@@ -444,20 +538,44 @@ module ofs_cell_writer #(
     end
   end
 
-  // Take the lowest slot that is free in the next cycle for the next word
-  assign free_next = ~(valid_kept | push_enable);
-  assign push_next = free_next & (~free_next + 1'b1);
+  // Clear the written slots and the waits that they release
+  always_comb begin
+    written_slots = '0;
+    released      = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (!pair_read[p]) begin
+        written_slots = written_slots | chosen[p];
+        released      = released | after_chosen[p];
+      end
+    end
+  end
+
+  // Take a slot that is free in the next cycle for the next word
+  // A slot that is free now is preferred, and a slot written now is taken only when the
+  // pool has no other, so the choice waits on pair_read only in that case.
+  assign free_now = ~slot_valid & ~push_enable;
+  assign push_low = free_now & (~free_now + 1'b1);
+
+  always_comb begin
+    push_fallback = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (!pair_read[p]) begin
+        push_fallback = chosen[p];
+      end
+    end
+    push_next = (free_now != '0) ? push_low : push_fallback;
+  end
 
   // Find the last staged word of the next word's client
   always_comb begin
-    same_client = word_valid & (arriving_client == check_client);
+    same_client = (push_enable != '0) & (arriving_client == check_client);
     for (int i = 0; i < STAGE_SLOTS; i++) begin
       client_match[i] = slot_valid[i] & slot_last[i] & (slot_client[i] == check_client);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       push_enable  <= '0;
       before_early <= '0;
     end else begin
@@ -468,13 +586,13 @@ module ofs_cell_writer #(
 
   // Update the slot flags
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slot_valid <= '0;
       slot_wait  <= '0;
       slot_last  <= '0;
     end else begin
-      slot_valid <= valid_kept | push_enable;
-      slot_wait  <= (wait_kept & ~push_enable) | (push_wait ? push_enable : '0);
+      slot_valid <= (slot_valid & ~written_slots) | push_enable;
+      slot_wait  <= (slot_wait & ~released & ~push_enable) | (push_wait ? push_enable : '0);
       slot_last  <= (slot_last & ~before_match) | push_enable;
     end
   end
@@ -495,20 +613,40 @@ module ofs_cell_writer #(
     end
   end
 
-  // Count the staged words and the word arriving now
+  // Count the staged words with the word arriving now
+  // The level less each possible number of writes is formed first, and the writes of
+  // this cycle and the check result only select among them.
   always_comb begin
     pop_count = 3'd0;
     for (int p = 0; p < 4; p++) begin
       pop_count = pop_count + {2'd0, pop[p]};
     end
-    stage_left = stage_level - (SLOT_BITS+1)'(pop_count);
+    for (int k = 0; k < 5; k++) begin
+      level_less[k] = stage_level - (SLOT_BITS+1)'(k);
+      level_hold[k] = level_less[k] >= (SLOT_BITS+1)'(STAGE_MARK);
+      level_near[k] = level_less[k] >= (SLOT_BITS+1)'(STAGE_MARK - 1);
+    end
+    stage_left = level_less[pop_count];
+    hold_left  = level_hold[pop_count];
+    near_left  = level_near[pop_count];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stage_level <= '0;
     end else begin
       stage_level <= stage_left + {{SLOT_BITS{1'b0}}, check_valid};
+    end
+  end
+
+  // Hold grants before the pool can overflow
+  // The mark is two below the pool size, because the two grants already made may still
+  // block the pairs for two more cycles while words keep arriving.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_hold <= 1'b0;
+    end else begin
+      stage_hold <= hold_left | (check_valid & near_left);
     end
   end
 
@@ -533,7 +671,7 @@ module ofs_cell_writer #(
 
   // Report written words for the fill count
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       written_valid <= 4'd0;
     end else begin
       written_valid <= pop;
@@ -547,25 +685,12 @@ module ofs_cell_writer #(
     end
   end
 
-  // Hold grants before the pool can overflow
-  // The mark is two below the pool size, because the two grants already made may still
-  // block the pairs for two more cycles while words keep arriving. The late check result
-  // only chooses between the two compares.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_hold <= 1'b0;
-    end else begin
-      stage_hold <= (stage_left >= (SLOT_BITS+1)'(STAGE_MARK))
-                  | (check_valid & (stage_left >= (SLOT_BITS+1)'(STAGE_MARK - 1)));
-    end
-  end
-
   // Decode cell opens and releases ahead of the counts
   // The next open of the same client is at least four words later, so the credit check
   // in the ingress still sees every open that it must. A release only lowers the count,
   // so its extra cycle delays a credit return and never adds one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       opened <= '0;
       freed  <= '0;
     end else begin
@@ -578,19 +703,21 @@ module ofs_cell_writer #(
 
   // Account cells held and credits at the queue manager
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
-        cells_held[c] <= 8'd0;
-        credits[c]    <= 8'd0;
+        cells_held[c]   <= 8'd0;
+        credits[c]      <= 8'd0;
+        credit_empty[c] <= 1'b1;
         deficit[c]    <= 1'b0;
       end
     end else begin
       for (int c = 0; c < N_CLIENTS; c++) begin
         logic returned;
         returned      = credit_valid & (credit_client == CLIENT_BITS'(c));
-        cells_held[c] <= step(cells_held[c], opened[c], freed[c]);
-        credits[c]    <= step(credits[c], returned, opened[c]);
-        deficit[c]    <= ({1'b0, cells_held[c]} + {1'b0, credits[c]}) < {1'b0, cfg_quota[8*c +: 8]};
+        cells_held[c]   <= step(cells_held[c], opened[c], freed[c]);
+        credits[c]      <= step(credits[c], returned, opened[c]);
+        credit_empty[c] <= step(credits[c], returned, opened[c]) == 8'd0;
+        deficit[c]      <= ({1'b0, cells_held[c]} + {1'b0, credits[c]}) < {1'b0, cfg_quota[8*c +: 8]};
       end
     end
   end
@@ -633,7 +760,7 @@ module ofs_cell_writer #(
   assign return_client = CLIENT_BITS'(return_upper_found ? return_upper_index : return_any_index);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit_valid  <= 1'b0;
       credit_client <= 6'd0;
     end else begin
@@ -645,7 +772,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit_previous_valid <= 1'b0;
     end else begin
       credit_previous_valid <= credit_valid;
@@ -657,8 +784,8 @@ module ofs_cell_writer #(
   end
 
   // Check the staging bound and the registered push
-  assert property (@(posedge clk) disable iff (!rst_n) !(word_valid & (slot_valid == '1)));
-  assert property (@(posedge clk) disable iff (!rst_n) word_valid == (push_enable != '0));
-  assert property (@(posedge clk) disable iff (!rst_n) (push_enable & slot_valid) == '0);
+  assert property (@(posedge clk) disable iff (!reset_n) !(word_valid & (slot_valid == '1)));
+  assert property (@(posedge clk) disable iff (!reset_n) word_valid == (push_enable != '0));
+  assert property (@(posedge clk) disable iff (!reset_n) (push_enable & slot_valid) == '0);
 
 endmodule

@@ -10,7 +10,7 @@ module ofs_ingress #(
   input  logic [4:0]                ing_empty,
   input  logic [5:0]                ing_client,
   input  logic [255:0]              ing_data,
-  input  logic [N_CLIENTS*8-1:0]    client_credits,
+  input  logic [N_CLIENTS-1:0]      credit_empty,
   input  logic                      cell_available,
   output logic                      check_valid,
   output logic [5:0]                check_client,
@@ -30,6 +30,7 @@ module ofs_ingress #(
 
   localparam int CLIENT_BITS  = 6;
 
+  logic                   reset_n;
   logic                   port_valid;
   logic                   port_sop;
   logic                   port_eop;
@@ -41,7 +42,6 @@ module ofs_ingress #(
   logic [1:0]             next_index [N_CLIENTS];
   logic                   inside_packet [N_CLIENTS];
   logic [15:0]            accepted_bytes [N_CLIENTS];
-  logic [N_CLIENTS-1:0]   credit_empty;
   logic [N_CLIENTS-1:0]   word_select;
 
   logic                   in_range;
@@ -52,6 +52,11 @@ module ofs_ingress #(
   logic                   credit_missing;
   logic                   accept;
   logic                   void_word;
+
+  // Retime the core reset for the checks and counters
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Register the west port
   always_ff @(posedge clk) begin
@@ -81,12 +86,6 @@ module ofs_ingress #(
   assign in_range = port_client < CLIENT_BITS'(N_CLIENTS);
 
   always_comb begin
-    for (int c = 0; c < N_CLIENTS; c++) begin
-      credit_empty[c] = client_credits[8*c +: 8] == 8'd0;
-    end
-  end
-
-  always_comb begin
     client_index  = 2'd0;
     client_inside = 1'b0;
     client_empty  = 1'b0;
@@ -110,7 +109,7 @@ module ofs_ingress #(
 
   // Advance the client's word index and packet state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
         next_index[c]    <= 2'd0;
         inside_packet[c] <= 1'b0;
@@ -127,7 +126,7 @@ module ofs_ingress #(
 
   // Pass the accepted word to the writer
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       word_valid        <= 1'b0;
       count_drop_range  <= 1'b0;
       count_drop_credit <= 1'b0;
@@ -163,7 +162,7 @@ module ofs_ingress #(
   // Each client adds its own gated byte count, so no shared select and no client
   // broadcast sit in front of the adders.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       word_select <= '0;
     end else begin
       word_select <= {N_CLIENTS{accept}} & port_select;
@@ -171,7 +170,7 @@ module ofs_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
         accepted_bytes[c] <= 16'd0;
       end

@@ -48,6 +48,7 @@ module ofs_packet_buffer #(
   logic [5:0]                word_bytes;
   logic [255:0]              word_data;
   logic                      cell_available;
+  logic [N_CLIENTS-1:0]      credit_empty;
 
   // Writer to reader
   logic [N_CLIENTS*8-1:0]    open_cell;
@@ -105,7 +106,7 @@ module ofs_packet_buffer #(
     .ing_empty         (ing_empty),
     .ing_client        (ing_client),
     .ing_data          (ing_data),
-    .client_credits    (client_credits),
+    .credit_empty      (credit_empty),
     .cell_available    (cell_available),
     .check_valid       (check_valid),
     .check_client      (check_client),
@@ -145,6 +146,7 @@ module ofs_packet_buffer #(
     .release_cell      (release_cell),
     .cell_available    (cell_available),
     .client_credits    (client_credits),
+    .credit_empty      (credit_empty),
     .client_cells_held (client_cells_held),
     .credit_valid      (credit_valid),
     .credit_client     (ing_crd_client),
