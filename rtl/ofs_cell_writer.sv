@@ -48,6 +48,8 @@ module ofs_cell_writer #(
   localparam int STAGE_SLOTS  = 22;
   localparam int SLOT_BITS    = $clog2(STAGE_SLOTS);
   localparam int STAGE_MARK   = STAGE_SLOTS - 2;
+  localparam int DATA_COPIES  = 8;
+  localparam int COPY_BITS    = 256 / DATA_COPIES;
 
   logic                   reset_n;
 
@@ -112,7 +114,8 @@ module ofs_cell_writer #(
   logic [7:0]             recent_cell;
 
   logic [7:0]             push_cell;
-  logic [7:0]             client_cell;
+  logic [7:0]             checked_cell;
+  logic [7:0]             arriving_cell;
   logic [27:0]            client_words;
   logic [23:0]            client_flags;
   logic                   client_current;
@@ -129,6 +132,7 @@ module ofs_cell_writer #(
   logic [STAGE_SLOTS-1:0] client_match;
 
   logic [STAGE_SLOTS-1:0] chosen [4];
+  logic [STAGE_SLOTS-1:0] data_select [DATA_COPIES][4];
   logic [3:0]             request;
   logic [STAGE_SLOTS-1:0] in_pair [4];
   logic [STAGE_SLOTS-1:0] after_chosen [4];
@@ -206,26 +210,42 @@ module ofs_cell_writer #(
     end
   end
 
+  // Look up the open cell of the client in the check a cycle ahead
+  // A word of the same client that opens a cell now changes that cell, so the offered
+  // cell is taken in its place.
+  always_comb begin
+    checked_cell = 8'd0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (check_client == CLIENT_BITS'(c)) begin
+        checked_cell = current_cell[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      arriving_cell <= (same_client & opening) ? free_cell : checked_cell;
+    end
+  end
+
   // Look up the writing client
   always_comb begin
-    client_cell    = 8'd0;
     client_words   = 28'd0;
     client_current = 1'b0;
     for (int c = 0; c < N_CLIENTS; c++) begin
-      client_cell    = client_cell | ({8{word_hit[c]}} & current_cell[c]);
       client_words   = client_words | ({28{word_hit[c]}} & current_words[c]);
       client_current = client_current | (word_hit[c] & current_valid[c]);
     end
   end
 
-  assign push_cell = word_field[0] ? free_cell : client_cell;
+  assign push_cell = word_field[0] ? free_cell : arriving_cell;
 
   // Close the previous cell when a word opens a new one
   assign link_valid       = opening;
   assign link_client      = word_client;
   assign link_opened_cell = free_cell;
   assign link_closed      = client_current;
-  assign link_closed_cell = client_cell;
+  assign link_closed_cell = arriving_cell;
   assign link_row         = {client_flags, free_cell};
   assign link_words       = client_words;
 
@@ -441,8 +461,12 @@ module ofs_cell_writer #(
       pop_client[p]            = 6'd0;
       pop_bytes[p]             = 6'd0;
       for (int i = 0; i < STAGE_SLOTS; i++) begin
-        write_address[8*p +: 8]  = write_address[8*p +: 8] | ({8{chosen[p][i]}} & slot_cell[i]);
-        write_data[256*p +: 256] = write_data[256*p +: 256] | ({256{chosen[p][i]}} & slot_data[i]);
+        write_address[8*p +: 8] = write_address[8*p +: 8] | ({8{chosen[p][i]}} & slot_cell[i]);
+        for (int g = 0; g < DATA_COPIES; g++) begin
+          write_data[256*p + COPY_BITS*g +: COPY_BITS] = write_data[256*p + COPY_BITS*g +: COPY_BITS]
+                                                       | ({COPY_BITS{data_select[g][p][i]}}
+                                                          & slot_data[i][COPY_BITS*g +: COPY_BITS]);
+        end
         pop_client[p]            = pop_client[p] | ({6{chosen[p][i]}} & slot_client[i]);
         pop_bytes[p]             = pop_bytes[p] | ({6{chosen[p][i]}} & slot_bytes[i]);
       end
@@ -534,6 +558,19 @@ module ofs_cell_writer #(
       request <= request_next;
       for (int p = 0; p < 4; p++) begin
         chosen[p] <= chosen_next[p];
+      end
+    end
+  end
+
+  // Copy the picks for the write-data select
+  // Each copy drives one eighth of the word, because a single pick bit would have to
+  // reach 256 gates spread over the whole slot array. The keep attribute stops synthesis
+  // from merging the copies back into one flop.
+  for (genvar g = 0; g < DATA_COPIES; g++) begin : g_data_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 4; p++) begin
+        data_select[g][p] <= chosen_next[p];
       end
     end
   end
