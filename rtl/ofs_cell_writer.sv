@@ -567,11 +567,17 @@ module ofs_cell_writer #(
   // reach 256 gates spread over the whole slot array. The keep attribute stops synthesis
   // from merging the copies back into one flop.
   for (genvar g = 0; g < DATA_COPIES; g++) begin : g_data_select
+    logic [4*STAGE_SLOTS-1:0] select_copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
       for (int p = 0; p < 4; p++) begin
-        data_select[g][p] <= chosen_next[p];
+        select_copy[STAGE_SLOTS*p +: STAGE_SLOTS] <= chosen_next[p];
       end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_pair_select
+      assign data_select[g][p] = select_copy[STAGE_SLOTS*p +: STAGE_SLOTS];
     end
   end
 
