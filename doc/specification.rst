@@ -179,6 +179,15 @@ oldest staged word is always eligible, so the staging cannot deadlock. A
 word counts as queued for the reader, and its bytes count as fill, only once
 it has been written.
 
+Each pair's slot is picked a cycle ahead and registered. The pick is made from
+the slots that remain after the cycle's writes, with the waits that those
+writes release, and the word arriving in that cycle is picked only when its
+pair has no other eligible slot, so a word can be written in the cycle after
+it arrives. A pair that a read takes writes nothing, and its pick is made
+again for the next cycle. The free slot for the next word and the slot of
+that word's predecessor are found in the ingress check cycle in the same
+way.
+
 The west port has no ready signal, so the staging must never overflow. The
 writer registers ``stage_hold`` when the words staged after this cycle's
 writes, plus the word in the ingress check, reach the high-water mark of 20.
@@ -498,6 +507,12 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. All other registers use a synchronous reset
 from that synchronizer. With ``dft_mode`` = 1 the synchronizer outputs are
 bypassed by the reset pins.
+
+The cell writer and the ingress checks take the core reset through one more
+register, because the synchronizer output reaches them late across the die.
+They enter and leave reset one cycle after the rest of the core. The west
+port registers stay on the synchronizer output, so a word in the first cycle
+after the reset ends is checked against the reset state and accepted.
 
 .. list-table::
    :header-rows: 1
