@@ -49,9 +49,15 @@ module ofs_cell_writer #(
   localparam int SLOT_BITS    = $clog2(STAGE_SLOTS);
   localparam int STAGE_MARK   = STAGE_SLOTS - 2;
   localparam int DATA_COPIES  = 8;
+  localparam int STAGING_RESET = 0;
+  localparam int FREE_RESET    = 1;
+  localparam int RETURN_RESET  = 2;
+  localparam int OPEN_RESET    = 3;
+  localparam int ACCOUNT_RESET = OPEN_RESET + (N_CLIENTS + 7) / 8;
+  localparam int RESET_COPIES  = ACCOUNT_RESET + (N_CLIENTS + 11) / 12;
   localparam int COPY_BITS    = 256 / DATA_COPIES;
 
-  logic                   reset_n;
+  logic [RESET_COPIES-1:0] reset_n;
 
   // Per-client state
   logic [7:0]             cells_held [N_CLIENTS];
@@ -171,10 +177,18 @@ module ofs_cell_writer #(
 
   // Retime the core reset for the writer
   // The core reset reaches every flop of the core through long buffer chains, so the
-  // writer takes it through a register of its own and leaves reset a cycle later. The
-  // port registers of the ingress stay on the core reset, so no transfer is lost.
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+  // writer takes it through registers of its own and leaves reset a cycle later. Each
+  // copy resets one group of flops, and the keep attribute stops synthesis from merging
+  // the copies. The port registers of the ingress stay on the core reset.
+  for (genvar r = 0; r < RESET_COPIES; r++) begin : g_reset
+    logic copy_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy_n <= rst_n;
+    end
+
+    assign reset_n[r] = copy_n;
   end
 
   // Count up or down by one through a single adder
@@ -186,7 +200,7 @@ module ofs_cell_writer #(
   // These copies feed only the writer, so the client and valid registers that the
   // reader also loads are not spread across the die to every record here.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[STAGING_RESET]) begin
       word_hit <= '0;
       opening  <= 1'b0;
     end else begin
@@ -268,14 +282,12 @@ module ofs_cell_writer #(
 
   // Track the open cell of every client
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!reset_n[OPEN_RESET + c / 8]) begin
         current_cell[c]  <= 8'd0;
         current_words[c] <= {4{7'd32}};
         current_valid[c] <= 1'b0;
-      end
-    end else begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
+      end else begin
         if (word_hit[c] & word_field[0]) begin
           current_cell[c]  <= free_cell;
           current_words[c] <= {{3{7'd32}}, word_eop, word_bytes};
@@ -327,7 +339,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[FREE_RESET]) begin
       group_one <= '0;
       group_two <= '0;
     end else begin
@@ -375,7 +387,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[FREE_RESET]) begin
       offer_hit <= '0;
     end else begin
       offer_hit <= offer_hit_next;
@@ -383,7 +395,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[FREE_RESET]) begin
       recent_valid <= 1'b0;
     end else begin
       recent_valid <= release_valid;
@@ -396,7 +408,7 @@ module ofs_cell_writer #(
 
   // Hold the offered cell until a word takes it
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[FREE_RESET]) begin
       free_map        <= '1;
       free_count      <= 9'd256;
       free_cell       <= 8'd0;
@@ -422,7 +434,7 @@ module ofs_cell_writer #(
 
   // Keep the offered cell decoded for the map and the search
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[FREE_RESET]) begin
       offer_group <= '0;
     end else if (reload) begin
       for (int g = 0; g < 16; g++) begin
@@ -445,7 +457,7 @@ module ofs_cell_writer #(
   assign free_valid_next = reload ? pick_found | recent_valid : free_cell_valid;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[FREE_RESET]) begin
       cell_available <= 1'b0;
     end else begin
       cell_available <= free_valid_next & (free_count_next >= 9'd2);
@@ -549,7 +561,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[STAGING_RESET]) begin
       request <= 4'd0;
       for (int p = 0; p < 4; p++) begin
         chosen[p] <= '0;
@@ -618,7 +630,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[STAGING_RESET]) begin
       push_enable  <= '0;
       before_early <= '0;
     end else begin
@@ -629,7 +641,7 @@ module ofs_cell_writer #(
 
   // Update the slot flags
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[STAGING_RESET]) begin
       slot_valid <= '0;
       slot_wait  <= '0;
       slot_last  <= '0;
@@ -675,7 +687,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[STAGING_RESET]) begin
       stage_level <= '0;
     end else begin
       stage_level <= stage_left + {{SLOT_BITS{1'b0}}, check_valid};
@@ -686,7 +698,7 @@ module ofs_cell_writer #(
   // The mark is two below the pool size, because the two grants already made may still
   // block the pairs for two more cycles while words keep arriving.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[STAGING_RESET]) begin
       stage_hold <= 1'b0;
     end else begin
       stage_hold <= hold_left | (check_valid & near_left);
@@ -714,7 +726,7 @@ module ofs_cell_writer #(
 
   // Report written words for the fill count
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[STAGING_RESET]) begin
       written_valid <= 4'd0;
     end else begin
       written_valid <= pop;
@@ -733,7 +745,7 @@ module ofs_cell_writer #(
   // in the ingress still sees every open that it must. A release only lowers the count,
   // so its extra cycle delays a credit return and never adds one.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[RETURN_RESET]) begin
       opened <= '0;
       freed  <= '0;
     end else begin
@@ -746,17 +758,15 @@ module ofs_cell_writer #(
 
   // Account cells held and credits at the queue manager
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!reset_n[ACCOUNT_RESET + c / 12]) begin
         cells_held[c]   <= 8'd0;
         credits[c]      <= 8'd0;
         credit_empty[c] <= 1'b1;
-        deficit[c]    <= 1'b0;
-      end
-    end else begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
+        deficit[c]      <= 1'b0;
+      end else begin
         logic returned;
-        returned      = credit_valid & (credit_client == CLIENT_BITS'(c));
+        returned        = credit_valid & (credit_client == CLIENT_BITS'(c));
         cells_held[c]   <= step(cells_held[c], opened[c], freed[c]);
         credits[c]      <= step(credits[c], returned, opened[c]);
         credit_empty[c] <= step(credits[c], returned, opened[c]) == 8'd0;
@@ -803,7 +813,7 @@ module ofs_cell_writer #(
   assign return_client = CLIENT_BITS'(return_upper_found ? return_upper_index : return_any_index);
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[RETURN_RESET]) begin
       credit_valid  <= 1'b0;
       credit_client <= 6'd0;
     end else begin
@@ -815,7 +825,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[RETURN_RESET]) begin
       credit_previous_valid <= 1'b0;
     end else begin
       credit_previous_valid <= credit_valid;
@@ -827,8 +837,8 @@ module ofs_cell_writer #(
   end
 
   // Check the staging bound and the registered push
-  assert property (@(posedge clk) disable iff (!reset_n) !(word_valid & (slot_valid == '1)));
-  assert property (@(posedge clk) disable iff (!reset_n) word_valid == (push_enable != '0));
-  assert property (@(posedge clk) disable iff (!reset_n) (push_enable & slot_valid) == '0);
+  assert property (@(posedge clk) disable iff (!reset_n[STAGING_RESET]) !(word_valid & (slot_valid == '1)));
+  assert property (@(posedge clk) disable iff (!reset_n[STAGING_RESET]) word_valid == (push_enable != '0));
+  assert property (@(posedge clk) disable iff (!reset_n[STAGING_RESET]) (push_enable & slot_valid) == '0);
 
 endmodule

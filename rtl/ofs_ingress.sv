@@ -29,8 +29,11 @@ module ofs_ingress #(
 );
 
   localparam int CLIENT_BITS  = 6;
+  localparam int CHECK_RESET  = 0;
+  localparam int COUNT_RESET  = 1;
+  localparam int RESET_COPIES = COUNT_RESET + (N_CLIENTS + 11) / 12;
 
-  logic                   reset_n;
+  logic [RESET_COPIES-1:0] reset_n;
   logic                   port_valid;
   logic                   port_sop;
   logic                   port_eop;
@@ -54,8 +57,17 @@ module ofs_ingress #(
   logic                   void_word;
 
   // Retime the core reset for the checks and counters
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+  // One copy serves the checks and one each half of the byte counters, kept apart for
+  // the same reason as in the writer.
+  for (genvar r = 0; r < RESET_COPIES; r++) begin : g_reset
+    logic copy_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy_n <= rst_n;
+    end
+
+    assign reset_n[r] = copy_n;
   end
 
   // Register the west port
@@ -109,7 +121,7 @@ module ofs_ingress #(
 
   // Advance the client's word index and packet state
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[CHECK_RESET]) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
         next_index[c]    <= 2'd0;
         inside_packet[c] <= 1'b0;
@@ -126,7 +138,7 @@ module ofs_ingress #(
 
   // Pass the accepted word to the writer
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[CHECK_RESET]) begin
       word_valid        <= 1'b0;
       count_drop_range  <= 1'b0;
       count_drop_credit <= 1'b0;
@@ -162,7 +174,7 @@ module ofs_ingress #(
   // Each client adds its own gated byte count, so no shared select and no client
   // broadcast sit in front of the adders.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[CHECK_RESET]) begin
       word_select <= '0;
     end else begin
       word_select <= {N_CLIENTS{accept}} & port_select;
@@ -170,12 +182,10 @@ module ofs_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!reset_n[COUNT_RESET + c / 12]) begin
         accepted_bytes[c] <= 16'd0;
-      end
-    end else begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
+      end else begin
         accepted_bytes[c] <= accepted_bytes[c] + {10'd0, word_bytes & {6{word_select[c]}}};
       end
     end
