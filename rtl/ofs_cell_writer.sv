@@ -149,6 +149,8 @@ module ofs_cell_writer #(
   logic [3:0]             have_successor;
   logic [3:0]             successor_first;
   logic [3:0]             successor_second;
+  logic [STAGE_SLOTS-1:0] case_pick [4][4];
+  logic [3:0]             case_request [4];
   logic [STAGE_SLOTS-1:0] chosen_next [4];
   logic [3:0]             request_next;
   logic [STAGE_SLOTS-1:0] written_slots;
@@ -528,6 +530,40 @@ module ofs_cell_writer #(
     end
   end
 
+  // Form the pick of each pair for each case of the two writes
+  // Index 1 of a case means that the write is made: the pair's own write first, then
+  // the write of the pair before it, which holds the arriving word's predecessor too.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int own_write = 0; own_write < 2; own_write++) begin
+        for (int prior_write = 0; prior_write < 2; prior_write++) begin
+          logic own;
+          logic release_next;
+          logic base_valid;
+          logic successor_wins;
+          logic arriving_wait;
+          logic push_pick;
+          own            = request[p] & (own_write == 1);
+          release_next   = have_successor[p] & (prior_write == 1);
+          base_valid     = own ? have_second[p] : request[p];
+          successor_wins = release_next & (!base_valid | (own ? successor_second[p] : successor_first[p]));
+          arriving_wait  = (before_match != '0) & !(before_chosen[(p + 3) % 4] & (prior_write == 1));
+          push_pick      = push_here[p] & !arriving_wait & !base_valid & !release_next;
+          if (successor_wins) begin
+            case_pick[p][2*own_write + prior_write] = successor[p];
+          end else if (push_pick) begin
+            case_pick[p][2*own_write + prior_write] = push_enable;
+          end else if (own) begin
+            case_pick[p][2*own_write + prior_write] = second[p];
+          end else begin
+            case_pick[p][2*own_write + prior_write] = chosen[p];
+          end
+          case_request[p][2*own_write + prior_write] = base_valid | release_next | (push_here[p] & !arriving_wait);
+        end
+      end
+    end
+  end
+
   // Select the picks with the reads of this cycle
   always_comb begin
     push_wait = before_match != '0;
@@ -537,26 +573,10 @@ module ofs_cell_writer #(
       end
     end
     for (int p = 0; p < 4; p++) begin
-      logic own;
-      logic release_next;
-      logic base_valid;
-      logic successor_wins;
-      logic push_pick;
-      own            = request[p] & !pair_read[p];
-      release_next   = have_successor[p] & !pair_read[(p + 3) % 4];
-      base_valid     = own ? have_second[p] : request[p];
-      successor_wins = release_next & (!base_valid | (own ? successor_second[p] : successor_first[p]));
-      push_pick      = push_here[p] & !push_wait & !base_valid & !release_next;
-      if (successor_wins) begin
-        chosen_next[p] = successor[p];
-      end else if (push_pick) begin
-        chosen_next[p] = push_enable;
-      end else if (own) begin
-        chosen_next[p] = second[p];
-      end else begin
-        chosen_next[p] = chosen[p];
-      end
-      request_next[p] = base_valid | release_next | (push_here[p] & !push_wait);
+      logic [1:0] writes;
+      writes          = {!pair_read[p], !pair_read[(p + 3) % 4]};
+      chosen_next[p]  = case_pick[p][writes];
+      request_next[p] = case_request[p][writes];
     end
   end
 
