@@ -79,7 +79,8 @@ module ofs_cell_writer #(
   logic [5:0]             slot_bytes [STAGE_SLOTS];
   logic [255:0]           slot_data [STAGE_SLOTS];
   logic [SLOT_BITS:0]     stage_level;
-  logic [SLOT_BITS:0]     stage_left;
+  logic [SLOT_BITS:0]     stage_now;
+  logic [2:0]             written_count;
 
   // Arriving word, registered from the ingress check
   logic [N_CLIENTS-1:0]   word_hit;
@@ -159,7 +160,6 @@ module ofs_cell_writer #(
   logic [5:0]             pop_client [4];
   logic [5:0]             pop_bytes [4];
   logic [2:0]             pop_count;
-  logic [SLOT_BITS:0]     level_less [5];
   logic [4:0]             level_hold;
   logic [4:0]             level_near;
   logic                   hold_left;
@@ -689,28 +689,29 @@ module ofs_cell_writer #(
   end
 
   // Count the staged words with the word arriving now
-  // The level less each possible number of writes is formed first, and the writes of
-  // this cycle and the check result only select among them.
+  // The count register takes the writes a cycle late from a registered count of them,
+  // so the late reads reach only the hold, where they select a precomputed compare.
   always_comb begin
     pop_count = 3'd0;
     for (int p = 0; p < 4; p++) begin
       pop_count = pop_count + {2'd0, pop[p]};
     end
+    stage_now = stage_level - (SLOT_BITS+1)'(written_count);
     for (int k = 0; k < 5; k++) begin
-      level_less[k] = stage_level - (SLOT_BITS+1)'(k);
-      level_hold[k] = level_less[k] >= (SLOT_BITS+1)'(STAGE_MARK);
-      level_near[k] = level_less[k] >= (SLOT_BITS+1)'(STAGE_MARK - 1);
+      level_hold[k] = stage_now >= (SLOT_BITS+1)'(STAGE_MARK + k);
+      level_near[k] = stage_now >= (SLOT_BITS+1)'(STAGE_MARK - 1 + k);
     end
-    stage_left = level_less[pop_count];
-    hold_left  = level_hold[pop_count];
-    near_left  = level_near[pop_count];
+    hold_left = level_hold[pop_count];
+    near_left = level_near[pop_count];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n[STAGING_RESET]) begin
-      stage_level <= '0;
+      stage_level   <= '0;
+      written_count <= 3'd0;
     end else begin
-      stage_level <= stage_left + {{SLOT_BITS{1'b0}}, check_valid};
+      stage_level   <= stage_now + {{SLOT_BITS{1'b0}}, check_valid};
+      written_count <= pop_count;
     end
   end
 
