@@ -146,6 +146,7 @@ module ofs_cell_writer #(
   logic [STAGE_SLOTS-1:0] second [4];
   logic [STAGE_SLOTS-1:0] successor [4];
   logic [STAGE_SLOTS-1:0] younger [4];
+  logic [STAGE_SLOTS-1:0] older_than_chosen [4];
   logic [3:0]             have_second;
   logic [3:0]             have_successor;
   logic [3:0]             successor_first;
@@ -507,15 +508,17 @@ module ofs_cell_writer #(
       for (int i = 0; i < STAGE_SLOTS; i++) begin
         in_pair[p][i] = slot_pair[i] == 2'(p);
       end
-      remaining    = slot_valid & ~slot_wait & in_pair[p] & ~chosen[p];
-      successor[p] = slot_valid & slot_wait & in_pair[p] & after_chosen[(p + 3) % 4];
+      remaining            = slot_valid & ~slot_wait & in_pair[p] & ~chosen[p];
+      successor[p]         = slot_valid & slot_wait & in_pair[p] & after_chosen[(p + 3) % 4];
+      older_than_chosen[p] = '0;
       for (int i = 0; i < STAGE_SLOTS; i++) begin
-        second[p][i] = remaining[i] & ((remaining & slot_older[i]) == '0);
-        younger[p][i] = (successor[p] & slot_older[i]) != '0;
+        second[p][i]         = remaining[i] & ((remaining & slot_older[i]) == '0);
+        younger[p][i]        = (successor[p] & slot_older[i]) != '0;
+        older_than_chosen[p] = older_than_chosen[p] | ({STAGE_SLOTS{chosen[p][i]}} & slot_older[i]);
       end
       have_second[p]      = remaining != '0;
       have_successor[p]   = successor[p] != '0;
-      successor_first[p]  = (chosen[p] & younger[p]) != '0;
+      successor_first[p]  = (successor[p] & older_than_chosen[p]) != '0;
       successor_second[p] = (second[p] & younger[p]) != '0;
     end
   end
