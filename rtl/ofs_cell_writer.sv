@@ -8,6 +8,7 @@ module ofs_cell_writer #(
   input  logic                      init_done,
   input  logic [N_CLIENTS*8-1:0]    cfg_quota,
   input  logic                      check_valid,
+  input  logic [N_CLIENTS-1:0]      check_select,
   input  logic [5:0]                check_client,
   input  logic [1:0]                check_index,
   input  logic                      word_valid,
@@ -88,6 +89,8 @@ module ofs_cell_writer #(
   logic                   opening;
   logic [5:0]             arriving_client;
   logic [1:0]             arriving_pair;
+  logic                   arriving_valid;
+  logic [STAGE_SLOTS-1:0] push_slot;
   logic [STAGE_SLOTS-1:0] push_enable;
   logic [STAGE_SLOTS-1:0] before_early;
 
@@ -204,13 +207,13 @@ module ofs_cell_writer #(
   // reader also loads are not spread across the die to every record here.
   always_ff @(posedge clk) begin
     if (!reset_n[STAGING_RESET]) begin
-      word_hit <= '0;
-      opening  <= 1'b0;
+      word_hit       <= '0;
+      opening        <= 1'b0;
+      arriving_valid <= 1'b0;
     end else begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        word_hit[c] <= check_valid & (check_client == CLIENT_BITS'(c));
-      end
-      opening <= check_valid & (check_index == 2'd0);
+      word_hit       <= check_select;
+      opening        <= check_valid & (check_index == 2'd0);
+      arriving_valid <= check_valid;
     end
   end
 
@@ -220,11 +223,11 @@ module ofs_cell_writer #(
     end
   end
 
+  // Keep a copy of the client apart from the ingress register of the same value
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (check_valid) begin
-      arriving_client <= check_client;
-      arriving_pair   <= check_index + check_client[1:0];
-    end
+    arriving_client <= check_client;
+    arriving_pair   <= check_index + check_client[1:0];
   end
 
   // Look up the open cell of the client in the check a cycle ahead
@@ -240,9 +243,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (check_valid) begin
-      arriving_cell <= (same_client & opening) ? free_cell : checked_cell;
-    end
+    arriving_cell <= (same_client & opening) ? free_cell : checked_cell;
   end
 
   // Look up the writing client
@@ -524,7 +525,7 @@ module ofs_cell_writer #(
   end
 
   // Find the word before the arriving one while that word is still staged
-  assign before_match = before_early & slot_valid;
+  assign before_match = before_early & slot_valid & {STAGE_SLOTS{arriving_valid}};
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -654,13 +655,15 @@ module ofs_cell_writer #(
 
   always_ff @(posedge clk) begin
     if (!reset_n[STAGING_RESET]) begin
-      push_enable  <= '0;
+      push_slot    <= '0;
       before_early <= '0;
     end else begin
-      push_enable  <= check_valid ? push_next : '0;
-      before_early <= !check_valid ? '0 : same_client ? push_enable : client_match;
+      push_slot    <= push_next;
+      before_early <= same_client ? push_enable : client_match;
     end
   end
+
+  assign push_enable = push_slot & {STAGE_SLOTS{arriving_valid}};
 
   // Update the slot flags
   always_ff @(posedge clk) begin

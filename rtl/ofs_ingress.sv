@@ -13,6 +13,7 @@ module ofs_ingress #(
   input  logic [N_CLIENTS-1:0]      credit_empty,
   input  logic                      cell_available,
   output logic                      check_valid,
+  output logic [N_CLIENTS-1:0]      check_select,
   output logic [5:0]                check_client,
   output logic [1:0]                check_index,
   output logic                      word_valid,
@@ -46,6 +47,7 @@ module ofs_ingress #(
   logic                   inside_packet [N_CLIENTS];
   logic [15:0]            accepted_bytes [N_CLIENTS];
   logic [N_CLIENTS-1:0]   word_select;
+  logic [N_CLIENTS-1:0]   client_accept;
 
   logic                   in_range;
   logic [1:0]             client_index;
@@ -114,8 +116,19 @@ module ofs_ingress #(
   assign accept         = port_valid & in_range & !credit_missing;
   assign void_word      = port_sop ? client_inside : !client_inside;
 
+  // Repeat the checks for each client on its own state
+  // The per-client result drives the client's own updates, so the wide accept above
+  // serves only the few flops that need it.
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      client_accept[c] = port_select[c] & port_valid
+                       & !((next_index[c] == 2'd0) & (credit_empty[c] | !cell_available));
+    end
+  end
+
   // Tell the staging that a word follows in the next cycle
   assign check_valid  = accept;
+  assign check_select = client_accept;
   assign check_client = port_client;
   assign check_index  = client_index;
 
@@ -126,11 +139,11 @@ module ofs_ingress #(
         next_index[c]    <= 2'd0;
         inside_packet[c] <= 1'b0;
       end
-    end else if (accept) begin
+    end else begin
       for (int c = 0; c < N_CLIENTS; c++) begin
-        if (port_select[c]) begin
+        if (client_accept[c]) begin
           next_index[c]    <= next_index[c] + 2'd1;
-          inside_packet[c] <= !void_word & !port_eop;
+          inside_packet[c] <= (port_sop ? !inside_packet[c] : inside_packet[c]) & !port_eop;
         end
       end
     end
@@ -177,7 +190,7 @@ module ofs_ingress #(
     if (!reset_n[CHECK_RESET]) begin
       word_select <= '0;
     end else begin
-      word_select <= {N_CLIENTS{accept}} & port_select;
+      word_select <= client_accept;
     end
   end
 

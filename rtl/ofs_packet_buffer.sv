@@ -39,6 +39,7 @@ module ofs_packet_buffer #(
 
   // Accepted words
   logic                      check_valid;
+  logic [N_CLIENTS-1:0]      check_select;
   logic [5:0]                check_client;
   logic [1:0]                check_index;
   logic                      word_valid;
@@ -109,6 +110,7 @@ module ofs_packet_buffer #(
     .credit_empty      (credit_empty),
     .cell_available    (cell_available),
     .check_valid       (check_valid),
+    .check_select      (check_select),
     .check_client      (check_client),
     .check_index       (check_index),
     .word_valid        (word_valid),
@@ -133,6 +135,7 @@ module ofs_packet_buffer #(
     .init_done         (init_done),
     .cfg_quota         (cfg_quota),
     .check_valid       (check_valid),
+    .check_select      (check_select),
     .check_client      (check_client),
     .check_index       (check_index),
     .word_valid        (word_valid),
