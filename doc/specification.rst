@@ -508,11 +508,12 @@ synchronizer in its own domain. All other registers use a synchronous reset
 from that synchronizer. With ``dft_mode`` = 1 the synchronizer outputs are
 bypassed by the reset pins.
 
-The cell writer and the ingress checks take the core reset through one more
-register, because the synchronizer output reaches them late across the die.
-They enter and leave reset one cycle after the rest of the core. The west
-port registers stay on the synchronizer output, so a word in the first cycle
-after the reset ends is checked against the reset state and accepted.
+The cell writer, the ingress checks and the accepted-byte counters take the
+core reset through registers of their own, because the synchronizer output
+reaches them late across the die. They enter and leave reset one cycle after
+the rest of the core. The west port registers stay on the synchronizer
+output, so a word in the first cycle after the reset ends is checked against
+the reset state and accepted.
 
 .. list-table::
    :header-rows: 1
