@@ -223,11 +223,15 @@ module ofs_cell_writer #(
     end
   end
 
-  // Keep a copy of the client apart from the ingress register of the same value
-  (* keep *)
+  // Load the client only with a word, which keeps this copy apart from the ingress one
   always_ff @(posedge clk) begin
-    arriving_client <= check_client;
-    arriving_pair   <= check_index + check_client[1:0];
+    if (check_valid) begin
+      arriving_client <= check_client;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arriving_pair <= check_index + check_client[1:0];
   end
 
   // Look up the open cell of the client in the check a cycle ahead
