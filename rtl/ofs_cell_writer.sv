@@ -8,9 +8,11 @@ module ofs_cell_writer #(
   input  logic                      init_done,
   input  logic [N_CLIENTS*8-1:0]    cfg_quota,
   input  logic                      check_valid,
+  input  logic [N_CLIENTS-1:0]      check_select,
+  input  logic [5:0]                check_client,
+  input  logic [1:0]                check_index,
   input  logic                      word_valid,
   input  logic [5:0]                word_client,
-  input  logic [1:0]                word_index,
   input  logic                      word_eop,
   input  logic [5:0]                word_bytes,
   input  logic [255:0]              word_data,
@@ -20,6 +22,7 @@ module ofs_cell_writer #(
   input  logic [7:0]                release_cell,
   output logic                      cell_available,
   output logic [N_CLIENTS*8-1:0]    client_credits,
+  output logic [N_CLIENTS-1:0]      credit_empty,
   output logic [N_CLIENTS*8-1:0]    client_cells_held,
   output logic                      credit_valid,
   output logic [5:0]                credit_client,
@@ -46,6 +49,16 @@ module ofs_cell_writer #(
   localparam int STAGE_SLOTS  = 22;
   localparam int SLOT_BITS    = $clog2(STAGE_SLOTS);
   localparam int STAGE_MARK   = STAGE_SLOTS - 2;
+  localparam int DATA_COPIES  = 8;
+  localparam int STAGING_RESET = 0;
+  localparam int FREE_RESET    = 1;
+  localparam int RETURN_RESET  = 2;
+  localparam int OPEN_RESET    = 3;
+  localparam int ACCOUNT_RESET = OPEN_RESET + (N_CLIENTS + 7) / 8;
+  localparam int RESET_COPIES  = ACCOUNT_RESET + (N_CLIENTS + 11) / 12;
+  localparam int COPY_BITS    = 256 / DATA_COPIES;
+
+  logic [RESET_COPIES-1:0] reset_n;
 
   // Per-client state
   logic [7:0]             cells_held [N_CLIENTS];
@@ -60,17 +73,31 @@ module ofs_cell_writer #(
   logic [STAGE_SLOTS-1:0] slot_wait;
   logic [STAGE_SLOTS-1:0] slot_last;
   logic [STAGE_SLOTS-1:0] slot_older [STAGE_SLOTS];
-  logic [SLOT_BITS-1:0]   slot_before [STAGE_SLOTS];
+  logic [STAGE_SLOTS-1:0] slot_before [STAGE_SLOTS];
   logic [1:0]             slot_pair [STAGE_SLOTS];
   logic [5:0]             slot_client [STAGE_SLOTS];
   logic [7:0]             slot_cell [STAGE_SLOTS];
   logic [5:0]             slot_bytes [STAGE_SLOTS];
   logic [255:0]           slot_data [STAGE_SLOTS];
-  logic [SLOT_BITS:0]     stage_count;
-  logic [SLOT_BITS:0]     stage_count_next;
+  logic [SLOT_BITS:0]     stage_level;
+  logic [SLOT_BITS:0]     stage_now;
+  logic [2:0]             written_count;
+
+  // Arriving word, registered from the ingress check
+  logic [N_CLIENTS-1:0]   word_hit;
+  logic [3:0]             word_field;
+  logic                   opening;
+  logic [5:0]             arriving_client;
+  logic [1:0]             arriving_pair;
+  logic                   arriving_valid;
+  logic [STAGE_SLOTS-1:0] push_slot;
+  logic [STAGE_SLOTS-1:0] push_enable;
+  logic [STAGE_SLOTS-1:0] before_early;
 
   logic [255:0]           free_map;
   logic [8:0]             free_count;
+  logic [8:0]             free_count_next;
+  logic                   free_valid_next;
   logic [7:0]             free_cell;
   logic                   free_cell_valid;
   logic [255:0]           free_candidates;
@@ -84,34 +111,63 @@ module ofs_cell_writer #(
   logic [3:0]             group_second [16];
   logic [15:0]            group_usable;
   logic [3:0]             group_choice [16];
+  logic [15:0]            offer_group;
+  logic [15:0]            offer_low;
+  logic [15:0]            offer_hit;
+  logic [15:0]            offer_hit_next;
   logic                   pick_found;
   logic [3:0]             free_pick;
   logic [3:0]             pick_group;
   logic                   take_cell;
+  logic                   reload;
   logic                   recent_valid;
   logic [7:0]             recent_cell;
 
-  logic                   opens_cell;
-  logic [1:0]             push_pair;
   logic [7:0]             push_cell;
-  logic [7:0]             client_cell;
+  logic [7:0]             checked_cell;
+  logic [7:0]             arriving_cell;
   logic [27:0]            client_words;
   logic [23:0]            client_flags;
   logic                   client_current;
 
-  logic [STAGE_SLOTS-1:0] push_free;
-  logic [STAGE_SLOTS-1:0] push_slot;
   logic [STAGE_SLOTS-1:0] before_match;
-  logic [SLOT_BITS-1:0]   before_index;
+  logic [3:0]             before_chosen;
+  logic [3:0]             push_here;
   logic                   push_wait;
+  logic [STAGE_SLOTS-1:0] free_now;
+  logic [STAGE_SLOTS-1:0] push_low;
+  logic [STAGE_SLOTS-1:0] push_fallback;
+  logic [STAGE_SLOTS-1:0] push_next;
+  logic                   same_client;
+  logic [STAGE_SLOTS-1:0] client_match;
 
-  logic [STAGE_SLOTS-1:0] eligible [4];
   logic [STAGE_SLOTS-1:0] chosen [4];
+  logic [STAGE_SLOTS-1:0] data_select [DATA_COPIES][4];
+  logic [3:0]             request;
+  logic [STAGE_SLOTS-1:0] in_pair [4];
+  logic [STAGE_SLOTS-1:0] after_chosen [4];
+  logic [STAGE_SLOTS-1:0] second [4];
+  logic [STAGE_SLOTS-1:0] successor [4];
+  logic [STAGE_SLOTS-1:0] younger [4];
+  logic [STAGE_SLOTS-1:0] older_than_chosen [4];
+  logic [3:0]             have_second;
+  logic [3:0]             have_successor;
+  logic [3:0]             successor_first;
+  logic [3:0]             successor_second;
+  logic [STAGE_SLOTS-1:0] case_pick [4][4];
+  logic [3:0]             case_request [4];
+  logic [STAGE_SLOTS-1:0] chosen_next [4];
+  logic [3:0]             request_next;
   logic [STAGE_SLOTS-1:0] written_slots;
+  logic [STAGE_SLOTS-1:0] released;
   logic [3:0]             pop;
   logic [5:0]             pop_client [4];
   logic [5:0]             pop_bytes [4];
   logic [2:0]             pop_count;
+  logic [4:0]             level_hold;
+  logic [4:0]             level_near;
+  logic                   hold_left;
+  logic                   near_left;
 
   logic [N_CLIENTS-1:0]   return_candidates;
   logic [N_CLIENTS-1:0]   return_upper;
@@ -122,28 +178,96 @@ module ofs_cell_writer #(
   logic [5:0]             return_client;
   logic                   credit_previous_valid;
   logic [N_CLIENTS-1:0]   opened;
+  logic [N_CLIENTS-1:0]   freed;
   logic [5:0]             credit_previous_client;
+
+  // Retime the core reset for the writer
+  // The core reset reaches every flop of the core through long buffer chains, so the
+  // writer takes it through registers of its own and leaves reset a cycle later. Each
+  // copy resets one group of flops, and the keep attribute stops synthesis from merging
+  // the copies. The port registers of the ingress stay on the core reset.
+  for (genvar r = 0; r < RESET_COPIES; r++) begin : g_reset
+    logic copy_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy_n <= rst_n;
+    end
+
+    assign reset_n[r] = copy_n;
+  end
 
   // Count up or down by one through a single adder
   function automatic logic [7:0] step(input logic [7:0] value, input logic up, input logic down);
     return value + {{7{down & !up}}, up ^ down};
   endfunction
 
-  // Look up the writing client
-  assign client_cell     = current_cell[word_client[CLIENT_INDEX-1:0]];
-  assign client_words    = current_words[word_client[CLIENT_INDEX-1:0]];
-  assign client_current  = current_valid[word_client[CLIENT_INDEX-1:0]];
+  // Register the arriving word's client, decoded, from the ingress check
+  // These copies feed only the writer, so the client and valid registers that the
+  // reader also loads are not spread across the die to every record here.
+  always_ff @(posedge clk) begin
+    if (!reset_n[STAGING_RESET]) begin
+      word_hit       <= '0;
+      opening        <= 1'b0;
+      arriving_valid <= 1'b0;
+    end else begin
+      word_hit       <= check_select;
+      opening        <= check_valid & (check_index == 2'd0);
+      arriving_valid <= check_valid;
+    end
+  end
 
-  assign opens_cell = word_index == 2'd0;
-  assign push_pair  = word_index + word_client[1:0];
-  assign push_cell  = opens_cell ? free_cell : client_cell;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      word_field[k] <= check_index == 2'(k);
+    end
+  end
+
+  // Load the client only with a word, which keeps this copy apart from the ingress one
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      arriving_client <= check_client;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arriving_pair <= check_index + check_client[1:0];
+  end
+
+  // Look up the open cell of the client in the check a cycle ahead
+  // A word of the same client that opens a cell now changes that cell, so the offered
+  // cell is taken in its place.
+  always_comb begin
+    checked_cell = 8'd0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (check_client == CLIENT_BITS'(c)) begin
+        checked_cell = current_cell[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arriving_cell <= (same_client & opening) ? free_cell : checked_cell;
+  end
+
+  // Look up the writing client
+  always_comb begin
+    client_words   = 28'd0;
+    client_current = 1'b0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      client_words   = client_words | ({28{word_hit[c]}} & current_words[c]);
+      client_current = client_current | (word_hit[c] & current_valid[c]);
+    end
+  end
+
+  assign push_cell = word_field[0] ? free_cell : arriving_cell;
 
   // Close the previous cell when a word opens a new one
-  assign link_valid       = word_valid & opens_cell;
+  assign link_valid       = opening;
   assign link_client      = word_client;
   assign link_opened_cell = free_cell;
   assign link_closed      = client_current;
-  assign link_closed_cell = client_cell;
+  assign link_closed_cell = arriving_cell;
   assign link_row         = {client_flags, free_cell};
   assign link_words       = client_words;
 
@@ -166,27 +290,20 @@ module ofs_cell_writer #(
 
   // Track the open cell of every client
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        current_cell[c]      <= 8'd0;
-        current_words[c]     <= {4{7'd32}};
-        current_valid[c]     <= 1'b0;
-      end
-    end else if (word_valid) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        if (word_client == CLIENT_BITS'(c)) begin
-          if (opens_cell) begin
-            current_cell[c]  <= free_cell;
-            current_words[c] <= {{3{7'd32}}, word_eop, word_bytes};
-            current_valid[c] <= 1'b1;
-          end else begin
-            // Decode the index rather than write a variable part-select. Yosys writes that
-            // part-select back as a select with a negative base, which Verilator reads from bit 0.
-            for (int k = 0; k < 4; k++) begin
-              if (word_index == 2'(k)) begin
-                current_words[c][7*k +: 7] <= {word_eop, word_bytes};
-              end
-            end
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!reset_n[OPEN_RESET + c / 8]) begin
+        current_cell[c]  <= 8'd0;
+        current_words[c] <= {4{7'd32}};
+        current_valid[c] <= 1'b0;
+      end else begin
+        if (word_hit[c] & word_field[0]) begin
+          current_cell[c]  <= free_cell;
+          current_words[c] <= {{3{7'd32}}, word_eop, word_bytes};
+          current_valid[c] <= 1'b1;
+        end
+        for (int k = 1; k < 4; k++) begin
+          if (word_hit[c] & word_field[k]) begin
+            current_words[c][7*k +: 7] <= {word_eop, word_bytes};
           end
         end
       end
@@ -206,12 +323,14 @@ module ofs_cell_writer #(
   // loaded after the groups were searched, and picks the lowest group. A cell released in
   // the cycle before is not in the groups yet, so it is taken when no group has a cell,
   // to keep a cell on offer whenever one is free.
-  assign take_cell = word_valid & opens_cell;
+  assign take_cell = opening;
+  assign reload    = !free_cell_valid | take_cell;
 
   always_comb begin
-    free_candidates = free_map;
-    if (free_cell_valid) begin
-      free_candidates[free_cell] = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      for (int l = 0; l < 16; l++) begin
+        free_candidates[16*g + l] = free_map[16*g + l] & !(offer_group[g] & offer_low[l]);
+      end
     end
   end
 
@@ -228,7 +347,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n[FREE_RESET]) begin
       group_one <= '0;
       group_two <= '0;
     end else begin
@@ -247,10 +366,8 @@ module ofs_cell_writer #(
   // Pick the lowest group that still has a cell other than the offered one
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic hit;
-      hit             = free_cell_valid & (free_cell == {4'(g), group_first[g]});
-      group_usable[g] = hit ? group_two[g] : group_one[g];
-      group_choice[g] = hit ? group_second[g] : group_first[g];
+      group_usable[g] = offer_hit[g] ? group_two[g] : group_one[g];
+      group_choice[g] = offer_hit[g] ? group_second[g] : group_first[g];
     end
   end
 
@@ -264,8 +381,29 @@ module ofs_cell_writer #(
 
   assign free_pick = group_choice[pick_group];
 
+  // Compare the next offer with the groups a cycle ahead
+  // The offer loaded now is the lowest cell of its group in this cycle's search exactly
+  // when the group's choice equals the search result, so the compare needs no offered cell.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic from_group;
+      logic from_recent;
+      from_group        = pick_found & (pick_group == 4'(g)) & (group_choice[g] == search_first[g]);
+      from_recent       = !pick_found & recent_valid & (recent_cell == {4'(g), search_first[g]});
+      offer_hit_next[g] = reload & (from_group | from_recent);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n[FREE_RESET]) begin
+      offer_hit <= '0;
+    end else begin
+      offer_hit <= offer_hit_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[FREE_RESET]) begin
       recent_valid <= 1'b0;
     end else begin
       recent_valid <= release_valid;
@@ -278,146 +416,324 @@ module ofs_cell_writer #(
 
   // Hold the offered cell until a word takes it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n[FREE_RESET]) begin
       free_map        <= '1;
       free_count      <= 9'd256;
       free_cell       <= 8'd0;
       free_cell_valid <= 1'b0;
     end else begin
-      if (!free_cell_valid | take_cell) begin
+      if (reload) begin
         free_cell       <= pick_found ? {pick_group, free_pick} : recent_cell;
         free_cell_valid <= pick_found | recent_valid;
       end
-      if (take_cell) begin
-        free_map[free_cell] <= 1'b0;
+      for (int g = 0; g < 16; g++) begin
+        for (int l = 0; l < 16; l++) begin
+          if (take_cell & offer_group[g] & offer_low[l]) begin
+            free_map[16*g + l] <= 1'b0;
+          end
+        end
       end
       if (release_valid) begin
         free_map[release_cell] <= 1'b1;
       end
-      free_count <= free_count + {8'd0, release_valid} - {8'd0, take_cell};
+      free_count <= free_count_next;
+    end
+  end
+
+  // Keep the offered cell decoded for the map and the search
+  always_ff @(posedge clk) begin
+    if (!reset_n[FREE_RESET]) begin
+      offer_group <= '0;
+    end else if (reload) begin
+      for (int g = 0; g < 16; g++) begin
+        offer_group[g] <= pick_found ? (pick_group == 4'(g)) : recent_valid & (recent_cell[7:4] == 4'(g));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reload) begin
+      for (int l = 0; l < 16; l++) begin
+        offer_low[l] <= pick_found ? (free_pick == 4'(l)) : (recent_cell[3:0] == 4'(l));
+      end
     end
   end
 
   // Keep two cells in reserve because the word behind the checked one may take the last
-  assign cell_available = free_cell_valid & (free_count >= 9'd2);
+  // Register it from the next offer and count, since the ingress check needs it early
+  assign free_count_next = free_count + {8'd0, release_valid} - {8'd0, take_cell};
+  assign free_valid_next = reload ? pick_found | recent_valid : free_cell_valid;
 
-  // Pick the oldest eligible slot of each pair
-  // A slot waits until the word before it in its client's stream has been written. The
-  // oldest staged word never waits, so the staging cannot deadlock.
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < STAGE_SLOTS; i++) begin
-        eligible[p][i] = slot_valid[i] & !slot_wait[i] & (slot_pair[i] == 2'(p));
-      end
-      for (int i = 0; i < STAGE_SLOTS; i++) begin
-        chosen[p][i] = eligible[p][i] & ((eligible[p] & slot_older[i]) == '0);
-      end
+  always_ff @(posedge clk) begin
+    if (!reset_n[FREE_RESET]) begin
+      cell_available <= 1'b0;
+    end else begin
+      cell_available <= free_valid_next & (free_count_next >= 9'd2);
     end
   end
 
+  // Write the slots picked in the cycle before
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      write_request[p]         = chosen[p] != '0;
+      write_request[p]         = request[p];
       write_address[8*p +: 8]  = 8'd0;
       write_data[256*p +: 256] = 256'd0;
       pop_client[p]            = 6'd0;
       pop_bytes[p]             = 6'd0;
       for (int i = 0; i < STAGE_SLOTS; i++) begin
-        if (chosen[p][i]) begin
-          write_address[8*p +: 8]  = write_address[8*p +: 8] | slot_cell[i];
-          write_data[256*p +: 256] = write_data[256*p +: 256] | slot_data[i];
-          pop_client[p]            = pop_client[p] | slot_client[i];
-          pop_bytes[p]             = pop_bytes[p] | slot_bytes[i];
+        write_address[8*p +: 8] = write_address[8*p +: 8] | ({8{chosen[p][i]}} & slot_cell[i]);
+        for (int g = 0; g < DATA_COPIES; g++) begin
+          write_data[256*p + COPY_BITS*g +: COPY_BITS] = write_data[256*p + COPY_BITS*g +: COPY_BITS]
+                                                       | ({COPY_BITS{data_select[g][p][i]}}
+                                                          & slot_data[i][COPY_BITS*g +: COPY_BITS]);
+        end
+        pop_client[p]            = pop_client[p] | ({6{chosen[p][i]}} & slot_client[i]);
+        pop_bytes[p]             = pop_bytes[p] | ({6{chosen[p][i]}} & slot_bytes[i]);
+      end
+      pop[p] = request[p] & !pair_read[p];
+    end
+  end
+
+  // Prepare every pick before the reads are known
+  // The reads of this cycle arrive late, so each pair's next pick is formed for the four
+  // cases of its own write and the write of the pair before it, and pair_read only
+  // selects among them. A pair's own write removes its chosen slot, and the write before
+  // it can release one waiting slot, the successor of that pair's chosen word.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        after_chosen[p][i] = (slot_before[i] & chosen[p]) != '0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [STAGE_SLOTS-1:0] remaining;
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        in_pair[p][i] = slot_pair[i] == 2'(p);
+      end
+      remaining            = slot_valid & ~slot_wait & in_pair[p] & ~chosen[p];
+      successor[p]         = slot_valid & slot_wait & in_pair[p] & after_chosen[(p + 3) % 4];
+      older_than_chosen[p] = '0;
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        second[p][i]         = remaining[i] & ((remaining & slot_older[i]) == '0);
+        younger[p][i]        = (successor[p] & slot_older[i]) != '0;
+        older_than_chosen[p] = older_than_chosen[p] | ({STAGE_SLOTS{chosen[p][i]}} & slot_older[i]);
+      end
+      have_second[p]      = remaining != '0;
+      have_successor[p]   = successor[p] != '0;
+      successor_first[p]  = (successor[p] & older_than_chosen[p]) != '0;
+      successor_second[p] = (second[p] & younger[p]) != '0;
+    end
+  end
+
+  // Find the word before the arriving one while that word is still staged
+  assign before_match = before_early & slot_valid & {STAGE_SLOTS{arriving_valid}};
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      before_chosen[p] = (before_match & chosen[p]) != '0;
+      push_here[p]     = (push_enable != '0) & (arriving_pair == 2'(p));
+    end
+  end
+
+  // Form the pick of each pair for each case of the two writes
+  // Index 1 of a case means that the write is made: the pair's own write first, then
+  // the write of the pair before it, which holds the arriving word's predecessor too.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int own_write = 0; own_write < 2; own_write++) begin
+        for (int prior_write = 0; prior_write < 2; prior_write++) begin
+          logic own;
+          logic release_next;
+          logic base_valid;
+          logic successor_wins;
+          logic arriving_wait;
+          logic push_pick;
+          own            = request[p] & (own_write == 1);
+          release_next   = have_successor[p] & (prior_write == 1);
+          base_valid     = own ? have_second[p] : request[p];
+          successor_wins = release_next & (!base_valid | (own ? successor_second[p] : successor_first[p]));
+          arriving_wait  = (before_match != '0) & !(before_chosen[(p + 3) % 4] & (prior_write == 1));
+          push_pick      = push_here[p] & !arriving_wait & !base_valid & !release_next;
+          if (successor_wins) begin
+            case_pick[p][2*own_write + prior_write] = successor[p];
+          end else if (push_pick) begin
+            case_pick[p][2*own_write + prior_write] = push_enable;
+          end else if (own) begin
+            case_pick[p][2*own_write + prior_write] = second[p];
+          end else begin
+            case_pick[p][2*own_write + prior_write] = chosen[p];
+          end
+          case_request[p][2*own_write + prior_write] = base_valid | release_next | (push_here[p] & !arriving_wait);
         end
       end
-      pop[p] = write_request[p] & !pair_read[p];
     end
   end
 
+  // Select the picks with the reads of this cycle
+  always_comb begin
+    push_wait = before_match != '0;
+    for (int p = 0; p < 4; p++) begin
+      if (before_chosen[p] & !pair_read[p]) begin
+        push_wait = 1'b0;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic [1:0] writes;
+      writes          = {!pair_read[p], !pair_read[(p + 3) % 4]};
+      chosen_next[p]  = case_pick[p][writes];
+      request_next[p] = case_request[p][writes];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[STAGING_RESET]) begin
+      request <= 4'd0;
+      for (int p = 0; p < 4; p++) begin
+        chosen[p] <= '0;
+      end
+    end else begin
+      request <= request_next;
+      for (int p = 0; p < 4; p++) begin
+        chosen[p] <= chosen_next[p];
+      end
+    end
+  end
+
+  // Copy the picks for the write-data select
+  // Each copy drives one eighth of the word, because a single pick bit would have to
+  // reach 256 gates spread over the whole slot array. The keep attribute stops synthesis
+  // from merging the copies back into one flop.
+  for (genvar g = 0; g < DATA_COPIES; g++) begin : g_data_select
+    logic [4*STAGE_SLOTS-1:0] select_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 4; p++) begin
+        select_copy[STAGE_SLOTS*p +: STAGE_SLOTS] <= chosen_next[p];
+      end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_pair_select
+      assign data_select[g][p] = select_copy[STAGE_SLOTS*p +: STAGE_SLOTS];
+    end
+  end
+
+  // Clear the written slots and the waits that they release
   always_comb begin
     written_slots = '0;
+    released      = '0;
     for (int p = 0; p < 4; p++) begin
-      if (pop[p]) begin
+      if (!pair_read[p]) begin
         written_slots = written_slots | chosen[p];
+        released      = released | after_chosen[p];
       end
     end
   end
 
-  // Take the lowest free slot for the arriving word
-  assign push_free = ~slot_valid;
-  assign push_slot = push_free & (~push_free + 1'b1);
+  // Take a slot that is free in the next cycle for the next word
+  // A slot that is free now is preferred, and a slot written now is taken only when the
+  // pool has no other, so the choice waits on pair_read only in that case.
+  assign free_now = ~slot_valid & ~push_enable;
+  assign push_low = free_now & (~free_now + 1'b1);
 
-  // Find the word before it while that word is still staged
   always_comb begin
-    before_index = '0;
-    for (int i = 0; i < STAGE_SLOTS; i++) begin
-      before_match[i] = slot_valid[i] & slot_last[i] & (slot_client[i] == word_client);
-      if (before_match[i]) begin
-        before_index = SLOT_BITS'(i);
+    push_fallback = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (!pair_read[p]) begin
+        push_fallback = chosen[p];
       end
+    end
+    push_next = (free_now != '0) ? push_low : push_fallback;
+  end
+
+  // Find the last staged word of the next word's client
+  always_comb begin
+    same_client = (push_enable != '0) & (arriving_client == check_client);
+    for (int i = 0; i < STAGE_SLOTS; i++) begin
+      client_match[i] = slot_valid[i] & slot_last[i] & (slot_client[i] == check_client);
     end
   end
 
-  assign push_wait = (before_match & ~written_slots) != '0;
+  always_ff @(posedge clk) begin
+    if (!reset_n[STAGING_RESET]) begin
+      push_slot    <= '0;
+      before_early <= '0;
+    end else begin
+      push_slot    <= push_next;
+      before_early <= same_client ? push_enable : client_match;
+    end
+  end
+
+  assign push_enable = push_slot & {STAGE_SLOTS{arriving_valid}};
 
   // Update the slot flags
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid  <= '0;
-      slot_wait   <= '0;
-      slot_last   <= '0;
-      stage_count <= '0;
+    if (!reset_n[STAGING_RESET]) begin
+      slot_valid <= '0;
+      slot_wait  <= '0;
+      slot_last  <= '0;
     end else begin
-      logic [STAGE_SLOTS-1:0] valid;
-      logic [STAGE_SLOTS-1:0] wait_flags;
-      logic [STAGE_SLOTS-1:0] last;
-      valid      = slot_valid & ~written_slots;
-      wait_flags = slot_wait;
-      last       = slot_last;
-
-      // Release the words whose predecessor is written now
-      for (int i = 0; i < STAGE_SLOTS; i++) begin
-        if (written_slots[slot_before[i]]) begin
-          wait_flags[i] = 1'b0;
-        end
-      end
-
-      // The arriving word becomes its client's last staged word
-      if (word_valid) begin
-        last       = (last & ~before_match) | push_slot;
-        valid      = valid | push_slot;
-        wait_flags = (wait_flags & ~push_slot) | (push_wait ? push_slot : '0);
-      end
-
-      slot_valid  <= valid;
-      slot_wait   <= wait_flags;
-      slot_last   <= last;
-      stage_count <= stage_count_next;
+      slot_valid <= (slot_valid & ~written_slots) | push_enable;
+      slot_wait  <= (slot_wait & ~released & ~push_enable) | (push_wait ? push_enable : '0);
+      slot_last  <= (slot_last & ~before_match) | push_enable;
     end
   end
 
   // Record the age order and the slot of the word before
   always_ff @(posedge clk) begin
     for (int i = 0; i < STAGE_SLOTS; i++) begin
-      if (word_valid & push_slot[i]) begin
-        slot_older[i]  <= slot_valid & ~push_slot;
-        slot_before[i] <= before_index;
-        slot_pair[i]   <= push_pair;
-        slot_client[i] <= word_client;
+      if (push_enable[i]) begin
+        slot_older[i]  <= slot_valid;
+        slot_before[i] <= before_match;
+        slot_pair[i]   <= arriving_pair;
+        slot_client[i] <= arriving_client;
         slot_cell[i]   <= push_cell;
         slot_bytes[i]  <= word_bytes;
-      end else if (word_valid) begin
-        slot_older[i] <= slot_older[i] & ~push_slot;
+      end else begin
+        slot_older[i] <= slot_older[i] & ~push_enable;
       end
     end
   end
 
+  // Count the staged words with the word arriving now
+  // The count register takes the writes a cycle late from a registered count of them,
+  // so the late reads reach only the hold, where they select a precomputed compare.
   always_comb begin
     pop_count = 3'd0;
     for (int p = 0; p < 4; p++) begin
       pop_count = pop_count + {2'd0, pop[p]};
     end
-    stage_count_next = stage_count + {{SLOT_BITS{1'b0}}, word_valid} - (SLOT_BITS+1)'(pop_count);
+    stage_now = stage_level - (SLOT_BITS+1)'(written_count);
+    for (int k = 0; k < 5; k++) begin
+      level_hold[k] = stage_now >= (SLOT_BITS+1)'(STAGE_MARK + k);
+      level_near[k] = stage_now >= (SLOT_BITS+1)'(STAGE_MARK - 1 + k);
+    end
+    hold_left = level_hold[pop_count];
+    near_left = level_near[pop_count];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[STAGING_RESET]) begin
+      stage_level   <= '0;
+      written_count <= 3'd0;
+    end else begin
+      stage_level   <= stage_now + {{SLOT_BITS{1'b0}}, check_valid};
+      written_count <= pop_count;
+    end
+  end
+
+  // Hold grants before the pool can overflow
+  // The mark is two below the pool size, because the two grants already made may still
+  // block the pairs for two more cycles while words keep arriving.
+  always_ff @(posedge clk) begin
+    if (!reset_n[STAGING_RESET]) begin
+      stage_hold <= 1'b0;
+    end else begin
+      stage_hold <= hold_left | (check_valid & near_left);
+    end
   end
 
   // Load each slot's data on its own gated clock
@@ -427,7 +743,7 @@ module ofs_cell_writer #(
 
     ofs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (word_valid & push_slot[e]),
+      .enable      (push_enable[e]),
       .test_enable (test_enable),
       .gated_clk   (slot_clock)
     );
@@ -441,7 +757,7 @@ module ofs_cell_writer #(
 
   // Report written words for the fill count
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n[STAGING_RESET]) begin
       written_valid <= 4'd0;
     end else begin
       written_valid <= pop;
@@ -455,47 +771,37 @@ module ofs_cell_writer #(
     end
   end
 
-  // Hold grants before the pool can overflow
-  // The mark is two below the pool size, because the two grants already made may still
-  // block the pairs for two more cycles while words keep arriving.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_hold <= 1'b0;
-    end else begin
-      stage_hold <= stage_count_next + {{SLOT_BITS{1'b0}}, check_valid} >= (SLOT_BITS+1)'(STAGE_MARK);
-    end
-  end
-
-  // Decode cell opens a cycle ahead of the counts
+  // Decode cell opens and releases ahead of the counts
   // The next open of the same client is at least four words later, so the credit check
-  // in the ingress still sees every open that it must.
+  // in the ingress still sees every open that it must. A release only lowers the count,
+  // so its extra cycle delays a credit return and never adds one.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < N_CLIENTS; c++) begin
-      if (!rst_n) begin
-        opened[c] <= 1'b0;
-      end else begin
-        opened[c] <= take_cell & (word_client == CLIENT_BITS'(c));
+    if (!reset_n[RETURN_RESET]) begin
+      opened <= '0;
+      freed  <= '0;
+    end else begin
+      for (int c = 0; c < N_CLIENTS; c++) begin
+        opened[c] <= word_hit[c] & word_field[0];
+        freed[c]  <= release_valid & (release_client == CLIENT_BITS'(c));
       end
     end
   end
 
   // Account cells held and credits at the queue manager
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        cells_held[c] <= 8'd0;
-        credits[c]    <= 8'd0;
-        deficit[c]    <= 1'b0;
-      end
-    end else begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        logic released;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!reset_n[ACCOUNT_RESET + c / 12]) begin
+        cells_held[c]   <= 8'd0;
+        credits[c]      <= 8'd0;
+        credit_empty[c] <= 1'b1;
+        deficit[c]      <= 1'b0;
+      end else begin
         logic returned;
-        released      = release_valid & (release_client == CLIENT_BITS'(c));
-        returned      = credit_valid & (credit_client == CLIENT_BITS'(c));
-        cells_held[c] <= step(cells_held[c], opened[c], released);
-        credits[c]    <= step(credits[c], returned, opened[c]);
-        deficit[c]    <= ({1'b0, cells_held[c]} + {1'b0, credits[c]}) < {1'b0, cfg_quota[8*c +: 8]};
+        returned        = credit_valid & (credit_client == CLIENT_BITS'(c));
+        cells_held[c]   <= step(cells_held[c], opened[c], freed[c]);
+        credits[c]      <= step(credits[c], returned, opened[c]);
+        credit_empty[c] <= step(credits[c], returned, opened[c]) == 8'd0;
+        deficit[c]      <= ({1'b0, cells_held[c]} + {1'b0, credits[c]}) < {1'b0, cfg_quota[8*c +: 8]};
       end
     end
   end
@@ -538,7 +844,7 @@ module ofs_cell_writer #(
   assign return_client = CLIENT_BITS'(return_upper_found ? return_upper_index : return_any_index);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n[RETURN_RESET]) begin
       credit_valid  <= 1'b0;
       credit_client <= 6'd0;
     end else begin
@@ -550,7 +856,7 @@ module ofs_cell_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n[RETURN_RESET]) begin
       credit_previous_valid <= 1'b0;
     end else begin
       credit_previous_valid <= credit_valid;
@@ -561,7 +867,9 @@ module ofs_cell_writer #(
     credit_previous_client <= credit_client;
   end
 
-  // Check the staging bound
-  assert property (@(posedge clk) disable iff (!rst_n) !(word_valid & (slot_valid == '1)));
+  // Check the staging bound and the registered push
+  assert property (@(posedge clk) disable iff (!reset_n[STAGING_RESET]) !(word_valid & (slot_valid == '1)));
+  assert property (@(posedge clk) disable iff (!reset_n[STAGING_RESET]) word_valid == (push_enable != '0));
+  assert property (@(posedge clk) disable iff (!reset_n[STAGING_RESET]) (push_enable & slot_valid) == '0);
 
 endmodule

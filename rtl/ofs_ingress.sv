@@ -10,9 +10,12 @@ module ofs_ingress #(
   input  logic [4:0]                ing_empty,
   input  logic [5:0]                ing_client,
   input  logic [255:0]              ing_data,
-  input  logic [N_CLIENTS*8-1:0]    client_credits,
+  input  logic [N_CLIENTS-1:0]      credit_empty,
   input  logic                      cell_available,
   output logic                      check_valid,
+  output logic [N_CLIENTS-1:0]      check_select,
+  output logic [5:0]                check_client,
+  output logic [1:0]                check_index,
   output logic                      word_valid,
   output logic [5:0]                word_client,
   output logic [1:0]                word_index,
@@ -27,29 +30,47 @@ module ofs_ingress #(
 );
 
   localparam int CLIENT_BITS  = 6;
-  localparam int CLIENT_INDEX = $clog2(N_CLIENTS);
+  localparam int CHECK_RESET  = 0;
+  localparam int COUNT_RESET  = 1;
+  localparam int RESET_COPIES = COUNT_RESET + (N_CLIENTS + 11) / 12;
 
+  logic [RESET_COPIES-1:0] reset_n;
   logic                   port_valid;
   logic                   port_sop;
   logic                   port_eop;
   logic [4:0]             port_empty;
   logic [CLIENT_BITS-1:0] port_client;
+  logic [N_CLIENTS-1:0]   port_select;
   logic [255:0]           port_data;
 
   logic [1:0]             next_index [N_CLIENTS];
   logic                   inside_packet [N_CLIENTS];
   logic [15:0]            accepted_bytes [N_CLIENTS];
+  logic [N_CLIENTS-1:0]   word_select;
+  logic [N_CLIENTS-1:0]   client_accept;
 
   logic                   in_range;
   logic [1:0]             client_index;
   logic                   client_inside;
-  logic [7:0]             client_credit;
+  logic                   client_empty;
   logic                   opens_cell;
   logic                   credit_missing;
   logic                   accept;
   logic                   void_word;
-  logic [15:0]            selected_bytes;
-  logic [15:0]            updated_bytes;
+
+  // Retime the core reset for the checks and counters
+  // One copy serves the checks and one each half of the byte counters, kept apart for
+  // the same reason as in the writer.
+  for (genvar r = 0; r < RESET_COPIES; r++) begin : g_reset
+    logic copy_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy_n <= rst_n;
+    end
+
+    assign reset_n[r] = copy_n;
+  end
 
   // Register the west port
   always_ff @(posedge clk) begin
@@ -68,34 +89,61 @@ module ofs_ingress #(
     port_data   <= ing_data;
   end
 
+  // Decode the client as it is registered, so that every lookup is a one-hot select
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      port_select[c] <= ing_client == CLIENT_BITS'(c);
+    end
+  end
+
   // Look up the client
   assign in_range = port_client < CLIENT_BITS'(N_CLIENTS);
 
-  assign client_index  = next_index[port_client[CLIENT_INDEX-1:0]];
-  assign client_inside = inside_packet[port_client[CLIENT_INDEX-1:0]];
-  assign client_credit = client_credits[8*port_client[CLIENT_INDEX-1:0] +: 8];
+  always_comb begin
+    client_index  = 2'd0;
+    client_inside = 1'b0;
+    client_empty  = 1'b0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      client_index  = client_index | ({2{port_select[c]}} & next_index[c]);
+      client_inside = client_inside | (port_select[c] & inside_packet[c]);
+      client_empty  = client_empty | (port_select[c] & credit_empty[c]);
+    end
+  end
 
   // Check range, then credit, then packet order
   assign opens_cell     = client_index == 2'd0;
-  assign credit_missing = opens_cell & ((client_credit == 8'd0) | !cell_available);
+  assign credit_missing = opens_cell & (client_empty | !cell_available);
   assign accept         = port_valid & in_range & !credit_missing;
   assign void_word      = port_sop ? client_inside : !client_inside;
 
+  // Repeat the checks for each client on its own state
+  // The per-client result drives the client's own updates, so the wide accept above
+  // serves only the few flops that need it.
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      client_accept[c] = port_select[c] & port_valid
+                       & !((next_index[c] == 2'd0) & (credit_empty[c] | !cell_available));
+    end
+  end
+
   // Tell the staging that a word follows in the next cycle
-  assign check_valid = accept;
+  assign check_valid  = accept;
+  assign check_select = client_accept;
+  assign check_client = port_client;
+  assign check_index  = client_index;
 
   // Advance the client's word index and packet state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n[CHECK_RESET]) begin
       for (int c = 0; c < N_CLIENTS; c++) begin
         next_index[c]    <= 2'd0;
         inside_packet[c] <= 1'b0;
       end
-    end else if (accept) begin
+    end else begin
       for (int c = 0; c < N_CLIENTS; c++) begin
-        if (port_client == CLIENT_BITS'(c)) begin
+        if (client_accept[c]) begin
           next_index[c]    <= next_index[c] + 2'd1;
-          inside_packet[c] <= !void_word & !port_eop;
+          inside_packet[c] <= (port_sop ? !inside_packet[c] : inside_packet[c]) & !port_eop;
         end
       end
     end
@@ -103,7 +151,7 @@ module ofs_ingress #(
 
   // Pass the accepted word to the writer
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n[CHECK_RESET]) begin
       word_valid        <= 1'b0;
       count_drop_range  <= 1'b0;
       count_drop_credit <= 1'b0;
@@ -135,21 +183,23 @@ module ofs_ingress #(
     end
   end
 
-  // Count accepted data bytes per client through one adder
-  assign selected_bytes = accepted_bytes[word_client[CLIENT_INDEX-1:0]];
-
-  assign updated_bytes = selected_bytes + {10'd0, word_bytes};
+  // Count accepted data bytes with an adder per client
+  // Each client adds its own gated byte count, so no shared select and no client
+  // broadcast sit in front of the adders.
+  always_ff @(posedge clk) begin
+    if (!reset_n[CHECK_RESET]) begin
+      word_select <= '0;
+    end else begin
+      word_select <= client_accept;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!reset_n[COUNT_RESET + c / 12]) begin
         accepted_bytes[c] <= 16'd0;
-      end
-    end else if (word_valid) begin
-      for (int c = 0; c < N_CLIENTS; c++) begin
-        if (word_client == CLIENT_BITS'(c)) begin
-          accepted_bytes[c] <= updated_bytes;
-        end
+      end else begin
+        accepted_bytes[c] <= accepted_bytes[c] + {10'd0, word_bytes & {6{word_select[c]}}};
       end
     end
   end

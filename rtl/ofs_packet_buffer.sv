@@ -39,6 +39,9 @@ module ofs_packet_buffer #(
 
   // Accepted words
   logic                      check_valid;
+  logic [N_CLIENTS-1:0]      check_select;
+  logic [5:0]                check_client;
+  logic [1:0]                check_index;
   logic                      word_valid;
   logic [5:0]                word_client;
   logic [1:0]                word_index;
@@ -46,6 +49,7 @@ module ofs_packet_buffer #(
   logic [5:0]                word_bytes;
   logic [255:0]              word_data;
   logic                      cell_available;
+  logic [N_CLIENTS-1:0]      credit_empty;
 
   // Writer to reader
   logic [N_CLIENTS*8-1:0]    open_cell;
@@ -103,9 +107,12 @@ module ofs_packet_buffer #(
     .ing_empty         (ing_empty),
     .ing_client        (ing_client),
     .ing_data          (ing_data),
-    .client_credits    (client_credits),
+    .credit_empty      (credit_empty),
     .cell_available    (cell_available),
     .check_valid       (check_valid),
+    .check_select      (check_select),
+    .check_client      (check_client),
+    .check_index       (check_index),
     .word_valid        (word_valid),
     .word_client       (word_client),
     .word_index        (word_index),
@@ -128,9 +135,11 @@ module ofs_packet_buffer #(
     .init_done         (init_done),
     .cfg_quota         (cfg_quota),
     .check_valid       (check_valid),
+    .check_select      (check_select),
+    .check_client      (check_client),
+    .check_index       (check_index),
     .word_valid        (word_valid),
     .word_client       (word_client),
-    .word_index        (word_index),
     .word_eop          (word_eop),
     .word_bytes        (word_bytes),
     .word_data         (word_data),
@@ -140,6 +149,7 @@ module ofs_packet_buffer #(
     .release_cell      (release_cell),
     .cell_available    (cell_available),
     .client_credits    (client_credits),
+    .credit_empty      (credit_empty),
     .client_cells_held (client_cells_held),
     .credit_valid      (credit_valid),
     .credit_client     (ing_crd_client),
