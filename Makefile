@@ -5,6 +5,8 @@ BUILD_DIR  ?= build/$(DESIGN)
 THREADS    ?= 6
 N_CLIENTS  ?=
 REPAIR_TIMING ?= 1
+ROUTE_END_ITERATION ?=
+ALLOW_ROUTE_MARKERS ?= 0
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 YOSYS      ?= yosys
 OPENROAD   ?= openroad
@@ -19,11 +21,11 @@ SETTINGS   := flow/settings.tcl
 SHELL      := bash
 .SHELLFLAGS := -eo pipefail -c
 
-export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING PYTHON_EXE
+export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING PYTHON_EXE ROUTE_END_ITERATION ALLOW_ROUTE_MARKERS
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth scan floorplan pdn gpl place cts route finish views check-floorplan utilization \
+.PHONY: all synth scan floorplan pdn gpl place cts groute route finish views check-floorplan utilization \
   measure scan-shift reset-x picture ci ci-function ci-early signoff clean FORCE
 all: finish
 
@@ -34,6 +36,7 @@ pdn:       $(BUILD_DIR)/4_pdn.odb
 gpl:       $(BUILD_DIR)/5_1_gpl.odb
 place:     $(BUILD_DIR)/5_place.odb
 cts:       $(BUILD_DIR)/6_cts.odb
+groute:    $(BUILD_DIR)/7_1_groute.odb
 route:     $(BUILD_DIR)/7_route.odb
 finish:    $(BUILD_DIR)/final.gds
 
@@ -86,8 +89,11 @@ $(STAMP_DIR)/place: $(BUILD_DIR)/5_1_gpl.odb flow/place.tcl $(SETTINGS) constrai
 $(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb flow/cts.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(THREADS) $(REPAIR_TIMING))
 
-$(STAMP_DIR)/route: $(BUILD_DIR)/6_cts.odb flow/route.tcl $(SETTINGS) constraints/func.sdc FORCE
+$(STAMP_DIR)/groute: $(BUILD_DIR)/6_cts.odb flow/global_route.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(THREADS))
+
+$(STAMP_DIR)/route: $(BUILD_DIR)/7_1_groute.odb flow/route.tcl $(SETTINGS) constraints/func.sdc FORCE
+	$(call update_stamp,$(THREADS) $(ROUTE_END_ITERATION) $(ALLOW_ROUTE_MARKERS))
 
 $(STAMP_DIR)/finish: $(BUILD_DIR)/7_route.odb flow/finish.tcl scripts/merge_gds.py $(SETTINGS) FORCE
 	$(call update_stamp,$(THREADS))
@@ -120,6 +126,9 @@ $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
 
 $(BUILD_DIR)/6_cts.odb: $(STAMP_DIR)/cts
 	$(call timed,$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log)
+
+$(BUILD_DIR)/7_1_groute.odb: $(STAMP_DIR)/groute
+	$(call timed,$(RUN_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/7_1_groute.log)
 
 $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
 	$(call timed,$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log)

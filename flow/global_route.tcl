@@ -1,0 +1,41 @@
+# Global routing and antenna repair
+source flow/settings.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/6_cts.odb
+set start_time [clock seconds]
+proc progress {step} {
+  puts [format "groute: %s at %d s" $step [expr {[clock seconds] - $::start_time}]]
+}
+
+set ::clock_tree_built 1
+read_timing_views {ss ff}
+file mkdir $report_dir
+
+# Reserve part of each layer. M2 loses most, because the rail vias and most pin
+# access sit on it, and the clock layers keep more for the double-spaced trunks.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally. A few dozen overflowing edges at the bank-pair channel mouths are left
+# to the detailed router, which resolves them, where fifty more rerouting passes took
+# fifty minutes and did not.
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $report_dir/route_congestion.rpt -verbose
+progress "global route done"
+estimate_parasitics -global_routing
+report_slack_summary groute $report_dir/global_route_timing.txt
+
+# Repair antennas with jumpers. The kit has no diode cell, and no antenna rules
+# in its technology LEF, so this normally finds nothing.
+set antenna_count [check_antennas -report_file $report_dir/global_route_antennas.txt]
+puts "groute: $antenna_count antenna violations after global route"
+if {$antenna_count > 0} {
+  repair_antennas -jumper_only -iterations $antenna_iterations
+  check_placement -verbose
+}
+
+# Save
+write_db $build_dir/7_1_groute.odb
+puts "groute: wrote $build_dir/7_1_groute.odb"
