@@ -89,3 +89,21 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - 36,543 with macros
      - Placement of the restructured RTL at 24 clients
+   * - pass_a: clock tree and global route (df5c3fe)
+     - global route; detailed route ran out of memory
+     - -1,774
+     - -7,176
+     - -360.8
+     - 44
+     - -
+     - -
+     - First route of the full design
+   * - pass_b: placement of the merged RTL (adaebe2)
+     - placement
+     - -833
+     - -880
+     - -15.1
+     - -
+     - -
+     - -
+     - Placement of the merged reader, grant and writer restructuring

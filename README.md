@@ -11,32 +11,35 @@ project's own Yosys and OpenROAD scripts driven by make.
 
 ![Placement at 24 clients](runs/place.png)
 
-*Placement of commit f842f75 at 24 clients: bank pairs along the north edge,
+*Placement of commit adaebe2 at 24 clients (run pass_b): bank pairs along the north edge,
 link memory at the west end, context and egress register files along the
 south edge.*
 
-**Status: not signed off.** The RTL passes its testbench, and the design is
-placed with all 17 macros, but core setup misses 1.0 GHz by 837 ps at the
-slow corner after placement. No clock tree, routing or whole sign-off run
-exists for the current RTL.
+**Status: not signed off.** The RTL of adaebe2 passes its testbench and
+sign-off's coverage check, and the design is placed with all 17 macros, but
+core setup misses 1.0 GHz by 833 ps at the slow corner after placement (run
+pass_b). The earlier RTL (df5c3fe) reached global route; its detailed route
+ran out of memory (run pass_a). No routed database, GDS or whole sign-off
+run exists yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Client data delivered (workload run) | at least 200,000 Mb/s | 201,300 Mb/s | sign-off bench check, f842f75 |
-| Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check, f842f75 |
-| Setup at SS, core_clk | slack at least 0 (placement within -50 ps) | -837 ps after placement | runs/placement_24_clients.rst, f842f75 |
-| Setup at SS, odu_clk | slack at least 0 | +179 ps after placement | same |
-| Setup at SS, reg_clk | slack at least 0 | +720 ps after placement | same |
-| Hold at SS and FF | slack at least 0 | -12.6 ps at FF with ideal clocks | same |
+| Client data delivered (workload run) | at least 200,000 Mb/s | 201,270 Mb/s | sign-off bench check, adaebe2 |
+| Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check, adaebe2 |
+| Line and branch coverage | at least 90% | passes sign-off's coverage check | sign-off coverage check, adaebe2 |
+| Setup at SS, core_clk | slack at least 0 (placement within -50 ps) | -833 ps after placement (design repair only) | runs/merged_placement.rst (pass_b), adaebe2 |
+| Setup at SS, odu_clk | slack at least 0 | +231 ps after placement | same |
+| Setup at SS, reg_clk | slack at least 0 | +794 ps after placement | same |
+| Hold at SS and FF | slack at least 0 | -15.1 ps at FF with ideal clocks; -360.8 ps at global route of df5c3fe | same; runs/first_route.rst (pass_a) |
 | Die outline | rectangle 1.59 to 1.61 | 349.920 x 218.700 um, 1.600 | same |
 | Utilization | 52% | 47.6% at the floorplan, 50% after placement | same |
-| Cells | about 50,000 | 148,244 synthesized at 24 clients (23,739 flops) | runs/placement_24_clients.rst, f842f75 |
-| SLVT share | at most 25% of cells | 3.8% after placement | runs/placement_24_clients.rst, f842f75 |
-| Insertion delay, core_clk and odu_clk | at most 350 ps | not measured on this RTL | |
+| Cells | about 50,000 | 144,798 synthesized, 166,176 after placement, at 24 clients | runs/merged_placement.rst (pass_b), adaebe2 |
+| SLVT share | at most 25% of cells | 0.5% after placement | runs/merged_placement.rst (pass_b), adaebe2 |
+| Insertion delay, core_clk and odu_clk | at most 350 ps | mean arrival 465.8 ps (core), 263.8 ps (odu) at SS, flow estimate | runs/first_route.rst (pass_a), df5c3fe |
 | Skew among balanced sinks | at most 80 ps | not measured on this RTL | |
-| Hold buffers | under 10% of standard-cell area | not measured on this RTL | |
+| Hold buffers | under 10% of standard-cell area | 16,762 buffers inserted, area share not measured | runs/first_route.rst (pass_a), df5c3fe |
 | Static IR drop | at most 3% per rail | not measured | |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI |
 | Scan | 16 chains of at most 1,000 flops, one domain each | 16 chains, one domain each, core chains of about 1,575 flops | CI floorplan check |
@@ -50,7 +53,8 @@ exists for the current RTL.
 - The reference model (model/) and the self-checking testbench (tb/) with
   twelve runs: workload, capacity, each reset alone, resize, malformed and
   short packets, a load step, a client near empty, clients in phase and
-  backpressure. All twelve pass at 24 clients on commit f842f75.
+  backpressure. All twelve pass at 24 clients on commit adaebe2 (sign-off bench
+  check, 18 of 18 items).
 - The full RTL of every unit at full size, with all 17 macros behind wrappers
   and the project's own simulation models of the three macro types.
 - Mutants: the bench catches 26 of 30 mutants over all modules (bar 26) and
@@ -62,23 +66,31 @@ exists for the current RTL.
 
 ## What is open
 
-- Core setup: -837 ps after placement. The causes are in the RTL: the write
-  staging pool's pick into the bank write data, the reader's cycle-2 loop of
-  about 23 levels, and the fan-out of the grant and read-request registers to
-  every client's record (runs/placement_24_clients.rst).
-- Size: 148,244 cells at 24 clients against the planned 50,000, with 23,739
-  flops against the planned 10,000. Twenty-four clients is the legal
-  value nearest 50,000. The flop count also makes the core scan chains 1,643
-  to 1,651 flops long against 1,000, as traced on the placed netlist of
-  a9be70e (signoff/pending).
-- Scan shift: on the netlist written from the placed database of commit
-  a9be70e, 15 of the 16 chains shift correctly. Chain 0 gives unknown values
-  because the tie-low net that feeds the constant outputs keeps the name
-  `dft_so[0]` after stitching, so the written netlist joins it to the port
-  and to the last flop of chain 0 (signoff/pending).
-- Not yet run on the current RTL: the clock tree, routing, GDS, the whole
-  sign-off run, coverage and gate-level simulation. The four-state reset run
-  passes on commit a9be70e.
+- Core setup: -833 ps after placement of adaebe2 with design repair only,
+  2,816 failing endpoints. Nearly half start at the core reset
+  synchronizer, whose one net reaches about 20,000 synchronous-reset flops
+  and gets 25 repair buffers in series; the next change gives each unit its
+  own copy of the synchronizer's last stage. The rest are in the cell
+  writer and reader, the shaper and the client fill and Cm records
+  (runs/merged_placement.rst).
+- Routing: detailed routing of the df5c3fe netlist ran out of the machine's
+  48 GB in its first iteration at 7 threads and was stopped at 5; global
+  route left 44 overflowing edges and hold read -360.8 ps after it
+  (runs/first_route.rst). So there is no routed database, GDS, whole
+  sign-off run in either mode, clock report on a routed tree, IR drop, DRC
+  or LVS yet, and the RTL freeze is not declared.
+- Clock tree: core_clk insertion 466 ps against 350 ps, and 16,762 hold
+  buffers that still left -78.5 ps (runs/first_route.rst).
+- Size: 144,798 cells at 24 clients against the planned 50,000. Twenty-four
+  clients is the legal value nearest 50,000. The flop count also makes the
+  core scan chains 1,643 to 1,651 flops long against 1,000, as traced on the
+  placed netlist of a9be70e (signoff/pending).
+- Scan shift: on the netlist written from the placed database of a9be70e, 15
+  of the 16 chains shift correctly; chain 0 read unknown because a tie-low
+  net kept the name `dft_so[0]`. Commit 335030c renames that net; the fix has
+  not yet been simulated on a new netlist, so the row stays in
+  signoff/pending.
+- The four-state reset run passes on a9be70e and was not rerun on adaebe2.
 
 ## Using the repository
 
@@ -120,5 +132,5 @@ and `RESET_CASE` name one of the sed scripts in `tests/cases/`,
 which breaks a copy of the netlist or of the RTL so that you can see the
 check fail.
 
-The figures in this README come from the commits named in the table. The
+The figures in this README come from the commits and runs named in the table; the README itself is at the commit that follows add32f1. The
 run records are in runs/.
