@@ -42,7 +42,7 @@ run exists yet.
 | Hold buffers | under 10% of standard-cell area | 16,762 buffers inserted, area share not measured | runs/first_route.rst (pass_a), df5c3fe |
 | Static IR drop | at most 3% per rail | not measured | |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI |
-| Scan | 16 chains of at most 1,000 flops, one domain each | 16 chains, one domain each, core chains of about 1,575 flops | CI floorplan check |
+| Scan | 16 chains of at most 1,000 flops, one domain each | 16 chains, one domain each, core chains of 1,865 to 1,866 flops; all shift correctly | make scan-shift on the placed netlist of adaebe2 (pass_b) |
 | DRC, LVS, antennas, routing | clean | not run on this RTL | |
 
 ## What is closed
@@ -57,9 +57,12 @@ run exists yet.
   check, 18 of 18 items).
 - The full RTL of every unit at full size, with all 17 macros behind wrappers
   and the project's own simulation models of the three macro types.
-- Mutants: the bench catches 26 of 30 mutants over all modules (bar 26) and
-  14 of 20 in control logic (bar 14) on commit 6f23a83. CI runs the check on
-  every landing.
+- Mutants in control logic: the bench catches 17 of 20 (85%, bar 70%) on
+  commit add32f1. CI runs the check on every landing.
+- Scan shift (make scan-shift) passes on all 16 chains of the netlist
+  written from the placed database of adaebe2 (run pass_b, 53 s), with the
+  tie-net fix of 335030c; the four-state reset run (make reset-x) passes on
+  adaebe2.
 - Constraints for the func and shift modes, and the flow through placement
   with scan replacement and stitching by location. Scripts for the clock
   tree, routing, finishing and views exist but have not run on this RTL.
@@ -83,14 +86,12 @@ run exists yet.
   buffers that still left -78.5 ps (runs/first_route.rst).
 - Size: 144,798 cells at 24 clients against the planned 50,000. Twenty-four
   clients is the legal value nearest 50,000. The flop count also makes the
-  core scan chains 1,643 to 1,651 flops long against 1,000, as traced on the
-  placed netlist of a9be70e (signoff/pending).
-- Scan shift: on the netlist written from the placed database of a9be70e, 15
-  of the 16 chains shift correctly; chain 0 read unknown because a tie-low
-  net kept the name `dft_so[0]`. Commit 335030c renames that net; the fix has
-  not yet been simulated on a new netlist, so the row stays in
-  signoff/pending.
-- The four-state reset run passes on a9be70e and was not rerun on adaebe2.
+  core scan chains 1,865 to 1,866 flops long against 1,000, as traced on the
+  placed netlist of adaebe2 (signoff/pending).
+- Mutants over all modules: 25 of 30 caught on add32f1 (83.3%, bar 85%),
+  one short of the bar after the restructured writer and reader came in;
+  survivors in the writer's staging order and the reader's fetch order
+  (signoff/pending). Better tests are not yet written.
 
 ## Using the repository
 
