@@ -156,21 +156,29 @@ CHECK_DB ?= $(BUILD_DIR)/5_1_gpl.odb
 MEASURE_DB ?= $(BUILD_DIR)/final.odb
 export CHECK_DB MEASURE_DB
 
-check-floorplan: $(CHECK_DB)
+# The checks read a database and never build it: a database named from an earlier stage,
+# or a THREADS that differs from the build's, would otherwise rerun the flow up to it.
+define need_database
+	@test -f $(1) || { echo "missing database $(1): build it first"; exit 1; }
+endef
+
+check-floorplan:
+	$(call need_database,$(CHECK_DB))
 	@mkdir -p $(LOG_DIR)
 	$(RUN_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
-utilization: $(MEASURE_DB)
+utilization:
+	$(call need_database,$(MEASURE_DB))
 	@mkdir -p $(LOG_DIR)
 	$(RUN_OPENROAD) scripts/report_utilization.tcl 2>&1 | tee $(LOG_DIR)/utilization.log
 
 # Targets that sign-off does not measure: insertion, skew and offsets, hold buffers, Vt share
-measure: $(MEASURE_DB)
+measure:
+	$(call need_database,$(MEASURE_DB))
 	@mkdir -p $(LOG_DIR)
-	$(RUN_OPENROAD) scripts/report_clocks.tcl 2>&1 | tee $(LOG_DIR)/report_clocks.log
-	$(RUN_OPENROAD) scripts/report_hold_buffers.tcl 2>&1 | tee $(LOG_DIR)/report_hold_buffers.log
-	$(RUN_OPENROAD) scripts/report_vt_share.tcl 2>&1 | tee $(LOG_DIR)/report_vt_share.log
-	$(RUN_OPENROAD) scripts/report_utilization.tcl 2>&1 | tee $(LOG_DIR)/utilization.log
+	@status=0; for report in report_clocks report_hold_buffers report_vt_share report_utilization; do \
+	  $(RUN_OPENROAD) scripts/$$report.tcl 2>&1 | tee $(LOG_DIR)/$$report.log || status=1; \
+	done; exit $$status
 
 # Scan shift simulation of a netlist through every chain. SCAN_CASE names a sed script
 # from tests/cases that breaks a copy of the netlist, to see the check fail.

@@ -120,12 +120,31 @@ set status [catch {
     "read ss" "recovered" "hold ff" "recovered"]
   dict for {key by_corner} $offsets {
     lassign $key clock sink
+    # Worst slack through the macro's pins, read from pin properties: find_timing_paths
+    # with a macro's pins crashed OpenSTA after the pass and fail lines
     set cell [get_cells [string map {[ \\[ ] \\]} $sink]]
-    set read_paths [find_timing_paths -path_delay max -corner ss -from $cell]
-    set hold_paths [find_timing_paths -path_delay min -corner ff \
-      -to [get_pins -of_objects $cell -filter "direction == input"]]
-    set read_slack [expr {[llength $read_paths] ? [format %.1f [sta::time_sta_ui [[lindex $read_paths 0] slack]]] : "none"}]
-    set hold_slack [expr {[llength $hold_paths] ? [format %.1f [sta::time_sta_ui [[lindex $hold_paths 0] slack]]] : "none"}]
+    set read_slack none
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && ($read_slack eq "none" || $slack < $read_slack)} {
+        set read_slack $slack
+      }
+    }
+    set hold_slack none
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && ($hold_slack eq "none" || $slack < $hold_slack)} {
+        set hold_slack $slack
+      }
+    }
+    foreach name {read_slack hold_slack} {
+      if {[set $name] ne "none"} {
+        set $name [format %.1f [set $name]]
+      }
+    }
     set ss_offset [dict get $by_corner ss]
     set ff_offset [dict get $by_corner ff]
     puts $report [format "%-60s %+8.1f %+8.1f %10s %+10.1f %10s %+10.1f" "$sink ($clock)" $ss_offset $ff_offset \
