@@ -18,6 +18,45 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Take the tree builder's double-spacing rule off the root nets of the gated subtrees and
+# keep it on the three trunks. On the placement of 860698c the router met congestion at
+# the writer's staging-slot gates, dropped the rule from one of their nets at a time
+# (GRT-0273) and ran its fifteen congestion iterations again after each, five rounds in
+# 40 minutes. These nets run a few tens of microns from their gate to its leaf buffers.
+proc behind_clock_gate {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "groute: clock net [$net getName] is deeper than 40 buffers"
+}
+set block [ord::get_db_block]
+set cleared 0
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[behind_clock_gate $net]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  } else {
+    lappend kept [$net getName]
+  }
+}
+puts "groute: non-default rule taken off $cleared gated clock nets, kept on [llength $kept]: $kept"
+
 # Route globally. A few dozen overflowing edges at the bank-pair channel mouths are left
 # to the detailed router, which resolves them, where fifty more rerouting passes took
 # fifty minutes and did not.
