@@ -30,7 +30,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 ROUTE_ALLOCATOR ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
 .PHONY: all synth scan floorplan pdn gpl place cts groute route finish views check-floorplan utilization \
-  measure scan-shift reset-x picture ci ci-function ci-early signoff clean FORCE
+  measure scan-shift reset-x picture layout-picture ci ci-function ci-early signoff clean FORCE
 all: finish
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -206,6 +206,10 @@ reset-x: $(KIT_TT_LIBS)
 
 picture: $(BUILD_DIR)/5_place.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/5_place.def runs/place.png
+
+layout-picture:
+	$(call need_database,$(BUILD_DIR)/final.gds)
+	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD_DIR)/final.gds runs/layout.png
 
 # Sign-off. Its verdict is the last line of its output, and SIGNOFF PARTIAL is the
 # best that --only and --early can give, with exit code 0.

@@ -132,7 +132,10 @@ Plan review
        early only, and the insertion is budgeted stage by stage.
      - clock report after clock tree synthesis and after routing,
        insertion at every corner
-     - open
+     - open: after the tree of run pass_g (0f18f2f) core_clk insertion is
+       464.5 ps at SS, 375.9 ps at TT and 331.5 ps at FF with estimated
+       parasitics (make measure on 6_cts.odb); the writer's staging-slot
+       branches set it
    * - R9
      - Each of about 1,770 switching macro inputs has a 50 ps hold check.
        Launched from an ``SDFH`` flop at FF (31 to 36 ps) it misses by 22
@@ -143,7 +146,10 @@ Plan review
        also helps the macro read paths. The hold-buffer budget is split
        into shares.
      - hold-buffer report after hold repair, with each share
-     - open
+     - open: after the tree of run pass_g (0f18f2f) hold repair stopped at
+       its cap with 12,931 buffers, 942.7 um2 or 3.60% of standard-cell
+       area: 507 on macro inputs (37.0 um2), 9,853 on scan (718.3 um2), 301
+       on ports and 2,270 others; hold is still -73.5 ps at FF
    * - R10
      - With ``egr_ready`` high the east port moves at most 822 words per
        1,000 core cycles, and one word per core cycle cannot be shown at the

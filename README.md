@@ -31,7 +31,7 @@ No routed database, GDS or whole sign-off run exists yet.
 |---|---|---|---|
 | Client data delivered (workload run) | at least 200,000 Mb/s | 201,270 Mb/s | sign-off bench check, 1edec31 |
 | Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check, 1edec31 |
-| Line and branch coverage | at least 90% | passes sign-off's coverage check | sign-off coverage check, adaebe2 |
+| Line and branch coverage | at least 90% | 99.37% of lines (2,212 of 2,226), 98.14% of branches (685 of 698), no exclusion | sign-off coverage check, 860698c |
 | Setup at SS, core_clk | slack at least 0 (placement within -50 ps) | -2.1 ps after placement (df9ad7d); on the placement of 439c514, -97.7 ps after the tree and -1,083 ps at global route | runs/merged_timing_placement.rst (pass_f); runs/first_full_pass.rst (pass_e) |
 | Setup at SS, odu_clk | slack at least 0 | +303.9 ps after placement | runs/merged_timing_placement.rst (pass_f), df9ad7d |
 | Setup at SS, reg_clk | slack at least 0 | +794.4 ps after placement | same |
