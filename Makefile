@@ -222,7 +222,7 @@ endef
 
 ci-function:
 	@mkdir -p $(LOG_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
 	  2>&1 | tee $(LOG_DIR)/ci_function.log
 	$(call signoff_verdict,$(LOG_DIR)/ci_function.log)
 

@@ -41,9 +41,10 @@ flow's wire figures for ASAP7 and these cell values:
 Area and outline
 ----------------
 
-The macro areas come from the LEF sizes. The standard-cell figure is an
-estimate from the planned cell count (50,000 cells, about 10,000 of them
-scan flops) and will be replaced by the measured area at RTL freeze.
+The macro areas come from the LEF sizes. The standard-cell figure below is
+the estimate from the planned cell count (50,000 cells, about 10,000 of them
+scan flops) that sized the first outline. The measured area at RTL freeze
+follows the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +119,43 @@ exactly 1.6 to 1. The core is then cut down to whole sites and rows.
 Note that a core drawn at 1.6 to 1 with equal margins does not give a
 1.6 to 1 die. A 259 x 162 um core with 2.16 um margins gives a die of
 263.3 x 166.3 um (1.583), outside the goal's 1.59 to 1.61.
+
+Measured area at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 0f18f2f. Its routed layout (run pass_g, make
+measure on final.odb) has these areas at 24 clients:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Area (um2)
+   * - macros
+     - 17
+     - 13,459.6
+   * - flops, scan flops included
+     - 27,389
+     - 9,968.1
+   * - other logic
+     - 118,877
+     - 12,748.6
+   * - clock, repair and hold buffers
+     - 31,398
+     - 3,155.6
+   * - tap cells
+     - 10,075
+     - 293.8
+   * - total counted by utilization
+     - 177,756
+     - 39,625.7
+
+At 52% the core needs 39,625.7 / 0.52 = 76,203 um2. The outline in use,
+357.696 x 223.560 um (1.600 to 1) with a core of 351.216 x 217.080 um
+(76,242 um2), meets this at 51.97%, so it is the fixed outline. It was
+sized from the synthesized area times an allowance of 1.15, which the
+layout has matched to within 0.1%.
 
 Floorplan
 ---------

@@ -723,3 +723,12 @@ table says otherwise.
      - tick synchronizer, grant engine
      - 1
      - one core cycle per ramp tick
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0f18f2f at 24 clients. Its routed layout has
+26,166 um2 of standard cells and 13,460 um2 of macros, and the outline is
+fixed at 357.696 x 223.560 um (1.600 to 1) at 52% utilization. After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, which its commit names.

@@ -9,21 +9,22 @@ hands them to the framer through a two-clock FIFO. It is a flat ASAP7 block at
 1.0 GHz with 17 SRAM macros, written in SystemVerilog and implemented with the
 project's own Yosys and OpenROAD scripts driven by make.
 
-![Placement at 24 clients](runs/place.png)
+![Routed layout at 24 clients](runs/layout.png)
 
-*Timing-driven placement of commit df9ad7d at 24 clients (run pass_f): bank pairs
-and the link memory along the north edge, context and egress register files
-along the south edge.*
+*M4 to M7 of the routed GDS of run pass_g (commit 0f18f2f, 24 clients): the bank
+pairs and the link memory along the north edge, the context and egress register
+files along the south edge. The placement picture of pass_f is runs/place.png.*
 
-**Status: not signed off.** The RTL passes its testbench and sign-off's
-mutants check, and the design is placed with all 17 macros at 1.0 GHz:
-core setup after placement is -2.1 ps at the slow corner, within the
--50 ps allowed at this stage (run pass_f, df9ad7d). The clock tree misses
-its insertion and skew targets, and the one pass through global and
-detailed route, made on an earlier placement (run pass_e, 439c514), left
-53 overflowing edges, gated clock nets whose guides wreck hold, and 76,717
-violations after the first detailed-route iteration, where it was stopped.
-No routed database, GDS or whole sign-off run exists yet.
+**Status: not signed off.** The whole design has been taken once through the
+flow to a routed database and GDS, and one whole sign-off run has judged it in
+both modes (run pass_g, 0f18f2f; sign-off verdict SIGNOFF_VERDICT). The RTL
+passes its bench, coverage and mutants checks, and the final netlist is
+proved equal to the synthesized one. The layout is far from closed: the
+routed clock tree has 897 ps of insertion and 672 ps of skew on core_clk at
+SS, setup misses by 465 ps and hold by 371 ps, detailed routing stopped after
+three iterations with 12,912 markers, and the grid's M6 to M7 vias break the
+deck's spacing rule. Each failing item stands in signoff/pending with its
+figure. The RTL is frozen at FREEZE_COMMIT (see below).
 
 ## Targets and results
 
@@ -116,7 +117,7 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs sign-off's lock, design, bench and mutants checks, the flow through global
+It runs sign-off's lock, design, bench, mutants and coverage checks, the flow through global
 placement, sign-off's early checks on the placed database and the
 floorplan and scan check. Open items stand in `signoff/pending`.
 
