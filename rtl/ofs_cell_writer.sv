@@ -860,23 +860,30 @@ module ofs_cell_writer #(
     end
   end
 
-  // Load each slot's data on its own gated clock
+  // Load each slot's data on gated clocks, one gate for each 32-bit part
+  // A single gate for the 256 flops of a slot, which spread along the bank row, set the
+  // clock tree's insertion delay. A gate for each part lets it sit beside its flops.
+  localparam int SLOT_PARTS = 8;
+  localparam int PART_BITS  = 256 / SLOT_PARTS;
+
   for (genvar e = 0; e < STAGE_SLOTS; e++) begin : g_stage_slot
-    logic         slot_clock;
-    logic [255:0] slot_word;
+    for (genvar q = 0; q < SLOT_PARTS; q++) begin : g_part
+      logic                 part_clock;
+      logic [PART_BITS-1:0] part_word;
 
-    ofs_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push_load[e]),
-      .test_enable (test_enable),
-      .gated_clk   (slot_clock)
-    );
+      ofs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push_load[e]),
+        .test_enable (test_enable),
+        .gated_clk   (part_clock)
+      );
 
-    always_ff @(posedge slot_clock) begin
-      slot_word <= word_data;
+      always_ff @(posedge part_clock) begin
+        part_word <= word_data[q*PART_BITS +: PART_BITS];
+      end
+
+      assign slot_data[e][q*PART_BITS +: PART_BITS] = part_word;
     end
-
-    assign slot_data[e] = slot_word;
   end
 
   // Report written words for the fill count
