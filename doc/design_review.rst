@@ -134,8 +134,9 @@ Plan review
        insertion at every corner
      - open: after the tree of run pass_g (0f18f2f) core_clk insertion is
        464.5 ps at SS, 375.9 ps at TT and 331.5 ps at FF with estimated
-       parasitics (make measure on 6_cts.odb); the writer's staging-slot
-       branches set it
+       parasitics (make measure on 6_cts.odb), and 896.6 ps at SS, 806.0 ps
+       at TT and 762.7 ps at FF routed (make measure on final.odb); the
+       writer's staging-slot branches set it
    * - R9
      - Each of about 1,770 switching macro inputs has a 50 ps hold check.
        Launched from an ``SDFH`` flop at FF (31 to 36 ps) it misses by 22
@@ -179,7 +180,10 @@ Plan review
        mean arrival at every corner, with the scheduled sinks counted in
        the mean.
      - sign-off clocks check and the project's skew script at every corner
-     - open
+     - open: in the whole run of pass_g (0f18f2f) sign-off's clocks check
+       finds core_clk port registers up to 89.3 ps from the mean arrival
+       against 50 ps, 80 of 315 at SS, and the project's script up to
+       +99.1 ps against 25 ps at every corner
 
 Second review
 -------------

@@ -34,17 +34,17 @@ global route      -375.2 ps     -323.5 ps     +230.2 ps     +383.7 ps
   endpoints and stopped at its cap (RSZ-0064) with 12,931 buffers.
 - The project's reports on 6_cts.odb (make measure, estimated parasitics):
 
-  ========== ===== ============ ========== ================ ===============
-  Clock      Corner Insertion   Skew       Port registers   Limit
-  ========== ===== ============ ========== ================ ===============
-  core_clk   SS    464.5 ps     239.8 ps   +59.4 ps         350 / 80 / 25
-  core_clk   TT    375.9 ps     195.8 ps   see report       350 / 80 / 25
-  core_clk   FF    331.5 ps     174.6 ps   see report       350 / 80 / 25
-  odu_clk    SS    270.6 ps     116.7 ps   -104.6 ps        350 / 80 / 25
-  odu_clk    TT    202.9 ps     89.8 ps    -80.0 ps         350 / 80 / 25
-  odu_clk    FF    167.3 ps     75.9 ps    -67.4 ps         350 / 80 / 25
-  reg_clk    SS    184.6 ps     2.8 ps     +1.6 ps          - / - / 25
-  ========== ===== ============ ========== ================ ===============
+  ======== ====== ========= ======== ============== =============
+  Clock    Corner Insertion Skew     Port registers Limit
+  ======== ====== ========= ======== ============== =============
+  core_clk SS     464.5 ps  239.8 ps +59.4 ps       350 / 80 / 25
+  core_clk TT     375.9 ps  195.8 ps see report     350 / 80 / 25
+  core_clk FF     331.5 ps  174.6 ps see report     350 / 80 / 25
+  odu_clk  SS     270.6 ps  116.7 ps -104.6 ps      350 / 80 / 25
+  odu_clk  TT     202.9 ps  89.8 ps  -80.0 ps       350 / 80 / 25
+  odu_clk  FF     167.3 ps  75.9 ps  -67.4 ps       350 / 80 / 25
+  reg_clk  SS     184.6 ps  2.8 ps   +1.6 ps        - / - / 25
+  ======== ====== ========= ======== ============== =============
 
   The odu_clk port figure is the egress skid-buffer clock gate, which the
   script counts among the port registers. Five core_clk macros (the four
@@ -169,3 +169,68 @@ odu_clk    FF     within     within     -67.2 ps
 
 Hold buffers stay at 3.60% of standard-cell area, SLVT at 1.42% of cells
 and utilization at 51.97%, all within their limits.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/safranbolu_ofs.toml -j 10 --record`` on final.odb and
+final.gds, in func and shift, had run for 2 hours when this record was
+written. The routing check was still working through the die in tiles, and
+the goals and record checks had not run, so the run has no verdict yet.
+
+=========== ======= ==================================================
+Check       Result  Figure
+=========== ======= ==================================================
+lock        pass
+size        pass
+design      pass    14 of 14
+bench       pass    18 of 18
+coverage    pass
+mutants     pass
+gatesim     pass    24 of 24
+equiv       pass    final netlist equal to the synthesized one
+placement   pass
+structure   fail    7 unlisted constant outputs, 8 unread inputs
+rtl         fail    2,182 unmatched and 214 differing of 26,914 registers
+crossings   fail    core reset synchronizer stage 1 feeds 14 copies
+drc         fail    11 of 14 items, 17,035 V6 spacing markers
+grid        pass
+power       pass
+electrical  fail    4,610 slew pins at SS, worst 17.35 ns; 7 capacitance
+parasitics  pass
+slack       fail    setup -464.8 ps, hold -370.8 ps, pulse width -260.8 ps
+corners     pass
+ir          fail    VSS 13.8%, VDD 5.87%
+exceptions  pass
+constrained pass
+clocks      fail    port skew 89.3 ps, clock slew 692 ps
+sdc         pass
+macros      pass
+lvs         fail    597 shorts
+routing     running not finished in the run's first 2 hours
+goals       not run
+record      not run
+=========== ======= ==================================================
+
+Slack by mode and corner (sign-off, worst path and failing endpoints):
+
+.. code-block:: text
+
+   setup/func/SS  -0.46478 ns  store[2750]_reg to record_window[18]_reg/D; 1661 of 56207 endpoints
+   hold/func/FF   -0.37078 ns  word_data[226]_reg to g_stage_slot[16].slot_word[226]_reg/D; 9216 of 56200
+   pulse_width/func/SS -0.26078 ns  g_stage_slot[20].slot_word[168]_reg/CLK; 20 of 27237
+   setup/func/TT  -0.11166 ns  ing_data[9] to port_data[9]_reg/D; 42 endpoints
+   output_hold/shift/SS -0.13543 ns  ack_output_reg to dft_so[10]; 307 of 327
+
+What was decided
+----------------
+
+The clock tree of the staging slots is the first thing to fix: it sets the
+insertion, skew, port-register and slack misses, and its nets' detours
+crowd the channel mouth. Gating each slot in parts (trial gate_a) is taken
+into the RTL, and the part nets' detours at global route are the next thing
+to find. The V6 markers need a -cut_pitch on the grid's M5 to M8 vias, the
+IR drop needs more straps over the south register files, the reset
+synchronizer needs a whole two-stage chain with copies as a third stage,
+and the reset inputs need buffering. Detailed routing gets its full
+schedule only once global route is clean and timing is near.

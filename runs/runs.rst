@@ -161,3 +161,21 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - 38,037 with macros
      - Placement of the packet buffer restructuring with timing-driven placement
+   * - pass_g: tree, routes and finishing of the pass_f placement (0f18f2f), whole sign-off run
+     - GDS, three detailed-route iterations
+     - -464.8 (sign-off, func)
+     - -195.8 (sign-off, func)
+     - -370.8 (sign-off, func)
+     - 169
+     - 12,912 router markers; 17,035 V6 deck markers and 845 others
+     - 26,166 standard cells, 13,460 macros
+     - First routed pass
+   * - gate_a: staging slots gated in eight parts (78f50bc), at 4 threads
+     - global route
+     - -391.3 at global route
+     - -87.4 at global route
+     - -250.9 at global route
+     - 0
+     - -
+     - 26,341 standard cells after the tree
+     - Staging-slot clock gates in parts
