@@ -27,6 +27,10 @@ SHELL      := bash
 
 export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING PYTHON_EXE ROUTE_END_ITERATION ALLOW_ROUTE_MARKERS
 
+# Each OpenROAD stage's wall time and peak resident memory go to logs/peak_memory.txt
+# where GNU time is installed (it is not needed for the build).
+GNU_TIME   := $(wildcard /usr/bin/time)
+PEAK        = $(if $(GNU_TIME),$(GNU_TIME) -a -o $(LOG_DIR)/peak_memory.txt -f "$(@F) %e s peak %M kB",)
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 # The detailed router takes up to 35 GB for a batch of workers and the C library keeps
@@ -119,40 +123,40 @@ endef
 
 # Stages
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
-	$(call timed,$(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl)
+	$(call timed,$(PEAK) $(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl)
 
 $(BUILD_DIR)/2_scan.odb: $(STAMP_DIR)/scan
-	$(call timed,$(RUN_OPENROAD) flow/scan.tcl 2>&1 | tee $(LOG_DIR)/2_scan.log)
+	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/scan.tcl 2>&1 | tee $(LOG_DIR)/2_scan.log)
 
 $(BUILD_DIR)/3_floorplan.odb: $(STAMP_DIR)/floorplan
-	$(call timed,$(RUN_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/3_floorplan.log)
+	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/3_floorplan.log)
 
 $(BUILD_DIR)/4_pdn.odb: $(STAMP_DIR)/pdn
-	$(call timed,$(RUN_OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/4_pdn.log)
+	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/4_pdn.log)
 
 $(BUILD_DIR)/5_1_gpl.odb: $(STAMP_DIR)/gpl
-	$(call timed,$(RUN_OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/5_1_gpl.log)
+	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/5_1_gpl.log)
 
 $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
-	$(call timed,$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/5_place.log)
+	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/5_place.log)
 
 $(BUILD_DIR)/6_cts.odb: $(STAMP_DIR)/cts
-	$(call timed,$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log)
+	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log)
 
 $(BUILD_DIR)/7_1_groute.odb: $(STAMP_DIR)/groute
-	$(call timed,$(RUN_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/7_1_groute.log)
+	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/7_1_groute.log)
 
 $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
-	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log)
 
 # The ECO's router holds the whole routed design, so it runs at the router's thread count
 $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco
-	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_2_eco.log)
 
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/finish
-	$(call timed,$(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/8_finish.log)
+	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/8_finish.log)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.gds ;
 

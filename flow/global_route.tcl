@@ -54,16 +54,17 @@ progress "global route done"
 estimate_parasitics -global_routing
 report_slack_summary groute $report_dir/global_route_timing_before_repair.txt
 
-# Repair on the global routes. The detailed routes added about 80 ps to the worst setup
-# path of pass_i, so the slack is won here, where the cells can still move.
+# Repair setup on the global routes. The detailed routes added about 80 ps to the worst
+# setup path of pass_i, so the slack is won here, where the cells can still move.
+# Hold is not repaired here: it is repaired after the tree on placement parasitics, and
+# what remains after routing is repaired by the ECO stage on extracted parasitics. In
+# pass_k, hold repair on the global routes (822 endpoints, each buffer rerouted
+# incrementally) had not finished one iteration after 30 minutes.
 if {$::env(REPAIR_TIMING)} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent \
     -max_iterations $repair_max_iterations
-  if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "groute: WARNING hold repair stopped: $message"
-  }
   detailed_placement
   global_connect
   global_route -end_incremental -congestion_report_file $report_dir/route_congestion_incremental.rpt
