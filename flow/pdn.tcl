@@ -15,24 +15,33 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and the M8/M9 mesh. VDD and VSS straps alternate, so that VDD lies under
-# every VDD bump column and VSS under every VSS bump column, 25 um apart.
+# Rails and the M8 mesh
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
-set m8_offset [expr {fmod($bump_offset - $core_bottom, $m8_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $m8_pitch \
-  -spacing [expr {$m8_pitch / 2 - $mesh_width}] -offset $m8_offset
-set m9_offset [expr {$bump_offset - $core_left}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
-  -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset $m9_offset
 
-# Add a strap of each net in every gap between bump columns. M9 has 0.4 ohm a square, and the
-# south rows' VSS current ran 50 um up one strap to the nearest bump (13.8% drop on pass_g).
-set gap_pair [expr {2 * $m9_width + $gap_strap_spacing}]
-foreach first {POWER GROUND} gap_centre [list [expr {1.5 * $bump_offset}] [expr {2.5 * $bump_offset}]] {
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing $gap_strap_spacing \
-    -offset [expr {$gap_centre - $gap_pair / 2 - $core_left}] -starts_with $first
+# Start M8 with a VSS strap on the south core edge. The south rows lie 47 um below the first
+# VSS bump row, and the bottom row had 6 um of M5 to its first VSS strap.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $m8_pitch -starts_with GROUND \
+  -spacing [expr {$m8_pitch / 2 - $mesh_width}] -offset [expr {$mesh_width / 2}]
+
+# Lay seven M9 straps of one net under every bump column, VDD and VSS columns alternating
+# every 25 um. The deck allows M9 up to 2 um wide, so a bump's current is shared by several
+# straps. Each column takes a call of its own, because pdngen drops a strap that lies within
+# about 3 um of a strap from an earlier call.
+set core_right [expr {double([$core xMax]) / $dbu}]
+set half_span [expr {($m9_cluster_straps - 1) / 2.0 * $m9_cluster_pitch}]
+for {set column 0} {$column * $bump_offset - $half_span < $core_right} {incr column} {
+  set centre [expr {$column * $bump_offset}]
+  set first [expr {max(0, int(ceil(($core_left + $m9_width / 2 - $centre + $half_span) / $m9_cluster_pitch)))}]
+  set last [expr {min($m9_cluster_straps - 1, int(floor(($core_right - $m9_width / 2 - $centre + $half_span) / $m9_cluster_pitch)))}]
+  if {$last < $first} {
+    continue
+  }
+  add_pdn_stripe -grid core -layer M9 -nets [expr {$column % 2 ? "VDD" : "VSS"}] -width $m9_width \
+    -pitch $m9_cluster_pitch -spacing [expr {$m9_cluster_pitch - $m9_width}] \
+    -number_of_straps [expr {$last - $first + 1}] \
+    -offset [expr {$centre - $half_span + $first * $m9_cluster_pitch - $core_left}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 
@@ -60,8 +69,8 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_ro
 # straps of each net and two stacks to M8.
 define_pdn_grid -name register_files -macro -voltage_domains CORE -cells $regfile_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid register_files -layer M5 -width $macro_strap_width -pitch $regfile_strap_pitch \
-  -spacing [expr {$regfile_strap_pitch / 2 - $macro_strap_width}] -offset $regfile_strap_offset
+add_pdn_stripe -grid register_files -layer M5 -width $regfile_strap_width -pitch $regfile_strap_pitch \
+  -spacing [expr {$regfile_strap_pitch / 2 - $regfile_strap_width}] -offset $regfile_strap_offset
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 
