@@ -240,3 +240,233 @@ What was not checked
   they had three, and the grid has 4,499 stacks through M6 and M7 where it
   had 1,243.
 - Current density is not judged (the PDK gives no limit).
+
+The south edge
+--------------
+
+The estimate was run again on the placement of pass_k (5b487af, ``5_place.odb``
+copied out of its build folder), whose grid is that of 60f2c87 and equal to
+main at 838235c. There VSS misses 3% at the bottom register files, not at the
+channel cells that were worst on pass_j's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (main's grid, pass_k's placement)
+     - VSS (mV)
+     - VDD (mV)
+   * - egress register file 2, bottom
+     - 22.9 (3.27%)
+     - 15.4 (2.20%) at egress register file 1
+   * - ``context_mapper_0``
+     - 21.0
+     - not among the worst
+   * - egress channel, bottom row
+     - 17.1
+     - under 12
+
+Drop by layer
+~~~~~~~~~~~~~
+
+Each run below made some layers almost ideal (``IR_SCALE``, resistance times
+0.001) on the same database, VSS only:
+
+======================================= =========== ==========================
+Layers made ideal                       Worst (mV)  Worst at
+======================================= =========== ==========================
+none                                    22.9        egress register file 2
+M9 and V8                               11.6        egress register file 2
+M5 to M7 and V5 to V7                   7.3         egress register file 2
+M5                                      12.8        egress register file 2
+M6, M7 and V5 to V7 (the stacks)        19.4        egress register file 2
+======================================= =========== ==========================
+
+The two bottom register files that miss sit under VDD bump columns (x 325 and
+225 um), so their VSS current first runs 10 to 14 um along M8 to the nearest
+VSS M9 strap and then up to 40 um north on M9 to the VSS bump row at y 42 to
+58 um. In ``VSS.current.csv`` of the first run, the M8 straps that cross
+x 331 um (the east edge of egress register file 2) carry 7.8 mA east, and the
+five VSS M9 straps between x 280 and 357 um carry 20 mA north at y 30 um. The
+current is choked in two places of similar size: the register files' 0.12 um
+M5 straps between the macro's M4 pins and the stacks, and the run north on
+M9. The stacks and M8 lose less. Note that an ideal M5 also joins the south
+rows to the bump row through every core strap, so the 10.1 mV of the M5 row
+is an upper bound for the register-file straps alone.
+
+A VSS strap on M8 along the south core edge, the next step named above, does
+not fit beside the mesh as it was. The first VDD strap lay 2.2 um above the
+core edge, and pdngen drops a strap that lies within about 3 um of a strap
+from an earlier call: a 1.21 um VSS strap 1 um below it was not built
+(trial t4). Moving the whole M8 mesh by 2.2 um puts a VSS strap on the edge
+instead and keeps the same number of straps.
+
+Fix
+~~~
+
+- The register-file M5 straps are 0.408 um wide at the same 2.16 um pitch,
+  the widest value of the M5 width grid under the deck's 0.48 um limit
+  (M5.W.2). Each bottom register file now has 504 V4 cuts and 560 stack cuts
+  on VSS, where it had 144 and 112 (``scripts/report_grid_vias.tcl``).
+- Seven M9 straps of one net, 2 um wide at a 3.2 um pitch, lie under every
+  bump column, 14 um of each net in every 50 um, where three straps of 3.2 um
+  gave 9.6 um. The kit's rule M9.W.5 gives 2 um as the widest M9, so the
+  3.2 um straps broke it. The flow's deck does not flag them, because the rule
+  shrinks the layer by 1 um twice and so finds only shapes over 4 um wide.
+  Each column's straps are laid by one ``add_pdn_stripe`` call, since pdngen
+  dropped every second strap when the seven came from seven calls.
+- M8 starts with a VSS strap on the south core edge.
+
+Results
+~~~~~~~
+
+Every grid was built by ``flow/pdn.tcl`` on a copy of pass_k's placement with
+its supply wires removed, and estimated with ``scripts/ir_drop.tcl`` of
+838235c at 1 thread, one rail a run, with the load described above
+(169.363 mW in all):
+
+.. code-block:: sh
+
+   BUILD_DIR=build/t5 THREADS=1 KIT_DIR=build/kit_k TRIAL_SETTINGS=... \
+     openroad -no_init -no_splash -exit -threads 1 flow/pdn.tcl
+   BUILD_DIR=build/base THREADS=1 KIT_DIR=build/kit_k IR_DB=build/t5/4_pdn.odb \
+     IR_OUT=build/t5/ir IR_NETS=VSS IR_TOTAL_POWER_MW=169.363 \
+     openroad -no_init -no_splash -exit -threads 1 scripts/ir_drop.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Grid
+     - VSS worst
+     - VDD worst
+   * - base
+     - main at 838235c
+     - 3.27%, 22.9 mV, egress register file 2
+     - 2.20%, 15.4 mV
+   * - t1b
+     - register-file straps 0.408 um
+     - 2.60%, 18.2 mV
+     - not run
+   * - t3
+     - M9 under the bump columns
+     - 2.88%, 20.2 mV
+     - not run
+   * - t2
+     - both
+     - 2.25%, 15.7 mV
+     - 1.57%, 11.0 mV, link memory
+   * - t4
+     - t2 and a 1.21 um south VSS strap
+     - strap not built
+     - not run
+   * - t5
+     - t2 and M8 from VSS at the south edge (this branch)
+     - 2.15%, 15.0 mV, egress register file 2
+     - 1.58%, 11.0 mV, link memory
+
+The last lines of t5's VSS run::
+
+   ir_drop: 17 macros at 102.1 mW, 162333 standard cells at 67.2 mW
+   ir_drop: VSS fed at 252 points on M9
+   ir_drop: VSS worst 2.15% (15.0 mV) at u_egress_fifo.g_macro\[2\].u_regfile.u_macro (326.2980, 17.1840) over 173125 instances
+   ir_drop: VSS pass 2.15% within 3.0%
+
+On t5, ``context_mapper_0`` is at 14.1 mV on VSS and the bottom row of the
+egress channel at 12.3 mV. Two instances (the two bottom register files on
+VDD columns) are still over 14 mV, the 2.0% that the integration notes give
+the block, where 701 were on main's grid.
+
+.. image:: ir_drop_south_before.png
+
+.. image:: ir_drop_south_after.png
+
+The maps are drawn as above, from the voltage files of the base and t5 runs
+(``python3 scripts/ir_map.py build/t5/ir runs/ir_drop_south_after.png``).
+
+The committed ``flow/pdn.tcl`` differs from the copy that built t5 only in
+its comments. It was run itself on pass_l's placement (838235c, its
+``5_place.odb`` copied out with its supply wires removed), where it gives the
+same worst points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass_l's placement
+     - VSS worst
+     - VDD worst
+   * - main's grid, as placed
+     - 3.27%, 22.9 mV, egress register file 2
+     - 2.20%, 15.4 mV, egress register file 1
+   * - this grid
+     - 2.15%, 15.0 mV, egress register file 2
+     - 1.57%, 11.0 mV, link memory
+
+Sign-off's ir check
+~~~~~~~~~~~~~~~~~~~
+
+The ``ir`` check takes its load from the ``power`` check, which runs the
+workload bench on the netlist that sign-off writes from ``files.odb`` and
+reads parasitics extracted from that database. The ``[power]`` table of
+``signoff/safranbolu_ofs.toml`` gives only the feed points (written by
+``flow/pdn.tcl``), so the check runs in func at TT, and the macro powers come
+from the limits file. To see whether it can judge a placement, it was started
+on a copy of pass_k's ``5_place.odb`` named ``final.odb``::
+
+   signoff run signoff/safranbolu_ofs.toml --only ir -j 1 \
+     --out build/sg_base/signoff_ir -D build=build/sg_base
+
+It cannot. Extraction on the unrouted database found nothing
+(``RCX-0107 Nothing is extracted out of 164948 nets``, and no SPEF was
+written), so the power check has no parasitics. The workload bench's
+Verilator build then took 378 s to write 452 C++ files and compiled 5 of
+them in the next 17 minutes at one job, so the run was stopped after
+26 minutes with no verdict. The same holds for a tree-stage database. The
+estimate and the check can therefore be compared on one database only after
+a routed pass: run ``make ir-drop IR_DB=.../final.odb`` on the database of
+the pass's whole sign-off run and set the two figures side by side. The one
+comparison so far is on different databases (88.1 mV estimated on pass_j's
+placement against 86 mV measured on pass_i, above).
+
+Routing resources and the floorplan check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 (``signal_layers`` in ``flow/settings.tcl``), so the
+M8 and M9 changes take no signal track. The wider register-file straps take
+about 44% of the M5 tracks over each register file, where they took 18%.
+The global router's resource analysis (GRT-0053), with the flow's layer
+adjustments on pass_l's placement, gives over the whole die:
+
+============ ========================= =========================
+Layer        Main's grid (resources)   This grid (resources)
+============ ========================= =========================
+M5           2,064,178                 2,053,968 (-0.49%)
+M6           1,901,684                 1,901,029 (-0.03%)
+M7           1,934,943                 1,933,349 (-0.08%)
+============ ========================= =========================
+
+A first routing pass of the same runs (``global_route`` with no congestion
+iteration, on the placement before the tree) left 16,925 overflows on main's
+grid and 17,200 on this one, 3 and 4 of them on M5. Those are the overflows
+that the congestion iterations then remove, so they only compare the two
+grids. The full global route of the flow has not run on this grid.
+
+``make check-floorplan`` with ``CHECK_DB`` on pass_l's placement with this
+grid passes (81 items, supply straps on M1, M2, M5, M8 and M9), as it does on
+the same placement with main's grid.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's ``ir`` check, for the reasons above, and the deck's DRC. The new
+  via arrays are seven V4 cuts under each 0.408 um strap at pdngen's pitch
+  for that width, stacks of five columns at the 78 nm cut pitch that passed
+  V5 to V7 on pass_i, and V8 arrays at the same 114 nm pitch on 2 um straps.
+  The 2 um M9 straps stand 1.2 um apart, above the 1.0 um of M9.S.8.
+- pdngen drops the V4 arrays of the top VDD pin of each bottom register file
+  (16 warnings PDN-0195 at y 30.2 um, beside the stack to the M8 VDD strap
+  above it), so 18 of its 19 VDD pins reach the grid. The drop estimate and
+  ``check_power_grid`` include this.
+- The estimate spreads the standard cells' power by area, as above.
+- No cell was placed with the new grid present. The grid blocks no site, so
+  the placement would differ only through the router's congestion estimate.
+- Current density is not judged.
