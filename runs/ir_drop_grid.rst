@@ -319,15 +319,16 @@ Fix
 Results
 ~~~~~~~
 
-Every grid was built by ``flow/pdn.tcl`` on a copy of pass_k's placement with
-its supply wires removed, and estimated with ``scripts/ir_drop.tcl`` of
-838235c at 1 thread, one rail a run, with the load described above
-(169.363 mW in all):
+Every grid was built by a copy of ``flow/pdn.tcl`` that read a trial's
+settings after ``flow/settings.tcl``, on a copy of pass_k's placement with
+its supply wires removed (``3_floorplan.odb`` of each trial folder), and
+estimated with ``scripts/ir_drop.tcl`` of 838235c at 1 thread, one rail a
+run, with the load described above (169.363 mW in all):
 
 .. code-block:: sh
 
-   BUILD_DIR=build/t5 THREADS=1 KIT_DIR=build/kit_k TRIAL_SETTINGS=... \
-     openroad -no_init -no_splash -exit -threads 1 flow/pdn.tcl
+   BUILD_DIR=build/t5 THREADS=1 KIT_DIR=build/kit_k TRIAL_SETTINGS=build/t5/settings.tcl \
+     openroad -no_init -no_splash -exit -threads 1 build/trials/pdn_phase.tcl
    BUILD_DIR=build/base THREADS=1 KIT_DIR=build/kit_k IR_DB=build/t5/4_pdn.odb \
      IR_OUT=build/t5/ir IR_NETS=VSS IR_TOTAL_POWER_MW=169.363 \
      openroad -no_init -no_splash -exit -threads 1 scripts/ir_drop.tcl
@@ -457,11 +458,12 @@ the same placement with main's grid.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- Sign-off's ``ir`` check, for the reasons above, and the deck's DRC. The new
-  via arrays are seven V4 cuts under each 0.408 um strap at pdngen's pitch
-  for that width, stacks of five columns at the 78 nm cut pitch that passed
-  V5 to V7 on pass_i, and V8 arrays at the same 114 nm pitch on 2 um straps.
-  The 2 um M9 straps stand 1.2 um apart, above the 1.0 um of M9.S.8.
+- Sign-off's ``ir`` check, for the reasons above, and the deck's DRC. Read
+  from the database, the new via arrays keep the deck's cut spacings: seven
+  V4 cuts 34 nm apart under each 0.408 um strap (V4.S 33 nm), stacks of five
+  columns with V5 cuts 54 nm apart and V6 and V7 cuts 46 nm apart (45 nm),
+  and V8 arrays of 14 by 18 cuts 74 nm apart (57 nm). The 2 um M9 straps
+  stand 1.2 um apart, above the 1.0 um of M9.S.8.
 - pdngen drops the V4 arrays of the top VDD pin of each bottom register file
   (16 warnings PDN-0195 at y 30.2 um, beside the stack to the M8 VDD strap
   above it), so 18 of its 19 VDD pins reach the grid. The drop estimate and
