@@ -653,38 +653,46 @@ Power grid
        supply stripes
      - vertical
      - 0.12 um, 5.4 um pitch for each net over the rows and over the banks
-       and the link memory, 2.16 um over the register files
+       and the link memory; 0.408 um, 2.16 um pitch over the register files
    * - M8
      - mesh
      - horizontal
-     - 1.6 um, 6.25 um pitch for each net, VSS 3.125 um from VDD
+     - 1.6 um, 6.25 um pitch for each net, VSS on the south core edge and
+       VDD 3.125 um above it
    * - M9
      - mesh and bump landing
      - vertical
-     - 3.2 um, three straps of each net in every 50 um
+     - 2 um, seven straps of one net at a 3.2 um pitch under every bump
+       column
 
 The bumps sit on a 50 um pitch for each rail, the VSS array offset from the
-VDD array by 25 um in both axes. One M9 strap of each net runs under every
-column of its bumps, so the columns alternate every 25 um, and each gap
-between two columns holds one more strap of each net, away from the bumps.
-The gap straps were added after pass_g, whose drop was 13.8% on VSS at the
-south edge, because M9 has about 0.4 ohm a square and the south rows' VSS
-current ran up to 50 um along one strap to the nearest bump row. The M9
-straps are 3.2 um wide for the same reason. The M5 to M8 via stacks take
-their cuts at a 78 nm pitch and at most seven cut rows, for the deck's V6
-spacing and its widest M6. The M5 straps over the rows take about 7.1% of
-the M5 tracks.
+VDD array by 25 um in both axes. Seven M9 straps of one net run under every
+column of its bumps, so VDD and VSS take turns every 25 um across the die and
+each 16 um bump covers the middle five straps of its column. Sign-off is
+given feed points on the middle strap only, as before, which errs on the safe
+side. The deck allows M9 at most 2 um wide, so the straps are 2 um at a
+3.2 um pitch, 14 um of each net in every 50 um. The south rows draw their VSS
+current up to 47 um along M9 to the first VSS bump row, which is why M9
+carries as much metal as pdngen will place (it drops a strap within about
+3 um of a strap from an earlier call). M8 starts with a VSS strap on the
+south core edge for the same rows. The M5 to M8 via stacks take their cuts
+at a 78 nm pitch and at most seven cut rows, for the deck's V6 spacing and
+its widest M6. The M5 straps over the rows take about 7.1% of the M5 tracks.
 
-Each stack therefore has seven cuts on each via layer, so the current of a
-macro reaches M8 only through as many stacks as its M5 straps cross M8 straps
-of the same net. A register file draws up to as much as a bank in sign-off's
-count (its two clock pins toggle every cycle) on a sixth of the area. Its M5
-straps are placed at 2.16 um for each net, four of each net over its 8.36 um
-width, and M8 runs at 6.25 um for each net, so four straps of each net cross
-every 28 um register file. A bottom register file thus has 16 stacks of each
-net where it had two. The core straps run at 5.4 um for each net, so that
-every 18 um channel between two register files holds at least two straps of
-each net (runs/ir_drop_grid.rst).
+A stack on a 0.12 um strap therefore has seven cuts on each via layer, and
+the current of a macro reaches M8 only through as many stacks as its M5
+straps cross M8 straps of the same net. A register file draws up to as much
+as a bank in sign-off's count (its two clock pins toggle every cycle) on a
+sixth of the area. Its M5 straps are placed at 2.16 um for each net, four of
+each net over its 8.36 um width, and M8 runs at 6.25 um for each net, so four
+straps of each net cross every 28 um register file and a bottom register file
+has 16 stacks of each net. These straps are 0.408 um wide, the widest value
+of the M5 width grid under the deck's 0.48 um limit, so each stack has 35
+cuts from M5 to M6 and each crossing of a supply pin up to seven V4 cuts.
+They take about 44% of the M5 tracks over a register file, where 0.12 um
+straps took 18%. The core straps run at 5.4 um for each net, so that every
+18 um channel between two register files holds at least two straps of each
+net (runs/ir_drop_grid.rst).
 
 The rails reach the mesh through the M5 straps, so the strap pitch sets
 the rail drop. A VDD rail serves 0.54 um

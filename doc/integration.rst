@@ -351,7 +351,7 @@ Power
 The block has two rails, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at TT
 and 0.77 V at FF. The package feeds them through bumps on a 50 um pitch for
 each rail, the ``VSS`` array offset by 25 um in both axes. Each bump lands
-on one of the block's M9 straps, which run north to south, and feeds it
+on the block's M9 straps, which run north to south, and feeds them
 across the bump's 16 um width. Bump centres, measured from the die's
 lower-left corner, are:
 
@@ -371,10 +371,10 @@ lower-left corner, are:
      - 50, 100, 150, 200
      - 28
 
-Each gap between two bump columns holds one more M9 strap of each net,
-away from the bumps. Place each copy so that the chip's bump columns fall
-on the column straps, which leaves the placement free in steps of 50 um
-east to west and in any step north to south.
+Each bump column has seven M9 straps of its net under it, 2 um wide at a
+3.2 um pitch, and a bump covers the middle five. Place each copy so that the
+chip's bump columns fall on the middle straps, which leaves the placement
+free in steps of 50 um east to west and in any step north to south.
 
 The static drop is limited to 3% of the supply on each rail, and the drops
 of the chip level and the block level add. Study of Inter and Intra Chip
@@ -492,7 +492,11 @@ them.
   against 25 ps, so the port budgets above do not yet hold at every port.
 * Static drop in pass_i is 12.28% on ``VSS`` and 8.32% on ``VDD``, both at
   the context register files on the south edge, against the block's share
-  of 2.0% (sign-off ir check, pass_i).
+  of 2.0% (sign-off ir check, pass_i). The grid described above is estimated
+  at 2.15% on ``VSS`` (15.0 mV at the bottom egress register file) and 1.57%
+  on ``VDD`` on pass_l's placement, still over the share at the two bottom
+  register files that sit under ``VDD`` bump columns (the project's own
+  estimate, not sign-off's).
 * The macros have a typical Liberty view only and no layout in the kit.
   Every timing figure through a macro and the macro powers above are
   estimates, and the GDS holds the macros as empty cells.

@@ -224,6 +224,15 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - -
      - Static IR drop under the register files
+   * - ir_south: grids t1b to t5 rebuilt on the placement of pass_k (5b487af), the committed grid also on pass_l's (838235c), static drop estimate, at 1 thread a run
+     - grid, no cell moved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Static IR drop under the register files (The south edge)
    * - clock-gate trials a, b, auto, c, d on the placement of pass_j (09df5be), tree stage before repair, at 3 threads
      - clock tree, stopped before repair
      - -37.0 (a), -41.0 (b), -367.6 (c)

@@ -49,6 +49,11 @@ sign-off figure below is newer than pass_i. The changes since pass_i:
   runs M8 at 6.25 um. The project's own drop estimate on pass_j's placement
   fell from 13.78% to 3.97% on VSS and from 8.36% to 2.19% on VDD
   (runs/ir_drop_grid.rst); sign-off's ir check has not run on it.
+- The register-file straps are now 0.408 um wide, M9 has seven 2 um straps
+  under each bump column (the kit allows no wider M9) and M8 starts with VSS
+  on the south core edge. On pass_k's placement the estimate falls from 3.27%
+  to 2.15% on VSS and from 2.20% to 1.58% on VDD (runs/ir_drop_grid.rst, The
+  south edge). No pass has used this grid yet.
 - Synthesis keeps every read register under its RTL name, and sign-off's rtl
   check passes on the synthesized netlist of 57be2b8
   (runs/rtl_registers.rst). That synthesis came after pass_k, so no pass has
@@ -157,9 +162,11 @@ their run.
 - Electrical (pass_i): 6,022 pins over the slew limit, most of them on the
   scan enable tree, and 20 placement buffers over their capacitance limit.
   The test-net repair has not yet been through a routed pass.
-- IR drop (pass_i): 12.28% on VSS and 8.32% on VDD. The new grid is estimated
-  at 3.97% on VSS, still over at the bottom row of the egress channel, where
-  no VSS M8 strap lies below the rows.
+- IR drop (pass_i): 12.28% on VSS and 8.32% on VDD. The current grid is
+  estimated at 2.15% on VSS and 1.58% on VDD on pass_k's placement, within 3%
+  but over the block's 2.0% share in doc/integration.rst at the two bottom
+  register files under VDD bump columns. Sign-off's ir check needs a routed
+  database, so it has not run on this grid.
 - Views: the rebuilt check stays pending until make views has run on the
   final database of a routed pass and its LEF, Liberty and SDC files are
   committed. check-views found the egr_valid arc of the models 5.6 to 10.6 ps
