@@ -99,7 +99,7 @@ $(STAMP_DIR)/gpl: $(BUILD_DIR)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.
 $(STAMP_DIR)/place: $(BUILD_DIR)/5_1_gpl.odb flow/place.tcl flow/test_nets.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(THREADS) $(REPAIR_TIMING))
 
-$(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/clock_tree.tcl flow/test_nets.tcl flow/clock_nets.tcl $(SETTINGS) constraints/func.sdc FORCE
+$(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/clock_tree.tcl flow/test_nets.tcl flow/clock_nets.tcl flow/shift_clock.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(THREADS) $(REPAIR_TIMING))
 
 $(STAMP_DIR)/groute: $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/clock_nets.tcl $(SETTINGS) constraints/func.sdc FORCE

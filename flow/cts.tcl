@@ -511,6 +511,9 @@ foreach entry $detached {
 detailed_placement
 progress "macro clock pins joined"
 
+source flow/shift_clock.tcl
+progress "scan clock delayed"
+
 # Time the built trees. Port budgets count from the mean arrival, which the
 # constraints can only compute once clock_tree_built is set.
 set ::clock_tree_built 1
