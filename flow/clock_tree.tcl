@@ -24,9 +24,8 @@ set clock_trunk_ndr {M4:2* M5:2* M6:2* M7:2*}
 # A gate that drives at least this many flops directly gets a buffer at their centre (0: none)
 set clock_gate_buffer_sinks 0
 set clock_gate_buffer BUFx16f_ASAP7_75t_SL
-# Scan clock delay at the odu and reg test multiplexers, measured at SS, largest cell first
+# Scan clock delay at the odu and reg test multiplexers, largest cell first
 set shift_delayed_clocks {odu_clk reg_clk}
-set shift_clock_corner ss
-set shift_clock_delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+set shift_clock_delay_cells {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
 set shift_clock_tolerance_ps 10
 set shift_clock_max_cells 8

@@ -29,8 +29,8 @@ proc shift_domain_arrivals {} {
   return $arrivals
 }
 
-# Return the scan_clk arrival at a test clock multiplexer's output in ps, midway between
-# early and late
+# Return {corner ps}: the scan_clk arrival at a test clock multiplexer's output, midway
+# between early and late
 proc multiplexer_arrival {mux} {
   # Estimate only the nets of the delay chain and the net that feeds it, since a whole
   # estimate retimes the design
@@ -46,8 +46,35 @@ proc multiplexer_arrival {mux} {
   sta::worst_slack_cmd max
   set pin [get_pins [$mux getName]/Y]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $times scan_clk $::shift_clock_corner] * 1e12}]
+  return [dict map {corner time} [dict get $times scan_clk] {expr {$time * 1e12}}]
 }
+
+# Return the largest of the gaps left at each corner, once the added delay is taken off
+proc earliest_gap {gaps start now} {
+  set left {}
+  dict for {corner gap} $gaps {
+    lappend left [expr {$gap - ([dict get $now $corner] - [dict get $start $corner])}]
+  }
+  return [tcl::mathfunc::max {*}$left]
+}
+
+# Swap the buffers that placement put on scan_clk ahead of the odu and reg multiplexers to
+# SLVT, the flavour of the tree buffers. The RVT and LVT buffers slow down more at SS than
+# the core tree does, which made the odu and reg gaps 18 to 30 ps larger at FF than at SS.
+set scan_buffers {}
+foreach port $shift_delayed_clocks {
+  set net [[[dict get $clock_mux_of $port] findITerm B1] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF[^_]+_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> base flavour]} {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${base}SL]
+    lappend scan_buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+}
+puts "shift_clock: [llength $scan_buffers] scan_clk buffers swapped to SLVT"
 
 # Time scan_clk through the test multiplexers. The functional constraints are still those
 # of placement here, with no reference pins, so the test mode can be switched in this
@@ -64,8 +91,10 @@ set arrivals [shift_domain_arrivals]
 if {![dict exists $arrivals core_clk]} {
   error "shift_clock: scan_clk reaches no core_clk register"
 }
-set reference [dict get $arrivals core_clk $shift_clock_corner]
-puts [format "shift_clock: core registers at %.1f ps at %s in shift" [expr {$reference * 1e12}] $shift_clock_corner]
+set reference [dict get $arrivals core_clk]
+dict for {corner time} $reference {
+  puts [format "shift_clock: core registers at %.1f ps at %s in shift" [expr {$time * 1e12}] $corner]
+}
 
 # Delay the scan input of each shallow domain's test clock multiplexer by its gap. The core
 # registers set scan_clk's mean arrival, from which the shift port delays count, so odu and
@@ -81,21 +110,26 @@ foreach port $shift_delayed_clocks {
   if {"scan_clk" ni [clock_roots [$scan_input getNet]]} {
     error "shift_clock: [$mux getName]/B1 is not driven from scan_clk"
   }
-  set gap [expr {($reference - [dict get $arrivals $port $shift_clock_corner]) * 1e12}]
-  puts [format "shift_clock: %s registers %.1f ps before the core registers" $port $gap]
+  set gaps {}
+  dict for {corner time} $reference {
+    dict set gaps $corner [expr {($time - [dict get $arrivals $port $corner]) * 1e12}]
+    puts [format "shift_clock: %s registers %.1f ps before the core registers at %s" $port [dict get $gaps $corner] $corner]
+  }
   lassign [$mux getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set start [multiplexer_arrival $mux]
-  set added 0.0
+  set gap [earliest_gap $gaps $start $start]
   set index 0
   set delay_chain {}
 
-  # Add the largest cell while the gap stays open, and step a cell down where it
-  # overshoots. The tree below the multiplexer does not change, so the delay added at its
-  # output is what the registers gain.
-  while {$gap - $added > $shift_clock_tolerance_ps} {
+  # Add the largest cell while the domain is early at some corner, and step a cell down
+  # where it overshoots. Delay cells scale less from SS to FF than the gap does, so the
+  # corner at which the domain is earliest sets the chain, and the others end late. The
+  # tree below the multiplexer does not change, so the delay added at its output is what
+  # the registers gain.
+  while {$gap > $shift_clock_tolerance_ps} {
     if {$index >= $shift_clock_max_cells} {
-      error "shift_clock: $port still [format %.1f [expr {$gap - $added}]] ps early after $index delay cells"
+      error "shift_clock: $port still [format %.1f $gap] ps early after $index delay cells"
     }
     insert_buffer -buffer_cell [lindex $shift_clock_delay_cells 0] -load_pins [get_pins [$mux getName]/B1] \
       -location $location -buffer_name shift_delay_$port -net_name shift_delay_$port
@@ -105,20 +139,20 @@ foreach port $shift_delayed_clocks {
     }
     set masters $shift_clock_delay_cells
     while 1 {
-      set added [expr {[multiplexer_arrival $mux] - $start}]
-      if {$added - $gap <= $shift_clock_tolerance_ps || [llength $masters] < 2} {
+      set gap [earliest_gap $gaps $start [multiplexer_arrival $mux]]
+      if {$gap >= -$shift_clock_tolerance_ps || [llength $masters] < 2} {
         break
       }
       set masters [lrange $masters 1 end]
       $cell swapMaster [[ord::get_db] findMaster [lindex $masters 0]]
     }
     lappend delay_chain $cell [$scan_input getNet]
-    puts [format "shift_clock: %s %s, %.1f ps added" [$cell getName] [[$cell getMaster] getName] $added]
+    puts [format "shift_clock: %s %s, %s %.1f ps early at its earliest corner" [$cell getName] [[$cell getMaster] getName] $port $gap]
     incr index
   }
 
-  # Keep later repair off the chain
-  foreach object $delay_chain {
+  # Keep later repair off the chain and the buffers ahead of it
+  foreach object [concat $delay_chain $scan_buffers] {
     $object setDoNotTouch 1
   }
   incr delay_cells $index
