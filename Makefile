@@ -37,7 +37,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 # what it frees, which ran the machine out of memory; jemalloc gives it back between batches.
 ROUTE_ALLOCATOR ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
-.PHONY: all synth scan floorplan pdn gpl place cts groute route eco finish views check-views check-floorplan utilization \
+.PHONY: all synth scan floorplan pdn gpl place cts shift groute route eco finish views check-views check-floorplan utilization \
   measure ir-drop scan-shift reset-x picture layout-picture unit-picture ci ci-function ci-early signoff clean FORCE
 all: finish
 
@@ -48,6 +48,7 @@ pdn:       $(BUILD_DIR)/4_pdn.odb
 gpl:       $(BUILD_DIR)/5_1_gpl.odb
 place:     $(BUILD_DIR)/5_place.odb
 cts:       $(BUILD_DIR)/6_cts.odb
+shift:     $(BUILD_DIR)/6_1_shift.odb
 groute:    $(BUILD_DIR)/7_1_groute.odb
 route:     $(BUILD_DIR)/7_route.odb
 eco:       $(BUILD_DIR)/7_2_eco.odb
@@ -102,7 +103,10 @@ $(STAMP_DIR)/place: $(BUILD_DIR)/5_1_gpl.odb flow/place.tcl flow/test_nets.tcl $
 $(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/clock_tree.tcl flow/test_nets.tcl flow/clock_nets.tcl flow/shift_clock.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(THREADS) $(REPAIR_TIMING))
 
-$(STAMP_DIR)/groute: $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/clock_nets.tcl $(SETTINGS) constraints/func.sdc FORCE
+$(STAMP_DIR)/shift: $(BUILD_DIR)/6_cts.odb flow/shift_hold.tcl $(SETTINGS) constraints/shift.sdc FORCE
+	$(call update_stamp,$(THREADS))
+
+$(STAMP_DIR)/groute: $(BUILD_DIR)/6_1_shift.odb flow/global_route.tcl flow/clock_nets.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(THREADS) $(REPAIR_TIMING))
 
 $(STAMP_DIR)/route: $(BUILD_DIR)/7_1_groute.odb flow/route.tcl $(SETTINGS) constraints/func.sdc FORCE
@@ -142,6 +146,9 @@ $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
 
 $(BUILD_DIR)/6_cts.odb: $(STAMP_DIR)/cts
 	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log)
+
+$(BUILD_DIR)/6_1_shift.odb: $(STAMP_DIR)/shift
+	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOG_DIR)/6_1_shift.log)
 
 $(BUILD_DIR)/7_1_groute.odb: $(STAMP_DIR)/groute
 	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/7_1_groute.log)

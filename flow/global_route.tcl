@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/6_cts.odb
+read_db $build_dir/6_1_shift.odb
 set start_time [clock seconds]
 proc progress {step} {
   puts [format "groute: %s at %d s" $step [expr {[clock seconds] - $::start_time}]]

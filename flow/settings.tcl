@@ -66,6 +66,7 @@ proc read_timing_views {corners {free_scan_enable 1}} {
   set_dont_use $::dont_use_cells
 }
 set functional_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 
 # Synthesis
 set clock_period_ps 1000
@@ -165,6 +166,8 @@ set macro_clock_pins {fakeram_256x128 {clk} fakeram7_256x32 {clk} fakeregfile_64
 set hold_margin_ps 10
 set hold_buffer_percent 20
 set port_register_window_ps 25
+# Hold buffers of the shift repair, as a share of all cells
+set shift_hold_buffer_percent 1
 set port_groups {
   core_clk {inputs {ing_valid ing_sop ing_eop ing_empty* ing_client* ing_data*} outputs {ing_crd_*}}
   odu_clk {inputs {egr_ready egr_ramp_tick} outputs {egr_valid egr_sof egr_data* egr_tag* egr_cm*}}
