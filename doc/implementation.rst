@@ -462,6 +462,20 @@ functional tree from that tree's own root. The chip team balances each
 block's mean port-register arrival against the neighbour's tree, as the
 integration notes describe.
 
+In shift the port delays count from the mean arrival of ``scan_clk`` over
+all registers, which the core registers set. The odu and reg trees are
+shallower than the core tree, so their registers would arrive early and
+their outputs and chain ends would launch before the reference. The tree
+stage therefore measures each domain's mean ``scan_clk`` arrival at SS and
+FF once the trees are built, and delays the scan input of the odu and reg
+multiplexers with SLVT delay cells (``HB1xp67`` to ``HB4xp67``) until the
+domain is no more than 10 ps early at either corner. The scan input is
+selected only in test mode, so the functional clocks do not pass the delay
+cells. The buffers that placement put on ``scan_clk`` ahead of these
+multiplexers are swapped to SLVT first, because RVT and LVT buffers slow
+down more at SS than the SLVT tree does, and the gap would then differ by
+up to 30 ps between the corners.
+
 Timing budgets
 --------------
 
@@ -806,6 +820,13 @@ longest chain takes 1,897 cycles, 19.0 us at 100 MHz.
 constraints. The flow's shift-mode constraints leave ``dft_se`` free,
 because with the clock gates' SE pin held at 1 the timer passes no clock
 edge through them and the registers behind them would get no hold repair.
+
+The shift stage (``make shift``) runs between the tree and global route in
+a session of its own with the shift constraints, and repairs the hold of
+the scan ports and chain hops at SS and FF. It leaves out the paths from
+and to the functional ports, which func also times, where a hold buffer
+would cost the port budgets. Those ports rely on the scan clock delay of
+the tree stage instead.
 
 What is planned and what is measured
 ------------------------------------

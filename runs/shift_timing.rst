@@ -171,6 +171,279 @@ mode on the built tree were not classified for the same reason. A shift
 repair needs either its own session on the saved database or the
 functional port delays removed before the switch.
 
+Scan clock delay at the odu and reg multiplexers
+------------------------------------------------
+
+The tree stage now delays ``scan_clk`` at the scan input (``B1``) of the odu
+and reg test clock multiplexers (``flow/shift_clock.tcl``, commits 1fa1961
+and fe90bbb). It runs once the trees are built and the macro clock pins are
+joined, before the functional constraints are read again with the built
+tree and before any repair. At that point the port delays of the session
+still have no reference pins, so the step can set ``dft_mode`` to 1, define
+``scan_clk`` and time it in the same session without the ``ORD-2018`` abort
+described above. It measures each domain's mean ``scan_clk`` arrival over
+its register clock pins (the definition of ``at_mean_arrival``), adds
+``HB*xp67`` cells at the multiplexer's scan input until the domain is no
+more than 10 ps before the core registers at its earliest corner, marks
+the chain don't-touch and returns to func.
+
+Unless it names ``pass_l``, every figure below comes from a copy of
+``6_cts.odb`` of ``pass_k``
+(5b487af) with the step applied by itself in a session at 2 threads, read
+again in sessions of its own with parasitics estimated from placement
+(``estimate_parasitics -placement``, clock wires as M5). The tree stage as
+a whole was not rerun with the step.
+
+Sign-off's slack check cannot judge such a database. Run on the copy with
+its own output folder (``signoff run signoff/safranbolu_ofs.toml --only
+slack -D build=... --out ...``), it stopped after 16 s with ``extraction
+found no routed net``. The shift figures are therefore OpenSTA's, in
+``constraints/shift.sdc`` with ``dft_se`` freed (its case analysis removed
+and a false path from the port), as the flow does in func. With
+``dft_se`` held at 1 OpenSTA passes no clock edge through the ``ICGx5``
+gates, so 8,899 of the 26,533 core registers and 542 of the 602 odu
+registers, the egress output registers among them, have no clock, and the
+outputs that those registers drive are not timed for hold at all.
+
+What the first measurement showed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``pass_k`` the gap in shift was not the 166 ps of the functional means,
+and it depends on how placement buffered ``scan_clk`` (``pass_l`` below
+differs by 90 ps). ``scan_clk`` reaches the odu multiplexer at the east
+edge about 115 ps later than the core multiplexer next to the south-centre
+pin (220 ps against 104 ps at SS), because it crosses the die on buffered
+wire. At SS the odu registers were 32.8 ps before the core registers, and
+the reg registers 2.6 ps after them. The gaps were larger at FF (51.3 ps
+and 27.0 ps), and the shift output hold failed at FF, not at SS.
+
+Sized at SS alone, one ``HB2xp67`` left the odu domain 33 ps early at FF
+and 177 outputs below zero (worst -16.7 ps). Sized at the earliest corner
+with LVT cells, an ``HB4xp67`` and an ``HB3xp67`` brought FF within 9 ps,
+but left the odu domain 73.0 ps and the reg domain 54.3 ps late at SS,
+which moves the shift input hold at SS by as much. The two buffers that
+placement had put on ``scan_clk`` ahead of these multiplexers are RVT and
+LVT (``BUFx12f_ASAP7_75t_R``, ``BUFx6f_ASAP7_75t_L``), and in the kit's
+Liberty those slow from FF to SS by a larger factor than the SLVT tree
+buffers (an FF/SS delay ratio of 0.56 and 0.57 against 0.62 for
+``BUFx16f_ASAP7_75t_SL``). The step therefore swaps them to SLVT before it measures, and uses SLVT delay cells.
+The gaps were then 78.1 ps at SS and 64.6 ps at FF for odu, and 35.2 ps and
+37.7 ps for reg, so one chain serves both corners::
+
+    shift_clock: 2 scan_clk buffers swapped to SLVT
+    shift_clock: odu_clk registers 78.1 ps before the core registers at ss
+    shift_clock: odu_clk registers 64.6 ps before the core registers at ff
+    shift_clock: shift_delay_odu_clk62477 HB4xp67_ASAP7_75t_SL, odu_clk 34.9 ps early at its earliest corner
+    shift_clock: shift_delay_odu_clk62478 HB4xp67_ASAP7_75t_SL, odu_clk 5.6 ps early at its earliest corner
+    shift_clock: reg_clk registers 35.2 ps before the core registers at ss
+    shift_clock: reg_clk registers 37.7 ps before the core registers at ff
+    shift_clock: shift_delay_reg_clk62479 HB4xp67_ASAP7_75t_SL, reg_clk 7.0 ps early at its earliest corner
+
+Results
+~~~~~~~
+
+Mean ``scan_clk`` arrival in shift (ps), over the register clock pins of
+each domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - core
+     - 26,533
+     - 472.7
+     - 473.5
+     - 301.6
+     - 302.0
+   * - odu
+     - 602
+     - 439.9
+     - 493.5
+     - 250.3
+     - 297.2
+   * - reg
+     - 80
+     - 475.3
+     - 483.7
+     - 274.5
+     - 295.0
+
+Shift hold (ps), OpenSTA as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - output hold, worst of 327 outputs
+     - +36.4
+     - +70.0
+     - -33.8 (264 below 0)
+     - +2.7 (none below 0)
+   * - ``dft_so`` hold
+     - met
+     - met
+     - -24.2 (1)
+     - met
+   * - hold into SI pins
+     - -38.0 (2)
+     - -84.1 (1)
+     - met
+     - -26.2 (1)
+
+The worst SI miss, before and after, is ``dft_si[14]`` into the odu chain
+head ``u_egress_fifo.skid_data[1]_reg``. That register sits behind the
+skid-buffer gate and is clocked at 537.4 ps at SS after the step, against
+the reference register's 466.7 ps, and the path from the port is 3.5 ps
+long. A chain head that is clocked after the reference misses hold whatever
+the tree, so this is left to the scan-port repair below. The step moved it
+by 46 ps at SS, in step with its domain.
+
+Func in the sign-off view (``constraints/func.sdc`` as written, setup at
+SS and hold at FF) before and after the step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - core_clk
+     - +0.1
+     - +0.1
+     - +3.3
+     - +3.3
+   * - odu_clk
+     - +118.2
+     - +118.1
+     - +10.1
+     - +10.1
+   * - reg_clk
+     - +395.6
+     - +395.6
+     - +14.1
+     - +14.1
+
+No endpoint is below zero in either mode's setup or hold at SS or FF in
+this view, before or after. The 0.1 ps on odu_clk comes from the
+legalization of the three delay cells beside the east and north
+multiplexers. The tree stage's own summary, read again after the step in
+the same session as ``flow/cts.tcl`` does, gives the same figures as
+``pass_k``'s log within 1.5 ps (reg_clk setup 423.0 against 424.5 ps),
+which shows that the functional constraints read back without the abort
+once ``scan_clk`` is deleted.
+
+Scan clock delay on pass_l
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same step was applied to a copy of ``6_cts.odb`` of ``pass_l``
+(838235c), built by main's flow without it. Placement buffered ``scan_clk``
+differently there (a ``wire*`` buffer ahead of each multiplexer), and the
+gaps were far larger, which is why the step measures them rather
+than taking a constant::
+
+    shift_clock: 3 scan_clk buffers swapped to SLVT
+    shift_clock: odu_clk registers 168.4 ps before the core registers at ss
+    shift_clock: odu_clk registers 122.1 ps before the core registers at ff
+    shift_clock: reg_clk registers 145.4 ps before the core registers at ss
+    shift_clock: reg_clk registers 98.4 ps before the core registers at ff
+    shift_clock: 7 delay cells on scan_clk
+
+Four ``HB4xp67_ASAP7_75t_SL`` went to odu_clk and three to reg_clk. Here SS
+is the earliest corner, so FF ends slightly early and SS slightly late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass_l, OpenSTA as above
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - odu mean arrival against core (ps)
+     - -147.1
+     - +31.6
+     - -115.6
+     - -2.1
+   * - reg mean arrival against core (ps)
+     - -93.6
+     - +3.9
+     - -80.1
+     - -7.7
+   * - output hold, worst of 327 outputs (ps)
+     - -64.0 (261 below 0)
+     - +71.8
+     - -89.5 (273 below 0)
+     - -4.8 (1 below 0)
+   * - ``dft_so`` hold (ps)
+     - -37.9
+     - met
+     - -65.5
+     - met
+   * - hold into SI pins (ps)
+     - met
+     - -92.9 (1)
+     - met
+     - -32.8 (1)
+
+The "before" means are read without the SLVT swap, which the step makes
+before it measures. The before figures match the symptom of ``pass_i``
+(-67.7 ps at SS on 287 outputs). The one output left is ``egr_valid`` at FF,
+4.8 ps below zero. Its register sits behind the odu output gate, which
+arrives well before its domain's mean (92.1 ps at SS on ``pass_k`` in func),
+so it is the odu tree's port-register fault and not the gap between the
+domains. The SI miss is again ``dft_si`` into an odu chain head. The flow
+view of func read back after the step equals ``pass_l``'s own tree-stage
+summary for core_clk and odu_clk (setup -48.0 ps, hold +4.6 and +10.0 ps),
+and reg_clk setup reads 423.2 against 427.6 ps. The func sign-off view was
+not read on ``pass_l``.
+
+Shift hold repair stage
+-----------------------
+
+The scan ports and chain hops are now repaired in shift by a stage of its
+own between the tree and global route (``make shift``,
+``flow/shift_hold.tcl``, ``6_1_shift.odb``). It reads the tree stage's
+database in a fresh session with the shift constraints alone, so no mode is
+switched. It frees ``dft_se`` as above, so that the registers behind the
+clock gates are clocked, and adds a hold false path from the functional
+inputs and to the functional outputs for its own session only. Those paths
+are timed in func too, where a hold buffer would cost the port budgets, and
+the scan clock delay already brings their registers to the reference. The
+signed constraints are not changed. It then runs ``repair_timing -hold``
+at SS and FF with the tree stage's 10 ps margin and a cap of 1% of the
+cells.
+
+On the copy of ``pass_k``'s tree with the scan clock delay, at 2 threads
+in 441 s and 3.7 GB::
+
+    shift_hold: before hold at ss, 2 endpoints below 0, worst -111.7 ps
+    shift_hold: before hold at ff, 2 endpoints below 0, worst -57.6 ps
+    [INFO RSZ-0046] Found 54 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 58 hold buffers.
+    shift_hold: after hold at ss, 0 endpoints below 0, worst 0.0 ps
+    shift_hold: after hold at ff, 0 endpoints below 0, worst 0.0 ps
+
+The stage's worst figures are lower than the probe's (-111.7 against
+-84.1 ps at SS), because the signed ``shift.sdc`` picks its reference
+register while ``dft_se`` is still held at 1, among the ungated registers,
+whose mean is later. Read again in a session of its own as above, the
+result has no hold endpoint below zero in shift at SS or FF, and the output
+hold is unchanged (+70.0 ps at SS, +2.7 ps at FF). In the func sign-off view
+the 58 buffers leave core_clk setup at +0.1 ps and raise its hold at FF from
++3.3 to +5.6 ps. odu_clk is unchanged, and reg_clk setup at SS falls from
++395.6 to +338.5 ps, which is still far from binding.
+
 What was not run or not checked
 -------------------------------
 
@@ -182,8 +455,27 @@ What was not run or not checked
   repair runs after routing yet.
 - Capture mode is not timed, and the crossings into D pins that shift now
   leaves out would be timed there on one clock.
-- The functional outputs in shift and the ``scan_clk`` delay at the odu and
-  reg multiplexers are open, as above.
+- No figure of the scan clock delay or the shift hold stage is routed or
+  from sign-off. Sign-off's slack check cannot run before routing, and the
+  figures above are OpenSTA's with ``dft_se`` freed and placement
+  parasitics. With ``dft_se`` at 1, as sign-off reads ``shift.sdc``, the
+  registers behind clock gates get no edge in OpenSTA, so how sign-off
+  times them in shift was not seen here.
+- The tree stage and the shift stage were not run through ``make``. The
+  step was applied by itself to a copy of ``6_cts.odb`` (with the functional
+  constraints read back after it, as ``flow/cts.tcl`` does), and the shift
+  stage ran on that copy, so the tree stage's repairs after the step and
+  global route after the shift stage have not seen the new cells.
+- The delay chains stand between placement's scan_clk buffers and the
+  multiplexers, on nets that are don't-touch afterwards. Routing can move
+  the gap by a few picoseconds, and no routed check of it exists.
+- The scan clock delay makes the odu domain 20.0 ps and the reg domain
+  10.2 ps late at SS, because the chain is sized at the corner where each
+  domain is earliest (FF). Shift input hold at SS loses as much, and for
+  the scan inputs the shift stage repairs it.
+- The scan clock step calls ``est::estimate_parasitic_net`` and
+  ``sta::worst_slack_cmd``, which OpenROAD does not document as user
+  commands.
 - The clock gates' enable checks stay timed in shift. With SE at 1 the gate
   is held open whatever its enable, so misses there would have the same
   standing as those into D pins, but none was classified.

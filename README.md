@@ -152,8 +152,14 @@ their run.
 - Timing at sign-off (pass_i): setup -477 ps at SS, hold -102 ps at FF,
   shift hold -178 ps at SS, shift output hold -68 ps at SS. pass_k is repaired
   to +0.1 ps setup and +3.3 ps hold at the tree stage. The shift output hold
-  follows from odu_clk's insertion lying about 166 ps below scan_clk's mean,
-  and the flow does not repair it yet.
+  came from the odu registers arriving before scan_clk's mean in shift. The
+  tree stage now delays scan_clk at the odu and reg test multiplexers by the
+  measured gap, and a shift stage repairs the scan ports and hops. On a copy
+  of pass_k's tree, OpenSTA in the shift constraints (dft_se freed, placement
+  parasitics) gives an output hold of +70.0 ps at SS and +2.7 ps at FF
+  (before: +36.4 and -33.8 ps) and no shift hold below zero, with func
+  unchanged (runs/shift_timing.rst). Neither step has been through a routed
+  pass or sign-off.
 - Electrical (pass_i): 6,022 pins over the slew limit, most of them on the
   scan enable tree, and 20 placement buffers over their capacitance limit.
   The test-net repair has not yet been through a routed pass.
@@ -189,7 +195,8 @@ It runs sign-off's lock, design, bench, mutants and coverage checks, the flow th
 placement, sign-off's early checks on the placed database and the
 floorplan and scan check. Open items stand in `signoff/pending`.
 
-Other targets: `make synth`, `make place`, `make cts`, `make groute`,
+Other targets: `make synth`, `make place`, `make cts`, `make shift` (shift
+hold repair of the scan ports and chains), `make groute`,
 `make route`, `make eco` (timing repair on the routed database),
 `make finish` (GDS), `make views` and `make check-views`, `make measure`,
 `make ir-drop` (the project's own static drop estimate), `make layout-picture`,
