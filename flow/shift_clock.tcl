@@ -4,7 +4,6 @@
 proc shift_domain_arrivals {} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure scan_clk] name pins means
-  set block [ord::get_db_block]
   set times {}
   dict for {pin corners} $pins {
     set iterm [sta::sta_to_db_pin $pin]
@@ -85,8 +84,6 @@ set_case_analysis 1 [get_ports $test_mode_port]
 create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
-
 set arrivals [shift_domain_arrivals]
 if {![dict exists $arrivals core_clk]} {
   error "shift_clock: scan_clk reaches no core_clk register"

@@ -242,3 +242,12 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - 25,783.4 standard cells, 13,459.6 macros after the tree
      - Fourth pass to the clock tree
+   * - shift_clock: scan clock delay and shift stage of 78df18f on copies of the tree-stage databases of pass_k (5b487af) and pass_l (838235c), at 2 threads
+     - clock tree and shift stage, no global route
+     - +0.1 (pass_k, func, unchanged)
+     - 0.0 (pass_k)
+     - +3.3 before and +5.6 after the shift stage (pass_k, func)
+     - -
+     - -
+     - -
+     - Test nets and shift timing
