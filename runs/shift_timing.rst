@@ -439,7 +439,11 @@ The stage's worst figures are lower than the probe's (-111.7 against
 register while ``dft_se`` is still held at 1, among the ungated registers,
 whose mean is later. Read again in a session of its own as above, the
 result has no hold endpoint below zero in shift at SS or FF, and the output
-hold is unchanged (+70.0 ps at SS, +2.7 ps at FF). In the func sign-off view
+hold is unchanged (+70.0 ps at SS, +2.7 ps at FF). On ``pass_l``'s copy
+the stage found 32 endpoints within its margin, inserted 37 buffers in
+530 s, and left only ``egr_valid`` at FF (-4.8 ps), which it does not
+repair by design. The func sign-off view was not read after the stage on
+``pass_l``. In the func sign-off view
 the 58 buffers leave core_clk setup at +0.1 ps and raise its hold at FF from
 +3.3 to +5.6 ps. odu_clk is unchanged, and reg_clk setup at SS falls from
 +395.6 to +338.5 ps, which is still far from binding.
@@ -473,6 +477,9 @@ What was not run or not checked
   10.2 ps late at SS, because the chain is sized at the corner where each
   domain is earliest (FF). Shift input hold at SS loses as much, and for
   the scan inputs the shift stage repairs it.
+- The last edit of ``flow/shift_clock.tcl`` (292fbac, an unused variable
+  and a repeated estimate removed) was not run again. The figures come from
+  fe90bbb, whose logic is otherwise the same.
 - The scan clock step calls ``est::estimate_parasitic_net`` and
   ``sta::worst_slack_cmd``, which OpenROAD does not document as user
   commands.
