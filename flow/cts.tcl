@@ -49,6 +49,16 @@ foreach mux $clock_muxes {
   $mux setPlacementStatus FIRM
 }
 
+# Swap the test clock multiplexers to the SLVT cell of the same size. The RVT AO22x2 took
+# 38 ps at SS into its root buffer, the first stage of every sink's insertion.
+if {$clock_mux_master ne ""} {
+  set mux_master [[ord::get_db] findMaster $clock_mux_master]
+  foreach mux $clock_muxes {
+    $mux swapMaster $mux_master
+  }
+  puts "cts: [llength $clock_muxes] test clock multiplexers swapped to $clock_mux_master"
+}
+
 # Swap every clock gate to the SLVT ICGx5. The writer's staging slots are the slowest
 # gated branches, and the balancing pads every other branch and the register tree up to them.
 # An ICGx1 took 140 ps at SS into the 22 fF of a routed part clock, and ICGx5 has the same
@@ -148,11 +158,13 @@ if {$clock_gate_at_sinks} {
   puts "cts: $placed_gates clock gates placed at the centre of their sinks"
 }
 
-# Give a gate that drives its flops directly one buffer at their centre. The staging-slot
-# part words spread up to 157 um, and an ICGx5 alone passed on a 246 ps slew at SS.
+# Give a gate that drives its flops directly a buffer for each stretch of its flops. The
+# staging-slot part words spread up to 157 um, an ICGx5 alone passed on a 246 ps slew at SS,
+# and one buffer at their centre still left 125 ps on the far flops.
 if {$clock_gate_buffer_sinks > 0} {
   set gate_buffer_master [[ord::get_db] findMaster $clock_gate_buffer]
   set gate_buffers 0
+  set buffered_gates 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -161,33 +173,51 @@ if {$clock_gate_buffer_sinks > 0} {
     set sinks {}
     foreach iterm [$gated_net getITerms] {
       if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
-        lappend sinks $iterm
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
       }
     }
     if {[llength $sinks] < $clock_gate_buffer_sinks || [llength $sinks] > $clock_gated_tree_sinks} {
       continue
     }
-    set buffer [odb::dbInst_create $block $gate_buffer_master clock_gate_buffer_$gate_buffers]
-    set buffer_net [odb::dbNet_create $block clock_gate_leaf_$gate_buffers]
-    $buffer_net setSigType CLOCK
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $sinks {
-      set box [[$iterm getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      $iterm connect $buffer_net
+
+    # Split the flops along their longer side into stretches of equal count
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set span [expr {double(max($width, $height)) / $dbu}]
+    set groups [expr {max(int(ceil($span / $clock_gate_buffer_span)), \
+      int(ceil([llength $sinks] / double($clock_gate_buffer_fanout))))}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set per_group [expr {int(ceil([llength $sinks] / double($groups)))}]
+
+    for {set first 0} {$first < [llength $sinks]} {incr first $per_group} {
+      set members [lrange $sinks $first [expr {$first + $per_group - 1}]]
+      set buffer [odb::dbInst_create $block $gate_buffer_master clock_gate_buffer_$gate_buffers]
+      set buffer_net [odb::dbNet_create $block clock_gate_leaf_$gate_buffers]
+      $buffer_net setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        $iterm connect $buffer_net
+      }
+      [$buffer findITerm A] connect $gated_net
+      [$buffer findITerm Y] connect $buffer_net
+      set x [expr {max([$core xMin], min([$core xMax] - [$gate_buffer_master getWidth], $sum_x / [llength $members]))}]
+      set y [expr {max([$core yMin], min([$core yMax] - $row_height, $sum_y / [llength $members] - $row_height / 2))}]
+      $buffer setLocation $x [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+      $buffer setPlacementStatus PLACED
+      incr gate_buffers
     }
-    [$buffer findITerm A] connect $gated_net
-    [$buffer findITerm Y] connect $buffer_net
-    set x [expr {max([$core xMin], min([$core xMax] - [$gate_buffer_master getWidth], $sum_x / [llength $sinks]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - $row_height, $sum_y / [llength $sinks] - $row_height / 2))}]
-    $buffer setLocation $x [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-    $buffer setPlacementStatus PLACED
-    incr gate_buffers
+    incr buffered_gates
   }
   detailed_placement
-  puts "cts: $gate_buffers clock gates drive their flops through a buffer of their own"
+  puts "cts: $buffered_gates clock gates drive their flops through $gate_buffers buffers"
 }
 
 # Detach the ungated macro clock pins. The tree builder would put every macro on one macro
@@ -428,6 +458,137 @@ foreach port $rooted_clocks {
   puts "cts: [$buffer getName] drives the $port trunk"
 }
 
+# Remove the buffers that drive a single buffer near the top of the core_clk register tree.
+# The builder puts one at the root of the register tree and one halfway along each
+# level-one segment, and each took about 22 ps at SS where the wire alone takes 10.
+if {$clock_trim_depth > 0} {
+  set trimmed 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_root* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "A"
+        || ![string match clkbuf* [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+
+    # Count the buffers between the test multiplexer and this one
+    set depth 0
+    set net [$input getNet]
+    while {[$net getFirstOutput] ne "NULL" && [regexp {^BUF} [[[[$net getFirstOutput] getInst] getMaster] getName]]
+           && $depth < 40} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+      incr depth
+    }
+    set top [$net getFirstOutput]
+    if {$top eq "NULL" || ![string match AO22* [[[$top getInst] getMaster] getName]]
+        || $top ne [[dict get $clock_mux_of core_clk] findITerm Y] || $depth > $clock_trim_depth} {
+      continue
+    }
+    lappend candidates $inst
+  }
+  foreach inst $candidates {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      }
+    }
+    puts "cts: removed [$inst getName], which drove a single buffer from [$input_net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr trimmed
+  }
+  set clock_root_cache {}
+  puts "cts: $trimmed single-fanout buffers removed from the top of the core_clk tree"
+}
+
+# Split each region buffer of the core_clk register tree in two along its longer side. The
+# builder hangs up to fifteen leaf buffers on one region buffer, and the wire to the far
+# leaves took about 36 ps at SS, three times the delay of the leaf itself.
+if {$clock_region_split_leaves > 0} {
+  set split_regions 0
+  set regions {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    set leaves {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![string match clkbuf* [$load getName]]} {
+        set leaves {}
+        break
+      }
+      set drives_registers 0
+      foreach sink [[[$load findITerm Y] getNet] getITerms] {
+        if {[[$sink getMTerm] getName] eq "CLK" && ![string match ICG* [[[$sink getInst] getMaster] getName]]} {
+          set drives_registers 1
+          break
+        }
+      }
+      if {!$drives_registers} {
+        set leaves {}
+        break
+      }
+      lassign [$load getLocation] x y
+      lappend leaves [list $x $y $iterm]
+    }
+    if {[llength $leaves] >= $clock_region_split_leaves && ![behind_clock_gate [[$inst findITerm A] getNet]]
+        && "core_clk" in [clock_roots [[$inst findITerm A] getNet]]} {
+      lappend regions [list $inst $leaves]
+    }
+  }
+  foreach region $regions {
+    lassign $region inst leaves
+    set xs [lmap leaf $leaves {lindex $leaf 0}]
+    set ys [lmap leaf $leaves {lindex $leaf 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set leaves [lsort -integer -index $axis $leaves]
+    set half [expr {[llength $leaves] / 2}]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set twin_net [odb::dbNet_create $block [[[$inst findITerm Y] getNet] getName]_split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach {buffer group} [list $inst [lrange $leaves 0 [expr {$half - 1}]] $twin [lrange $leaves $half end]] {
+      set sum_x 0
+      set sum_y 0
+      foreach leaf $group {
+        incr sum_x [lindex $leaf 0]
+        incr sum_y [lindex $leaf 1]
+        if {$buffer eq $twin} {
+          [lindex $leaf 2] connect $twin_net
+        }
+      }
+      set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], $sum_x / [llength $group]))}]
+      set y [expr {max([$core yMin], min([$core yMax] - $row_height, $sum_y / [llength $group]))}]
+      $buffer setLocation $x [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+      $buffer setPlacementStatus PLACED
+    }
+    incr split_regions
+  }
+  set clock_root_cache {}
+  detailed_placement
+  puts "cts: $split_regions region buffers of the core_clk register tree split in two"
+}
+
 # Route the trunk on double width and spacing
 if {[llength $trunk_nets]} {
   create_ndr -name clock_trunk -spacing $clock_trunk_ndr -width $clock_trunk_ndr
@@ -518,57 +679,222 @@ read_flow_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Pull early port registers towards their clock's mean arrival at SS with a delay buffer
-# on the clock pin. A late one is left on its leaf. Moved to the input net of its leaf
-# buffer, it hung on a long upper-level wire with a 390 ps slew and arrived later still.
-set moved 0
-foreach clock {core_clk odu_clk} {
-  estimate_parasitics -placement
-  set latencies [dict values [sink_latencies $clock ss]]
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
-  dict for {register latency} [port_registers $clock ss] {
-    if {$latency < $mean - $port_register_window_ps} {
-      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $register/CLK] \
-        -buffer_name port_clock_delay -net_name port_clock_delay
-      incr moved
-    }
-  }
-  puts [format "cts: %s mean arrival %.1f ps at SS" $clock $mean]
-}
-puts "cts: $moved port registers moved towards the mean arrival"
-estimate_parasitics -placement
+# Balance the built trees in rounds at SS, each on one timing of the whole clock, with the
+# netlist changed directly so that the estimate is taken again only once a round
+if {$clock_balance_rounds > 0} {
 
-# Feed a macro clock buffer one stage further up the tree when its pin arrives later
-# than the planned offset
-set raised 0
-foreach clock {core_clk odu_clk} {
-  estimate_parasitics -placement
-  set latencies [sink_latencies $clock ss]
-  set balanced {}
-  set macro_sinks [lmap entry $detached {string map {\\ {}} [[[lindex $entry 0] getInst] getName]}]
-  dict for {sink latency} $latencies {
-    if {$sink ni $macro_sinks} {
-      lappend balanced $latency
+  # Insert a chain of delay buffers in front of a clock pin
+  proc delay_clock_pin {iterm count name} {
+    global block core row_height clock_delay_buffer
+    set master [[ord::get_db] findMaster $clock_delay_buffer]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $master ${name}_[incr ::clock_delay_count]]
+      set buffer_net [odb::dbNet_create $block ${name}_net_$::clock_delay_count]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $iterm connect $buffer_net
+      $buffer setLocation [expr {min($x, [$core xMax] - [$master getWidth])}] $y
+      $buffer setPlacementStatus PLACED
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}$balanced] / double([llength $balanced])}]
-  foreach entry $detached {
-    lassign $entry iterm domain
-    set sink [string map {\\ {}} [[$iterm getInst] getName]]
-    if {$domain ne $clock || ![dict exists $latencies $sink]} {
+
+  # Feed a clock pin from the input of the buffer that drives it, when a buffer drives that input too
+  proc raise_clock_pin {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+    set upper_driver [$upper_net getFirstOutput]
+    if {$upper_driver eq "NULL" || ![regexp {^BUF} [[[$upper_driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    $iterm connect $upper_net
+    return 1
+  }
+
+  # Trace the flops behind each clock gate, through its buffers
+  set ::clock_delay_count 0
+  set gates {}
+  set gated_flops {}
+  set excluded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set excluded [string map {\\ {}} [$inst getName]] 1
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    set offset [expr {[dict get $latencies $sink] - $mean}]
-    set buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-    set upstream [[$buffer_input getNet] getFirstOutput]
-    if {$offset > -$macro_clock_offset_ps && $upstream ne "NULL" && [regexp {^BUF} [[[$upstream getInst] getMaster] getName]]} {
-      $buffer_input connect [[[$upstream getInst] findITerm A] getNet]
-      incr raised
+    dict set excluded [string map {\\ {}} [$inst getName]] 1
+    set flops {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^BUF} [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm Y] getNet]
+        } elseif {![string match ICG* [[$load getMaster] getName]] && ![[$load getMaster] isBlock]} {
+          lappend flops [string map {\\ {}} [$load getName]]
+        }
+      }
+    }
+    dict set gates $inst $flops
+    foreach flop $flops {
+      dict set gated_flops $flop 1
     }
   }
+  set macro_sinks [lmap entry $detached {string map {\\ {}} [[[lindex $entry 0] getInst] getName]}]
+  set delay_step_ps 25.0
+
+  for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    set raised_gates 0
+    set delayed_gates 0
+    set raised_leaves 0
+    set delayed_ports 0
+    set raised_macros 0
+    foreach clock {core_clk odu_clk} {
+      estimate_parasitics -placement
+      set latencies [sink_latencies $clock ss]
+      set ports [port_registers $clock ss]
+      set all [dict values $latencies]
+      set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+      set ungated {}
+      set balanced {}
+      dict for {sink latency} $latencies {
+        if {![dict exists $gated_flops $sink] && ![dict exists $excluded $sink]} {
+          lappend ungated $latency
+        }
+        if {$sink ni $macro_sinks} {
+          lappend balanced $latency
+        }
+      }
+      set ungated_mean [expr {[tcl::mathop::+ {*}$ungated] / double([llength $ungated])}]
+      set balanced_mean [expr {[tcl::mathop::+ {*}$balanced] / double([llength $balanced])}]
+      puts [format "cts: %s round %d, mean arrival %.1f ps at SS, ungated registers %.1f ps" $clock $round $mean $ungated_mean]
+
+      # Bring the flops of each clock gate to the ungated mean. The builder balances the
+      # average of all gated branches, and the gates' own loads differ from gate to gate.
+      if {$clock_gate_balance_ps > 0} {
+        dict for {gate flops} $gates {
+          set arrivals {}
+          foreach flop $flops {
+            if {[dict exists $latencies $flop]} {
+              lappend arrivals [dict get $latencies $flop]
+            }
+          }
+          if {![llength $arrivals]} {
+            continue
+          }
+          set offset [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $ungated_mean}]
+          if {$offset > $clock_gate_balance_ps} {
+            incr raised_gates [raise_clock_pin [$gate findITerm CLK]]
+          } elseif {$offset < -$clock_gate_balance_ps} {
+            delay_clock_pin [$gate findITerm CLK] [expr {max(1, round(-$offset / $delay_step_ps))}] gate_clock_delay
+            incr delayed_gates
+          }
+        }
+      }
+
+      # Move the leaf buffer of a late port register one stage up. The ingress registers stand in
+      # one column along the west edge, where the wire from the region buffer to their leaves
+      # took about 36 ps at SS. Delay an early one on its clock pin. A port register moved to
+      # the input net of its leaf hung on a long upper-level wire with a 390 ps slew.
+      set leaf_inputs {}
+      dict for {register latency} $ports {
+        set clock_pin [[sta::sta_to_db_inst [get_cells $register]] findITerm CLK]
+        if {$latency > $mean + $port_register_window_ps / 2.0 && $port_register_leaf_raise} {
+          set leaf [[$clock_pin getNet] getFirstOutput]
+          if {$leaf ne "NULL" && [regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} {
+            set leaf_input [[$leaf getInst] findITerm A]
+            if {[lsearch -exact $leaf_inputs $leaf_input] < 0} {
+              lappend leaf_inputs $leaf_input
+              incr raised_leaves [raise_clock_pin $leaf_input]
+            }
+          }
+        } elseif {$latency < $mean - $port_register_window_ps} {
+          delay_clock_pin $clock_pin 1 port_clock_delay
+          incr delayed_ports
+        }
+      }
+
+      # Feed a macro clock buffer one stage further up when its pin is later than the planned offset
+      foreach entry $detached {
+        lassign $entry iterm domain
+        set sink [string map {\\ {}} [[$iterm getInst] getName]]
+        if {$domain ne $clock || ![dict exists $latencies $sink]} {
+          continue
+        }
+        if {[dict get $latencies $sink] - $balanced_mean > -$macro_clock_offset_ps} {
+          incr raised_macros [raise_clock_pin [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]]
+        }
+      }
+    }
+    detailed_placement
+    puts "cts: round $round moved $raised_gates clock gates, $raised_leaves port register leaves and $raised_macros macro\
+      buffers one stage up, and delayed $delayed_gates clock gates and $delayed_ports port registers"
+  }
+  estimate_parasitics -placement
+} else {
+  # Pull early port registers towards their clock's mean arrival at SS with a delay buffer
+  # on the clock pin. A late one is left on its leaf. Moved to the input net of its leaf
+  # buffer, it hung on a long upper-level wire with a 390 ps slew and arrived later still.
+  set moved 0
+  foreach clock {core_clk odu_clk} {
+    estimate_parasitics -placement
+    set latencies [dict values [sink_latencies $clock ss]]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
+    dict for {register latency} [port_registers $clock ss] {
+      if {$latency < $mean - $port_register_window_ps} {
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $register/CLK] \
+          -buffer_name port_clock_delay -net_name port_clock_delay
+        incr moved
+      }
+    }
+    puts [format "cts: %s mean arrival %.1f ps at SS" $clock $mean]
+  }
+  puts "cts: $moved port registers moved towards the mean arrival"
+  estimate_parasitics -placement
+
+  # Feed a macro clock buffer one stage further up the tree when its pin arrives later
+  # than the planned offset
+  set raised 0
+  foreach clock {core_clk odu_clk} {
+    estimate_parasitics -placement
+    set latencies [sink_latencies $clock ss]
+    set balanced {}
+    set macro_sinks [lmap entry $detached {string map {\\ {}} [[[lindex $entry 0] getInst] getName]}]
+    dict for {sink latency} $latencies {
+      if {$sink ni $macro_sinks} {
+        lappend balanced $latency
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$balanced] / double([llength $balanced])}]
+    foreach entry $detached {
+      lassign $entry iterm domain
+      set sink [string map {\\ {}} [[$iterm getInst] getName]]
+      if {$domain ne $clock || ![dict exists $latencies $sink]} {
+        continue
+      }
+      set offset [expr {[dict get $latencies $sink] - $mean}]
+      set buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+      set upstream [[$buffer_input getNet] getFirstOutput]
+      if {$offset > -$macro_clock_offset_ps && $upstream ne "NULL" && [regexp {^BUF} [[[$upstream getInst] getMaster] getName]]} {
+        $buffer_input connect [[[$upstream getInst] findITerm A] getNet]
+        incr raised
+      }
+    }
+  }
+  puts "cts: $raised macro clock buffers moved one stage up"
+  estimate_parasitics -placement
 }
-puts "cts: $raised macro clock buffers moved one stage up"
-estimate_parasitics -placement
+
 report_slack_summary cts $report_dir/cts_timing_before_repair.txt
 
 # Repair slew and capacitance after the tree, which swaps and moves the clock gates that
