@@ -20,6 +20,8 @@ set clock_region_split_leaves 0
 set clock_balance_rounds 0
 # A clock gate whose flops are further than this from the ungated mean is moved (0: none)
 set clock_gate_balance_ps 0
+# Late clock gates moved up onto one net in a round (0: none)
+set clock_gate_raise_limit 0
 set macro_clock_buffer BUFx4f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_gate_at_sinks 1

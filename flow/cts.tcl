@@ -755,6 +755,7 @@ if {$clock_balance_rounds > 0} {
 
   for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set raised_gates 0
+    set raised_on {}
     set delayed_gates 0
     set raised_leaves 0
     set delayed_ports 0
@@ -780,7 +781,9 @@ if {$clock_balance_rounds > 0} {
       puts [format "cts: %s round %d, mean arrival %.1f ps at SS, ungated registers %.1f ps" $clock $round $mean $ungated_mean]
 
       # Bring the flops of each clock gate to the ungated mean. The builder balances the
-      # average of all gated branches, and the gates' own loads differ from gate to gate.
+      # average of all gated branches, and the gates' own loads differ from gate to gate. Only
+      # a few late gates move up onto each net, and none onto a root net, because 90 gates
+      # moved up at once loaded the shared nets of the gate tree and made every gate later.
       if {$clock_gate_balance_ps > 0} {
         dict for {gate flops} $gates {
           set arrivals {}
@@ -793,8 +796,16 @@ if {$clock_balance_rounds > 0} {
             continue
           }
           set offset [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $ungated_mean}]
-          if {$offset > $clock_gate_balance_ps} {
-            incr raised_gates [raise_clock_pin [$gate findITerm CLK]]
+          if {$offset > $clock_gate_balance_ps && $clock_gate_raise_limit > 0} {
+            set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+              continue
+            }
+            set upper_net [[[$driver getInst] findITerm A] getNet]
+            if {$upper_net ne "NULL" && [dict incr raised_on [$upper_net getName]] <= $clock_gate_raise_limit
+                && ![string match clkbuf_root* [[[$upper_net getFirstOutput] getInst] getName]]} {
+              incr raised_gates [raise_clock_pin [$gate findITerm CLK]]
+            }
           } elseif {$offset < -$clock_gate_balance_ps} {
             delay_clock_pin [$gate findITerm CLK] [expr {max(1, round(-$offset / $delay_step_ps))}] gate_clock_delay
             incr delayed_gates
