@@ -6,23 +6,24 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL B
 # Leaf clusters of thirty flops over 60 um carried up to 43 fF and took 54 ps at SS
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-# Clock gates stand in a few tight groups, so one leaf may serve thirty of them
-set clock_gate_cluster_size 30
-set macro_clock_offset_ps 40
+# A gate-tree leaf with 28 gates took 94 ps at SS, so a leaf serves at most eight
+set clock_gate_cluster_size 8
+set macro_clock_offset_ps 25
 # Move the leaf buffer of a port register later than the mean one stage up (0: leave it)
 set port_register_leaf_raise 0
 # Single-fanout buffers up to this many stages below the core_clk root are removed (0: keep)
-set clock_trim_depth 0
+set clock_trim_depth 3
 # A register-tree buffer that drives at least this many leaf buffers is split in two (0: none)
-set clock_region_split_leaves 0
+set clock_region_split_leaves 10
 # Rounds of balancing at SS after the tree, each on one timing (0: early port registers
 # and macro pins once each)
-set clock_balance_rounds 0
+set clock_balance_rounds 2
 # A clock gate whose flops are further than this from the ungated mean is moved (0: none)
-set clock_gate_balance_ps 0
+set clock_gate_balance_ps 12
 # Late clock gates moved up onto one net in a round (0: none)
 set clock_gate_raise_limit 0
-set macro_clock_buffer BUFx4f_ASAP7_75t_SL
+# A BUFx4f took about 40 ps at SS into the 25 fF of a macro clock pin
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_gate_at_sinks 1
 set clock_gate_clone_width 0
@@ -36,9 +37,9 @@ set clock_trunk_gate_taps 1
 set clock_trunk_ndr {M4:2* M5:2* M6:2* M7:2*}
 # A gate that drives at least this many flops directly gets a buffer for every stretch of
 # its flops up to the span (um) and fanout below (0: none)
-set clock_gate_buffer_sinks 0
+set clock_gate_buffer_sinks 12
 set clock_gate_buffer_span 40
-set clock_gate_buffer_fanout 16
+set clock_gate_buffer_fanout 12
 set clock_gate_buffer BUFx16f_ASAP7_75t_SL
 # Master that the test clock multiplexers are swapped to before the tree (empty: keep)
-set clock_mux_master {}
+set clock_mux_master AO22x2_ASAP7_75t_SL
