@@ -308,19 +308,36 @@ Core clock tree
 
 ``core_clk`` enters at the south edge below the die centre and passes the
 test clock multiplexer (``ofs_clock_mux``, an ``AO22x2``) placed next to the
-pin. A root buffer drives a trunk of double-width, double-spacing wire on M5
-to M7 with ``BUFx12f`` stages about 60 um apart. The trunk ends in leaf
-clusters, where ``ofs_clock_gate`` drives a ``BUFx4f`` leaf buffer for
-about 30 flops. Synthesis infers each gate as an ``ICGx1``, and the tree
-stage swaps every gate to the SLVT ``ICGx5``, which has the same 2.2 fF
-clock pin and drives a routed part clock about 20 ps faster at SS. The
-budget below keeps the ``ICGx1`` figure. The farthest balanced sinks are the
-registers in the north-west and north-east corners, about 175 + 220 = 395 um
-of wire from the root, which stands within 5 um of the die centre on the
-south edge. Estimate clock wires with the M5 figure (19 ohm/um) rather than
-the platform's default of 51 ohm/um, or the tree is over-buffered.
+pin. The tree stage swaps the multiplexer and every clock gate to SLVT and
+puts a ``BUFx16f`` root buffer beside the multiplexer. The root buffer drives
+about 110 um of wire to the centre of the logic area, where two trees start:
+an H-tree of the ungated registers and a smaller one of the clock gates.
+Both are built by the tree builder, and the tree stage then changes them as
+follows.
 
-The insertion budget for the farthest balanced sink, at SS:
+* The single-fanout buffers within three stages of the root are removed. The
+  builder puts one at the root of the register tree and one halfway along
+  each 86 um segment of the first level.
+* Every region buffer at the bottom of the H-tree that drives ten or more
+  leaf buffers is split in two along its longer side.
+* A gate-tree leaf serves at most eight gates.
+* A gate that drives 12 to 40 flops directly drives them through one
+  ``BUFx16f`` for every stretch of at most 40 um or 12 flops. A gate with
+  more flops gets a subtree of its own.
+* In two rounds at SS, a gate whose flops arrive more than 12 ps before the
+  mean of the ungated registers gets ``BUFx2`` delay cells on its clock pin
+  (about 25 ps each), an early port register gets one, and a macro clock
+  buffer is moved one stage up while its pin is later than 25 ps before the
+  mean.
+
+Estimate clock wires with the M5 figure (19 ohm/um) rather than the
+platform's default of 51 ohm/um, or the tree is over-buffered.
+
+The insertion budget for the latest ungated register at SS, with the 5%
+late derate, is given below with the delays measured on pass_k's placement
+before and after these changes (run record Clock tree budget at the tree
+stage, the baseline and trial t6). Each stage's delay includes the wire in
+front of it.
 
 .. list-table::
    :header-rows: 1
@@ -328,52 +345,70 @@ The insertion budget for the farthest balanced sink, at SS:
    * - Stage
      - Cell
      - Load
-     - Delay (ps)
-   * - pin and test clock multiplexer
-     - ``AO22x2``
-     - root buffer and 10 um of wire, about 8 fF
-     - 50
-   * - root buffer
-     - ``BUFx12f``
-     - first trunk segment
+     - Budget (ps)
+     - Before (ps)
+     - Built (ps)
+   * - pin and test multiplexer
+     - ``AO22x2``, SLVT
+     - root buffer beside it
      - 30
-   * - trunk, 6 stages of about 60 um
-     - ``BUFx12f``
-     - 60 um of wire and two buffer inputs, about 17 fF
-     - 186
-   * - leaf clock gate
-     - ``ICGx1``
-     - one leaf buffer
-     - 53
-   * - leaf buffer
-     - ``BUFx4f``
-     - about 30 flops, 23 fF
-     - 49
-   * - leaf wire
+     - 43.8
+     - 28.9
+   * - root
+     - ``BUFx16f``
+     - 110 um to the two tree roots
+     - 25
+     - 25.1
+     - 24.3
+   * - trunk, tree root and level one
+     - ``BUFx16f``
+     - fanout 2, 86 um segments
+     - 90
+     - 134.8
+     - 107.1
+   * - trunk, levels two to four
+     - ``BUFx16f``
+     - fanout 2 to 7, 51 to 27 um
+     - 90
+     - 90.8
+     - 123.1
+   * - branch
+     - ``BUFx16f`` region buffer
+     - at most nine leaf buffers
+     - 35
+     - 51.2
+     - 52.3
+   * - leaf
+     - ``BUFx16f``
+     - 20 flops within 40 um
+     - 45
+     - 65.2
+     - 55.9
+   * - latest register
      -
      -
-     - 5
-   * - total
-     -
-     -
-     - 373
-   * - with the 5% late derate, LVT trunk
-     -
-     -
-     - 392
-   * - with the 5% late derate, SLVT root and trunk
-     -
-     -
-     - 352
+     - 315
+     - 410.9
+     - 391.6
 
-The trunk costs about 0.52 ps per micrometre of wire at SS. On the outline
-of 50,000 cells the farthest sink was 292 um away and four trunk stages
-left the SLVT tree 51 ps under the cap. On the outline of the planned size
-the same tree is 42 ps over the cap with an LVT trunk and 2 ps over with an
-SLVT trunk, so a tree of this shape cannot meet 350 ps at SS. Both figures
-are estimates. The tree built on run pass_i's placement reached 417.8 ps at
-SS at global route (run record Clock tree at global route, trial
-``gr_upper``).
+A gated flop is budgeted to arrive with the ungated ones. Its path is the
+gate tree (its root at the tree centre, two levels and a leaf of at most
+eight gates), the ``ICGx5`` and the gate buffer. That path is shorter than
+the register tree, which is why early gates are delayed rather than late
+ones moved up. A gate moved up lands on a shared net of the gate tree and
+makes every other gate on it later.
+
+The budget leaves 35 ps to the routes and the 5% derate on the routed wire.
+Routing added 10 to 30 ps to the mean arrival in earlier passes. The built
+tree still misses the budget in the lower trunk and the branch, where long
+wires in front of the buffers cost more than the buffers, so the latest
+register is 41.6 ps over the limit at SS at the tree stage, and the mean
+register arrival is 336.5 ps. At TT and FF the insertion is within the
+limit (325.4 and 292.7 ps).
+
+Keeping the tree short also serves on-chip variation, since the derate on
+the uncommon part of a clock path grows with its length (Study of Inter and
+Intra Chip Variations, section Strategies: Reduce Clock Tree OCV).
 
 Skew and scheduled offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,11 +465,14 @@ misses hold by about 11 ps.
 
 You build the offsets from the stages of the tree, not from added delay.
 The macro clock pins are detached before clock tree synthesis. After it,
-each pin gets a ``BUFx4f`` of its own, fed from the input net of the
+each pin gets a ``BUFx16f`` of its own, fed from the input net of the
 nearest ungated leaf buffer of its domain, so that it arrives about with
-the flops but without a clock gate in its path. Where a pin is then less
-than 40 ps (``macro_clock_offset_ps``) ahead of the other sinks' mean at SS,
-its buffer is moved to the input of the tree buffer one stage further up.
+the flops but without a clock gate in its path. A ``BUFx4f`` took about
+40 ps at SS into the 25 fF of a macro clock pin. Where a pin is then less
+than 25 ps (``macro_clock_offset_ps``) ahead of the other sinks' mean at SS,
+its buffer is moved to the input of the tree buffer one stage further up,
+once in each of the two balancing rounds. On pass_k's placement every
+``core_clk`` macro pin then lands 12.1 to 58.7 ps early at SS.
 Position alone does not make the pins early, because the bank and link
 clock pins are 236 to 392 um of wire from the root, about as far as the
 farthest balanced sinks.
