@@ -177,7 +177,7 @@ core_clk):
    * - Trial
      - Setup WNS, TNS
      - Hold WNS, TNS
-     - Mean arrival at SS (all sinks)
+     - Last mean arrival at SS that the stage printed (all sinks)
    * - base
      - -47.2 ps, -0.92 ns
      - -87.0 ps, -56.1 ns
@@ -209,8 +209,9 @@ Cause and fix
 The SLVT multiplexer took 15 ps off every sink (24.6 ps in place of 39.7 ps).
 The gate buffers, one ``BUFx16f`` for each stretch of at most 40 um or 12
 flops, brought the worst clock slew at TT from 207.4 to 63.3 ps, and the
-pins over 60 ps from 5,632 to 5. Gate-tree leaves of eight gates made the
-gated branches fast enough that the builder no longer pads anything for them.
+pins over 60 ps from 5,632 to 5. With gate-tree leaves of eight gates the
+gated branches are shorter than the register tree, and the builder inserts
+no delay buffers on either (``CTS-0036``).
 
 Removing ``clkbuf_regs_0_`` and the two level-one repeaters took about 25 ps
 off the ungated registers (ungated mean 355.2 ps in t1, 326.8 ps in t4 and
