@@ -272,10 +272,14 @@ What is still open
   gate stays 90.6 ps before the mean. Restricting the rounds to core_clk
   should be tried first.
 - Hold at FF before repair is worse in TNS (-71.6 ns against -56.1 ns),
-  since the delayed gates and the early macros give more short paths. The
-  tree stage's repair with these defaults has not been run, so setup and
-  hold after repair are not shown against pass_k's +0.1 / +3.3 ps.
-  Only the settings of t1 went through the whole tree stage with repair
+  probably from the delayed gates and the early macros, which was not
+  checked. Setup and
+  hold after repair are worse than pass_k's +0.1 / +3.3 ps. The whole tree
+  stage with the defaults of 179deea (``REPAIR_TIMING=1``, 3 threads,
+  2,339 s to the end of hold repair) ends at setup -2.2 ps at SS and hold
+  -38.5 ps at FF (TNS -4.34 ns, RSZ-0064) with 11,178 hold buffers. The
+  cause was not read. Until it is fixed, the defaults cost hold that the ECO
+  must recover. Only the settings of t1 went through the whole tree stage with repair
   (``REPAIR_TIMING=1``, 1 thread, 2,935 s, peak 3.45 GB): setup +0.1 ps at
   SS and hold -2.1 ps at FF on one endpoint (RSZ-0064), with 12,704 hold
   buffers, where pass_k reached +0.1 / +3.3 ps with 10,725 at 12 threads.
