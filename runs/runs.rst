@@ -260,3 +260,21 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - -
      - Test nets and shift timing
+   * - tree_budget: tree stage trials t1 to t6 of ad36869 and 6d8a988 on the placement of pass_k (5b487af), at 1 to 3 threads
+     - clock tree; t6 also with repair
+     - -34.3 before repair (t6), -2.2 after repair (t6)
+     - -
+     - -75.0 before repair (t6), -38.5 after repair (t6)
+     - -
+     - -
+     - -
+     - Clock tree budget at the tree stage
+   * - pass_l: synthesis keeping every read register, global route repairing setup only (838235c), at 12 threads, router at 8
+     - detailed route (running when this table was written)
+     - -48.0 after the tree, -17.5 at global route, -3.9 after its setup repair
+     - -0.16 after the tree, -0.004 after the global-route repair
+     - +4.6 after the tree, -17.6 at global route
+     - 0
+     - 75,565 after the router's first iteration
+     - 26,017.4 standard cells, 13,459.6 macros after the tree
+     - Fifth pass (pass_l)

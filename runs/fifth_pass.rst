@@ -1,0 +1,172 @@
+Fifth pass (pass_l)
+===================
+
+pass_l is the first pass of the flow with synthesis keeping every read
+register, timing repair on the global routes limited to setup, and the
+register-file grid of 60f2c87. It was built from a clean build folder on
+commit 838235c with the pinned thread counts:
+
+.. code-block:: sh
+
+   make finish
+
+It shared the machine with three tree, grid and shift trials at 2 to 3
+threads each and with a CI check at 3 threads. The stages log their wall
+time and peak resident memory (``logs/peak_memory.txt``, GNU time).
+
+Stage times and memory
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (GB)
+     - pass_k time (s)
+   * - synthesis
+     - 762
+     - 3.1
+     - 655
+   * - scan, floorplan
+     - 45
+     - 0.9
+     - 40
+   * - grid
+     - 469
+     - 2.5
+     - 432
+   * - global placement
+     - 1,797
+     - 3.8
+     - 1,609
+   * - placement
+     - 704
+     - 2.5
+     - 713
+   * - clock tree
+     - 2,424
+     - 3.7
+     - 2,459
+   * - global route with setup repair
+     - 2,646
+     - 6.6
+     - stopped
+   * - detailed route at 8 threads
+     - not finished
+     - 43.1 (router's own count, first iteration)
+     - not run
+
+Synthesis gave 146,576 cells, and scan replaced 27,315 flops and kept the
+six reset synchronizer flops.
+
+Timing by stage
+---------------
+
+The stage summaries of ``core_clk`` (setup at SS, hold at FF), estimated from
+placement up to the tree and from the global routes after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - pass_k setup / hold (ps)
+   * - placement
+     - -47.8
+     - -0.68
+     - -15.0
+     - -28.2 / -15.0
+   * - tree, before repair
+     - -73.9
+     - -5.03
+     - -117.6
+     - not kept
+   * - tree, after repair
+     - -48.0
+     - -0.16
+     - +4.6
+     - +0.1 / +3.3
+   * - global route, before repair
+     - -17.5
+     - -0.10
+     - -10.7
+     - -29.8 / -13.1
+   * - global route, after setup repair
+     - -3.9
+     - -0.004
+     - -17.6
+     - +0.1 / not reached
+
+``odu_clk`` and ``reg_clk`` keep at least 124.8 ps of setup and 4.8 ps of
+hold at every stage. The tree stage's setup repair stopped at -48.0 ps on a
+few endpoints (TNS -155 ps), where pass_k's reached +0.1 ps, and the global
+route's setup repair took it to -3.9 ps on one endpoint. Global route has no
+overflow on any layer (2,405,919 um of wire, M2 at 50.5% of its resources).
+Hold at global route (-17.6 ps, TNS -306 ps) is left to the ECO stage, since
+the stage no longer repairs hold.
+
+Clock tree
+----------
+
+make measure on ``6_cts.odb`` (placement parasitics, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion SS / TT / FF (ps)
+     - Mean at SS (ps)
+     - Skew SS / TT / FF (ps)
+     - Port registers, worst at SS
+   * - core_clk
+     - 428.0 / 352.9 / 316.0
+     - 358.3
+     - 142.4 / 131.3 / 128.1
+     - +60.5 ps (294 registers)
+   * - odu_clk
+     - 253.2 / 192.8 / 161.8
+     - 236.8
+     - 106.3 / 82.8 / 71.3
+     - -92.1 ps (the output gate)
+   * - reg_clk
+     - 182.0 / 138.2 / 114.5
+     - 179.7
+     - 28.7 / 22.2 / 18.6
+     - +1.7 ps
+
+Insertion is the latest register clock pin. Against pass_k the mean at SS is
+lower (358.3 ps), but the latest pin and the skew are no better, and eight
+bank-pair and link macro pins still arrive 24 to 30 ps after the mean where
+they must be early. Hold buffers are 13,581 cells and 990.1 um2, 3.81% of
+26,017.4 um2 of standard cells (8,842 of them on scan chains); SLVT is
+1.48% of cells and utilization 51.78%.
+
+Detailed route
+--------------
+
+The detailed router started at 08:27 UTC from the global routes with no
+overflow. Its first iteration took 70 minutes and ended with 75,565
+violations, against 76,471 in 28.4 minutes for pass_i at 10 threads on an
+otherwise idle machine. Its second iteration was 40% through after 43
+minutes (58,467 violations) when this record was written, so the route had
+not finished when the session's results were committed. The router's own
+count gave a peak of 43.1 GB in the first iteration, with up to 4.4 GB in
+the swap file while the trials ran beside it, so 8 router threads do not
+keep the peak under 40 GB on this 48 GB machine. The next pass should route
+at 6 threads, or with fewer workers a batch, and record the peak from
+``logs/peak_memory.txt``.
+
+What was not run
+----------------
+
+- Detailed route, the ECO stage, finishing, the views and a whole sign-off
+  run of pass_l did not run in this session, so no routed figure of the
+  current flow exists. The ECO stage has still never run.
+- The clock report above is from placement parasitics at the tree stage.
+- The tree-stage setup repair stopped at -48.0 ps where pass_k's reached
+  +0.1 ps. Its paths were not read.
+- Main has moved on since 838235c (the grid, the tree stage and a shift stage
+  changed), so pass_l is not the pass that a release of main would sign off.

@@ -23,12 +23,17 @@ until a routed pass of the current flow replaces it.*
 **Status: not signed off.** The last whole sign-off run is that of the third
 routed pass (pass_i, RTL and scripts of 2de5ce1), which ended SIGNOFF FAIL
 with 21 checks passing; its failing items stand in signoff/pending with their
-pass_i figures (runs/third_routed_pass.rst, runs/signoff.csv). Since then the
-flow has changed in every stage that those items point at, and the fourth
-pass (pass_k, 5b487af) has been built through the clock tree, and its
-global route ran into its hold repair, which did not finish, so no
-global-route database was saved. No routed database of the current flow exists yet, so no
-sign-off figure below is newer than pass_i. The changes since pass_i:
+pass_i figures (runs/third_routed_pass.rst, runs/signoff.csv). The fifth pass
+(pass_l, commit 838235c) reached global route with no overflow and -3.9 ps of
+setup after its repair, and its detailed route had not finished when these
+results were committed (runs/fifth_pass.rst). No routed database of the
+current flow exists yet, so no sign-off figure below is newer than pass_i.
+Main has changed again after 838235c: the tree stage builds to a
+stage-by-stage budget (runs/clock_tree_budget.rst), a shift stage delays
+scan_clk at the odu and reg test multiplexers and repairs shift hold, and the
+grid was widened at the south edge. No pass has used those three changes yet.
+
+The changes since pass_i:
 
 - Clock tree: each clock gate is placed at the centre of its flops, and a
   gate with up to 40 flops drives them with no subtree
@@ -37,11 +42,26 @@ sign-off figure below is newer than pass_i. The changes since pass_i:
   register clock pins 143.1 ps at SS (make measure on pass_k's 6_cts.odb).
   Global route of pass_k ends with no overflow and, before its own repair,
   -29.8 ps of setup and -13.1 ps of hold (pass_i: 19 overflowing edges,
-  -399.4 ps and -97.3 ps; runs/fourth_pass_tree_stage.rst).
+  -399.4 ps and -97.3 ps; runs/fourth_pass_tree_stage.rst). pass_l's tree
+  (838235c) gave 428.0 / 352.9 / 316.0 ps and 142.4 ps (make measure on its
+  6_cts.odb).
+- Tree budget: SLVT test multiplexers, a gate buffer for every 12 flops or
+  40 um, single-fanout buffers removed from the top of the register tree and
+  two balancing rounds. On pass_k's placement at the tree stage, core_clk
+  insertion fell from 410.9 to 391.6 ps at SS, skew from 143.1 to 87.0 ps and
+  clock slew from 207.4 to 63.3 ps at TT, and every macro clock pin now lands
+  12 to 59 ps early. With the stage's repair, hold ended at -38.5 ps where the
+  old tree reached +3.3 ps, and odu_clk skew rose from 104.4 to 124.2 ps, so
+  both need work in the next pass (runs/clock_tree_budget.rst).
 - Skew is now measured over the clock pins of registers and macros, with
   clock gates taken as nodes of the tree (runs/clock_skew_definition.rst).
-- Timing is repaired on the global routes, and a scripted ECO stage
-  (make eco) repairs the routed database before finishing.
+- Setup is repaired on the global routes, and a scripted ECO stage
+  (make eco) repairs setup and hold on the routed database before finishing.
+  Hold is no longer repaired on the global routes, where pass_k's repair did
+  not finish one iteration in 30 minutes. The ECO stage has not run yet.
+- Each stage logs its wall time and peak memory (logs/peak_memory.txt). The
+  detailed router of pass_l peaked at 43.1 GB at 8 threads, over the 40 GB
+  aim, so the router's thread count is still open.
 - The dft_mode and dft_se trees are rebuffered with a margin after placement
   and after the tree, and shift mode no longer checks hold into a scan
   flop's D pin, which SE=1 never captures (runs/shift_timing.rst).
@@ -76,10 +96,10 @@ sign-off figure below is newer than pass_i. The changes since pass_i:
 | Utilization | 52% | 52.26% of the 76,053.5 um2 core | make measure on final.odb, pass_i |
 | Cells | about 146,000 at 24 clients, at most 292,000 | 145,978 synthesized (sign-off's count, macros excluded), 177,769 routed (fillers excluded), at 24 clients | pass_i |
 | SLVT share | at most 25% of cells | 1.95% | make measure on final.odb, pass_i |
-| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 569.9 ps at SS, 463.7 ps at TT, 421.3 ps at FF; odu_clk 252.6 ps at SS (pass_i, routed and extracted). At the tree stage of pass_k: core_clk 410.9 / 336.2 / 299.4 ps, odu_clk 252.8 / 192.2 / 161.0 ps | make measure on final.odb, pass_i, 2de5ce1; make measure of 21caceb on 6_cts.odb of pass_k, 5b487af |
-| Skew among balanced sinks | at most 80 ps | pass_i, clock gates counted: core_clk 319.3 ps at SS, 247.5 ps at FF; odu_clk 112.0 ps at SS, 86.8 ps at TT, 74.3 ps at FF. pass_k at the tree stage, register and macro pins only: core_clk 143.1 / 122.3 / 113.4 ps, odu_clk 104.5 / 81.2 / 69.8 ps at SS / TT / FF | same |
-| Port registers near the mean arrival | within 25 ps | pass_i: core_clk +103.3 ps at SS; the odu_clk skid-buffer clock gate -103.3 ps. pass_k at the tree stage: core_clk +50.0 ps, odu_clk output gate -92.1 ps at SS | same |
-| Hold buffers | under 10% of standard-cell area | pass_i: 12,102 buffers, 882.2 um2, 3.36%. pass_k at the tree stage: 10,725 buffers, 781.9 um2, 3.03% of 25,783.4 um2 (cap 2,578.3 um2), 534.1 um2 of it on scan chains | same |
+| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 569.9 ps at SS, 463.7 ps at TT, 421.3 ps at FF; odu_clk 252.6 ps at SS (pass_i, routed and extracted). At the tree stage of pass_k: core_clk 410.9 / 336.2 / 299.4 ps, odu_clk 252.8 / 192.2 / 161.0 ps. At the tree stage of pass_l: core_clk 428.0 / 352.9 / 316.0 ps, odu_clk 253.2 / 192.8 / 161.8 ps | make measure on final.odb, pass_i, 2de5ce1; make measure of 21caceb on 6_cts.odb of pass_k, 5b487af; make measure on 6_cts.odb of pass_l, 838235c |
+| Skew among balanced sinks | at most 80 ps | pass_i, clock gates counted: core_clk 319.3 ps at SS, 247.5 ps at FF; odu_clk 112.0 ps at SS, 86.8 ps at TT, 74.3 ps at FF. pass_k at the tree stage, register and macro pins only: core_clk 143.1 / 122.3 / 113.4 ps, odu_clk 104.5 / 81.2 / 69.8 ps at SS / TT / FF. pass_l at the tree stage: core_clk 142.4 / 131.3 / 128.1 ps, odu_clk 106.3 / 82.8 / 71.3 ps | same |
+| Port registers near the mean arrival | within 25 ps | pass_i: core_clk +103.3 ps at SS; the odu_clk skid-buffer clock gate -103.3 ps. pass_k at the tree stage: core_clk +50.0 ps, odu_clk output gate -92.1 ps at SS. pass_l at the tree stage: core_clk +60.5 ps, odu_clk output gate -92.1 ps at SS | same |
+| Hold buffers | under 10% of standard-cell area | pass_i: 12,102 buffers, 882.2 um2, 3.36%. pass_k at the tree stage: 10,725 buffers, 781.9 um2, 3.03% of 25,783.4 um2 (cap 2,578.3 um2), 534.1 um2 of it on scan chains. pass_l at the tree stage: 13,581 buffers, 990.1 um2, 3.81% of 26,017.4 um2 | same |
 | Static IR drop | at most 3% per rail | 12.28% on VSS and 8.32% on VDD, both at the context register files on the south edge | sign-off ir check, pass_i |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI |
 | Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,896 to 1,897 flops; all shift correctly | make scan-shift on final.v of pass_i (111 s) |
