@@ -286,3 +286,36 @@ What is still open
 - No trial was routed. All figures use placement parasitics with the M5
   wire figure, on pass_k's placement (synthesis of 5b487af), not on the
   placement of main's synthesis.
+
+On pass_l's placement
+---------------------
+
+The merged tree stage of f6c62f6 (these defaults plus the shift clock step)
+was run on a copy of ``5_place.odb`` of pass_l (838235c, main's synthesis) at
+3 threads with repair, as a check that the merged stage runs end to end. Up
+to the timing before repair it did, and against pass_l's own tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass_l's tree (838235c)
+     - merged stage (f6c62f6)
+   * - core_clk mean arrival at SS after balancing
+     - 358.3 ps (make measure)
+     - 331.3 ps (stage log, round 1)
+   * - core_clk setup at SS before repair
+     - -73.9 ps, TNS -5.03 ns
+     - -56.7 ps, TNS -3.38 ns
+   * - core_clk hold at FF before repair
+     - -117.6 ps, TNS -73.2 ns
+     - -85.6 ps, TNS -45.0 ns
+   * - odu_clk hold at FF before repair
+     - -56.1 ps
+     - -66.9 ps
+
+The shift clock step put two HB4 cells on the odu multiplexer's scan input
+and one HB2 on the reg multiplexer's, for gaps of 99.7 and 48.0 ps at SS.
+The stage's repair, the shift stage and make measure had not finished when
+these results were committed, so the insertion, skew and hold after repair
+of the merged stage on this placement are not known.
