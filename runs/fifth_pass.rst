@@ -150,8 +150,8 @@ Detailed route
 The detailed router started at 08:27 UTC from the global routes with no
 overflow. Its first iteration took 70 minutes and ended with 75,565
 violations, against 76,471 in 28.4 minutes for pass_i at 10 threads on an
-otherwise idle machine. Its second iteration was 40% through after 43
-minutes (58,467 violations) when this record was written, so the route had
+otherwise idle machine. Its second iteration was 70% through after 78
+minutes (31,137 violations) when this record was last written, so the route had
 not finished when the session's results were committed. The router's own
 count gave a peak of 43.1 GB in the first iteration, with up to 4.4 GB in
 the swap file while the trials ran beside it, so 8 router threads do not
