@@ -4,9 +4,10 @@ DESIGN     := safranbolu_ofs
 BUILD_DIR  ?= build/$(DESIGN)
 # Pinned: a run repeats exactly only at the same thread counts, and the recorded passes use these.
 # The detailed router's memory grows with its threads: at 10 it peaked at 47.7 GB (pass_i),
-# over what this 48 GB machine holds without swap, so it takes 8.
+# over what this 48 GB machine holds without swap, and at 8 it peaked at 43.1 GB (pass_l),
+# still over the 40 GB aim, so it takes 6.
 THREADS    ?= 12
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 6
 N_CLIENTS  ?=
 REPAIR_TIMING ?= 1
 ROUTE_END_ITERATION ?=
