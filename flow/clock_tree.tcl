@@ -18,6 +18,9 @@ set clock_region_split_leaves 10
 # Rounds of balancing at SS after the tree, each on one timing (0: early port registers
 # and macro pins once each)
 set clock_balance_rounds 2
+# Clocks balanced in those rounds. On odu_clk the rounds raised skew from 104.4 to 124.2 ps
+# at SS (runs/clock_tree_budget.rst), so it takes the single step.
+set clock_balance_clocks {core_clk}
 # A clock gate whose flops are further than this from the ungated mean is moved (0: none)
 set clock_gate_balance_ps 12
 # Late clock gates moved up onto one net in a round (0: none)

@@ -683,8 +683,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Balance the built trees in rounds at SS, each on one timing of the whole clock, with the
-# netlist changed directly so that the estimate is taken again only once a round
-if {$clock_balance_rounds > 0} {
+# netlist changed directly so that the estimate is taken again only once a round. A clock
+# left out of the rounds gets the single step below: early port registers delayed and late
+# macro clock buffers moved up once.
+set balance_clocks [expr {$clock_balance_rounds > 0 ? $clock_balance_clocks : {}}]
+set once_clocks [lmap clock {core_clk odu_clk} {expr {$clock in $balance_clocks ? [continue] : $clock}}]
+if {[llength $balance_clocks]} {
 
   # Insert a chain of delay buffers in front of a clock pin
   proc delay_clock_pin {iterm count name} {
@@ -763,7 +767,7 @@ if {$clock_balance_rounds > 0} {
     set raised_leaves 0
     set delayed_ports 0
     set raised_macros 0
-    foreach clock {core_clk odu_clk} {
+    foreach clock $balance_clocks {
       estimate_parasitics -placement
       set latencies [sink_latencies $clock ss]
       set ports [port_registers $clock ss]
@@ -855,12 +859,13 @@ if {$clock_balance_rounds > 0} {
       buffers one stage up, and delayed $delayed_gates clock gates and $delayed_ports port registers"
   }
   estimate_parasitics -placement
-} else {
+}
+if {[llength $once_clocks]} {
   # Pull early port registers towards their clock's mean arrival at SS with a delay buffer
   # on the clock pin. A late one is left on its leaf. Moved to the input net of its leaf
   # buffer, it hung on a long upper-level wire with a 390 ps slew and arrived later still.
   set moved 0
-  foreach clock {core_clk odu_clk} {
+  foreach clock $once_clocks {
     estimate_parasitics -placement
     set latencies [dict values [sink_latencies $clock ss]]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
@@ -879,7 +884,7 @@ if {$clock_balance_rounds > 0} {
   # Feed a macro clock buffer one stage further up the tree when its pin arrives later
   # than the planned offset
   set raised 0
-  foreach clock {core_clk odu_clk} {
+  foreach clock $once_clocks {
     estimate_parasitics -placement
     set latencies [sink_latencies $clock ss]
     set balanced {}
