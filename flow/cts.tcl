@@ -872,7 +872,7 @@ if {[llength $once_clocks]} {
     dict for {register latency} [port_registers $clock ss] {
       if {$latency < $mean - $port_register_window_ps} {
         insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $register/CLK] \
-          -buffer_name port_clock_delay -net_name port_clock_delay
+          -buffer_name port_clock_delay -net_name port_clock_delay_net
         incr moved
       }
     }

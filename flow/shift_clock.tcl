@@ -129,7 +129,7 @@ foreach port $shift_delayed_clocks {
       error "shift_clock: $port still [format %.1f $gap] ps early after $index delay cells"
     }
     insert_buffer -buffer_cell [lindex $shift_clock_delay_cells 0] -load_pins [get_pins [$mux getName]/B1] \
-      -location $location -buffer_name shift_delay_$port -net_name shift_delay_$port
+      -location $location -buffer_name shift_delay_$port -net_name shift_delay_net_$port
     set cell [[[$scan_input getNet] getFirstOutput] getInst]
     if {![string match shift_delay_* [$cell getName]]} {
       error "shift_clock: insert_buffer left [$mux getName]/B1 on [$cell getName]"
