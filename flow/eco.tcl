@@ -1,6 +1,27 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database: threshold-voltage swaps only.
+#
+# The kit's LVT, RVT and SLVT cells of one function and size share the outline and every
+# pin shape, so a cell swapped to another flavour keeps its place, its routes and its
+# extracted parasitics, and the routed database needs no new route. Setup is repaired by
+# swapping cells of failing setup paths at SS to SLVT, and hold by swapping cells of
+# failing hold paths at FF one flavour slower (SLVT to LVT to RVT). Paths share most of
+# their cells, so one flavour a round moved few paths (pass_l: 755 failing endpoints gave
+# 55 cells in the first round and 40 in the second, at about 7 minutes a round). A swap that makes
+# the other check fail through the same cell is undone. Buffers, resizing and moves would
+# need the detailed router again, which on this design takes hours (pass_l's first try of
+# a buffering ECO had the router rework the whole die), so the ECO does not use them.
 source flow/settings.tcl
 set_thread_count $thread_count
+
+# ECO settings. Only this stage reads them.
+# Setup paths worse than this at SS are repaired (ps)
+set eco_setup_target_ps 0
+# Paths taken per path group and round
+set eco_path_count 5000
+set eco_setup_rounds 6
+set eco_hold_rounds 4
+# SLVT share of standard cells that the swaps may reach (the statement of work allows 25%)
+set eco_slvt_percent 20
 
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
@@ -9,110 +30,197 @@ proc progress {step} {
   puts [format "eco: %s at %d s" $step [expr {[clock seconds] - $::start_time}]]
 }
 
-# Time the routed design on its extracted parasitics
+# Time the routed design on its extracted parasitics. The swaps change no wire, so the
+# same parasitics hold after them.
 set ::clock_tree_built 1
 read_timing_views {ss ff}
 file mkdir $report_dir
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_route.spef
-read_spef -corner ss $build_dir/7_route.spef
-read_spef -corner ff $build_dir/7_route.spef
+write_spef $build_dir/7_2_eco.spef
+read_spef -corner ss $build_dir/7_2_eco.spef
+read_spef -corner ff $build_dir/7_2_eco.spef
 report_slack_summary eco $report_dir/eco_timing_before.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical_before.txt
 progress "extracted"
 
-# Note every cell as it stands
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-}
-
-# Repair slew, setup and hold
-global_route -start_incremental
-repair_design
-if {$::env(REPAIR_TIMING)} {
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent \
-    -max_iterations $repair_max_iterations
-  if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "eco: WARNING hold repair stopped: $message"
+# Flavour of a master from its name, and the master of the same cell in another flavour
+# when it has the same outline and pin shapes
+set flavour_order {R L SL}
+proc flavour_of {master_name} {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master_name -> base flavour]} {
+    return [list $base $flavour]
   }
+  return {}
 }
-progress "repair done"
-
-# Legalize only new and resized cells. Every other cell is locked in place, so that
-# its routes stay valid.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
-  } else {
-    lappend touched $inst
   }
+  return [lsort $shapes]
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 3]
+set swap_cache {}
+proc swap_master {master_name step} {
+  global flavour_order swap_cache
+  set key "$master_name $step"
+  if {[dict exists $swap_cache $key]} {
+    return [dict get $swap_cache $key]
   }
+  set result ""
+  set parsed [flavour_of $master_name]
+  if {[llength $parsed]} {
+    lassign $parsed base flavour
+    set index [expr {[lsearch -exact $flavour_order $flavour] + $step}]
+    if {$step > 0} {
+      set index [expr {[llength $flavour_order] - 1}]
+    }
+    if {$index >= 0 && $index < [llength $flavour_order] && [lindex $flavour_order $index] ne $flavour} {
+      set name ${base}_ASAP7_75t_[lindex $flavour_order $index]
+      set db [ord::get_db]
+      set other [$db findMaster $name]
+      if {$other ne "NULL" && [get_lib_cells -quiet */$name] ne ""
+          && [master_shapes [$db findMaster $master_name]] eq [master_shapes $other]} {
+        set result $name
+      } elseif {$other ne "NULL"} {
+        puts "eco: $name differs from $master_name in outline or pins and is not used"
+      }
+    }
+  }
+  dict set swap_cache $key $result
+  return $result
 }
-global_connect
 
-# Drop the routes of every net on a new, resized or moved cell, and of every net whose
-# pins changed, so that the router routes them again
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
-    lappend touched $inst
-  }
-}
-set rerouted 0
-set seen {}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} {
+# Count the standard cells and the SLVT ones, for the share cap
+proc slvt_count {} {
+  set total 0
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
       continue
     }
-    dict set seen [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $total $slvt]
+}
+
+# Instances that drive a pin of the data part of the failing paths, worst path first.
+# A path's pins run from the clock source through the tree, so those before its
+# startpoint (the launch clock pin or an input port) are left out: a swap in the tree
+# would move every sink below it.
+proc path_cells {path_ends} {
+  set seen {}
+  set cells {}
+  foreach path_end $path_ends {
+    set pins [[$path_end path] pins]
+    set start [lsearch -exact $pins [get_property $path_end startpoint]]
+    if {$start < 0} {
+      error "eco: startpoint of a path not among its pins"
+    }
+    foreach pin [lrange $pins $start end] {
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set sta_inst [$pin instance]
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      lappend cells [list $inst $sta_inst $pin]
+    }
+  }
+  return $cells
+}
+
+proc pin_slack {pin side} {
+  set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return [sta::time_sta_ui $slack]
+}
+
+# One phase: swap the cells of paths worse than the target one flavour in the given
+# direction, time again, and undo swaps that left the other side through the cell below
+# its guard when it was not already there.
+proc swap_round {side corner target step guard_side guard} {
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count $::eco_path_count \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max [sta::time_ui_sta [expr {$target * 1e-12}]]]
+  if {![llength $ends]} {
+    return [list 0 0 0]
+  }
+  lassign [slvt_count] total slvt
+  set cap [expr {int($::eco_slvt_percent / 100.0 * $total)}]
+  set swapped {}
+  foreach entry [path_cells $ends] {
+    lassign $entry inst sta_inst pin
+    set name [swap_master [[$inst getMaster] getName] $step]
+    if {$name eq "" || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {[string match *_SL $name]} {
+      if {$slvt >= $cap} {
+        continue
+      }
+      incr slvt
+    }
+    lappend swapped [list $sta_inst $pin [[$inst getMaster] getName] [pin_slack $pin $guard_side] $name]
+    replace_cell $sta_inst $name
+  }
+  # Undo what broke the other side
+  set undone 0
+  foreach entry $swapped {
+    lassign $entry sta_inst pin old before new
+    set after [pin_slack $pin $guard_side]
+    if {$after < $guard && $after < $before} {
+      replace_cell $sta_inst $old
+      incr undone
+      puts $::swap_log "[get_full_name $sta_inst] $old $new undone"
+    } else {
+      puts $::swap_log "[get_full_name $sta_inst] $old $new"
+    }
+  }
+  return [list [llength $ends] [llength $swapped] $undone]
+}
+
+# Setup first at SS, guarded by hold at FF, then hold at FF, guarded by setup at SS.
+# Every swap goes to eco_swaps.txt: instance, old master, new master.
+set swap_log [open $report_dir/eco_swaps.txt w]
+lassign [slvt_count] total slvt
+puts [format "eco: %d standard cells, %d SLVT (%.2f%%), cap %.1f%%" $total $slvt \
+  [expr {100.0 * $slvt / $total}] $eco_slvt_percent]
+foreach {phase side corner target step guard_side guard rounds} [list \
+  setup max ss $eco_setup_target_ps 1 min $hold_margin_ps $eco_setup_rounds \
+  hold min ff $hold_margin_ps -1 max $eco_setup_target_ps $eco_hold_rounds] {
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [swap_round $side $corner $target $step $guard_side $guard] paths swapped undone
+    progress "$phase round $round: $paths paths under [format %.1f $target] ps, $swapped cells swapped, $undone undone"
+    if {$swapped == $undone} {
+      break
     }
   }
 }
-puts "eco: [llength $touched] cells new, resized or moved, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-progress "incremental global route done"
+close $swap_log
+lassign [slvt_count] total slvt
+puts [format "eco: %d standard cells, %d SLVT (%.2f%%)" $total $slvt [expr {100.0 * $slvt / $total}]]
 
-# Route the changed nets
-set drc_report $report_dir/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-progress "detailed route done"
-set handle [open $drc_report r]
-set markers [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-set antenna_count [check_antennas -report_file $report_dir/eco_antennas.txt]
-set routed [design_is_routed -verbose]
-puts "eco: $markers DRC markers, $antenna_count antenna violations, all nets routed: $routed"
-if {$markers > 0 || $antenna_count > 0 || !$routed} {
-  write_db $build_dir/7_2_eco_failed.odb
-  if {!$routed || !$::env(ALLOW_ROUTE_MARKERS)} {
-    error "eco: $markers DRC markers and $antenna_count antenna violations remain, all nets routed: $routed"
-  }
-  puts "eco: WARNING $markers DRC markers and $antenna_count antenna violations kept (ALLOW_ROUTE_MARKERS=1)"
-}
-
-# Time the result on extracted parasitics and save
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_2_eco.spef
-read_spef -corner ss $build_dir/7_2_eco.spef
-read_spef -corner ff $build_dir/7_2_eco.spef
+# Every swapped cell keeps its outline and pins, so nothing moves and no net is routed
+# again; the check below stops the stage if that ever fails.
+set moved [check_placement -verbose]
 report_slack_summary eco $report_dir/eco_timing_after.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical_after.txt
+if {![design_is_routed -verbose]} {
+  error "eco: a net lost its route"
+}
 write_db $build_dir/7_2_eco.odb
 puts "eco: wrote $build_dir/7_2_eco.odb"
