@@ -686,6 +686,30 @@ repair and by the clock root, trunk and gate cells, and must stay at or
 below 25% of cells (taps, fill and decap not counted), about 36,500 of the
 146,000 synthesized cells. Run pass_i used 1.95%.
 
+Timing ECO
+~~~~~~~~~~
+
+The last setup and hold misses are repaired on the routed database by a
+scripted stage (``make eco``, ``flow/eco.tcl``) that only swaps cells
+between flavours. The kit's LVT, RVT and SLVT cells of one function and
+size have the same outline and pin shapes (the stage compares them and uses
+no pair that differs), so a swapped cell keeps its place, its routes and its
+extracted parasitics, and the routed database needs no new route:
+
+- setup: the cells that drive the data part of each failing path at SS
+  (the clock tree before the launch point is left alone) go to SLVT, while
+  the SLVT share stays under 20% of standard cells;
+- hold: the cells of each path under the 10 ps hold margin at FF go one
+  flavour slower (SLVT to LVT to RVT);
+- a swap that takes the other check through the same cell below its target,
+  when it was not already there, is undone in the same round.
+
+Each swap is listed in ``reports/eco_swaps.txt``. A buffering ECO, with
+placement of the new buffers and the router on the changed nets, was tried
+on pass_l's routed database: the router reworked the whole die (3.6 million
+violations at 30% of its first iteration, 46.8 GB) and was stopped, so
+buffers, resizing and moves are left to the stages before routing.
+
 Power grid
 ----------
 

@@ -148,16 +148,43 @@ Detailed route
 --------------
 
 The detailed router started at 08:27 UTC from the global routes with no
-overflow. Its first iteration took 70 minutes and ended with 75,565
-violations, against 76,471 in 28.4 minutes for pass_i at 10 threads on an
-otherwise idle machine. Its second iteration was 70% through after 78
-minutes (31,137 violations) when this record was last written, so the route had
-not finished when the session's results were committed. The router's own
-count gave a peak of 43.1 GB in the first iteration, with up to 4.4 GB in
-the swap file while the trials ran beside it, so 8 router threads do not
-keep the peak under 40 GB on this 48 GB machine. The next pass should route
-at 6 threads, or with fewer workers a batch, and record the peak from
-``logs/peak_memory.txt``.
+overflow and ended at 13:06 UTC, after the session that started it had
+committed its results, with no DRC marker, no antenna violation and every
+net routed (``logs/7_route.log``; the stage took 16,810 s, the router's own
+count 4 h 24 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations after it
+   * - 0
+     - 70 min
+     - 75,565
+   * - 1
+     - 101 min
+     - 17,413
+   * - 2
+     - 63 min
+     - 16,482
+   * - 3
+     - 25 min
+     - 510
+   * - 4
+     - 2.7 min
+     - 18
+   * - 5 to 7
+     - under 2 min each
+     - 2, 2, 0
+
+pass_i at 10 threads on an otherwise idle machine took 28.4 minutes for its
+first iteration (76,471 violations), so sharing the machine with three
+trials cost about a factor 2.5. The router's own count gave a peak of
+47.8 GB in the second iteration (GNU time: 48.9 GB), with the swap file
+taking the excess, so 8 router threads do not keep the peak under 40 GB on
+this 48 GB machine. The Makefile's router thread count is 6 since f794b93.
+The routed wire is 2,015,608 um with 2,601,175 vias, M2 to M7.
 
 What was not run
 ----------------
