@@ -150,6 +150,9 @@ proc pin_slack {pin side} {
   return [sta::time_sta_ui $slack]
 }
 
+# A swap once undone is not tried again, since it would only be undone again
+set eco_refused {}
+
 # One phase: swap the cells of paths worse than the target one flavour in the given
 # direction, time again, and undo swaps that left the other side through the cell below
 # its guard when it was not already there.
@@ -165,7 +168,7 @@ proc swap_round {side corner target step guard_side guard} {
   foreach entry [path_cells $ends] {
     lassign $entry inst sta_inst pin
     set name [swap_master [[$inst getMaster] getName] $step]
-    if {$name eq "" || [$inst isDoNotTouch]} {
+    if {$name eq "" || [$inst isDoNotTouch] || [dict exists $::eco_refused [$inst getName]]} {
       continue
     }
     if {[string match *_SL $name]} {
@@ -184,6 +187,7 @@ proc swap_round {side corner target step guard_side guard} {
     set after [pin_slack $pin $guard_side]
     if {$after < $guard && $after < $before} {
       replace_cell $sta_inst $old
+      dict set ::eco_refused [[sta::sta_to_db_inst $sta_inst] getName] 1
       incr undone
       puts $::swap_log "[get_full_name $sta_inst] $old $new undone"
     } else {
@@ -202,6 +206,7 @@ puts [format "eco: %d standard cells, %d SLVT (%.2f%%), cap %.1f%%" $total $slvt
 foreach {phase side corner target step guard_side guard rounds} [list \
   setup max ss $eco_setup_target_ps 1 min $hold_margin_ps $eco_setup_rounds \
   hold min ff $hold_margin_ps -1 max $eco_setup_target_ps $eco_hold_rounds] {
+  set ::eco_refused {}
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [swap_round $side $corner $target $step $guard_side $guard] paths swapped undone
     progress "$phase round $round: $paths paths under [format %.1f $target] ps, $swapped cells swapped, $undone undone"
