@@ -164,7 +164,7 @@ proc swap_round {side corner target step guard_side guard} {
   }
   lassign [slvt_count] total slvt
   set cap [expr {int($::eco_slvt_percent / 100.0 * $total)}]
-  set swapped {}
+  set planned {}
   foreach entry [path_cells $ends] {
     lassign $entry inst sta_inst pin
     set name [swap_master [[$inst getMaster] getName] $step]
@@ -177,15 +177,21 @@ proc swap_round {side corner target step guard_side guard} {
       }
       incr slvt
     }
-    lappend swapped [list $sta_inst $pin [[$inst getMaster] getName] [pin_slack $pin $guard_side] $name]
-    replace_cell $sta_inst $name
+    lappend planned [list $sta_inst $pin [[$inst getMaster] getName] $name]
   }
+  # Read every guard slack before any swap and after all of them, so that the timer
+  # updates once for each and not once a cell (pass_l's first hold round: 174 cells,
+  # 13 minutes)
+  set before [lmap entry $planned {pin_slack [lindex $entry 1] $guard_side}]
+  foreach entry $planned {
+    replace_cell [lindex $entry 0] [lindex $entry 3]
+  }
+  set after [lmap entry $planned {pin_slack [lindex $entry 1] $guard_side}]
   # Undo what broke the other side
   set undone 0
-  foreach entry $swapped {
-    lassign $entry sta_inst pin old before new
-    set after [pin_slack $pin $guard_side]
-    if {$after < $guard && $after < $before} {
+  foreach entry $planned slack_before $before slack_after $after {
+    lassign $entry sta_inst pin old new
+    if {$slack_after < $guard && $slack_after < $slack_before} {
       replace_cell $sta_inst $old
       dict set ::eco_refused [[sta::sta_to_db_inst $sta_inst] getName] 1
       incr undone
@@ -194,7 +200,7 @@ proc swap_round {side corner target step guard_side guard} {
       puts $::swap_log "[get_full_name $sta_inst] $old $new"
     }
   }
-  return [list [llength $ends] [llength $swapped] $undone]
+  return [list [llength $ends] [llength $planned] $undone]
 }
 
 # Setup first at SS, guarded by hold at FF, then hold at FF, guarded by setup at SS.
