@@ -113,6 +113,52 @@ proc slvt_count {} {
   return [list $total $slvt]
 }
 
+# Every cell of the clock networks, from each clock port through buffers, clock gates,
+# multiplexers and any logic up to the clock pins of flops, latches and macros. The
+# startpoint of a path does not bound its data part on every path: the first try of this
+# stage (e9a18d9) swapped 125 clock buffers, 53 clock gates and the core clock
+# multiplexer on pass_l. A swap in a tree would move every sink below it.
+proc clock_network_cells {} {
+  set cells {}
+  set nets {}
+  foreach port [concat $::functional_clocks scan_clk] {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "eco: no clock port $port"
+    }
+    lappend nets [$bterm getNet]
+  }
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(S?DFF|SDF|ASYNC_DFF|DHL|DLL)} [$master getName]]} {
+        continue
+      }
+      if {![dict exists $cells [$inst getName]]} {
+        dict set cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+set clock_cells [clock_network_cells]
+puts "eco: [dict size $clock_cells] cells in the clock networks are left alone"
+
 # Instances that drive a pin of the data part of the failing paths, worst path first.
 # A path's pins run from the clock source through the tree, so those before its
 # startpoint (the launch clock pin or an input port) are left out: a swap in the tree
@@ -132,7 +178,7 @@ proc path_cells {path_ends} {
       }
       set sta_inst [$pin instance]
       set inst [sta::sta_to_db_inst $sta_inst]
-      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]] || [dict exists $::clock_cells [$inst getName]]} {
         continue
       }
       dict set seen [$inst getName] 1

@@ -148,9 +148,17 @@ foreach port $shift_delayed_clocks {
     incr index
   }
 
-  # Keep later repair off the chain and the buffers ahead of it
+  # Keep later repair off the chain and the buffers ahead of it, and off the nets that feed
+  # them: repair_design buffers a net in front of its loads and stops with RSZ-3006 when a
+  # load is dont-touch, which ended the tree stage on scan_clk (f6c62f6 and fc1b9d8)
   foreach object [concat $delay_chain $scan_buffers] {
     $object setDoNotTouch 1
+  }
+  foreach inst [concat [dict keys $delay_chain] $scan_buffers] {
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL"} {
+      $input setDoNotTouch 1
+    }
   }
   incr delay_cells $index
 }
