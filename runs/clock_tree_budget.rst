@@ -316,6 +316,11 @@ to the timing before repair it did, and against pass_l's own tree stage:
 
 The shift clock step put two HB4 cells on the odu multiplexer's scan input
 and one HB2 on the reg multiplexer's, for gaps of 99.7 and 48.0 ps at SS.
-The stage's repair, the shift stage and make measure had not finished when
-these results were committed, so the insertion, skew and hold after repair
-of the merged stage on this placement are not known.
+The stage did not reach its repair: the log read after these results were
+first committed shows ``repair_design`` stopping the stage with RSZ-3006,
+since it tried to buffer ``scan_clk`` in front of the dont-touch delay cell
+``shift_delay_reg_clk51474``. The earlier record here said that the repair
+was still running; it had already failed. The same error stopped the tree
+stage of pass_m (fc1b9d8), and 545ce95 makes the nets that feed the delay
+cells and the scan buffers dont-touch too. The insertion, skew and hold
+after repair of the merged stage on this placement are not known.
