@@ -115,9 +115,9 @@ proc slvt_count {} {
 
 # Every cell of the clock networks, from each clock port through buffers, clock gates,
 # multiplexers and any logic up to the clock pins of flops, latches and macros. The
-# startpoint of a path does not bound its data part on every path: the first try of this
-# stage (e9a18d9) swapped 125 clock buffers, 53 clock gates and the core clock
-# multiplexer on pass_l. A swap in a tree would move every sink below it.
+# first try of this stage (e9a18d9), which read the path backwards, swapped 139 clock
+# buffers, 53 clock gates and the core clock multiplexer on pass_l; these are never
+# swapped, since a swap in a tree would move every sink below it.
 proc clock_network_cells {} {
   set cells {}
   set nets {}
@@ -160,9 +160,9 @@ set clock_cells [clock_network_cells]
 puts "eco: [dict size $clock_cells] cells in the clock networks are left alone"
 
 # Instances that drive a pin of the data part of the failing paths, worst path first.
-# A path's pins run from the clock source through the tree, so those before its
-# startpoint (the launch clock pin or an input port) are left out: a swap in the tree
-# would move every sink below it.
+# A path's pins run backwards, from the endpoint to the startpoint (the launch clock pin
+# or an input port) and on through the clock tree to the clock port, so only those up to
+# the startpoint are taken. The first try of this stage (e9a18d9) took the pins after it.
 proc path_cells {path_ends} {
   set seen {}
   set cells {}
@@ -172,7 +172,7 @@ proc path_cells {path_ends} {
     if {$start < 0} {
       error "eco: startpoint of a path not among its pins"
     }
-    foreach pin [lrange $pins $start end] {
+    foreach pin [lrange $pins 0 $start] {
       if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
         continue
       }
