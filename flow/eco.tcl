@@ -18,8 +18,8 @@ set_thread_count $thread_count
 set eco_setup_target_ps 0
 # Paths taken per path group and round
 set eco_path_count 5000
-set eco_setup_rounds 6
-set eco_hold_rounds 4
+set eco_setup_rounds 12
+set eco_hold_rounds 6
 # SLVT share of standard cells that the swaps may reach (the statement of work allows 25%)
 set eco_slvt_percent 20
 

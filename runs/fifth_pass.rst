@@ -186,6 +186,53 @@ taking the excess, so 8 router threads do not keep the peak under 40 GB on
 this 48 GB machine. The Makefile's router thread count is 6 since f794b93.
 The routed wire is 2,015,608 um with 2,601,175 vias, M2 to M7.
 
+ECO and finishing
+-----------------
+
+The route ended after the session that started it had committed its
+results, so the stages after it ran in the next session on a copy of the
+build folder (``post_l``), with the scripts of main at the time, and with
+make told to take the routed database as it stands
+(``make -o build/safranbolu_ofs/7_route.odb finish``). The stages after
+the route are therefore those of main, and everything up to the route that
+of 838235c.
+
+The first ECO (e9a18d9, the first run of ``make eco`` on any pass) dropped
+buffering and rerouting after the buffering version had the router rework
+the whole die (a try started on pass_l's route when the machine was left to
+itself: 3,564,619 violations at 30% of its first iteration, 46.8 GB, not
+finished), and swapped cells between flavours only. It read each failing
+path from the wrong end: the pins of an OpenSTA path run from the endpoint
+back to the clock port, and the stage took those after the startpoint,
+which are the clock tree. Its setup rounds took failing setup endpoints
+at SS from 755 to 454 by swapping 120 flops to SLVT; its hold rounds
+then swapped 139 clock buffers, 53 clock gates and 219 flops one
+flavour slower, and the failing hold endpoints under the 10 ps margin went
+from 88 to 21 and then to 196. It was stopped in its fourth hold round, its
+database was not used, and c3a411a reads the data part from the endpoint to
+the startpoint and never touches a cell of the clock networks (1,552 cells
+traced from the clock ports).
+
+Finishing therefore ran on the routed database as it stood
+(``7_route.odb`` copied to ``7_2_eco.odb``, ``make -o ... finish`` at
+1d6ec73, 1,113 s at 12 threads beside other jobs). It placed 278,278
+filler cells and renamed the 11 nets that bore a cell's name, and its own
+timing on the extracted parasitics reads:
+
+.. code-block:: text
+
+   finish: core_clk setup ss  WNS    -85.4 ps  TNS   -18600.9 ps  endpoints 55209
+   finish: core_clk hold  ff  WNS    -19.7 ps  TNS     -360.2 ps  endpoints 55169
+   finish: odu_clk  setup ss  WNS    136.0 ps  TNS        0.0 ps  endpoints 1528
+   finish: odu_clk  hold  ff  WNS      1.9 ps  TNS        0.0 ps  endpoints 1502
+   finish: reg_clk  setup ss  WNS    488.7 ps  TNS        0.0 ps  endpoints 225
+   finish: reg_clk  hold  ff  WNS     12.4 ps  TNS        0.0 ps  endpoints 189
+
+Setup fell by 81.5 ps from global route (-3.9 ps) to the extracted route.
+The worst path, from a scheduler ``select_copy`` register to a cell
+reader's ``record_position`` register, runs through twelve LVT cells and
+three placement buffers.
+
 What was not run
 ----------------
 
