@@ -98,6 +98,7 @@ dict for {corner time} $reference {
 # reg registers that arrive before it launch their outputs and chain ends early. Func never
 # selects this input.
 set delay_cells 0
+set delay_chains {}
 foreach port $shift_delayed_clocks {
   if {![dict exists $arrivals $port]} {
     error "shift_clock: scan_clk reaches no $port register"
@@ -148,19 +149,23 @@ foreach port $shift_delayed_clocks {
     incr index
   }
 
-  # Keep later repair off the chain and the buffers ahead of it, and off the nets that feed
-  # them: repair_design buffers a net in front of its loads and stops with RSZ-3006 when a
-  # load is dont-touch, which ended the tree stage on scan_clk (f6c62f6 and fc1b9d8)
-  foreach object [concat $delay_chain $scan_buffers] {
-    $object setDoNotTouch 1
-  }
-  foreach inst [concat [dict keys $delay_chain] $scan_buffers] {
-    set input [[$inst findITerm A] getNet]
-    if {$input ne "NULL"} {
-      $input setDoNotTouch 1
-    }
-  }
+  lappend delay_chains {*}$delay_chain
   incr delay_cells $index
+}
+
+# Keep later repair off the chains and the buffers ahead of them, and off the nets that feed
+# them: repair_design buffers a net in front of its loads and stops with RSZ-3006 when a
+# load is dont-touch, which ended the tree stage on scan_clk (f6c62f6 and fc1b9d8). This
+# comes after every domain's chain, since the odu and reg multiplexers share scan_clk and a
+# dont-touch net stopped the reg chain's insertion (RSZ-3017, 545ce95).
+foreach object [concat $delay_chains $scan_buffers] {
+  $object setDoNotTouch 1
+}
+foreach inst [concat [dict keys $delay_chains] $scan_buffers] {
+  set input [[$inst findITerm A] getNet]
+  if {$input ne "NULL"} {
+    $input setDoNotTouch 1
+  }
 }
 
 # Legalize the chains and report the arrivals

@@ -53,8 +53,16 @@ Stage times and memory
      - 6.6
      - stopped
    * - detailed route at 8 threads
-     - not finished
-     - 43.1 (router's own count, first iteration)
+     - 16,810
+     - 48.9 (router's own count 47.8, with swap)
+     - not run
+   * - ECO at 6 threads (9df9f16, post_l2)
+     - 1,368
+     - 5.7
+     - not run
+   * - finishing (1d6ec73 with no ECO, post_l; 9df9f16 after the ECO, post_l2)
+     - 1,113; 1,017
+     - 6.1; 6.2
      - not run
 
 Synthesis gave 146,576 cells, and scan replaced 27,315 flops and kept the
@@ -231,7 +239,38 @@ timing on the extracted parasitics reads:
 Setup fell by 81.5 ps from global route (-3.9 ps) to the extracted route.
 The worst path, from a scheduler ``select_copy`` register to a cell
 reader's ``record_position`` register, runs through twelve LVT cells and
-three placement buffers.
+three placement buffers. The whole sign-off run below is on this database.
+
+The corrected ECO then ran as its own stage on a second copy of the build
+folder (``post_l2``, ``make -o build/safranbolu_ofs/7_route.odb finish`` at
+9df9f16, ECO at 6 threads beside the sign-off run: 1,368 s, peak 5.7 GB).
+Extraction and the first timing took 1,049 s and each round under a minute:
+
+.. code-block:: text
+
+   eco: setup round 0: 755 paths under 0.0 ps, 3190 cells swapped, 0 undone at 1108 s
+   eco: setup round 1: 130 paths under 0.0 ps, 318 cells swapped, 0 undone at 1130 s
+   eco: setup round 2: 67 paths under 0.0 ps, 110 cells swapped, 0 undone at 1146 s
+   ...
+   eco: setup round 11: 6 paths under 0.0 ps, 29 cells swapped, 0 undone at 1323 s
+   eco: hold round 0: 88 paths under 10.0 ps, 106 cells swapped, 0 undone at 1333 s
+   eco: hold round 1: 9 paths under 10.0 ps, 5 cells swapped, 0 undone at 1336 s
+   eco: hold round 2: 7 paths under 10.0 ps, 0 cells swapped, 0 undone at 1338 s
+   eco: 178474 standard cells, 6750 SLVT (3.78%)
+   eco: core_clk setup ss  WNS     -8.2 ps  TNS      -30.8 ps  endpoints 55209
+   eco: core_clk hold  ff  WNS    -10.3 ps  TNS      -27.3 ps  endpoints 55169
+   eco: odu_clk  setup ss  WNS    136.0 ps  TNS        0.0 ps  endpoints 1528
+   eco: odu_clk  hold  ff  WNS      2.0 ps  TNS        0.0 ps  endpoints 1502
+   eco: reg_clk  setup ss  WNS    488.7 ps  TNS        0.0 ps  endpoints 225
+   eco: reg_clk  hold  ff  WNS     12.4 ps  TNS        0.0 ps  endpoints 189
+
+The stage swapped 4,048 cells to SLVT (4,017 from LVT, 31 from RVT) and
+111 from LVT to RVT, none undone, and moved no cell and no wire. SLVT rose
+from 1.51% to 3.78% of standard cells. Setup went from -85.4 ps (TNS
+-18.6 ns) to -8.2 ps (TNS -30.8 ps), and the last round still found work,
+so more rounds would take it further. Hold went from -19.7 ps to -10.3 ps:
+the seven endpoints left under the margin have no cell on their data part
+that can go slower, and need a delay cell, which means new routes.
 
 What was not run
 ----------------

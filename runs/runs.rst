@@ -270,11 +270,20 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - Clock tree budget at the tree stage
    * - pass_l: synthesis keeping every read register, global route repairing setup only (838235c), at 12 threads, router at 8
-     - detailed route (running when this table was written)
-     - -48.0 after the tree, -17.5 at global route, -3.9 after its setup repair
-     - -0.16 after the tree, -0.004 after the global-route repair
-     - +4.6 after the tree, -17.6 at global route
+     - routed and finished (finishing of 1d6ec73 with no ECO, whole sign-off run)
+     - -48.0 after the tree, -17.5 at global route, -3.9 after its setup repair, -85.4 routed and extracted
+     - -0.16 after the tree, -0.004 after the global-route repair, -18.6 routed
+     - +4.6 after the tree, -17.6 at global route, -19.7 routed
      - 0
-     - 75,565 after the router's first iteration
+     - 0 router markers, 0 antenna violations
      - 26,017.4 standard cells, 13,459.6 macros after the tree
      - Fifth pass (pass_l)
+   * - post_l2: make eco of 9df9f16 (flavour swaps only) and finishing on pass_l's routed database, ECO at 6 threads
+     - finished
+     - -8.2 routed and extracted
+     - -0.031
+     - -10.3
+     - -
+     - no wire changed
+     - 4,048 cells to SLVT, 111 to RVT; SLVT 3.78% of cells
+     - Fifth pass (pass_l), ECO and finishing

@@ -20,18 +20,17 @@ their unit is traced through nets and the unit borders are approximate. The
 routed layout of pass_i, which shows M4 to M7 only, stays in runs/layout.png
 until a routed pass of the current flow replaces it.*
 
-**Status: not signed off.** The last whole sign-off run is that of the third
-routed pass (pass_i, RTL and scripts of 2de5ce1), which ended SIGNOFF FAIL
-with 21 checks passing; its failing items stand in signoff/pending with their
-pass_i figures (runs/third_routed_pass.rst, runs/signoff.csv). The fifth pass
-(pass_l, commit 838235c) reached global route with no overflow and -3.9 ps of
-setup after its repair, and its detailed route had not finished when these
-results were committed (runs/fifth_pass.rst). No routed database of the
-current flow exists yet, so no sign-off figure below is newer than pass_i.
-Main has changed again after 838235c: the tree stage builds to a
-stage-by-stage budget (runs/clock_tree_budget.rst), a shift stage delays
-scan_clk at the odu and reg test multiplexers and repairs shift hold, and the
-grid was widened at the south edge. No pass has used those three changes yet.
+**Status: not signed off.** The fifth pass (pass_l, flow of 838235c up to
+the detailed route) is routed with no DRC marker or antenna violation. Its
+finishing and a whole sign-off run used the scripts of main at 1d6ec73 on the
+routed database as it stood, with no ECO (runs/fifth_pass.rst, ECO and
+finishing; Sign-off). SIGNOFF_RESULT_PLACEHOLDER
+The ECO stage (make eco, cell flavour swaps only, no new route) then took
+pass_l's routed setup from -85.4 to -8.2 ps at SS and hold from -19.7 to
+-10.3 ps at FF in the flow's own timing (9df9f16, second copy post_l2).
+Main has changed after 838235c (tree budget, shift stage, south-edge grid),
+and the sixth pass (pass_m) of main has those changes up to the tree stage
+at most; no routed database of main's current flow exists yet.
 
 The changes since pass_i:
 
@@ -58,10 +57,19 @@ The changes since pass_i:
 - Setup is repaired on the global routes, and a scripted ECO stage
   (make eco) repairs setup and hold on the routed database before finishing.
   Hold is no longer repaired on the global routes, where pass_k's repair did
-  not finish one iteration in 30 minutes. The ECO stage has not run yet.
+  not finish one iteration in 30 minutes. The ECO only swaps cells between
+  the kit's LVT, RVT and SLVT flavours, which share outline and pins, so no
+  cell moves and no net is routed again; the clock networks are never
+  touched. On pass_l's route it swapped 4,048 cells to SLVT and 111 to RVT
+  in 1,368 s (runs/fifth_pass.rst). A buffering ECO had the router rework the
+  whole die and was dropped.
 - Each stage logs its wall time and peak memory (logs/peak_memory.txt). The
-  detailed router of pass_l peaked at 43.1 GB at 8 threads, over the 40 GB
-  aim, so the router's thread count is still open.
+  detailed router of pass_l peaked at 47.8 GB at 8 threads (4 h 24 min beside
+  other jobs), over the 40 GB aim, so it now runs at 6 threads; no route has
+  run at 6 yet.
+- Finishing renames a net that bears a cell's name, which had made the
+  extracted parasitics of eleven port-register clock nets unreadable
+  (STA-1652), and the tree stage names such nets apart from the start.
 - The dft_mode and dft_se trees are rebuffered with a margin after placement
   and after the tree, and shift mode no longer checks hold into a scan
   flop's D pin, which SE=1 never captures (runs/shift_timing.rst).
@@ -228,7 +236,7 @@ hold repair of the scan ports and chains), `make groute`,
 `make finish` (GDS), `make views` and `make check-views`, `make measure`,
 `make ir-drop` (the project's own static drop estimate), `make layout-picture`,
 `make unit-picture` and `make signoff`. The flow runs at 12 threads and the detailed router and
-the ECO at 8 (THREADS and ROUTE_THREADS); a run repeats exactly only at the
+the ECO at 6 (THREADS and ROUTE_THREADS); a run repeats exactly only at the
 same counts. Results
 go to `build/safranbolu_ofs/`. A stage reruns when the content of its inputs
 changes.
