@@ -9,16 +9,17 @@ hands them to the framer through a two-clock FIFO. It is a flat ASAP7 block at
 1.0 GHz with 17 SRAM macros, written in SystemVerilog and implemented with the
 project's own Yosys and OpenROAD scripts driven by make.
 
-![Placement by unit at 24 clients](runs/place_units.png)
+![Routed layout by unit at 24 clients](runs/layout.png)
 
-*Run pass_k (commit 5b487af, 24 clients) after the clock tree, drawn by make
-unit-picture: the bank pairs and the link memory along the north edge, the
-context and egress register files along the south edge, standard cells shaded
-by the unit that most of each 2 um tile belongs to, clock-tree buffers in red,
-the M8 and M9 straps faint. Most cells have flat names after synthesis, so
-their unit is traced through nets and the unit borders are approximate. The
-routed layout of pass_i, which shows M4 to M7 only, stays in runs/layout.png
-until a routed pass of the current flow replaces it.*
+*Run pass_l (route of 838235c, finishing of 1d6ec73) routed and finished,
+drawn by make layout-picture from final.odb: the bank pairs and the link
+memory along the north edge, the context and egress register files along the
+south edge, standard cells shaded by the unit that most of each 2 um tile
+belongs to, clock-tree buffers in red, the M8 and M9 straps faint, port pins
+in black and the clock ports in red. Most cells have flat names after
+synthesis, so their unit is traced through nets and the unit borders are
+approximate. Routing wires are left out so that the floorplan stays
+readable.*
 
 **Status: not signed off.** The fifth pass (pass_l, flow of 838235c up to
 the detailed route) is routed with no DRC marker or antenna violation. Its
