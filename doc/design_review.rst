@@ -132,12 +132,11 @@ Plan review
        early only, and the insertion is budgeted stage by stage.
      - clock report after clock tree synthesis and after routing,
        insertion at every corner
-     - open: routed and extracted, core_clk insertion is 569.9 ps at SS,
-       463.7 ps at TT and 421.3 ps at FF on run pass_i (2de5ce1, make
-       measure on final.odb) and 568.1 ps at SS at global route, against
-       464.5 ps at SS after the tree (estimated) and 896.6, 806.0 and
-       762.7 ps routed on pass_g (0f18f2f); the writer's staging-slot
-       branches set it
+     - open: routed and extracted, core_clk insertion is 392.2 ps at SS,
+       317.3 ps at TT and 280.1 ps at FF on run pass_l (route of 838235c,
+       finishing of 1d6ec73; make measure on final.odb), against 569.9,
+       463.7 and 421.3 ps on pass_i (2de5ce1); TT and FF are within the cap,
+       SS is 42.2 ps over it
    * - R9
      - Each of about 1,770 switching macro inputs has a 50 ps hold check.
        Launched from an ``SDFH`` flop at FF (31 to 36 ps) it misses by 22
@@ -148,11 +147,12 @@ Plan review
        also helps the macro read paths. The hold-buffer budget is split
        into shares.
      - hold-buffer report after hold repair, with each share
-     - open: on run pass_i (2de5ce1, make measure on final.odb) hold
-       repair used 12,102 buffers, 882.2 um2 or 3.36% of standard-cell
-       area: 298 on macro inputs (21.7 um2), 8,706 on scan (634.7 um2), 711
-       on ports (51.8 um2) and 2,387 others (174.0 um2); sign-off hold is
-       still -101.5 ps at FF in func and -177.8 ps at SS in shift
+     - open: on run pass_l (route of 838235c, finishing of 1d6ec73, make
+       measure on final.odb) hold repair used 13,581 buffers, 990.1 um2 or
+       3.80% of standard-cell area: 430 on macro inputs (31.4 um2), 8,842
+       on scan (644.6 um2), 689 on ports (50.2 um2), none on early offsets
+       and 3,620 others (263.9 um2); routed hold at FF is -19.7 ps in the
+       flow's own timing before the ECO and -10.3 ps after it (9df9f16)
    * - R10
      - With ``egr_ready`` high the east port moves at most 822 words per
        1,000 core cycles, and one word per core cycle cannot be shown at the
@@ -183,10 +183,11 @@ Plan review
        mean arrival at every corner, with the scheduled sinks counted in
        the mean.
      - sign-off clocks check and the project's skew script at every corner
-     - open: in the whole run of pass_i (2de5ce1) sign-off's clocks check
-       finds core_clk port registers up to 97.3 ps from the mean arrival
-       against 50 ps, 94 of 315 at SS, and the project's script up to
-       +103.3 ps against 25 ps at SS
+     - open: on run pass_l (route of 838235c, finishing of 1d6ec73, make
+       measure on final.odb) the core_clk port registers sit up to +52.4 ps
+       from the mean arrival at SS, +48.7 ps at TT and +47.8 ps at FF, and
+       the odu_clk output gate -91.3 ps at SS, against 25 ps (pass_i:
+       +103.3 ps and -103.3 ps)
 
 Second review
 -------------
