@@ -272,6 +272,55 @@ so more rounds would take it further. Hold went from -19.7 ps to -10.3 ps:
 the seven endpoints left under the margin have no cell on their data part
 that can go slower, and need a delay cell, which means new routes.
 
+Measurements on the routed database
+-----------------------------------
+
+make measure on ``final.odb`` of post_l (finishing of 1d6ec73, no ECO; the
+ECO swaps no clock cell, so the clock figures hold for post_l2 as well),
+with the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion SS / TT / FF (ps)
+     - Skew SS / TT / FF (ps)
+     - Port registers, worst at SS
+   * - core_clk
+     - 392.2 / 317.3 / 280.1
+     - 132.1 / 116.5 / 109.1
+     - +52.4 ps (ingress port data, 294 registers)
+   * - odu_clk
+     - 245.5 / 187.7 / 157.6
+     - 106.0 / 82.9 / 71.1
+     - -91.3 ps (the output gate)
+   * - reg_clk
+     - -
+     - -
+     - -2.2 ps
+
+Against pass_i the routed core_clk insertion fell from 569.9 to 392.2 ps at
+SS and is within 350 ps at TT and FF; the tree of pass_l is the one of
+838235c, before the tree budget of main. Eight bank-pair and link macro
+clock pins still arrive 9.0 to 26.2 ps after the balanced mean at SS where
+they must be early; bank pair 1's high macro is 46.9 ps early and the
+context and egress register files 6 to 15 ps early at FF.
+
+Hold buffers are 13,581 cells and 990.1 um2, 3.80% of 26,054.9 um2 of
+standard cells (limit 10%): macro inputs 31.4 um2, scan chains 644.6 um2,
+ports 50.2 um2, early offsets none, other 263.9 um2. Before the ECO, SLVT is
+1.51% of 178,474 cells (3.78% after it), and utilization 51.83% of the
+76,242.0 um2 core. make scan-shift on ``final.v`` passes on all 16 chains
+(core chains of 1,901 to 1,904 flops, 159 s), once the clock gate models
+cover ``ICGx5_ASAP7_75t_SL`` (a9d55e1; the first try stopped with no model
+for it). make reset-x passes on the RTL.
+
+make views ran on the same database (4 threads, beside the sign-off run),
+and sign-off's rebuilt check passes on the committed LEF, Liberty and SDC
+files (6 of 6, ``signoff run --only rebuilt`` with its own folder). The
+shift SDC is 4.6 MB, since the tool writes the hold exclusion into scan
+data pins out as 27,314 pins. make check-views has not run on these views.
+
 What was not run
 ----------------
 
