@@ -324,11 +324,13 @@ data pins out as 27,314 pins. make check-views has not run on these views.
 What was not run
 ----------------
 
-- Detailed route, the ECO stage, finishing, the views and a whole sign-off
-  run of pass_l did not run in this session, so no routed figure of the
-  current flow exists. The ECO stage has still never run.
-- The clock report above is from placement parasitics at the tree stage.
+- The whole sign-off run is on post_l's database, with no ECO. On post_l2's
+  database, after the ECO, only sign-off's slack and electrical checks were
+  started (``--only slack,electrical``, own folder); see Sign-off.
+- make check-views did not run on the committed views.
 - The tree-stage setup repair stopped at -48.0 ps where pass_k's reached
   +0.1 ps. Its paths were not read.
+- The 81.5 ps that setup lost between global route and the extracted route
+  was not traced to its cause (estimate against extraction, or detours).
 - Main has moved on since 838235c (the grid, the tree stage and a shift stage
   changed), so pass_l is not the pass that a release of main would sign off.
