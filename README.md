@@ -102,16 +102,16 @@ The changes since pass_i:
 | Hold at SS and FF | slack at least 0 | -101.5 ps at FF, 2,375 of 56,369 endpoints in func, -110.2 ps at SS; shift -177.8 ps at SS and output hold -67.7 ps at SS (sign-off); +1.3 ps after the tree and hold repair | same |
 | Pulse width | slack at least 0 | met | sign-off slack check, pass_i, 2de5ce1 |
 | Die outline | rectangle 1.59 to 1.61 | 357.264 x 223.290 um, 1.600 | pass_i, 2de5ce1 |
-| Utilization | 52% | 52.26% of the 76,053.5 um2 core | make measure on final.odb, pass_i |
+| Utilization | 52% | 51.83% of the 76,242.0 um2 core | make measure on final.odb, pass_l (route of 838235c, finishing of 1d6ec73) |
 | Cells | about 146,000 at 24 clients, at most 292,000 | 145,978 synthesized (sign-off's count, macros excluded), 177,769 routed (fillers excluded), at 24 clients | pass_i |
-| SLVT share | at most 25% of cells | 1.95% | make measure on final.odb, pass_i |
-| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 569.9 ps at SS, 463.7 ps at TT, 421.3 ps at FF; odu_clk 252.6 ps at SS (pass_i, routed and extracted). At the tree stage of pass_k: core_clk 410.9 / 336.2 / 299.4 ps, odu_clk 252.8 / 192.2 / 161.0 ps. At the tree stage of pass_l: core_clk 428.0 / 352.9 / 316.0 ps, odu_clk 253.2 / 192.8 / 161.8 ps | make measure on final.odb, pass_i, 2de5ce1; make measure of 21caceb on 6_cts.odb of pass_k, 5b487af; make measure on 6_cts.odb of pass_l, 838235c |
-| Skew among balanced sinks | at most 80 ps | pass_i, clock gates counted: core_clk 319.3 ps at SS, 247.5 ps at FF; odu_clk 112.0 ps at SS, 86.8 ps at TT, 74.3 ps at FF. pass_k at the tree stage, register and macro pins only: core_clk 143.1 / 122.3 / 113.4 ps, odu_clk 104.5 / 81.2 / 69.8 ps at SS / TT / FF. pass_l at the tree stage: core_clk 142.4 / 131.3 / 128.1 ps, odu_clk 106.3 / 82.8 / 71.3 ps | same |
-| Port registers near the mean arrival | within 25 ps | pass_i: core_clk +103.3 ps at SS; the odu_clk skid-buffer clock gate -103.3 ps. pass_k at the tree stage: core_clk +50.0 ps, odu_clk output gate -92.1 ps at SS. pass_l at the tree stage: core_clk +60.5 ps, odu_clk output gate -92.1 ps at SS | same |
-| Hold buffers | under 10% of standard-cell area | pass_i: 12,102 buffers, 882.2 um2, 3.36%. pass_k at the tree stage: 10,725 buffers, 781.9 um2, 3.03% of 25,783.4 um2 (cap 2,578.3 um2), 534.1 um2 of it on scan chains. pass_l at the tree stage: 13,581 buffers, 990.1 um2, 3.81% of 26,017.4 um2 | same |
+| SLVT share | at most 25% of cells | 1.51% before the ECO, 3.78% after it | make measure on final.odb, pass_l; ECO log of post_l2, 9df9f16 |
+| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 392.2 ps at SS, 317.3 ps at TT, 280.1 ps at FF; odu_clk 245.5 / 187.7 / 157.6 ps (routed and extracted). pass_i: core_clk 569.9 ps at SS | make measure on final.odb, pass_l (route of 838235c, finishing of 1d6ec73); pass_i, 2de5ce1 |
+| Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 132.1 / 116.5 / 109.1 ps, odu_clk 106.0 / 82.9 / 71.1 ps at SS / TT / FF | make measure on final.odb, pass_l |
+| Port registers near the mean arrival | within 25 ps | core_clk +52.4 ps at SS (ingress port data), odu_clk output gate -91.3 ps at SS; reg_clk -2.2 ps | make measure on final.odb, pass_l |
+| Hold buffers | under 10% of standard-cell area | 13,581 buffers, 990.1 um2, 3.80% of 26,054.9 um2: macro inputs 31.4, scan 644.6, ports 50.2, early offsets 0, other 263.9 um2 | make measure on final.odb, pass_l |
 | Static IR drop | at most 3% per rail | 12.28% on VSS and 8.32% on VDD, both at the context register files on the south edge | sign-off ir check, pass_i |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI |
-| Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,896 to 1,897 flops; all shift correctly | make scan-shift on final.v of pass_i (111 s) |
+| Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of pass_l (159 s, models of a9d55e1) |
 | Routing | no open or short | no open, short or router marker; every net routed after five detailed-route iterations | sign-off routing check, pass_i |
 | DRC | the kit's deck clean | no class of error beyond a stock block's on 166 of 828 windows | sign-off drc check, pass_i |
 | LVS, antennas | clean | clean by a trace of the GDS's metal and vias to the cells' pins (the kit has no LVS deck); no antenna rule in the kit | sign-off lvs and antenna checks, pass_i |
