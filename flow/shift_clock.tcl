@@ -158,6 +158,9 @@ foreach port $shift_delayed_clocks {
 # load is dont-touch, which ended the tree stage on scan_clk (f6c62f6 and fc1b9d8). This
 # comes after every domain's chain, since the odu and reg multiplexers share scan_clk and a
 # dont-touch net stopped the reg chain's insertion (RSZ-3017, 545ce95).
+# Tie the delay cells to the supplies first: global_connect skips a dont-touch cell
+# (ODB-0383), which left the delay cells of pass_m (b52381b) unpowered.
+global_connect
 foreach object [concat $delay_chains $scan_buffers] {
   $object setDoNotTouch 1
 }
