@@ -287,3 +287,12 @@ stage is routed. A dash means that the stage does not give the figure.
      - no wire changed
      - 4,048 cells to SLVT, 111 to RVT; SLVT 3.78% of cells
      - Fifth pass (pass_l), ECO and finishing
+   * - pass_m: main with the tree budget, shift stage and south-edge grid (place at f794b93, tree at b52381b), at 12 threads
+     - shift stage (global route running)
+     - -1.8 after placement, -10.6 after the tree
+     - -0.003 after placement, -0.011 after the tree
+     - -15.0 after placement, -30.6 after the tree
+     - -
+     - -
+     - 146,466 cells synthesized
+     - Sixth pass (pass_m)

@@ -1,0 +1,69 @@
+Sixth pass (pass_m)
+===================
+
+pass_m is the first pass of main with the tree budget, the shift stage and
+the south-edge grid. It was started from an empty build folder at f794b93
+(router threads 6) with ``make place``; the tree stage and the stages after
+it use the scripts of later commits, because the first two tries of the
+tree stage stopped on faults that this pass found:
+
+- at fc1b9d8, ``repair_design`` stopped the stage with RSZ-3006 on
+  ``scan_clk``, trying to buffer it in front of a dont-touch scan clock
+  delay cell (the same error had stopped the merged stage on pass_l's
+  placement in the session before, which its record had taken for a repair
+  still running);
+- at 545ce95, which made the nets that feed the delay cells dont-touch as
+  they were inserted, the reg chain could not be inserted on the shared
+  ``scan_clk`` net (RSZ-3017).
+
+b52381b makes the nets dont-touch after every domain's chain, and the tree
+stage then ran through. Its log shows that ``global_connect`` skipped the
+four dont-touch delay cells (ODB-0383), so on this database they have no
+supply connection; a9930d9 ties them before they become dont-touch. pass_m
+therefore needs its tree stage again before it is routed. It shared the
+machine with pass_l's finishing, ECO, views and whole sign-off run.
+
+Stage times (12 threads)
+------------------------
+
+======================= ========
+Stage                   Time (s)
+======================= ========
+synthesis               652
+scan, floorplan         35
+grid                    390
+global placement        1,932
+placement               815
+clock tree (b52381b)    3,196
+shift stage             498
+======================= ========
+
+Synthesis gave 146,466 cells (33,922.9 um2 with macros).
+
+Timing (placement parasitics)
+-----------------------------
+
+.. code-block:: text
+
+   placement:            core_clk setup ss WNS  -1.8 ps  TNS    -3.4 ps; hold ff WNS  -15.0 ps TNS  -4,628.5 ps
+   tree, before repair:  core_clk setup ss WNS -44.6 ps  TNS -2,870.6 ps; hold ff WNS -112.0 ps TNS -63,769.4 ps
+                         odu_clk hold ff -53.6 ps
+   tree, after repair:   core_clk setup ss WNS -10.6 ps  TNS   -10.6 ps; hold ff WNS  -30.6 ps TNS    -536.1 ps
+                         odu_clk setup +153.9 ps, hold +10.0 ps; reg_clk +465.2 / +12.3 ps
+
+The hold repair of the tree stage ended with RSZ-0064 (not every hold check
+within its margin), as in the trial of the tree budget (-38.5 ps there).
+The balancing rounds, now on core_clk only, gave a mean core_clk arrival of
+333.3 ps at SS in round 0 and 335.2 ps in round 1, delaying 39 and then 22
+clock gates and moving 19 and 12 macro buffers one stage up. odu_clk took
+the single step: its mean is 196.6 ps at SS, and 20 port registers were
+delayed towards it.
+
+The scan clock step put three ``HB4`` cells on the odu multiplexer's scan
+input (gap 125.3 ps at SS) and one ``HB3`` on the reg multiplexer's (56.3 ps).
+The shift stage then found 2 endpoints below zero at SS (worst -201.2 ps)
+and 90 at FF (-88.2 ps), and ended with none at either corner after 237
+hold buffers.
+
+Global route was running at 12 threads when these results were committed.
+No clock report (make measure) was taken on this pass.
