@@ -170,50 +170,31 @@ pass_g (runs/slot_gate_trial.rst).
 
 ## What is open
 
-Every item below stands in signoff/pending. The sign-off figures are from the
-whole run of pass_i (runs/third_routed_pass.rst); the later figures name
-their run.
+Every item below stands in signoff/pending or in the run records. Sign-off
+figures name their run; pass_l is the route of 838235c finished by the
+scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
+9df9f16.
 
-- Clock tree: routed, core_clk had 570 ps of insertion at SS in pass_i. At
-  the tree stage of pass_k it is 410.9 ps at SS, with 143.1 ps of skew over
-  the register clock pins, port registers up to +50.0 ps from the mean, and
-  the bank macros' clock pins up to 25.6 ps after it where they must be
-  early. odu_clk has 104.5 ps of skew at SS, and its output gate sits
-  92.1 ps before the mean. The register tree has nine buffer stages of 20 to
-  30 ps each and a 49 ps balancing buffer, and a gate that drives 32 flops
-  spread over 157 um has a 246 ps clock slew (probe of the tree on pass_j's
-  placement). A built trunk is being tried next.
-- Timing at sign-off (pass_i): setup -477 ps at SS, hold -102 ps at FF,
-  shift hold -178 ps at SS, shift output hold -68 ps at SS. pass_k is repaired
-  to +0.1 ps setup and +3.3 ps hold at the tree stage. The shift output hold
-  came from the odu registers arriving before scan_clk's mean in shift. The
-  tree stage now delays scan_clk at the odu and reg test multiplexers by the
-  measured gap, and a shift stage repairs the scan ports and hops. On a copy
-  of pass_k's tree, OpenSTA in the shift constraints (dft_se freed, placement
-  parasitics) gives an output hold of +70.0 ps at SS and +2.7 ps at FF
-  (before: +36.4 and -33.8 ps) and no shift hold below zero, with func
-  unchanged (runs/shift_timing.rst). Neither step has been through a routed
-  pass or sign-off.
-- Electrical (pass_i): 6,022 pins over the slew limit, most of them on the
-  scan enable tree, and 20 placement buffers over their capacitance limit.
-  The test-net repair has not yet been through a routed pass.
-- IR drop (pass_i): 12.28% on VSS and 8.32% on VDD. The current grid is
-  estimated at 2.15% on VSS and 1.58% on VDD on pass_k's placement, within 3%
-  but over the block's 2.0% share in doc/integration.rst at the two bottom
-  register files under VDD bump columns. Sign-off's ir check needs a routed
-  database, so it has not run on this grid.
-- Views: the rebuilt check stays pending until make views has run on the
-  final database of a routed pass and its LEF, Liberty and SDC files are
-  committed. check-views found the egr_valid arc of the models 5.6 to 10.6 ps
-  off the block's own timing on a tree-stage database.
-- The hold repair that the global-route stage now runs had not finished its
-  first iteration on 822 endpoints after 30 minutes in pass_k, so that pass
-  stopped before saving its global-route database. It must be capped or left
-  to the tree stage and the ECO.
-- Detailed routing took 13 to 37 minutes an iteration at 10 threads and
-  peaked at 47.7 GB with a swap file (pass_i). ROUTE_THREADS is now pinned at
-  8 to stay under 40 GB, but no route has run at 8 threads, so the peak there
-  is not measured.
+- Clock tree (pass_l, routed): core_clk insertion 392.2 ps at SS against
+  350 ps (TT and FF within it), skew over register and macro pins 132.1 ps at
+  SS, ingress port registers +52.4 ps from the mean, eight bank-pair and link
+  macro pins 9.0 to 26.2 ps late where they must be early; odu_clk skew
+  106.0 ps and its output gate -91.3 ps. pass_l's tree is that of 838235c;
+  main's tree budget is in pass_m, which has reached the shift stage only
+  (runs/sixth_pass.rst).
+- Timing: routed setup -85.4 ps and hold -19.7 ps in the flow's own timing on
+  pass_l before the ECO, -8.2 ps and -10.3 ps after it (post_l2). The seven
+  hold endpoints left need delay cells, which the flavour-swap ECO cannot
+  give. Setup lost 81.5 ps between global route and the extracted route,
+  and the cause was not traced.
+- Electrical, IR drop and slack at sign-off: see the pending rows, which
+  carry the figures of the whole run named in them.
+- pass_m's tree stage left its four scan clock delay cells without supply
+  connections (fixed in a9930d9), so it must rerun from the tree stage
+  before it is routed. No route has run at the 6 router threads that the
+  Makefile now pins, so the router's peak there is not measured (8 threads:
+  47.8 GB).
+- make check-views has not run on the committed views.
 
 ## Using the repository
 
