@@ -109,7 +109,7 @@ The changes since pass_i:
 | Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 132.1 / 116.5 / 109.1 ps, odu_clk 106.0 / 82.9 / 71.1 ps at SS / TT / FF | make measure on final.odb, pass_l |
 | Port registers near the mean arrival | within 25 ps | core_clk +52.4 ps at SS (ingress port data), odu_clk output gate -91.3 ps at SS; reg_clk -2.2 ps | make measure on final.odb, pass_l |
 | Hold buffers | under 10% of standard-cell area | 13,581 buffers, 990.1 um2, 3.80% of 26,054.9 um2: macro inputs 31.4, scan 644.6, ports 50.2, early offsets 0, other 263.9 um2 | make measure on final.odb, pass_l |
-| Static IR drop | at most 3% per rail | 12.28% on VSS and 8.32% on VDD, both at the context register files on the south edge | sign-off ir check, pass_i |
+| Static IR drop | at most 3% per rail | 2.89% on VSS (20.2 mV) and 2.00% on VDD (14.0 mV), grid of 60f2c87; pass_i: 12.28% and 8.32% | sign-off ir check, whole run of pass_l (route of 838235c, finishing of 1d6ec73) |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI |
 | Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of pass_l (159 s, models of a9d55e1) |
 | Routing | no open or short | no open, short or router marker; every net routed after five detailed-route iterations | sign-off routing check, pass_i |
@@ -187,8 +187,9 @@ scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
   hold endpoints left need delay cells, which the flavour-swap ECO cannot
   give. Setup lost 81.5 ps between global route and the extracted route,
   and the cause was not traced.
-- Electrical, IR drop and slack at sign-off: see the pending rows, which
-  carry the figures of the whole run named in them.
+- Electrical and slack at sign-off: see the pending rows, which carry the
+  figures of the whole run named in them. The IR drop passes on pass_l
+  (2.89% on VSS, 2.00% on VDD) and its pending row is gone.
 - pass_m's tree stage left its four scan clock delay cells without supply
   connections (fixed in a9930d9), so it must rerun from the tree stage
   before it is routed. No route has run at the 6 router threads that the
