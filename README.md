@@ -25,7 +25,12 @@ readable.*
 the detailed route) is routed with no DRC marker or antenna violation. Its
 finishing and a whole sign-off run used the scripts of main at 1d6ec73 on the
 routed database as it stood, with no ECO (runs/fifth_pass.rst, ECO and
-finishing; Sign-off). SIGNOFF_RESULT_PLACEHOLDER
+finishing; Sign-off). In that whole run (signoff run --record, runs/signoff.csv) lock,
+size, design, structure, bench, coverage, equiv, rtl, crossings, gatesim,
+mutants, drc, lvs, placement, power, grid, parasitics and corners pass, ir
+passes (2.89% on VSS) but failed on its stale pending row, which is now
+removed, and slack and electrical stay open on their pending rows (run
+details in runs/fifth_pass.rst, Sign-off).
 The ECO stage (make eco, cell flavour swaps only, no new route) then took
 pass_l's routed setup from -85.4 to -8.2 ps at SS and hold from -19.7 to
 -10.3 ps at FF in the flow's own timing (9df9f16, second copy post_l2).
@@ -97,10 +102,10 @@ The changes since pass_i:
 | Client data delivered (workload run) | at least 200,000 Mb/s | 201,270 Mb/s | sign-off bench check, 1edec31 |
 | Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check, 1edec31 |
 | Line and branch coverage | at least 90% | 99.37% of lines (2,212 of 2,226), 98.14% of branches (685 of 698), no exclusion | sign-off coverage check, 860698c |
-| Setup at SS, core_clk | slack at least 0 | -476.9 ps at SS, 1,606 of 56,376 endpoints in func (sign-off); +1.1 ps after placement, +0.1 ps after the tree, -399.4 ps at global route | sign-off slack check and runs/third_routed_pass.rst, pass_i, 2de5ce1 |
-| Setup at SS, odu_clk and reg_clk | slack at least 0 | +277.7 ps and +447.3 ps after extraction (flow's own timing) | same |
-| Hold at SS and FF | slack at least 0 | -101.5 ps at FF, 2,375 of 56,369 endpoints in func, -110.2 ps at SS; shift -177.8 ps at SS and output hold -67.7 ps at SS (sign-off); +1.3 ps after the tree and hold repair | same |
-| Pulse width | slack at least 0 | met | sign-off slack check, pass_i, 2de5ce1 |
+| Setup at SS, core_clk | slack at least 0 | -8.2 ps at SS, 4 of 56,541 endpoints, after make eco (post_l2); -85.4 ps, 755 endpoints, before it (whole run of pass_l); pass_i: -476.9 ps | sign-off slack check: --only slack,electrical on post_l2 (9df9f16) and the whole run of pass_l (route of 838235c, finishing of 1d6ec73) |
+| Setup at SS, odu_clk and reg_clk | slack at least 0 | +136.0 ps and +488.7 ps after extraction (flow's own timing) | finishing log of pass_l |
+| Hold at SS and FF | slack at least 0 | after make eco: func -8.7 ps at FF (6 endpoints, ing_empty[1]), shift -20.9 ps at FF (19), shift output hold -67.7 ps at FF (279 of 327 outputs, egr_valid); before it: func -19.7 ps at FF (87, staging-slot scan hops); pass_i: -101.5 ps func, -177.8 ps shift | same |
+| Pulse width | slack at least 0 | met | sign-off slack check, whole run of pass_l |
 | Die outline | rectangle 1.59 to 1.61 | 357.264 x 223.290 um, 1.600 | pass_i, 2de5ce1 |
 | Utilization | 52% | 51.83% of the 76,242.0 um2 core | make measure on final.odb, pass_l (route of 838235c, finishing of 1d6ec73) |
 | Cells | about 146,000 at 24 clients, at most 292,000 | 145,978 synthesized (sign-off's count, macros excluded), 177,769 routed (fillers excluded), at 24 clients | pass_i |
@@ -112,9 +117,9 @@ The changes since pass_i:
 | Static IR drop | at most 3% per rail | 2.89% on VSS (20.2 mV) and 2.00% on VDD (14.0 mV), grid of 60f2c87; pass_i: 12.28% and 8.32% | sign-off ir check, whole run of pass_l (route of 838235c, finishing of 1d6ec73) |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI |
 | Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of pass_l (159 s, models of a9d55e1) |
-| Routing | no open or short | no open, short or router marker; every net routed after five detailed-route iterations | sign-off routing check, pass_i |
-| DRC | the kit's deck clean | no class of error beyond a stock block's on 166 of 828 windows | sign-off drc check, pass_i |
-| LVS, antennas | clean | clean by a trace of the GDS's metal and vias to the cells' pins (the kit has no LVS deck); no antenna rule in the kit | sign-off lvs and antenna checks, pass_i |
+| Routing | no open or short | no router marker or antenna violation after eight iterations; every net routed | route log of pass_l (838235c) |
+| DRC | the kit's deck clean | pass (3 of 3 items) | sign-off drc check, whole run of pass_l |
+| LVS, antennas | clean | LVS trace passes (7 of 7 items); no antenna rule in the kit (N/A) | sign-off lvs and antenna checks, whole run of pass_l |
 
 ## What is closed
 
