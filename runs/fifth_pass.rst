@@ -321,6 +321,58 @@ files (6 of 6, ``signoff run --only rebuilt`` with its own folder). The
 shift SDC is 4.6 MB, since the tool writes the hold exclusion into scan
 data pins out as 27,314 pins. make check-views has not run on these views.
 
+Sign-off
+--------
+
+The whole run (``signoff run signoff/safranbolu_ofs.toml -j 12 --record``
+in post_l at 1d6ec73, started at 17:54 UTC beside the ECO, the views and
+pass_m) judged the database with no ECO. Its pending list was that of
+1d6ec73, with the pass_i rows.
+
+============ ===================================================================
+Check        pass_l, whole run
+============ ===================================================================
+lock, size,  pass
+design,
+structure,
+bench,
+coverage,
+equiv,
+crossings,
+gatesim,
+mutants
+rtl          pass (7 of 7), 3,184 s into the run: every register of the routed
+             netlist is proved against the RTL, which pass_i missed on 2,396
+drc          pass (3 of 3)
+lvs          pass (7 of 7)
+placement,   pass
+power, grid,
+parasitics,
+corners
+ir           2 of 3: the drop passes, 2.89% on VSS (20.2 mV) and 2.00% on VDD
+             (14.0 mV) against 3%, and the run fails on the stale pending row
+             (nothing failed under it); the row is removed since
+rebuilt      open: no view was committed when the run started; ``--only
+             rebuilt`` on the views built from this database then passed
+             (6 of 6)
+electrical   open: 240 pins over the slew limit at SS (12 at TT, 4 at FF),
+             worst 0.425 ns against 0.32 ns at placement buffers; 62 ports
+             meet logic with no buffer between
+slack        open: func setup -85.4 ps at SS (755 endpoints), func hold
+             -19.7 ps at FF (87, staging-slot scan hops), shift hold -20.9 ps
+             at FF (90, ``ing_empty[1]``), shift output hold -67.7 ps at FF
+             (279 of 327, ``egr_valid``); pulse width met
+============ ===================================================================
+
+The run on post_l2's database after the ECO (``--only slack,electrical``,
+own folder, 9df9f16) gives func setup -8.2 ps at SS on 4 endpoints (cell
+reader ``returned`` to ``record_ends``), func hold -8.7 ps at FF on 6
+(``ing_empty[1]`` into its port register), shift hold -20.9 ps at FF on
+19, and the same shift output hold; electrical 224 pins over at SS, worst
+0.387 ns, and the same 62 ports. pass_l has neither the scan clock delay
+nor the shift stage, which is why the shift output hold stands where pass_i
+left it; both are in pass_m.
+
 What was not run
 ----------------
 
