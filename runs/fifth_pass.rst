@@ -341,8 +341,8 @@ equiv,
 crossings,
 gatesim,
 mutants
-rtl          pass (7 of 7), 3,184 s into the run: every register of the routed
-             netlist is proved against the RTL, which pass_i missed on 2,396
+rtl          pass (7 of 7), 3,184 s into the run, where pass_i left 2,396
+             registers unproved
 drc          pass (3 of 3)
 lvs          pass (7 of 7)
 placement,   pass
