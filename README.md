@@ -151,7 +151,12 @@ The changes since pass_i:
   mutants pass both bars, and the size, structure, placement, grid,
   crossings, power, macros, corners, parasitics, sdc, constrained and
   exceptions checks pass. The deck's DRC and the LVS trace pass too.
-- Scan shift (make scan-shift) passes on all 16 chains of final.v of pass_i
+- In the whole sign-off run of pass_l (route of 838235c, finishing of
+  1d6ec73) the rtl check passes (7 of 7), as do drc, lvs, the ir drop
+  (2.89% on VSS, 2.00% on VDD) and every check that passed on pass_i; the
+  committed views pass the rebuilt check (runs/fifth_pass.rst, Sign-off).
+- Scan shift (make scan-shift) passes on all 16 chains of final.v of pass_l
+  (models of a9d55e1), and earlier of pass_i
   (111 s), and the four-state reset run (make reset-x) passes on the RTL of
   2de5ce1.
 - The flow from RTL to GDS (make finish), with scan replacement and
