@@ -92,8 +92,9 @@ The changes since pass_i:
   check passes on the synthesized netlist of 57be2b8
   (runs/rtl_registers.rst). That synthesis came after pass_k, so no pass has
   used it yet.
-- make views, make check-views and the integration notes are in place, but
-  no view is built from a routed database yet.
+- make views ran on pass_l's final database, and its LEF, Liberty and SDC
+  files are committed in views/ (sign-off's rebuilt check passes on them);
+  make check-views has not run on them.
 
 ## Targets and results
 
