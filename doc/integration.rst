@@ -104,23 +104,25 @@ each corner, beside the insertion.
      - at FF
      - Run
    * - ``core_clk``
-     - 569.9 ps
-     - 463.7 ps
-     - 421.3 ps
-     - pass_i, make measure on final.odb, extracted
+     - 392.2 ps
+     - 317.3 ps
+     - 280.1 ps
+     - pass_l, make measure on final.odb, extracted
    * - ``odu_clk``
-     - 252.6 ps
-     - make measure
-     - make measure
-     - pass_i at SS, the rest not recorded
-   * - mean arrival over the registers, both clocks
-     - make measure
-     - make measure
-     - make measure
-     - clock report, not recorded for pass_i
+     - 245.5 ps
+     - 187.7 ps
+     - 157.6 ps
+     - same
+   * - mean arrival over the registers, ``core_clk`` / ``odu_clk``
+     - 335.0 / 228.9 ps
+     - 263.5 / 173.4 ps
+     - 226.5 / 144.2 ps
+     - same
 
-The insertion of ``core_clk`` in pass_i is over the limit at every corner,
-and a neighbour built to 350 ps cannot match it (see Open items).
+These figures are from pass_l (route of 838235c, finishing of 1d6ec73).
+``core_clk`` is within 350 ps at TT and FF and 42.2 ps over it at SS, so a
+neighbour built to 350 ps cannot yet match it at SS (see Open items). The
+final release will give these figures again from its own database.
 
 Port budgets
 ------------
