@@ -327,7 +327,11 @@ Sign-off
 The whole run (``signoff run signoff/safranbolu_ofs.toml -j 12 --record``
 in post_l at 1d6ec73, started at 17:54 UTC beside the ECO, the views and
 pass_m) judged the database with no ECO. Its pending list was that of
-1d6ec73, with the pass_i rows.
+1d6ec73, with the pass_i rows. It had not ended when these results landed,
+after 3 h 10 min: the timing audit of shift at SS had run for 36 minutes,
+so the clocks, routing and macros checks have no result, there is no
+verdict, and ``--record`` wrote no row to runs/signoff.csv. The table gives
+each check that had ended.
 
 ============ ===================================================================
 Check        pass_l, whole run

@@ -25,7 +25,10 @@ readable.*
 the detailed route) is routed with no DRC marker or antenna violation. Its
 finishing and a whole sign-off run used the scripts of main at 1d6ec73 on the
 routed database as it stood, with no ECO (runs/fifth_pass.rst, ECO and
-finishing; Sign-off). In that whole run (signoff run --record, runs/signoff.csv) lock,
+finishing; Sign-off). In that whole run (signoff run --record; it had not ended when these
+results landed, its timing audit of shift at SS still running, so the
+clocks, routing and macros checks have no result and runs/signoff.csv no
+new row) lock,
 size, design, structure, bench, coverage, equiv, rtl, crossings, gatesim,
 mutants, drc, lvs, placement, power, grid, parasitics and corners pass, ir
 passes (2.89% on VSS) but failed on its stale pending row, which is now
