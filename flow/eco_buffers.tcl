@@ -54,10 +54,12 @@ proc hold_cell_instances {} {
   return $cells
 }
 
+source flow/global_route_options.tcl
+
 # Add delay cells round by round, timing again between rounds. The new nets have no
 # parasitics until they are routed, which counts them as pin loads alone. The global
 # router follows the edits from here, so it must start before the first cell goes in.
-global_route -start_incremental
+global_route -start_incremental {*}$global_route_options
 set hold_cells {}
 for {set round 0} {$round < $eco_hold_buffer_rounds} {incr round} {
   set added [insert_hold_cells $round]
@@ -100,7 +102,7 @@ if {[llength $hold_cells]} {
     }
   }
   puts "eco: [llength $hold_cells] delay cells, [llength [lsort -unique $rerouted]] nets to route again"
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  global_route -end_incremental {*}$global_route_options -congestion_report_file $report_dir/eco_congestion.rpt
   progress "incremental global route done"
   set drc_report $report_dir/eco_drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
@@ -112,5 +114,5 @@ if {[llength $hold_cells]} {
     error "eco: $markers DRC markers after routing the delay cells"
   }
 } else {
-  global_route -end_incremental
+  global_route -end_incremental {*}$global_route_options
 }

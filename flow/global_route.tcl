@@ -11,6 +11,7 @@ proc progress {step} {
 set ::clock_tree_built 1
 read_timing_views {ss ff}
 file mkdir $report_dir
+source flow/global_route_options.tcl
 
 # Reserve part of each layer. M2 loses most, because the rail vias and most pin
 # access sit on it. M5 to M7 keep the most, because over the bank row they are the
@@ -60,7 +61,7 @@ progress "design repair with margins done"
 # Assign layers by wire resistance as well. The router holds only the nets that drive
 # tree buffers to the clock layers, and without this 93% of the ungated leaf wire ran on
 # M2 and M3. Clock nets and critical signal nets then move up to M5 to M7.
-global_route -congestion_iterations $congestion_iterations -allow_congestion -resistance_aware \
+global_route {*}$global_route_options \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
 progress "global route done"
 estimate_parasitics -global_routing
@@ -72,14 +73,20 @@ report_slack_summary groute $report_dir/global_route_timing_before_repair.txt
 # what remains after routing is repaired by the ECO stage on extracted parasitics. In
 # pass_k, hold repair on the global routes (822 endpoints, each buffer rerouted
 # incrementally) had not finished one iteration after 30 minutes.
+# The incremental calls carry the first call's options (global_route_options.tcl),
+# since each global_route call sets every option from its own flags. Without them, the
+# end of pass_n's repair rerouted the nets that it had touched without the
+# resistance-aware layers, and hold at FF fell from -7.4 ps on the first routes to
+# -96.0 ps (TNS -43.0 ns), where placement parasitics of the same database gave -2.8 ps.
 if {$::env(REPAIR_TIMING)} {
-  global_route -start_incremental
+  global_route -start_incremental {*}$global_route_options
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent \
     -max_iterations $repair_max_iterations
   detailed_placement
   global_connect
-  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_incremental.rpt
+  global_route -end_incremental {*}$global_route_options \
+    -congestion_report_file $report_dir/route_congestion_incremental.rpt
   progress "repair on global routes done"
   estimate_parasitics -global_routing
 }
