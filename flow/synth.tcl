@@ -17,7 +17,9 @@ set parameter_args {}
 if {$n_clients ne ""} {
   set parameter_args [list -G N_CLIENTS=$n_clients]
 }
-yosys read_slang --threads $thread_count --top $design_top {*}$parameter_args {*}$rtl_files
+# Elaborate on one thread. With four, two syntheses of the same sources on one machine
+# gave 146,960 and 146,851 cells, and with one, two gave the same netlist (147,074).
+yosys read_slang --threads 1 --top $design_top {*}$parameter_args {*}$rtl_files
 yosys hierarchy -check -top $design_top
 
 # Drop assertions, which the bench checks and the netlist must not carry
