@@ -112,7 +112,7 @@ $(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/clock_tree.tcl flow
 $(STAMP_DIR)/shift: $(BUILD_DIR)/6_cts.odb flow/shift_hold.tcl $(SETTINGS) constraints/shift.sdc FORCE
 	$(call update_stamp,$(THREADS))
 
-$(STAMP_DIR)/groute: $(BUILD_DIR)/6_1_shift.odb flow/global_route.tcl flow/global_route_options.tcl flow/clock_nets.tcl flow/port_buffers.tcl $(SETTINGS) constraints/func.sdc FORCE
+$(STAMP_DIR)/groute: $(BUILD_DIR)/6_1_shift.odb flow/global_route.tcl flow/global_route_options.tcl flow/test_nets.tcl flow/clock_nets.tcl flow/port_buffers.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(THREADS) $(REPAIR_TIMING))
 
 $(STAMP_DIR)/route: $(BUILD_DIR)/7_1_groute.odb flow/route.tcl $(SETTINGS) constraints/func.sdc FORCE

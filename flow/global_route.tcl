@@ -1,5 +1,6 @@
 # Global routing and antenna repair
 source flow/settings.tcl
+source flow/test_nets.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/6_1_shift.odb
@@ -83,6 +84,11 @@ if {$::env(REPAIR_TIMING)} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent \
     -max_iterations $repair_max_iterations
+
+  # Rebuffer the test nets on the global routes. Design repair skips them in func, where
+  # dft_mode is constant, and pass_o's dft_se leaves reached 395 ps at the staging-slot
+  # gates' SE pins against the 320 ps limit after the placement and tree repairs.
+  repair_test_nets $test_net_margin_percent
   detailed_placement
   global_connect
   global_route -end_incremental {*}$global_route_options \

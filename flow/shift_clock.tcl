@@ -57,6 +57,15 @@ proc earliest_gap {gaps start now} {
   return [tcl::mathfunc::max {*}$left]
 }
 
+# Buffer the scan_clk port net, which placement leaves alone. It runs from the port on the
+# south edge to the three test multiplexers, the reg one on the north edge, and on pass_o
+# it carried 68.7 fF with 571 to 682 ps of slew at SS. This comes ahead of the delay
+# chains, which are sized on the arrivals through these buffers.
+estimate_parasitics -placement
+set cells_before [llength [$block getInsts]]
+rsz::repair_net_cmd [get_nets scan_clk] 0 $test_net_margin_percent $test_net_margin_percent
+puts "shift_clock: [expr {[llength [$block getInsts]] - $cells_before}] buffers on the scan_clk port net"
+
 # Swap the buffers that placement put on scan_clk ahead of the odu and reg multiplexers to
 # SLVT, the flavour of the tree buffers. The RVT and LVT buffers slow down more at SS than
 # the core tree does, which made the odu and reg gaps 18 to 30 ps larger at FF than at SS.
@@ -171,10 +180,8 @@ foreach inst [concat [dict keys $delay_chains] $scan_buffers] {
   }
 }
 
-# Legalize the chains and report the arrivals
-if {$delay_cells} {
-  detailed_placement
-}
+# Legalize the port net's buffers and the chains, and report the arrivals
+detailed_placement
 set arrivals [shift_domain_arrivals]
 dict for {domain corners} $arrivals {
   dict for {corner time} $corners {
