@@ -1113,6 +1113,9 @@ if {[llength $balance_clocks]} {
       # average of all gated branches, and the gates' own loads differ from gate to gate. Only
       # a few late gates move up onto each net, and none onto a root net, because 90 gates
       # moved up at once loaded the shared nets of the gate tree and made every gate later.
+      # Gates move up only in a round that a later round follows, since a gate moved up
+      # can land early, and two moved in the last round landed 40 to 50 ps early.
+      set raise_round [expr {$round < $clock_balance_rounds - 1}]
       if {$clock_gate_balance_ps > 0} {
         dict for {gate flops} $gates {
           set arrivals {}
@@ -1128,7 +1131,7 @@ if {[llength $balance_clocks]} {
           if {$offset > $clock_gate_raise_ps} {
             incr late_gates
           }
-          if {$offset > $clock_gate_raise_ps && $clock_gate_raise_limit > 0} {
+          if {$offset > $clock_gate_raise_ps && $clock_gate_raise_limit > 0 && $raise_round} {
             set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
             if {$driver eq "NULL"} {
               continue
