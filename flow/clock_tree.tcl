@@ -65,3 +65,13 @@ set shift_clock_max_cells 8
 
 # Master that the test clock multiplexers are swapped to before the tree (empty: keep)
 set clock_mux_master AO22x2_ASAP7_75t_SL
+
+# Inverter that core_clk tree buffers become where every clock pin keeps an even count of
+# inversions (empty: buffers only)
+set clock_inverter ""
+# Its gain over BUFx16f or BUFx12f at 15 to 45 fF at SS, and the cost of its larger input pin
+# (4 fF more): 0.69 times the M5 wire resistance for each um from the driver, and the
+# driver's slope of about 0.35 ps/fF for each inverter on the driver's net
+set clock_inverter_gain_ps 9.0
+set clock_inverter_wire_ps_per_um 0.053
+set clock_inverter_load_ps 1.4

@@ -991,6 +991,135 @@ if {$clock_light_buffer ne ""} {
   puts "cts: $light_buffers core_clk tree buffers below $clock_light_load_ff fF swapped to $clock_light_buffer"
 }
 
+# Turn core_clk tree buffers into inverters where every clock pin keeps an even count of
+# inversions and the estimated gain is largest. An inverter is faster than the buffer it
+# replaces, but its input pin takes 6.3 fF where BUFx16f takes 2.3 fF, which slows the
+# driver and the wire in front of it. A buffer driven by the test multiplexer stays, because
+# the multiplexer takes about 9 ps more into an inverter's pin.
+if {$clock_inverter ne ""} {
+
+  # Return {even odd sinks} for a clock net: the largest summed gain of the inverters below
+  # it, in ps times clock pins, with the net at even or odd sense, and its clock pins
+  proc inverter_plan {net} {
+    global inverter_choice dbu
+    set none -1e15
+    set odd_allowed 1
+    set sinks 0
+    set children {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set odd_allowed 0
+        incr sinks
+        set kind keep
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set kind [expr {[string match BUF* $master] ? "choose" : "keep"}]
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
+        set kind invert
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        set odd_allowed 0
+        incr sinks
+        continue
+      }
+      if {$output eq "NULL"} {
+        continue
+      }
+      lassign [inverter_plan $output] below_even below_odd below
+      incr sinks $below
+      lappend children [list $kind $inst $below_even $below_odd $below]
+    }
+
+    # Score each buffer against its driver's place and the clock pins that share its input
+    set driver [$net getFirstOutput]
+    set choosable [expr {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]}]
+    if {$choosable} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    }
+    set even 0.0
+    set odd 0.0
+    foreach child $children {
+      lassign $child kind inst below_even below_odd below
+      if {$kind eq "choose" && !$choosable} {
+        set kind keep
+      }
+      switch $kind {
+        keep {
+          set even [expr {$even + $below_even}]
+          set odd [expr {$odd + $below_odd}]
+        }
+        invert {
+          set even [expr {$even + $below_odd}]
+          set odd [expr {$odd + $below_even}]
+        }
+        choose {
+          lassign [$inst getLocation] x y
+          set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+          set gain [expr {$below * ($::clock_inverter_gain_ps - $::clock_inverter_wire_ps_per_um * $distance)
+            - $sinks * $::clock_inverter_load_ps}]
+          set flip_even [expr {$below_odd + $gain}]
+          set flip_odd [expr {$below_even + $gain}]
+          dict set inverter_choice [$inst getName] [list [expr {$flip_even > $below_even}] [expr {$flip_odd > $below_odd}]]
+          set even [expr {$even + max($below_even, $flip_even)}]
+          set odd [expr {$odd + max($below_odd, $flip_odd)}]
+        }
+      }
+    }
+    if {!$odd_allowed} {
+      set odd $none
+    }
+    return [list [expr {max($even, $none)}] [expr {max($odd, $none)}] $sinks]
+  }
+
+  # Swap the chosen buffers below a net of the given sense
+  proc apply_inverter_plan {net odd} {
+    global inverter_choice inverter_master inverters
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        apply_inverter_plan [[$inst findITerm GCLK] getNet] $odd
+      } elseif {[dict exists $inverter_choice [$inst getName]]} {
+        set flip [lindex [dict get $inverter_choice [$inst getName]] $odd]
+        if {$flip} {
+          $inst swapMaster $inverter_master
+          incr inverters
+        }
+        apply_inverter_plan [[$inst findITerm Y] getNet] [expr {$odd ^ $flip}]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        apply_inverter_plan [[$inst findITerm Y] getNet] $odd
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
+        apply_inverter_plan [[$inst findITerm Y] getNet] [expr {1 - $odd}]
+      }
+    }
+  }
+
+  set inverter_master [[ord::get_db] findMaster $clock_inverter]
+  set inverter_choice {}
+  set inverters 0
+  set core_root [[[dict get $clock_mux_of core_clk] findITerm Y] getNet]
+  lassign [inverter_plan $core_root] best_even best_odd core_sinks
+  apply_inverter_plan $core_root 0
+  puts [format "cts: %d of %d core_clk tree buffers swapped to %s, estimated gain %.1f ps a clock pin over %d pins" \
+    $inverters [dict size $inverter_choice] $clock_inverter [expr {$best_even / $core_sinks}] $core_sinks]
+
+  # Stop on any clock pin left inverted
+  lassign [clock_sense_faults] inverted untraced
+  puts "cts: [llength $inverted] inverted and [llength $untraced] untraced clock pins after the inverters"
+  if {[llength $inverted]} {
+    error "cts: clock pins inverted by the tree inverters: [lrange $inverted 0 9]"
+  }
+}
+
 source flow/shift_clock.tcl
 progress "scan clock delayed"
 
@@ -1019,15 +1148,33 @@ proc delay_clock_pin {iterm count name} {
   }
 }
 
-# Feed a clock pin from the input of the buffer that drives it, when a buffer drives that input too
-proc raise_clock_pin {iterm} {
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    return 0
+# Return the net that a clock pin can move up to: the input of the buffer that drives it,
+# or of the two inverters above it, when a buffer or inverter drives that net too
+proc raise_target {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return NULL
+    }
+    set inversions [expr {$inversions + [string match INV* [[[$driver getInst] getMaster] getName]]}]
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$inversions % 2 == 0} {
+      break
+    }
   }
-  set upper_net [[[$driver getInst] findITerm A] getNet]
-  set upper_driver [$upper_net getFirstOutput]
-  if {$upper_driver eq "NULL" || ![regexp {^BUF} [[[$upper_driver getInst] getMaster] getName]]} {
+  set upper_driver [$net getFirstOutput]
+  if {$inversions % 2 || $upper_driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$upper_driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return $net
+}
+
+# Feed a clock pin from the net that raise_target gives
+proc raise_clock_pin {iterm} {
+  set upper_net [raise_target $iterm]
+  if {$upper_net eq "NULL"} {
     return 0
   }
   $iterm connect $upper_net
@@ -1057,7 +1204,7 @@ foreach inst [$block getInsts] {
         continue
       }
       set load [$iterm getInst]
-      if {[regexp {^BUF} [[$load getMaster] getName]]} {
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
         lappend nets [[$load findITerm Y] getNet]
       } elseif {![string match ICG* [[$load getMaster] getName]] && ![[$load getMaster] isBlock]} {
         lappend flops [string map {\\ {}} [$load getName]]
@@ -1132,11 +1279,7 @@ if {[llength $balance_clocks]} {
             incr late_gates
           }
           if {$offset > $clock_gate_raise_ps && $clock_gate_raise_limit > 0 && $raise_round} {
-            set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
-            if {$driver eq "NULL"} {
-              continue
-            }
-            set upper_net [[[$driver getInst] findITerm A] getNet]
+            set upper_net [raise_target [$gate findITerm CLK]]
             if {$upper_net eq "NULL"} {
               continue
             }
@@ -1164,7 +1307,7 @@ if {[llength $balance_clocks]} {
         set clock_pin [[sta::sta_to_db_inst [get_cells $register]] findITerm CLK]
         if {$latency > $mean + $port_register_window_ps / 2.0 && $port_register_leaf_raise} {
           set leaf [[$clock_pin getNet] getFirstOutput]
-          if {$leaf ne "NULL" && [regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} {
+          if {$leaf ne "NULL" && [regexp {^(BUF|INV)} [[[$leaf getInst] getMaster] getName]]} {
             set leaf_input [[$leaf getInst] findITerm A]
             if {[lsearch -exact $leaf_inputs $leaf_input] < 0} {
               lappend leaf_inputs $leaf_input
@@ -1318,6 +1461,13 @@ if {[llength $once_clocks]} {
   }
   puts "cts: $raised macro clock buffers moved one stage up"
   estimate_parasitics -placement
+}
+
+# Stop on a clock pin that the balancing left behind an odd count of inverters
+lassign [clock_sense_faults] inverted untraced
+puts "cts: [llength $inverted] inverted and [llength $untraced] untraced clock pins after balancing"
+if {[llength $inverted]} {
+  error "cts: clock pins inverted after balancing: [lrange $inverted 0 9]"
 }
 
 report_slack_summary cts $report_dir/cts_timing_before_repair.txt

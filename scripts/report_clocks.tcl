@@ -22,6 +22,9 @@ proc capture_pins {clock corner} {
       continue
     }
     dict set latencies [get_full_name [$clock_path pin]] [sta::time_sta_ui [$path_end target_clk_delay]]
+    if {[[$path_end target_clk_edge] transition] ne "^"} {
+      dict set ::falling_captures $clock,$corner [get_full_name [$clock_path pin]] 1
+    }
   }
   return $latencies
 }
@@ -106,6 +109,15 @@ set status [catch {
     estimate_parasitics -placement
   }
 
+  # Count the inversions from the clock port to every clock pin of a register, macro or
+  # clock gate, which must be even. The timer's edge at each pin is checked below.
+  source flow/clock_nets.tcl
+  lassign [clock_sense_faults] inverted untraced
+  result [expr {[llength $inverted] == 0}] \
+    "[llength $inverted] clock pins behind an odd count of inverters [lrange $inverted 0 4]"
+  result [expr {[llength $untraced] == 0}] \
+    "[llength $untraced] clock pins behind a cell other than a buffer, inverter, clock gate or test multiplexer [lrange $untraced 0 4]"
+
   # A tree must be there, or every latency reads as wire alone
   set tree_buffers 0
   foreach inst [$block getInsts] {
@@ -140,6 +152,7 @@ set status [catch {
   set clocks {core_clk odu_clk reg_clk}
   set latencies {}
   set gate_latencies {}
+  set falling_captures {}
   foreach clock $clocks {
     foreach corner $corners {
       puts "report_clocks: measuring $clock at $corner"
@@ -150,6 +163,11 @@ set status [catch {
           dict lappend gate_latencies $clock,$corner $latency
         }
       }
+
+      # Every register, macro and clock gate captures on the rising edge of its clock port
+      set falling [expr {[dict exists $falling_captures $clock,$corner] ? [dict keys [dict get $falling_captures $clock,$corner]] : {}}]
+      result [expr {[llength $falling] == 0}] \
+        "$clock $corner [llength $falling] clock pins capture on the falling edge of the port [lrange $falling 0 4]"
     }
   }
 
