@@ -537,6 +537,7 @@ if {$clock_trim_depth > 0} {
 if {$clock_region_split_leaves > 0} {
   set split_regions 0
   set regions {}
+  set unsplit_regions {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]] || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
       continue
@@ -565,10 +566,31 @@ if {$clock_region_split_leaves > 0} {
       lassign [$load getLocation] x y
       lappend leaves [list $x $y $iterm]
     }
-    if {[llength $leaves] >= $clock_region_split_leaves && ![behind_clock_gate [[$inst findITerm A] getNet]]
-        && "core_clk" in [clock_roots [[$inst findITerm A] getNet]]} {
-      lappend regions [list $inst $leaves]
+    if {![llength $leaves] || [behind_clock_gate [[$inst findITerm A] getNet]] || "core_clk" ni [clock_roots [[$inst findITerm A] getNet]]} {
+      continue
     }
+    if {[llength $leaves] >= $clock_region_split_leaves} {
+      lappend regions [list $inst $leaves]
+    } elseif {$clock_region_at_leaves} {
+      lappend unsplit_regions [list $inst $leaves]
+    }
+  }
+
+  # Move each region buffer that is not split to the centre of its leaves. The builder
+  # places it at its node of the H-tree, and on pass_o's placement one sat 120 um south of
+  # its six leaves in a bank-pair channel, where the shared wire made the leaf stage 88.5 ps.
+  foreach region $unsplit_regions {
+    lassign $region inst leaves
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $leaves {
+      incr sum_x [lindex $leaf 0]
+      incr sum_y [lindex $leaf 1]
+    }
+    set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $sum_x / [llength $leaves]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $row_height, $sum_y / [llength $leaves]))}]
+    $inst setLocation $x [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $inst setPlacementStatus PLACED
   }
   foreach region $regions {
     lassign $region inst leaves
@@ -598,7 +620,7 @@ if {$clock_region_split_leaves > 0} {
   }
   set clock_root_cache {}
   detailed_placement
-  puts "cts: $split_regions region buffers of the core_clk register tree split in two"
+  puts "cts: $split_regions region buffers of the core_clk register tree split in two, [llength $unsplit_regions] moved to their leaves"
 }
 
 # Rebuild the core_clk gate tree between its root and its leaves. The builder's two levels
@@ -651,6 +673,43 @@ if {$clock_gate_tree_fanout > 0} {
       gate_tree_branch $group $net [expr {$levels - 1}]
     }
   }
+
+  # Give a gate that hangs on a gate-tree buffer beside other buffers a leaf buffer of its
+  # own. On pass_o's placement the builder hung four gates on bottom buffers, and the rebuild
+  # below then found those buffers mixed and kept the whole gate tree as built.
+  set gate_leaf_master [[ord::get_db] findMaster $clock_gate_buffer]
+  set own_leaves 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+        || [behind_clock_gate $clock_net] || "core_clk" ni [clock_roots $clock_net]} {
+      continue
+    }
+    set beside_buffers 0
+    foreach load [$clock_net getITerms] {
+      if {[$load isInputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+        set beside_buffers 1
+      }
+    }
+    if {!$beside_buffers} {
+      continue
+    }
+    set leaf [odb::dbInst_create $block $gate_leaf_master clkbuf_gate_leaf_$own_leaves]
+    set leaf_net [odb::dbNet_create $block clkbuf_gate_leaf_$own_leaves]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $clock_net
+    [$leaf findITerm Y] connect $leaf_net
+    [$inst findITerm CLK] connect $leaf_net
+    $leaf setLocation {*}[$inst getLocation]
+    $leaf setPlacementStatus PLACED
+    incr own_leaves
+  }
+  set clock_root_cache {}
+  puts "cts: $own_leaves clock gates beside gate-tree buffers given a leaf buffer of their own"
 
   # Find the gate-tree leaves and the buffers between them and the gate-tree root
   set root_net [$block findNet clock_root_core_clk]
