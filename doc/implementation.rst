@@ -319,9 +319,15 @@ follows.
   builder puts one at the root of the register tree and one halfway along
   each 86 um segment of the first level.
 * Every region buffer at the bottom of the H-tree that drives ten or more
-  leaf buffers is split in two along its longer side.
-* A gate-tree leaf serves at most eight gates. Above the leaves the gate
-  tree is built again from its centre buffer. Each level halves the leaves
+  leaf buffers is split in two along its longer side, and each half is
+  placed at the centre of its leaves. A region buffer with fewer leaves is
+  moved to the centre of its leaves. The builder places it at its node of
+  the H-tree, and leaves in a bank-pair channel then hang on a wire of
+  about 120 um.
+* A gate-tree leaf serves at most eight gates. A gate that the builder
+  hangs on a gate-tree buffer beside other buffers gets a leaf buffer of
+  its own. Above the leaves the gate tree is built again from its centre
+  buffer. Each level halves the leaves
   across their longer side into at most four groups, with a ``BUFx16f`` at
   the centre of each group, which gives two levels for the 43 leaves. The
   builder's own two levels hung up to six bottom buffers on one net over
@@ -339,13 +345,27 @@ follows.
 * In two rounds at SS, a gate whose flops arrive more than 12 ps before the
   mean of the ungated registers gets ``BUFx2`` delay cells on its clock pin
   (about 25 ps each), and a gate later than 20 ps is moved one stage up, at
-  most two onto one net in a round. An early port register that is not a
+  most two onto one net in a round. Gates move up only in a round that
+  another round follows, because a gate moved up can land early and only a
+  later round delays it. An early port register that is not a
   clock gate gets one delay cell. A macro clock buffer is moved one stage up
   while its pin is later than 25 ps before the mean, and delayed towards the
   middle of the window while its pin is more than 60 ps early.
 
 Estimate clock wires with the M5 figure (19 ohm/um) rather than the
 platform's default of 51 ohm/um, or the tree is over-buffered.
+
+The stage can also turn tree buffers into inverters (``clock_inverter``),
+but this is off. On pass_o's placement ``INVx11`` was no faster in the tree
+than the buffer that it replaced, because its input pin is almost three
+times larger and its edge is slower (run record Clock tree inverters at the
+tree stage, trial i1). Whatever the tree holds, every path from the clock
+port to a register, macro or clock-gate clock pin must pass an even number
+of inverters. The stage stops on a clock pin that does not. The clock report
+checks the same rule twice, by walking the network up to the port and by
+the timer's capture edge at every corner, and
+``tests/cases/clock_inverted_sink.tcl`` shows both checks failing on one
+extra inverter.
 
 The insertion budget for the latest ungated register at SS, with the 5%
 late derate, is given below with the delays measured on pass_k's placement
@@ -435,6 +455,15 @@ tree stage puts the latest register at 388.0 ps and the mean at 331.8 ps at
 SS (314.5 and 278.6 ps of insertion at TT and FF), with 101.8 ps of skew
 (run record Clock tree insertion at the tree stage, trial c3). Two gates that
 the second round moves up land 40 to 50 ps early and set that skew.
+
+On pass_o's placement that tree puts the latest register at 426.3 ps at SS
+with 141.2 ps of skew, because the builder hung a few gates on gate-tree
+buffers there and the gate-tree rebuild was skipped. With a leaf buffer for
+each such gate, gates moved up only in the first round and every region
+buffer at the centre of its leaves, the latest register arrives at 400.3 ps
+at SS (321.7 and 284.1 ps at TT and FF), skew is 96.1 ps at SS and within
+80 ps at TT and FF, and the mean is 333.7 ps (run record Clock tree inverters
+at the tree stage, trial c6).
 
 Keeping the tree short also serves on-chip variation, since the derate on
 the uncommon part of a clock path grows with its length (Study of Inter and

@@ -18,7 +18,7 @@ set clock_trim_depth 3
 # A register-tree buffer that drives at least this many leaf buffers is split in two (0: none)
 set clock_region_split_leaves 10
 # A register-tree buffer with fewer leaf buffers is moved to their centre (0: left where built)
-set clock_region_at_leaves 0
+set clock_region_at_leaves 1
 # Buffers of the rebuilt core_clk gate tree drive at most this many loads (0: keep the builder's)
 set clock_gate_tree_fanout 4
 # A bottom buffer of the core_clk gate tree drives at most this many leaves (0: as built)

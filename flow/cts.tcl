@@ -675,8 +675,8 @@ if {$clock_gate_tree_fanout > 0} {
   }
 
   # Give a gate that hangs on a gate-tree buffer beside other buffers a leaf buffer of its
-  # own. On pass_o's placement the builder hung four gates on bottom buffers, and the rebuild
-  # below then found those buffers mixed and kept the whole gate tree as built.
+  # own. On pass_o's placement the builder hung two gates on a bottom buffer beside its
+  # leaves, and the rebuild below then found that buffer mixed and kept the builder's tree.
   set gate_leaf_master [[ord::get_db] findMaster $clock_gate_buffer]
   set own_leaves 0
   foreach inst [$block getInsts] {

@@ -323,6 +323,15 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - -
      - Clock tree insertion at the tree stage
+   * - tree_inverter: tree stage trials c3, c4, i1, c5, c6 and c7 of the branch tree-inverter on the placement of pass_o at a89955e, at 2 threads
+     - clock tree, stopped before repair
+     - -50.7 before repair (c3 to c6, core_clk), -64.5 (i1), -68.2 (c7)
+     - -8.21 (c3, c4, c5), -11.47 (i1), -8.20 (c6), -7.50 (c7)
+     - -90.1 before repair (c3), -85.3 (c4), -112.5 (i1), -68.9 (c5, c6), -96.6 (c7)
+     - -
+     - -
+     - -
+     - Clock tree inverters at the tree stage
    * - pass_m, detailed route of its second run (d04b195, 12 router threads)
      - detailed route
      - -172.5 routed and extracted (scratch probe)

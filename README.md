@@ -72,6 +72,17 @@ The changes since pass_i:
   worst clock slew from 69.8 to 47.0 ps, while skew at SS rises from 83.5 to
   101.8 ps (run record Clock tree insertion at the tree stage, trial c3). No
   routed pass has this tree yet.
+- Clock tree on pass_o's placement: late gates move up only in a round that
+  another round follows, a gate that the builder hangs on a gate-tree buffer
+  gets a leaf buffer of its own so that the gate-tree rebuild runs, and every
+  region buffer stands at the centre of its leaves. At the tree stage of
+  pass_o's placement, core_clk insertion falls from 426.3 / 354.5 / 321.2 ps
+  (main's stage) to 400.3 / 321.7 / 284.1 ps at SS / TT / FF, skew at SS
+  from 141.2 to 96.1 ps (TT and FF within 80 ps) and the ingress port
+  registers from +54.4 to +37.9 ps. An inverter tree was tried and was
+  slower. The stage and the clock report now stop on a clock pin behind an
+  odd count of inverters (run record Clock tree inverters at the tree stage,
+  trials c3 to c7). No routed pass has this tree yet.
 - Setup is repaired on the global routes, and a scripted ECO stage
   (make eco) repairs setup and hold on the routed database before finishing.
   Hold is no longer repaired on the global routes, where pass_k's repair did
@@ -239,8 +250,11 @@ scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
   111.4 ps and the ingress port registers +75.8 ps at SS; odu_clk meets its
   targets there. The tree-insertion trials (c3, now main's default) show
   that the buffer tree's eight stages cost 251 ps of cell delay, which no
-  cluster size or buffer size removes; an inverter tree is the next step
-  (run record Clock tree insertion at the tree stage).
+  cluster size or buffer size removes (run record Clock tree insertion at
+  the tree stage). An inverter tree did not shorten them: on pass_o's
+  placement each INVx11 took within 2 ps of the buffer that it replaced,
+  because of its larger input pin and slower edge (run record Clock tree
+  inverters at the tree stage, trial i1).
 - pass_n's global-route stage ended with setup met but hold at -96.0 ps at
   FF (TNS -43.0 ns) after its repair, where the route itself gave -7.4 ps.
   With placement parasitics the same database holds at -2.8 ps, so the
