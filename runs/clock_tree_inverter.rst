@@ -258,6 +258,13 @@ and the report ends with 33 problems where it had 29::
    report_clocks: FAIL core_clk tt 1 clock pins capture on the falling edge of the port {u_cfg_port.access_address[10]_reg/CLK}
    report_clocks: FAIL core_clk ff 1 clock pins capture on the falling edge of the port {u_cfg_port.access_address[10]_reg/CLK}
 
+The stage's own check, taken from ``flow/cts.tcl`` and run in a scratch
+session on c6's database, passes on the database as built and stops on the
+same case::
+
+   cts: 1 inverted and 0 untraced clock pins after balancing
+   probe: stage check stopped: cts: clock pins inverted after balancing: {u_cfg_port.access_address[10]_reg/CLK}
+
 The gate tree on this placement (c5)
 ------------------------------------
 
@@ -340,9 +347,10 @@ What is open
   multiplexer and eight buffers, the spine to the tree centre alone takes
   69 ps, and inverters in place of buffers do not make the stages faster
   (i1). Fewer stages need a different tree shape, which was not tried here.
-- Skew at SS is 96.1 ps (c6), over 80 ps. In c5 the latest flops are still
-  the staging-slot part 4 and 5 words (probe of c5's database). TT and FF
-  are within 80 ps from c5 on.
+- Skew at SS is 96.1 ps (c6), over 80 ps. In c5 and c6 the latest flops
+  are still the staging-slot part 4 and 5 words, whose gates arrive 41 to
+  51 ps after the mean on average (probe of both databases). TT and FF are
+  within 80 ps from c5 on.
 - The ingress port registers in the bank-pair channel stay 37.9 ps after
   the mean at SS (c6). Two fixes are proposed and neither was tried. The
   placement can keep the ingress registers out of the bank-pair channels,
