@@ -578,7 +578,7 @@ if {$clock_region_split_leaves > 0} {
 
   # Move each region buffer that is not split to the centre of its leaves. The builder
   # places it at its node of the H-tree, and on pass_o's placement one sat 120 um south of
-  # its six leaves in a bank-pair channel, where the shared wire made the leaf stage 88.5 ps.
+  # its seven leaves in a bank-pair channel, where the shared wire made the leaf stage 88.5 ps.
   foreach region $unsplit_regions {
     lassign $region inst leaves
     set sum_x 0
@@ -1051,10 +1051,11 @@ if {$clock_light_buffer ne ""} {
 }
 
 # Turn core_clk tree buffers into inverters where every clock pin keeps an even count of
-# inversions and the estimated gain is largest. An inverter is faster than the buffer it
-# replaces, but its input pin takes 6.3 fF where BUFx16f takes 2.3 fF, which slows the
-# driver and the wire in front of it. A buffer driven by the test multiplexer stays, because
-# the multiplexer takes about 9 ps more into an inverter's pin.
+# inversions and the estimated gain is largest. INVx11 is faster than BUFx16f at its own pin,
+# but its input pin takes 6.3 fF where BUFx16f takes 2.3 fF and its edge is slower, and on
+# pass_o's placement the tree gained nothing (runs/clock_tree_inverter.rst), so it is off. A
+# buffer driven by the test multiplexer stays, because the multiplexer takes about 9 ps more
+# into an inverter's pin.
 if {$clock_inverter ne ""} {
 
   # Return {even odd sinks} for a clock net: the largest summed gain of the inverters below
