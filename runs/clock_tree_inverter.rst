@@ -338,6 +338,24 @@ Every figure but the macro offsets is worse than c6's: the latest register
 takes its wire to the macro onto a net that registers share, as in i1, so
 the stage keeps two rounds.
 
+The whole stage
+---------------
+
+The uncut ``flow/cts.tcl`` of 2a9e7d8 (c6's settings as the defaults, only
+comments differ at c109fc7) ran on the same placement with repair
+(``REPAIR_TIMING=1``, 2 threads, 1,900 s, peak 3.8 GB). Its rounds and its
+timing before repair equal c6's to the tenth of a picosecond, and after the
+repair core_clk meets setup at SS and hold at FF::
+
+   cts: design repair done at 1310 s
+   cts: setup repair done at 1637 s
+   cts: hold repair done at 1812 s
+   cts: core_clk setup ss  WNS      0.0 ps  TNS        0.0 ps  endpoints 55209
+   cts: core_clk hold  ff  WNS      6.2 ps  TNS        0.0 ps  endpoints 55169
+
+The hold repair inserted 7,206 buffers. Their area against the hold-buffer
+budget was not measured (``scripts/report_hold_buffers.tcl`` was not run).
+
 What is open
 ------------
 
@@ -363,9 +381,10 @@ What is open
   bank pair 0 high arrive 1.4 to 4.4 ps late, bank pair 0 low and bank
   pair 1 are 1.6 to 11.7 ps early, and two egress write pins are 63.6 to
   66.4 ps early.
-- Setup and hold after the stage's repair (``REPAIR_TIMING=1``) were not run
-  on any trial. No trial was routed. TT and FF come from the clock report,
-  which estimates parasitics from placement at every corner.
+- Only c6's settings went through the stage's repair. No trial was routed,
+  and the clock report was not run on the repaired database. TT and FF come
+  from the clock report, which estimates parasitics from placement at every
+  corner. Every trial used pass_o's placement alone.
 - The search of i1 estimates the inverter's gain from the Liberty tables and
   a wire figure. It counts the larger input pin but not the slower edge, so
   it overestimated the gain (12.7 ps estimated, none measured).
