@@ -353,8 +353,11 @@ repair core_clk meets setup at SS and hold at FF::
    cts: core_clk setup ss  WNS      0.0 ps  TNS        0.0 ps  endpoints 55209
    cts: core_clk hold  ff  WNS      6.2 ps  TNS        0.0 ps  endpoints 55169
 
-The hold repair inserted 7,206 buffers. Their area against the hold-buffer
-budget was not measured (``scripts/report_hold_buffers.tcl`` was not run).
+The hold repair inserted 7,206 buffers, 525.3 um2 or 2.02% of the
+standard-cell area against the limit of 10% (``scripts/report_hold_buffers.tcl``
+on the repaired database, 5,638 of them on the scan chains). The clock report
+on the repaired database gives c6's clock figures unchanged, since the repair
+touches no clock net.
 
 What is open
 ------------
@@ -381,8 +384,8 @@ What is open
   bank pair 0 high arrive 1.4 to 4.4 ps late, bank pair 0 low and bank
   pair 1 are 1.6 to 11.7 ps early, and two egress write pins are 63.6 to
   66.4 ps early.
-- Only c6's settings went through the stage's repair. No trial was routed,
-  and the clock report was not run on the repaired database. TT and FF come
+- Only c6's settings went through the stage's repair. No trial was routed.
+  TT and FF come
   from the clock report, which estimates parasitics from placement at every
   corner. Every trial used pass_o's placement alone.
 - The search of i1 estimates the inverter's gain from the Liberty tables and
