@@ -17,6 +17,8 @@ set port_register_leaf_raise 0
 set clock_trim_depth 3
 # A register-tree buffer that drives at least this many leaf buffers is split in two (0: none)
 set clock_region_split_leaves 10
+# A register-tree buffer with fewer leaf buffers is moved to their centre (0: left where built)
+set clock_region_at_leaves 1
 # Buffers of the rebuilt core_clk gate tree drive at most this many loads (0: keep the builder's)
 set clock_gate_tree_fanout 4
 # A bottom buffer of the core_clk gate tree drives at most this many leaves (0: as built)
@@ -65,3 +67,13 @@ set shift_clock_max_cells 8
 
 # Master that the test clock multiplexers are swapped to before the tree (empty: keep)
 set clock_mux_master AO22x2_ASAP7_75t_SL
+
+# Inverter that core_clk tree buffers become where every clock pin keeps an even count of
+# inversions (empty: buffers only)
+set clock_inverter ""
+# Its gain over BUFx16f or BUFx12f at 15 to 45 fF at SS, and the cost of its larger input pin
+# (4 fF more): 0.69 times the M5 wire resistance for each um from the driver, and the
+# driver's slope of about 0.35 ps/fF for each inverter on the driver's net
+set clock_inverter_gain_ps 9.0
+set clock_inverter_wire_ps_per_um 0.053
+set clock_inverter_load_ps 1.4
