@@ -49,6 +49,13 @@ moved, without the resistance-aware layer assignment of the first routing,
 which keeps clock wire off M2 and M3. This was not confirmed, and the route
 waits for it.
 
+The cause was found in the router's own command: ``global_route`` sets every
+option from the flags of the call, so the flagless ``-end_incremental``
+turned the resistance-aware assignment off for the nets that it rerouted.
+With the first call's options on both incremental calls (0990ad5), pass_o's
+repair left hold at -17.2 ps, where its routes had put it (Eighth pass,
+Hold on the global routes). pass_n was not routed.
+
 The tree stage's repair ended with setup and hold met for the first time
 (pass_m: -10.6 and -19.1 ps after the same repair, RSZ-0064), and the shift
 stage needed 51 hold buffers where pass_m's needed 231.

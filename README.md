@@ -83,6 +83,24 @@ The changes since pass_i:
   slower. The stage and the clock report now stop on a clock pin behind an
   odd count of inverters (run record Clock tree inverters at the tree stage,
   trials c3 to c7). No routed pass has this tree yet.
+- The incremental global-route calls carry the first call's options
+  (0990ad5). OpenROAD's ``global_route`` sets every router option from the
+  flags of each call, so the flagless ``-end_incremental`` had rerouted the
+  nets touched by the global-route repair without resistance-aware layers,
+  which took pass_n's hold at FF from -7.4 to -96.0 ps. On pass_o the same
+  repair left hold at -17.2 ps, as the routes had put it, and took setup
+  from -47.9 to -3.4 ps (runs/eighth_pass.rst).
+- Synthesis elaborates on one thread (85fa76c). At four, two syntheses of
+  the same sources on one machine gave 146,960 and 146,851 cells; at one,
+  two runs gave the same netlist of 147,074 cells (runs/eighth_pass.rst).
+- The tree stage buffers the scan_clk port net ahead of the shift delay
+  chains, and the global-route repair rebuffers the dft_mode and dft_se
+  trees on the global routes (dc79277). On pass_o's global routes the port
+  net had 564 to 619 ps of slew at SS and the staging-slot gates' SE pins
+  392 to 395 ps, against 320 ps.
+- The ECO's detailed route reads its own log for pins without an access
+  point (DRT-1231), drops the wires of their nets and routes again, at most
+  three times (a67ba8f). It has not yet run on a routed database.
 - Setup is repaired on the global routes, and a scripted ECO stage
   (make eco) repairs setup and hold on the routed database before finishing.
   Hold is no longer repaired on the global routes, where pass_k's repair did
@@ -255,12 +273,9 @@ scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
   placement each INVx11 took within 2 ps of the buffer that it replaced,
   because of its larger input pin and slower edge (run record Clock tree
   inverters at the tree stage, trial i1).
-- pass_n's global-route stage ended with setup met but hold at -96.0 ps at
-  FF (TNS -43.0 ns) after its repair, where the route itself gave -7.4 ps.
-  With placement parasitics the same database holds at -2.8 ps, so the
-  global-route parasitics after the incremental routing are the source,
-  probably clock nets rerouted without the resistance-aware layer
-  assignment. Not confirmed; pass_n is not routed until it is.
+- pass_n's global-route hold miss (-96.0 ps after its repair) came from the
+  flagless incremental global-route call and is fixed (above). pass_n was
+  not routed.
 - Timing: pass_m's routed database gives -172.5 ps of setup (TNS -16.7 ns)
   and -16.7 ps of hold before its ECO, where its global-route repair ended at
   -31.3 ps; pass_l lost 81.5 ps the same way. The worst path has a weak
