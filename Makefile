@@ -7,8 +7,8 @@ BUILD_DIR  ?= build/$(DESIGN)
 # its memory grows by only about half a gigabyte a thread: 20.7, 36.0 and 30.1 GB at 10, 20
 # and 40% of the first iteration with 6 threads (pass_m, first try), 20.4, 38.0 and 32.2 GB
 # with 8 (pass_l) and 21.8, 40.0 and 33.9 GB with 12 (pass_m). At 12 it also held up to 22 GB
-# in swap in the second iteration. No thread count brings it under 40 GB, so swap stays
-# needed. The stages before it take 4, so that a pass can reach global routing beside
+# in swap in the second iteration, and pass_o's peaked at 47.4 GB with up to 13.8 GB in
+# swap. No thread count brings it under 40 GB, so swap stays needed. The stages before it take 4, so that a pass can reach global routing beside
 # another pass's detailed routing.
 THREADS    ?= 4
 ROUTE_THREADS ?= 12
@@ -128,7 +128,7 @@ $(STAMP_DIR)/finish: $(BUILD_DIR)/7_2_eco.odb flow/finish.tcl scripts/merge_gds.
 define timed
 	@mkdir -p $(LOG_DIR); start=$$(date +%s); \
 	$(1); \
-	echo "$(@F) $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee -a $(LOG_DIR)/runtimes.txt
+	echo "$(@F) $$(( $$(date +%s) - start )) s at $(if $(2),$(2),$(THREADS)) threads" | tee -a $(LOG_DIR)/runtimes.txt
 endef
 
 # Stages
@@ -161,12 +161,12 @@ $(BUILD_DIR)/7_1_groute.odb: $(STAMP_DIR)/groute
 
 $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
 	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	  flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log)
+	  flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log,$(ROUTE_THREADS))
 
 # The ECO's router holds the whole routed design, so it runs at the router's thread count
 $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco
 	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	  flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_2_eco.log)
+	  flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_2_eco.log,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/finish
 	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/8_finish.log)

@@ -129,3 +129,28 @@ port net ahead of the delay chains (a trial on this pass's tree database
 gave 6 buffers and 47 to 49 ps at the three loads), and the global-route
 repair rebuffers the test nets on the global routes (dc79277). Neither is in
 pass_o.
+
+Detailed route
+--------------
+
+The router ran at 12 threads from 13:06 UTC beside pass_p's tree and
+global-route stages at 4 threads and the tree trials at 2. It ended with no
+marker and no antenna violation, every net routed, in 7,249 s for the stage
+(1 h 53 min of routing), where pass_m's took 16,581 s on a machine that ran
+two passes and swapped more.
+
+.. code-block:: text
+
+   iteration 0   79,693 violations   30 min 48 s   peak 44.2 GB
+   iteration 1   19,161              39 min 11 s   peak 47.4 GB
+   iteration 2   17,350              27 min 18 s
+   iteration 3      503              12 min 21 s
+   iteration 4       27               1 min 26 s
+   iterations 5 to 8   11, 10, 10, 0   2 min 15 s
+   2,144,169 um of wire, 2,705,414 vias
+
+The router's own peak was 47.4 GB, GNU time's 48.5 GB, and a one-minute log
+of the process saw at most 44.9 GB resident and 13.8 GB in swap. Its memory
+rose and fell with each batch of workers (7.8 to 43.0 GB within the first
+iteration), as in earlier passes. The runtime line of the stage names the
+flow's thread count (4), not the router's (12).
