@@ -350,3 +350,21 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - 147,190 cells synthesized
      - Seventh pass (pass_n)
+   * - pass_o: main at a89955e (tree c3), global route and route at a67ba8f, at 4 threads, router at 12
+     - detailed route
+     - -33.8 after placement, 0.0 after the tree, -47.9 at global route, -3.4 after its repair
+     - -0.410 after placement, 0 after the tree, -1.373 at global route, -0.003 after its repair
+     - -15.0 after placement, +2.4 after the tree, -17.2 at global route and after its repair
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 146,960 cells synthesized
+     - Eighth pass (pass_o)
+   * - pass_p: main at 85fa76c up to placement (synthesis on one thread), tree c6 and later at fcf96fd, at 4 threads
+     - global route (detailed route not started)
+     - -1.4 after placement, 0.0 after the tree, -28.6 at global route, -1.3 after its repair
+     - -0.004 after placement, 0 after the tree, -1.580 at global route, -0.001 after its repair
+     - -14.6 after placement, -1.3 after the tree, -3.2 at global route and after its repair
+     - 0
+     - -
+     - 147,074 cells synthesized
+     - Ninth pass (pass_p)
