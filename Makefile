@@ -26,7 +26,7 @@ KIT_DIR    := $(BUILD_DIR)/kit
 LOG_DIR    := $(BUILD_DIR)/logs
 STAMP_DIR  := $(BUILD_DIR)/stamps
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
-SETTINGS   := flow/settings.tcl
+SETTINGS   := flow/settings.tcl flow/layer_rc.tcl
 
 SHELL      := bash
 .SHELLFLAGS := -eo pipefail -c

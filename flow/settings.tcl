@@ -61,7 +61,7 @@ proc read_timing_views {corners {free_scan_enable 1}} {
     }
   }
   read_flow_constraints $free_scan_enable
-  source $::platform_dir/setRC.tcl
+  source flow/layer_rc.tcl
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
   set_dont_use $::dont_use_cells
 }

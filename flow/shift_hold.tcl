@@ -17,7 +17,7 @@ foreach corner {ss ff} {
   }
 }
 read_sdc $shift_sdc
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 

@@ -154,3 +154,90 @@ of the process saw at most 44.9 GB resident and 13.8 GB in swap. Its memory
 rose and fell with each batch of workers (7.8 to 43.0 GB within the first
 iteration), as in earlier passes. The runtime line of the stage names the
 flow's thread count (4), not the router's (12).
+
+Setup lost after routing
+------------------------
+
+The ECO stage extracted the route in a session of its own and timed it at
+-152.5 ps of setup (TNS -17.9 ns) and -22.2 ps of hold (TNS -0.82 ns), where
+the global-route repair had ended at -3.4 and -17.2 ps, with 622 pins over
+the slew or capacitance limit at SS. pass_m had lost 141 ps the same way.
+Two causes show on the worst path (``fetched_row[0]`` to
+``record_position[139]``, -152.5 ps):
+
+- A detour in the global route itself. ``_213887_`` (AO221x1) drives one OR5x1
+  input 35.8 um away at the same height, and the net is routed over
+  139.9 um, 103.9 um of it on M7. Its guides run down M7 from y 60 to y 7,
+  across on M6 and back up M7, so the detailed router followed the global
+  router. The net carries 32.0 fF and gives 409 ps of slew and 182 ps of
+  delay. The three placement buffers on the same path drive 107.8 to
+  149.9 um of wire on nets of 54.7 to 85.5 um half-perimeter.
+- Light capacitance in the estimate. A least-squares fit of each net's
+  extracted capacitance and resistance to its routed length by layer
+  (``scripts/routed_wire_lengths.tcl`` and ``scripts/fit_layer_rc.py``,
+  27,677 nets of 20 um or more) gives M6 and M7 25 and 32% more capacitance
+  than the platform's figures that the global-route estimate uses, and the
+  wire capacitance of those nets is 14% above what the platform's figures
+  give. Resistance comes out 7 to 30% below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Routed (um)
+     - Fitted C (fF/um)
+     - Platform C (fF/um)
+     - Fitted R (ohm/um)
+     - Platform R (ohm/um)
+   * - M2
+     - 137,756
+     - 0.1657
+     - 0.1845
+     - 32.3
+     - 46.2
+   * - M3
+     - 317,447
+     - 0.1716
+     - 0.1540
+     - 33.7
+     - 36.3
+   * - M4
+     - 398,927
+     - 0.2149
+     - 0.1894
+     - 17.9
+     - 20.3
+   * - M5
+     - 262,461
+     - 0.1786
+     - 0.1716
+     - 17.7
+     - 19.3
+   * - M6
+     - 442,622
+     - 0.2198
+     - 0.1761
+     - 10.4
+     - 11.9
+   * - M7
+     - 148,061
+     - 0.1938
+     - 0.1470
+     - 10.3
+     - 12.5
+
+The flow now sets the fitted figures for M2 to M7 after the platform's
+(flow/layer_rc.tcl), so that placement, the tree and the global-route repair
+see the capacitance that extraction will find. No pass has used them yet.
+The detour was not traced further: how many nets the global router sends
+round, and whether the resistance-aware assignment's layer range causes it,
+is open.
+
+ECO
+---
+
+The ECO ran from 15:08 UTC. Its swaps took the failing setup paths from 650
+to 3 in twelve rounds (2,721 cells in the first) and its hold swaps 156
+cells, leaving the SLVT share at 4.98% of 177,667 standard cells. It placed
+91 delay cells, routed their 167 nets globally in 7 s, and its detailed
+route found no pin without an access point in its pin access.
