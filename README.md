@@ -23,12 +23,14 @@ readable.*
 
 **Status: not signed off.** The fifth pass (pass_l, flow of 838235c up to
 the detailed route) is the latest pass with a whole sign-off run that
-reached its checks (runs/fifth_pass.rst, Sign-off). The sixth pass (pass_m,
-main's flow of d04b195 with port buffers and the slew margin) is now routed
-(runs/sixth_pass.rst, Detailed route); its ECO, finishing and sign-off have
-not run. The seventh pass (pass_n, 4bc201f) carries the egress change
-below and the tree of the tree-skew trials, and has reached global route
-with no overflow (runs/seventh_pass.rst); its detailed route has not run.
+reached its checks (runs/fifth_pass.rst, Sign-off). The eighth pass (pass_o,
+main's flow of a89955e with the global route of a67ba8f) is routed with no
+marker in 1 h 53 min (runs/eighth_pass.rst); its ECO ran at landing and its
+finishing and sign-off have not run. The ninth pass (pass_p, synthesis of
+85fa76c and tree to global route of fcf96fd) has reached global route with
+no overflow, no slew or capacitance miss, setup -1.3 ps and hold -3.2 ps
+(runs/ninth_pass.rst); its detailed route has not run. A tenth pass
+(pass_q, 877d39e, with the fitted layer figures) was started at landing.
 No pass of main's current flow has a sign-off run.
 
 The changes since pass_i:
@@ -98,6 +100,11 @@ The changes since pass_i:
   trees on the global routes (dc79277). On pass_o's global routes the port
   net had 564 to 619 ps of slew at SS and the staging-slot gates' SE pins
   392 to 395 ps, against 320 ps.
+- The estimates use layer resistance and capacitance fitted to pass_o's
+  extraction (flow/layer_rc.tcl, 877d39e). scripts/routed_wire_lengths.tcl
+  writes each routed net's length by layer and scripts/fit_layer_rc.py fits
+  them to a SPEF file, so that the figures can be fitted again on a later
+  route. No pass has used them yet.
 - The ECO's detailed route reads its own log for pins without an access
   point (DRT-1231), drops the wires of their nets and routes again, at most
   three times (a67ba8f). It has not yet run on a routed database.
@@ -276,15 +283,16 @@ scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
 - pass_n's global-route hold miss (-96.0 ps after its repair) came from the
   flagless incremental global-route call and is fixed (above). pass_n was
   not routed.
-- Timing: pass_m's routed database gives -172.5 ps of setup (TNS -16.7 ns)
-  and -16.7 ps of hold before its ECO, where its global-route repair ended at
-  -31.3 ps; pass_l lost 81.5 ps the same way. The worst path has a weak
-  ``OR3x1`` driving 26.1 fF over a net of 49.1 um half-perimeter. Whether the
-  global-route estimate or a detour is the cause was not read. pass_m's ECO
-  swapped the failing setup paths from 527 down to 4 and placed 26 delay
-  cells; its detailed router then reported two untouched scan-enable pins
-  without an access point (DRT-1231) and had not ended at landing. No
-  delay cell has been routed on any database yet.
+- Timing after routing: pass_o's extracted route gives -152.5 ps of setup
+  (TNS -17.9 ns) and -22.2 ps of hold before its ECO, where its global-route
+  repair ended at -3.4 ps; pass_m lost 141 ps the same way. On the worst
+  path the global router itself sent a 35.8 um net round over 139.9 um
+  (103.9 um on M7), and a fit of the extraction shows the platform's layer
+  figures 25 and 32% light on M6 and M7 (runs/eighth_pass.rst, Setup lost
+  after routing). The flow now uses the fitted figures (877d39e); no pass
+  has used them yet, and the detour is not traced. pass_o's ECO swapped the
+  failing setup paths from 650 to 3 and placed 91 delay cells; it was
+  running at landing.
 - Electrical and slack at sign-off: see the pending rows, which carry the
   figures of the whole run named in them. pass_m's routed database has 589
   pins over the slew or capacitance limit at SS in the flow's own timing,
@@ -294,11 +302,13 @@ scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
   no ECO has finished since.
 - make check-views fails its model part on two of three clock-to-output
   arcs (above).
-- The detailed router needs swap at every thread count tried (6, 8, 12):
-  pass_m at 12 threads held up to 57 GB with swap. It takes about 4.5 hours,
-  so a clean-checkout make signoff (synthesis to route about 9 hours at 4
-  and 12 threads, then ECO, finishing, views and the sign-off run) cannot end
-  within one working session.
+- The detailed router needs swap at every thread count tried (6, 8, 12).
+  Alone on the machine at 12 threads, pass_o's route took 1 h 53 min with a
+  peak of 47.4 GB and up to 13.8 GB in swap (runs/eighth_pass.rst), where
+  pass_m's took 4 h 16 min beside another pass. Synthesis to global route
+  took pass_p 1 h 45 min at 4 threads, so a clean-checkout make signoff
+  needs about 4 hours to the route before the ECO, finishing, views and the
+  sign-off run, and has not been run.
 
 ## Using the repository
 
