@@ -968,7 +968,9 @@ a session of its own with the shift constraints, and repairs the hold of
 the scan ports and chain hops at SS and FF. It leaves out the paths from
 and to the functional ports, which func also times, where a hold buffer
 would cost the port budgets. Those ports rely on the scan clock delay of
-the tree stage instead.
+the tree stage instead. The tree stage buffers the scan_clk port net before
+it sizes the delay chains, because the net runs from the south edge to the
+reg test multiplexer on the north edge.
 
 What is planned and what is measured
 ------------------------------------
@@ -977,4 +979,7 @@ The areas, the outline, the chain lengths and the hold-buffer shares are
 measured on the runs named with them. The insertion, offsets, setup
 margins, power and drop are estimates from the kit's Liberty and LEF and
 the flow's wire figures, and the macro timing rests on a typical-only view.
-The run records give the measured figures of each stage.
+The wire figures are the platform's, with the resistance and capacitance of
+M2 to M7 fitted to the extraction of pass_o's route (run record Eighth pass,
+Setup lost after routing). The run records give the measured figures of
+each stage.
