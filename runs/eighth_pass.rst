@@ -17,7 +17,8 @@ second synthesis on this machine gave 146,851 cells. The two logs first part
 in the opt passes that follow elaboration, well before ABC. With
 ``read_slang --threads 1`` in place of the stage's thread count, two runs
 gave the same netlist byte for byte (147,074 cells, 33,999.99 um2, 311 and
-316 s). Synthesis now elaborates on one thread (85fa76c). pass_o keeps its
+316 s), and so did the syntheses of pass_p and pass_q in worktrees of their
+own. Synthesis now elaborates on one thread (85fa76c). pass_o keeps its
 own netlist, so a rebuild of its commit will not give its figures exactly.
 
 Stages
