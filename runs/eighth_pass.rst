@@ -230,9 +230,11 @@ Two causes show on the worst path (``fetched_row[0]`` to
 The flow now sets the fitted figures for M2 to M7 after the platform's
 (flow/layer_rc.tcl), so that placement, the tree and the global-route repair
 see the capacitance that extraction will find. No pass has used them yet.
-The detour was not traced further: how many nets the global router sends
-round, and whether the resistance-aware assignment's layer range causes it,
-is open.
+Of the 8,143 two-pin nets with more than 10 um of half-perimeter, 172
+(2.1%) are routed over more than twice their half-perimeter plus 10 um,
+with 13,376 um of extra wire (scratch count on the routed database). Only
+the worst path's net was checked against its guides, and whether the
+resistance-aware assignment's layer range sends these nets round is open.
 
 ECO
 ---
