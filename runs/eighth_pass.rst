@@ -242,5 +242,22 @@ ECO
 The ECO ran from 15:08 UTC. Its swaps took the failing setup paths from 650
 to 3 in twelve rounds (2,721 cells in the first) and its hold swaps 156
 cells, leaving the SLVT share at 4.98% of 177,667 standard cells. It placed
-91 delay cells, routed their 167 nets globally in 7 s, and its detailed
-route found no pin without an access point in its pin access.
+91 delay cells and routed their 167 nets globally in 7 s. The detailed
+router found no pin without an access point (the stage's DRT-1231 handling
+was not needed), went from 494 violations after its first iteration to 0,
+and the stage ended in 4,410 s at 12 threads.
+
+.. code-block:: text
+
+   before the ECO:  core_clk setup ss WNS -152.5 ps TNS -17,943.5 ps; hold ff WNS -22.2 ps TNS -822.2 ps
+   after the ECO:   core_clk setup ss WNS  -23.7 ps TNS     -64.6 ps; hold ff WNS  -0.9 ps TNS   -2.7 ps
+                    odu_clk +158.1 / +8.6 ps; reg_clk +447.8 / +12.2 ps
+                    616 pins over the slew or capacitance limit at SS (622 before)
+
+The swaps met all but three setup paths, and the routed delay cells then
+cost setup again on a few (-23.7 ps). Two of the HB1xp67 delay cells drive
+their loads with 477 and 495 ps of slew, so the delay cells add slew misses
+of their own. The scan_clk port net and the staging-slot SE pins remain
+over the limit on this pass, which predates their fix. Finishing started at
+16:23 UTC and was stopped by the landing; pass_o has no GDS and no sign-off
+run.

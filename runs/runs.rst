@@ -359,6 +359,15 @@ stage is routed. A dash means that the stage does not give the figure.
      - 0 router markers, 0 antenna violations
      - 146,960 cells synthesized
      - Eighth pass (pass_o)
+   * - pass_o, routed and extracted, before and after make eco (a67ba8f, 12 threads)
+     - ECO (finishing stopped by landing)
+     - -152.5 before the ECO, -23.7 after it
+     - -17.94 before, -0.065 after
+     - -22.2 before, -0.9 after
+     - -
+     - 0 router markers after the ECO's route of 91 delay cells
+     - 177,667 standard cells, SLVT 4.98%
+     - Eighth pass (pass_o), ECO
    * - pass_p: main at 85fa76c up to placement (synthesis on one thread), tree c6 and later at fcf96fd, at 4 threads
      - global route (detailed route not started)
      - -1.4 after placement, 0.0 after the tree, -28.6 at global route, -1.3 after its repair

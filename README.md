@@ -25,7 +25,8 @@ readable.*
 the detailed route) is the latest pass with a whole sign-off run that
 reached its checks (runs/fifth_pass.rst, Sign-off). The eighth pass (pass_o,
 main's flow of a89955e with the global route of a67ba8f) is routed with no
-marker in 1 h 53 min (runs/eighth_pass.rst); its ECO ran at landing and its
+marker in 1 h 53 min, and its ECO routed 91 delay cells with no marker and
+ended at -23.7 ps of setup and -0.9 ps of hold (runs/eighth_pass.rst); its
 finishing and sign-off have not run. The ninth pass (pass_p, synthesis of
 85fa76c and tree to global route of fcf96fd) has reached global route with
 no overflow, no slew or capacitance miss, setup -1.3 ps and hold -3.2 ps
@@ -291,8 +292,9 @@ scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
   figures 25 and 32% light on M6 and M7 (runs/eighth_pass.rst, Setup lost
   after routing). The flow now uses the fitted figures (877d39e); no pass
   has used them yet, and the detour is not traced. pass_o's ECO swapped the
-  failing setup paths from 650 to 3 and placed 91 delay cells; it was
-  running at landing.
+  failing setup paths from 650 to 3, routed 91 delay cells with no marker
+  and ended at -23.7 ps of setup and -0.9 ps of hold, with 616 pins over
+  the slew or capacitance limit at SS, two of them at its own delay cells.
 - Electrical and slack at sign-off: see the pending rows, which carry the
   figures of the whole run named in them. pass_m's routed database has 589
   pins over the slew or capacitance limit at SS in the flow's own timing,
