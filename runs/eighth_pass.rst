@@ -258,6 +258,12 @@ The swaps met all but three setup paths, and the routed delay cells then
 cost setup again on a few (-23.7 ps). Two of the HB1xp67 delay cells drive
 their loads with 477 and 495 ps of slew, so the delay cells add slew misses
 of their own. The scan_clk port net and the staging-slot SE pins remain
-over the limit on this pass, which predates their fix. Finishing started at
-16:23 UTC and was stopped by the landing; pass_o has no GDS and no sign-off
-run.
+over the limit on this pass, which predates their fix. Finishing (make finish,
+587 s) then wrote the GDS, the final database, netlist and SPEF, with the
+same timing as the ECO's last extraction. Reading final.spef back gives 88
+STA-1648 and STA-1650 warnings on the buffers of seven ports under case
+analysis (``port_buffer_egr_cm[9]53507`` and others, named by
+insert_buffer with the port's bus index inside the name), which finishing's
+renaming of nets named like cells did not catch. Naming those buffers
+without brackets is the likely fix and was not tried. pass_o has no
+sign-off run.

@@ -26,8 +26,8 @@ the detailed route) is the latest pass with a whole sign-off run that
 reached its checks (runs/fifth_pass.rst, Sign-off). The eighth pass (pass_o,
 main's flow of a89955e with the global route of a67ba8f) is routed with no
 marker in 1 h 53 min, and its ECO routed 91 delay cells with no marker and
-ended at -23.7 ps of setup and -0.9 ps of hold (runs/eighth_pass.rst); its
-finishing and sign-off have not run. The ninth pass (pass_p, synthesis of
+ended at -23.7 ps of setup and -0.9 ps of hold, and it is finished to GDS
+(runs/eighth_pass.rst); its sign-off has not run. The ninth pass (pass_p, synthesis of
 85fa76c and tree to global route of fcf96fd) has reached global route with
 no overflow, no slew or capacitance miss, setup -1.3 ps and hold -3.2 ps
 (runs/ninth_pass.rst); its detailed route has not run. A tenth pass
@@ -302,6 +302,9 @@ scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
 - post_l2's database and GDS differ in 26 M2 shapes (sign-off lvs), from the
   ECO's extraction in the session that wrote it; fixed for the next ECO, and
   no ECO has finished since.
+- pass_o's final.spef names the buffers of seven ports under case analysis
+  with their bus index inside the name (``port_buffer_egr_cm[9]53507``),
+  and reading it back gives 88 STA-1648 and STA-1650 warnings; not fixed.
 - make check-views fails its model part on two of three clock-to-output
   arcs (above).
 - The detailed router needs swap at every thread count tried (6, 8, 12).
