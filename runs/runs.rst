@@ -360,7 +360,7 @@ stage is routed. A dash means that the stage does not give the figure.
      - 146,960 cells synthesized
      - Eighth pass (pass_o)
    * - pass_o, routed and extracted, before and after make eco (a67ba8f, 12 threads)
-     - ECO (finishing stopped by landing)
+     - finishing (GDS), no sign-off run
      - -152.5 before the ECO, -23.7 after it
      - -17.94 before, -0.065 after
      - -22.2 before, -0.9 after
