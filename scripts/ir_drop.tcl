@@ -331,13 +331,21 @@ if {[catch {estimate} estimated]} {
   exit 1
 }
 lassign $estimated limit nets results
+
+# The chip's own drop from the package to the bump landings adds to the block's, so the block
+# keeps 2.0% of each rail and leaves 1.0% of the specification's 3% to the chip.
+set ir_block_share_pct 2.0
+
+# Judge each rail against the specification's limit and against the block's own share of it
 set failed 0
 foreach net $nets share $results {
-  if {$share > $limit} {
-    puts [format "ir_drop: %s FAIL %.2f%% over %.1f%%" $net $share $limit]
-    set failed 1
-  } else {
-    puts [format "ir_drop: %s pass %.2f%% within %.1f%%" $net $share $limit]
+  foreach bar [list $limit $ir_block_share_pct] name {limit share} {
+    if {$share > $bar} {
+      puts [format "ir_drop: %s FAIL %.2f%% over the %s of %.1f%%" $net $share $name $bar]
+      set failed 1
+    } else {
+      puts [format "ir_drop: %s pass %.2f%% within the %s of %.1f%%" $net $share $name $bar]
+    }
   }
 }
 exit $failed
