@@ -36,8 +36,13 @@ proc buffer_signal_ports {} {
   foreach port $left {
     set bterm [[ord::get_db_block] findBTerm $port]
     set net [$bterm getNet]
-    insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell [lindex $::buffer_cell 0] \
-      -buffer_name port_buffer_$port -net_name port_net_$port
+
+    # Name the buffer and its net without the bus brackets. The extracted parasitics kept the
+    # brackets unescaped in the instance name, and reading them back left the seven buffers
+    # of the ports under case analysis unannotated (STA-1648, STA-1650).
+    set stem [string map {[ _ ] _} $port]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $::buffer_cell 0] \
+      -buffer_name port_buffer_$stem -net_name port_net_$stem
   }
   set left [unbuffered_ports]
   puts "port_buffers: [llength $left] ports meet logic with no buffer: $left"
