@@ -30,8 +30,13 @@ proc insert_hold_cells {round} {
       puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [format %.1f [pin_slack $pin max]] ps"
       continue
     }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    lassign [$inst getLocation] x y
+
+    # Place the cell at the pin itself. A macro's origin lies up to tens of microns from its
+    # pin, so a delay cell placed there would drive a long net to it.
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "eco: [get_full_name $pin] has no shape to place a delay cell at"
+    }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set name eco_hold_${round}_$index
     insert_buffer -load_pins $pin -buffer_cell $::eco_hold_buffer_cell -buffer_name $name \
