@@ -327,9 +327,15 @@ Implementation budgets
        above zero.
      - medium
      - The block takes 2.0% of each rail and leaves 1.0% to the chip. The
-       project's sign-off configuration tightens the drop limit to 2%.
-     - sign-off ``ir`` check
-     - open
+       project's drop estimate (``make ir-drop``) fails a rail over 2.0% as
+       well as over 3%. The sign-off ``ir`` check holds the 3% alone,
+       because the sign-off command takes no tighter drop limit beside the
+       specification's.
+     - ``make ir-drop`` on the placement for the share, sign-off ``ir``
+       check for the 3%
+     - open: the last sign-off figure, pass_l's, is 2.89% on ``VSS``, over
+       the share, and 2.00% on ``VDD``. The grid has changed since, and no
+       later pass has a sign-off ``ir`` run.
    * - D7
      - With M9 straps 50 um apart for each net, the 0.018 um followpin
        rails (27.8 ohm/um for M1 and M2 together) carry 1.7 uA/um over
