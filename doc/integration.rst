@@ -190,7 +190,8 @@ return. It must keep these rules:
 #. Spend one credit for every cell of four words, on the word that opens the
    cell. That is the first, fifth, ninth word and so on sent to the client
    since reset, counted across packets. An end of packet does not restart
-   the count.
+   the count. A word dropped for want of a credit does not count, so the
+   client's next word opens the cell.
 #. Send no word that opens a cell for a client without holding a credit for
    it. Such a word is dropped and counted in ``DROP_CREDIT_COUNT``.
 #. Send at most one word a cycle. The words of one client go in order from
@@ -250,9 +251,15 @@ Resets
 
 Each reset is active low, asserted asynchronously and released inside the
 block through a two-stage synchronizer, so the neighbour need not align its
-release to a clock edge. A domain leaves reset two cycles of its own clock
-after its pin rises. No port accepts a transfer while the logic behind it is
-in reset.
+release to a clock edge. The odu and register logic leaves reset at the
+second rising edge of its own clock after its pin rises, and the core logic
+at the third. No port accepts a transfer while the logic behind it is in
+reset. The west port takes the word sampled at the fourth rising
+``core_clk`` edge after ``core_rst_n`` rises, and the words sampled at the
+first three are neither stored nor counted. Hold ``core_rst_n`` low across
+at least one rising ``core_clk`` edge. A shorter pulse can leave a credit on
+``ing_crd_valid`` at the next edge, where a queue manager that has already
+left its reset takes it, and the two credit counts then differ by one.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +272,9 @@ in reset.
      - Every core register and configuration field returns to its reset
        value and every queued cell is lost. Credits stop. After the reset
        ends the context sweep runs, the quotas are issued again one credit a
-       cycle, and ``INIT_DONE`` rises. The egress FIFO is flushed, and words
-       that the odu side had already read ahead still leave in order. A
+       cycle, and ``INIT_DONE`` rises. The egress FIFO is flushed. The words
+       in the output stage and those that the odu side reads before the
+       flush reaches it, at most ten in all, still leave in order. A
        register access that the reset interrupts completes after the reset,
        on the reset configuration, so management must write the
        configuration again.

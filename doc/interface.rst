@@ -180,8 +180,9 @@ A word is taken on every rising ``core_clk`` edge with ``ing_valid`` high.
 The queue manager may send a word to a client only while it holds a credit
 for the cell that the word opens (every fourth word of the client, counted
 from the first word after reset). Words sent without a credit are dropped and
-counted. ``ing_crd_valid`` is high for one cycle per credit. Several credits
-for one client may come on consecutive cycles.
+counted. A word dropped for want of a credit does not count, so the client's
+next word opens the cell. ``ing_crd_valid`` is high for one cycle per credit.
+Several credits for one client may come on consecutive cycles.
 
 East port
 ~~~~~~~~~
@@ -233,7 +234,7 @@ Global registers
      - ``ID``
      - RO
      - 31:8 0x5AF0A0, 7:0 ``N_CLIENTS``
-     - 0x5AF0A0_20
+     - 0x5AF0A000 + ``N_CLIENTS`` (0x5AF0A018 at 24 clients)
    * - 0x0004
      - ``STATUS``
      - RO
@@ -243,7 +244,8 @@ Global registers
    * - 0x0008
      - ``GROUP_WEIGHTS``
      - RW
-     - 4g+3:4g weight of group g (0 counts as 1)
+     - 4g+3:4g weight of group g (0 counts as 1). Fields of groups at or
+       above ``N_CLIENTS / 8`` keep the written value and have no effect.
      - 0x11111
    * - 0x000C
      - ``IDLE_FRAMES``
@@ -254,8 +256,8 @@ Global registers
    * - 0x0010
      - ``RESIZE_CONTROL``
      - RW
-     - 5:0 client, 31 start (writing 1 starts a resize; reads 1 while one
-       runs)
+     - 5:0 client, which must be below ``N_CLIENTS``, 31 start (writing 1
+       starts a resize; reads 1 while one runs)
      - 0
    * - 0x0014
      - ``RESIZE_NEW_RATE``
@@ -296,7 +298,7 @@ Global registers
    * - 0x0030
      - ``RESIZE_RATE``
      - RO
-     - 15:0 ramp rate now
+     - 15:0 ramp rate now, held at the last ramp rate after a resize
      - 0
    * - 0x0034
      - ``PI_TRIM``
@@ -404,6 +406,9 @@ Client ``c`` (0 to ``N_CLIENTS - 1``) has its registers at
      - 7:0 cells held, 15:8 credits held by the queue manager
      - 0
 
+Keep ``TARGET_FILL`` at or below (``QUOTA`` - 3) x 128 bytes, or the client
+falls below its rate.
+
 Concurrent requests
 -------------------
 
@@ -417,7 +422,8 @@ Concurrent requests
      - the register write wins in that cycle
    * - a ``RATE`` write to the client under resize
      - takes effect after the resize ends, when ``RATE`` is replaced by the
-       new rate; the write is then lost
+       new rate; the write is then lost. ``RATE`` reads back the written
+       value until the resize ends.
    * - a ``QUOTA`` write and a credit return of the same client in one cycle
      - the return uses the old quota, later returns the new one
    * - an ingress word and a credit return of the same client in one cycle

@@ -449,6 +449,9 @@ granted:
 
 ``Cm = min(clamp(accepted + fill - target, CM_MIN, CM_MAX), fill, 256)``
 
+Here ``clamp(x, lo, hi)`` is ``min(max(x, lo), hi)``, so ``CM_MAX`` wins
+when ``CM_MIN`` is above it.
+
 ``fill`` is the client's queued bytes not yet claimed by any grant, word
 7's own bytes removed. ``accepted`` is half the count of the client's data
 bytes accepted at the ingress over the current frame and the one before,
@@ -458,7 +461,8 @@ length. With a count over one frame, a single short frame would set a low Cm
 and push fill far above its target in the next frame. ``target`` is the
 client's ``TARGET_FILL``. For the client under resize it is the middle of
 the PI loop's bounds instead, and for a client that has accepted
-nothing for ``IDLE_FRAMES`` frames in a row it is zero, so that the last
+nothing for ``IDLE_FRAMES`` frames in a row, counting the frame that the
+decision ends, it is zero, so that the last
 bytes before a client goes quiet are sent. The cap at ``fill`` means that a
 frame never promises bytes that have not arrived, so a fall in load never
 puts fill bytes inside a packet. A client's first frame after reset has
@@ -508,13 +512,15 @@ You start a hitless resize by writing ``RESIZE_CONTROL`` with the client and
 the start bit. The ramp controller takes the client's ``RATE`` as its start
 and, on every synchronized ``egr_ramp_tick``, moves its rate one
 ``RESIZE_STEP`` towards ``RESIZE_NEW_RATE``, so the rate is linear in ticks.
+Both registers are read at every tick.
 Meanwhile the PI loop samples the client's fill every ``PI_INTERVAL`` cycles
 and forms the error ``fill - (PI_FILL_LOW + PI_FILL_HIGH) / 2``. The trim is
 
 ``(64 * error) >>> KP_SHIFT + (64 * integral) >>> KI_SHIFT``
 
 clamped to plus or minus ``PI_TRIM_LIMIT``, where ``integral`` is the sum of
-the sampled errors. The integral stops growing while the trim is clamped.
+the sampled errors. While the trim is held at a limit, a sample that pushes
+toward that limit is not added to the integral.
 With the reset gains the trim is 4 rate units per byte of error plus the
 integral itself. The factor of 64 is there because the Cm rule cannot
 drain fill faster than the rate allows. A client loaded at 92% of its rate
@@ -522,8 +528,9 @@ has 8% headroom, so a trim of a few percent (what the shifts alone gave)
 leaves fill above ``PI_FILL_HIGH`` through a ramp. The shaper uses the ramp rate plus
 the trim for that client, held between 0 and 65,535. When the ramp rate
 reaches the new rate, the resize ends, ``RATE`` takes the new rate and the
-trim returns to zero. Only one resize runs at a time, and a start written
-during a resize is ignored. ``PI_FILL_MIN`` and ``PI_FILL_MAX`` record the
+trim returns to zero, so a resize whose new rate equals ``RATE`` ends at
+once. Only one resize runs at a time, and a ``RESIZE_CONTROL`` write during
+a resize is ignored whole. ``PI_FILL_MIN`` and ``PI_FILL_MAX`` record the
 least and greatest fill sampled during the last resize.
 
 Egress
@@ -563,8 +570,10 @@ The cell writer, the ingress checks and the accepted-byte counters take the
 core reset through registers of their own, because the synchronizer output
 reaches them late across the die. They enter and leave reset one cycle after
 the rest of the core. The west port registers stay on the synchronizer
-output, so a word in the first cycle after the reset ends is checked against
-the reset state and accepted.
+output, so the first word taken is the one sampled at the fourth rising
+``core_clk`` edge after ``core_rst_n`` rises, and it is checked against the
+reset state. The words sampled at the first three edges are neither stored
+nor counted.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +587,9 @@ the reset state and accepted.
        row a cycle, and the scheduler grants nothing until it ends. The block
        then issues every client's quota as credits, and ``INIT_DONE`` rises
        once every client's cells held plus credits returned have reached its
-       quota. The egress FIFO is flushed by the handshake below. Words that
-       the odu side had already read ahead are still delivered, in order. A
+       quota. The egress FIFO is flushed by the handshake below. The words in
+       the output stage and those that the odu side reads before the flush
+       reaches it, at most ten in all, still leave in order. A
        register access that the reset interrupts is completed after the reset
        ends, so a write then takes effect on the reset configuration.
    * - ``odu_rst_n``
@@ -599,12 +609,17 @@ its own pointers and its synchronized copy of the other side's pointer at
 zero, and leaves the flush only when a second level synchronizer shows that
 the other side has cleared its pointers too.
 
-No port accepts a transfer while the logic behind it is in reset. A domain
-leaves reset two cycles of its clock after its reset pin rises, when the
-synchronizer releases. The west port is covered by the credits, which the
+No port accepts a transfer while the logic behind it is in reset. The odu
+and register logic leaves reset at the second rising edge of its clock after
+its reset pin rises, when the synchronizer releases, and the core logic at
+the third. The west port is covered by the credits, which the
 queue manager holds at zero during a core reset, and a word that arrives
 before the core leaves reset is neither stored nor counted. A credit return
-is never presented while the core is in reset.
+is never presented while the core is in reset. Hold ``core_rst_n`` low across
+at least one rising ``core_clk`` edge. A shorter pulse can leave the credit
+presented before it on ``ing_crd_valid`` at the next edge, where a queue
+manager that has already left its reset takes it, and the two credit counts
+then differ by one.
 
 Units
 -----
