@@ -179,27 +179,27 @@ The changes since pass_i:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Client data delivered (workload run) | at least 200,000 Mb/s | 201,270 Mb/s | sign-off bench check, 1edec31 |
-| Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check, 1edec31 |
-| Line and branch coverage | at least 90% | 99.37% of lines (2,212 of 2,226), 98.14% of branches (685 of 698), no exclusion | sign-off coverage check, 860698c |
-| Setup at SS, core_clk | slack at least 0 | -8.2 ps at SS, 4 of 56,541 endpoints, after make eco (post_l2); -85.4 ps, 755 endpoints, before it (whole run of pass_l); pass_i: -476.9 ps | sign-off slack check: --only slack,electrical on post_l2 (9df9f16) and the whole run of pass_l (route of 838235c, finishing of 1d6ec73) |
-| Setup at SS, odu_clk and reg_clk | slack at least 0 | +136.0 ps and +488.7 ps after extraction (flow's own timing) | finishing log of pass_l |
-| Hold at SS and FF | slack at least 0 | after make eco: func -8.7 ps at FF (6 endpoints, ing_empty[1]), shift -20.9 ps at FF (19), shift output hold -67.7 ps at FF (279 of 327 outputs, egr_valid); before it: func -19.7 ps at FF (87, staging-slot scan hops); pass_i: -101.5 ps func, -177.8 ps shift | same |
-| Pulse width | slack at least 0 | met | sign-off slack check, whole run of pass_l |
-| Die outline | rectangle 1.59 to 1.61 | 357.264 x 223.290 um, 1.600 | pass_i, 2de5ce1 |
-| Utilization | 52% | 51.83% of the 76,242.0 um2 core | make measure on final.odb, pass_l (route of 838235c, finishing of 1d6ec73) |
-| Cells | about 146,000 at 24 clients, at most 292,000 | 145,978 synthesized (sign-off's count, macros excluded), 177,769 routed (fillers excluded), at 24 clients | pass_i |
-| SLVT share | at most 25% of cells | 1.51% before the ECO, 3.78% after it | make measure on final.odb, pass_l; ECO log of post_l2, 9df9f16 |
-| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 392.2 ps at SS, 317.3 ps at TT, 280.1 ps at FF; odu_clk 245.5 / 187.7 / 157.6 ps (routed and extracted). pass_i: core_clk 569.9 ps at SS | make measure on final.odb, pass_l (route of 838235c, finishing of 1d6ec73); pass_i, 2de5ce1 |
-| Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 132.1 / 116.5 / 109.1 ps, odu_clk 106.0 / 82.9 / 71.1 ps at SS / TT / FF | make measure on final.odb, pass_l |
-| Port registers near the mean arrival | within 25 ps | core_clk +52.4 ps at SS (ingress port data), odu_clk output gate -91.3 ps at SS; reg_clk -2.2 ps. At the tree stage of pass_n (output stage loading by enable): odu_clk -7.5 ps, core_clk +75.8 ps | make measure on final.odb, pass_l; report_clocks.tcl on 6_cts.odb of pass_n, 4bc201f |
-| Hold buffers | under 10% of standard-cell area | 13,581 buffers, 990.1 um2, 3.80% of 26,054.9 um2: macro inputs 31.4, scan 644.6, ports 50.2, early offsets 0, other 263.9 um2 | make measure on final.odb, pass_l |
-| Static IR drop | at most 3% per rail | 2.89% on VSS (20.2 mV) and 2.00% on VDD (14.0 mV), grid of 60f2c87; pass_i: 12.28% and 8.32% | sign-off ir check, whole run of pass_l (route of 838235c, finishing of 1d6ec73) |
-| Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI |
-| Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of pass_l (159 s, models of a9d55e1) |
-| Routing | no open or short | no router marker or antenna violation after eight iterations; every net routed | route log of pass_l (838235c) |
-| DRC | the kit's deck clean | pass (3 of 3 items) | sign-off drc check, whole run of pass_l |
-| LVS, antennas | clean | LVS trace passes (7 of 7 items); no antenna rule in the kit (N/A) | sign-off lvs and antenna checks, whole run of pass_l |
+| Client data delivered (workload run) | at least 200,000 Mb/s | 201,270 Mb/s | sign-off bench check on the RTL of 1edec31 |
+| Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check on the RTL of 1edec31 |
+| Line and branch coverage | at least 90% | 99.37% of lines (2,212 of 2,226), 98.14% of branches (685 of 698), no exclusion | sign-off coverage check on the RTL of 860698c |
+| Setup at SS, core_clk | slack at least 0 | -8.2 ps at SS, 4 of 56,541 endpoints, after make eco (post_l2); -85.4 ps, 755 endpoints, before it (post_l); pass_i: -476.9 ps | sign-off slack check: --only slack,electrical on post_l2 (pass_l's route after make eco of 9df9f16) and the whole run on post_l (pass_l's route of 838235c, finishing of 1d6ec73, no ECO) |
+| Setup at SS, odu_clk and reg_clk | slack at least 0 | +136.0 ps and +488.7 ps after extraction (flow's own timing) | finishing log of post_l, and the same in the ECO log of post_l2 |
+| Hold at SS and FF | slack at least 0 | after make eco: func -8.7 ps at FF (6 endpoints, ing_empty[1]), shift -20.9 ps at FF (19), shift output hold -67.7 ps at FF (279 of 327 outputs, egr_valid); before it: func -19.7 ps at FF (87, staging-slot scan hops); pass_i: -101.5 ps func, -177.8 ps shift | sign-off slack check: --only slack,electrical on post_l2 (after make eco), the whole run on post_l (before it) |
+| Pulse width | slack at least 0 | met | sign-off slack check, whole run on post_l |
+| Die outline | rectangle 1.59 to 1.61 | 357.264 x 223.290 um, 1.600 | final database of pass_i, 2de5ce1 |
+| Utilization | 52% | 51.83% of the 76,242.0 um2 core | make measure on final.odb of post_l |
+| Cells | about 146,000 at 24 clients, at most 292,000 | 145,978 synthesized (sign-off's count, macros excluded), 177,769 routed (fillers excluded), at 24 clients | synthesized netlist and final database of pass_i |
+| SLVT share | at most 25% of cells | 1.51% before the ECO, 3.78% after it | make measure on final.odb of post_l; ECO log of post_l2, 9df9f16 |
+| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 392.2 ps at SS, 317.3 ps at TT, 280.1 ps at FF; odu_clk 245.5 / 187.7 / 157.6 ps (routed and extracted). pass_i: core_clk 569.9 ps at SS | make measure on final.odb of post_l (the ECO swaps no clock cell, so post_l2 has the same tree); pass_i, 2de5ce1 |
+| Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 132.1 / 116.5 / 109.1 ps, odu_clk 106.0 / 82.9 / 71.1 ps at SS / TT / FF | make measure on final.odb of post_l |
+| Port registers near the mean arrival | within 25 ps | core_clk +52.4 ps at SS (ingress port data), odu_clk output gate -91.3 ps at SS; reg_clk -2.2 ps. At the tree stage of pass_n (output stage loading by enable): odu_clk -7.5 ps, core_clk +75.8 ps | make measure on final.odb of post_l; report_clocks.tcl on 6_cts.odb of pass_n, 4bc201f |
+| Hold buffers | under 10% of standard-cell area | 13,581 buffers, 990.1 um2, 3.80% of 26,054.9 um2: macro inputs 31.4, scan 644.6, ports 50.2, early offsets 0, other 263.9 um2 | make measure on final.odb of post_l |
+| Static IR drop | at most 3% per rail | 2.89% on VSS (20.2 mV) and 2.00% on VDD (14.0 mV), grid of 60f2c87; pass_i: 12.28% and 8.32% | sign-off ir check, whole run on post_l |
+| Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI, on its own placed database |
+| Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of post_l (159 s, models of a9d55e1) |
+| Routing | no open or short | no router marker or antenna violation after eight iterations; every net routed | route log of pass_l (838235c), the routed database under post_l and post_l2 |
+| DRC | the kit's deck clean | pass (3 of 3 items) on post_l; post_l2 fails (2 of 9, see What is open) | sign-off drc check, whole runs on post_l and post_l2 |
+| LVS, antennas | clean | LVS trace passes (7 of 7 items) on post_l; post_l2 fails (6 of 7, see What is open); no antenna rule in the kit (N/A) | sign-off lvs check, whole runs on post_l and post_l2 |
 
 ## What is closed
 
@@ -231,10 +231,14 @@ The changes since pass_i:
   mutants pass both bars, and the size, structure, placement, grid,
   crossings, power, macros, corners, parasitics, sdc, constrained and
   exceptions checks pass. The deck's DRC and the LVS trace pass too.
-- In the whole sign-off run of pass_l (route of 838235c, finishing of
-  1d6ec73) the rtl check passes (7 of 7), as do drc, lvs, the ir drop
-  (2.89% on VSS, 2.00% on VDD) and every check that passed on pass_i; the
-  committed views pass the rebuilt check (runs/fifth_pass.rst, Sign-off).
+- In the whole sign-off run on post_l (pass_l's route of 838235c, finishing
+  of 1d6ec73, no ECO) lock, size, design, structure, bench, coverage, equiv,
+  crossings, gatesim, mutants, rtl (7 of 7), drc (3 of 3), lvs (7 of 7),
+  placement, power, grid, parasitics and corners pass, as does the ir drop
+  (2.89% on VSS, 2.00% on VDD). Rebuilt, electrical and slack reported
+  open. The run had no verdict, and no other check reported, so
+  clocks, routing and macros have no result. The views built from post_l
+  pass the rebuilt check run alone (6 of 6) (runs/fifth_pass.rst, Sign-off).
 - Scan shift (make scan-shift) passes on all 16 chains of final.v of pass_l
   (models of a9d55e1), and earlier of pass_i
   (111 s), and the four-state reset run (make reset-x) passes on the RTL of
@@ -299,9 +303,13 @@ scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
   figures of the whole run named in them. pass_m's routed database has 589
   pins over the slew or capacitance limit at SS in the flow's own timing,
   worst the scan_clk net into the reg_clk test multiplexer (479.2 ps).
-- post_l2's database and GDS differ in 26 M2 shapes (sign-off lvs), from the
-  ECO's extraction in the session that wrote it; fixed for the next ECO, and
-  no ECO has finished since.
+- post_l2 fails sign-off's drc (2 of 9 items) and lvs (6 of 7) in its whole
+  run (runs/fifth_pass.rst, Whole run on post_l2). Its GDS lacks 26 M2 wires
+  or vias of its database, and the deck also finds V1.M2.EN.2 at 56,285
+  places, M3.S.6 at 6,313, M2.S.6 at 1,102, V1.S.3 at 61, M4.S.2 at 16 and
+  M2.S.2 at 4. The cause is the ECO's extraction in the session that wrote
+  the database. The ECO now extracts in a session of its own (fd2fe63), and
+  no sign-off run has checked a GDS written since.
 - pass_o's final.spef names the buffers of seven ports under case analysis
   with their bus index inside the name (``port_buffer_egr_cm[9]53507``),
   and reading it back gives 88 STA-1648 and STA-1650 warnings; not fixed.
