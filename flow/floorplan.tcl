@@ -21,19 +21,13 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area * $cell_area_allowance + $macro_area) / $core_utilization}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2" $cell_area $macro_area $core_area]
 
-# Size the die at 1.6:1 around a core of that area, on the row and site grid.
-# The die height H solves (a H - 2 m) (H - 2 m) = core area for aspect a and margin m.
-set row_height 0.270
+# Keep the outline of the RTL freeze. RTL changes after the freeze with their failing tests as
+# reason change the cell area but not the die, so they show as utilization instead.
 set site_width 0.054
 set margin $core_margin
-set a $die_aspect
-set b [expr {-2.0 * $margin * ($a + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_width [expr {round(($a * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
+lassign $frozen_die_size die_width die_height
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 puts [format "floorplan: die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
 

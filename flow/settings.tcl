@@ -98,8 +98,10 @@ set functional_clocks {core_clk odu_clk reg_clk}
 set site_name asap7sc7p5t
 set core_utilization 0.52
 set cell_area_allowance 1.15
-set die_aspect 1.6
 set core_margin 3.24
+# Die of the RTL freeze (pass_i): the frozen cells and macros at 52% utilization and 1.6:1, with
+# the core on the 0.270 um row and 0.054 um site grid
+set frozen_die_size {357.264 223.290}
 set channel_width 18.0
 set macro_halo 1.0
 set mouth_depth 8.0
