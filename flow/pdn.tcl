@@ -88,25 +88,35 @@ puts [format "pdn: M5 core straps take about %.1f%% of the M5 tracks" $strap_sha
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
-# List the bump feed points across each bump's width along its M9 strap, one bump a line
+# List the bump feed points: nine points along each M9 strap that lies wholly under a bump's
+# pad, one strap a line. The pad lands on five of the seven straps of its column, and feeding
+# the centre strap alone sent the whole current of a bump through one 2 um strap.
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set bump_count 0
 set generated {}
 foreach net {VDD VSS} start [list $bump_offset [expr {2 * $bump_offset}]] {
-  set bumps {}
+  set straps {}
   for {set x $start} {$x + $mesh_width < $die_width - $core_left} {set x [expr {$x + $bump_pitch}]} {
     for {set y $start} {$y + $bump_width / 2 < $die_height - $core_bottom} {set y [expr {$y + $bump_pitch}]} {
       incr bump_count
-      set points {}
-      for {set step -4} {$step <= 4} {incr step} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $bump_width / 8}]]
+      for {set strap -3} {$strap <= 3} {incr strap} {
+        set strap_x [expr {$x + $strap * $m9_cluster_pitch}]
+        set under_pad [expr {abs($strap * $m9_cluster_pitch) + $m9_width / 2 <= $bump_width / 2}]
+        set in_core [expr {$strap_x >= $core_left + $m9_width / 2 && $strap_x <= $core_right - $m9_width / 2}]
+        if {!$under_pad || !$in_core} {
+          continue
+        }
+        set points {}
+        for {set step -4} {$step <= 4} {incr step} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step * $bump_width / 8}]]
+        }
+        lappend straps [join $points ", "]
       }
-      lappend bumps [join $points ", "]
     }
   }
-  lappend generated "sources.$net = \[\n  [join $bumps ",\n  "]\n\]"
+  lappend generated "sources.$net = \[\n  [join $straps ",\n  "]\n\]"
 }
 puts "pdn: $bump_count bumps"
 
