@@ -1212,6 +1212,77 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Raise a quota before the write and lower it after, so that no return meets the old value
+  task automatic set_quota(int client, int value);
+    if (value > quota[client]) begin
+      quota[client] = value;
+      queue_manager.quota[client] = value;
+      management.write(client_address(client, QUOTA_OFFSET), value);
+    end else begin
+      management.write(client_address(client, QUOTA_OFFSET), value);
+      quota[client] = value;
+      queue_manager.quota[client] = value;
+    end
+  endtask
+
+  task automatic wait_quota_issued(int client);
+    int waited = 0;
+    while (queue_manager.credits[client] + (queue_manager.words_sent[client] != 0) < quota[client]) begin
+      #(10.0);
+      waited++;
+      if (waited > 500)
+        bench_fail($sformatf("client %0d holds %0d credits after its QUOTA was raised to %0d",
+                             client, queue_manager.credits[client], quota[client]));
+    end
+  endtask
+
+  // Queue one client's cells, then grant it in every cycle that the word-7 rule allows
+  task automatic test_fill_runs();
+    int client = 5;
+    int packets = 25;
+    int polls = 0;
+    int unsigned value;
+    start_block();
+    management.write(IDLE_FRAMES_ADDRESS, 1);
+    management.write(client_address(client, TARGET_FILL_OFFSET), 0);
+    set_quota(client, 256 - (n_clients - 1) * (quota[0] + 1) - 1);
+    wait_quota_issued(client);
+
+    queue_manager.min_length[client] = 128;
+    queue_manager.max_length[client] = 128;
+    queue_manager.backlogged[client] = 1;
+    queue_manager.packet_limit[client] = packets;
+    queue_manager.active[client] = 1;
+    queue_manager.enabled = 1;
+    $display("bench: client %0d queues %0d packets of 128 bytes at QUOTA %0d, RATE 0", client, packets, quota[client]);
+    do begin
+      #(100.0);
+      management.read(client_address(client, FILL_OFFSET), value);
+      polls++;
+      if (polls > 100)
+        bench_fail($sformatf("client %0d: FILL stays at %0d, expected %0d", client, value[15:0], packets * 128));
+    end while (value[15:0] != packets * 128);
+
+    // Runs of grants at Cm 256 pass one cell every four grants
+    set_rate(client, 65535);
+    $display("bench: FILL %0d, RATE 65535 from %0.1f ns", value[15:0], now_ns());
+    wait_delivered(client, 5000.0, "of the queued packets");
+    management.read(UNDERRUN_BYTE_COUNT_ADDRESS, value);
+    $display("bench: %0d bytes delivered at %0.1f ns, UNDERRUN_BYTE_COUNT %0d", scoreboard.client_bytes[client], now_ns(), value);
+    if (value != 0)
+      bench_fail($sformatf("UNDERRUN_BYTE_COUNT is %0d after %0d queued bytes at RATE 65535", value, packets * 128));
+
+    // Long packets at full rate against 0.6 words a cycle
+    set_rate(client, 39322);
+    queue_manager.min_length[client] = 1000;
+    queue_manager.max_length[client] = 9600;
+    queue_manager.packet_limit[client] = -1;
+    $display("bench: client %0d at RATE 39322 with packets of 1000 to 9600 bytes sent at full rate", client);
+    #(10000.0);
+    $display("bench: %0d bytes delivered, %0d fill bytes", scoreboard.client_bytes[client], scoreboard.fill_bytes_seen);
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1258,6 +1329,7 @@ module safranbolu_ofs_tb;
       "load_step": test_load_step();
       "near_empty": test_near_empty();
       "backpressure": test_backpressure();
+      "fill_runs": test_fill_runs();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
