@@ -1342,6 +1342,62 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Move quota from twenty clients to one within the sum rule, and spend every credit with nothing read
+  task automatic test_quota_move();
+    int raised;
+    int waited = 0;
+    int sent = 0;
+    int unsigned value;
+    start_block();
+    raised = n_clients - 1;
+    for (int c = 0; c < n_clients - 4; c++)
+      set_quota(c, 0);
+    set_quota(raised, 256 - (n_clients - 4) - 3 * (quota[n_clients - 2] + 1) - 1);
+    $display("bench: QUOTA 0 on clients 0 to %0d, %0d on clients %0d to %0d, %0d on client %0d", n_clients - 5,
+             quota[n_clients - 2], n_clients - 4, n_clients - 2, quota[raised], raised);
+    #(1000.0);
+
+    for (int c = 0; c < n_clients; c++) begin
+      queue_manager.min_length[c] = 128;
+      queue_manager.max_length[c] = 128;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.enabled = 1;
+    $display("bench: every client spends its credits at RATE 0, client %0d holds %0d", raised, queue_manager.credits[raised]);
+    do begin
+      #(100.0);
+      sent = 0;
+      for (int c = 0; c < n_clients; c++)
+        sent += queue_manager.credits[c] != 0 || queue_manager.packet_remaining[c] != 0;
+      waited++;
+      if (waited > 100)
+        bench_fail($sformatf("%0d clients still hold credits with nothing read", sent));
+    end while (sent != 0);
+    #(200.0);
+
+    sent = 0;
+    for (int c = 0; c < n_clients; c++)
+      sent += queue_manager.words_sent[c];
+    management.read(DROP_CREDIT_COUNT_ADDRESS, value);
+    $display("bench: %0d words sent with credits, %0d cells, DROP_CREDIT_COUNT %0d", sent, sent / CELL_WORDS, value);
+    if (value != ingress.drop_credit_count)
+      bench_fail($sformatf("DROP_CREDIT_COUNT is %0d after quotas moved within the sum rule, but every word was sent with a credit",
+                           value));
+
+    // Restore the reset quotas and drain
+    for (int c = 0; c < n_clients; c++)
+      queue_manager.packet_limit[c] = 0;
+    set_quota(raised, 256 / n_clients - 1);
+    for (int c = 0; c < n_clients - 4; c++)
+      set_quota(c, 256 / n_clients - 1);
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, c == raised ? 40000 : 1000);
+      management.write(client_address(c, TARGET_FILL_OFFSET), 0);
+    end
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1390,6 +1446,7 @@ module safranbolu_ofs_tb;
       "backpressure": test_backpressure();
       "fill_runs": test_fill_runs();
       "quota_one": test_quota_one();
+      "quota_move": test_quota_move();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
