@@ -1398,6 +1398,86 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Reset the core a given time after the register port takes a request
+  task automatic access_across_reset(bit write, int address, int unsigned wdata, real offset_ns, real width_ns,
+                                     output int unsigned rdata, output real ack_after_ns);
+    real reset_end = 0.0;
+    real ack_time = 0.0;
+    rdata = 0;
+    fork
+      begin
+        if (write)
+          management.write(address, wdata);
+        else
+          management.read(address, rdata);
+      end
+      begin
+        @(posedge cfg_req);
+        @(posedge reg_clk);
+        #(offset_ns);
+        core_rst_n = 0;
+        #(width_ns);
+        core_rst_n = 1;
+        reset_end = now_ns();
+      end
+      begin
+        @(posedge cfg_ack);
+        ack_time = now_ns();
+      end
+    join
+    ack_after_ns = ack_time - reset_end;
+  endtask
+
+  // Reset the core at every point of a read's and a write's acknowledge window
+  task automatic test_reset_cfg_access();
+    int unsigned value;
+    int unsigned id_value;
+    int interval = 49650;
+    int wrong [2] = '{0, 0};
+    string first_wrong [2] = '{"", ""};
+    real ack_after;
+    real widths [2] = '{3.0, 25.0};
+    int points = 14;
+    start_block();
+    id_value = ID_VALUE << 8 | n_clients;
+    for (int write = 0; write < 2; write++) begin
+      for (int step = 0; step < points; step++) begin
+        real offset = 12.0 + 2.0 * step;
+        real width = widths[step % 2];
+        string message;
+        if (write) begin
+          access_across_reset(1, PI_INTERVAL_ADDRESS, interval, offset, width, value, ack_after);
+          wait_ready();
+          management.read(PI_INTERVAL_ADDRESS, value);
+          message = $sformatf("PI_INTERVAL reads %0d after a write of %0d with core_rst_n low from %0.1f to %0.1f ns after the request edge (cfg_ack %0.1f ns after the release)",
+                              value, interval, offset, offset + width, ack_after);
+          $display("bench: %s", message);
+          if (value != interval) begin
+            if (wrong[write] == 0)
+              first_wrong[write] = message;
+            wrong[write]++;
+          end
+        end else begin
+          access_across_reset(0, ID_ADDRESS, 0, offset, width, value, ack_after);
+          wait_ready();
+          message = $sformatf("ID read with core_rst_n low from %0.1f to %0.1f ns after the request edge returns 0x%08x (cfg_ack %0.1f ns after the release)",
+                              offset, offset + width, value, ack_after);
+          $display("bench: %s", message);
+          if (value != id_value) begin
+            if (wrong[write] == 0)
+              first_wrong[write] = message;
+            wrong[write]++;
+          end
+        end
+      end
+    end
+    $display("bench: %0d of %0d ID reads wrong, %0d of %0d PI_INTERVAL writes lost", wrong[0], points, wrong[1], points);
+    if (wrong[0] + wrong[1] > 0)
+      bench_fail($sformatf("%0d of %0d ID reads wrong and %0d of %0d PI_INTERVAL writes lost across a core reset; first: %s",
+                           wrong[0], points, wrong[1], points, wrong[0] > 0 ? first_wrong[0] : first_wrong[1]));
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1447,6 +1527,7 @@ module safranbolu_ofs_tb;
       "fill_runs": test_fill_runs();
       "quota_one": test_quota_one();
       "quota_move": test_quota_move();
+      "reset_cfg_access": test_reset_cfg_access();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
