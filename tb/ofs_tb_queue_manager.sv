@@ -29,6 +29,7 @@ module ofs_tb_queue_manager (
   int  malformed_permille [MAX_CLIENTS];
   int  range_drop_permille = 0;
   int  solo_client = -1;
+  int  stay_permille = 0;
   int  quota [MAX_CLIENTS];
 
   // Queue manager state
@@ -202,6 +203,8 @@ module ofs_tb_queue_manager (
       end else if (enabled) begin
         if (range_drop_permille > 0 && $urandom % 1000 < range_drop_permille) begin
           drive_word(n_clients + $urandom % (64 - n_clients), 1, 1, 0, 1);
+        end else if (stay_permille > 0 && ready_to_send(last_client) && $urandom % 1000 < stay_permille) begin
+          chosen = last_client;
         end else begin
           for (int k = 1; k <= n_clients; k++) begin
             if (ready_to_send((last_client + k) % n_clients)) begin

@@ -1478,6 +1478,50 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Count grants with runs of one client's words at the west port
+  task automatic test_stage_runs();
+    int cycles = 15000;
+    int unsigned granted_first;
+    int unsigned granted_last;
+    int granted;
+    longint unsigned words;
+    real per_kcycle;
+    start_block();
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, 3549);
+      management.write(client_address(c, BURST_OFFSET), 32);
+      queue_manager.min_length[c] = 4000;
+      queue_manager.max_length[c] = 9600;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.stay_permille = 980;
+    queue_manager.enabled = 1;
+    $display("bench: RATE 3549 and BURST 32 on every client, the queue manager stays on its last client 98%% of words");
+    #(3000.0);
+
+    // Two WORDS_GRANTED reads exactly this many core cycles apart, as in the capacity run
+    @(posedge reg_clk);
+    #(1.0);
+    fork
+      management.read(WORDS_GRANTED_ADDRESS, granted_first);
+      measure_grant_rate(cycles, words, per_kcycle);
+      begin
+        #(real'(cycles) * core_period);
+        management.read(WORDS_GRANTED_ADDRESS, granted_last);
+      end
+    join
+    granted = granted_last - granted_first;
+    $display("bench: %0d grants and %0d east words in %0d core cycles", granted, words, cycles);
+    if (granted < cycles)
+      bench_fail($sformatf("%0d grant cycles lost in %0d core cycles with runs of one client's words (%0d grants, %0d words at the east port)",
+                           cycles - granted, cycles, granted, words));
+    if (words + 16 < longint'(cycles))
+      bench_fail($sformatf("%0d words at the east port in %0d core cycles", words, cycles));
+    queue_manager.stay_permille = 0;
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1496,6 +1540,8 @@ module safranbolu_ofs_tb;
     void'($urandom(seed));
     if (test_name == "capacity" || test_name == "in_phase")
       odu_period = 0.9;
+    if (test_name == "stage_runs")
+      odu_period = 0.76;
 
     ingress = new(MAX_CLIENTS);
     scoreboard = new(ingress);
@@ -1528,6 +1574,7 @@ module safranbolu_ofs_tb;
       "quota_one": test_quota_one();
       "quota_move": test_quota_move();
       "reset_cfg_access": test_reset_cfg_access();
+      "stage_runs": test_stage_runs();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
