@@ -110,7 +110,12 @@ module safranbolu_ofs_tb;
     forever #(scan_period / 2.0) scan_clk = scan_running ? ~scan_clk : 1'b0;
   end
 
+  // Build with OFS_N_CLIENTS defined for another client count
+`ifdef OFS_N_CLIENTS
+  safranbolu_ofs #(.N_CLIENTS(`OFS_N_CLIENTS)) dut (
+`else
   safranbolu_ofs dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ing_valid      (ing_valid),
@@ -1522,6 +1527,27 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Full load with the reset QUOTA and TARGET_FILL
+  task automatic test_reset_config();
+    int client_rate;
+    real mbps;
+    real window_ns = 60000.0;
+    start_block();
+    client_rate = int'(0.815 * real'(FULL_RATE_SUM) / real'(n_clients));
+    configure_all(client_rate, 384);
+    load_all(201.0 / n_clients, 64, 9600);
+    $display("bench: RATE %0d, QUOTA %0d and TARGET_FILL 384, 201 Gb/s offered in packets of 64 to 9600 bytes",
+             client_rate, quota[0]);
+    #(6000.0);
+    $display("bench: measuring over %0.0f ns at %0.1f ns", window_ns, now_ns());
+    measure_mbps(window_ns, -1, mbps);
+    $display("bench: %0d Mb/s delivered at N_CLIENTS %0d", longint'(mbps), n_clients);
+    if (mbps < 200000.0)
+      bench_fail($sformatf("%0d Mb/s delivered with the reset configuration at N_CLIENTS %0d, below 200,000 Mb/s",
+                           longint'(mbps), n_clients));
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1575,6 +1601,7 @@ module safranbolu_ofs_tb;
       "quota_move": test_quota_move();
       "reset_cfg_access": test_reset_cfg_access();
       "stage_runs": test_stage_runs();
+      "reset_config": test_reset_config();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
