@@ -1530,14 +1530,19 @@ module safranbolu_ofs_tb;
   // Full load with the reset QUOTA and TARGET_FILL
   task automatic test_reset_config();
     int client_rate;
+    int unsigned target_fill;
+    int unsigned reset_quota;
     real mbps;
     real window_ns = 60000.0;
     start_block();
     client_rate = int'(0.815 * real'(FULL_RATE_SUM) / real'(n_clients));
-    configure_all(client_rate, 384);
+    for (int c = 0; c < n_clients; c++)
+      set_rate(c, client_rate);
+    management.read(client_address(0, QUOTA_OFFSET), reset_quota);
+    management.read(client_address(0, TARGET_FILL_OFFSET), target_fill);
     load_all(201.0 / n_clients, 64, 9600);
-    $display("bench: RATE %0d, QUOTA %0d and TARGET_FILL 384, 201 Gb/s offered in packets of 64 to 9600 bytes",
-             client_rate, quota[0]);
+    $display("bench: RATE %0d, reset QUOTA %0d and TARGET_FILL %0d, 201 Gb/s offered in packets of 64 to 9600 bytes",
+             client_rate, reset_quota, target_fill);
     #(6000.0);
     $display("bench: measuring over %0.0f ns at %0.1f ns", window_ns, now_ns());
     measure_mbps(window_ns, -1, mbps);
