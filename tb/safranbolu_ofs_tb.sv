@@ -1397,7 +1397,7 @@ module safranbolu_ofs_tb;
     for (int c = 0; c < n_clients - 4; c++)
       set_quota(c, 256 / n_clients - 1);
     for (int c = 0; c < n_clients; c++) begin
-      set_rate(c, c == raised ? 40000 : 1000);
+      set_rate(c, c == raised ? 16000 : 2000);
       management.write(client_address(c, TARGET_FILL_OFFSET), 0);
     end
     finish_run();
