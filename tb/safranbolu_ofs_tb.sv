@@ -110,7 +110,12 @@ module safranbolu_ofs_tb;
     forever #(scan_period / 2.0) scan_clk = scan_running ? ~scan_clk : 1'b0;
   end
 
+  // Build with OFS_N_CLIENTS defined for another client count
+`ifdef OFS_N_CLIENTS
+  safranbolu_ofs #(.N_CLIENTS(`OFS_N_CLIENTS)) dut (
+`else
   safranbolu_ofs dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ing_valid      (ing_valid),
@@ -408,13 +413,14 @@ module safranbolu_ofs_tb;
     #(300.0);
 
     // The last cell of a client stays held, full or not, until a later word opens the next one,
-    // because its link row is written only then.
+    // because its link row is written only then. The queue manager then holds QUOTA - 1 credits,
+    // or its whole quota where the held last cell is not counted against it.
     $display("bench: checking credits");
     for (int c = 0; c < n_clients; c++) begin
       int open_cell;
       open_cell = queue_manager.words_sent[c] != 0;
       management.read(client_address(c, CREDITS_OFFSET), value);
-      if (queue_manager.credits[c] + open_cell != quota[c])
+      if (queue_manager.credits[c] + open_cell != quota[c] && queue_manager.credits[c] != quota[c])
         bench_fail($sformatf("client %0d: queue manager holds %0d credits with %0d open cell, quota %0d (CREDITS reads %0d cells held, %0d credits, %0d words sent)",
                              c, queue_manager.credits[c], open_cell, quota[c], value[7:0], value[15:8], queue_manager.words_sent[c]));
       if (value[7:0] != 8'(open_cell) || value[15:8] != 8'(queue_manager.credits[c]))
@@ -1212,6 +1218,341 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Raise a quota before the write and lower it after, so that no return meets the old value
+  task automatic set_quota(int client, int value);
+    if (value > quota[client]) begin
+      quota[client] = value;
+      queue_manager.quota[client] = value;
+      management.write(client_address(client, QUOTA_OFFSET), value);
+    end else begin
+      management.write(client_address(client, QUOTA_OFFSET), value);
+      quota[client] = value;
+      queue_manager.quota[client] = value;
+    end
+  endtask
+
+  task automatic wait_quota_issued(int client);
+    int waited = 0;
+    while (queue_manager.credits[client] + (queue_manager.words_sent[client] != 0) < quota[client]) begin
+      #(10.0);
+      waited++;
+      if (waited > 500)
+        bench_fail($sformatf("client %0d holds %0d credits after its QUOTA was raised to %0d",
+                             client, queue_manager.credits[client], quota[client]));
+    end
+  endtask
+
+  // Queue one client's cells, then grant it in every cycle that the word-7 rule allows
+  task automatic test_fill_runs();
+    int client = 5;
+    int packets = 25;
+    int polls = 0;
+    int unsigned value;
+    start_block();
+    management.write(IDLE_FRAMES_ADDRESS, 1);
+    management.write(client_address(client, TARGET_FILL_OFFSET), 0);
+    set_quota(client, 256 - (n_clients - 1) * (quota[0] + 1) - 1);
+    wait_quota_issued(client);
+
+    queue_manager.min_length[client] = 128;
+    queue_manager.max_length[client] = 128;
+    queue_manager.backlogged[client] = 1;
+    queue_manager.packet_limit[client] = packets;
+    queue_manager.active[client] = 1;
+    queue_manager.enabled = 1;
+    $display("bench: client %0d queues %0d packets of 128 bytes at QUOTA %0d, RATE 0", client, packets, quota[client]);
+    do begin
+      #(100.0);
+      management.read(client_address(client, FILL_OFFSET), value);
+      polls++;
+      if (polls > 100)
+        bench_fail($sformatf("client %0d: FILL stays at %0d, expected %0d", client, value[15:0], packets * 128));
+    end while (value[15:0] != packets * 128);
+
+    // Runs of grants at Cm 256 pass one cell every four grants
+    set_rate(client, 65535);
+    $display("bench: FILL %0d, RATE 65535 from %0.1f ns", value[15:0], now_ns());
+    wait_delivered(client, 5000.0, "of the queued packets");
+    management.read(UNDERRUN_BYTE_COUNT_ADDRESS, value);
+    $display("bench: %0d bytes delivered at %0.1f ns, UNDERRUN_BYTE_COUNT %0d", scoreboard.client_bytes[client], now_ns(), value);
+    if (value != 0)
+      bench_fail($sformatf("UNDERRUN_BYTE_COUNT is %0d after %0d queued bytes at RATE 65535", value, packets * 128));
+
+    // Long packets at full rate against 0.6 words a cycle
+    set_rate(client, 39322);
+    queue_manager.min_length[client] = 1000;
+    queue_manager.max_length[client] = 9600;
+    queue_manager.packet_limit[client] = -1;
+    $display("bench: client %0d at RATE 39322 with packets of 1000 to 9600 bytes sent at full rate", client);
+    #(10000.0);
+    $display("bench: %0d bytes delivered, %0d fill bytes", scoreboard.client_bytes[client], scoreboard.fill_bytes_seen);
+    finish_run();
+  endtask
+
+  // Drain a client at QUOTA 1, then send it more
+  task automatic test_quota_one();
+    int client = 3;
+    int waited = 0;
+    int unsigned value;
+    start_block();
+    management.write(IDLE_FRAMES_ADDRESS, 1);
+    management.write(client_address(client, TARGET_FILL_OFFSET), 0);
+    set_rate(client, 3000);
+    set_quota(client, 1);
+
+    // Spend the credits held from the reset quota
+    queue_manager.min_length[client] = 64;
+    queue_manager.max_length[client] = 64;
+    queue_manager.backlogged[client] = 1;
+    queue_manager.packet_limit[client] = queue_manager.credits[client] * CELL_WORDS / 2;
+    queue_manager.active[client] = 1;
+    queue_manager.enabled = 1;
+    $display("bench: client %0d at QUOTA 1 spends %0d credits on %0d packets of 64 bytes", client,
+             queue_manager.credits[client], queue_manager.packet_limit[client]);
+    while (queue_manager.packet_remaining[client] != 0 || queue_manager.packet_limit[client] != 0) begin
+      #(10.0);
+      waited++;
+      if (waited > 500)
+        bench_fail($sformatf("client %0d sends only %0d words of its credited packets", client, queue_manager.words_sent[client]));
+    end
+    wait_delivered(client, 5000.0, "of the credited packets");
+    $display("bench: %0d words delivered at %0.1f ns", queue_manager.words_sent[client], now_ns());
+
+    // A credit must come back once the data has left
+    waited = 0;
+    while (queue_manager.credits[client] == 0) begin
+      #(10.0);
+      waited++;
+      if (waited > 500) begin
+        management.read(client_address(client, CREDITS_OFFSET), value);
+        bench_fail($sformatf("client %0d: no credit 5000 ns after its data left at QUOTA 1 (CREDITS reads %0d cells held, %0d credits)",
+                             client, value[7:0], value[15:8]));
+      end
+    end
+    $display("bench: credit returned at %0.1f ns", now_ns());
+
+    queue_manager.min_length[client] = 200;
+    queue_manager.max_length[client] = 200;
+    queue_manager.packet_limit[client] = 3;
+    $display("bench: client %0d sends three packets of 200 bytes", client);
+    waited = 0;
+    while (queue_manager.packet_remaining[client] != 0 || queue_manager.packet_limit[client] != 0) begin
+      #(10.0);
+      waited++;
+      if (waited > 1000)
+        bench_fail($sformatf("client %0d: %0d packets of 200 bytes still wait for credits", client,
+                             queue_manager.packet_limit[client] + (queue_manager.packet_remaining[client] != 0)));
+    end
+    wait_delivered(client, 10000.0, "of the packets of 200 bytes");
+    finish_run();
+  endtask
+
+  // Move quota from twenty clients to one within the sum rule, and spend every credit with nothing read
+  task automatic test_quota_move();
+    int raised;
+    int waited = 0;
+    int sent = 0;
+    int unsigned value;
+    start_block();
+    raised = n_clients - 1;
+    for (int c = 0; c < n_clients - 4; c++)
+      set_quota(c, 0);
+    set_quota(raised, 256 - (n_clients - 4) - 3 * (quota[n_clients - 2] + 1) - 1);
+    $display("bench: QUOTA 0 on clients 0 to %0d, %0d on clients %0d to %0d, %0d on client %0d", n_clients - 5,
+             quota[n_clients - 2], n_clients - 4, n_clients - 2, quota[raised], raised);
+    #(1000.0);
+
+    for (int c = 0; c < n_clients; c++) begin
+      queue_manager.min_length[c] = 128;
+      queue_manager.max_length[c] = 128;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.enabled = 1;
+    $display("bench: every client spends its credits at RATE 0, client %0d holds %0d", raised, queue_manager.credits[raised]);
+    do begin
+      #(100.0);
+      sent = 0;
+      for (int c = 0; c < n_clients; c++)
+        sent += queue_manager.credits[c] != 0 || queue_manager.packet_remaining[c] != 0;
+      waited++;
+      if (waited > 100)
+        bench_fail($sformatf("%0d clients still hold credits with nothing read", sent));
+    end while (sent != 0);
+    #(200.0);
+
+    sent = 0;
+    for (int c = 0; c < n_clients; c++)
+      sent += queue_manager.words_sent[c];
+    management.read(DROP_CREDIT_COUNT_ADDRESS, value);
+    $display("bench: %0d words sent with credits, %0d cells, DROP_CREDIT_COUNT %0d", sent, sent / CELL_WORDS, value);
+    if (value != ingress.drop_credit_count)
+      bench_fail($sformatf("DROP_CREDIT_COUNT is %0d after quotas moved within the sum rule, but every word was sent with a credit",
+                           value));
+
+    // Restore the reset quotas and drain
+    for (int c = 0; c < n_clients; c++)
+      queue_manager.packet_limit[c] = 0;
+    set_quota(raised, 256 / n_clients - 1);
+    for (int c = 0; c < n_clients - 4; c++)
+      set_quota(c, 256 / n_clients - 1);
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, c == raised ? 16000 : 2000);
+      management.write(client_address(c, TARGET_FILL_OFFSET), 0);
+    end
+    finish_run();
+  endtask
+
+  // Reset the core a given time after the register port takes a request
+  task automatic access_across_reset(bit write, int address, int unsigned wdata, real offset_ns, real width_ns,
+                                     output int unsigned rdata, output real ack_after_ns);
+    real reset_end = 0.0;
+    real ack_time = 0.0;
+    rdata = 0;
+    fork
+      begin
+        if (write)
+          management.write(address, wdata);
+        else
+          management.read(address, rdata);
+      end
+      begin
+        @(posedge cfg_req);
+        @(posedge reg_clk);
+        #(offset_ns);
+        core_rst_n = 0;
+        #(width_ns);
+        core_rst_n = 1;
+        reset_end = now_ns();
+      end
+      begin
+        @(posedge cfg_ack);
+        ack_time = now_ns();
+      end
+    join
+    ack_after_ns = ack_time - reset_end;
+  endtask
+
+  // Reset the core at every point of a read's and a write's acknowledge window
+  task automatic test_reset_cfg_access();
+    int unsigned value;
+    int unsigned id_value;
+    int interval = 49650;
+    int wrong [2] = '{0, 0};
+    string first_wrong [2] = '{"", ""};
+    real ack_after;
+    real widths [2] = '{3.0, 25.0};
+    int points = 14;
+    start_block();
+    id_value = ID_VALUE << 8 | n_clients;
+    for (int write = 0; write < 2; write++) begin
+      for (int step = 0; step < points; step++) begin
+        real offset = 12.0 + 2.0 * step;
+        real width = widths[step % 2];
+        string message;
+        if (write) begin
+          access_across_reset(1, PI_INTERVAL_ADDRESS, interval, offset, width, value, ack_after);
+          wait_ready();
+          management.read(PI_INTERVAL_ADDRESS, value);
+          message = $sformatf("PI_INTERVAL reads %0d after a write of %0d with core_rst_n low from %0.1f to %0.1f ns after the request edge (cfg_ack %0.1f ns after the release)",
+                              value, interval, offset, offset + width, ack_after);
+          $display("bench: %s", message);
+          if (value != interval) begin
+            if (wrong[write] == 0)
+              first_wrong[write] = message;
+            wrong[write]++;
+          end
+        end else begin
+          access_across_reset(0, ID_ADDRESS, 0, offset, width, value, ack_after);
+          wait_ready();
+          message = $sformatf("ID read with core_rst_n low from %0.1f to %0.1f ns after the request edge returns 0x%08x (cfg_ack %0.1f ns after the release)",
+                              offset, offset + width, value, ack_after);
+          $display("bench: %s", message);
+          if (value != id_value) begin
+            if (wrong[write] == 0)
+              first_wrong[write] = message;
+            wrong[write]++;
+          end
+        end
+      end
+    end
+    $display("bench: %0d of %0d ID reads wrong, %0d of %0d PI_INTERVAL writes lost", wrong[0], points, wrong[1], points);
+    if (wrong[0] + wrong[1] > 0)
+      bench_fail($sformatf("%0d of %0d ID reads wrong and %0d of %0d PI_INTERVAL writes lost across a core reset; first: %s",
+                           wrong[0], points, wrong[1], points, wrong[0] > 0 ? first_wrong[0] : first_wrong[1]));
+    finish_run();
+  endtask
+
+  // Count grants with runs of one client's words at the west port
+  task automatic test_stage_runs();
+    int cycles = 15000;
+    int unsigned granted_first;
+    int unsigned granted_last;
+    int granted;
+    longint unsigned words;
+    real per_kcycle;
+    start_block();
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, 3549);
+      management.write(client_address(c, BURST_OFFSET), 32);
+      queue_manager.min_length[c] = 4000;
+      queue_manager.max_length[c] = 9600;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.stay_permille = 980;
+    queue_manager.enabled = 1;
+    $display("bench: RATE 3549 and BURST 32 on every client, the queue manager stays on its last client 98%% of words");
+    #(3000.0);
+
+    // Two WORDS_GRANTED reads exactly this many core cycles apart, as in the capacity run
+    @(posedge reg_clk);
+    #(1.0);
+    fork
+      management.read(WORDS_GRANTED_ADDRESS, granted_first);
+      measure_grant_rate(cycles, words, per_kcycle);
+      begin
+        #(real'(cycles) * core_period);
+        management.read(WORDS_GRANTED_ADDRESS, granted_last);
+      end
+    join
+    granted = granted_last - granted_first;
+    $display("bench: %0d grants and %0d east words in %0d core cycles", granted, words, cycles);
+    if (granted < cycles)
+      bench_fail($sformatf("%0d grant cycles lost in %0d core cycles with runs of one client's words (%0d grants, %0d words at the east port)",
+                           cycles - granted, cycles, granted, words));
+    if (words + 16 < longint'(cycles))
+      bench_fail($sformatf("%0d words at the east port in %0d core cycles", words, cycles));
+    queue_manager.stay_permille = 0;
+    finish_run();
+  endtask
+
+  // Full load with the reset QUOTA and TARGET_FILL
+  task automatic test_reset_config();
+    int client_rate;
+    int unsigned target_fill;
+    int unsigned reset_quota;
+    real mbps;
+    real window_ns = 60000.0;
+    start_block();
+    client_rate = int'(0.815 * real'(FULL_RATE_SUM) / real'(n_clients));
+    for (int c = 0; c < n_clients; c++)
+      set_rate(c, client_rate);
+    management.read(client_address(0, QUOTA_OFFSET), reset_quota);
+    management.read(client_address(0, TARGET_FILL_OFFSET), target_fill);
+    load_all(201.0 / n_clients, 64, 9600);
+    $display("bench: RATE %0d, reset QUOTA %0d and TARGET_FILL %0d, 201 Gb/s offered in packets of 64 to 9600 bytes",
+             client_rate, reset_quota, target_fill);
+    #(6000.0);
+    $display("bench: measuring over %0.0f ns at %0.1f ns", window_ns, now_ns());
+    measure_mbps(window_ns, -1, mbps);
+    $display("bench: %0d Mb/s delivered at N_CLIENTS %0d", longint'(mbps), n_clients);
+    if (mbps < 200000.0)
+      bench_fail($sformatf("%0d Mb/s delivered with the reset configuration at N_CLIENTS %0d, below 200,000 Mb/s",
+                           longint'(mbps), n_clients));
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1230,6 +1571,8 @@ module safranbolu_ofs_tb;
     void'($urandom(seed));
     if (test_name == "capacity" || test_name == "in_phase")
       odu_period = 0.9;
+    if (test_name == "stage_runs")
+      odu_period = 0.76;
 
     ingress = new(MAX_CLIENTS);
     scoreboard = new(ingress);
@@ -1258,6 +1601,12 @@ module safranbolu_ofs_tb;
       "load_step": test_load_step();
       "near_empty": test_near_empty();
       "backpressure": test_backpressure();
+      "fill_runs": test_fill_runs();
+      "quota_one": test_quota_one();
+      "quota_move": test_quota_move();
+      "reset_cfg_access": test_reset_cfg_access();
+      "stage_runs": test_stage_runs();
+      "reset_config": test_reset_config();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
