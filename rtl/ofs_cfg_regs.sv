@@ -535,12 +535,11 @@ module ofs_cfg_regs #(
   end
 
   // Capture the read value one cycle after the access cycle
-  // The acknowledge reaches reg_clk through a synchronizer, so the read data
-  // is still settled long before cfg_rdata samples it.
+  // The register port raises its acknowledge on the same edge, and cfg_rdata samples the
+  // value in reg_clk while the acknowledge is seen. The value has no reset, so that a core
+  // reset cannot change it under that capture. It changes only with the next read.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      access_rdata <= 32'd0;
-    else if (read_valid) begin
+    if (read_valid) begin
       if (read_global)
         access_rdata <= read_global_value;
       else if (read_present)
