@@ -552,7 +552,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. All other registers use a synchronous reset
-from that synchronizer. The core domain's synchronizer drives fourteen copies
+from such a synchronizer. The core domain's synchronizer drives fourteen copies
 of its second stage, one for each load group, which are plain registers and
 follow it one edge later, so that the raw reset reaches the two synchronizer
 stages alone. The core logic therefore enters and leaves reset one cycle
@@ -580,8 +580,10 @@ the reset state and accepted.
        once every client's cells held plus credits returned have reached its
        quota. The egress FIFO is flushed by the handshake below. Words that
        the odu side had already read ahead are still delivered, in order. A
-       register access that the reset interrupts is completed after the reset
-       ends, so a write then takes effect on the reset configuration.
+       register access whose ``cfg_ack`` has not risen when the core logic
+       enters reset is performed again after the reset ends, so a read
+       returns the register's value and a write takes effect on the reset
+       configuration before ``cfg_ack`` rises.
    * - ``odu_rst_n``
      - Clears the odu side of the egress FIFO and the output stage, so
        ``egr_valid`` falls as soon as the reset is asserted. The core side flushes the FIFO through the
@@ -605,6 +607,18 @@ synchronizer releases. The west port is covered by the credits, which the
 queue manager holds at zero during a core reset, and a word that arrives
 before the core leaves reset is neither stored nor counted. A credit return
 is never presented while the core is in reset.
+
+The register port follows the core reset in ``reg_clk`` through a reset
+synchronizer of its own, fed by the port's copy of the core reset. From the
+moment that copy is asserted until two ``reg_clk`` edges after it releases,
+the acknowledge synchronizer is held clear and no acknowledge is taken. The
+request stays up, and the core performs the access again once it has left
+reset. The core writes the read data on the edge on which it raises its
+acknowledge and never clears it, so the data that ``cfg_ack`` presents had
+settled before ``cfg_rdata`` sampled it. Note that the core logic enters reset at the second ``core_clk`` edge
+after ``core_rst_n`` falls, so ``cfg_ack`` can still rise up to one
+``core_clk`` cycle after the pin falls. Such an access was completed before
+the reset and is not repeated, and a write of it is cleared by the reset.
 
 Units
 -----

@@ -163,7 +163,7 @@ reason = "address, write data and direction are held until the synchronized requ
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_regs.access_rdata[*]_reg"]
-reason = "read data is held by the core until its acknowledge, and captured in reg_clk only when the synchronized acknowledge arrives"
+reason = "read data is written on the core edge that raises the acknowledge and no reset clears it, and reg_clk captures it only while the synchronized acknowledge is high"
 
 # In func the scan outputs follow the last flop of each chain, whatever its domain, and the
 # tester reads them only while shifting.
