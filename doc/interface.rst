@@ -387,7 +387,7 @@ Client ``c`` (0 to ``N_CLIENTS - 1``) has its registers at
      - ``TARGET_FILL``
      - RW
      - 15:0 bytes
-     - 384
+     - 256
    * - 0x14
      - ``FILL``
      - RO

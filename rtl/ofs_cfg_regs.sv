@@ -63,6 +63,11 @@ module ofs_cfg_regs #(
   localparam logic [7:0]  QUOTA_RESET   = 8'(256 / N_CLIENTS - 1);
   localparam logic [31:0] ID_VALUE      = {24'h5AF0A0, 8'(N_CLIENTS)};
 
+  // Keep the reset fill target at two cells
+  // Beside the cell being written and the cell being read, a target above (QUOTA - 3) x 128
+  // bytes leaves the queue manager waiting for credits, and QUOTA_RESET is 5 at 37 to 40 clients.
+  localparam logic [15:0] TARGET_FILL_RESET = 16'd256;
+
   // Global register indices (byte address / 4)
   localparam logic [4:0] ADDR_ID              = 5'h00;
   localparam logic [4:0] ADDR_STATUS          = 5'h01;
@@ -270,7 +275,7 @@ module ofs_cfg_regs #(
 
     always_ff @(posedge target_fill_clk) begin
       if (!rst_n)
-        target_fill <= 16'd384;
+        target_fill <= TARGET_FILL_RESET;
       else
         target_fill <= access_wdata[15:0];
     end
