@@ -615,10 +615,13 @@ the acknowledge synchronizer is held clear and no acknowledge is taken. The
 request stays up, and the core performs the access again once it has left
 reset. The core writes the read data on the edge on which it raises its
 acknowledge and never clears it, so the data that ``cfg_ack`` presents had
-settled before ``cfg_rdata`` sampled it. Note that the core logic enters reset at the second ``core_clk`` edge
-after ``core_rst_n`` falls, so ``cfg_ack`` can still rise up to one
-``core_clk`` cycle after the pin falls. Such an access was completed before
-the reset and is not repeated, and a write of it is cleared by the reset.
+settled before ``cfg_rdata`` sampled it. Note that the core logic enters
+reset at the second ``core_clk`` edge after ``core_rst_n`` falls, so
+``cfg_ack`` can still rise up to one ``core_clk`` cycle after the pin falls.
+Such an access was completed before the reset and is not repeated, and a
+write of it is cleared by the reset. With ``dft_mode`` = 1 this synchronizer
+is not bypassed, and it releases two ``scan_clk`` edges after
+``core_rst_n`` rises.
 
 Units
 -----
