@@ -559,7 +559,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. All other registers use a synchronous reset
-from that synchronizer. The core domain's synchronizer drives fourteen copies
+from such a synchronizer. The core domain's synchronizer drives fourteen copies
 of its second stage, one for each load group, which are plain registers and
 follow it one edge later, so that the raw reset reaches the two synchronizer
 stages alone. The core logic therefore enters and leaves reset one cycle
@@ -589,9 +589,11 @@ nor counted.
        once every client's cells held plus credits returned have reached its
        quota. The egress FIFO is flushed by the handshake below. The words in
        the output stage and those that the odu side reads before the flush
-       reaches it, at most ten in all, still leave in order. A
-       register access that the reset interrupts is completed after the reset
-       ends, so a write then takes effect on the reset configuration.
+       reaches it, at most ten in all, still leave in order. A register
+       access whose ``cfg_ack`` has not risen when the core logic enters
+       reset is performed again after the reset ends, so a read returns the
+       register's value and a write takes effect on the reset configuration
+       before ``cfg_ack`` rises.
    * - ``odu_rst_n``
      - Clears the odu side of the egress FIFO and the output stage, so
        ``egr_valid`` falls as soon as the reset is asserted. The core side flushes the FIFO through the
@@ -620,6 +622,21 @@ at least one rising ``core_clk`` edge. A shorter pulse can leave the credit
 presented before it on ``ing_crd_valid`` at the next edge, where a queue
 manager that has already left its reset takes it, and the two credit counts
 then differ by one.
+
+The register port follows the core reset in ``reg_clk`` through a reset
+synchronizer of its own, fed by the port's copy of the core reset. From the
+moment that copy is asserted until two ``reg_clk`` edges after it releases,
+the acknowledge synchronizer is held clear and no acknowledge is taken. The
+request stays up, and the core performs the access again once it has left
+reset. The core writes the read data on the edge on which it raises its
+acknowledge and never clears it, so the data that ``cfg_ack`` presents had
+settled before ``cfg_rdata`` sampled it. Note that the core logic enters
+reset at the second ``core_clk`` edge after ``core_rst_n`` falls, so
+``cfg_ack`` can still rise up to one ``core_clk`` cycle after the pin falls.
+Such an access was completed before the reset and is not repeated, and a
+write of it is cleared by the reset. With ``dft_mode`` = 1 this synchronizer
+is not bypassed, and it releases two ``scan_clk`` edges after
+``core_rst_n`` rises.
 
 Units
 -----

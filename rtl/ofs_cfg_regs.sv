@@ -63,6 +63,11 @@ module ofs_cfg_regs #(
   localparam logic [7:0]  QUOTA_RESET   = 8'(256 / N_CLIENTS - 1);
   localparam logic [31:0] ID_VALUE      = {24'h5AF0A0, 8'(N_CLIENTS)};
 
+  // Keep the reset fill target at two cells
+  // Beside the cell being written and the cell being read, a target above (QUOTA - 3) x 128
+  // bytes leaves the queue manager waiting for credits, and QUOTA_RESET is 5 at 37 to 40 clients.
+  localparam logic [15:0] TARGET_FILL_RESET = 16'd256;
+
   // Global register indices (byte address / 4)
   localparam logic [4:0] ADDR_ID              = 5'h00;
   localparam logic [4:0] ADDR_STATUS          = 5'h01;
@@ -270,7 +275,7 @@ module ofs_cfg_regs #(
 
     always_ff @(posedge target_fill_clk) begin
       if (!rst_n)
-        target_fill <= 16'd384;
+        target_fill <= TARGET_FILL_RESET;
       else
         target_fill <= access_wdata[15:0];
     end
@@ -535,12 +540,11 @@ module ofs_cfg_regs #(
   end
 
   // Capture the read value one cycle after the access cycle
-  // The acknowledge reaches reg_clk through a synchronizer, so the read data
-  // is still settled long before cfg_rdata samples it.
+  // The register port raises its acknowledge on the same edge, and cfg_rdata samples the
+  // value in reg_clk while the acknowledge is seen. The value has no reset, so that a core
+  // reset cannot change it under that capture. It changes only with the next read.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      access_rdata <= 32'd0;
-    else if (read_valid) begin
+    if (read_valid) begin
       if (read_global)
         access_rdata <= read_global_value;
       else if (read_present)
