@@ -48,6 +48,9 @@ module ofs_cell_reader #(
 
   localparam int CLIENT_BITS  = 6;
   localparam int CLIENT_INDEX = $clog2(N_CLIENTS);
+  localparam int QUEUE_DEPTH  = N_CLIENTS / 2;
+  localparam int QUEUE_INDEX  = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_COUNT  = $clog2(QUEUE_DEPTH + 1);
 
   // Reset of the records and the fetch logic
   logic                      clear;
@@ -224,6 +227,27 @@ module ofs_cell_reader #(
   logic                   fetch_start;
   logic [5:0]             fetch_client;
   logic [7:0]             fetch_cell;
+  logic [N_CLIENTS-1:0]   recent_hit;
+  logic [N_CLIENTS-1:0]   hot;
+  logic [N_CLIENTS-1:0]   fetch_hot;
+  logic                   hot_found;
+  logic [CLIENT_INDEX-1:0] hot_index;
+  logic [7:0]             hot_cell;
+  logic                   pick_start;
+  logic                   chain_start;
+  logic                   write_start;
+  logic                   chain_valid;
+  logic                   chain_hot;
+  logic [5:0]             chain_client;
+  logic [7:0]             chain_cell;
+  logic                   flight_room;
+  logic [7:0]             flight_open_cell;
+  logic                   landed_room;
+  logic [7:0]             landed_open_cell;
+  logic                   landed_hot;
+  logic [31:0]            raw_row;
+  logic                   forward_hit;
+  logic [31:0]            forward_row;
   logic                   flight_valid;
   logic [5:0]             flight_client;
   logic [7:0]             flight_cell;
@@ -235,6 +259,18 @@ module ofs_cell_reader #(
   logic                   landed_valid;
   logic [5:0]             landed_client;
   logic [7:0]             landed_cell;
+
+  // Row writes waiting for the link port
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [7:0]             queue_cell [QUEUE_DEPTH];
+  logic [31:0]            queue_row [QUEUE_DEPTH];
+  logic [QUEUE_INDEX-1:0] queue_head;
+  logic [QUEUE_INDEX-1:0] queue_tail;
+  logic [QUEUE_COUNT-1:0] queue_count;
+  logic                   queue_full;
+  logic [QUEUE_DEPTH-1:0] queue_update;
+  logic [QUEUE_DEPTH-1:0] queue_forward;
+  logic                   queue_push;
 
   // Mark the cell of a position whose row a load of the given cell fills
   function automatic logic [3:0] match_of(input position_t state, input logic [7:0] row_cell);
@@ -979,8 +1015,9 @@ module ofs_cell_reader #(
   // The target is chosen from the row flags alone and the open cell only blocks the ask,
   // to keep the open-cell compare out of the target multiplexer. The asks are registered
   // before the pick, while the target is read from the record then, since the last cell
-  // stays the same. A client whose row returns or whose record waits for the result is
-  // not asked for in that cycle, because its record does not yet show the row it holds.
+  // stays the same. A record that waits for the result of a grant holds the rows of the
+  // result, so it asks for the same last cell. A client whose row returns is not asked
+  // for in that cycle, because its record does not yet show the row.
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       fetch_need[c][0] = store[c].started & !store[c].have_next & !cell_open[c];
@@ -1004,19 +1041,35 @@ module ofs_cell_reader #(
       if (clear) begin
         asked[c] <= 1'b0;
       end else begin
-        asked[c] <= (fetch_need[c] != 4'd0) & !fetch_busy[c] & !pending_hit[c] & !returned[c];
+        asked[c] <= (fetch_need[c] != 4'd0) & !fetch_busy[c] & !returned[c];
       end
     end
   end
+
+  // Mark the clients granted in the last three cycles
+  // A client granted on consecutive cycles stays marked through the two cycles after its
+  // word 7, so its fetches keep their priority.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (clear) begin
+        recent_hit[c] <= 1'b0;
+      end else begin
+        recent_hit[c] <= pending_hit[c];
+      end
+    end
+  end
+
+  assign hot = read_hit | pending_hit | recent_hit;
 
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       fetch_want[c]  = asked[c] & !fetch_busy[c];
       fetch_upper[c] = fetch_want[c] & (CLIENT_INDEX'(c) > fetch_last);
+      fetch_hot[c]   = fetch_want[c] & hot[c];
     end
   end
 
-  // Pick a client round robin after the last fetch
+  // Pick a client round robin after the last fetch, or a marked client first
   // Each search carries the target cell up its tree, so the cell is ready with the pick.
   ofs_first_value #(
     .WIDTH      (N_CLIENTS),
@@ -1040,27 +1093,68 @@ module ofs_cell_reader #(
     .value  (fetch_upper_cell)
   );
 
-  assign fetch_start  = fetch_found & !row_valid;
-  assign fetch_index  = fetch_upper_found ? fetch_upper_index : fetch_any_index;
-  assign fetch_client = CLIENT_BITS'(fetch_index);
-  assign fetch_cell   = fetch_upper_found ? fetch_upper_cell : fetch_any_cell;
+  ofs_first_value #(
+    .WIDTH      (N_CLIENTS),
+    .VALUE_BITS (8)
+  ) u_fetch_hot_search (
+    .bits   (fetch_hot),
+    .values (fetch_target),
+    .found  (hot_found),
+    .index  (hot_index),
+    .value  (hot_cell)
+  );
+
+  // Share the link port between the fetches and the writer's rows
+  // The fetches of marked clients go ahead of the rows, which wait in the queue, and the
+  // rows go ahead of the other fetches. A full queue writes first, so that no row is lost.
+  assign queue_full = queue_count == QUEUE_COUNT'(QUEUE_DEPTH);
+
+  always_comb begin
+    write_start = 1'b0;
+    chain_start = 1'b0;
+    pick_start  = 1'b0;
+    fetch_index = fetch_upper_found ? fetch_upper_index : fetch_any_index;
+    fetch_cell  = fetch_upper_found ? fetch_upper_cell : fetch_any_cell;
+    if (queue_full) begin
+      write_start = 1'b1;
+    end else if (chain_valid & chain_hot) begin
+      chain_start = 1'b1;
+    end else if (hot_found) begin
+      pick_start  = 1'b1;
+      fetch_index = hot_index;
+      fetch_cell  = hot_cell;
+    end else if (queue_count != '0) begin
+      write_start = 1'b1;
+    end else if (chain_valid) begin
+      chain_start = 1'b1;
+    end else begin
+      pick_start  = fetch_found;
+    end
+    fetch_client = CLIENT_BITS'(fetch_index);
+    if (chain_start) begin
+      fetch_client = chain_client;
+      fetch_cell   = chain_cell;
+    end
+  end
+
+  assign fetch_start = chain_start | pick_start;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       fetch_last <= '0;
-    end else if (fetch_start) begin
+    end else if (pick_start) begin
       fetch_last <= fetch_index;
     end
   end
 
   // Decode the fetched row
   always_comb begin
-    landed_row[7:0] = link_read_data[7:0];
+    landed_row[7:0] = raw_row[7:0];
     for (int k = 0; k < 4; k++) begin
       logic       eop;
       logic [4:0] empty;
-      eop   = link_read_data[8 + 6*k + 5];
-      empty = link_read_data[8 + 6*k +: 5];
+      eop   = raw_row[8 + 6*k + 5];
+      empty = raw_row[8 + 6*k +: 5];
       if (eop) begin
         landed_row[8 + 7*k +: 7] = {1'b1, 6'd32 - {1'b0, empty}};
       end else if (empty == 5'd31) begin
@@ -1071,29 +1165,70 @@ module ofs_cell_reader #(
     end
   end
 
-  // Write the writer's rows a cycle after it shows them
-  // A fetch of such a row comes several cycles later, once the cell is the last one of a
-  // position and closed.
+  // Queue the writer's rows a cycle after it shows them
+  // A row replaces the queued row of its cell, which is left from the cell's last use, so
+  // a fetch finds at most one row of its cell in the queue.
   assign row_valid = seen_link_valid & seen_link_closed;
 
-  // Register the link port, writer rows first
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_update[i] = row_valid & queue_valid[i] & (queue_cell[i] == seen_link_closed_cell)
+                        & !(write_start & (queue_head == QUEUE_INDEX'(i)));
+    end
+    queue_push = row_valid & (queue_update == '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      queue_valid <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_push & (queue_tail == QUEUE_INDEX'(i))) begin
+          queue_valid[i] <= 1'b1;
+        end else if (write_start & (queue_head == QUEUE_INDEX'(i))) begin
+          queue_valid[i] <= 1'b0;
+        end
+      end
+      if (write_start) begin
+        queue_head <= (queue_head == QUEUE_INDEX'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
+      end
+      if (queue_push) begin
+        queue_tail <= (queue_tail == QUEUE_INDEX'(QUEUE_DEPTH - 1)) ? '0 : queue_tail + 1'b1;
+      end
+      queue_count <= queue_count + QUEUE_COUNT'(queue_push) - QUEUE_COUNT'(write_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if ((queue_push & (queue_tail == QUEUE_INDEX'(i))) | queue_update[i]) begin
+        queue_cell[i] <= seen_link_closed_cell;
+        queue_row[i]  <= seen_link_row;
+      end
+    end
+  end
+
+  // Register the link port
   always_ff @(posedge clk) begin
     if (clear) begin
       link_select <= 1'b0;
       link_write  <= 1'b0;
     end else begin
-      link_select <= row_valid | fetch_start;
-      link_write  <= row_valid;
+      link_select <= write_start | fetch_start;
+      link_write  <= write_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid) begin
-      link_address <= seen_link_closed_cell;
+    if (write_start) begin
+      link_address <= queue_cell[queue_head];
     end else begin
       link_address <= fetch_cell;
     end
-    link_write_data <= seen_link_row;
+    link_write_data <= queue_row[queue_head];
   end
 
   ofs_sram_256x32 u_link (
@@ -1129,10 +1264,74 @@ module ofs_cell_reader #(
     return_cell   <= landed_cell;
   end
 
+  // Take a queued row of the fetched cell in place of the memory's
+  // The memory read sees every row written before the pick, and the rows written later
+  // are still in the queue in the cycle after it.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_forward[i] = queue_valid[i] & (queue_cell[i] == flight_cell);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [31:0] row;
+    row = 32'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      row = row | ({32{queue_forward[i]}} & queue_row[i]);
+    end
+    forward_hit <= flight_valid & (queue_forward != '0);
+    forward_row <= row;
+  end
+
+  assign raw_row = forward_hit ? forward_row : link_read_data;
+
   always_ff @(posedge clk) begin
     if (landed_valid) begin
       fetched_row <= landed_row;
     end
+  end
+
+  // Look up the room and the open cell of the fetching client
+  // A record without its third row still misses a row once the fetched one lands, because
+  // grants only move its rows down. The next cell of a closed cell is either the open
+  // cell or closed itself.
+  always_comb begin
+    flight_room      = 1'b0;
+    flight_open_cell = 8'd0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (flight_client == CLIENT_BITS'(c)) begin
+        flight_room      = !store[c].have_beyond;
+        flight_open_cell = seen_open_cell[8*c +: 8];
+      end
+    end
+  end
+
+  always_comb begin
+    landed_hot = 1'b0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      landed_hot = landed_hot | (hot[c] & (landed_client == CLIENT_BITS'(c)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landed_room      <= flight_room;
+    landed_open_cell <= flight_open_cell;
+  end
+
+  // Fetch the next cell of the landed row three cycles after the pick of the row
+  // The record takes the row in the next cycle, which makes that cell its last one.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      chain_valid <= 1'b0;
+    end else begin
+      chain_valid <= landed_valid & landed_room & (raw_row[7:0] != landed_open_cell);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chain_hot    <= landed_hot;
+    chain_client <= landed_client;
+    chain_cell   <= raw_row[7:0];
   end
 
   // Decode the returning client a cycle ahead
@@ -1269,6 +1468,10 @@ module ofs_cell_reader #(
     assert property (@(posedge clk) disable iff (!rst_n)
       store[c].started == base[c].started);
   end
+
+  // Check that no row of a fetched cell reaches the queue after the read
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(flight_valid & row_valid & (seen_link_closed_cell == flight_cell)));
 
   // Check the kept compares against the cells
   for (genvar c = 0; c < N_CLIENTS; c++) begin : g_open_check
