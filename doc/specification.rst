@@ -190,15 +190,9 @@ The link memory (256 x 32) holds for each cell its next-cell pointer in bits
 an empty count of 31. The memory has no write mask, so a cell's row is
 written once, when the client's next cell is opened. Until then the flags of
 the open cell are held in the writer's registers for that client, and the
-reader takes them from there. The writer's row write has priority on the
-link port, and the reader fetches rows in the cycles that the writer leaves
-free.
-
-The reader starts at most one fetch per cycle. The pick is round robin over
-the clients that miss a row, starting after the last client fetched, so no
-client waits for more than one round of fetches. The fetch is issued in the
-cycle of the pick, and the row is in the reader's store from the third cycle
-after the pick. A client starts its next fetch only after that.
+reader takes them from there. The row reaches the memory through a queue in
+the reader, which shares the memory's one port with the reader's fetches
+(see Reader and aligner).
 
 Write staging
 ~~~~~~~~~~~~~
@@ -366,20 +360,56 @@ Each client has a read position: cell, word and byte offset in its stream.
 The reader also keeps, for each client, the link rows of the cell at the
 position and of the next three cells of its chain. A grant and the window
 after it use only the first three rows, and the fourth is margin for the
-times when fetches fall behind. Backlogged clients that send in turn open
-their cells in consecutive cycles, and the writer's row writes then hold the
-link port for one cycle per such client. A client granted on consecutive
-cycles can also pass a cell in two or three grants, while it has at most one
-fetch in flight. A row is copied when the writer writes it, or fetched from
-the link memory, and a row is never fetched for the client's open cell. The
-fetch asks for the first missing row of the four. The reader sees the
-writer's open cells, accepted words and rows one cycle after the writer
-shows them. This is safe because a word's bytes reach ``client_fill`` no
-earlier than two cycles after the reader sees the word. A read covers the
-word at the position and the next one. When the second word ends a packet
-with fewer valid bytes than the grant still needs, the read also covers the
-third word, which opens the next packet and is full because packets are at
-least 64 bytes. The aligner takes ``n`` bytes from this window of up to 96
+times when cells pass faster than rows arrive. A row is copied when the
+writer writes it, or fetched from the link memory, and a row is never
+fetched for the client's open cell.
+
+The link memory has one port for the writer's rows and the reader's
+fetches. The reader queues the writer's rows, up to ``N_CLIENTS / 2`` of
+them, and writes them in order. A row for a cell whose row from its previous
+use is still queued replaces that row. A fetch of a cell whose row is still
+queued takes the row from the queue. In each cycle the port serves the first
+of these that waits:
+
+#. the oldest queued row, when the queue is full
+#. a fetch for a client granted in the last three cycles
+#. the oldest queued row
+#. any other fetch
+
+The reader starts at most one fetch per cycle, and a client has at most one
+fetch in flight. Each client asks for the first missing row of the four,
+also while its record waits for the result of a grant. The pick takes a
+client granted in the last three cycles first, and otherwise goes round
+robin over the asking clients, starting after the last client picked. The
+fetch is issued in the cycle of the pick, and the row is in the client's
+record from the third cycle after the pick. When the client still lacks its
+fourth row then and the row names a closed cell, the row of that cell is
+fetched in that same cycle without a new ask. A client therefore gains a row
+every three cycles until it holds four.
+
+This keeps the rows of a client granted in every cycle that the word-7 rule
+allows ahead of its position, at every Cm and whatever the other clients
+write. A word that opens a cell brings one row, and a client opens a cell
+with every fourth of its words, so in any run of ``L`` cycles the writer
+shows at most ``(L + 3 * N_CLIENTS) / 4`` rows, and at most ``N_CLIENTS`` in
+consecutive cycles. The granted client's fetches take at most one cycle in
+three, so at most ``N_CLIENTS / 3 + 1`` rows wait behind them. The rest of
+the queue is room for the fetches of the clients granted in the two cycles
+after its word 7. The client takes at most eight grants in ten cycles, and a
+grant takes at most 32 bytes. Four words of packets of 64 bytes or more hold
+at least 66 data bytes, so a cell lasts at least two grants, and on average
+at least 2.7 grants (3.4 cycles), which is the case of 65-byte packets at
+Cm 256. With full words a cell lasts four grants (five cycles). The client
+therefore passes cells more slowly than it gains rows, and its fourth row
+covers the frames in which cells pass faster.
+
+The reader sees the writer's open cells, accepted words and rows one cycle
+after the writer shows them. This is safe because a word's bytes reach
+``client_fill`` no earlier than two cycles after the reader sees the word.
+A read covers the word at the position and the next one. When the second
+word ends a packet with fewer valid bytes than the grant still needs, the
+read also covers the third word, which opens the next packet and is full
+because packets are at least 64 bytes. The aligner takes ``n`` bytes from this window of up to 96
 bytes. The valid bytes of an end-of-packet word are bytes 0 to
 ``31 - empty``, and a void word has none. The position then moves past the
 ``n`` bytes and past any void word in the window.
