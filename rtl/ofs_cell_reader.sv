@@ -268,6 +268,8 @@ module ofs_cell_reader #(
   logic [QUEUE_INDEX-1:0] queue_tail;
   logic [QUEUE_COUNT-1:0] queue_count;
   logic                   queue_full;
+  logic [7:0]             queue_head_cell;
+  logic [31:0]            queue_head_row;
   logic [QUEUE_DEPTH-1:0] queue_update;
   logic [QUEUE_DEPTH-1:0] queue_forward;
   logic                   queue_push;
@@ -1222,13 +1224,25 @@ module ofs_cell_reader #(
     end
   end
 
+  // Decode the head of the queue rather than index it, as for the open-cell words above
+  always_comb begin
+    queue_head_cell = 8'd0;
+    queue_head_row  = 32'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_head == QUEUE_INDEX'(i)) begin
+        queue_head_cell = queue_cell[i];
+        queue_head_row  = queue_row[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (write_start) begin
-      link_address <= queue_cell[queue_head];
+      link_address <= queue_head_cell;
     end else begin
       link_address <= fetch_cell;
     end
-    link_write_data <= queue_row[queue_head];
+    link_write_data <= queue_head_row;
   end
 
   ofs_sram_256x32 u_link (
