@@ -366,26 +366,30 @@ fetched for the client's open cell.
 
 The link memory has one port for the writer's rows and the reader's
 fetches. The reader queues the writer's rows, up to ``N_CLIENTS / 2`` of
-them, and writes them in order. A row for a cell whose row from its previous
+them, and writes them oldest first. A row for a cell whose row from its previous
 use is still queued replaces that row. A fetch of a cell whose row is still
 queued takes the row from the queue. In each cycle the port serves the first
 of these that waits:
 
 #. the oldest queued row, when the queue is full
-#. a fetch for a client granted in the last three cycles
+#. a fetch for a marked client
 #. the oldest queued row
 #. any other fetch
+
+A client is marked while one of its grants is in cycle 2, 3 or 4 of the
+grant pipeline, so a client granted on consecutive cycles stays marked
+through the two cycles after its word 7.
 
 The reader starts at most one fetch per cycle, and a client has at most one
 fetch in flight. Each client asks for the first missing row of the four,
 also while its record waits for the result of a grant. The pick takes a
-client granted in the last three cycles first, and otherwise goes round
-robin over the asking clients, starting after the last client picked. The
-fetch is issued in the cycle of the pick, and the row is in the client's
-record from the third cycle after the pick. When the client still lacks its
-fourth row then and the row names a closed cell, the row of that cell is
-fetched in that same cycle without a new ask. A client therefore gains a row
-every three cycles until it holds four.
+marked client first, and otherwise goes round robin over the asking
+clients, starting after the last client picked. The fetch is issued in the
+cycle of the pick, and the row is in the client's record from the third
+cycle after the pick. When the client still lacks its fourth row then and
+the row names a closed cell, the row of that cell is fetched in that same
+cycle without a new ask. A client therefore gains a row every three cycles
+until it holds four.
 
 This keeps the rows of a client granted in every cycle that the word-7 rule
 allows ahead of its position, at every Cm and whatever the other clients
