@@ -1048,7 +1048,7 @@ module ofs_cell_reader #(
     end
   end
 
-  // Mark the clients granted in the last three cycles
+  // Mark the clients with a grant in cycle 2, 3 or 4
   // A client granted on consecutive cycles stays marked through the two cycles after its
   // word 7, so its fetches keep their priority.
   always_ff @(posedge clk) begin
