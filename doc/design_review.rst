@@ -223,7 +223,7 @@ Second review
      - near_empty, in_phase
      - passed (bench, commit f842f75)
    * - S3
-     - A client's last packet leaves a fill below its target fill (384 bytes
+     - A client's last packet leaves a fill below its target fill (256 bytes
        by default). Cm = accepted + fill - target then stays at 0, and those
        bytes wait until more traffic arrives, however long that is.
      - medium

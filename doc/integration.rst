@@ -275,9 +275,9 @@ left its reset takes it, and the two credit counts then differ by one.
        cycle, and ``INIT_DONE`` rises. The egress FIFO is flushed. The words
        in the output stage and those that the odu side reads before the
        flush reaches it, at most ten in all, still leave in order. A
-       register access that the reset interrupts completes after the reset,
-       on the reset configuration, so management must write the
-       configuration again.
+       register access whose ``cfg_ack`` has not risen when the core logic
+       enters reset is performed again after the reset, on the reset
+       configuration, so management must write the configuration again.
    * - ``odu_rst_n``
      - east
      - ``egr_valid`` falls as soon as the reset is asserted, and ``egr_tag``,

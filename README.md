@@ -199,7 +199,7 @@ The changes since pass_i:
 | Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of post_l (159 s, models of a9d55e1) |
 | Routing | no open or short | no router marker or antenna violation after eight iterations; every net routed | route log of pass_l (838235c), the routed database under post_l and post_l2 |
 | DRC | the kit's deck clean | pass (3 of 3 items) on post_l; post_l2 fails (2 of 9, see What is open) | sign-off drc check, whole runs on post_l and post_l2 |
-| LVS, antennas | clean | LVS trace passes (7 of 7 items) on post_l; post_l2 fails (6 of 7, see What is open); no antenna rule in the kit (N/A) | sign-off lvs check, whole runs on post_l and post_l2 |
+| LVS, antennas | clean | LVS trace passes (7 of 7 items) on post_l; post_l2 fails (6 of 7, see What is open); antennas not recorded in either run | sign-off lvs check, whole runs on post_l and post_l2 |
 
 ## What is closed
 
