@@ -142,18 +142,20 @@ The queue manager spends one credit for every four words that it sends to a
 client, counted across packets. The block spends the matching credit when a
 client's word opens a new cell. The block keeps, for each client, the cells
 that it holds (open, full or being read) and the credits that the queue
-manager still holds. Whenever held cells plus outstanding credits are below
-the client's ``QUOTA``, the block returns one credit to that client
-(``ing_crd_valid`` high for one cycle with ``ing_crd_client``). At most one
-credit is returned per cycle, and deficits are served round robin over the
-clients.
+manager still holds. A client may claim ``QUOTA`` + 1 cells, held or
+promised, because its last cell is freed only when its next cell opens (see
+Cell buffer). The block therefore returns one credit to a client
+(``ing_crd_valid`` high for one cycle with ``ing_crd_client``) while its
+held cells plus outstanding credits are at most ``QUOTA`` and the queue
+manager holds fewer than ``QUOTA`` of its credits. At most one credit is
+returned per cycle, and deficits are served round robin over the clients.
 
 The queue manager resets its credit counters for this block to zero with
 ``core_rst_n``. After a core reset the block therefore issues every client's
 whole quota, and it does the same after you raise a ``QUOTA``. After you lower
 a ``QUOTA``, freed cells are not returned until the client is within its new
 quota. You must keep the sum over clients of (``QUOTA`` + 1) at or below 256,
-since every client can hold one partly written and one partly read cell.
+so that every client can claim its quota and its last cell at once.
 
 Cell buffer
 ~~~~~~~~~~~
@@ -171,7 +173,8 @@ opens it and freed when the reader has consumed its last data byte (or
 passed its last void word) and the client's next cell is open. The last
 cell of a client is therefore held until its next word arrives, so after a
 drain a client that has sent anything holds one cell, and the queue manager
-holds ``QUOTA - 1`` of its credits.
+holds ``QUOTA`` credits for it. With ``QUOTA`` 1, the one credit opens the
+next cell, which lets the last one go.
 
 The writer holds one free cell on offer in a register, and a word that opens
 a cell takes it. The next offer is searched in two cycles. The first cycle
@@ -180,9 +183,8 @@ and the second picks the lowest group with a cell other than the one on offer.
 A cell released in the cycle before is not yet in the groups, so it is
 offered when no group has a cell.
 
-A word that would open a cell is dropped as ``DROP_CREDIT`` when fewer than
-two cells are free, because the word behind it in the ingress check may take
-the last one.
+A word that would open a cell is dropped as ``DROP_CREDIT`` when no cell is
+free for it once the word ahead of it in the ingress check has taken its own.
 
 The link memory (256 x 32) holds for each cell its next-cell pointer in bits
 7:0 and, for word ``k``, an end-of-packet flag and a 5-bit empty count in bits

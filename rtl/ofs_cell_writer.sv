@@ -201,6 +201,7 @@ module ofs_cell_writer #(
   logic [N_CLIENTS-1:0]   opened;
   logic [N_CLIENTS-1:0]   freed;
   logic [5:0]             credit_previous_client;
+  logic                   check_opening;
 
   // Retime the core reset for the writer
   // The core reset reaches every flop of the core through long buffer chains, so the
@@ -481,16 +482,17 @@ module ofs_cell_writer #(
     end
   end
 
-  // Keep two cells in reserve because the word behind the checked one may take the last
+  // Leave a cell for the word behind the checked one, which opens a cell too
   // Register it from the next offer and count, since the ingress check needs it early
   assign free_count_next = free_count + {8'd0, release_valid} - {8'd0, take_cell};
   assign free_valid_next = reload ? pick_found | recent_valid : free_cell_valid;
+  assign check_opening   = check_valid & (check_index == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n[FREE_RESET]) begin
       cell_available <= 1'b0;
     end else begin
-      cell_available <= free_valid_next & (free_count_next >= 9'd2);
+      cell_available <= free_valid_next & (check_opening ? free_count_next >= 9'd2 : free_count_next != 9'd0);
     end
   end
 
@@ -919,6 +921,8 @@ module ofs_cell_writer #(
   end
 
   // Account cells held and credits at the queue manager
+  // A client may claim QUOTA + 1 cells, held or promised, because its last cell is freed only
+  // by its next one. The queue manager never holds more than QUOTA credits.
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!reset_n[ACCOUNT_RESET + c / 12]) begin
@@ -932,7 +936,8 @@ module ofs_cell_writer #(
         cells_held[c]   <= step(cells_held[c], opened[c], freed[c]);
         credits[c]      <= step(credits[c], returned, opened[c]);
         credit_empty[c] <= step(credits[c], returned, opened[c]) == 8'd0;
-        deficit[c]      <= ({1'b0, cells_held[c]} + {1'b0, credits[c]}) < {1'b0, cfg_quota[8*c +: 8]};
+        deficit[c]      <= (({1'b0, cells_held[c]} + {1'b0, credits[c]}) <= {1'b0, cfg_quota[8*c +: 8]})
+                         & (credits[c] < cfg_quota[8*c +: 8]);
       end
     end
   end
