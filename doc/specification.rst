@@ -147,15 +147,22 @@ promised, because its last cell is freed only when its next cell opens (see
 Cell buffer). The block therefore returns one credit to a client
 (``ing_crd_valid`` high for one cycle with ``ing_crd_client``) while its
 held cells plus outstanding credits are at most ``QUOTA`` and the queue
-manager holds fewer than ``QUOTA`` of its credits. At most one credit is
-returned per cycle, and deficits are served round robin over the clients.
+manager holds fewer than ``QUOTA`` of its credits. The block also counts the
+cells held and the credits outstanding over all clients, and returns a
+credit only while that count, the credit included, stays at or below the 256
+cells of the buffer. The free cells therefore cover every outstanding credit,
+whatever order you write the quotas in. At most one credit is returned per
+cycle, and deficits are served round robin over the clients.
 
 The queue manager resets its credit counters for this block to zero with
 ``core_rst_n``. After a core reset the block therefore issues every client's
-whole quota, and it does the same after you raise a ``QUOTA``. After you lower
-a ``QUOTA``, freed cells are not returned until the client is within its new
-quota. You must keep the sum over clients of (``QUOTA`` + 1) at or below 256,
-so that every client can claim its quota and its last cell at once.
+whole quota, and it does the same after you raise a ``QUOTA``, as far as the
+buffer count allows. After you lower a ``QUOTA``, freed cells are not returned
+until the client is within its new quota, so the credits of a raised client
+can wait until the lowered clients have spent their credits and their cells
+have been read. You must keep the sum over clients of (``QUOTA`` + 1) at or
+below 256, so that every client can claim its quota and its last cell at
+once.
 
 Cell buffer
 ~~~~~~~~~~~
@@ -185,6 +192,8 @@ offered when no group has a cell.
 
 A word that would open a cell is dropped as ``DROP_CREDIT`` when no cell is
 free for it once the word ahead of it in the ingress check has taken its own.
+Because the free cells cover every outstanding credit, a word sent with a
+credit is never dropped this way.
 
 The link memory (256 x 32) holds for each cell its next-cell pointer in bits
 7:0 and, for word ``k``, an end-of-packet flag and a 5-bit empty count in bits

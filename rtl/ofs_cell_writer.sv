@@ -201,6 +201,10 @@ module ofs_cell_writer #(
   logic [N_CLIENTS-1:0]   opened;
   logic [N_CLIENTS-1:0]   freed;
   logic [5:0]             credit_previous_client;
+  logic                   return_taken;
+  logic [8:0]             claims;
+  logic [8:0]             claims_next;
+  logic                   claim_room;
   logic                   check_opening;
 
   // Retime the core reset for the writer
@@ -979,15 +983,33 @@ module ofs_cell_writer #(
 
   assign return_client = CLIENT_BITS'(return_upper_found ? return_upper_index : return_any_index);
 
+  assign return_taken = return_found & claim_room;
+
   always_ff @(posedge clk) begin
     if (!reset_n[RETURN_RESET]) begin
       credit_valid  <= 1'b0;
       credit_client <= 6'd0;
     end else begin
-      credit_valid <= return_found;
-      if (return_found) begin
+      credit_valid <= return_taken;
+      if (return_taken) begin
         credit_client <= return_client;
       end
+    end
+  end
+
+  // Count cells held and promised over all clients
+  // A return is made only while the cells held plus the credits outstanding, this return
+  // included, stay within the buffer, so that quotas moved in any order never promise a
+  // cell that is not there. The room flag is precomputed for both outcomes of the search.
+  assign claims_next = claims + {8'd0, credit_valid} - {8'd0, release_valid};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[RETURN_RESET]) begin
+      claims     <= 9'd0;
+      claim_room <= 1'b0;
+    end else begin
+      claims     <= claims_next;
+      claim_room <= return_taken ? (claims_next <= 9'd254) : (claims_next <= 9'd255);
     end
   end
 
