@@ -217,23 +217,31 @@ Write staging
 Accepted words wait in the write staging until their pair is free of reads.
 The staging is one pool of 22 slots shared by the four pairs. Reads have
 priority over writes. In every cycle each pair that no read uses writes its
-oldest eligible slot. A slot is eligible once the word before it in its
-client's stream has been written. That word is always in the previous pair,
-and the slot records where it is staged when the word arrives. The globally
-oldest staged word is always eligible, so the staging cannot deadlock. A
-word counts as queued for the reader, and its bytes count as fill, only once
-it has been written.
+oldest staged word. A pair may therefore write a later word of a client
+before an earlier word that waits in another pair, and the words of one
+client spread over the four pairs like the words of different clients. Every
+staged word can be written, so the staging cannot deadlock.
 
-Each pair's slot is picked a cycle ahead and registered. The pick is made from
-the slots that remain after the cycle's writes, with the waits that those
-writes release, and the word arriving in that cycle is picked only when its
-pair has no other eligible slot, so a word can be written in the cycle after
-it arrives. A pair that a read takes writes nothing, and its pick is made
-again for the next cycle. The waiting slot that each pick's write will
-release (the pick's successor) is registered with the pick, so that the
-next pick does not have to search the slots for it. The free slot for the next word and the slot of
-that word's predecessor are found in the ingress check cycle in the same
-way.
+Each pair's slot is picked a cycle ahead and registered. The pick is the
+oldest slot of the pair that remains after the cycle's write, and the word
+arriving in that cycle is picked only when its pair has no other slot, so a
+word can be written in the cycle after it arrives. A pair that a read takes
+writes nothing and keeps its pick. The free slot for the next word is found
+in the ingress check cycle in the same way.
+
+A word counts as queued for the reader, and its bytes count as fill, only
+once it and every earlier word of its client have been written. Each slot
+records where its word starts in the client's byte stream, taken from the
+client's accepted-byte count. In the cycle after a pair writes a word, the
+writer looks up the oldest word of that client still staged, the word in the
+writer stage included, and moves the client's queued position to that word's
+start, or to the client's accepted-byte count when none is staged. The bytes
+between the queued position and the bytes already reported go to the reader
+on four report lanes. Lane ``k`` serves the clients whose number is ``k``
+modulo 4, round robin, and carries up to 63 bytes a cycle, so a client
+catches up at almost two words a cycle after an earlier word was written
+late. A word written in order is reported in the fourth cycle after its
+bank write.
 
 The west port has no ready signal, so the staging must never overflow. The
 writer registers ``stage_hold`` when the words staged after this cycle's
@@ -249,8 +257,9 @@ still read in the next two cycles, so at most 21 slots are occupied at the
 start of any cycle, and an arriving word always finds a free slot. In the
 third cycle no read is made, and the pair of the oldest word writes it, so
 the count cannot rise further while the hold lasts. In the capacity run of
-the testbench the staged words stay at or below 17, under the mark, so the
-run has no hold.
+the testbench the staged words stay at or below 9. Runs of one client's
+words sent back to back, as long as its credits allow, take them no higher,
+so neither has a hold.
 
 Scheduler and shaper
 --------------------

@@ -7,6 +7,7 @@ module ofs_cell_writer #(
   input  logic                      test_enable,
   input  logic                      init_done,
   input  logic [N_CLIENTS*8-1:0]    cfg_quota,
+  input  logic [N_CLIENTS*16-1:0]   client_accepted,
   input  logic                      check_valid,
   input  logic [N_CLIENTS-1:0]      check_select,
   input  logic [5:0]                check_client,
@@ -58,6 +59,9 @@ module ofs_cell_writer #(
   localparam int ACCOUNT_RESET = OPEN_RESET + (N_CLIENTS + 7) / 8;
   localparam int RESET_COPIES  = ACCOUNT_RESET + (N_CLIENTS + 11) / 12;
   localparam int COPY_BITS    = 256 / DATA_COPIES;
+  localparam int POSITION_BITS = 11;
+  localparam int LANE_CLIENTS  = N_CLIENTS / 4;
+  localparam int LANE_BITS     = $clog2(LANE_CLIENTS);
 
   logic [RESET_COPIES-1:0] reset_n;
 
@@ -71,14 +75,11 @@ module ofs_cell_writer #(
 
   // Staging slots, one pool for the four pairs
   logic [STAGE_SLOTS-1:0] slot_valid;
-  logic [STAGE_SLOTS-1:0] slot_wait;
-  logic [STAGE_SLOTS-1:0] slot_last;
   logic [STAGE_SLOTS-1:0] slot_older [STAGE_SLOTS];
-  logic [STAGE_SLOTS-1:0] slot_before [STAGE_SLOTS];
   logic [1:0]             slot_pair [STAGE_SLOTS];
   logic [5:0]             slot_client [STAGE_SLOTS];
   logic [7:0]             slot_cell [STAGE_SLOTS];
-  logic [5:0]             slot_bytes [STAGE_SLOTS];
+  logic [POSITION_BITS-1:0] slot_start [STAGE_SLOTS];
   logic [255:0]           slot_data [STAGE_SLOTS];
   logic [SLOT_BITS:0]     stage_level;
   logic [SLOT_BITS:0]     stage_now;
@@ -91,9 +92,9 @@ module ofs_cell_writer #(
   logic [5:0]             arriving_client;
   logic [1:0]             arriving_pair;
   logic                   arriving_valid;
+  logic [POSITION_BITS-1:0] arriving_start;
   logic [STAGE_SLOTS-1:0] push_slot;
   logic [STAGE_SLOTS-1:0] push_enable;
-  logic [STAGE_SLOTS-1:0] before_early;
 
   logic [255:0]           free_map;
   logic [8:0]             free_count;
@@ -131,64 +132,61 @@ module ofs_cell_writer #(
   logic [23:0]            client_flags;
   logic                   client_current;
 
-  logic [STAGE_SLOTS-1:0] before_match;
-  logic [3:0]             before_chosen;
   logic [3:0]             push_here;
-  logic                   push_wait;
   logic [STAGE_SLOTS-1:0] free_now;
   logic [STAGE_SLOTS-1:0] push_low;
   logic [STAGE_SLOTS-1:0] push_fallback;
   logic [STAGE_SLOTS-1:0] push_next;
   logic                   same_client;
-  logic [STAGE_SLOTS-1:0] client_match;
 
   logic [STAGE_SLOTS-1:0] chosen [4];
   logic [STAGE_SLOTS-1:0] data_select [DATA_COPIES][4];
   logic [3:0]             request;
   logic [STAGE_SLOTS-1:0] in_pair [4];
-  logic [STAGE_SLOTS-1:0] after_chosen [4];
   logic [STAGE_SLOTS-1:0] second [4];
-  logic [STAGE_SLOTS-1:0] successor [4];
-  logic [STAGE_SLOTS-1:0] older_than_chosen [4];
-  logic [STAGE_SLOTS-1:0] older_than_second [4];
-  logic [STAGE_SLOTS-1:0] after_successor [4];
-  logic [STAGE_SLOTS-1:0] after_second [4];
-  logic [STAGE_SLOTS-1:0] after_kept [4];
-  logic [STAGE_SLOTS-1:0] after_push;
-  logic [STAGE_SLOTS-1:0] after_chosen_next [4];
   logic [4*STAGE_SLOTS-1:0] chosen_write;
-  logic [3:0]             case_take [4][4];
-  logic [3:0]             take [4];
-  logic [3:0]             take_far [4];
+  logic [2:0]             case_take [4][2];
+  logic [2:0]             take [4];
+  logic [2:0]             take_far [4];
   logic [STAGE_SLOTS-1:0] chosen_far [4];
-  logic                   before_valid;
   logic                   push_any;
   logic                   fallback_any;
   logic [STAGE_SLOTS-1:0] push_load;
   logic [STAGE_SLOTS-1:0] load_slot;
   logic                   load_valid;
   logic [4*STAGE_SLOTS-1:0] chosen_flops;
-  logic [4*STAGE_SLOTS-1:0] after_flops;
-  logic                   before_any;
-  logic [4*STAGE_SLOTS-1:0] after_check;
-  logic [4*STAGE_SLOTS-1:0] second_check;
   logic [3:0]             have_second;
-  logic [3:0]             have_successor;
-  logic [3:0]             successor_first;
-  logic [3:0]             successor_second;
-  logic [3:0]             case_request [4];
+  logic [1:0]             case_request [4];
   logic [STAGE_SLOTS-1:0] chosen_next [4];
   logic [3:0]             request_next;
   logic [STAGE_SLOTS-1:0] written_slots;
-  logic [STAGE_SLOTS-1:0] released;
   logic [3:0]             pop;
   logic [5:0]             pop_client [4];
-  logic [5:0]             pop_bytes [4];
   logic [2:0]             pop_count;
   logic [4:0]             level_hold;
   logic [4:0]             level_near;
   logic                   hold_left;
   logic                   near_left;
+
+  // Queued position of every client
+  logic [3:0]             event_valid;
+  logic [5:0]             event_client [4];
+  logic                   oldest_staged [4];
+  logic [POSITION_BITS-1:0] oldest_position [4];
+  logic [3:0]             lane_valid;
+  logic [5:0]             lane_client [4];
+  logic                   lane_staged [4];
+  logic [POSITION_BITS-1:0] lane_position [4];
+  logic [POSITION_BITS-1:0] position_next [N_CLIENTS];
+  logic [POSITION_BITS-1:0] owed_kept [N_CLIENTS];
+  logic [POSITION_BITS-1:0] owed_taken [N_CLIENTS];
+  logic [POSITION_BITS-1:0] queued_position [N_CLIENTS];
+  logic [POSITION_BITS-1:0] reported_position [N_CLIENTS];
+  logic [N_CLIENTS-1:0]   owed_valid;
+  logic [5:0]             owed_bytes [N_CLIENTS];
+  logic [N_CLIENTS-1:0]   picked;
+  logic [3:0]             lane_found;
+  logic [5:0]             lane_pick [4];
 
   logic [N_CLIENTS-1:0]   return_candidates;
   logic [N_CLIENTS-1:0]   return_upper;
@@ -507,7 +505,6 @@ module ofs_cell_writer #(
       write_address[8*p +: 8]  = 8'd0;
       write_data[256*p +: 256] = 256'd0;
       pop_client[p]            = 6'd0;
-      pop_bytes[p]             = 6'd0;
       for (int i = 0; i < STAGE_SLOTS; i++) begin
         write_address[8*p +: 8] = write_address[8*p +: 8] | ({8{chosen_write[STAGE_SLOTS*p + i]}} & slot_cell[i]);
         for (int g = 0; g < DATA_COPIES; g++) begin
@@ -515,120 +512,46 @@ module ofs_cell_writer #(
                                                        | ({COPY_BITS{data_select[g][p][i]}}
                                                           & slot_data[i][COPY_BITS*g +: COPY_BITS]);
         end
-        pop_client[p]            = pop_client[p] | ({6{chosen_write[STAGE_SLOTS*p + i]}} & slot_client[i]);
-        pop_bytes[p]             = pop_bytes[p] | ({6{chosen_write[STAGE_SLOTS*p + i]}} & slot_bytes[i]);
+        pop_client[p]           = pop_client[p] | ({6{chosen_write[STAGE_SLOTS*p + i]}} & slot_client[i]);
       end
       pop[p] = request[p] & !pair_read[p];
     end
   end
 
-  // Prepare every pick before the reads are known
-  // The reads of this cycle arrive late, so each pair's next pick is formed for the four
-  // cases of its own write and the write of the pair before it, and pair_read only
-  // selects among them. A pair's own write removes its chosen slot, and the write before
-  // it can release one waiting slot, the successor of that pair's chosen word. The
-  // successor of each chosen word is kept in a register (after_chosen), formed with the
-  // pick a cycle ahead, so that the release does not wait for a search over the slots.
+  // Find the oldest slot of each pair after its own write
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       logic [STAGE_SLOTS-1:0] remaining;
       for (int i = 0; i < STAGE_SLOTS; i++) begin
         in_pair[p][i] = slot_pair[i] == 2'(p);
       end
-      remaining            = slot_valid & ~slot_wait & in_pair[p] & ~chosen[p];
-      successor[p]         = slot_valid & slot_wait & in_pair[p] & after_chosen[(p + 3) % 4];
-      older_than_chosen[p] = '0;
+      remaining = slot_valid & in_pair[p] & ~chosen[p];
       for (int i = 0; i < STAGE_SLOTS; i++) begin
-        second[p][i]         = remaining[i] & ((remaining & slot_older[i]) == '0);
-        older_than_chosen[p] = older_than_chosen[p] | ({STAGE_SLOTS{chosen[p][i]}} & slot_older[i]);
+        second[p][i] = remaining[i] & ((remaining & slot_older[i]) == '0);
       end
-
-      // Mark the slots older than every remaining one, and so older than the second
-      for (int j = 0; j < STAGE_SLOTS; j++) begin
-        logic [STAGE_SLOTS-1:0] newer;
-        for (int i = 0; i < STAGE_SLOTS; i++) begin
-          newer[i] = slot_older[i][j];
-        end
-        older_than_second[p][j] = (remaining & ~newer) == '0;
-      end
-
-      have_second[p]      = remaining != '0;
-      have_successor[p]   = successor[p] != '0;
-      successor_first[p]  = (successor[p] & older_than_chosen[p]) != '0;
-      successor_second[p] = (successor[p] & older_than_second[p]) != '0;
+      have_second[p] = remaining != '0;
+      push_here[p]   = push_any & (arriving_pair == 2'(p));
     end
   end
 
-  // Find the successor of every pick candidate as the slots stand in the next cycle
-  // A slot loaded in this cycle takes the arriving word's predecessor, and every other
-  // slot keeps its own.
-  always_comb begin
-    for (int i = 0; i < STAGE_SLOTS; i++) begin
-      after_push[i] = !push_enable[i] & ((slot_before[i] & push_enable) != '0);
-      for (int p = 0; p < 4; p++) begin
-        if (push_enable[i]) begin
-          after_successor[p][i] = (before_match & successor[p]) != '0;
-          after_second[p][i]    = (before_match & second[p]) != '0;
-          after_kept[p][i]      = (before_match & chosen[p]) != '0;
-        end else begin
-          after_successor[p][i] = (slot_before[i] & successor[p]) != '0;
-          after_second[p][i]    = (slot_before[i] & second[p]) != '0;
-          after_kept[p][i]      = after_chosen[p][i];
-        end
-      end
-    end
-  end
-
-  // Find the word before the arriving one while that word is still staged
-  // The search takes its own copy of the arriving word's valid, which reaches only the
-  // search and its one-bit result, so that the loads of the push do not delay them.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n[STAGING_RESET]) begin
-      before_valid <= 1'b0;
-    end else begin
-      before_valid <= check_valid;
-    end
-  end
-
-  assign before_match = before_early & slot_valid & {STAGE_SLOTS{before_valid}};
-  assign before_any   = before_valid & ((before_early & slot_valid) != '0);
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      before_chosen[p] = (before_match & chosen[p]) != '0;
-      push_here[p]     = push_any & (arriving_pair == 2'(p));
-    end
-  end
-
-  // Decide the pick of each pair for each case of the two writes
-  // Index 1 of a case means that the write is made: the pair's own write first, then
-  // the write of the pair before it, which holds the arriving word's predecessor too.
-  // Each case names one of four candidates (bit 0 the successor, 1 the arriving word,
-  // 2 the second slot, 3 the chosen slot), so that the late reads select four bits and
-  // not the slot vectors.
+  // Decide the pick of each pair for both cases of its own write
+  // Each pair writes its oldest staged word, whatever the order of its client's words,
+  // and the arriving word is picked only when its pair has no other. Each case names one
+  // of three candidates (bit 0 the arriving word, 1 the second slot, 2 the chosen slot),
+  // so that the late reads select three bits and not the slot vectors.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int own_write = 0; own_write < 2; own_write++) begin
-        for (int prior_write = 0; prior_write < 2; prior_write++) begin
-          logic own;
-          logic release_next;
-          logic base_valid;
-          logic successor_wins;
-          logic arriving_wait;
-          logic push_pick;
-          own            = request[p] & (own_write == 1);
-          release_next   = have_successor[p] & (prior_write == 1);
-          base_valid     = own ? have_second[p] : request[p];
-          successor_wins = release_next & (!base_valid | (own ? successor_second[p] : successor_first[p]));
-          arriving_wait  = before_any & !(before_chosen[(p + 3) % 4] & (prior_write == 1));
-          push_pick      = push_here[p] & !arriving_wait & !base_valid & !release_next;
-          case_take[p][2*own_write + prior_write][0] = successor_wins;
-          case_take[p][2*own_write + prior_write][1] = !successor_wins & push_pick;
-          case_take[p][2*own_write + prior_write][2] = !successor_wins & !push_pick & own;
-          case_take[p][2*own_write + prior_write][3] = !successor_wins & !push_pick & !own;
-          case_request[p][2*own_write + prior_write] = base_valid | release_next | (push_here[p] & !arriving_wait);
-        end
+        logic own;
+        logic base_valid;
+        logic push_pick;
+        own        = request[p] & (own_write == 1);
+        base_valid = own ? have_second[p] : request[p];
+        push_pick  = push_here[p] & !base_valid;
+        case_take[p][own_write][0] = push_pick;
+        case_take[p][own_write][1] = !push_pick & own;
+        case_take[p][own_write][2] = !push_pick & !own;
+        case_request[p][own_write] = base_valid | push_here[p];
       end
     end
   end
@@ -637,30 +560,16 @@ module ofs_cell_writer #(
   // Each group of loads takes its own copy of the reads, and the upper half of the
   // write-data selects is loaded from a second pick formed with a copy of its own.
   always_comb begin
-    push_wait = before_any;
     for (int p = 0; p < 4; p++) begin
-      if (before_chosen[p] & !pair_read[p]) begin
-        push_wait = 1'b0;
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      logic [3:0] after_take;
-      take[p]         = case_take[p][{!pair_read_copies[p], !pair_read_copies[(p + 3) % 4]}];
-      request_next[p] = case_request[p][{!pair_read_copies[p], !pair_read_copies[(p + 3) % 4]}];
-      after_take      = case_take[p][{!pair_read_copies[4 + p], !pair_read_copies[4 + (p + 3) % 4]}];
-      take_far[p]     = case_take[p][{!pair_read_copies[8 + p], !pair_read_copies[8 + (p + 3) % 4]}];
-      chosen_next[p]  = ({STAGE_SLOTS{take[p][0]}} & successor[p])
-                      | ({STAGE_SLOTS{take[p][1]}} & push_enable)
-                      | ({STAGE_SLOTS{take[p][2]}} & second[p])
-                      | ({STAGE_SLOTS{take[p][3]}} & chosen[p]);
-      chosen_far[p]   = ({STAGE_SLOTS{take_far[p][0]}} & successor[p])
-                      | ({STAGE_SLOTS{take_far[p][1]}} & push_enable)
-                      | ({STAGE_SLOTS{take_far[p][2]}} & second[p])
-                      | ({STAGE_SLOTS{take_far[p][3]}} & chosen[p]);
-      after_chosen_next[p] = ({STAGE_SLOTS{after_take[0]}} & after_successor[p])
-                           | ({STAGE_SLOTS{after_take[1]}} & after_push)
-                           | ({STAGE_SLOTS{after_take[2]}} & after_second[p])
-                           | ({STAGE_SLOTS{after_take[3]}} & after_kept[p]);
+      take[p]         = case_take[p][!pair_read_copies[p]];
+      request_next[p] = case_request[p][!pair_read_copies[p]];
+      take_far[p]     = case_take[p][!pair_read_copies[8 + p]];
+      chosen_next[p]  = ({STAGE_SLOTS{take[p][0]}} & push_enable)
+                      | ({STAGE_SLOTS{take[p][1]}} & second[p])
+                      | ({STAGE_SLOTS{take[p][2]}} & chosen[p]);
+      chosen_far[p]   = ({STAGE_SLOTS{take_far[p][0]}} & push_enable)
+                      | ({STAGE_SLOTS{take_far[p][1]}} & second[p])
+                      | ({STAGE_SLOTS{take_far[p][2]}} & chosen[p]);
     end
   end
 
@@ -672,20 +581,17 @@ module ofs_cell_writer #(
     if (!reset_n[STAGING_RESET]) begin
       request      <= 4'd0;
       chosen_flops <= '0;
-      after_flops  <= '0;
     end else begin
       request <= request_next;
       for (int p = 0; p < 4; p++) begin
         chosen_flops[STAGE_SLOTS*p +: STAGE_SLOTS] <= chosen_next[p];
-        after_flops[STAGE_SLOTS*p +: STAGE_SLOTS]  <= after_chosen_next[p];
       end
     end
   end
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      chosen[p]       = chosen_flops[STAGE_SLOTS*p +: STAGE_SLOTS];
-      after_chosen[p] = after_flops[STAGE_SLOTS*p +: STAGE_SLOTS];
+      chosen[p] = chosen_flops[STAGE_SLOTS*p +: STAGE_SLOTS];
     end
   end
 
@@ -722,14 +628,12 @@ module ofs_cell_writer #(
     end
   end
 
-  // Clear the written slots and the waits that they release
+  // Clear the written slots
   always_comb begin
     written_slots = '0;
-    released      = '0;
     for (int p = 0; p < 4; p++) begin
       if (!pair_read[p]) begin
         written_slots = written_slots | chosen[p];
-        released      = released | after_chosen[p];
       end
     end
   end
@@ -760,24 +664,16 @@ module ofs_cell_writer #(
     end
   end
 
-  // Find the last staged word of the next word's client
-  always_comb begin
-    same_client = push_any & (arriving_client == check_client);
-    for (int i = 0; i < STAGE_SLOTS; i++) begin
-      client_match[i] = slot_valid[i] & slot_last[i] & (slot_client[i] == check_client);
-    end
-  end
+  assign same_client = push_any & (arriving_client == check_client);
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n[STAGING_RESET]) begin
-      push_slot    <= '0;
-      push_any     <= 1'b0;
-      before_early <= '0;
+      push_slot <= '0;
+      push_any  <= 1'b0;
     end else begin
-      push_slot    <= push_next;
-      push_any     <= check_valid & ((free_now != '0) | fallback_any);
-      before_early <= same_client ? push_enable : client_match;
+      push_slot <= push_next;
+      push_any  <= check_valid & ((free_now != '0) | fallback_any);
     end
   end
 
@@ -803,25 +699,28 @@ module ofs_cell_writer #(
   always_ff @(posedge clk) begin
     if (!reset_n[STAGING_RESET]) begin
       slot_valid <= '0;
-      slot_wait  <= '0;
-      slot_last  <= '0;
     end else begin
       slot_valid <= (slot_valid & ~written_slots) | push_enable;
-      slot_wait  <= (slot_wait & ~released & ~push_enable) | (push_wait ? push_enable : '0);
-      slot_last  <= (slot_last & ~before_match) | push_enable;
     end
   end
 
-  // Record the age order and the slot of the word before
+  // Find where the arriving word starts in its client's stream
+  always_comb begin
+    arriving_start = '0;
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      arriving_start = arriving_start | ({POSITION_BITS{word_hit[c]}} & client_accepted[16*c +: POSITION_BITS]);
+    end
+  end
+
+  // Record the age order and the word's place
   always_ff @(posedge clk) begin
     for (int i = 0; i < STAGE_SLOTS; i++) begin
       if (push_load[i]) begin
         slot_older[i]  <= slot_valid;
-        slot_before[i] <= before_match;
         slot_pair[i]   <= arriving_pair;
         slot_client[i] <= arriving_client;
         slot_cell[i]   <= push_cell;
-        slot_bytes[i]  <= word_bytes;
+        slot_start[i]  <= arriving_start;
       end else begin
         slot_older[i] <= slot_older[i] & ~push_load;
       end
@@ -892,19 +791,174 @@ module ofs_cell_writer #(
     end
   end
 
-  // Report written words for the fill count
+  // Keep each client's words queued in stream order
+  // A pair may write a later word of a client before an earlier one, so the queued count
+  // of a client moves only up to the start of its oldest staged word. Each write of a
+  // client looks up that word a cycle later, when the written slots have left the pool,
+  // and the word in the writer stage counts as staged for this lookup.
   always_ff @(posedge clk) begin
     if (!reset_n[STAGING_RESET]) begin
-      written_valid <= 4'd0;
+      event_valid <= 4'd0;
     end else begin
-      written_valid <= pop;
+      event_valid <= pop;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      written_client[6*p +: 6] <= pop_client[p];
-      written_bytes[6*p +: 6]  <= pop_bytes[p];
+      event_client[p] <= pop_client[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [STAGE_SLOTS-1:0] match;
+      logic                   arriving_match;
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        match[i] = slot_valid[i] & (slot_client[i] == event_client[p]);
+      end
+      arriving_match     = arriving_valid & (arriving_client == event_client[p]);
+      oldest_position[p] = (match != '0) ? '0 : arriving_start;
+      for (int i = 0; i < STAGE_SLOTS; i++) begin
+        oldest_position[p] = oldest_position[p]
+                           | ({POSITION_BITS{match[i] & ((slot_older[i] & match) == '0)}} & slot_start[i]);
+      end
+      oldest_staged[p] = (match != '0) | arriving_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[STAGING_RESET]) begin
+      lane_valid <= 4'd0;
+    end else begin
+      lane_valid <= event_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      lane_client[p]   <= event_client[p];
+      lane_staged[p]   <= oldest_staged[p];
+      lane_position[p] <= oldest_position[p];
+    end
+  end
+
+  // Move each client's queued position and count what is still to be reported
+  // With no word staged the position is the client's accepted count, which the lookup
+  // saw a cycle ago and which no word has moved since.
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      logic                     hit;
+      logic                     staged;
+      logic [POSITION_BITS-1:0] found;
+      hit    = 1'b0;
+      staged = 1'b0;
+      found  = '0;
+      for (int p = 0; p < 4; p++) begin
+        logic lane_hit;
+        lane_hit = lane_valid[p] & (lane_client[p] == CLIENT_BITS'(c));
+        hit      = hit | lane_hit;
+        staged   = staged | (lane_hit & lane_staged[p]);
+        found    = found | ({POSITION_BITS{lane_hit}} & lane_position[p]);
+      end
+      if (!hit) begin
+        position_next[c] = queued_position[c];
+      end else if (staged) begin
+        position_next[c] = found;
+      end else begin
+        position_next[c] = client_accepted[16*c +: POSITION_BITS];
+      end
+      owed_kept[c]  = position_next[c] - reported_position[c];
+      owed_taken[c] = position_next[c] - reported_position[c] - POSITION_BITS'(owed_bytes[c]);
+    end
+  end
+
+  // Report the queued bytes on four lanes, each for every fourth client
+  // A lane takes its clients round robin and carries up to 63 bytes, so that a client
+  // catches up after a word that was written late. The reader adds one lane per client.
+  for (genvar k = 0; k < 4; k++) begin : g_report_lane
+    logic [LANE_CLIENTS-1:0] candidates;
+    logic [LANE_CLIENTS-1:0] upper;
+    logic                    found;
+    logic                    upper_found;
+    logic [LANE_BITS-1:0]    any_index;
+    logic [LANE_BITS-1:0]    upper_index;
+    logic [LANE_BITS-1:0]    index;
+    logic [LANE_BITS-1:0]    last_index;
+
+    always_comb begin
+      for (int m = 0; m < LANE_CLIENTS; m++) begin
+        candidates[m] = owed_valid[4*m + k];
+        upper[m]      = owed_valid[4*m + k] & (LANE_BITS'(m) > last_index);
+      end
+    end
+
+    ofs_first_one #(
+      .WIDTH (LANE_CLIENTS)
+    ) u_lane_search (
+      .bits  (candidates),
+      .found (found),
+      .index (any_index)
+    );
+
+    ofs_first_one #(
+      .WIDTH (LANE_CLIENTS)
+    ) u_lane_upper_search (
+      .bits  (upper),
+      .found (upper_found),
+      .index (upper_index)
+    );
+
+    assign index = upper_found ? upper_index : any_index;
+
+    always_comb begin
+      for (int m = 0; m < LANE_CLIENTS; m++) begin
+        picked[4*m + k] = found & (index == LANE_BITS'(m));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n[STAGING_RESET]) begin
+        last_index <= '0;
+      end else if (found) begin
+        last_index <= index;
+      end
+    end
+
+    assign lane_found[k] = found;
+    assign lane_pick[k]  = 6'(4 * index + k);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[STAGING_RESET]) begin
+      written_valid <= 4'd0;
+    end else begin
+      written_valid <= lane_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      written_client[6*k +: 6] <= lane_pick[k];
+      written_bytes[6*k +: 6]  <= owed_bytes[lane_pick[k][CLIENT_INDEX-1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      if (!reset_n[ACCOUNT_RESET + c / 12]) begin
+        queued_position[c]   <= '0;
+        reported_position[c] <= '0;
+        owed_valid[c]        <= 1'b0;
+        owed_bytes[c]        <= 6'd0;
+      end else begin
+        logic [POSITION_BITS-1:0] owed;
+        owed                 = picked[c] ? owed_taken[c] : owed_kept[c];
+        queued_position[c]   <= position_next[c];
+        reported_position[c] <= picked[c] ? reported_position[c] + POSITION_BITS'(owed_bytes[c]) : reported_position[c];
+        owed_valid[c]        <= owed != '0;
+        owed_bytes[c]        <= (owed > POSITION_BITS'(63)) ? 6'd63 : owed[5:0];
+      end
     end
   end
 
@@ -1024,24 +1078,6 @@ module ofs_cell_writer #(
   always_ff @(posedge clk) begin
     credit_previous_client <= credit_client;
   end
-
-  // Check the kept successors and the age compare against the slot records
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int j = 0; j < STAGE_SLOTS; j++) begin
-        logic [STAGE_SLOTS-1:0] newer;
-        for (int i = 0; i < STAGE_SLOTS; i++) begin
-          newer[i] = slot_older[i][j];
-        end
-        after_check[STAGE_SLOTS*p + j]  = after_chosen[p][j] == ((slot_before[j] & chosen[p]) != '0);
-        second_check[STAGE_SLOTS*p + j] = !(have_second[p] & successor[p][j])
-                                        | (older_than_second[p][j] == ((second[p] & newer) != '0));
-      end
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!reset_n[STAGING_RESET]) after_check == '1);
-  assert property (@(posedge clk) disable iff (!reset_n[STAGING_RESET]) second_check == '1);
 
   // Check the staging bound and the registered push
   assert property (@(posedge clk) disable iff (!reset_n[STAGING_RESET]) !(word_valid & (slot_valid == '1)));

@@ -137,6 +137,7 @@ module ofs_packet_buffer #(
     .test_enable       (test_enable),
     .init_done         (init_done),
     .cfg_quota         (cfg_quota),
+    .client_accepted   (client_accepted),
     .check_valid       (check_valid),
     .check_select      (check_select),
     .check_client      (check_client),
