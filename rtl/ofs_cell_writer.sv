@@ -187,6 +187,7 @@ module ofs_cell_writer #(
   logic [N_CLIENTS-1:0]   picked;
   logic [3:0]             lane_found;
   logic [5:0]             lane_pick [4];
+  logic [5:0]             lane_bytes [4];
 
   logic [N_CLIENTS-1:0]   return_candidates;
   logic [N_CLIENTS-1:0]   return_upper;
@@ -925,6 +926,13 @@ module ofs_cell_writer #(
       end
     end
 
+    always_comb begin
+      lane_bytes[k] = 6'd0;
+      for (int m = 0; m < LANE_CLIENTS; m++) begin
+        lane_bytes[k] = lane_bytes[k] | ({6{index == LANE_BITS'(m)}} & owed_bytes[4*m + k]);
+      end
+    end
+
     assign lane_found[k] = found;
     assign lane_pick[k]  = 6'(4 * index + k);
   end
@@ -940,7 +948,7 @@ module ofs_cell_writer #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       written_client[6*k +: 6] <= lane_pick[k];
-      written_bytes[6*k +: 6]  <= owed_bytes[lane_pick[k][CLIENT_INDEX-1:0]];
+      written_bytes[6*k +: 6]  <= lane_bytes[k];
     end
   end
 
