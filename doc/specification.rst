@@ -240,7 +240,7 @@ between the queued position and the bytes already reported go to the reader
 on four report lanes. Lane ``k`` serves the clients whose number is ``k``
 modulo 4, round robin, and carries up to 63 bytes a cycle, so a client
 catches up at almost two words a cycle after an earlier word was written
-late. A word that is written in order is reported to the reader four cycles
+late. A word that is written in order is reported to the reader three cycles
 after the cycle in which its pair writes it.
 
 The west port has no ready signal, so the staging must never overflow. The

@@ -178,11 +178,11 @@ module ofs_cell_writer #(
   logic                   lane_staged [4];
   logic [POSITION_BITS-1:0] lane_position [4];
   logic [POSITION_BITS-1:0] position_next [N_CLIENTS];
-  logic [POSITION_BITS-1:0] owed_kept [N_CLIENTS];
-  logic [POSITION_BITS-1:0] owed_taken [N_CLIENTS];
+  logic [POSITION_BITS-1:0] owed [N_CLIENTS];
+  logic [POSITION_BITS-1:0] owed_ahead [N_CLIENTS];
   logic [POSITION_BITS-1:0] queued_position [N_CLIENTS];
   logic [POSITION_BITS-1:0] reported_position [N_CLIENTS];
-  logic [N_CLIENTS-1:0]   owed_valid;
+  logic [N_CLIENTS-1:0]   report_ready;
   logic [5:0]             owed_bytes [N_CLIENTS];
   logic [N_CLIENTS-1:0]   picked;
   logic [3:0]             lane_found;
@@ -846,7 +846,9 @@ module ofs_cell_writer #(
 
   // Move each client's queued position and count what is still to be reported
   // With no word staged the position is the client's accepted count, which the lookup
-  // saw a cycle ago and which no word has moved since.
+  // saw a cycle ago and which no word has moved since. A client with a lookup result
+  // is a lane candidate before its new count is known, so the pick waits for no
+  // subtraction, and a lane may then carry zero bytes.
   always_comb begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       logic                     hit;
@@ -869,8 +871,10 @@ module ofs_cell_writer #(
       end else begin
         position_next[c] = client_accepted[16*c +: POSITION_BITS];
       end
-      owed_kept[c]  = position_next[c] - reported_position[c];
-      owed_taken[c] = position_next[c] - reported_position[c] - POSITION_BITS'(owed_bytes[c]);
+      owed[c]         = position_next[c] - reported_position[c];
+      report_ready[c] = hit | (queued_position[c] != reported_position[c]);
+      owed_bytes[c]   = (owed[c] > POSITION_BITS'(63)) ? 6'd63 : owed[c][5:0];
+      owed_ahead[c]   = reported_position[c] + POSITION_BITS'(63);
     end
   end
 
@@ -889,8 +893,8 @@ module ofs_cell_writer #(
 
     always_comb begin
       for (int m = 0; m < LANE_CLIENTS; m++) begin
-        candidates[m] = owed_valid[4*m + k];
-        upper[m]      = owed_valid[4*m + k] & (LANE_BITS'(m) > last_index);
+        candidates[m] = report_ready[4*m + k];
+        upper[m]      = report_ready[4*m + k] & (LANE_BITS'(m) > last_index);
       end
     end
 
@@ -952,20 +956,17 @@ module ofs_cell_writer #(
     end
   end
 
+  // Advance the reported position by what the lane carried, without an adder behind the pick
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
       if (!reset_n[ACCOUNT_RESET + c / 12]) begin
         queued_position[c]   <= '0;
         reported_position[c] <= '0;
-        owed_valid[c]        <= 1'b0;
-        owed_bytes[c]        <= 6'd0;
       end else begin
-        logic [POSITION_BITS-1:0] owed;
-        owed                 = picked[c] ? owed_taken[c] : owed_kept[c];
-        queued_position[c]   <= position_next[c];
-        reported_position[c] <= picked[c] ? reported_position[c] + POSITION_BITS'(owed_bytes[c]) : reported_position[c];
-        owed_valid[c]        <= owed != '0;
-        owed_bytes[c]        <= (owed > POSITION_BITS'(63)) ? 6'd63 : owed[5:0];
+        queued_position[c] <= position_next[c];
+        if (picked[c]) begin
+          reported_position[c] <= (owed[c] > POSITION_BITS'(63)) ? owed_ahead[c] : position_next[c];
+        end
       end
     end
   end
