@@ -142,18 +142,27 @@ The queue manager spends one credit for every four words that it sends to a
 client, counted across packets. The block spends the matching credit when a
 client's word opens a new cell. The block keeps, for each client, the cells
 that it holds (open, full or being read) and the credits that the queue
-manager still holds. Whenever held cells plus outstanding credits are below
-the client's ``QUOTA``, the block returns one credit to that client
-(``ing_crd_valid`` high for one cycle with ``ing_crd_client``). At most one
-credit is returned per cycle, and deficits are served round robin over the
-clients.
+manager still holds. A client may claim ``QUOTA`` + 1 cells, held or
+promised, because its last cell is freed only when its next cell opens (see
+Cell buffer). The block therefore returns one credit to a client
+(``ing_crd_valid`` high for one cycle with ``ing_crd_client``) while its
+held cells plus outstanding credits are at most ``QUOTA`` and the queue
+manager holds fewer than ``QUOTA`` of its credits. The block also counts the
+cells held and the credits outstanding over all clients, and returns a
+credit only while that count, the credit included, stays at or below the 256
+cells of the buffer. The free cells therefore cover every outstanding credit,
+whatever order you write the quotas in. At most one credit is returned per
+cycle, and deficits are served round robin over the clients.
 
 The queue manager resets its credit counters for this block to zero with
 ``core_rst_n``. After a core reset the block therefore issues every client's
-whole quota, and it does the same after you raise a ``QUOTA``. After you lower
-a ``QUOTA``, freed cells are not returned until the client is within its new
-quota. You must keep the sum over clients of (``QUOTA`` + 1) at or below 256,
-since every client can hold one partly written and one partly read cell.
+whole quota, and it does the same after you raise a ``QUOTA``, as far as the
+buffer count allows. After you lower a ``QUOTA``, freed cells are not returned
+until the client is within its new quota, so the credits of a raised client
+can wait until the lowered clients have spent their credits and their cells
+have been read. You must keep the sum over clients of (``QUOTA`` + 1) at or
+below 256, so that every client can claim its quota and its last cell at
+once.
 
 Cell buffer
 ~~~~~~~~~~~
@@ -171,7 +180,8 @@ opens it and freed when the reader has consumed its last data byte (or
 passed its last void word) and the client's next cell is open. The last
 cell of a client is therefore held until its next word arrives, so after a
 drain a client that has sent anything holds one cell, and the queue manager
-holds ``QUOTA - 1`` of its credits.
+holds ``QUOTA`` credits for it. With ``QUOTA`` 1, the one credit opens the
+next cell, which lets the last one go.
 
 The writer holds one free cell on offer in a register, and a word that opens
 a cell takes it. The next offer is searched in two cycles. The first cycle
@@ -180,9 +190,10 @@ and the second picks the lowest group with a cell other than the one on offer.
 A cell released in the cycle before is not yet in the groups, so it is
 offered when no group has a cell.
 
-A word that would open a cell is dropped as ``DROP_CREDIT`` when fewer than
-two cells are free, because the word behind it in the ingress check may take
-the last one.
+A word that would open a cell is dropped as ``DROP_CREDIT`` when no cell is
+free for it once the word ahead of it in the ingress check has taken its own.
+Because the free cells cover every outstanding credit, a word sent with a
+credit is never dropped this way.
 
 The link memory (256 x 32) holds for each cell its next-cell pointer in bits
 7:0 and, for word ``k``, an end-of-packet flag and a 5-bit empty count in bits
@@ -200,23 +211,31 @@ Write staging
 Accepted words wait in the write staging until their pair is free of reads.
 The staging is one pool of 22 slots shared by the four pairs. Reads have
 priority over writes. In every cycle each pair that no read uses writes its
-oldest eligible slot. A slot is eligible once the word before it in its
-client's stream has been written. That word is always in the previous pair,
-and the slot records where it is staged when the word arrives. The globally
-oldest staged word is always eligible, so the staging cannot deadlock. A
-word counts as queued for the reader, and its bytes count as fill, only once
-it has been written.
+oldest staged word. A pair may therefore write a later word of a client
+before an earlier word that waits in another pair, and the words of one
+client spread over the four pairs like the words of different clients. Every
+staged word can be written, so the staging cannot deadlock.
 
-Each pair's slot is picked a cycle ahead and registered. The pick is made from
-the slots that remain after the cycle's writes, with the waits that those
-writes release, and the word arriving in that cycle is picked only when its
-pair has no other eligible slot, so a word can be written in the cycle after
-it arrives. A pair that a read takes writes nothing, and its pick is made
-again for the next cycle. The waiting slot that each pick's write will
-release (the pick's successor) is registered with the pick, so that the
-next pick does not have to search the slots for it. The free slot for the next word and the slot of
-that word's predecessor are found in the ingress check cycle in the same
-way.
+Each pair's slot is picked a cycle ahead and registered. The pick is the
+oldest slot of the pair that remains after the cycle's write, and the word
+arriving in that cycle is picked only when its pair has no other slot, so a
+word can be written in the cycle after it arrives. A pair that a read takes
+writes nothing and keeps its pick. The free slot for the next word is found
+in the ingress check cycle in the same way.
+
+A word counts as queued for the reader, and its bytes count as fill, only
+once it and every earlier word of its client have been written. Each slot
+records where its word starts in the client's byte stream, taken from the
+client's accepted-byte count. In the cycle after a pair writes a word, the
+writer looks up the oldest word of that client still staged, the word in the
+writer stage included, and moves the client's queued position to that word's
+start, or to the client's accepted-byte count when none is staged. The bytes
+between the queued position and the bytes already reported go to the reader
+on four report lanes. Lane ``k`` serves the clients whose number is ``k``
+modulo 4, round robin, and carries up to 63 bytes a cycle, so a client
+catches up at almost two words a cycle after an earlier word was written
+late. A word that is written in order is reported to the reader three cycles
+after the cycle in which its pair writes it.
 
 The west port has no ready signal, so the staging must never overflow. The
 writer registers ``stage_hold`` when the words staged after this cycle's
@@ -232,8 +251,9 @@ still read in the next two cycles, so at most 21 slots are occupied at the
 start of any cycle, and an arriving word always finds a free slot. In the
 third cycle no read is made, and the pair of the oldest word writes it, so
 the count cannot rise further while the hold lasts. In the capacity run of
-the testbench the staged words stay at or below 17, under the mark, so the
-run has no hold.
+the testbench the staged words stay at or below 9. Runs of one client's
+words sent back to back, as long as its credits allow, take them no higher,
+so neither has a hold.
 
 Scheduler and shaper
 --------------------
