@@ -209,8 +209,8 @@ credit. A word and a credit return for the same client in one cycle both
 take effect.
 
 Management must keep the sum over clients of (``QUOTA`` + 1) at or below
-256, because each client can hold one partly written and one partly read
-cell. The reset values give 24 x 10 = 240.
+256, so that every client can claim its quota and its last cell at once. The
+reset values give 24 x 10 = 240.
 
 Framer
 ------
