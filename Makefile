@@ -44,7 +44,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 ROUTE_ALLOCATOR ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
 .PHONY: all synth scan floorplan pdn gpl place cts shift groute route eco finish views check-views check-floorplan utilization \
-  measure ir-drop scan-shift reset-x picture layout-picture unit-picture ci ci-function ci-early signoff clean FORCE
+  measure ir-drop bench-clients scan-shift reset-x picture layout-picture unit-picture ci ci-function ci-early signoff clean FORCE
 all: finish
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -241,6 +241,24 @@ ir-drop: $(KIT_TT_LIBS)
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/ir_drop.tcl 2>&1 | tee $(LOG_DIR)/ir_drop.log
 	$(PYTHON_EXE) scripts/ir_map.py $(BUILD_DIR)/ir_drop $(BUILD_DIR)/ir_drop/map.png
 
+# The reset configuration's run at other client counts. Sign-off's benches build the block at
+# its default of 24 clients, since its mutants check elaborates the top without parameters.
+BENCH_CLIENT_COUNTS ?= 32 40
+BENCH_FILES := model/ofs_model_pkg.sv tb/ofs_tb_queue_manager.sv tb/ofs_tb_framer.sv tb/ofs_tb_management.sv \
+  tb/safranbolu_ofs_tb.sv
+bench-clients:
+	@mkdir -p $(LOG_DIR)
+	for clients in $(BENCH_CLIENT_COUNTS); do \
+	  echo "bench-clients: building the testbench at $$clients clients"; \
+	  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY --cc --main --exe --top-module safranbolu_ofs_tb -o bench --Mdir $(BUILD_DIR)/bench_$$clients \
+	    -DOFS_N_CLIENTS=$$clients -Imodel -Itb -Irtl tests/clock_gate_cells.v tests/clock_mux_cells.v memory/*.v \
+	    $(RTL_FILES) $(BENCH_FILES) -j $(THREADS) --build >$(LOG_DIR)/bench_$$clients.build.log 2>&1; \
+	  $(BUILD_DIR)/bench_$$clients/bench +test=reset_config +seed=18 2>&1 | tee $(LOG_DIR)/bench_$$clients.log; \
+	  grep -q '^BENCH PASS' $(LOG_DIR)/bench_$$clients.log || { echo "bench-clients: FAIL at $$clients clients"; exit 1; }; \
+	done
+	@echo "bench-clients: PASS at $(BENCH_CLIENT_COUNTS) clients"
+
 # Scan shift simulation of a netlist through every chain. SCAN_CASE names a sed script
 # from tests/cases that breaks a copy of the netlist, to see the check fail.
 NETLIST ?= $(BUILD_DIR)/final.v
@@ -302,11 +320,11 @@ ci-early: $(BUILD_DIR)/5_1_gpl.odb
 	  2>&1 | tee $(LOG_DIR)/ci_early.log
 	$(call signoff_verdict,$(LOG_DIR)/ci_early.log)
 
-# CI has the machine to itself. The function checks and the flow to global placement
-# share nothing, so they run side by side with half the threads each.
+# CI has the machine to itself. The function checks, the flow to global placement and the
+# benches at other client counts share nothing, so they run side by side.
 CI_THREADS ?= 7
 ci:
-	$(MAKE) -j2 --output-sync=line ci-function gpl THREADS=$(CI_THREADS)
+	$(MAKE) -j3 --output-sync=line ci-function gpl THREADS=$(CI_THREADS) bench-clients
 	$(MAKE) ci-early THREADS=$(CI_THREADS)
 	$(MAKE) check-floorplan THREADS=$(CI_THREADS) CHECK_DB=$(BUILD_DIR)/5_1_gpl.odb
 	@echo "ci: passed"

@@ -1,0 +1,116 @@
+RTL repairs after the freeze: fill bytes, credits, staging and resets
+=====================================================================
+
+Six faults of the RTL of afb4f22 were each shown by an input at the ports,
+and each now has a run of the testbench that fails on afb4f22 and passes on
+the repaired RTL (merge d1a223a). The five runs at 24 clients stand in one
+``[[extra_bench]]`` of the sign-off configuration and ``reset_config`` in a
+second one built at 40 clients, because the bench check takes at most twelve
+runs from design.json. Sign-off's coverage and mutants checks run both extra
+benches, and its bench check does not.
+
+Failing runs on afb4f22
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Run
+     - Fault
+     - Failing line on afb4f22
+   * - fill_runs
+     - a client granted on consecutive cycles sends fill bytes inside its
+       packets
+     - ``BENCH FAIL at 956.5 ns: client 5: fill byte at stream position
+       768, which is inside a packet or promised by Cm 256``
+   * - quota_one
+     - QUOTA 1 deadlocks a client after its first drain
+     - ``BENCH FAIL at 6915.3 ns: client 3: no credit 5000 ns after its
+       data left at QUOTA 1 (CREDITS reads 1 cells held, 0 credits)``
+   * - quota_move
+     - quotas moved within the sum rule overrun the buffer
+     - ``BENCH FAIL at 5295.3 ns: DROP_CREDIT_COUNT is 628 after quotas
+       moved within the sum rule``
+   * - reset_cfg_access
+     - a core reset inside a register access's acknowledge window
+     - ``7 of 14 ID reads wrong and 6 of 14 PI_INTERVAL writes lost across
+       a core reset``
+   * - stage_runs
+     - runs of one client's words set ``stage_hold``
+     - ``174 grant cycles lost in 15000 core cycles with runs of one
+       client's words``
+   * - reset_config
+     - the reset configuration carries less than 200 Gb/s at 40 clients
+     - ``197385 Mb/s delivered with the reset configuration at N_CLIENTS
+       40, below 200,000 Mb/s``
+
+Causes and repairs
+------------------
+
+Cell reader. A client asked for a link row only while no grant of its own
+was pending, so a client granted on every allowed cycle fetched one row a
+frame while it passed two cells a frame. The ask no longer waits for a
+grant, a landed row starts the fetch of the next closed cell in the same
+cycle, clients granted in the last three cycles of the grant pipeline are
+picked first, and the writer's row writes wait in a queue of
+``N_CLIENTS / 2`` rows instead of always taking the link port first. The
+specification's Reader and aligner section gives the bound that this keeps.
+The bound is argued, not proved.
+
+Credits. A client's deficit counted its last cell, which only its next cell
+frees, so at QUOTA 1 nothing could open that cell. A client may now claim
+``QUOTA`` + 1 cells. A count of the cells held and the credits outstanding
+over all clients holds each return within the 256 cells, so that raised
+quotas wait for the lowered clients' cells.
+
+Write staging. A staged word was written only after the word before it in
+its client's stream, so runs of one client's words filled the pool. Each
+pair now writes its oldest staged word, and the order is kept in the queued
+count instead.
+
+Register port. The reg_clk side could take the core's acknowledge level and
+the read data in the cycles in which the core reset cleared them. The port
+now synchronizes the core reset to reg_clk and holds the acknowledge
+synchronizer clear from one core edge before the core logic enters reset
+until two reg_clk edges after it leaves, so an interrupted access is
+performed again. The read data is written with the acknowledge and has no
+reset.
+
+Reset values. ``TARGET_FILL`` resets to 256 bytes at every ``N_CLIENTS``,
+which the bound (``QUOTA`` - 3) x 128 allows down to ``QUOTA`` 5 at 37 to 40
+clients.
+
+Results
+-------
+
+================================ ================= ==========================
+Figure                           afb4f22           repaired RTL
+================================ ================= ==========================
+bench check (design.json runs)   18 of 18          18 of 18 (1c5fac1, 0556f87)
+fill_runs                        fails at 768 B    passes
+quota_one, quota_move            fail              pass
+stage_runs, lost grant cycles    174 of 15,000     0 of 15,000
+reset_cfg_access                 13 of 28 wrong    0 of 28
+reset_config, 40 clients         197,385 Mb/s      200,989 Mb/s
+synthesized cells                147,020           see the pass record
+================================ ================= ==========================
+
+The bench figures were taken on each repair's own branch with the runs
+merged. The figures of the merged RTL are those of the sign-off run that the
+README names.
+
+Not checked
+-----------
+
+- No formal proof of the reader's fetch bound.
+- The staged count now peaks at 9 in the capacity run, so no bench run sets
+  ``stage_hold`` and its mark logic is exercised by no run.
+- The resize run fails at seeds 3 (``PI_FILL_MAX`` 784 against 768) and 14
+  (``FILL`` 772) on afb4f22 and on the repaired writer alike. The bench uses
+  seed 6, which passes.
+- A core reset that falls less than one core_clk cycle before the reg_clk
+  edge that takes the acknowledge still lets ``cfg_ack`` rise. That access
+  counts as finished before the reset, and a write from it is cleared.
+- The crossings check has not run on the new reg_clk reset synchronizer,
+  because it needs a finished database.
