@@ -1237,46 +1237,108 @@ module safranbolu_ofs_tb;
       #(10.0);
       waited++;
       if (waited > 500)
-        bench_fail($sformatf("client %0d holds %0d credits after its QUOTA was raised to %0d",
-                             client, queue_manager.credits[client], quota[client]));
+        bench_fail($sformatf("client %0d holds only %0d credits at QUOTA %0d", client, queue_manager.credits[client],
+                             quota[client]));
     end
   endtask
 
-  // Queue one client's cells, then grant it in every cycle that the word-7 rule allows
-  task automatic test_fill_runs();
-    int client = 5;
-    int packets = 25;
+  // Queue as many packets of one length as the client's credits and open cell take
+  task automatic queue_packets(int client, int length);
+    int words;
+    int packets;
     int polls = 0;
     int unsigned value;
-    start_block();
-    management.write(IDLE_FRAMES_ADDRESS, 1);
-    management.write(client_address(client, TARGET_FILL_OFFSET), 0);
-    set_quota(client, 256 - (n_clients - 1) * (quota[0] + 1) - 1);
     wait_quota_issued(client);
-
-    queue_manager.min_length[client] = 128;
-    queue_manager.max_length[client] = 128;
+    words = queue_manager.credits[client] * CELL_WORDS
+            + (CELL_WORDS - queue_manager.words_sent[client] % CELL_WORDS) % CELL_WORDS;
+    packets = words / ((length + WORD_BYTES - 1) / WORD_BYTES);
+    queue_manager.min_length[client] = length;
+    queue_manager.max_length[client] = length;
     queue_manager.backlogged[client] = 1;
     queue_manager.packet_limit[client] = packets;
     queue_manager.active[client] = 1;
     queue_manager.enabled = 1;
-    $display("bench: client %0d queues %0d packets of 128 bytes at QUOTA %0d, RATE 0", client, packets, quota[client]);
+    $display("bench: client %0d queues %0d packets of %0d bytes at QUOTA %0d, RATE 0", client, packets, length, quota[client]);
     do begin
       #(100.0);
       management.read(client_address(client, FILL_OFFSET), value);
       polls++;
       if (polls > 100)
-        bench_fail($sformatf("client %0d: FILL stays at %0d, expected %0d", client, value[15:0], packets * 128));
-    end while (value[15:0] != packets * 128);
+        bench_fail($sformatf("client %0d: FILL stays at %0d, expected %0d", client, value[15:0], packets * length));
+    end while (value[15:0] != packets * length);
+  endtask
 
-    // Runs of grants at Cm 256 pass one cell every four grants
+  // Set every other client writing cells of 128 bytes in turn, with the credits it holds
+  // The queue manager goes round robin, so the clients open their cells in consecutive cycles
+  // and their rows reach the link port in runs of N_CLIENTS - 1.
+  task automatic start_writers(int client);
+    for (int c = 0; c < n_clients; c++) begin
+      if (c == client)
+        continue;
+      queue_manager.min_length[c] = 128;
+      queue_manager.max_length[c] = 128;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.packet_limit[c] = -1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.enabled = 1;
+  endtask
+
+  // Read the writing clients out and hold them at RATE 0 with their credits back
+  task automatic drain_writers(int client);
+    for (int c = 0; c < n_clients; c++)
+      if (c != client) begin
+        queue_manager.packet_limit[c] = 0;
+        set_rate(c, 2800);
+      end
+    for (int c = 0; c < n_clients; c++)
+      if (c != client) begin
+        wait_delivered(c, 10000.0, "of the writing clients");
+        wait_quota_issued(c);
+        set_rate(c, 0);
+      end
+  endtask
+
+  // Grant the client in every cycle that the word-7 rule allows until its queue is empty
+  task automatic drain_at_full_rate(int client, int length, bit writing);
+    int unsigned value;
+    string what;
+    what = $sformatf("of the packets of %0d bytes%s", length, writing ? " queued beside writing clients" : "");
     set_rate(client, 65535);
-    $display("bench: FILL %0d, RATE 65535 from %0.1f ns", value[15:0], now_ns());
-    wait_delivered(client, 5000.0, "of the queued packets");
+    wait_delivered(client, 5000.0, what);
+    set_rate(client, 0);
     management.read(UNDERRUN_BYTE_COUNT_ADDRESS, value);
-    $display("bench: %0d bytes delivered at %0.1f ns, UNDERRUN_BYTE_COUNT %0d", scoreboard.client_bytes[client], now_ns(), value);
+    $display("bench: %0d bytes of client %0d delivered at %0.1f ns, UNDERRUN_BYTE_COUNT %0d", scoreboard.client_bytes[client],
+             client, now_ns(), value);
     if (value != 0)
-      bench_fail($sformatf("UNDERRUN_BYTE_COUNT is %0d after %0d queued bytes at RATE 65535", value, packets * 128));
+      bench_fail($sformatf("UNDERRUN_BYTE_COUNT is %0d after client %0d drained %s at RATE 65535", value, client,
+                           what.substr(3, what.len() - 1)));
+  endtask
+
+  // Queue one client's cells, then grant it in every cycle that the word-7 rule allows
+  // Packets of 128 bytes pass a cell every four grants at Cm 256, and packets of 65 bytes
+  // every 2.7 grants. Other clients writing in turn hold the link port with their rows.
+  task automatic test_fill_runs();
+    int client = 5;
+    int lengths [5] = '{128, 128, 65, 65, 65};
+    bit writers [5] = '{0, 1, 0, 1, 1};
+    real offsets [5] = '{0.0, 300.0, 0.0, 150.0, 450.0};
+    start_block();
+    management.write(IDLE_FRAMES_ADDRESS, 1);
+    management.write(client_address(client, TARGET_FILL_OFFSET), 0);
+    set_quota(client, 256 - (n_clients - 1) * (quota[0] + 1) - 1);
+
+    for (int round = 0; round < 5; round++) begin
+      queue_packets(client, lengths[round]);
+      if (writers[round]) begin
+        start_writers(client);
+        $display("bench: other clients write in turn, RATE 65535 on client %0d after %0.0f ns", client, offsets[round]);
+        #(offsets[round]);
+      end
+      drain_at_full_rate(client, lengths[round], writers[round]);
+      if (writers[round])
+        drain_writers(client);
+    end
 
     // Long packets at full rate against 0.6 words a cycle
     set_rate(client, 39322);
