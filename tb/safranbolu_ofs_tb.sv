@@ -233,7 +233,7 @@ module safranbolu_ofs_tb;
     end
     for (int c = 0; c < n_clients; c++) begin
       int waited = 0;
-      while (queue_manager.credits[c] + (queue_manager.words_sent[c] != 0) < quota[c]) begin
+      while (queue_manager.credits[c] < quota[c]) begin
         #(10.0);
         waited++;
         if (waited > 500)
@@ -413,14 +413,14 @@ module safranbolu_ofs_tb;
     #(300.0);
 
     // The last cell of a client stays held, full or not, until a later word opens the next one,
-    // because its link row is written only then. The queue manager then holds QUOTA - 1 credits,
-    // or its whole quota where the held last cell is not counted against it.
+    // because its link row is written only then. That cell is the one beyond QUOTA that a
+    // client may claim, so the queue manager holds its whole quota.
     $display("bench: checking credits");
     for (int c = 0; c < n_clients; c++) begin
       int open_cell;
       open_cell = queue_manager.words_sent[c] != 0;
       management.read(client_address(c, CREDITS_OFFSET), value);
-      if (queue_manager.credits[c] + open_cell != quota[c] && queue_manager.credits[c] != quota[c])
+      if (queue_manager.credits[c] != quota[c])
         bench_fail($sformatf("client %0d: queue manager holds %0d credits with %0d open cell, quota %0d (CREDITS reads %0d cells held, %0d credits, %0d words sent)",
                              c, queue_manager.credits[c], open_cell, quota[c], value[7:0], value[15:8], queue_manager.words_sent[c]));
       if (value[7:0] != 8'(open_cell) || value[15:8] != 8'(queue_manager.credits[c]))
@@ -629,7 +629,7 @@ module safranbolu_ofs_tb;
     while (queue_manager.packet_remaining[client] != 0)
       #(10.0);
     wait_delivered(client, 20000.0, "before the burst");
-    while (queue_manager.credits[client] + 1 < quota[client]) begin
+    while (queue_manager.credits[client] < quota[client]) begin
       #(10.0);
       waited++;
       if (waited > 500)
@@ -1169,7 +1169,7 @@ module safranbolu_ofs_tb;
     quota[client] += spare;
     queue_manager.quota[client] = quota[client];
     management.write(client_address(client, QUOTA_OFFSET), quota[client]);
-    while (queue_manager.credits[client] + (queue_manager.words_sent[client] != 0) < quota[client]) begin
+    while (queue_manager.credits[client] < quota[client]) begin
       #(10.0);
       waited++;
       if (waited > 500)
@@ -1233,7 +1233,7 @@ module safranbolu_ofs_tb;
 
   task automatic wait_quota_issued(int client);
     int waited = 0;
-    while (queue_manager.credits[client] + (queue_manager.words_sent[client] != 0) < quota[client]) begin
+    while (queue_manager.credits[client] < quota[client]) begin
       #(10.0);
       waited++;
       if (waited > 500)
