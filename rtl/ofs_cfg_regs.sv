@@ -136,9 +136,9 @@ module ofs_cfg_regs #(
       resize_step_value <= 16'd1;
       pi_fill_low       <= 16'd256;
       pi_fill_high      <= 16'd768;
-      pi_interval_value <= 16'd256;
-      pi_kp_shift       <= 4'd4;
-      pi_ki_shift       <= 4'd6;
+      pi_interval_value <= 16'd64;
+      pi_kp_shift       <= 4'd3;
+      pi_ki_shift       <= 4'd8;
       pi_trim_limit     <= 16'h0400;
     end
     else if (global_write) begin
