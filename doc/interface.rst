@@ -283,13 +283,13 @@ Global registers
      - ``PI_INTERVAL``
      - RW
      - 15:0 core cycles between fill samples (0 counts as 1)
-     - 256
+     - 64
    * - 0x0028
      - ``PI_GAINS``
      - RW
      - 3:0 ``KP_SHIFT``, 11:8 ``KI_SHIFT`` (right shifts of 64 times the
        error and of 64 times its integral)
-     - 0x0604
+     - 0x0803
    * - 0x002C
      - ``PI_TRIM_LIMIT``
      - RW

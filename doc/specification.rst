@@ -575,9 +575,13 @@ and forms the error ``fill - (PI_FILL_LOW + PI_FILL_HIGH) / 2``. The trim is
 clamped to plus or minus ``PI_TRIM_LIMIT``, where ``integral`` is the sum of
 the sampled errors. While the trim is held at a limit, a sample that pushes
 toward that limit is not added to the integral.
-With the reset gains the trim is 4 rate units per byte of error plus the
-integral itself. The factor of 64 is there because the Cm rule cannot
-drain fill faster than the rate allows. A client loaded at 92% of its rate
+With the reset settings the loop samples every 64 cycles and the trim is
+8 rate units per byte of error plus a quarter of the integral. The short
+interval is needed because a resize can start with a burst of grants
+followed by a gap of a few hundred cycles, in which fill climbs by about one
+byte per cycle, and the loop must raise the rate within that gap. The factor
+of 64 is there because the Cm rule cannot drain fill faster than the rate
+allows. A client loaded at 92% of its rate
 has 8% headroom, so a trim of a few percent (what the shifts alone gave)
 leaves fill above ``PI_FILL_HIGH`` through a ramp. The shaper uses the ramp rate plus
 the trim for that client, held between 0 and 65,535. When the ramp rate
