@@ -979,8 +979,8 @@ module safranbolu_ofs_tb;
         bench_fail("the resize of the idle client does not end");
     end while (value & STATUS_RESIZE_ACTIVE);
     rate[client] = rate[client] + 1;
-    management.write(PI_INTERVAL_ADDRESS, 256);
-    management.write(PI_GAINS_ADDRESS, 'h0604);
+    management.write(PI_INTERVAL_ADDRESS, 64);
+    management.write(PI_GAINS_ADDRESS, 'h0803);
     management.write(PI_TRIM_LIMIT_ADDRESS, 'h0400);
     queue_manager.packet_limit[client] = -1;
   endtask
