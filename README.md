@@ -34,146 +34,75 @@ no overflow, no slew or capacitance miss, setup -1.3 ps and hold -3.2 ps
 (pass_q, 877d39e, with the fitted layer figures) was started at landing.
 No pass of main's current flow has a sign-off run.
 
-The changes since pass_i:
+## Implementation
 
-- Clock tree: each clock gate is placed at the centre of its flops, and a
-  gate with up to 40 flops drives them with no subtree
-  (runs/clock_gate_trials.rst). At the tree stage of pass_k, core_clk
-  insertion is 410.9 / 336.2 / 299.4 ps at SS / TT / FF and skew over the
-  register clock pins 143.1 ps at SS (make measure on pass_k's 6_cts.odb).
-  Global route of pass_k ends with no overflow and, before its own repair,
-  -29.8 ps of setup and -13.1 ps of hold (pass_i: 19 overflowing edges,
-  -399.4 ps and -97.3 ps; runs/fourth_pass_tree_stage.rst). pass_l's tree
-  (838235c) gave 428.0 / 352.9 / 316.0 ps and 142.4 ps (make measure on its
-  6_cts.odb).
-- Tree budget: SLVT test multiplexers, a gate buffer for every 12 flops or
-  40 um, single-fanout buffers removed from the top of the register tree and
-  two balancing rounds. On pass_k's placement at the tree stage, core_clk
-  insertion fell from 410.9 to 391.6 ps at SS, skew from 143.1 to 87.0 ps and
-  clock slew from 207.4 to 63.3 ps at TT, and every macro clock pin now lands
-  12 to 59 ps early. With the stage's repair, hold ended at -38.5 ps where the
-  old tree reached +3.3 ps, and odu_clk skew rose from 104.4 to 124.2 ps, so
-  both need work in the next pass (runs/clock_tree_budget.rst).
-- Skew is now measured over the clock pins of registers and macros, with
-  clock gates taken as nodes of the tree (runs/clock_skew_definition.rst).
-- Clock tree skew: each bottom buffer of the core_clk gate tree drives at most
-  four leaves, and the ungated odu_clk registers are delayed to the gated
-  ones. On pass_m's placement (1fcc0d7) at the tree stage, core_clk insertion
-  falls from 416.1 to 394.4 ps at SS and skew from 103.0 to 83.5 ps, and
-  odu_clk skew from 103.7 to 15.5 ps (run record Clock tree skew at the tree
-  stage, trial t1). No routed pass has this tree yet. The clock report no
-  longer takes an output port's check as a capture at its reference
-  register, which had put that register 30 ps early and pass_m's core_clk
-  skew at 123.5 ps.
-- Clock tree insertion: the core_clk gate tree is built again above its
-  leaves at fanout 4, gates with a subtree take their clock one stage up,
-  gate buffers serve at most 12 flops within 40 um on both sides, early
-  macro pins are delayed, tree buffers under 18 fF are BUFx12f, and late
-  gates move one stage up in the rounds. On pass_m's placement at the tree
-  stage, core_clk insertion falls from 394.4 / 327.1 / 294.6 to 388.0 /
-  314.5 / 278.6 ps at SS / TT / FF, the mean from 340.5 to 331.8 ps and the
-  worst clock slew from 69.8 to 47.0 ps, while skew at SS rises from 83.5 to
-  101.8 ps (run record Clock tree insertion at the tree stage, trial c3). No
-  routed pass has this tree yet.
-- Clock tree on pass_o's placement: late gates move up only in a round that
-  another round follows, a gate that the builder hangs on a gate-tree buffer
-  gets a leaf buffer of its own so that the gate-tree rebuild runs, and every
-  region buffer stands at the centre of its leaves. At the tree stage of
-  pass_o's placement, core_clk insertion falls from 426.3 / 354.5 / 321.2 ps
-  (main's stage) to 400.3 / 321.7 / 284.1 ps at SS / TT / FF, skew at SS
-  from 141.2 to 96.1 ps (TT and FF within 80 ps) and the ingress port
-  registers from +54.4 to +37.9 ps. An inverter tree was tried and was
-  slower. The stage and the clock report now stop on a clock pin behind an
-  odd count of inverters (run record Clock tree inverters at the tree stage,
-  trials c3 to c7). No routed pass has this tree yet.
-- The incremental global-route calls carry the first call's options
-  (0990ad5). OpenROAD's ``global_route`` sets every router option from the
-  flags of each call, so the flagless ``-end_incremental`` had rerouted the
-  nets touched by the global-route repair without resistance-aware layers,
-  which took pass_n's hold at FF from -7.4 to -96.0 ps. On pass_o the same
-  repair left hold at -17.2 ps, as the routes had put it, and took setup
-  from -47.9 to -3.4 ps (runs/eighth_pass.rst).
-- Synthesis elaborates on one thread (85fa76c). At four, two syntheses of
-  the same sources on one machine gave 146,960 and 146,851 cells; at one,
-  two runs gave the same netlist of 147,074 cells (runs/eighth_pass.rst).
-- The tree stage buffers the scan_clk port net ahead of the shift delay
-  chains, and the global-route repair rebuffers the dft_mode and dft_se
-  trees on the global routes (dc79277). On pass_o's global routes the port
-  net had 564 to 619 ps of slew at SS and the staging-slot gates' SE pins
-  392 to 395 ps, against 320 ps.
-- The estimates use layer resistance and capacitance fitted to pass_o's
-  extraction (flow/layer_rc.tcl, 877d39e). scripts/routed_wire_lengths.tcl
-  writes each routed net's length by layer and scripts/fit_layer_rc.py fits
-  them to a SPEF file, so that the figures can be fitted again on a later
-  route. No pass has used them yet.
-- The ECO's detailed route reads its own log for pins without an access
-  point (DRT-1231), drops the wires of their nets and routes again, at most
-  three times (a67ba8f). It has not yet run on a routed database.
-- Setup is repaired on the global routes, and a scripted ECO stage
-  (make eco) repairs setup and hold on the routed database before finishing.
-  Hold is no longer repaired on the global routes, where pass_k's repair did
-  not finish one iteration in 30 minutes. The ECO only swaps cells between
-  the kit's LVT, RVT and SLVT flavours, which share outline and pins, so no
-  cell moves and no net is routed again; the clock networks are never
-  touched. On pass_l's route it swapped 4,048 cells to SLVT and 111 to RVT
-  in 1,368 s (runs/fifth_pass.rst). A buffering ECO had the router rework the
-  whole die and was dropped.
-- Each stage logs its wall time and peak memory (logs/peak_memory.txt). The
-  detailed router holds a whole batch of workers' results until the batch
-  ends, so its memory follows the design rather than its threads: its
-  resident memory at the same points of the first iteration was within
-  2 GB at 6 threads (pass_m, first try) and at 8 (pass_l), and at 12 threads
-  pass_m's router held 41 GB resident and 15 GB in swap. No thread count
-  brings it under the 40 GB aim, so the router runs at 12 threads with swap,
-  and the stages before it at 4, so that one pass can reach global route
-  beside another's detailed route.
-- The egress output stage's registers load by enable instead of behind two
-  clock gates (994bd61). A gate that captures ``egr_ready`` is a port
-  register, and its clock pin leads its own flops by the gate and its
-  subtree, which had put it 91.3 to 99.1 ps before the odu_clk mean. At the
-  tree stage of pass_n, odu_clk meets every clock target: insertion 157.0 /
-  121.6 / 103.3 ps at SS / TT / FF, skew 11.5 ps and its 560 port registers
-  within 7.5 ps of the mean (runs/seventh_pass.rst). Synthesis grew by 724
-  cells and 100.6 um2. Bench, coverage and mutants pass on the changed RTL.
-- Finishing renames a net that bears a cell's name, which had made the
-  extracted parasitics of eleven port-register clock nets unreadable
-  (STA-1652), and the tree stage names such nets apart from the start.
-- The dft_mode and dft_se trees are rebuffered with a margin after placement
-  and after the tree, and shift mode no longer checks hold into a scan
-  flop's D pin, which SE=1 never captures (runs/shift_timing.rst).
-- The power grid gives the register files their own M5 straps at 2.16 um and
-  runs M8 at 6.25 um. The project's own drop estimate on pass_j's placement
-  fell from 13.78% to 3.97% on VSS and from 8.36% to 2.19% on VDD
-  (runs/ir_drop_grid.rst); sign-off's ir check has not run on it.
-- The register-file straps are now 0.408 um wide, M9 has seven 2 um straps
-  under each bump column (the kit allows no wider M9) and M8 starts with VSS
-  on the south core edge. On pass_k's placement the estimate falls from 3.27%
-  to 2.15% on VSS and from 2.20% to 1.58% on VDD (runs/ir_drop_grid.rst, The
-  south edge). No pass has used this grid yet.
-- Synthesis keeps every read register under its RTL name, and sign-off's rtl
-  check passes on the synthesized netlist of 57be2b8
-  (runs/rtl_registers.rst). That synthesis came after pass_k, so no pass has
-  used it yet.
-- Every signal port now has a buffer from placement on (buffer_ports, and
-  insert_buffer for the ports under case analysis), where sign-off found 62
-  ports meeting logic directly on pass_l. pass_m's placement has none left
-  (reports/place_port_buffers.txt). Slew and capacitance are repaired with
-  20% and 10% margins ahead of global routing, since 224 pins of pass_l went
-  over the slew limit only after extraction.
-- The ECO gives the hold endpoints that no swap mends a delay cell and
-  routes their nets again. Its first trial placed 11 cells on post_l2 and
-  routed them globally in 40 s, but the detailed router visited the whole
-  die and passed 30 GB in its first iteration, so the trial was stopped and
-  no delay cell has been routed yet (runs/eco_hold_cells.rst).
-- The views in views/ are now those of post_l2's final database (make views,
-  models with the ECO's timing). The macro derate lines of both SDC files
-  are sorted, since write_sdc changed their order between two runs on the
-  same route and sign-off's rebuilt check failed on the order alone. make
-  check-views on them passes the netlist and both SDC parts and fails the
-  model part: the clock-to-output of egr_valid and cfg_ack through the
-  models is 12.8 ps later than the block's own timing at SS (6.3 ps at FF),
-  against a tolerance of 2%, while ing_crd_valid agrees within 2.4 ps. Both
-  outputs were driven by logic gates with no port buffer on pass_l.
+Each point below names the run record or commit that holds its evidence.
+
+- **Synthesis** elaborates on one thread, because two four-thread runs of
+  the same sources gave different netlists (runs/eighth_pass.rst, Synthesis
+  does not repeat). Every register that is read keeps its RTL name for
+  sign-off's rtl check (run record Register names and merges in synthesis).
+- **Floorplan and power grid.** The die keeps the RTL freeze's outline of
+  357.264 x 223.290 um (`frozen_die_size`), so later RTL repairs show as
+  utilization, which the floorplan check accepts from 45 to 53%. The
+  register files have their own 0.408 um M5 straps at 2.16 um, M8 alternates
+  VDD and VSS every 3.125 um from a VSS strap on the south core edge, and
+  seven 2 um M9 straps lie under each bump column (run record Static IR drop
+  under the register files). The bump feed points lie on every M9 strap
+  under a bump's pad, and with them make ir-drop on pass_r's placement
+  (afb4f22) gives 1.92% on VSS and 1.37% on VDD (72d1036). Sign-off's ir
+  check has not run on this grid.
+- **Placement and port buffers.** Every signal port gets a buffer
+  (`insert_buffer` for the ports under case analysis, named without bus
+  brackets, which no pass has used yet), and pass_n's placement left no port
+  meeting logic directly (runs/seventh_pass.rst). The dft_mode and dft_se
+  trees are rebuffered with a 20% margin after placement, after the tree and
+  on the global routes (runs/shift_timing.rst, runs/ninth_pass.rst).
+- **Clock tree.** Clock gates are SLVT and stand at the centre of their
+  flops, and a gate with up to 40 flops drives them directly. The core_clk
+  gate tree is rebuilt at fanout 4, and two balancing rounds at SS on
+  core_clk move late gates up and delay early port registers. odu_clk's
+  ungated registers are delayed to its gated ones. The inverter tree is off,
+  since it was slower, and the stage stops on any inverted clock pin. It
+  also buffers the scan_clk port net ahead of the shift delay chains. At the
+  tree stage of pass_p (trial c6 of the run record Clock tree inverters at
+  the tree stage), core_clk insertion is 415.4 / 335.8 / 296.1 ps at
+  SS / TT / FF, skew 107.0 ps at SS and the ingress port registers
+  +49.6 ps, and odu_clk meets its targets (runs/ninth_pass.rst). No routed
+  pass has this tree.
+- **Global route and repair.** Slew and capacitance are repaired with 20%
+  and 10% margins ahead of global routing. Every global-route call,
+  incremental or not, assigns layers by resistance too
+  (runs/eighth_pass.rst, Hold on the global routes). Setup is repaired on
+  the global routes, and hold after the tree and in the ECO. The estimates
+  use layer figures fitted to pass_o's extraction (flow/layer_rc.tcl,
+  runs/eighth_pass.rst, Setup lost after routing). pass_q is the first pass
+  with them and has no recorded result past synthesis.
+- **Detailed route.** The stage fails on any router marker, antenna
+  violation or unrouted net (runs/eighth_pass.rst, Detailed route).
+- **ECO.** make eco times the route on parasitics extracted in a session of
+  its own. It swaps cells of failing setup paths at SS to SLVT, up to an
+  SLVT share of 20%, and of failing hold paths at FF one flavour slower,
+  never in a clock network, and the swaps keep every outline and pin. A hold
+  endpoint that no swap mends gets a delay cell at its pin where setup
+  allows, and only the nets of the new cells and of pins left without access
+  (DRT-1231) are routed again. pass_o's ECO routed 91 delay cells with no
+  marker (runs/eighth_pass.rst, ECO), placed at their endpoint cell's
+  origin, and two of them drive 477 and 495 ps of slew. Placement at the pin
+  has not run on a routed database.
+- **Finishing and views.** Finishing renames each net that bears a cell's
+  name, which made extracted parasitics unreadable (STA-1652). The views in
+  views/ are those of post_l2's final database, with the macro derate lines
+  of both SDC files sorted. make check-views on them fails only its model
+  part, because the clock-to-output of egr_valid and cfg_ack through the
+  models is 12.8 ps later than the block's own timing at SS, against a
+  tolerance of 2% (ing_crd_valid agrees within 2.4 ps).
+- **Measurements.** make measure takes skew over the register clock pins,
+  with clock gates as nodes of the tree (run record Skew over register and
+  macro clock pins). make ir-drop fails a rail over the 3% limit or over the
+  block's 2.0% share (design review, D6). In CI, make bench-clients runs
+  reset_config at 32 and 40 clients (run record RTL repairs after the
+  freeze). Each stage logs its wall time and peak memory.
 
 ## Targets and results
 
