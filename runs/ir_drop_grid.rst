@@ -472,3 +472,42 @@ What was not checked
 - No cell was placed with the new grid present. The grid blocks no site, so
   the placement would differ only through the router's congestion estimate.
 - Current density is not judged.
+
+Feed points under the pad
+-------------------------
+
+The estimate on pass_r's placement (main's grid at afb4f22, ``make ir-drop``)
+put VSS at 2.21% (15.5 mV) at egress register file 2 on the south edge and
+VDD at 1.57% (11.0 mV), so VSS missed the block's 2.0% share of design review
+D6. Runs of the same estimate with layers made ideal (``IR_SCALE`` 0.001,
+``IR_NETS=VSS``) find where the drop builds up:
+
+==================================== ===========================================
+Layers made ideal                    VSS worst
+==================================== ===========================================
+none                                 15.5 mV, egress register file 2
+M8, M9 and V8                        4.2 mV, odu clock multiplexer (309.7, 47.0)
+M9                                   8.0 mV, egress register file 3
+M8                                   8.2 mV, core clock multiplexer (275.5, 3.8)
+V8                                   13.6 mV, egress register file 2
+M5 to M7 and V5 to V7                6.2 mV, egress register file 3
+M1 to M4 and V1 to V4                11.7 mV, egress register file 2
+==================================== ===========================================
+
+The mesh above M7 carries most of the drop. Each bump was fed at nine points
+along the centre strap of its column alone, although its 16 um pad lands on
+the five straps within 7.4 um of the centre, so the whole current of a bump
+entered one 2 um strap. ``flow/pdn.tcl`` (72d1036) now writes the nine
+points on each of those straps. With nothing else changed:
+
+======== ====================== ======================
+Rail     centre strap           every strap under pad
+======== ====================== ======================
+VSS      2.21% (15.5 mV)        1.92% (13.4 mV)
+VDD      1.57% (11.0 mV)        1.37% (9.6 mV)
+======== ====================== ======================
+
+Both rails then pass the share in the estimate, VSS by 0.6 mV. The estimate
+runs on the placement with the standard cells' power spread by area, so the
+sign-off ``ir`` check on a finished pass decides it. On pass_l the estimate
+of its grid read above the sign-off figure.

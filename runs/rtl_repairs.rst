@@ -3,11 +3,13 @@ RTL repairs after the freeze: fill bytes, credits, staging and resets
 
 Six faults of the RTL of afb4f22 were each shown by an input at the ports,
 and each now has a run of the testbench that fails on afb4f22 and passes on
-the repaired RTL (merge d1a223a). The five runs at 24 clients stand in one
-``[[extra_bench]]`` of the sign-off configuration and ``reset_config`` in a
-second one built at 40 clients, because the bench check takes at most twelve
-runs from design.json. Sign-off's coverage and mutants checks run both extra
-benches, and its bench check does not.
+the repaired RTL (merge d1a223a). The six runs stand in an ``[[extra_bench]]``
+of the sign-off configuration at 24 clients, because the bench check takes at
+most twelve runs from design.json. Sign-off's coverage and mutants checks run
+the extra bench, and its bench check does not. ``make bench-clients`` runs
+``reset_config`` at 32 and 40 clients in CI, because the mutants check
+elaborates the top without parameters and cannot build the bench at another
+client count.
 
 Failing runs on afb4f22
 -----------------------
@@ -99,6 +101,35 @@ synthesized cells                147,020           see the pass record
 The bench figures were taken on each repair's own branch with the runs
 merged. The figures of the merged RTL are those of the sign-off run that the
 README names.
+
+Resize
+------
+
+The resize run checks that the resized client's fill stays within the reset
+``PI_FILL_LOW`` and ``PI_FILL_HIGH`` (256 to 768 bytes) through two resizes.
+Over seeds 1 to 25 it failed at seeds 3 (``PI_FILL_MAX`` 784) and 14
+(``FILL`` 772) already on afb4f22, and after the repairs sign-off's coverage
+build failed it at the bench's own seed 6 (``PI_FILL_MAX`` 792), while the
+plain build passed. Traces of seeds 3 and 14 show the excursions in the first
+few hundred cycles of a resize. The shaper's resize counter starts at zero,
+four to six grants pass before its first charge lands, and the bucket's debt
+then stops the client for 200 to 320 cycles, while the loop's first sample
+came 256 cycles after the start. The loop logic matched the Resize section.
+The reset tuning now samples every 64 cycles with twice the proportional gain
+and the same integral gain per cycle (``PI_INTERVAL`` 64, ``KP_SHIFT`` 3,
+``KI_SHIFT`` 8).
+
+============================ ==================== ======================
+Resize run, seeds 1 to 25    old tuning           new tuning
+============================ ==================== ======================
+plain build                  23 pass (3, 14 fail) 25 pass, highest FILL 725
+coverage build               seed 6 fails         24 pass, seed 7 fails
+============================ ==================== ======================
+
+The margin is about 36 bytes, and seed 7 of the coverage build still fails
+(``FILL 800 outside 256 to 768``), probably by the same start of a resize.
+The cause lies in the shaper's handover to its resize counter, which is not
+mended.
 
 Not checked
 -----------
