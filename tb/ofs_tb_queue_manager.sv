@@ -30,6 +30,7 @@ module ofs_tb_queue_manager (
   int  range_drop_permille = 0;
   int  solo_client = -1;
   int  stay_permille = 0;
+  bit  pair_runs = 0;
   int  quota [MAX_CLIENTS];
 
   // Queue manager state
@@ -45,6 +46,7 @@ module ofs_tb_queue_manager (
   int unsigned credits_received = 0;
   int  forced_client = -1;
   int  malformed_next = 0;
+  int  run_pair = 0;
 
   initial begin
     ing_valid = 0;
@@ -88,6 +90,11 @@ module ofs_tb_queue_manager (
 
   function automatic bit opens_cell(int client);
     return (words_sent[client] % CELL_WORDS) == 0;
+  endfunction
+
+  // Pair of the client's next word, as the block places it
+  function automatic int next_pair(int client);
+    return (words_sent[client] % CELL_WORDS + client) % 4;
   endfunction
 
   function automatic int next_word_bytes(int client);
@@ -205,6 +212,18 @@ module ofs_tb_queue_manager (
           drive_word(n_clients + $urandom % (64 - n_clients), 1, 1, 0, 1);
         end else if (stay_permille > 0 && ready_to_send(last_client) && $urandom % 1000 < stay_permille) begin
           chosen = last_client;
+        end else if (pair_runs) begin
+          // Send to one pair while any client can, then move to the next pair
+          for (int turn = 0; turn < 4 && chosen < 0; turn++) begin
+            for (int k = 1; k <= n_clients; k++) begin
+              if (ready_to_send((last_client + k) % n_clients) && next_pair((last_client + k) % n_clients) == run_pair) begin
+                chosen = (last_client + k) % n_clients;
+                break;
+              end
+            end
+            if (chosen < 0)
+              run_pair = (run_pair + 1) % 4;
+          end
         end else begin
           for (int k = 1; k <= n_clients; k++) begin
             if (ready_to_send((last_client + k) % n_clients)) begin

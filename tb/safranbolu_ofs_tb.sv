@@ -1553,6 +1553,26 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Send every client's words to one pair at a time, so that the words of a pair that
+  // reads keep busy pile up in the write staging, and check their data at the east port
+  task automatic test_stage_depth();
+    int length = 65;
+    start_block();
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, FULL_RATE_SUM / n_clients);
+      queue_manager.min_length[c] = length;
+      queue_manager.max_length[c] = length;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.pair_runs = 1;
+    queue_manager.enabled = 1;
+    $display("bench: every client backlogged with %0d-byte packets, words sent to one pair at a time", length);
+    #(12000.0);
+    queue_manager.pair_runs = 0;
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1607,6 +1627,7 @@ module safranbolu_ofs_tb;
       "reset_cfg_access": test_reset_cfg_access();
       "stage_runs": test_stage_runs();
       "reset_config": test_reset_config();
+      "stage_depth": test_stage_depth();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
