@@ -1573,6 +1573,48 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Reset the core just after cfg_ack rises on a write. The access was completed before the
+  // reset, so it must not be repeated, and the reset clears what it wrote.
+  task automatic test_ack_reset();
+    int unsigned value;
+    int interval = 49650;
+    int unsigned reset_interval;
+    int points = 20;
+    int kept = 0;
+    string first_kept = "";
+    start_block();
+    management.read(PI_INTERVAL_ADDRESS, reset_interval);
+    for (int step = 0; step < points; step++) begin
+      real offset = 0.5 + 1.0 * (step / 2);
+      real width = step % 2 ? 25.0 : 3.0;
+      string message;
+      fork
+        management.write(PI_INTERVAL_ADDRESS, interval);
+        begin
+          @(posedge cfg_ack);
+          #(offset);
+          core_rst_n = 0;
+          #(width);
+          core_rst_n = 1;
+        end
+      join
+      wait_ready();
+      management.read(PI_INTERVAL_ADDRESS, value);
+      message = $sformatf("PI_INTERVAL reads %0d after a write of %0d with core_rst_n low from %0.1f to %0.1f ns after cfg_ack rose",
+                          value, interval, offset, offset + width);
+      $display("bench: %s", message);
+      if (value != reset_interval) begin
+        if (kept == 0)
+          first_kept = message;
+        kept++;
+      end
+    end
+    if (kept > 0)
+      bench_fail($sformatf("%0d of %0d acknowledged PI_INTERVAL writes survive a later core reset, which sets %0d; first: %s",
+                           kept, points, reset_interval, first_kept));
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1628,6 +1670,7 @@ module safranbolu_ofs_tb;
       "stage_runs": test_stage_runs();
       "reset_config": test_reset_config();
       "stage_depth": test_stage_depth();
+      "ack_reset": test_ack_reset();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
