@@ -1573,6 +1573,43 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Send one client's packets alone and back to back while the reads of backlogged clients
+  // keep pairs busy, so that its words are written out of order, and wait for each packet
+  // to leave
+  task automatic test_report_catchup();
+    int client = 3;
+    int packets = 60;
+    int length = 256;
+    start_block();
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, FULL_RATE_SUM * 2 / n_clients);
+      queue_manager.min_length[c] = c == client ? length : 64;
+      queue_manager.max_length[c] = c == client ? length : 65;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.packet_limit[client] = 0;
+    queue_manager.enabled = 1;
+    $display("bench: clients backlogged with 64 and 65-byte packets, client %0d sends %0d packets of %0d bytes alone",
+             client, packets, length);
+    #(2000.0);
+    for (int packet = 0; packet < packets; packet++) begin
+      int waited = 0;
+      queue_manager.solo_client = client;
+      queue_manager.packet_limit[client] = 1;
+      while (queue_manager.packet_remaining[client] != 0 || queue_manager.packet_limit[client] != 0) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 2000)
+          bench_fail($sformatf("client %0d cannot send packet %0d", client, packet));
+      end
+      queue_manager.solo_client = -1;
+      wait_delivered(client, 3000.0, $sformatf("of packet %0d", packet));
+    end
+    $display("bench: %0d packets of client %0d delivered one at a time", packets, client);
+    finish_run();
+  endtask
+
   // Reset the core just after cfg_ack rises on a write. The access was completed before the
   // reset, so it must not be repeated, and the reset clears what it wrote.
   task automatic test_ack_reset();
@@ -1671,6 +1708,7 @@ module safranbolu_ofs_tb;
       "reset_config": test_reset_config();
       "stage_depth": test_stage_depth();
       "ack_reset": test_ack_reset();
+      "report_catchup": test_report_catchup();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
