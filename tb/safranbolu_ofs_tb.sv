@@ -1615,6 +1615,105 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Send every client's words to one pair at a time, so that the words of a pair that
+  // reads keep busy pile up in the write staging, and check their data at the east port
+  task automatic test_stage_depth();
+    int length = 65;
+    start_block();
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, FULL_RATE_SUM / n_clients);
+      queue_manager.min_length[c] = length;
+      queue_manager.max_length[c] = length;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.pair_runs = 1;
+    queue_manager.enabled = 1;
+    $display("bench: every client backlogged with %0d-byte packets, words sent to one pair at a time", length);
+    #(12000.0);
+    queue_manager.pair_runs = 0;
+    finish_run();
+  endtask
+
+  // Send one client's packets alone and back to back while the reads of backlogged clients
+  // keep pairs busy, so that its words are written out of order, and wait for each packet
+  // to leave
+  task automatic test_report_catchup();
+    int client = 3;
+    int packets = 60;
+    int length = 256;
+    start_block();
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, FULL_RATE_SUM * 2 / n_clients);
+      queue_manager.min_length[c] = c == client ? length : 64;
+      queue_manager.max_length[c] = c == client ? length : 65;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.packet_limit[client] = 0;
+    queue_manager.enabled = 1;
+    $display("bench: clients backlogged with 64 and 65-byte packets, client %0d sends %0d packets of %0d bytes alone",
+             client, packets, length);
+    #(2000.0);
+    for (int packet = 0; packet < packets; packet++) begin
+      int waited = 0;
+      queue_manager.solo_client = client;
+      queue_manager.packet_limit[client] = 1;
+      while (queue_manager.packet_remaining[client] != 0 || queue_manager.packet_limit[client] != 0) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 2000)
+          bench_fail($sformatf("client %0d cannot send packet %0d", client, packet));
+      end
+      queue_manager.solo_client = -1;
+      wait_delivered(client, 3000.0, $sformatf("of packet %0d", packet));
+    end
+    $display("bench: %0d packets of client %0d delivered one at a time", packets, client);
+    finish_run();
+  endtask
+
+  // Reset the core just after cfg_ack rises on a write. The access was completed before the
+  // reset, so it must not be repeated, and the reset clears what it wrote.
+  task automatic test_ack_reset();
+    int unsigned value;
+    int interval = 49650;
+    int unsigned reset_interval;
+    int points = 20;
+    int kept = 0;
+    string first_kept = "";
+    start_block();
+    management.read(PI_INTERVAL_ADDRESS, reset_interval);
+    for (int step = 0; step < points; step++) begin
+      real offset = 0.5 + 1.0 * (step / 2);
+      real width = step % 2 ? 25.0 : 3.0;
+      string message;
+      fork
+        management.write(PI_INTERVAL_ADDRESS, interval);
+        begin
+          @(posedge cfg_ack);
+          #(offset);
+          core_rst_n = 0;
+          #(width);
+          core_rst_n = 1;
+        end
+      join
+      wait_ready();
+      management.read(PI_INTERVAL_ADDRESS, value);
+      message = $sformatf("PI_INTERVAL reads %0d after a write of %0d with core_rst_n low from %0.1f to %0.1f ns after cfg_ack rose",
+                          value, interval, offset, offset + width);
+      $display("bench: %s", message);
+      if (value != reset_interval) begin
+        if (kept == 0)
+          first_kept = message;
+        kept++;
+      end
+    end
+    if (kept > 0)
+      bench_fail($sformatf("%0d of %0d acknowledged PI_INTERVAL writes survive a later core reset, which sets %0d; first: %s",
+                           kept, points, reset_interval, first_kept));
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1669,6 +1768,9 @@ module safranbolu_ofs_tb;
       "reset_cfg_access": test_reset_cfg_access();
       "stage_runs": test_stage_runs();
       "reset_config": test_reset_config();
+      "stage_depth": test_stage_depth();
+      "ack_reset": test_ack_reset();
+      "report_catchup": test_report_catchup();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
