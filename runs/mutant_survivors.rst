@@ -136,3 +136,54 @@ The whole bench takes 14 s over its 12 runs, and reset_core grows from 23 us to
 39 us of simulated time. Equivalence of 3 and 95 rests on the reasoning above and
 on simulation, not on a proof, and the mutants check still counts both as
 survivors.
+
+After the RTL repairs
+---------------------
+
+The repairs of runs/rtl_repairs.rst changed the draw. On main after the
+repairs (d1a223a with the extended fill_runs) the check passed with seven
+survivors, and after the PI reset tuning (96f6c3f) it failed the draw over all
+modules at 25 of 30 (83.3% against 85%)::
+
+  FAIL  mutants      1 of 2 items passed, 1635 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+Each new survivor was applied by hand to a copy of the RTL, and three got a
+run of their own in the extra bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Survivor
+     - Run
+     - Failing line on the mutant
+   * - 13, clock gate of staging slot 13, part 7, stuck at 0
+     - stage_depth
+     - ``client 4: stream position 483 is 0xff, expected 0x8a`` (the queue
+       manager sends only words for one pair at a time, so 21 of 22 slots
+       fill, where the capacity run reaches 8)
+   * - 15, ``request_level`` after ``if (ack_taken)`` inverted
+     - ack_reset
+     - ``3 of 20 acknowledged PI_INTERVAL writes survive a later core
+       reset`` (the access was repeated after the reset)
+   * - 95, the writer's ``report_ready`` inverted for client 3
+     - report_catchup
+     - ``client 3: 1 bytes of packet 0 still undelivered after 3000 ns``
+
+A mutants check on the branch with the three runs (before the PI tuning)
+passed, with survivors 2, 29, 97 and 98. Two are argued, not killed:
+
+- 29 inverts one compare of the reader's round-robin fetch pick for client 9.
+  It changes only the order in which clients that are not being granted get
+  their link rows, and every ask is still served. On capacity, in_phase,
+  stage_runs, near_empty and stage_depth the east port's words, tags, frame
+  starts and Cm were the same as on main. No rule of the specification
+  bounds this order.
+- 98 gives client 4's chained fetches the priority of a granted client. A
+  full row queue still writes first, and a fetch takes its row from the
+  queue, so only the order of the link port changes. No run reaches the
+  mutated condition, so its harmlessness when it is reached is argued only.
+
+Survivor 4 of the draw after the PI tuning (a bit of the shaper's
+``recovery_onehot`` compare) has no run yet; see the README's open items.
