@@ -1,0 +1,69 @@
+Passes r, s and t: the current flow routed, and the repaired RTL to global route
+===============================================================================
+
+Three passes ran on a new machine whose build folders started empty.
+
+- pass_r: main's flow and RTL of afb4f22 (tree c6, fitted layer figures),
+  to the detailed route, then finished from the route without the ECO so
+  that sign-off could judge DRC, LVS and the static drop on a GDS of the
+  current flow.
+- pass_s: the RTL repairs of runs/rtl_repairs.rst without the PI reset
+  tuning, with the frozen die and the feed points under the pad (d1a223a),
+  to global route.
+- pass_t: main at 07596fb, the same flow with the PI tuning, started for
+  the next session's route.
+
+Each stage ran at 4 threads and the router at 12, with other work on the
+machine (helpers' simulations, the mutants check, the other passes).
+
+Synthesis
+---------
+
+Synthesis of afb4f22 gave 147,020 cells (34,014 um2) where the last machine
+gave 147,074 cells (33,999.99 um2) on the same sources at one thread. The
+netlist repeats on one machine, not across machines. The repairs add 3,637
+cells (150,657, 34,451 um2), most of them the reader's row queue and third
+pick tree. The floorplan keeps the frozen die, and utilization at synthesis
+rises from 47.4% to 48.3%.
+
+Stage figures
+-------------
+
+====================== ======================== ========================
+Stage                  pass_r (afb4f22)         pass_s (d1a223a)
+====================== ======================== ========================
+synthesis              321 s                    299 s
+power grid             224 s                    184 s
+global placement       929 s                    838 s
+placement              398 s, setup -2.0 ps,    348 s, setup -25.8 ps,
+                       hold -15.0 ps            hold -15.4 ps
+tree, before repair    setup -41.3, hold -77.0  setup -39.3, hold -57.5
+tree, after repair     1,373 s, setup +0.5 ps,  1,943 s, setup -0.5 ps,
+                       hold +2.9 ps             hold +2.5 ps
+shift                  244 s                    317 s
+global route, before   setup -67.9, hold -7.7   setup -71.0, hold -9.3
+global route, after    3,388 s, setup -21.8,    see below
+                       hold -17.6 ps
+====================== ======================== ========================
+
+pass_s's worst placed path runs from the mapper's read byte counts into
+the writer's data select copies (-25.8 ps), and the tree stage's repair
+met it. pass_r's global route has no overflow
+(2,496,110 um) and no slew or capacitance miss after its repair.
+
+With the fitted layer figures the global route reads setup 20 ps worse than
+pass_o's with the platform's figures (-67.9 against -47.9 ps before the
+repair, -21.8 against -3.4 ps after), as intended, since pass_o then lost
+149 ps more after extraction.
+
+Tree
+----
+
+report_clocks.tcl on pass_r's 6_cts.odb (placement estimate)::
+
+  report_clocks: FAIL core_clk ss insertion 402.7 ps (limit 350)
+  report_clocks: FAIL core_clk ss skew among 26638 register clock pins 101.7 ps (limit 80)
+  report_clocks: FAIL core_clk ss 294 port registers, worst +63.2 ps from the mean 327.1 ps
+
+These agree with pass_p's tree (415.4 ps, 107.0 ps, +49.6 ps) within the
+spread of placements.

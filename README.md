@@ -21,18 +21,18 @@ synthesis, so their unit is traced through nets and the unit borders are
 approximate. Routing wires are left out so that the floorplan stays
 readable.*
 
-**Status: not signed off.** The fifth pass (pass_l, flow of 838235c up to
-the detailed route) is the latest pass with a whole sign-off run that
-reached its checks (runs/fifth_pass.rst, Sign-off). The eighth pass (pass_o,
-main's flow of a89955e with the global route of a67ba8f) is routed with no
-marker in 1 h 53 min, and its ECO routed 91 delay cells with no marker and
-ended at -23.7 ps of setup and -0.9 ps of hold, and it is finished to GDS
-(runs/eighth_pass.rst); its sign-off has not run. The ninth pass (pass_p, synthesis of
-85fa76c and tree to global route of fcf96fd) has reached global route with
-no overflow, no slew or capacitance miss, setup -1.3 ps and hold -3.2 ps
-(runs/ninth_pass.rst); its detailed route has not run. A tenth pass
-(pass_q, 877d39e, with the fitted layer figures) was started at landing.
-No pass of main's current flow has a sign-off run.
+**Status: not signed off.** The RTL repairs of runs/rtl_repairs.rst (fill
+bytes inside packets, QUOTA 1, quota moves, register accesses across a core
+reset, staging holds and the 40-client reset configuration) and the PI
+loop's reset tuning are on main, each with a testbench run that fails
+without it. Their layout has reached global route and is not routed:
+pass_s carries every repair but the PI tuning (d1a223a), and pass_t
+(07596fb) carries the RTL of main. pass_r, main's flow of afb4f22 with the
+RTL before the repairs, was routed with the fitted layer figures and
+finished without its ECO so that sign-off could judge its DRC, LVS and IR
+drop (runs/tenth_pass.rst). The last whole sign-off run is still pass_l's
+(runs/fifth_pass.rst, Sign-off), and no pass of main's current flow and RTL
+has a sign-off run.
 
 ## Implementation
 
@@ -123,7 +123,8 @@ Each point below names the run record or commit that holds its evidence.
 | Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 132.1 / 116.5 / 109.1 ps, odu_clk 106.0 / 82.9 / 71.1 ps at SS / TT / FF | make measure on final.odb of post_l |
 | Port registers near the mean arrival | within 25 ps | core_clk +52.4 ps at SS (ingress port data), odu_clk output gate -91.3 ps at SS; reg_clk -2.2 ps. At the tree stage of pass_n (output stage loading by enable): odu_clk -7.5 ps, core_clk +75.8 ps | make measure on final.odb of post_l; report_clocks.tcl on 6_cts.odb of pass_n, 4bc201f |
 | Hold buffers | under 10% of standard-cell area | 13,581 buffers, 990.1 um2, 3.80% of 26,054.9 um2: macro inputs 31.4, scan 644.6, ports 50.2, early offsets 0, other 263.9 um2 | make measure on final.odb of post_l |
-| Static IR drop | at most 3% per rail | 2.89% on VSS (20.2 mV) and 2.00% on VDD (14.0 mV), grid of 60f2c87; pass_i: 12.28% and 8.32% | sign-off ir check, whole run on post_l |
+| Static IR drop | at most 3% per rail | 2.89% on VSS (20.2 mV) and 2.00% on VDD (14.0 mV), grid of 60f2c87: met | sign-off ir check, whole run on post_l |
+| Static IR drop, the block's share (design review D6) | at most 2.0% per rail | 2.89% on VSS: missed, 2.00% on VDD: met (post_l, sign-off). Estimate on pass_r's placement with the feed points under the pad: 1.92% on VSS and 1.37% on VDD | sign-off ir check, whole run on post_l; make ir-drop on pass_r's 5_place.odb (72d1036) |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI, on its own placed database |
 | Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of post_l (159 s, models of a9d55e1) |
 | Routing | no open or short | no router marker or antenna violation after eight iterations; every net routed | route log of pass_l (838235c), the routed database under post_l and post_l2 |
@@ -183,74 +184,83 @@ Each point below names the run record or commit that holds its evidence.
 The RTL is frozen at commit 0f18f2f at 24 clients. Its routed layout (run
 pass_g) has 26,166 um2 of standard cells and 13,460 um2 of macros, which at
 52% utilization and 1.6 to 1 give a die of about 79,900 um2. The locked goal
-holds the die area within 1% of that. The floorplan sizes the die from the
-synthesized area, and pass_i's die of 357.264 x 223.290 um (79,773 um2)
-is inside the goal (doc/implementation.rst, Measured area at RTL freeze).
+holds the die area within 1% of that. The floorplan keeps pass_i's die of
+357.264 x 223.290 um (79,773 um2), inside the goal, so RTL changes after
+the freeze show as utilization (doc/implementation.rst, Measured area at
+RTL freeze).
+
 An RTL change after the freeze names its reason from a report, a review or
-a failing test. The
-first is the staging-slot clock gating of 44cb02a, for the clock report of
-pass_g (runs/slot_gate_trial.rst). The second is the egress output stage's
-load enables of 994bd61, for the clock report of pass_l (make measure) and
-of pass_m's tree stage, where the output stage's gate stood 91.3 and
-99.1 ps before the odu_clk mean.
+a failing test:
+
+- the staging-slot clock gating of 44cb02a, for the clock report of pass_g
+  (runs/slot_gate_trial.rst);
+- the egress output stage's load enables of 994bd61, for the clock report
+  of pass_l, where the output stage's gate stood 91.3 ps before the odu_clk
+  mean;
+- the repairs of the cell reader, the credits, the write staging, the
+  register port and the reset ``TARGET_FILL`` (merges d1a223a and earlier),
+  each for a testbench run that fails on afb4f22 (runs/rtl_repairs.rst);
+- the PI loop's reset tuning of 96f6c3f, for the resize run, which failed in
+  sign-off's coverage build after the repairs (runs/rtl_repairs.rst,
+  Resize).
 
 ## What is open
 
-Every item below stands in signoff/pending or in the run records. Sign-off
-figures name their run; pass_l is the route of 838235c finished by the
-scripts of 1d6ec73 (post_l), and post_l2 the same route after make eco of
-9df9f16.
+Every item below stands in signoff/pending or in the run records, with the
+run that measured it. pass_l is the route of 838235c finished by the scripts
+of 1d6ec73 (post_l), and post_l2 the same route after make eco of 9df9f16.
 
-- Clock tree (pass_l, routed): core_clk insertion 392.2 ps at SS against
-  350 ps (TT and FF within it), skew over register and macro pins 132.1 ps at
-  SS, ingress port registers +52.4 ps from the mean, eight bank-pair and link
-  macro pins 9.0 to 26.2 ps late where they must be early. At the tree stage
-  of pass_n (t1's tree) core_clk insertion is 411.8 / 348.6 / 318.6 ps, skew
-  111.4 ps and the ingress port registers +75.8 ps at SS; odu_clk meets its
-  targets there. The tree-insertion trials (c3, now main's default) show
-  that the buffer tree's eight stages cost 251 ps of cell delay, which no
-  cluster size or buffer size removes (run record Clock tree insertion at
-  the tree stage). An inverter tree did not shorten them: on pass_o's
-  placement each INVx11 took within 2 ps of the buffer that it replaced,
-  because of its larger input pin and slower edge (run record Clock tree
-  inverters at the tree stage, trial i1).
-- pass_n's global-route hold miss (-96.0 ps after its repair) came from the
-  flagless incremental global-route call and is fixed (above). pass_n was
-  not routed.
-- Timing after routing: pass_o's extracted route gives -152.5 ps of setup
-  (TNS -17.9 ns) and -22.2 ps of hold before its ECO, where its global-route
-  repair ended at -3.4 ps; pass_m lost 141 ps the same way. On the worst
-  path the global router itself sent a 35.8 um net round over 139.9 um
-  (103.9 um on M7), and a fit of the extraction shows the platform's layer
-  figures 25 and 32% light on M6 and M7 (runs/eighth_pass.rst, Setup lost
-  after routing). The flow now uses the fitted figures (877d39e); no pass
-  has used them yet, and the detour is not traced. pass_o's ECO swapped the
-  failing setup paths from 650 to 3, routed 91 delay cells with no marker
-  and ended at -23.7 ps of setup and -0.9 ps of hold, with 616 pins over
-  the slew or capacitance limit at SS, two of them at its own delay cells.
+- The repaired RTL is not routed. pass_s (d1a223a) reached global route
+  (runs/pass_r_s_t.rst). No whole sign-off run has judged the repaired RTL's
+  netlist (gatesim, equiv, crossings, rtl), and the crossings check has not
+  seen the register port's new reg_clk synchronizer of the core reset.
+- The resize run's fill bound holds with about 36 bytes of margin, and seed
+  7 fails it in a coverage build (``FILL 800 outside 256 to 768``). The cause
+  is the shaper's handover to its resize counter at the start of a resize,
+  which is not mended (runs/rtl_repairs.rst, Resize).
+- The staged count peaks at 9 of 22 slots in the capacity run and no bench
+  run sets ``stage_hold``, so its high-water mark is exercised by no run.
+  The reader's row-queue forwarding is reached by no run on purpose.
+- Mutant survivors 29 and 98 (the reader's fetch order) are argued, not
+  killed (runs/mutant_survivors.rst, After the RTL repairs).
+- Clock tree: core_clk insertion, skew and the ingress port registers miss
+  their targets at every pass so far. At the tree stage of pass_r (tree c6)
+  core_clk insertion is 402.7 ps at SS against 350 ps, skew 101.7 ps against
+  80 ps and the ingress port registers +63.2 ps against 25 ps
+  (report_clocks.tcl on its 6_cts.odb); routed on pass_l it was 392.2 ps,
+  132.1 ps and +52.4 ps. The buffer tree's eight stages cost 251 ps of cell
+  delay, which no cluster or buffer size removed, and an inverter tree was
+  slower (run records Clock tree insertion at the tree stage and Clock tree
+  inverters at the tree stage). Six trials have missed, so these stand with
+  their best figures.
+- Timing after routing: pass_o's extracted route lost 149 ps of setup
+  against its global route (runs/eighth_pass.rst, Setup lost after
+  routing). The fitted layer figures now make the global route read 20 ps
+  worse (pass_r); whether that closes the loss needs pass_r's extraction
+  and has not been read. On pass_o's worst path the global router sent a
+  35.8 um net round over 139.9 um, which is not traced.
 - Electrical and slack at sign-off: see the pending rows, which carry the
-  figures of the whole run named in them. pass_m's routed database has 589
-  pins over the slew or capacitance limit at SS in the flow's own timing,
-  worst the scan_clk net into the reg_clk test multiplexer (479.2 ps).
+  figures of the whole run named in them.
 - post_l2 fails sign-off's drc (2 of 9 items) and lvs (6 of 7) in its whole
   run (runs/fifth_pass.rst, Whole run on post_l2). Its GDS lacks 26 M2 wires
   or vias of its database, and the deck also finds V1.M2.EN.2 at 56,285
   places, M3.S.6 at 6,313, M2.S.6 at 1,102, V1.S.3 at 61, M4.S.2 at 16 and
   M2.S.2 at 4. The cause is the ECO's extraction in the session that wrote
-  the database. The ECO now extracts in a session of its own (fd2fe63), and
-  no sign-off run has checked a GDS written since.
-- pass_o's final.spef names the buffers of seven ports under case analysis
-  with their bus index inside the name (``port_buffer_egr_cm[9]53507``),
-  and reading it back gives 88 STA-1648 and STA-1650 warnings; not fixed.
+  the database, and the ECO now extracts in a session of its own (fd2fe63).
+- The static drop's 2.0% share (design review D6) is missed on VSS by the
+  last sign-off figure (pass_l, 2.89%). The project's estimate passes it on
+  pass_r's placement with the feed points under the pad (VSS 1.92%).
+- The port buffers of ports under case analysis are named without brackets
+  since e2679e4, and the ECO places hold delay cells at their pins since
+  583329c; no pass has finished with either.
 - make check-views fails its model part on two of three clock-to-output
-  arcs (above).
-- The detailed router needs swap at every thread count tried (6, 8, 12).
-  Alone on the machine at 12 threads, pass_o's route took 1 h 53 min with a
-  peak of 47.4 GB and up to 13.8 GB in swap (runs/eighth_pass.rst), where
-  pass_m's took 4 h 16 min beside another pass. Synthesis to global route
-  took pass_p 1 h 45 min at 4 threads, so a clean-checkout make signoff
-  needs about 4 hours to the route before the ECO, finishing, views and the
-  sign-off run, and has not been run.
+  arcs of post_l2's views.
+- The detailed router needs swap at every thread count tried (6, 8, 12),
+  with a peak of 47.4 GB and up to 13.8 GB in swap on pass_o. Synthesis to
+  global route takes about 1 h 45 min at 4 threads and the route about 2 h
+  on a free machine, so a clean-checkout make signoff needs about 4 hours
+  before the ECO, finishing, views and the sign-off run, and has not been
+  run.
 
 ## Using the repository
 
