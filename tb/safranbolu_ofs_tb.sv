@@ -1615,6 +1615,63 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Hold every client to its own RATE over a window
+  // Clients 3, 10, 17 and so on stay at RATE 0 beside running neighbours, so that an
+  // eligibility update that reaches the wrong client's counter leaves one client ungoverned.
+  // A window can start and end at any bucket level from -10 words to the reset BURST of 4,
+  // so a count may miss RATE by that span and a word at each edge. RATE 0 allows no word.
+  task automatic test_client_rates();
+    int cycles = 20000;
+    real slack = 4.0 + 10.0 + 2.0;
+    int rate_sum = 0;
+    int wrong = 0;
+    string first_wrong;
+    longint unsigned words;
+    real per_kcycle;
+    start_block();
+
+    // Give client c a RATE in proportion to N_CLIENTS + c
+    for (int c = 0; c < n_clients; c++) begin
+      if (c % 7 == 3) begin
+        set_rate(c, 0);
+        continue;
+      end
+      set_rate(c, FULL_RATE_SUM * 3 / 5 * (n_clients + c) / (n_clients * (3 * n_clients - 1) / 2));
+      rate_sum += rate[c];
+      queue_manager.min_length[c] = 64;
+      queue_manager.max_length[c] = 1518;
+      queue_manager.set_load(c, capacity_gbps(rate[c]) * 0.8, core_period);
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.enabled = 1;
+    $display("bench: RATE %0d to %0d, RATE 0 on every client c with c mod 7 = 3, %0.3f words per cycle in all",
+             rate[0], rate[n_clients - 1], real'(rate_sum) / real'(FULL_RATE_SUM));
+    #(3000.0);
+
+    // Compare each client's words at the east port with its RATE
+    $display("bench: counting words over %0d core cycles at %0.1f ns", cycles, now_ns());
+    measure_grant_rate(cycles, words, per_kcycle);
+    for (int g = 0; g < n_clients / 8; g++) begin
+      string counts = "";
+      for (int c = 8 * g; c < 8 * g + 8; c++) begin
+        real expected = real'(rate[c]) * real'(cycles) / real'(FULL_RATE_SUM);
+        real allowed = rate[c] == 0 ? 0.0 : slack;
+        counts = {counts, $sformatf(" %0d/%0.0f", window_words[c], expected)};
+        if (real'(window_words[c]) < expected - allowed || real'(window_words[c]) > expected + allowed) begin
+          if (wrong == 0)
+            first_wrong = $sformatf("client %0d has %0d words at the east port in %0d core cycles, RATE %0d gives %0.1f",
+                                    c, window_words[c], cycles, rate[c], expected);
+          wrong++;
+        end
+      end
+      $display("bench: clients %0d to %0d, words and RATE share%s", 8 * g, 8 * g + 7, counts);
+    end
+    $display("bench: %0d words in %0d core cycles, %0d of %0d clients off their RATE", words, cycles, wrong, n_clients);
+    if (wrong > 0)
+      bench_fail($sformatf("%s (%0d of %0d clients off their RATE)", first_wrong, wrong, n_clients));
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1669,6 +1726,7 @@ module safranbolu_ofs_tb;
       "reset_cfg_access": test_reset_cfg_access();
       "stage_runs": test_stage_runs();
       "reset_config": test_reset_config();
+      "client_rates": test_client_rates();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
