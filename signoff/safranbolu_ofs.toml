@@ -179,7 +179,7 @@ reason = "scan outputs are read only in shift mode"
 top = "safranbolu_ofs_tb"
 files = ["model/ofs_model_pkg.sv", "tb/ofs_tb_queue_manager.sv", "tb/ofs_tb_framer.sv", "tb/ofs_tb_management.sv", "tb/safranbolu_ofs_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=fill_runs +seed=13", "+test=quota_one +seed=14", "+test=quota_move +seed=15", "+test=reset_cfg_access +seed=16", "+test=stage_runs +seed=1", "+test=reset_config +seed=18"]
+plusargs = ["+test=fill_runs +seed=13", "+test=quota_one +seed=14", "+test=quota_move +seed=15", "+test=reset_cfg_access +seed=16", "+test=stage_runs +seed=1", "+test=reset_config +seed=18", "+test=client_rates +seed=19"]
 
 # Bumps on a 50 um pitch for each rail, VDD and VSS offset by 25 um in both axes. Each bump
 # feeds its M9 strap at nine points across its 16 um width.
