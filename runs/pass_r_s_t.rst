@@ -42,14 +42,18 @@ tree, after repair     1,373 s, setup +0.5 ps,  1,943 s, setup -0.5 ps,
                        hold +2.9 ps             hold +2.5 ps
 shift                  244 s                    317 s
 global route, before   setup -67.9, hold -7.7   setup -71.0, hold -9.3
-global route, after    3,388 s, setup -21.8,    see below
-                       hold -17.6 ps
+global route, after    3,388 s, setup -21.8,    4,890 s, setup -25.1
+                       hold -17.6 ps            (TNS -77.4), hold -10.5
+                                                (TNS -41.0)
 ====================== ======================== ========================
 
 pass_s's worst placed path runs from the mapper's read byte counts into
 the writer's data select copies (-25.8 ps), and the tree stage's repair
 met it. pass_r's global route has no overflow
-(2,496,110 um) and no slew or capacitance miss after its repair.
+(2,496,110 um) and no slew or capacitance miss after its repair. pass_s's
+has no overflow (2,459,596 um) but leaves about 30 pins over the slew limit
+at SS after its repair, worst 407.6 ps against 320 ps
+(reports/global_route_electrical.txt), which were not traced.
 
 With the fitted layer figures the global route reads setup 20 ps worse than
 pass_o's with the platform's figures (-67.9 against -47.9 ps before the

@@ -26,8 +26,9 @@ bytes inside packets, QUOTA 1, quota moves, register accesses across a core
 reset, staging holds and the 40-client reset configuration) and the PI
 loop's reset tuning are on main, each with a testbench run that fails
 without it. Their layout has reached global route and is not routed:
-pass_s carries every repair but the PI tuning (d1a223a), and pass_t
-(07596fb) carries the RTL of main. pass_r, main's flow of afb4f22 with the
+pass_s carries every repair but the PI tuning (d1a223a) and ends its global
+route at -25.1 ps of setup and -10.5 ps of hold with no overflow, and pass_t
+(07596fb, main's RTL) was started for the next route. pass_r, main's flow of afb4f22 with the
 RTL before the repairs, was routed with the fitted layer figures and
 finished without its ECO so that sign-off could judge its DRC, LVS and IR
 drop (runs/tenth_pass.rst). The last whole sign-off run is still pass_l's
