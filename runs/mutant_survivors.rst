@@ -185,5 +185,21 @@ passed, with survivors 2, 29, 97 and 98. Two are argued, not killed:
   queue, so only the order of the link port changes. No run reaches the
   mutated condition, so its harmlessness when it is reached is argued only.
 
-Survivor 4 of the draw after the PI tuning (a bit of the shaper's
-``recovery_onehot`` compare) has no run yet; see the README's open items.
+Survivor 4 of the draw after the PI tuning changes one bit of the shaper's
+``recovery_onehot`` compare, so that client 2's recovery counter follows
+client 3's updates. The run client_rates gives each client a RATE of its
+own, keeps clients 3, 10 and 17 at RATE 0 and counts each client's words at
+the east port over 20,000 cycles::
+
+  BENCH FAIL at 25575.5 ns: client 2 has 6255 words at the east port in 20000 core cycles, RATE 1199 gives 365.9 (1 of 24 clients off their RATE)
+
+With it the check on 5816bd5 passes both draws::
+
+  PASS  mutants      2 of 2 items passed, 1191 s
+          note: all: 83.3% by the design's own bench alone, which is what binds at a release
+          note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+The draw over all modules catches 28 of 30 (survivors 2 and 29) and the
+control draw 18 of 20 (97 and 98). By the design.json runs alone the draw
+over all modules is 83.3%, under its bar, because the killing runs stand in
+the extra bench, which a release does not count.
