@@ -234,12 +234,12 @@ of 1d6ec73 (post_l), and post_l2 the same route after make eco of 9df9f16.
   slower (run records Clock tree insertion at the tree stage and Clock tree
   inverters at the tree stage). Six trials have missed, so these stand with
   their best figures.
-- Timing after routing: pass_o's extracted route lost 149 ps of setup
-  against its global route (runs/eighth_pass.rst, Setup lost after
-  routing). The fitted layer figures now make the global route read 20 ps
-  worse (pass_r); whether that closes the loss needs pass_r's extraction
-  and has not been read. On pass_o's worst path the global router sent a
-  35.8 um net round over 139.9 um, which is not traced.
+- Timing after routing: pass_r's extracted route, with the fitted layer
+  figures and before any ECO, ends at -54.3 ps of setup (TNS -3.3 ns) and
+  -12.4 ps of hold at FF, with 307 pins over the slew or capacitance limit
+  at SS. Routing cost it 32.5 ps of setup against its global route, where
+  pass_o lost 149.1 ps (runs/pass_r_s_t.rst, Timing after routing). The
+  rest is the ECO's work, which pass_r did not run.
 - Electrical and slack at sign-off: see the pending rows, which carry the
   figures of the whole run named in them.
 - post_l2 fails sign-off's drc (2 of 9 items) and lvs (6 of 7) in its whole
