@@ -377,3 +377,21 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - 147,074 cells synthesized
      - Ninth pass (pass_p)
+   * - pass_r: main at afb4f22 (tree c6, fitted layer figures), 4 threads, router at 12, finished without ECO
+     - finishing (GDS); sign-off drc, lvs, ir, antenna and routing run alone
+     - -2.0 after placement, +0.5 after the tree, -67.9 at global route, -21.8 after its repair, -54.3 routed and extracted
+     - -0.002 after placement, 0 after the tree, -12.187 at global route, -0.266 after its repair, -3.343 routed
+     - -15.0 after placement, +2.9 after the tree, -7.7 at global route, -17.6 after its repair, -12.4 routed
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 147,020 cells synthesized
+     - Passes r, s and t
+   * - pass_s: the RTL repairs without the PI tuning (d1a223a), frozen die, 4 threads
+     - global route
+     - -25.8 after placement, -0.5 after the tree, -71.0 at global route, -25.1 after its repair
+     - -0.101 after placement, -0.001 after the tree, -4.756 at global route, -0.077 after its repair
+     - -15.4 after placement, +2.5 after the tree, -9.3 at global route, -10.5 after its repair
+     - 0
+     - -
+     - 150,657 cells synthesized
+     - Passes r, s and t
