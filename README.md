@@ -137,25 +137,30 @@ Each point below names the run record or commit that holds its evidence.
 - The specification (doc/specification.rst), the interface specification with
   the register map (doc/interface.rst), the integration notes, the derived
   implementation budgets and the design review table (doc/).
-- The reference model (model/) and the self-checking testbench (tb/) with
-  twelve runs: workload, capacity, each reset alone, resize, malformed and
-  short packets, a load step, a client near empty, clients in phase and
-  backpressure. All pass at 24 clients (sign-off bench check, 18 of 18
-  items, in the whole run of pass_g on 0f18f2f and on 78f50bc).
+- The reference model (model/) and the self-checking testbench (tb/). Its
+  twelve runs in design.json (workload, capacity, each reset alone, resize,
+  malformed and short packets, a load step, a client near empty, clients in
+  phase and backpressure) pass at 24 clients in sign-off's bench check (18
+  of 18 items on 5816bd5: 201,280 Mb/s delivered, 1,000 words granted per
+  1,000 core cycles). Ten more runs stand in the extra bench, because the
+  bench check takes at most twelve: fill_runs, quota_one, quota_move,
+  reset_cfg_access, stage_runs, reset_config, stage_depth, ack_reset,
+  report_catchup and client_rates. Sign-off's coverage and mutants checks
+  run them and they pass on 5816bd5; the bench check does not run them.
+  make bench-clients runs reset_config at 32 and 40 clients (201,070 and
+  200,914 Mb/s on 5816bd5), in CI.
 - The full RTL of every unit at full size, with all 17 macros behind
   wrappers and the project's own simulation models of the three macro types.
-  The RTL is frozen at 0f18f2f (below).
-- Coverage: 99.37% of lines and 98.14% of branches with no exclusion
-  (sign-off coverage check, 860698c). CI runs it from the freeze on.
-- Mutants: the whole run of pass_g passes both bars on 0f18f2f, and runs
-  on 78f50bc, 75c4392 and 060b458 too. Of the seven survivors of 75c4392,
-  the bench now catches the reset term of the egress output gate and the
-  reset of the reader's fill update. The PI_INTERVAL decode and the tick
-  synchronizer's reset value are equivalent at the ports. The writer's
-  successor and slot-order picks and the reader's fetch order still survive,
-  because they change only the order of staged writes and link fetches
-  (runs/mutant_survivors.rst). The all-modules draw stays at its bar of 26
-  of 30, and the control draw reaches 19 of 20.
+  The RTL is frozen at 0f18f2f, with the changes listed under RTL freeze.
+- Coverage and mutants on 5816bd5 (sign-off, --only
+  lock,design,bench,mutants,coverage): coverage passes (3 of 3 items; 99.4%
+  of lines and 97.9% of branches by the design's own bench), and mutants
+  pass both bars, 28 of 30 over all modules and 18 of 20 in control logic,
+  with survivors 2 and 97 equivalent at the ports and 29 and 98 (the
+  reader's fetch order) argued (runs/mutant_survivors.rst). By the
+  design.json runs alone the draw over all modules is 83.3%, under its bar,
+  because the killing runs stand in the extra bench, which a release does
+  not count.
 - In the whole sign-off run of pass_i (2de5ce1): the final netlist is
   proved equal to the synthesized one (equiv), the bench passes on both
   netlists from three random starts and from all ones (gatesim), the
