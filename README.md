@@ -109,9 +109,9 @@ Each point below names the run record or commit that holds its evidence.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Client data delivered (workload run) | at least 200,000 Mb/s | 201,270 Mb/s | sign-off bench check on the RTL of 1edec31 |
-| Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check on the RTL of 1edec31 |
-| Line and branch coverage | at least 90% | 99.37% of lines (2,212 of 2,226), 98.14% of branches (685 of 698), no exclusion | sign-off coverage check on the RTL of 860698c |
+| Client data delivered (workload run) | at least 200,000 Mb/s | 201,282 Mb/s at 24 clients; reset_config 201,070 Mb/s at 32 and 200,914 Mb/s at 40 clients | sign-off bench check on the RTL of 5816bd5; make bench-clients on 5816bd5 |
+| Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check on the RTL of 5816bd5 |
+| Line and branch coverage | at least 90% | 99.49% of lines (2,330 of 2,342), 98.14% of branches (737 of 751), no exclusion | sign-off coverage check on the RTL of 5816bd5 |
 | Setup at SS, core_clk | slack at least 0 | -8.2 ps at SS, 4 of 56,541 endpoints, after make eco (post_l2); -85.4 ps, 755 endpoints, before it (post_l); pass_i: -476.9 ps | sign-off slack check: --only slack,electrical on post_l2 (pass_l's route after make eco of 9df9f16) and the whole run on post_l (pass_l's route of 838235c, finishing of 1d6ec73, no ECO) |
 | Setup at SS, odu_clk and reg_clk | slack at least 0 | +136.0 ps and +488.7 ps after extraction (flow's own timing) | finishing log of post_l, and the same in the ECO log of post_l2 |
 | Hold at SS and FF | slack at least 0 | after make eco: func -8.7 ps at FF (6 endpoints, ing_empty[1]), shift -20.9 ps at FF (19), shift output hold -67.7 ps at FF (279 of 327 outputs, egr_valid); before it: func -19.7 ps at FF (87, staging-slot scan hops); pass_i: -101.5 ps func, -177.8 ps shift | sign-off slack check: --only slack,electrical on post_l2 (after make eco), the whole run on post_l (before it) |
@@ -141,7 +141,7 @@ Each point below names the run record or commit that holds its evidence.
   twelve runs in design.json (workload, capacity, each reset alone, resize,
   malformed and short packets, a load step, a client near empty, clients in
   phase and backpressure) pass at 24 clients in sign-off's bench check (18
-  of 18 items on 5816bd5: 201,280 Mb/s delivered, 1,000 words granted per
+  of 18 items on 5816bd5: 201,282 Mb/s delivered, 1,000 words granted per
   1,000 core cycles). Ten more runs stand in the extra bench, because the
   bench check takes at most twelve: fill_runs, quota_one, quota_move,
   reset_cfg_access, stage_runs, reset_config, stage_depth, ack_reset,
@@ -153,8 +153,9 @@ Each point below names the run record or commit that holds its evidence.
   wrappers and the project's own simulation models of the three macro types.
   The RTL is frozen at 0f18f2f, with the changes listed under RTL freeze.
 - Coverage and mutants on 5816bd5 (sign-off, --only
-  lock,design,bench,mutants,coverage): coverage passes (3 of 3 items; 99.4%
-  of lines and 97.9% of branches by the design's own bench), and mutants
+  lock,design,bench,mutants,coverage): coverage passes (3 of 3 items, 99.49%
+  of lines and 98.14% of branches with the extra bench, 99.4% and 97.9% by
+  the design.json runs alone), and mutants
   pass both bars, 28 of 30 over all modules and 18 of 20 in control logic,
   with survivors 2 and 97 equivalent at the ports and 29 and 98 (the
   reader's fetch order) argued (runs/mutant_survivors.rst). By the
