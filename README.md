@@ -11,14 +11,14 @@ project's own Yosys and OpenROAD scripts driven by make.
 
 ![Routed layout by unit at 24 clients](runs/layout.png)
 
-*Run pass_l (route of 838235c, finishing of 1d6ec73) routed and finished,
-drawn by make layout-picture from final.odb: the bank pairs and the link
-memory along the north edge, the context and egress register files along the
-south edge, standard cells shaded by the unit that most of each 2 um tile
-belongs to, clock-tree buffers in red, the M8 and M9 straps faint, port pins
-in black and the clock ports in red. Most cells have flat names after
-synthesis, so their unit is traced through nets and the unit borders are
-approximate. Routing wires are left out so that the floorplan stays
+*Run pass_r (main's flow and RTL of afb4f22) routed and finished without
+its ECO, drawn by make layout-picture from final.odb: the bank pairs and the
+link memory along the north edge, the context and egress register files
+along the south edge, standard cells shaded by the unit that most of each
+2 um tile belongs to, clock-tree buffers in red, the M8 and M9 straps faint,
+port pins in black and the clock ports in red. Most cells have flat names
+after synthesis, so their unit is traced through nets and the unit borders
+are approximate. Routing wires are left out so that the floorplan stays
 readable.*
 
 **Status: not signed off.** The RTL repairs of runs/rtl_repairs.rst (fill
