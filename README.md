@@ -117,20 +117,20 @@ Each point below names the run record or commit that holds its evidence.
 | Hold at SS and FF | slack at least 0 | after make eco: func -8.7 ps at FF (6 endpoints, ing_empty[1]), shift -20.9 ps at FF (19), shift output hold -67.7 ps at FF (279 of 327 outputs, egr_valid); before it: func -19.7 ps at FF (87, staging-slot scan hops); pass_i: -101.5 ps func, -177.8 ps shift | sign-off slack check: --only slack,electrical on post_l2 (after make eco), the whole run on post_l (before it) |
 | Pulse width | slack at least 0 | met | sign-off slack check, whole run on post_l |
 | Die outline | rectangle 1.59 to 1.61 | 357.264 x 223.290 um, 1.600 | final database of pass_i, 2de5ce1 |
-| Utilization | 52% | 51.83% of the 76,242.0 um2 core | make measure on final.odb of post_l |
+| Utilization | 52% | 51.87% of the 76,430.7 um2 core (pass_r, die of its own synthesis); 50.7% at placement of pass_s on the frozen die | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO); make check-floorplan on 5_place.odb of pass_s |
 | Cells | about 146,000 at 24 clients, at most 292,000 | 145,978 synthesized (sign-off's count, macros excluded), 177,769 routed (fillers excluded), at 24 clients | synthesized netlist and final database of pass_i |
-| SLVT share | at most 25% of cells | 1.51% before the ECO, 3.78% after it | make measure on final.odb of post_l; ECO log of post_l2, 9df9f16 |
-| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 392.2 ps at SS, 317.3 ps at TT, 280.1 ps at FF; odu_clk 245.5 / 187.7 / 157.6 ps (routed and extracted). pass_i: core_clk 569.9 ps at SS | make measure on final.odb of post_l (the ECO swaps no clock cell, so post_l2 has the same tree); pass_i, 2de5ce1 |
-| Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 132.1 / 116.5 / 109.1 ps, odu_clk 106.0 / 82.9 / 71.1 ps at SS / TT / FF | make measure on final.odb of post_l |
-| Port registers near the mean arrival | within 25 ps | core_clk +52.4 ps at SS (ingress port data), odu_clk output gate -91.3 ps at SS; reg_clk -2.2 ps. At the tree stage of pass_n (output stage loading by enable): odu_clk -7.5 ps, core_clk +75.8 ps | make measure on final.odb of post_l; report_clocks.tcl on 6_cts.odb of pass_n, 4bc201f |
-| Hold buffers | under 10% of standard-cell area | 13,581 buffers, 990.1 um2, 3.80% of 26,054.9 um2: macro inputs 31.4, scan 644.6, ports 50.2, early offsets 0, other 263.9 um2 | make measure on final.odb of post_l |
+| SLVT share | at most 25% of cells | 2.37% of 175,595 cells (no ECO); 3.78% after the ECO of post_l2 | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO); ECO log of post_l2, 9df9f16 |
+| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 393.0 ps at SS, 316.9 ps at TT, 284.1 ps at FF; odu_clk 147.5 / 114.8 / 98.5 ps (routed and extracted) | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
+| Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 114.9 / 96.8 / 93.9 ps, odu_clk 9.7 / 9.0 / 9.2 ps at SS / TT / FF | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
+| Port registers near the mean arrival | within 25 ps | core_clk +65.3 ps at SS (ingress port data), odu_clk -6.1 ps, reg_clk +3.1 ps | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
+| Hold buffers | under 10% of standard-cell area | 7,836 buffers, 571.2 um2, 2.18% of 26,181.4 um2: macro inputs 6.3, scan 443.9, ports 25.4, early offsets 0, other 95.6 um2 | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
 | Static IR drop | at most 3% per rail | 2.89% on VSS (20.2 mV) and 2.00% on VDD (14.0 mV), grid of 60f2c87: met | sign-off ir check, whole run on post_l |
 | Static IR drop, the block's share (design review D6) | at most 2.0% per rail | 2.89% on VSS: missed, 2.00% on VDD: met (post_l, sign-off). Estimate on pass_r's placement with the feed points under the pad: 1.92% on VSS and 1.37% on VDD | sign-off ir check, whole run on post_l; make ir-drop on pass_r's 5_place.odb (72d1036) |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI, on its own placed database |
 | Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of post_l (159 s, models of a9d55e1) |
-| Routing | no open or short | no router marker or antenna violation after eight iterations; every net routed | route log of pass_l (838235c), the routed database under post_l and post_l2 |
+| Routing | no open or short | no router marker or antenna violation after 19 iterations; every net routed | route log of pass_r (afb4f22) |
 | DRC | the kit's deck clean | pass (3 of 3 items) on post_l; post_l2 fails (2 of 9, see What is open) | sign-off drc check, whole runs on post_l and post_l2 |
-| LVS, antennas | clean | LVS trace passes (7 of 7 items) on post_l; post_l2 fails (6 of 7, see What is open); antennas not recorded in either run | sign-off lvs check, whole runs on post_l and post_l2 |
+| LVS, antennas | clean | LVS trace passes (7 of 7 items) on pass_r and on post_l; post_l2 fails (6 of 7, see What is open); the kit has no antenna rules (sign-off antenna check N/A on pass_r) | sign-off lvs and antenna checks run alone on pass_r; whole runs on post_l and post_l2 |
 
 ## What is closed
 
