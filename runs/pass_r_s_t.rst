@@ -120,3 +120,38 @@ on another machine, so the share of the fitted figures in the gain is not
 separated. The 33 ps
 left, the hold misses and the slew pins are the ECO's work, which pass_r
 did not run.
+
+Measurements and sign-off checks on pass_r
+------------------------------------------
+
+make measure on pass_r's final.odb (routed and extracted clocks)::
+
+  report_clocks: FAIL core_clk ss insertion 393.0 ps (limit 350)
+  report_clocks: FAIL core_clk ss skew among 26638 register clock pins 114.9 ps (limit 80)
+  report_clocks: FAIL core_clk ss 294 port registers, worst +65.3 ps from the mean 307.0 ps
+  report_clocks: ok   odu_clk ss insertion 147.5 ps (limit 350)
+  report_clocks: ok   odu_clk ss skew among 601 register clock pins 9.7 ps (limit 80)
+  report_hold_buffers: total 7836 571.24 2.18% of 26181.4 um2 of standard cells (limit 10%, 2618.1 um2)
+  report_vt_share: SLVT 2.37% of 175595 cells (limit 25%)
+  report_utilization: core 76430.7 um2, utilization 51.87% (target 52%, 45 to 53% allowed)
+
+core_clk's TT and FF insertion (316.9 and 284.1 ps) are within 350 ps, its
+skew is 96.8 and 93.9 ps there, and two bank macro clock pins are 3.5 and
+0.2 ps late at FF where they must be early. odu_clk and reg_clk meet every
+clock target.
+
+Sign-off checks, each run alone on pass_r's GDS and final database with its
+own output folder:
+
+============ =============================================================
+Check        Result
+============ =============================================================
+lvs          pass, 7 of 7 items (348 s); the kit has no LVS deck, so the
+             GDS's metal and vias were traced to the cells' pins
+antenna      N/A, the kit has no antenna rules
+ir           could not run: "the parasitics do not fit the layout
+             (instance port_buffer_egr_cm\[10\]52902:Y not found)"
+============ =============================================================
+
+The ir check failed on the bracket-named port buffers that e2679e4 has since
+renamed in the flow. pass_r predates that commit.

@@ -234,8 +234,8 @@ of 1d6ec73 (post_l), and post_l2 the same route after make eco of 9df9f16.
   their targets at every pass so far. At the tree stage of pass_r (tree c6)
   core_clk insertion is 402.7 ps at SS against 350 ps, skew 101.7 ps against
   80 ps and the ingress port registers +63.2 ps against 25 ps
-  (report_clocks.tcl on its 6_cts.odb); routed on pass_l it was 392.2 ps,
-  132.1 ps and +52.4 ps. The buffer tree's eight stages cost 251 ps of cell
+  (report_clocks.tcl on its 6_cts.odb), and routed 393.0 ps, 114.9 ps and
+  +65.3 ps (make measure on its final.odb). The buffer tree's eight stages cost 251 ps of cell
   delay, which no cluster or buffer size removed, and an inverter tree was
   slower (run records Clock tree insertion at the tree stage and Clock tree
   inverters at the tree stage). Six trials have missed, so these stand with
