@@ -14,7 +14,7 @@ Three passes ran on a new machine whose build folders started empty.
   the next session's route.
 
 Each stage ran at 4 threads and the router at 12, with other work on the
-machine (helpers' simulations, the mutants check, the other passes).
+machine (testbench simulations, the mutants check, the other passes).
 
 Synthesis
 ---------
@@ -76,7 +76,7 @@ Detailed route of pass_r
 ------------------------
 
 The router ran at 12 threads beside pass_s's global route, the mutants
-check and helpers' simulations, and took 9,091 s (2 h 22 min in the router)
+check and testbench simulations, and took 9,091 s (2 h 22 min in the router)
 with a peak of 44.7 GB and up to 18 GB of the machine in swap. It ended with
 no marker and no antenna violation::
 
