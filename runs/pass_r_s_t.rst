@@ -53,7 +53,9 @@ met it. pass_r's global route has no overflow
 (2,496,110 um) and no slew or capacitance miss after its repair. pass_s's
 has no overflow (2,459,596 um) but leaves about 30 pins over the slew limit
 at SS after its repair, worst 407.6 ps against 320 ps
-(reports/global_route_electrical.txt), which were not traced.
+(reports/global_route_electrical.txt). The six worst pins all lie on one
+net, net46361, which a placement buffer (place46372, BUFx5) drives into 28
+loads. Why the global-route repair left that net is not traced.
 
 With the fitted layer figures the global route reads setup 20 ps worse than
 pass_o's with the platform's figures (-67.9 against -47.9 ps before the
