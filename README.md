@@ -31,7 +31,10 @@ route at -25.1 ps of setup and -10.5 ps of hold with no overflow, and pass_t
 (07596fb, main's RTL) was started for the next route. pass_r, main's flow of afb4f22 with the
 RTL before the repairs, was routed with the fitted layer figures and
 finished without its ECO so that sign-off could judge its DRC, LVS and IR
-drop (runs/tenth_pass.rst). The last whole sign-off run is still pass_l's
+drop: drc (3 of 3 items), lvs (7 of 7) and routing (6 of 6) pass when run
+alone on it, and its ir check could not read the parasitics of seven
+bracket-named port buffers, which the flow has since renamed
+(runs/pass_r_s_t.rst). The last whole sign-off run is still pass_l's
 (runs/fifth_pass.rst, Sign-off), and no pass of main's current flow and RTL
 has a sign-off run.
 
@@ -128,8 +131,8 @@ Each point below names the run record or commit that holds its evidence.
 | Static IR drop, the block's share (design review D6) | at most 2.0% per rail | 2.89% on VSS: missed, 2.00% on VDD: met (post_l, sign-off). Estimate on pass_r's placement with the feed points under the pad: 1.92% on VSS and 1.37% on VDD | sign-off ir check, whole run on post_l; make ir-drop on pass_r's 5_place.odb (72d1036) |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI, on its own placed database |
 | Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of post_l (159 s, models of a9d55e1) |
-| Routing | no open or short | no router marker or antenna violation after 19 iterations; every net routed | route log of pass_r (afb4f22) |
-| DRC | the kit's deck clean | pass (3 of 3 items) on post_l; post_l2 fails (2 of 9, see What is open) | sign-off drc check, whole runs on post_l and post_l2 |
+| Routing | no open or short | no router marker or antenna violation after 19 iterations, every net routed; sign-off routing check passes (6 of 6 items, 2,075,984 um) | route log and sign-off routing check run alone on pass_r (afb4f22) |
+| DRC | the kit's deck clean | pass (3 of 3 items) on pass_r, 166 of 828 windows drawn, 131,776 markers in 17 rules that stock blocks break too and are not judged; pass on post_l; post_l2 fails (2 of 9, see What is open) | sign-off drc check run alone on pass_r (2,705 s); whole runs on post_l and post_l2 |
 | LVS, antennas | clean | LVS trace passes (7 of 7 items) on pass_r and on post_l; post_l2 fails (6 of 7, see What is open); the kit has no antenna rules (sign-off antenna check N/A on pass_r) | sign-off lvs and antenna checks run alone on pass_r; whole runs on post_l and post_l2 |
 
 ## What is closed
