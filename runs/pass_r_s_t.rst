@@ -11,7 +11,8 @@ Three passes ran on a new machine whose build folders started empty.
   tuning, with the frozen die and the feed points under the pad (d1a223a),
   to global route.
 - pass_t: main at 07596fb, the same flow with the PI tuning, started for
-  the next session's route.
+  the next route. It had passed its tree (1,506 s) and shift (290 s) stages
+  and was in global route at landing.
 
 Each stage ran at 4 threads and the router at 12, with other work on the
 machine (testbench simulations, the mutants check, the other passes).

@@ -28,7 +28,7 @@ loop's reset tuning are on main, each with a testbench run that fails
 without it. Their layout has reached global route and is not routed:
 pass_s carries every repair but the PI tuning (d1a223a) and ends its global
 route at -25.1 ps of setup and -10.5 ps of hold with no overflow, and pass_t
-(07596fb, main's RTL) was started for the next route. pass_r, main's flow of afb4f22 with the
+(07596fb, main's RTL) had passed its tree and shift stages at landing. pass_r, main's flow of afb4f22 with the
 RTL before the repairs, was routed with the fitted layer figures and
 finished without its ECO so that sign-off could judge its DRC, LVS and IR
 drop: drc (3 of 3 items), lvs (7 of 7) and routing (6 of 6) pass when run
