@@ -161,4 +161,17 @@ ir           could not run: "the parasitics do not fit the layout
 ============ =============================================================
 
 The ir check failed on the bracket-named port buffers that e2679e4 has since
-renamed in the flow. pass_r predates that commit.
+renamed in the flow. pass_r predates that commit. A copy of pass_r's final
+database with the 7 buffers and their 7 nets renamed (brackets mapped to
+underscores, netlist written again from it, the GDS and synthesized netlist
+unchanged) was given to the ir check alone with ``-D build``, with the feed
+points under the pad::
+
+  PASS  ir           2 of 2 items passed, 1632 s
+  drop/VDD  1.8251 % (at most 3), 12.8 mV at macro_clock_buffer_9 (199.908, 28.89)
+  drop/VSS  1.7559 % (at most 3), 12.3 mV at hold58290 (13.473, 219.78)
+
+Both rails are within the block's 2.0% share of design review D6. The
+project's estimate on pass_r's placement read 1.92% on VSS and 1.37% on VDD,
+so it read VSS higher and VDD lower than the check, at other places. The ir
+figure rests on the renamed copy, not on the finished database itself.

@@ -32,9 +32,10 @@ route at -25.1 ps of setup and -10.5 ps of hold with no overflow, and pass_t
 RTL before the repairs, was routed with the fitted layer figures and
 finished without its ECO so that sign-off could judge its DRC, LVS and IR
 drop: drc (3 of 3 items), lvs (7 of 7) and routing (6 of 6) pass when run
-alone on it, and its ir check could not read the parasitics of seven
-bracket-named port buffers, which the flow has since renamed
-(runs/pass_r_s_t.rst). The last whole sign-off run is still pass_l's
+alone on it. Its ir check could not read the parasitics of seven
+bracket-named port buffers, which the flow has since renamed, and on a copy
+of its final database with them renamed the drop is 1.83% on VDD and 1.76%
+on VSS, within the block's 2.0% share (runs/pass_r_s_t.rst). The last whole sign-off run is still pass_l's
 (runs/fifth_pass.rst, Sign-off), and no pass of main's current flow and RTL
 has a sign-off run.
 
@@ -127,8 +128,8 @@ Each point below names the run record or commit that holds its evidence.
 | Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 114.9 / 96.8 / 93.9 ps, odu_clk 9.7 / 9.0 / 9.2 ps at SS / TT / FF | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
 | Port registers near the mean arrival | within 25 ps | core_clk +65.3 ps at SS (ingress port data), odu_clk -6.1 ps, reg_clk +3.1 ps | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
 | Hold buffers | under 10% of standard-cell area | 7,836 buffers, 571.2 um2, 2.18% of 26,181.4 um2: macro inputs 6.3, scan 443.9, ports 25.4, early offsets 0, other 95.6 um2 | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
-| Static IR drop | at most 3% per rail | 2.89% on VSS (20.2 mV) and 2.00% on VDD (14.0 mV), grid of 60f2c87: met | sign-off ir check, whole run on post_l |
-| Static IR drop, the block's share (design review D6) | at most 2.0% per rail | 2.89% on VSS: missed, 2.00% on VDD: met (post_l, sign-off). Estimate on pass_r's placement with the feed points under the pad: 1.92% on VSS and 1.37% on VDD | sign-off ir check, whole run on post_l; make ir-drop on pass_r's 5_place.odb (72d1036) |
+| Static IR drop | at most 3% per rail | 1.83% on VDD (12.8 mV) and 1.76% on VSS (12.3 mV), feed points under the pad: met; post_l: 2.89% on VSS and 2.00% on VDD (grid of 60f2c87, centre-strap feed) | sign-off ir check run alone on pass_r (a copy of its final database with the bracket-named port buffers renamed, see runs/pass_r_s_t.rst); whole run on post_l |
+| Static IR drop, the block's share (design review D6) | at most 2.0% per rail | 1.83% on VDD and 1.76% on VSS on pass_r: met; post_l 2.89% on VSS: missed. Estimate on pass_r's placement: 1.92% on VSS, 1.37% on VDD | sign-off ir check run alone on pass_r; whole run on post_l; make ir-drop on pass_r's 5_place.odb (72d1036) |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI, on its own placed database |
 | Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of post_l (159 s, models of a9d55e1) |
 | Routing | no open or short | no router marker or antenna violation after 19 iterations, every net routed; sign-off routing check passes (6 of 6 items, 2,075,984 um) | route log and sign-off routing check run alone on pass_r (afb4f22) |
@@ -257,9 +258,9 @@ of 1d6ec73 (post_l), and post_l2 the same route after make eco of 9df9f16.
   places, M3.S.6 at 6,313, M2.S.6 at 1,102, V1.S.3 at 61, M4.S.2 at 16 and
   M2.S.2 at 4. The cause is the ECO's extraction in the session that wrote
   the database, and the ECO now extracts in a session of its own (fd2fe63).
-- The static drop's 2.0% share (design review D6) is missed on VSS by the
-  last sign-off figure (pass_l, 2.89%). The project's estimate passes it on
-  pass_r's placement with the feed points under the pad (VSS 1.92%).
+- The static drop's 2.0% share (design review D6) is met by sign-off's ir
+  check on pass_r only on a copy of its final database with seven port
+  buffers renamed; no whole run has measured it on an unmodified database.
 - The port buffers of ports under case analysis are named without brackets
   since e2679e4, and the ECO places hold delay cells at their pins since
   583329c; no pass has finished with either.
