@@ -413,11 +413,11 @@ assumes the macro powers of the specification:
      - 169.4 mW (sign-off power check, pass_i), an estimate because the
        macros' share rests on their typical-only views
 
-The measured drop of pass_l is 2.89% (20.2 mV) on ``VSS`` and 2.00% (14.0 mV)
-on ``VDD`` (sign-off ir check, whole run of pass_l). Both are within the
-block's limit, and ``VSS`` is over the block's share of 2.0%, so the chip
-must keep its own part of the ``VSS`` drop under 0.1% or accept 2.9% at the
-block.
+Sign-off's ``ir`` check on pass_r, with each bump feeding the M9 straps
+under its pad, measures 1.83% (12.8 mV) on ``VDD`` and 1.76% (12.3 mV) on
+``VSS``, within the block's share. That figure rests on a copy of pass_r's
+database with seven port buffers renamed, and no whole sign-off run has
+measured the drop since pass_l's 2.89% on ``VSS``.
 
 Hand-off views
 --------------
