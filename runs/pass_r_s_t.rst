@@ -1,5 +1,5 @@
 Passes r, s and t: the current flow routed, and the repaired RTL to global route
-===============================================================================
+================================================================================
 
 Three passes ran on a new machine whose build folders started empty.
 
@@ -85,13 +85,13 @@ no marker and no antenna violation::
 
   route: 0 DRC markers, 0 antenna violations, all nets routed: 1
 
-====================== ==========================================================
-Figure                 pass_r
-====================== ==========================================================
-violations by iteration 78,241 / 17,708 / 16,814 / 535 / 31 / 15 / 15 / 4 (x7) /
-                       10 / 6 / 4 / 4 / 0 (19 iterations)
-wire length            2,075,984 um (pass_o: 2,144,169 um)
-====================== ==========================================================
+======================== ========================================================
+Figure                   pass_r
+======================== ========================================================
+violations by iteration  78,241 / 17,708 / 16,814 / 535 / 31 / 15 / 15 / 4 (x7) /
+                         10 / 6 / 4 / 4 / 0 (19 iterations)
+wire length              2,075,984 um (pass_o: 2,144,169 um)
+======================== ========================================================
 
 pass_r was then finished from its route with no ECO. A scratch copy of
 7_route.odb stood in for 7_2_eco.odb in its build folder, and make finish ran
@@ -106,15 +106,15 @@ Finishing extracted pass_r's route (no ECO) and timed it at SS and FF::
   core_clk setup ss  WNS    -54.3 ps  TNS    -3342.7 ps  endpoints 55209
   core_clk hold  ff  WNS    -12.4 ps  TNS     -186.3 ps  endpoints 55169
 
-=============================== ======================= =======================
-Figure                          pass_o (platform RC)    pass_r (fitted RC)
-=============================== ======================= =======================
-setup after global-route repair -3.4 ps                 -21.8 ps
-setup, extracted route          -152.5 ps (TNS -17.9 ns) -54.3 ps (TNS -3.3 ns)
-setup lost by routing           149.1 ps                32.5 ps
-hold, extracted route           -22.2 ps                -12.4 ps
-pins over slew or capacitance   622                     307
-=============================== ======================= =======================
+=============================== ========================= ========================
+Figure                          pass_o (platform RC)      pass_r (fitted RC)
+=============================== ========================= ========================
+setup after global-route repair -3.4 ps                   -21.8 ps
+setup, extracted route          -152.5 ps (TNS -17.9 ns)  -54.3 ps (TNS -3.3 ns)
+setup lost by routing           149.1 ps                  32.5 ps
+hold, extracted route           -22.2 ps                  -12.4 ps
+pins over slew or capacitance   622                       307
+=============================== ========================= ========================
 
 With the fitted layer figures the repairs before routing see most of what
 the extraction finds, and the loss falls from 149 to 33 ps. The two passes
