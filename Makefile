@@ -176,14 +176,23 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/
 # Hand-off views from the final database, beside its GDS: the abstract and both netlists,
 # then a timing model and SPEF for each corner in a session of its own, because a model
 # written with several corners loaded takes the slow clock-to-output at the fast corner too,
-# then the constraints of each mode with the slow and fast corners' parasitics
+# then the constraints of each mode with the slow and fast corners' parasitics. The
+# sessions of the first group run side by side, then those of the modes, which read the
+# corners' SPEF; each session's output goes to its log, and any failure stops the rule.
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
+define view_sessions
+	@mkdir -p $(LOG_DIR); pids=""; \
+	for step in $(1); do \
+	  VIEW_STEP=$$step $(RUN_OPENROAD) flow/views.tcl > $(LOG_DIR)/9_views_$$step.log 2>&1 & pids="$$pids $$!:$$step"; \
+	done; status=0; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || { echo "views: step $${entry#*:} failed, see $(LOG_DIR)/9_views_$${entry#*:}.log"; status=1; }; \
+	done; exit $$status
+endef
 views: $(BUILD_DIR)/final.gds
-	@mkdir -p $(LOG_DIR)
-	for step in abstract $(VIEW_CORNERS) $(VIEW_MODES); do \
-	  VIEW_STEP=$$step $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/9_views_$$step.log || exit 1; \
-	done
+	$(call view_sessions,abstract $(VIEW_CORNERS))
+	$(call view_sessions,$(VIEW_MODES))
 
 # Check the committed views as the top level reads them: the LEF and models in a session
 # with the kit's technology alone, each model's arcs against the block's own timing, both
