@@ -1771,6 +1771,52 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Send every client's words to one pair at a time with the east port never full, so that
+  // the words of a pair that reads keep busy reach the staging's high-water mark. Rates sum
+  // to 2 words a cycle and every client stays eligible, so a grant cycle is lost only to
+  // stage_hold.
+  task automatic test_stage_hold();
+    int cycles = 6000;
+    int length = 65;
+    int unsigned granted_first;
+    int unsigned granted_last;
+    int granted;
+    longint unsigned words;
+    real per_kcycle;
+    start_block();
+    for (int c = 0; c < n_clients; c++) begin
+      set_rate(c, FULL_RATE_SUM * 2 / n_clients);
+      queue_manager.min_length[c] = length;
+      queue_manager.max_length[c] = length;
+      queue_manager.backlogged[c] = 1;
+      queue_manager.active[c] = 1;
+    end
+    queue_manager.pair_runs = 1;
+    queue_manager.enabled = 1;
+    $display("bench: rates sum to 2 words per cycle, %0d-byte packets sent to one pair at a time", length);
+    #(2000.0);
+
+    // Count grants between two WORDS_GRANTED reads exactly this many core cycles apart
+    @(posedge reg_clk);
+    #(1.0);
+    fork
+      management.read(WORDS_GRANTED_ADDRESS, granted_first);
+      measure_grant_rate(cycles, words, per_kcycle);
+      begin
+        #(real'(cycles) * core_period);
+        management.read(WORDS_GRANTED_ADDRESS, granted_last);
+      end
+    join
+    granted = granted_last - granted_first;
+    $display("bench: %0d grants and %0d east words in %0d core cycles, %0d grant cycles lost to stage_hold",
+             granted, words, cycles, cycles - granted);
+    if (granted >= cycles)
+      bench_fail($sformatf("no grant cycle lost in %0d core cycles with words sent to one pair at a time, so stage_hold was never set",
+                           cycles));
+    queue_manager.pair_runs = 0;
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1787,7 +1833,7 @@ module safranbolu_ofs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
-    if (test_name == "capacity" || test_name == "in_phase")
+    if (test_name == "capacity" || test_name == "in_phase" || test_name == "stage_hold")
       odu_period = 0.9;
     if (test_name == "stage_runs")
       odu_period = 0.76;
@@ -1829,6 +1875,7 @@ module safranbolu_ofs_tb;
       "ack_reset": test_ack_reset();
       "report_catchup": test_report_catchup();
       "client_rates": test_client_rates();
+      "stage_hold": test_stage_hold();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
