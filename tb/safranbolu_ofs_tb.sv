@@ -1817,6 +1817,23 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Load every client with 65-byte packets at the reset TARGET_FILL, so that a client's
+  // open cell is often the fifth from its read position when it closes. The reader's record
+  // holds the rows of four cells and has no room for that row, so the fetch made when the
+  // client passes its current cell can find the row still in the reader's queue. The bench
+  // sees only the ports and does not count these forwarded rows, and a wrong one shows as
+  // wrong data.
+  task automatic test_row_forward();
+    int client_rate;
+    start_block();
+    client_rate = FULL_RATE_SUM * 3 / 4 / n_clients;
+    configure_all(client_rate, 384);
+    load_all(capacity_gbps(client_rate) * 0.95, 65, 65);
+    $display("bench: RATE %0d on every client, 65-byte packets at 95%% of the rate, reset TARGET_FILL", client_rate);
+    #(10000.0);
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -1876,6 +1893,7 @@ module safranbolu_ofs_tb;
       "report_catchup": test_report_catchup();
       "client_rates": test_client_rates();
       "stage_hold": test_stage_hold();
+      "row_forward": test_row_forward();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
