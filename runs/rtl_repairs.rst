@@ -135,8 +135,18 @@ Not checked
 -----------
 
 - No formal proof of the reader's fetch bound.
-- The staged count now peaks at 9 in the capacity run, so no bench run sets
-  ``stage_hold`` and its mark logic is exercised by no run.
+- The testbench sees ``stage_hold`` only as lost grant cycles. The
+  ``stage_hold`` run (extra bench, seed 23) sends words to one pair at a time
+  with the east port never full, and fails unless a grant cycle is lost (70 of
+  6,000 on e4751b5). That an arriving word always finds a free slot is
+  checked directly only by the writer's own assertions. The netlist
+  simulations have no assertions, and there an overflow shows as wrong data.
+- The reader's forwarding of a queued link row to a fetch is reached by the
+  ``row_forward`` run (extra bench, seed 24). A probe bound into the reader
+  outside the testbench counted 8 forwarded rows in 1,293 fetches on e4751b5,
+  and the run fails with the forward cut off. The testbench reaches no signal
+  inside the block, so the run does not count its forwards and would still
+  pass if a later change stopped it from reaching them.
 - The resize run fails at seeds 3 (``PI_FILL_MAX`` 784 against 768) and 14
   (``FILL`` 772) on afb4f22 and on the repaired writer alike. The bench uses
   seed 6, which passes.
