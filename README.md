@@ -229,9 +229,14 @@ of 1d6ec73 (post_l), and post_l2 the same route after make eco of 9df9f16.
   7 fails it in a coverage build (``FILL 800 outside 256 to 768``). The cause
   is the shaper's handover to its resize counter at the start of a resize,
   which is not mended (runs/rtl_repairs.rst, Resize).
-- The staged count peaks at 9 of 22 slots in the capacity run and no bench
-  run sets ``stage_hold``, so its high-water mark is exercised by no run.
-  The reader's row-queue forwarding is reached by no run on purpose.
+- The testbench sees ``stage_hold`` only as lost grant cycles: the
+  stage_hold run fails unless one is lost (70 of 6,000 on e4751b5), and a
+  word that found no free slot would show only as wrong data in the netlist
+  simulations, which have no assertions. The row_forward run reaches the
+  reader's forwarding of queued link rows (8 of 1,293 fetches, counted by a
+  probe outside the repository) but cannot count its forwards, so it would
+  still pass if a change stopped it reaching them (runs/rtl_repairs.rst, Not
+  checked).
 - Mutant survivors 29 and 98 (the reader's fetch order) are argued, not
   killed (runs/mutant_survivors.rst, After the RTL repairs).
 - Clock tree: core_clk insertion, skew and the ingress port registers miss
