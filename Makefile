@@ -168,11 +168,12 @@ $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco
 	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_2_eco.log,$(ROUTE_THREADS))
 
-# The PI loop's reset tuning of 96f6c3f as a metal ECO on a routed database of an RTL
-# without it (runs/pass_s_pi_eco.rst). It is not part of the flow: ECO_DB_IN names the
-# routed database and ECO_DB_OUT the patched one, which the ECO and finishing stages take.
-ECO_DB_IN ?= $(BUILD_DIR)/7_route.odb
-ECO_DB_OUT ?= $(BUILD_DIR)/7_route_pi.odb
+# The PI loop's reset tuning of 96f6c3f as a metal ECO on a database of an RTL without it
+# (runs/pass_s_pi_eco.rst). It is not part of the flow. ECO_DB_IN names the global-route
+# database and ECO_DB_OUT the patched one, which the route stage takes; a routed database
+# has its new nets routed in detail in the ECO.
+ECO_DB_IN ?= $(BUILD_DIR)/7_1_groute.odb
+ECO_DB_OUT ?= $(BUILD_DIR)/7_1_groute_pi.odb
 eco-pi-reset:
 	$(call need_database,$(ECO_DB_IN))
 	@mkdir -p $(LOG_DIR)

@@ -5,7 +5,8 @@
 # their reset value in their D logic, so each bit whose reset value changes gets one gate
 # in front of its D pin: an AND with the reset to clear it, an OR with the inverted reset
 # to set it. Every other cell stays where it is, and only the nets of the new gates are
-# routed again. ECO_DB_IN names the routed database and ECO_DB_OUT the one written.
+# routed again. ECO_DB_IN names the routed or globally routed database and ECO_DB_OUT the
+# one written.
 source flow/settings.tcl
 set_thread_count $thread_count
 file mkdir $report_dir
@@ -138,9 +139,25 @@ foreach net [lsort -unique $touched_nets] {
 puts "eco_pi_reset: [llength [lsort -unique $touched_nets]] nets to route again"
 global_route -end_incremental {*}$global_route_options -congestion_report_file $report_dir/eco_pi_reset_congestion.rpt
 progress "incremental global route done"
-eco_detailed_route $report_dir/eco_pi_reset_drc.rpt
-if {![design_is_routed -verbose]} {
-  error "eco_pi_reset: a net lost its route"
+
+# Route a routed database's new nets in detail. On pass_s's route the router stopped in
+# each of three attempts on the pin of a scan-enable net that the ECO did not touch
+# (DRT-1231), so the ECO is run on the global-route database, and the route stage then
+# routes the whole design.
+set detail_routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set detail_routed 1
+    break
+  }
+}
+if {$detail_routed} {
+  eco_detailed_route $report_dir/eco_pi_reset_drc.rpt
+  if {![design_is_routed -verbose]} {
+    error "eco_pi_reset: a net lost its route"
+  }
+} else {
+  puts "eco_pi_reset: the database has global routes alone, which the route stage takes"
 }
 write_db $::env(ECO_DB_OUT)
 progress "wrote $::env(ECO_DB_OUT)"
