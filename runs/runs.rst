@@ -395,3 +395,30 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - 150,657 cells synthesized
      - Passes r, s and t
+   * - pass_t: main at 07596fb (the PI tuning), frozen die, 4 threads
+     - global route, stopped in its repair
+     - -2.7 after placement, +0.2 after the tree, -378.8 at global route
+     - -0.003 after placement, 0 after the tree, -215.211 at global route
+     - -14.9 after placement, -1.2 after the tree, -108.2 at global route
+     - 6
+     - -
+     - 150,730 cells synthesized
+     - Pass u
+   * - pass_s routed (d1a223a), router at 12, finished without ECO; whole sign-off run from main's checkout
+     - finishing (GDS), views, whole sign-off run
+     - -25.1 after the global-route repair, -60.9 routed and extracted
+     - -0.077 after the global-route repair, -2.358 routed
+     - -10.5 after the global-route repair, -9.8 routed
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 150,657 cells synthesized
+     - Pass u
+   * - pass_u: pass_s's global route with the PI reset tuning by metal ECO (9 cells)
+     - global route (patched), not routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pass_s's cells and 9 ECO cells
+     - Pass u
