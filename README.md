@@ -11,33 +11,40 @@ project's own Yosys and OpenROAD scripts driven by make.
 
 ![Routed layout by unit at 24 clients](runs/layout.png)
 
-*Run pass_r (main's flow and RTL of afb4f22) routed and finished without
-its ECO, drawn by make layout-picture from final.odb: the bank pairs and the
-link memory along the north edge, the context and egress register files
-along the south edge, standard cells shaded by the unit that most of each
-2 um tile belongs to, clock-tree buffers in red, the M8 and M9 straps faint,
-port pins in black and the clock ports in red. Most cells have flat names
-after synthesis, so their unit is traced through nets and the unit borders
-are approximate. Routing wires are left out so that the floorplan stays
-readable.*
+*Run pass_s (the RTL repairs without the PI reset tuning, d1a223a) routed
+and finished without an ECO, drawn by make layout-picture from final.odb:
+the bank pairs and the link memory along the north edge, the context and
+egress register files along the south edge, standard cells shaded by the
+unit that most of each 2 um tile belongs to, clock-tree buffers in red, the
+M8 and M9 straps faint, port pins in black and the clock ports in red. Most
+cells have flat names after synthesis, so their unit is traced through nets
+and the unit borders are approximate. Routing wires are left out so that the
+floorplan stays readable.*
 
 **Status: not signed off.** The RTL repairs of runs/rtl_repairs.rst (fill
 bytes inside packets, QUOTA 1, quota moves, register accesses across a core
 reset, staging holds and the 40-client reset configuration) and the PI
 loop's reset tuning are on main, each with a testbench run that fails
-without it. Their layout has reached global route and is not routed:
-pass_s carries every repair but the PI tuning (d1a223a) and ends its global
-route at -25.1 ps of setup and -10.5 ps of hold with no overflow, and pass_t
-(07596fb, main's RTL) had passed its tree and shift stages at landing. pass_r, main's flow of afb4f22 with the
-RTL before the repairs, was routed with the fitted layer figures and
-finished without its ECO so that sign-off could judge its DRC, LVS and IR
-drop: drc (3 of 3 items), lvs (7 of 7) and routing (6 of 6) pass when run
-alone on it. Its ir check could not read the parasitics of seven
-bracket-named port buffers, which the flow has since renamed, and on a copy
-of its final database with them renamed the drop is 1.83% on VDD and 1.76%
-on VSS, within the block's 2.0% share (runs/pass_r_s_t.rst). The last whole sign-off run is still pass_l's
-(runs/fifth_pass.rst, Sign-off), and no pass of main's current flow and RTL
-has a sign-off run.
+without it. Their layout is pass_s, which carries every repair but the PI
+tuning (d1a223a): it routed with no marker and was finished without an ECO,
+and a whole sign-off run judged it from a checkout of main, so that the
+function checks judge main's RTL and benches (runs/pass_s_pi_eco.rst).
+In that run drc (3 of 3 items), lvs (7 of 7), equiv, gatesim, clocks (16
+of 17, the 17th the stale pending row of an earlier pass), power, sdc,
+constrained, exceptions and the function checks pass. rtl fails on the 116
+registers that the PI tuning changes, crossings failed on the register
+port's new reset synchronizer until it got its entry (it passes alone
+since), and slack (setup -60.9 ps at SS, hold -9.8 ps at FF, shift hold
+-54.3 ps, no ECO) and electrical (313 slew pins at SS) are open.
+The static drop passes at 1.70% on VDD (11.9 mV) and 1.72% on VSS
+(12.1 mV), within the block's 2.0% share. The routing check had not ended
+when these results landed (after 2 h 10 min it was checking two tiles again
+in smaller pieces), so the run has no verdict and wrote no row to
+runs/signoff.csv.
+The PI tuning changes eight register reset values, and a metal ECO of nine
+cells (make eco-pi-reset) carries it into pass_s's global route as pass_u,
+which is not routed yet. pass_t, a placement of main's RTL, lost its global
+route (setup -378.8 ps, hold -108.2 ps before repair) and was stopped.
 
 ## Implementation
 
@@ -56,7 +63,7 @@ Each point below names the run record or commit that holds its evidence.
   under the register files). The bump feed points lie on every M9 strap
   under a bump's pad, and with them make ir-drop on pass_r's placement
   (afb4f22) gives 1.92% on VSS and 1.37% on VDD (72d1036). Sign-off's ir
-  check has not run on this grid.
+  check on pass_s's finished database gives 1.70% on VDD and 1.72% on VSS.
 - **Placement and port buffers.** Every signal port gets a buffer
   (`insert_buffer` for the ports under case analysis, named without bus
   brackets, which no pass has used yet), and pass_n's placement left no port
@@ -73,16 +80,20 @@ Each point below names the run record or commit that holds its evidence.
   tree stage of pass_p (trial c6 of the run record Clock tree inverters at
   the tree stage), core_clk insertion is 415.4 / 335.8 / 296.1 ps at
   SS / TT / FF, skew 107.0 ps at SS and the ingress port registers
-  +49.6 ps, and odu_clk meets its targets (runs/ninth_pass.rst). No routed
-  pass has this tree.
+  +49.6 ps, and odu_clk meets its targets (runs/ninth_pass.rst). Routed
+  and extracted on pass_s, core_clk insertion is 358.2 / 285.4 / 249.0 ps,
+  skew 82.7 / 64.2 / 56.3 ps and the ingress port registers +35.7 ps at
+  SS, against pass_r's 393.0 ps, 114.9 ps and +65.3 ps with the same tree
+  (make measure on each final.odb).
 - **Global route and repair.** Slew and capacitance are repaired with 20%
   and 10% margins ahead of global routing. Every global-route call,
   incremental or not, assigns layers by resistance too
   (runs/eighth_pass.rst, Hold on the global routes). Setup is repaired on
   the global routes, and hold after the tree and in the ECO. The estimates
   use layer figures fitted to pass_o's extraction (flow/layer_rc.tcl,
-  runs/eighth_pass.rst, Setup lost after routing). pass_q is the first pass
-  with them and has no recorded result past synthesis.
+  runs/eighth_pass.rst, Setup lost after routing). With them, routing cost
+  pass_r 32.5 ps and pass_s 35.8 ps of setup against their global routes,
+  where pass_o lost 149.1 ps.
 - **Detailed route.** The stage fails on any router marker, antenna
   violation or unrouted net (runs/eighth_pass.rst, Detailed route).
 - **ECO.** make eco times the route on parasitics extracted in a session of
@@ -94,14 +105,23 @@ Each point below names the run record or commit that holds its evidence.
   (DRT-1231) are routed again. pass_o's ECO routed 91 delay cells with no
   marker (runs/eighth_pass.rst, ECO), placed at their endpoint cell's
   origin, and two of them drive 477 and 495 ps of slew. Placement at the pin
-  has not run on a routed database.
+  has not run on a routed database, and no pass of the repaired RTL has run
+  make eco. make eco-pi-reset, outside the flow, carries the PI loop's reset
+  tuning of 96f6c3f into a database of d1a223a as nine gates in front of
+  eight register D pins. On pass_s's routed database its detailed route
+  stopped in three attempts on scan-enable pins of untouched nets (DRT-1231),
+  so it takes the global-route database, and the route stage routes the
+  result (runs/pass_s_pi_eco.rst).
 - **Finishing and views.** Finishing renames each net that bears a cell's
-  name, which made extracted parasitics unreadable (STA-1652). The views in
-  views/ are those of post_l2's final database, with the macro derate lines
-  of both SDC files sorted. make check-views on them fails only its model
-  part, because the clock-to-output of egr_valid and cfg_ack through the
-  models is 12.8 ps later than the block's own timing at SS, against a
-  tolerance of 2% (ing_crd_valid agrees within 2.4 ps).
+  name, which made extracted parasitics unreadable (STA-1652). make views
+  runs the abstract and corner sessions side by side, then the two mode
+  sessions (13 min 24 s on pass_r's database against about 64 min one after
+  another). The views in views/ are those of pass_s's final database, which
+  sign-off's rebuilt check compares (6 of 6 in its whole run).
+  make check-views on them passes its netlist and both mode parts and fails
+  its model part on 7 of 9 arcs: the clock-to-output through the models is
+  6.3 to 15.0 ps later than the block's own timing (egr_valid 392.9 against
+  380.5 ps at SS), against a tolerance of 2%.
 - **Measurements.** make measure takes skew over the register clock pins,
   with clock gates as nodes of the tree (run record Skew over register and
   macro clock pins). make ir-drop fails a rail over the 3% limit or over the
@@ -115,26 +135,26 @@ Each point below names the run record or commit that holds its evidence.
 |---|---|---|---|
 | Client data delivered (workload run) | at least 200,000 Mb/s | 201,282 Mb/s at 24 clients; reset_config 201,070 Mb/s at 32 and 200,914 Mb/s at 40 clients | sign-off bench check on the RTL of 5816bd5; make bench-clients on 5816bd5 |
 | Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check on the RTL of 5816bd5 |
-| Line and branch coverage | at least 90% | 99.49% of lines (2,330 of 2,342), 98.14% of branches (737 of 751), no exclusion | sign-off coverage check on the RTL of 5816bd5 |
-| Setup at SS, core_clk | slack at least 0 | -8.2 ps at SS, 4 of 56,541 endpoints, after make eco (post_l2); -85.4 ps, 755 endpoints, before it (post_l); pass_i: -476.9 ps | sign-off slack check: --only slack,electrical on post_l2 (pass_l's route after make eco of 9df9f16) and the whole run on post_l (pass_l's route of 838235c, finishing of 1d6ec73, no ECO) |
-| Setup at SS, odu_clk and reg_clk | slack at least 0 | +136.0 ps and +488.7 ps after extraction (flow's own timing) | finishing log of post_l, and the same in the ECO log of post_l2 |
-| Hold at SS and FF | slack at least 0 | after make eco: func -8.7 ps at FF (6 endpoints, ing_empty[1]), shift -20.9 ps at FF (19), shift output hold -67.7 ps at FF (279 of 327 outputs, egr_valid); before it: func -19.7 ps at FF (87, staging-slot scan hops); pass_i: -101.5 ps func, -177.8 ps shift | sign-off slack check: --only slack,electrical on post_l2 (after make eco), the whole run on post_l (before it) |
-| Pulse width | slack at least 0 | met | sign-off slack check, whole run on post_l |
+| Line and branch coverage | at least 90% | 99.49% of lines (2,330 of 2,342), 98.27% of branches, no exclusion | sign-off coverage check on 8f72b2a (--only lock,design,bench,mutants,coverage) |
+| Setup at SS, core_clk | slack at least 0 | -60.9 ps, 230 of 57,961 endpoints (TNS -2.36 ns), no ECO; post_l2 after make eco: -8.2 ps (4 endpoints) | sign-off slack check, whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c); --only slack,electrical on post_l2 (pass_l after make eco of 9df9f16) |
+| Setup at SS, odu_clk and reg_clk | slack at least 0 | +108.1 ps and +457.4 ps after extraction (flow's own timing) | finishing log of pass_s |
+| Hold at SS and FF | slack at least 0 | func -9.8 ps at FF (90 endpoints, bank-pair write data into staging-slot scan inputs), -4.3 ps at SS; shift -54.3 ps at SS, -24.4 ps at FF (egr_ramp_tick into its synchronizer input); no ECO | sign-off slack check, whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c) |
+| Pulse width | slack at least 0 | met | sign-off slack check, whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c) |
 | Die outline | rectangle 1.59 to 1.61 | 357.264 x 223.290 um, 1.600 | final database of pass_i, 2de5ce1 |
-| Utilization | 52% | 51.87% of the 76,430.7 um2 core (pass_r, die of its own synthesis); 50.7% at placement of pass_s on the frozen die | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO); make check-floorplan on 5_place.odb of pass_s |
-| Cells | about 146,000 at 24 clients, at most 292,000 | 145,978 synthesized (sign-off's count, macros excluded), 177,769 routed (fillers excluded), at 24 clients | synthesized netlist and final database of pass_i |
-| SLVT share | at most 25% of cells | 2.37% of 175,595 cells (no ECO); 3.78% after the ECO of post_l2 | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO); ECO log of post_l2, 9df9f16 |
-| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 393.0 ps at SS, 316.9 ps at TT, 284.1 ps at FF; odu_clk 147.5 / 114.8 / 98.5 ps (routed and extracted) | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
-| Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 114.9 / 96.8 / 93.9 ps, odu_clk 9.7 / 9.0 / 9.2 ps at SS / TT / FF | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
-| Port registers near the mean arrival | within 25 ps | core_clk +65.3 ps at SS (ingress port data), odu_clk -6.1 ps, reg_clk +3.1 ps | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
-| Hold buffers | under 10% of standard-cell area | 7,836 buffers, 571.2 um2, 2.18% of 26,181.4 um2: macro inputs 6.3, scan 443.9, ports 25.4, early offsets 0, other 95.6 um2 | make measure on final.odb of pass_r (afb4f22, routed and finished without ECO) |
-| Static IR drop | at most 3% per rail | 1.83% on VDD (12.8 mV) and 1.76% on VSS (12.3 mV), feed points under the pad: met; post_l: 2.89% on VSS and 2.00% on VDD (grid of 60f2c87, centre-strap feed) | sign-off ir check run alone on pass_r (a copy of its final database with the bracket-named port buffers renamed, see runs/pass_r_s_t.rst); whole run on post_l |
-| Static IR drop, the block's share (design review D6) | at most 2.0% per rail | 1.83% on VDD and 1.76% on VSS on pass_r: met; post_l 2.89% on VSS: missed. Estimate on pass_r's placement: 1.92% on VSS, 1.37% on VDD | sign-off ir check run alone on pass_r; whole run on post_l; make ir-drop on pass_r's 5_place.odb (72d1036) |
+| Utilization | 52% | 52.45% of the 76,053.5 um2 core (pass_s, frozen die) | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
+| Cells | about 146,000 at 24 clients, at most 292,000 | 150,657 synthesized at 24 clients (pass_s, d1a223a; 150,730 for main's RTL, pass_t), 176,770 placed and routed (make measure's Vt count, fillers and taps excluded) | synthesized netlists of pass_s and pass_t; make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
+| SLVT share | at most 25% of cells | 2.65% of 176,770 cells (no ECO) | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
+| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 358.2 ps at SS, 285.4 ps at TT, 249.0 ps at FF; odu_clk 149.0 / 115.9 / 99.4 ps (routed and extracted) | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
+| Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 82.7 / 64.2 / 56.3 ps, odu_clk 11.1 / 10.1 / 10.2 ps at SS / TT / FF | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
+| Port registers near the mean arrival | within 25 ps | core_clk +35.7 ps at SS (ingress port data), odu_clk -5.6 ps, reg_clk +9.2 ps | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
+| Hold buffers | under 10% of standard-cell area | 6,521 buffers, 475.4 um2, 1.80% of 26,431.7 um2: macro inputs 21.9, scan 359.3, ports 21.2, early offsets 0, other 73.1 um2 | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
+| Static IR drop | at most 3% per rail | 1.70% on VDD (11.9 mV) and 1.72% on VSS (12.1 mV), feed points under the pad: met | sign-off ir check, whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c) |
+| Static IR drop, the block's share (design review D6) | at most 2.0% per rail | 1.70% on VDD and 1.72% on VSS: met. Estimate on pass_r's placement: 1.92% on VSS, 1.37% on VDD | sign-off ir check, whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c); make ir-drop on pass_r's 5_place.odb (72d1036) |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI, on its own placed database |
-| Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,901 to 1,904 flops; all shift correctly | make scan-shift on final.v of post_l (159 s, models of a9d55e1) |
-| Routing | no open or short | no router marker or antenna violation after 19 iterations, every net routed; sign-off routing check passes (6 of 6 items, 2,075,984 um) | route log and sign-off routing check run alone on pass_r (afb4f22) |
-| DRC | the kit's deck clean | pass (3 of 3 items) on pass_r, 166 of 828 windows drawn, 131,776 markers in 17 rules that stock blocks break too and are not judged; pass on post_l; post_l2 fails (2 of 9, see What is open) | sign-off drc check run alone on pass_r (2,705 s); whole runs on post_l and post_l2 |
-| LVS, antennas | clean | LVS trace passes (7 of 7 items) on pass_r and on post_l; post_l2 fails (6 of 7, see What is open); the kit has no antenna rules (sign-off antenna check N/A on pass_r) | sign-off lvs and antenna checks run alone on pass_r; whole runs on post_l and post_l2 |
+| Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,952 to 1,954 flops; all shift correctly | make scan-shift on final.v of pass_s (109 s) |
+| Routing | no open or short | pass_s: no router marker or antenna violation after 9 iterations, every net routed (2,039,987 um); its sign-off routing check had not ended at landing. pass_r: routing check passes run alone (6 of 6 items) | route log of pass_s; whole sign-off run on pass_s (no result); routing check alone on pass_r (afb4f22) |
+| DRC | the kit's deck clean | pass (3 of 3 items) on pass_s; pass_r passes run alone (166 of 828 windows drawn, 131,776 markers in 17 rules that stock blocks break too and are not judged); post_l2 fails (2 of 9, see What is open) | whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c); drc check alone on pass_r; whole run on post_l2 |
+| LVS, antennas | clean | LVS trace passes (7 of 7 items) on pass_s; the kit has no antenna rules (antenna check N/A) | whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c) |
 
 ## What is closed
 
@@ -144,51 +164,52 @@ Each point below names the run record or commit that holds its evidence.
 - The reference model (model/) and the self-checking testbench (tb/). Its
   twelve runs in design.json (workload, capacity, each reset alone, resize,
   malformed and short packets, a load step, a client near empty, clients in
-  phase and backpressure) pass at 24 clients in sign-off's bench check (18
-  of 18 items on 5816bd5: 201,282 Mb/s delivered, 1,000 words granted per
-  1,000 core cycles). Ten more runs stand in the extra bench, because the
-  bench check takes at most twelve: fill_runs, quota_one, quota_move,
-  reset_cfg_access, stage_runs, reset_config, stage_depth, ack_reset,
-  report_catchup and client_rates. Sign-off's coverage and mutants checks
-  run them and they pass on 5816bd5; the bench check does not run them.
-  make bench-clients runs reset_config at 32 and 40 clients (201,070 and
-  200,914 Mb/s on 5816bd5), in CI.
+  phase and backpressure) pass at 24 clients in sign-off's bench check.
+  Twelve more runs stand in the extra bench, because the bench check takes
+  at most twelve: fill_runs, quota_one, quota_move, reset_cfg_access,
+  stage_runs, reset_config, stage_depth, ack_reset, report_catchup,
+  client_rates, stage_hold and row_forward. Sign-off's coverage and mutants
+  checks run them; the bench check does not. make bench-clients runs
+  reset_config at 32 and 40 clients (201,070 and 200,914 Mb/s on 5816bd5),
+  in CI.
 - The full RTL of every unit at full size, with all 17 macros behind
   wrappers and the project's own simulation models of the three macro types.
   The RTL is frozen at 0f18f2f, with the changes listed under RTL freeze.
-- Coverage and mutants on 5816bd5 (sign-off, --only
-  lock,design,bench,mutants,coverage): coverage passes (3 of 3 items, 99.49%
-  of lines and 98.14% of branches with the extra bench, 99.4% and 97.9% by
-  the design.json runs alone), and mutants
-  pass both bars, 28 of 30 over all modules and 18 of 20 in control logic,
-  with survivors 2 and 97 equivalent at the ports and 29 and 98 (the
-  reader's fetch order) argued (runs/mutant_survivors.rst). By the
-  design.json runs alone the draw over all modules is 83.3%, under its bar,
-  because the killing runs stand in the extra bench, which a release does
-  not count.
-- In the whole sign-off run of pass_i (2de5ce1): the final netlist is
-  proved equal to the synthesized one (equiv), the bench passes on both
-  netlists from three random starts and from all ones (gatesim), the
-  mutants pass both bars, and the size, structure, placement, grid,
-  crossings, power, macros, corners, parasitics, sdc, constrained and
-  exceptions checks pass. The deck's DRC and the LVS trace pass too.
-- In the whole sign-off run on post_l (pass_l's route of 838235c, finishing
-  of 1d6ec73, no ECO) lock, size, design, structure, bench, coverage, equiv,
-  crossings, gatesim, mutants, rtl (7 of 7), drc (3 of 3), lvs (7 of 7),
-  placement, power, grid, parasitics and corners pass, as does the ir drop
-  (2.89% on VSS, 2.00% on VDD). Rebuilt, electrical and slack reported
-  open. The run had no verdict, and no other check reported, so
-  clocks, routing and macros have no result. The views built from post_l
-  pass the rebuilt check run alone (6 of 6) (runs/fifth_pass.rst, Sign-off).
-- Scan shift (make scan-shift) passes on all 16 chains of final.v of pass_l
-  (models of a9d55e1), and earlier of pass_i
-  (111 s), and the four-state reset run (make reset-x) passes on the RTL of
+- Sign-off's function checks on main's RTL and benches (--only
+  lock,design,bench,mutants,coverage on 8f72b2a, and again in the whole run
+  on pass_s from 727476c): bench 18 of 18 items, coverage 99.49% of lines
+  and 98.27% of branches with the extra bench (99.4% and 97.9% by the
+  design.json runs alone), and mutants 28 of 30 over all modules and 18 of 20
+  in control logic, with survivors 2 and 97 equivalent at the ports and 29
+  and 98 (the reader's fetch order) argued (runs/mutant_survivors.rst). By
+  the design.json runs alone the draw over all modules is 83.3%, under its
+  bar, because the killing runs stand in the extra bench, which a release
+  does not count.
+- In the whole sign-off run on pass_s (d1a223a routed and finished without
+  ECO, from main's checkout at 727476c): lock, rebuilt (6 of 6 on the views
+  built from it), size, structure, design, bench, coverage, mutants, equiv
+  (the final netlist against pass_s's synthesis), gatesim (24 of 24, the
+  bench on both netlists), placement, grid, macros (15 of 15), drc (3 of 3),
+  lvs (7 of 7), parasitics and corners pass, and antenna is N/A (the kit has
+  no antenna rules). rtl and crossings fail, and slack and electrical are
+  open, under What is open.
+  clocks passes all 16 of its own items (propagated through the built tree,
+  sharp edges, port registers near the mean arrival), and power, sdc,
+  constrained and exceptions pass too.
+  The ir check passes (2 of 2): 1.70% on VDD (11.9 mV) and 1.72% on VSS
+  (12.1 mV), within the block's 2.0% share of design review D6, on the
+  finished database itself.
+- Scan shift (make scan-shift) passes on all 16 chains of pass_s's final.v
+  (109 s), and the four-state reset run (make reset-x) passes on the RTL of
   2de5ce1.
 - The flow from RTL to GDS (make finish), with scan replacement and
   stitching by location, timing-driven placement, the clock tree, global and
-  detailed route and finishing, and the project's measurements (make
-  measure): clock report with its table of scheduled sinks, hold-buffer
-  shares, SLVT share and utilization.
+  detailed route and finishing, the views (make views) and the project's
+  measurements (make measure): clock report with its table of scheduled
+  sinks, hold-buffer shares, SLVT share and utilization. On pass_s,
+  utilization (52.45%), hold buffers (1.80% of the standard-cell area),
+  SLVT share (2.65%), odu_clk's and reg_clk's clock targets and core_clk's
+  insertion and skew at TT and FF meet their targets.
 
 ## RTL freeze
 
@@ -218,13 +239,34 @@ a failing test:
 ## What is open
 
 Every item below stands in signoff/pending or in the run records, with the
-run that measured it. pass_l is the route of 838235c finished by the scripts
-of 1d6ec73 (post_l), and post_l2 the same route after make eco of 9df9f16.
+run that measured it. pass_s is the route of d1a223a, finished without an
+ECO and judged from main's checkout at 727476c (runs/pass_s_pi_eco.rst).
 
-- The repaired RTL is not routed. pass_s (d1a223a) reached global route
-  (runs/pass_r_s_t.rst). No whole sign-off run has judged the repaired RTL's
-  netlist (gatesim, equiv, crossings, rtl), and the crossings check has not
-  seen the register port's new reg_clk synchronizer of the core reset.
+- Main's RTL is not routed. pass_s lacks the PI loop's reset tuning, so
+  sign-off's rtl check fails on it: 116 of 28,318 registers' next states
+  differ from main's RTL, the eight changed reset bits and the registers
+  that read them (``u_cfg_regs.read_global_value`` and others). pass_u
+  carries the tuning by a metal ECO of nine cells into pass_s's global route
+  and is not routed. pass_t, the placement of main's RTL, lost its global
+  route to detours near y = 50 um and on the gated-clock trunk (setup
+  -378.8 ps, hold -108.2 ps before repair), which was not traced further.
+- The crossings check failed in the whole run on pass_s: the register
+  port's reg_clk synchronizer of the core reset (the repair of register
+  accesses across a core reset) had no crossing entry. The entry is in the
+  configuration since, and the check passes with it when run alone on
+  pass_s (12 of 12 items); no whole run has judged it.
+- Timing after routing, before any ECO: pass_s's extracted route ends at
+  -60.9 ps of setup at SS (230 endpoints, TNS -2.36 ns), -9.8 ps of hold at
+  FF (90 endpoints) and -54.3 ps of shift hold at SS (``egr_ramp_tick``),
+  with 313 pins over the slew limit at SS (signoff/pending). make eco has not
+  run on the repaired RTL.
+- Clock tree: routed on pass_s, core_clk misses insertion at SS by 8.2 ps
+  (358.2 ps), skew at SS by 2.7 ps (82.7 ps) and the ingress port registers
+  by 10.7 ps (+35.7 ps), and bank pair 2's macros arrive up to 1.2 ps late at
+  SS where they must be early. The buffer tree's eight stages cost 251 ps of
+  cell delay, which no cluster or buffer size removed, and an inverter tree
+  was slower (run records Clock tree insertion at the tree stage and Clock
+  tree inverters at the tree stage).
 - The resize run's fill bound holds with about 36 bytes of margin, and seed
   7 fails it in a coverage build (``FILL 800 outside 256 to 768``). The cause
   is the shaper's handover to its resize counter at the start of a resize,
@@ -239,44 +281,23 @@ of 1d6ec73 (post_l), and post_l2 the same route after make eco of 9df9f16.
   checked).
 - Mutant survivors 29 and 98 (the reader's fetch order) are argued, not
   killed (runs/mutant_survivors.rst, After the RTL repairs).
-- Clock tree: core_clk insertion, skew and the ingress port registers miss
-  their targets at every pass so far. At the tree stage of pass_r (tree c6)
-  core_clk insertion is 402.7 ps at SS against 350 ps, skew 101.7 ps against
-  80 ps and the ingress port registers +63.2 ps against 25 ps
-  (report_clocks.tcl on its 6_cts.odb), and routed 393.0 ps, 114.9 ps and
-  +65.3 ps (make measure on its final.odb). The buffer tree's eight stages cost 251 ps of cell
-  delay, which no cluster or buffer size removed, and an inverter tree was
-  slower (run records Clock tree insertion at the tree stage and Clock tree
-  inverters at the tree stage). Six trials have missed, so these stand with
-  their best figures.
-- Timing after routing: pass_r's extracted route, with the fitted layer
-  figures and before any ECO, ends at -54.3 ps of setup (TNS -3.3 ns) and
-  -12.4 ps of hold at FF, with 307 pins over the slew or capacitance limit
-  at SS. Routing cost it 32.5 ps of setup against its global route, where
-  pass_o lost 149.1 ps (runs/pass_r_s_t.rst, Timing after routing). The
-  rest is the ECO's work, which pass_r did not run.
-- Electrical and slack at sign-off: see the pending rows, which carry the
-  figures of the whole run named in them.
-- post_l2 fails sign-off's drc (2 of 9 items) and lvs (6 of 7) in its whole
-  run (runs/fifth_pass.rst, Whole run on post_l2). Its GDS lacks 26 M2 wires
-  or vias of its database, and the deck also finds V1.M2.EN.2 at 56,285
-  places, M3.S.6 at 6,313, M2.S.6 at 1,102, V1.S.3 at 61, M4.S.2 at 16 and
-  M2.S.2 at 4. The cause is the ECO's extraction in the session that wrote
-  the database, and the ECO now extracts in a session of its own (fd2fe63).
-- The static drop's 2.0% share (design review D6) is met by sign-off's ir
-  check on pass_r only on a copy of its final database with seven port
-  buffers renamed; no whole run has measured it on an unmodified database.
-- The port buffers of ports under case analysis are named without brackets
-  since e2679e4, and the ECO places hold delay cells at their pins since
-  583329c; no pass has finished with either.
-- make check-views fails its model part on two of three clock-to-output
-  arcs of post_l2's views.
+- make eco's detailed route on a routed database: pass_o's delay cells
+  routed clean, but the PI reset ECO on pass_s's route stopped in each of
+  three attempts on scan-enable pins of nets that it had not touched
+  (DRT-1231). make eco's delay cells would meet the same, and ECO delay cells
+  placed at their pins (583329c) have not run.
+- make check-views fails its model part on 7 of 9 clock-to-output arcs of
+  pass_s's views (6.3 to 15.0 ps later through the models than the block's
+  own timing).
+- No database after make eco has been judged by drc and lvs since post_l2
+  failed them on wires that the ECO's extraction had reordered
+  (runs/fifth_pass.rst, Whole run on post_l2); the ECO extracts in a session
+  of its own since (fd2fe63).
 - The detailed router needs swap at every thread count tried (6, 8, 12),
-  with a peak of 47.4 GB and up to 13.8 GB in swap on pass_o. Synthesis to
-  global route takes about 1 h 45 min at 4 threads and the route about 2 h
-  on a free machine, so a clean-checkout make signoff needs about 4 hours
-  before the ECO, finishing, views and the sign-off run, and has not been
-  run.
+  with a peak of 48.9 GB on pass_s. Synthesis to global route takes about
+  2 h at 4 threads and the route about 2 h at 12, so a clean-checkout make
+  signoff needs about 4 hours before finishing, views and the sign-off run
+  (itself over an hour), and has not been run.
 
 ## Using the repository
 
