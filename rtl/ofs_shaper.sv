@@ -125,7 +125,6 @@ module ofs_shaper #(
   logic [SUM_BITS-1:0]    tokens_ahead_less;
   logic                   recovery_valid;
   logic [N_CLIENTS-1:0]   recovery_onehot;
-  logic                   recovery_resize;
   logic [DEFICIT_BITS-1:0] recovery_plain;
   logic [DEFICIT_BITS-1:0] recovery_less;
   logic                   recovery_granted;
@@ -133,9 +132,8 @@ module ofs_shaper #(
   logic [DEFICIT_BITS-1:0] deficit [N_CLIENTS];
   logic [DEFICIT_BITS-1:0] deficit_next [N_CLIENTS];
   logic [DEFICIT_BITS-1:0] deficit_load [N_CLIENTS];
-  logic [DEFICIT_BITS-1:0] resize_deficit;
-  logic [DEFICIT_BITS-1:0] resize_deficit_next;
-  logic [DEFICIT_BITS-1:0] resize_deficit_load;
+  logic [15:0]            override_rate_held;
+  logic [15:0]            count_rate [N_CLIENTS];
 
   // Mark the client under resize
   always_comb begin
@@ -519,7 +517,6 @@ module ofs_shaper #(
     for (int c = 0; c < N_CLIENTS; c++) begin
       recovery_onehot[c] <= result_client == 6'(c);
     end
-    recovery_resize <= override_valid && result_client == override_client;
     recovery_plain <= tokens_ahead[SUM_BITS-1] ? tokens_ahead[DEFICIT_BITS-1:0] : '0;
     recovery_less <= tokens_ahead_less[SUM_BITS-1] ? tokens_ahead_less[DEFICIT_BITS-1:0] : '0;
   end
@@ -529,13 +526,26 @@ module ofs_shaper #(
 
   // Count a negative bucket back up to zero
   // Counting stops at the first value that is not negative, so the counter
-  // needs no clamp.
+  // needs no clamp. The client under resize counts at the ramp rate plus the
+  // trim, taken a cycle late from registers, so the rate select sits beside
+  // the loop and not in it. Its counter carries on from its bucket when a
+  // resize starts and when it ends.
+  always_ff @(posedge clk) begin
+    override_rate_held <= override_rate;
+  end
+
+  always_comb begin
+    for (int c = 0; c < N_CLIENTS; c++) begin
+      count_rate[c] = override_onehot[c] ? override_rate_held : cfg_rate[16*c +: 16];
+    end
+  end
+
   for (genvar c = 0; c < N_CLIENTS; c++) begin : g_deficit
     ofs_prefix_adder #(
       .WIDTH (DEFICIT_BITS)
     ) u_deficit_adder (
       .a   (deficit[c]),
-      .b   (DEFICIT_BITS'(cfg_rate[16*c +: 16])),
+      .b   (DEFICIT_BITS'(count_rate[c])),
       .sum (deficit_next[c])
     );
   end
@@ -558,45 +568,12 @@ module ofs_shaper #(
     deficit <= deficit_load;
   end
 
-  // Count the client under resize at its ramp rate
-  // A separate counter takes over that client, so the per-client counters
-  // need no rate multiplexer. It starts each resize at zero, which can let
-  // one grant through early but leaves the bucket itself exact.
-  ofs_prefix_adder #(
-    .WIDTH (DEFICIT_BITS)
-  ) u_resize_deficit_adder (
-    .a   (resize_deficit),
-    .b   (DEFICIT_BITS'(override_rate)),
-    .sum (resize_deficit_next)
-  );
-
-  always_comb begin
-    if (!rst_n || !override_valid) begin
-      resize_deficit_load = '0;
-    end else if (recovery_valid && recovery_resize) begin
-      resize_deficit_load = recovery_load;
-    end else if (resize_deficit[DEFICIT_BITS-1]) begin
-      resize_deficit_load = resize_deficit_next;
-    end else begin
-      resize_deficit_load = resize_deficit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    resize_deficit <= resize_deficit_load;
-  end
-
   // Flag the eligible clients
   // The flags are registered from the counters' next values, so they equal
-  // the counters' signs, and the resize counter's sign no longer fans out to
-  // every client in front of the arbiter.
+  // the counters' signs.
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CLIENTS; c++) begin
-      if (override_onehot_next[c]) begin
-        client_eligible[c] <= !resize_deficit_load[DEFICIT_BITS-1];
-      end else begin
-        client_eligible[c] <= !deficit_load[c][DEFICIT_BITS-1];
-      end
+      client_eligible[c] <= !deficit_load[c][DEFICIT_BITS-1];
     end
   end
 
