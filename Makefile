@@ -43,7 +43,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 # what it frees, which ran the machine out of memory; jemalloc gives it back between batches.
 ROUTE_ALLOCATOR ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
-.PHONY: all synth scan floorplan pdn gpl place cts shift groute route eco eco-pi-reset finish views check-views check-floorplan utilization \
+.PHONY: all synth scan floorplan pdn gpl place cts shift groute route eco finish views check-views check-floorplan utilization \
   measure ir-drop bench-clients scan-shift reset-x picture layout-picture unit-picture ci ci-function ci-early signoff clean FORCE
 all: finish
 
@@ -167,18 +167,6 @@ $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
 $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco
 	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_2_eco.log,$(ROUTE_THREADS))
-
-# The PI loop's reset tuning of 96f6c3f as a metal ECO on a database of an RTL without it
-# (runs/pass_s_pi_eco.rst). It is not part of the flow. ECO_DB_IN names the global-route
-# database and ECO_DB_OUT the patched one, which the route stage takes; a routed database
-# has its new nets routed in detail in the ECO.
-ECO_DB_IN ?= $(BUILD_DIR)/7_1_groute.odb
-ECO_DB_OUT ?= $(BUILD_DIR)/7_1_groute_pi.odb
-eco-pi-reset:
-	$(call need_database,$(ECO_DB_IN))
-	@mkdir -p $(LOG_DIR)
-	ECO_DB_IN=$(ECO_DB_IN) ECO_DB_OUT=$(ECO_DB_OUT) THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/eco_pi_reset.tcl 2>&1 | tee $(LOG_DIR)/eco_pi_reset.log
 
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/finish
 	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/8_finish.log)

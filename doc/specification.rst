@@ -315,9 +315,10 @@ Eligibility is kept in flops and is updated in cycle 9 of every grant. The
 update judges the bucket at the first grant that it can still allow, ten
 cycles after the grant, and counts every grant of the client made since as
 already spent. When that value is negative, the client's recovery counter is
-loaded with it and adds ``RATE`` every cycle until it is no longer negative. The client under resize has a
-separate counter that adds the ramp rate and starts each resize at zero. The
-bucket itself is exact, so every client receives exactly its ``RATE`` in the
+loaded with it and adds ``RATE`` every cycle until it is no longer negative.
+For the client under resize the counter adds the ramp rate plus the trim
+instead, taken one cycle late, so its count carries on from the bucket when
+a resize starts and when it ends. The bucket itself is exact, so every client receives exactly its ``RATE`` in the
 long run while its bucket stays below ``BURST``.
 
 Note that the first grant of a client reaches the flags only in cycle 9, so
@@ -576,10 +577,7 @@ clamped to plus or minus ``PI_TRIM_LIMIT``, where ``integral`` is the sum of
 the sampled errors. While the trim is held at a limit, a sample that pushes
 toward that limit is not added to the integral.
 With the reset settings the loop samples every 64 cycles and the trim is
-8 rate units per byte of error plus a quarter of the integral. The short
-interval is needed because a resize can start with a burst of grants
-followed by a gap of a few hundred cycles, in which fill climbs by about one
-byte per cycle, and the loop must raise the rate within that gap. The factor
+8 rate units per byte of error plus a quarter of the integral. The factor
 of 64 is there because the Cm rule cannot drain fill faster than the rate
 allows. A client loaded at 92% of its rate
 has 8% headroom, so a trim of a few percent (what the shifts alone gave)
