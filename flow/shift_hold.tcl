@@ -28,16 +28,18 @@ set_false_path -from [get_ports $scan_enable_port]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Leave the functional ports out. Their paths are timed in func as well, where a hold buffer
-# would cost the port budgets, and the tree stage's scan clock delay already brings their
-# registers to scan_clk's mean arrival.
-set functional_inputs {}
+# Leave the west inputs and every functional output out. Their paths are timed in func as
+# well, where a hold buffer would cost the port budgets, and core_clk's registers set
+# scan_clk's mean arrival. The east and north inputs are repaired here, since their
+# registers take scan_clk through delay chains: on pass_s's tree their hold from the ports
+# was down to -52 ps at SS (egr_ramp_tick, -54.3 ps once routed). In func those paths had
+# 108 ps (odu_clk) and 457 ps (reg_clk) of setup to spare.
+set west_inputs [ports_matching [dict get $port_groups core_clk inputs]]
 set functional_outputs {}
 dict for {clock groups} $port_groups {
-  lappend functional_inputs {*}[ports_matching [dict get $groups inputs]]
   lappend functional_outputs {*}[ports_matching [dict get $groups outputs]]
 }
-set_false_path -hold -from [get_ports $functional_inputs]
+set_false_path -hold -from [get_ports $west_inputs]
 set_false_path -hold -to [get_ports $functional_outputs]
 
 # Report what is left for the scan ports and chains
