@@ -40,10 +40,13 @@ proc extract_in_session {db spef} {
 
 # Time the routed design on its extracted parasitics. The swaps change no wire, so the
 # same parasitics hold after them.
+# Nets named after cells are renamed first, and the extraction reads the renamed database.
 set ::clock_tree_built 1
 read_timing_views {ss ff}
 file mkdir $report_dir
-extract_in_session $build_dir/7_route.odb $build_dir/7_route.spef
+puts "eco: [rename_nets_apart_from_cells] nets renamed apart from cells of the same name"
+write_db $build_dir/7_2_eco_input.odb
+extract_in_session $build_dir/7_2_eco_input.odb $build_dir/7_route.spef
 read_spef -corner ss $build_dir/7_route.spef
 read_spef -corner ff $build_dir/7_route.spef
 report_slack_summary eco $report_dir/eco_timing_before.txt
@@ -273,6 +276,83 @@ foreach {phase side corner target step guard_side guard rounds} [list \
     }
   }
 }
+
+# Pins over their slew limit, from the timer's own report
+proc slew_violators {} {
+  set report ""
+  tee -variable report -quiet [list report_check_types -max_slew -violators]
+  set cut [string first "max capacitance" $report]
+  if {$cut >= 0} {
+    set report [string range $report 0 $cut]
+  }
+  set pins {}
+  foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    lappend pins $name
+  }
+  return $pins
+}
+
+# Swap the drivers of pins over their slew limit to SLVT, guarded by hold at FF on the
+# driver's output. The drivers of pass_s's 313 slew misses at SS were LVT and RVT buffers
+# and inverters on nets of 17 to 23 loads.
+proc slew_round {} {
+  set violators [slew_violators]
+  lassign [slvt_count] total slvt
+  set cap [expr {int($::eco_slvt_percent / 100.0 * $total)}]
+  set planned {}
+  set seen {}
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set sta_inst [$driver instance]
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]] || [dict exists $::clock_cells [$inst getName]]
+          || [$inst isDoNotTouch] || [dict exists $::eco_refused [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set new [swap_master [[$inst getMaster] getName] 1]
+      if {$new eq "" || $slvt >= $cap} {
+        continue
+      }
+      incr slvt
+      lappend planned [list $sta_inst $driver [[$inst getMaster] getName] $new]
+    }
+  }
+  set before [lmap entry $planned {pin_slack [lindex $entry 1] min}]
+  foreach entry $planned {
+    replace_cell [lindex $entry 0] [lindex $entry 3]
+  }
+  set after [lmap entry $planned {pin_slack [lindex $entry 1] min}]
+  set undone 0
+  foreach entry $planned slack_before $before slack_after $after {
+    lassign $entry sta_inst pin old new
+    if {$slack_after < $::hold_margin_ps && $slack_after < $slack_before} {
+      replace_cell $sta_inst $old
+      dict set ::eco_refused [[sta::sta_to_db_inst $sta_inst] getName] 1
+      incr undone
+      puts $::swap_log "[get_full_name $sta_inst] $old $new undone"
+    } else {
+      puts $::swap_log "[get_full_name $sta_inst] $old $new"
+    }
+  }
+  return [list [llength $violators] [llength $planned] $undone]
+}
+
+# Slew last, so that the hold swaps cannot undo it
+set eco_refused {}
+for {set round 0} {$round < 3} {incr round} {
+  lassign [slew_round] pins swapped undone
+  progress "slew round $round: $pins pins over the limit, $swapped drivers swapped, $undone undone"
+  if {$swapped == $undone} {
+    break
+  }
+}
+progress "slew: [llength [slew_violators]] pins over the limit after the swaps"
+
 lassign [slvt_count] total slvt
 puts [format "eco: %d standard cells, %d SLVT (%.2f%%)" $total $slvt [expr {100.0 * $slvt / $total}]]
 

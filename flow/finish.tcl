@@ -5,21 +5,7 @@ set_thread_count $thread_count
 read_db $build_dir/7_2_eco.odb
 set block [ord::get_db_block]
 
-# A net that bears the name of a cell makes its extracted parasitics unreadable: the timer
-# takes the SPEF node "name:N" for pin N of the cell and drops it (STA-1652, eleven port
-# register clock nets of pass_l). Such a net gets a name of its own.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new ${name}_net
-    for {set index 1} {[$block findNet $new] ne "NULL"} {incr index} {
-      set new ${name}_net$index
-    }
-    $net rename $new
-    incr renamed
-  }
-}
+set renamed [rename_nets_apart_from_cells]
 puts "finish: $renamed nets renamed apart from cells of the same name"
 
 # Fill every row and tie the new cells to the supplies

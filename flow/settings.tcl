@@ -486,3 +486,23 @@ proc constrain_pins {} {
   set_io_pin_constraint -pin_names core_clk \
     -region bottom:[format %.3f [expr {$centre - $window / 2}]]-[format %.3f [expr {$centre + $window / 2}]]
 }
+
+# Give each net that bears the name of a cell a name of its own. The timer takes the SPEF
+# node "name:N" of such a net for pin N of the cell and drops it (STA-1652, eleven port
+# register clock nets of pass_l, 1,001 nodes of the gated-clock trees in pass_s's route).
+proc rename_nets_apart_from_cells {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new ${name}_net
+      for {set index 1} {[$block findNet $new] ne "NULL"} {incr index} {
+        set new ${name}_net$index
+      }
+      $net rename $new
+      incr renamed
+    }
+  }
+  return $renamed
+}
