@@ -966,9 +966,11 @@ edge through them and the registers behind them would get no hold repair.
 The shift stage (``make shift``) runs between the tree and global route in
 a session of its own with the shift constraints, and repairs the hold of
 the scan ports and chain hops at SS and FF. It leaves out the paths from
-and to the functional ports, which func also times, where a hold buffer
-would cost the port budgets. Those ports rely on the scan clock delay of
-the tree stage instead. The tree stage buffers the scan_clk port net before
+the ``core_clk`` inputs and to every functional output, which func also
+times, where a hold buffer would cost the port budgets. The ``core_clk``
+registers set the mean arrival of ``scan_clk``. The ``odu_clk`` and
+``reg_clk`` inputs are repaired, because their registers take ``scan_clk``
+through delay chains and can sit tens of picoseconds after that mean. The tree stage buffers the scan_clk port net before
 it sizes the delay chains, because the net runs from the south edge to the
 reg test multiplexer on the north edge.
 
