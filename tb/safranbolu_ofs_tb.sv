@@ -1006,6 +1006,218 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Resize handover checks
+  // A client takes its grants in runs. The first grant of a run needs a bucket that is not
+  // negative, and the flag lag lets the run go on for up to ten cycles, so only run heads
+  // are judged. A run head is a word that leaves more than RUN_GAP_NS after the client's
+  // word before it, because a run's grants fall within ten cycles and the next run needs
+  // a word of credit.
+  localparam real RUN_GAP_NS = 20.0;
+  localparam real REFERENCE_NS = 2000.0;
+  localparam int RESET_PI_INTERVAL = 64;
+  localparam int RESET_PI_TRIM_LIMIT = 'h400;
+
+  // A run head may stand up to one word below the lowest reference head. That head was
+  // granted within a few cycles of its bucket turning non-negative, and the egress delay
+  // of a head varies by about 20 ns with the FIFO at this load, 0.7 words at RATE 2400.
+  localparam real HANDOVER_TOLERANCE = 1.0;
+
+  // A tick ends the resize after its toggle, the two-stage synchronizer, the edge detect
+  // and the ramp step. With egr_ready high a word leaves at most 93 ns after its grant,
+  // which covers the grant pipeline, the pointer synchronizer and the 67 words that the
+  // FIFO and the output stage can hold ahead of it.
+  localparam real TICK_DELAY_NS = 16.0;
+  localparam real EGRESS_DELAY_NS = 93.0;
+
+  // Record the watched client's words and the ramp ticks at the east port
+  int watched_client = -1;
+  int handover_faults = 0;
+  string first_handover_fault = "";
+  real watched_times [$];
+  int watched_ticks [$];
+  real tick_times [$];
+
+  always @(posedge odu_clk) begin
+    if (odu_rst_n && egr_ramp_tick)
+      tick_times.push_back(now_ns());
+    if (odu_rst_n && egr_valid && egr_ready && int'(egr_tag) == watched_client) begin
+      watched_times.push_back(now_ns());
+      watched_ticks.push_back(tick_times.size());
+    end
+  end
+
+  function automatic bit run_head(int index);
+    return index == 0 || watched_times[index] - watched_times[index - 1] > RUN_GAP_NS;
+  endfunction
+
+  // Bucket level at a word in words, up to a constant, while the rate stays the same
+  function automatic real word_level(int index, int client_rate);
+    return real'(client_rate) * watched_times[index] / core_period / 65536.0 - real'(index);
+  endfunction
+
+  function automatic real lowest_head_level(int client_rate, real after_ns, real before_ns, output int heads);
+    real lowest = 1.0e9;
+    heads = 0;
+    for (int i = 0; i < watched_times.size(); i++) begin
+      if (watched_times[i] > after_ns && watched_times[i] < before_ns && run_head(i)) begin
+        heads++;
+        if (word_level(i, client_rate) < lowest)
+          lowest = word_level(i, client_rate);
+      end
+    end
+    return lowest;
+  endfunction
+
+  // Keep judging the later handovers, so that the run reports each of them
+  function automatic void handover_fault(string message);
+    $display("bench: %s", message);
+    if (handover_faults == 0)
+      first_handover_fault = message;
+    handover_faults++;
+  endfunction
+
+  function automatic int run_length(int head);
+    int last = head;
+    while (last + 1 < watched_times.size() && !run_head(last + 1))
+      last++;
+    return last - head + 1;
+  endfunction
+
+  // Judge the first run after a resize starts against the run heads before it
+  // The rate stays RATE with no trim until the first fill sample, PI_INTERVAL cycles after
+  // the start. The allowance covers PI_TRIM_LIMIT from then on and the ramp steps taken.
+  task automatic check_resize_start(int client_rate, int ramp_step, real settled_ns);
+    real request_ns;
+    real lowest;
+    real lead;
+    real allowed;
+    real late_ns;
+    int ticks_before;
+    int ramp_above;
+    int heads;
+    int first;
+    int head = -1;
+    int previous;
+    int waited = 0;
+    wait (cfg_req && cfg_write && cfg_addr == 16'(RESIZE_CONTROL_ADDRESS));
+    request_ns = now_ns();
+    ticks_before = tick_times.size();
+    first = watched_times.size();
+    lowest = lowest_head_level(client_rate, request_ns - REFERENCE_NS > settled_ns ? request_ns - REFERENCE_NS : settled_ns,
+                               request_ns, heads);
+    if (heads < 3)
+      bench_fail($sformatf("client %0d has %0d run heads before the resize starts, too few to judge its bucket",
+                           watched_client, heads));
+
+    // Wait for the first run head after the request and let its run finish
+    while (head < 0) begin
+      @(negedge odu_clk);
+      for (int i = first; i < watched_times.size() && head < 0; i++)
+        if (run_head(i))
+          head = i;
+      waited++;
+      if (waited > 2000)
+        bench_fail($sformatf("client %0d gets no run of grants after its resize starts", watched_client));
+    end
+    #(2.0 * RUN_GAP_NS);
+
+    previous = head - 1;
+    while (!run_head(previous))
+      previous--;
+    ramp_above = ramp_step * (watched_ticks[head] - ticks_before);
+    if (ramp_above < 0)
+      ramp_above = 0;
+    late_ns = watched_times[head] - request_ns - real'(RESET_PI_INTERVAL) * core_period;
+    if (late_ns < 0.0)
+      late_ns = 0.0;
+    allowed = HANDOVER_TOLERANCE + (real'(ramp_above) * (watched_times[head] - request_ns)
+                                    + real'(RESET_PI_TRIM_LIMIT) * late_ns) / core_period / 65536.0;
+    lead = word_level(head, client_rate) - lowest;
+    $display("bench: resize start, first run %0.1f ns after the request: %0d words %0.1f ns after a run of %0d, which RATE %0d earns in %0.1f ns",
+             watched_times[head] - request_ns, run_length(head), watched_times[head] - watched_times[previous],
+             head - previous, client_rate, real'(head - previous) * 65536.0 / real'(client_rate) * core_period);
+    $display("bench: resize start, bucket %0.2f words from the lowest of %0d run heads before, allowed -%0.2f",
+             lead, heads, allowed);
+    if (lead < -allowed)
+      handover_fault($sformatf("client %0d: the first run after its resize starts comes %0.2f words ahead of its bucket, allowed %0.2f",
+                               watched_client, -lead, allowed));
+  endtask
+
+  // Judge the first run after a resize ends against the run heads after it
+  // The recovery counter adds the resize rate in every cycle, up to PI_TRIM_LIMIT and a
+  // step above the new RATE, but the bucket credits the whole gap since the last grant at
+  // the new RATE. The allowance covers that excess from the last grant before the end.
+  task automatic check_resize_end(int client_rate, int step, real last_tick_ns, output real settled_ns);
+    real lowest;
+    real lead;
+    real allowed;
+    real counted_ns;
+    int heads;
+    int head = -1;
+    for (int i = 1; i < watched_times.size() && head < 0; i++)
+      if (watched_times[i] > last_tick_ns && run_head(i))
+        head = i;
+    if (head < 0)
+      bench_fail($sformatf("client %0d gets no run of grants after its resize ends", watched_client));
+    lowest = lowest_head_level(client_rate, watched_times[head], now_ns(), heads);
+    if (heads < 3)
+      bench_fail($sformatf("client %0d has %0d run heads after the resize ends, too few to judge its bucket",
+                           watched_client, heads));
+
+    counted_ns = last_tick_ns + TICK_DELAY_NS + EGRESS_DELAY_NS - watched_times[head - 1];
+    if (counted_ns < 0.0)
+      counted_ns = 0.0;
+    allowed = HANDOVER_TOLERANCE + real'(RESET_PI_TRIM_LIMIT + step) * counted_ns / core_period / 65536.0;
+    lead = word_level(head, client_rate) - lowest;
+    $display("bench: resize end, first run %0.1f ns after the last tick: bucket %0.2f words from the lowest of %0d run heads after it, allowed -%0.2f",
+             watched_times[head] - last_tick_ns, lead, heads, allowed);
+    if (lead < -allowed)
+      handover_fault($sformatf("client %0d: the first run after its resize ends comes %0.2f words ahead of its bucket, allowed %0.2f",
+                               watched_client, -lead, allowed));
+    settled_ns = watched_times[head];
+  endtask
+
+  // Resize one client up and then down as the resize run does, and judge its grants where
+  // each resize starts and ends
+  task automatic test_resize_handover();
+    int client = 4;
+    real margin = 0.92;
+    int other_rate;
+    real settled_ns;
+    real last_tick_ns;
+    start_block();
+    other_rate = (FULL_RATE_SUM * 3 / 4 - 2400) / (n_clients - 1);
+    for (int c = 0; c < n_clients; c++)
+      set_rate(c, c == client ? 1200 : other_rate);
+    set_quota(client, 12);
+    management.write(client_address(client, TARGET_FILL_OFFSET), 512);
+    load_all(capacity_gbps(other_rate) * margin, 64, 1518);
+    queue_manager.set_load(client, capacity_gbps(1200) * margin, core_period);
+    watched_client = client;
+    $display("bench: client %0d at RATE 1200, QUOTA 12 and TARGET_FILL 512, the others at RATE %0d, every client loaded to 92%%",
+             client, other_rate);
+    #(3000.0);
+
+    fork
+      run_resize(client, 2400, 12, margin);
+      check_resize_start(1200, 12, 0.0);
+    join
+    last_tick_ns = tick_times[$];
+    #(500.0);
+    check_resize_end(2400, 12, last_tick_ns, settled_ns);
+
+    fork
+      run_resize(client, 1800, 20, margin);
+      check_resize_start(2400, -20, settled_ns);
+    join
+    last_tick_ns = tick_times[$];
+    #(1000.0);
+    check_resize_end(1800, 20, last_tick_ns, settled_ns);
+    if (handover_faults > 0)
+      bench_fail($sformatf("%s (%0d of the 4 handovers)", first_handover_fault, handover_faults));
+    finish_run();
+  endtask
+
   task automatic test_malformed();
     int client_rate;
     start_block();
@@ -1877,6 +2089,7 @@ module safranbolu_ofs_tb;
       "reset_odu": test_reset_odu();
       "reset_reg": test_reset_reg();
       "resize": test_resize();
+      "resize_handover": test_resize_handover();
       "malformed": test_malformed();
       "short_packets": test_short_packets();
       "load_step": test_load_step();
