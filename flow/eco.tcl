@@ -277,10 +277,13 @@ foreach {phase side corner target step guard_side guard rounds} [list \
   }
 }
 
-# Pins over their slew limit, from the timer's own report
-proc slew_violators {} {
-  set report ""
-  tee -variable report -quiet [list report_check_types -max_slew -violators]
+# Pins over the slew limit before the swaps, from the report written at the start. A second
+# round that asked the timer again after swapping drivers crashed the stage on pass_s's
+# route (signal 11, with jemalloc at 8 threads; it ran through without jemalloc).
+proc slew_violators {report_file} {
+  set handle [open $report_file r]
+  set report [read $handle]
+  close $handle
   set cut [string first "max capacitance" $report]
   if {$cut >= 0} {
     set report [string range $report 0 $cut]
@@ -293,10 +296,9 @@ proc slew_violators {} {
 }
 
 # Swap the drivers of pins over their slew limit to SLVT, guarded by hold at FF on the
-# driver's output. The drivers of pass_s's 313 slew misses at SS were LVT and RVT buffers
-# and inverters on nets of 17 to 23 loads.
-proc slew_round {} {
-  set violators [slew_violators]
+# driver's output. The worst of pass_s's slew misses at SS were on nets of 17 to 23 loads
+# driven by LVT and RVT buffers and inverters.
+proc swap_slew_drivers {violators} {
   lassign [slvt_count] total slvt
   set cap [expr {int($::eco_slvt_percent / 100.0 * $total)}]
   set planned {}
@@ -310,7 +312,7 @@ proc slew_round {} {
       set sta_inst [$driver instance]
       set inst [sta::sta_to_db_inst $sta_inst]
       if {$inst eq "NULL" || [dict exists $seen [$inst getName]] || [dict exists $::clock_cells [$inst getName]]
-          || [$inst isDoNotTouch] || [dict exists $::eco_refused [$inst getName]]} {
+          || [$inst isDoNotTouch]} {
         continue
       }
       dict set seen [$inst getName] 1
@@ -332,7 +334,6 @@ proc slew_round {} {
     lassign $entry sta_inst pin old new
     if {$slack_after < $::hold_margin_ps && $slack_after < $slack_before} {
       replace_cell $sta_inst $old
-      dict set ::eco_refused [[sta::sta_to_db_inst $sta_inst] getName] 1
       incr undone
       puts $::swap_log "[get_full_name $sta_inst] $old $new undone"
     } else {
@@ -343,15 +344,8 @@ proc slew_round {} {
 }
 
 # Slew last, so that the hold swaps cannot undo it
-set eco_refused {}
-for {set round 0} {$round < 3} {incr round} {
-  lassign [slew_round] pins swapped undone
-  progress "slew round $round: $pins pins over the limit, $swapped drivers swapped, $undone undone"
-  if {$swapped == $undone} {
-    break
-  }
-}
-progress "slew: [llength [slew_violators]] pins over the limit after the swaps"
+lassign [swap_slew_drivers [slew_violators $report_dir/eco_electrical_before.txt]] pins swapped undone
+progress "slew: $pins pins over the limit before the swaps, $swapped drivers swapped, $undone undone"
 
 lassign [slvt_count] total slvt
 puts [format "eco: %d standard cells, %d SLVT (%.2f%%)" $total $slvt [expr {100.0 * $slvt / $total}]]
