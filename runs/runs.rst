@@ -422,3 +422,39 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - pass_s's cells and 9 ECO cells
      - Pass u
+   * - pass_v: main's RTL with the shaper mend (b97eaa5), flow of 9a3ee3c, 4 threads
+     - global route, lost in its repair; route stage stopped at once
+     - -3.1 after placement, +0.1 after the tree, -123.3 at global route, -265.8 after its repair
+     - -0.020 after placement, 0 after the tree, -25.319 at global route, -21.304 after its repair
+     - -15.1 after placement, -0.5 after the tree, -13.4 at global route, -53.1 after its repair
+     - 0 at the first route, congestion (13 edges) after the repair
+     - -
+     - 151,364 cells synthesized
+     - Pass v
+   * - pass_v trial: M4 and M6 reserve 0.2 and 0.05, slew repair with a 20% margin (branch gr-relief)
+     - global route, stopped before its repair
+     - -396.3 at global route
+     - -136.702 at global route
+     - -94.4 at global route
+     - 8
+     - -
+     - pass_v's
+     - Pass v
+   * - pass_x: pass_v's tree, setup repair alone on the global routes (branch gr-timing-only)
+     - global route
+     - -123.3 at global route, -437.5 after its repair
+     - -25.319 at global route, -19.519 after its repair
+     - -13.4 at global route, -41.2 after its repair
+     - 0 at the first route, congestion after the repair
+     - -
+     - pass_v's
+     - Pass v
+   * - pass_z: pass_v's tree, global route without repair (REPAIR_TIMING=0)
+     - global route, running at the end of the session
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pass_v's
+     - Pass v

@@ -21,30 +21,30 @@ cells have flat names after synthesis, so their unit is traced through nets
 and the unit borders are approximate. Routing wires are left out so that the
 floorplan stays readable.*
 
-**Status: not signed off.** The RTL repairs of runs/rtl_repairs.rst (fill
-bytes inside packets, QUOTA 1, quota moves, register accesses across a core
-reset, staging holds and the 40-client reset configuration) and the PI
-loop's reset tuning are on main, each with a testbench run that fails
-without it. Their layout is pass_s, which carries every repair but the PI
-tuning (d1a223a): it routed with no marker and was finished without an ECO,
-and a whole sign-off run judged it from a checkout of main, so that the
-function checks judge main's RTL and benches (runs/pass_s_pi_eco.rst).
-In that run drc (3 of 3 items), lvs (7 of 7), equiv, gatesim, clocks (16
-of 17, the 17th the stale pending row of an earlier pass), power, sdc,
-constrained, exceptions and the function checks pass. rtl fails on the 116
-registers that the PI tuning changes, crossings failed on the register
-port's new reset synchronizer until it got its entry (it passes alone
-since), and slack (setup -60.9 ps at SS, hold -9.8 ps at FF, shift hold
--54.3 ps, no ECO) and electrical (313 slew pins at SS) are open.
-The static drop passes at 1.70% on VDD (11.9 mV) and 1.72% on VSS
-(12.1 mV), within the block's 2.0% share. The routing check had not ended
-when these results landed (after 2 h 10 min it was checking two tiles again
-in smaller pieces), so the run has no verdict and wrote no row to
-runs/signoff.csv.
-The PI tuning changes eight register reset values, and a metal ECO of nine
-cells (make eco-pi-reset) carries it into pass_s's global route as pass_u,
-which is not routed yet. pass_t, a placement of main's RTL, lost its global
-route (setup -378.8 ps, hold -108.2 ps before repair) and was stopped.
+**Status: not signed off.** Main's RTL carries the repairs of
+runs/rtl_repairs.rst (fill bytes inside packets, QUOTA 1, quota moves,
+register accesses across a core reset, staging holds and the 40-client
+reset configuration), the PI loop's reset tuning and the shaper's count for
+the client under resize (b97eaa5), each with a testbench run that fails
+without it. pass_v takes all of them through one run from synthesis
+(runs/pass_v.rst). Sign-off's function checks pass on main at c66983e, and
+make bench-clients passes at 32 and 40 clients.
+pass_v is not routed: its first global route had no overflow (setup
+-123.3 ps before repair), but every repair on the global routes tried,
+design and setup repair or setup repair alone, ended in a congested
+incremental route and -265.8 ps or worse, so the route stage was not run
+on it. pass_z, the same global route without that repair, was started at
+the end of the session.
+The last whole sign-off run judged pass_s, the route of every repair but
+the PI tuning and the shaper mend (d1a223a), from a checkout of main at
+727476c (runs/pass_s_pi_eco.rst). In it drc (3 of 3 items), lvs (7 of 7),
+equiv, gatesim, clocks, power, sdc, constrained, exceptions, ir (1.70% on
+VDD and 1.72% on VSS, within the block's 2.0% share) and the function
+checks pass; rtl failed on the PI tuning that pass_s lacks, crossings on a
+synchronizer entry added since, and slack (setup -60.9 ps at SS, hold
+-9.8 ps at FF, shift hold -54.3 ps, no ECO) and electrical (313 slew pins
+at SS) are open. Its routing check had not ended within the run, and
+passes alone on the same database (6 of 6 items).
 
 ## Implementation
 
@@ -85,6 +85,11 @@ Each point below names the run record or commit that holds its evidence.
   skew 82.7 / 64.2 / 56.3 ps and the ingress port registers +35.7 ps at
   SS, against pass_r's 393.0 ps, 114.9 ps and +65.3 ps with the same tree
   (make measure on each final.odb).
+- **Shift hold.** The shift stage repairs the hold of the scan ports, the
+  chain hops and the paths from the odu_clk and reg_clk inputs, whose
+  registers take scan_clk through delay chains. With those inputs left out,
+  pass_s missed shift hold by 54.3 ps on egr_ramp_tick once routed
+  (runs/pass_v.rst, Shift hold from the east and north inputs).
 - **Global route and repair.** Slew and capacitance are repaired with 20%
   and 10% margins ahead of global routing. Every global-route call,
   incremental or not, assigns layers by resistance too
@@ -106,12 +111,13 @@ Each point below names the run record or commit that holds its evidence.
   marker (runs/eighth_pass.rst, ECO), placed at their endpoint cell's
   origin, and two of them drive 477 and 495 ps of slew. Placement at the pin
   has not run on a routed database, and no pass of the repaired RTL has run
-  make eco. make eco-pi-reset, outside the flow, carries the PI loop's reset
-  tuning of 96f6c3f into a database of d1a223a as nine gates in front of
-  eight register D pins. On pass_s's routed database its detailed route
-  stopped in three attempts on scan-enable pins of untouched nets (DRT-1231),
-  so it takes the global-route database, and the route stage routes the
-  result (runs/pass_s_pi_eco.rst).
+  make eco. The ECO renames nets that bear a cell's name before it extracts,
+  as finishing does, since the timer otherwise dropped 1,001 parasitic nodes
+  of the gated-clock trees, and its last phase swaps the drivers of pins over
+  the slew limit to SLVT where hold allows (runs/pass_v.rst, ECO timing and
+  slew). scripts/eco_pi_reset.tcl, which carried the PI loop's reset tuning
+  into pass_s's global route (runs/pass_s_pi_eco.rst), is outside the build
+  and CI: it runs at bbaec99, as make eco-pi-reset.
 - **Finishing and views.** Finishing renames each net that bears a cell's
   name, which made extracted parasitics unreadable (STA-1652). make views
   runs the abstract and corner sessions side by side, then the two mode
@@ -135,14 +141,14 @@ Each point below names the run record or commit that holds its evidence.
 |---|---|---|---|
 | Client data delivered (workload run) | at least 200,000 Mb/s | 201,282 Mb/s at 24 clients; reset_config 201,070 Mb/s at 32 and 200,914 Mb/s at 40 clients | sign-off bench check on the RTL of 5816bd5; make bench-clients on 5816bd5 |
 | Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check on the RTL of 5816bd5 |
-| Line and branch coverage | at least 90% | 99.49% of lines (2,330 of 2,342), 98.27% of branches, no exclusion | sign-off coverage check on 8f72b2a (--only lock,design,bench,mutants,coverage) |
+| Line and branch coverage | at least 90% | 99.49% of lines (2,320 of 2,332), 98.26% of branches (734 of 747), no exclusion | sign-off coverage check on c66983e (make ci-function) |
 | Setup at SS, core_clk | slack at least 0 | -60.9 ps, 230 of 57,961 endpoints (TNS -2.36 ns), no ECO; post_l2 after make eco: -8.2 ps (4 endpoints) | sign-off slack check, whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c); --only slack,electrical on post_l2 (pass_l after make eco of 9df9f16) |
 | Setup at SS, odu_clk and reg_clk | slack at least 0 | +108.1 ps and +457.4 ps after extraction (flow's own timing) | finishing log of pass_s |
 | Hold at SS and FF | slack at least 0 | func -9.8 ps at FF (90 endpoints, bank-pair write data into staging-slot scan inputs), -4.3 ps at SS; shift -54.3 ps at SS, -24.4 ps at FF (egr_ramp_tick into its synchronizer input); no ECO | sign-off slack check, whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c) |
 | Pulse width | slack at least 0 | met | sign-off slack check, whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c) |
 | Die outline | rectangle 1.59 to 1.61 | 357.264 x 223.290 um, 1.600 | final database of pass_i, 2de5ce1 |
 | Utilization | 52% | 52.45% of the 76,053.5 um2 core (pass_s, frozen die) | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
-| Cells | about 146,000 at 24 clients, at most 292,000 | 150,657 synthesized at 24 clients (pass_s, d1a223a; 150,730 for main's RTL, pass_t), 176,770 placed and routed (make measure's Vt count, fillers and taps excluded) | synthesized netlists of pass_s and pass_t; make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
+| Cells | about 146,000 at 24 clients, at most 292,000 | 151,364 synthesized at 24 clients for main's RTL (pass_v, b97eaa5); 150,657 for pass_s (d1a223a), 176,770 placed and routed (make measure's Vt count, fillers and taps excluded) | synthesized netlists of pass_v and pass_s; make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
 | SLVT share | at most 25% of cells | 2.65% of 176,770 cells (no ECO) | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
 | Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 358.2 ps at SS, 285.4 ps at TT, 249.0 ps at FF; odu_clk 149.0 / 115.9 / 99.4 ps (routed and extracted) | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
 | Skew among balanced sinks | at most 80 ps | over register and macro clock pins: core_clk 82.7 / 64.2 / 56.3 ps, odu_clk 11.1 / 10.1 / 10.2 ps at SS / TT / FF | make measure on final.odb of pass_s (d1a223a, routed and finished without ECO) |
@@ -165,26 +171,24 @@ Each point below names the run record or commit that holds its evidence.
   twelve runs in design.json (workload, capacity, each reset alone, resize,
   malformed and short packets, a load step, a client near empty, clients in
   phase and backpressure) pass at 24 clients in sign-off's bench check.
-  Twelve more runs stand in the extra bench, because the bench check takes
-  at most twelve: fill_runs, quota_one, quota_move, reset_cfg_access,
+  Thirteen more runs stand in the extra bench, because the bench check
+  takes at most twelve: fill_runs, quota_one, quota_move, reset_cfg_access,
   stage_runs, reset_config, stage_depth, ack_reset, report_catchup,
-  client_rates, stage_hold and row_forward. Sign-off's coverage and mutants
+  client_rates, stage_hold, row_forward and resize_handover. Sign-off's coverage and mutants
   checks run them; the bench check does not. make bench-clients runs
   reset_config at 32 and 40 clients (201,070 and 200,914 Mb/s on 5816bd5),
   in CI.
 - The full RTL of every unit at full size, with all 17 macros behind
   wrappers and the project's own simulation models of the three macro types.
   The RTL is frozen at 0f18f2f, with the changes listed under RTL freeze.
-- Sign-off's function checks on main's RTL and benches (--only
-  lock,design,bench,mutants,coverage on 8f72b2a, and again in the whole run
-  on pass_s from 727476c): bench 18 of 18 items, coverage 99.49% of lines
-  and 98.27% of branches with the extra bench (99.4% and 97.9% by the
-  design.json runs alone), and mutants 28 of 30 over all modules and 18 of 20
-  in control logic, with survivors 2 and 97 equivalent at the ports and 29
-  and 98 (the reader's fetch order) argued (runs/mutant_survivors.rst). By
-  the design.json runs alone the draw over all modules is 83.3%, under its
-  bar, because the killing runs stand in the extra bench, which a release
-  does not count.
+- Sign-off's function checks on main's RTL and benches (make ci-function
+  on c66983e): lock, design, bench 18 of 18 items, coverage 99.49% of lines
+  and 98.26% of branches with the extra bench (99.4% and 97.9% by the
+  design.json runs alone), and mutants 28 of 30 over all modules and 18 of
+  20 in control logic, with survivors 2 and 97 equivalent at the ports and
+  29 and 98 (the reader's fetch order) argued (runs/mutant_survivors.rst).
+  By the design.json runs alone the draw is 86.7% over all modules and
+  85.0% in control logic, above their bars of 85% and 70%.
 - In the whole sign-off run on pass_s (d1a223a routed and finished without
   ECO, from main's checkout at 727476c): lock, rebuilt (6 of 6 on the views
   built from it), size, structure, design, bench, coverage, mutants, equiv
@@ -234,7 +238,10 @@ a failing test:
   each for a testbench run that fails on afb4f22 (runs/rtl_repairs.rst);
 - the PI loop's reset tuning of 96f6c3f, for the resize run, which failed in
   sign-off's coverage build after the repairs (runs/rtl_repairs.rst,
-  Resize).
+  Resize);
+- the shaper's count for the client under resize of b97eaa5, for the
+  resize_handover run, in which that client was granted ahead of its bucket
+  at the start of a resize on bbaec99 (runs/pass_v.rst).
 
 ## What is open
 
@@ -242,14 +249,16 @@ Every item below stands in signoff/pending or in the run records, with the
 run that measured it. pass_s is the route of d1a223a, finished without an
 ECO and judged from main's checkout at 727476c (runs/pass_s_pi_eco.rst).
 
-- Main's RTL is not routed. pass_s lacks the PI loop's reset tuning, so
-  sign-off's rtl check fails on it: 116 of 28,318 registers' next states
-  differ from main's RTL, the eight changed reset bits and the registers
-  that read them (``u_cfg_regs.read_global_value`` and others). pass_u
-  carries the tuning by a metal ECO of nine cells into pass_s's global route
-  and is not routed. pass_t, the placement of main's RTL, lost its global
-  route to detours near y = 50 um and on the gated-clock trunk (setup
-  -378.8 ps, hold -108.2 ps before repair), which was not traced further.
+- Main's RTL is not routed. pass_v, its layout from synthesis, lost its
+  global route in the repair on the routes: the design repair buffered 575
+  nets in an hour, and the incremental route of the repaired nets
+  overflowed in the central column between bank pairs 1 and 2, which left
+  setup at -265.8 ps and hold at -53.1 ps (runs/pass_v.rst, Global route).
+  Setup repair alone (pass_x) ended at -437.5 ps the same way. pass_z takes
+  the first route, which had no overflow (-123.3 ps), to the detailed router
+  without repair, for the ECO's flavour swaps to repair setup on extracted
+  parasitics; it is not judged yet. Until a route of main's RTL is judged, sign-off's rtl check
+  fails on pass_s, whose registers lack the PI tuning and the shaper mend.
 - The crossings check failed in the whole run on pass_s: the register
   port's reg_clk synchronizer of the core reset (the repair of register
   accesses across a core reset) had no crossing entry. The entry is in the
@@ -258,8 +267,12 @@ ECO and judged from main's checkout at 727476c (runs/pass_s_pi_eco.rst).
 - Timing after routing, before any ECO: pass_s's extracted route ends at
   -60.9 ps of setup at SS (230 endpoints, TNS -2.36 ns), -9.8 ps of hold at
   FF (90 endpoints) and -54.3 ps of shift hold at SS (``egr_ramp_tick``),
-  with 313 pins over the slew limit at SS (signoff/pending). make eco has not
-  run on the repaired RTL.
+  with 313 pins over the slew limit at SS (signoff/pending). make eco's
+  flavour swaps alone on that route give +1.1 ps of setup, -8.7 ps of hold
+  with 23 endpoints left to delay cells, and 132 slew lines left of 314
+  (runs/pass_v.rst, ECO timing and slew); no database after make eco has
+  been judged by sign-off. The shift stage now repairs the input paths that
+  missed shift hold, on pass_v's tree only.
 - Clock tree: routed on pass_s, core_clk misses insertion at SS by 8.2 ps
   (358.2 ps), skew at SS by 2.7 ps (82.7 ps) and the ingress port registers
   by 10.7 ps (+35.7 ps), and bank pair 2's macros arrive up to 1.2 ps late at
@@ -267,10 +280,12 @@ ECO and judged from main's checkout at 727476c (runs/pass_s_pi_eco.rst).
   cell delay, which no cluster or buffer size removed, and an inverter tree
   was slower (run records Clock tree insertion at the tree stage and Clock
   tree inverters at the tree stage).
-- The resize run's fill bound holds with about 36 bytes of margin, and seed
-  7 fails it in a coverage build (``FILL 800 outside 256 to 768``). The cause
-  is the shaper's handover to its resize counter at the start of a resize,
-  which is not mended (runs/rtl_repairs.rst, Resize).
+- The recovery counter adds the rate of each cycle, while the bucket
+  credits the whole gap since the last grant at the rate of the grant, so
+  where the rate falls between two grants (the end of a resize with a
+  positive trim, a ramp down) the flag can rise with the bucket a little
+  negative. resize_handover saw run heads up to 1.62 words ahead at a resize
+  end (seed 16), inside that run's allowance (runs/pass_v.rst, Not checked).
 - The testbench sees ``stage_hold`` only as lost grant cycles: the
   stage_hold run fails unless one is lost (70 of 6,000 on e4751b5), and a
   word that found no free slot would show only as wrong data in the netlist
@@ -294,10 +309,11 @@ ECO and judged from main's checkout at 727476c (runs/pass_s_pi_eco.rst).
   (runs/fifth_pass.rst, Whole run on post_l2); the ECO extracts in a session
   of its own since (fd2fe63).
 - The detailed router needs swap at every thread count tried (6, 8, 12),
-  with a peak of 48.9 GB on pass_s. Synthesis to global route takes about
-  2 h at 4 threads and the route about 2 h at 12, so a clean-checkout make
-  signoff needs about 4 hours before finishing, views and the sign-off run
-  (itself over an hour), and has not been run.
+  with a peak of 48.9 GB on pass_s. Synthesis to global route took 3 h 6
+  min on pass_v at 4 threads (its global-route stage alone 1 h 58 min) and
+  the route takes about 2 h at 12, so a clean-checkout make signoff needs
+  about 5 hours before finishing, views and the sign-off run (itself over
+  two hours), and has not been run.
 
 ## Using the repository
 
