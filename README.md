@@ -158,7 +158,7 @@ Each point below names the run record or commit that holds its evidence.
 | Static IR drop, the block's share (design review D6) | at most 2.0% per rail | 1.70% on VDD and 1.72% on VSS: met. Estimate on pass_r's placement: 1.92% on VSS, 1.37% on VDD | sign-off ir check, whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c); make ir-drop on pass_r's 5_place.odb (72d1036) |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI, on its own placed database |
 | Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,952 to 1,954 flops; all shift correctly | make scan-shift on final.v of pass_s (109 s) |
-| Routing | no open or short | pass_s: no router marker or antenna violation after 9 iterations, every net routed (2,039,987 um); its sign-off routing check had not ended at landing. pass_r: routing check passes run alone (6 of 6 items) | route log of pass_s; whole sign-off run on pass_s (no result); routing check alone on pass_r (afb4f22) |
+| Routing | no open or short | pass_s: no router marker or antenna violation after 9 iterations, every net routed (2,039,987 um); sign-off's routing check passes run alone (6 of 6 items, 2,046 s at 4 threads), and had not ended within the whole run | route log of pass_s; routing check alone on pass_s's final database |
 | DRC | the kit's deck clean | pass (3 of 3 items) on pass_s; pass_r passes run alone (166 of 828 windows drawn, 131,776 markers in 17 rules that stock blocks break too and are not judged); post_l2 fails (2 of 9, see What is open) | whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c); drc check alone on pass_r; whole run on post_l2 |
 | LVS, antennas | clean | LVS trace passes (7 of 7 items) on pass_s; the kit has no antenna rules (antenna check N/A) | whole sign-off run on pass_s (d1a223a routed and finished without ECO, from main's checkout at 727476c) |
 
