@@ -413,11 +413,10 @@ assumes the macro powers of the specification:
      - 169.4 mW (sign-off power check, pass_i), an estimate because the
        macros' share rests on their typical-only views
 
-Sign-off's ``ir`` check on pass_r, with each bump feeding the M9 straps
-under its pad, measures 1.83% (12.8 mV) on ``VDD`` and 1.76% (12.3 mV) on
-``VSS``, within the block's share. That figure rests on a copy of pass_r's
-database with seven port buffers renamed, and no whole sign-off run has
-measured the drop since pass_l's 2.89% on ``VSS``.
+Sign-off's ``ir`` check in the whole run on pass_s, with each bump feeding
+the M9 straps under its pad, measures 1.70% (11.9 mV) on ``VDD`` and 1.72%
+(12.1 mV) on ``VSS``, within the block's share. No route of the current RTL
+has been measured.
 
 Hand-off views
 --------------
