@@ -98,8 +98,16 @@ slew pins at SS   297                             132 (81 drivers), worst 0.383 
 SLVT share        2.65%                           3.44%
 ================= =============================== ===============================
 
-The 23 hold endpoints left go to delay cells, whose detailed route on a
-routed database has not run since pass_o. The three worst slew pins before
+The 23 hold endpoints left go to delay cells. The whole stage on the same
+route (8 threads) placed 55 delay cells in three rounds and rerouted 78 nets
+globally, and its detailed route then failed. With jemalloc, as make eco
+runs it, the router crashed while reading the design (signal 11 in
+``drt::io::Parser::setAccessPoints``). Without it, the router started
+(35.0 GB at 10% of its first iteration) and stopped on DRT-1231 at
+``u_grant_engine.u_shaper.older_tokens[16]_reg/SE``, the untouched pin on
+which the PI reset ECO had stopped in each of its attempts. That run was
+stopped after its first attempt, with the machine's memory and 20 GB of
+swap in use beside pass_z's global route. The three worst slew pins before
 the swaps are on nets of 17 to 23 loads, driven by a BUFx5 (LVT) or an INVx6
 (RVT); the swaps took the worst pin from 0.396 to 0.383 ns only.
 

@@ -296,11 +296,14 @@ ECO and judged from main's checkout at 727476c (runs/pass_s_pi_eco.rst).
   checked).
 - Mutant survivors 29 and 98 (the reader's fetch order) are argued, not
   killed (runs/mutant_survivors.rst, After the RTL repairs).
-- make eco's detailed route on a routed database: pass_o's delay cells
-  routed clean, but the PI reset ECO on pass_s's route stopped in each of
-  three attempts on scan-enable pins of nets that it had not touched
-  (DRT-1231). make eco's delay cells would meet the same, and ECO delay cells
-  placed at their pins (583329c) have not run.
+- make eco's detailed route on a routed database. On pass_s's route, after
+  the swaps and 55 delay cells, the router crashed while reading the design
+  (signal 11 in ``setAccessPoints``) with jemalloc, as make eco runs it. At
+  8 threads without jemalloc it started and stopped on DRT-1231 at
+  ``u_grant_engine.u_shaper.older_tokens[16]_reg/SE``, the untouched
+  scan-enable pin on which the PI reset ECO had stopped too; the run was
+  stopped there with the machine's memory full (runs/pass_v.rst, ECO timing
+  and slew). No ECO database has been routed since pass_o.
 - make check-views fails its model part on 7 of 9 clock-to-output arcs of
   pass_s's views (6.3 to 15.0 ps later through the models than the block's
   own timing).
