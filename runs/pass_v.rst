@@ -105,7 +105,7 @@ runs it, the router crashed while reading the design (signal 11 in
 ``drt::io::Parser::setAccessPoints``). Without it, the router started
 (35.0 GB at 10% of its first iteration) and stopped on DRT-1231 at
 ``u_grant_engine.u_shaper.older_tokens[16]_reg/SE``, the untouched pin on
-which the PI reset ECO had stopped in each of its attempts. That run was
+which the PI reset ECO had stopped too. That run was
 stopped after its first attempt, with the machine's memory and 20 GB of
 swap in use beside pass_z's global route. The three worst slew pins before
 the swaps are on nets of 17 to 23 loads, driven by a BUFx5 (LVT) or an INVx6
