@@ -174,11 +174,14 @@ comes from rerouting nets one at a time into a column that the full route
 had filled. pass_s, on its own placement, came through the same repair with
 no overflow. Neither trial changed main.
 
-pass_z runs the global-route stage on pass_v's tree database without the
-repair (``REPAIR_TIMING=0``), so that the first route goes to the detailed
-router and the flavour swaps of the ECO take the setup repair on extracted
-parasitics. It was started at the end of the session and is not judged
-here.
+pass_z ran the global-route stage on pass_v's tree database without the
+repair (``REPAIR_TIMING=0``, 3,473 s), for the detailed router to take the
+first route and the ECO's flavour swaps to repair setup on extracted
+parasitics. Its route matches pass_v's first one (no overflow, setup
+-123.3 ps, hold -13.4 ps). Without the repair block it also skips the test
+nets' rebuffering and any slew repair on the routes, so 1,506 pins are over
+the slew limit, the worst a scan input at 0.707 ns
+(``u_packet_buffer.u_cell_reader.store[2949]_reg/SI``). It is not routed.
 
 The routing check alone
 -----------------------

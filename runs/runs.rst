@@ -450,11 +450,11 @@ stage is routed. A dash means that the stage does not give the figure.
      - pass_v's
      - Pass v
    * - pass_z: pass_v's tree, global route without repair (REPAIR_TIMING=0)
-     - global route, running at the end of the session
-     - -
-     - -
-     - -
-     - -
+     - global route, not routed
+     - -123.3 at global route
+     - -25.319 at global route
+     - -13.4 at global route
+     - 0
      - -
      - pass_v's
      - Pass v

@@ -33,8 +33,8 @@ pass_v is not routed: its first global route had no overflow (setup
 -123.3 ps before repair), but every repair on the global routes tried,
 design and setup repair or setup repair alone, ended in a congested
 incremental route and -265.8 ps or worse, so the route stage was not run
-on it. pass_z, the same global route without that repair, was started at
-the end of the session.
+on it. pass_z, the same first route without that repair, is written and
+not routed.
 The last whole sign-off run judged pass_s, the route of every repair but
 the PI tuning and the shaper mend (d1a223a), from a checkout of main at
 727476c (runs/pass_s_pi_eco.rst). In it drc (3 of 3 items), lvs (7 of 7),
@@ -254,11 +254,13 @@ ECO and judged from main's checkout at 727476c (runs/pass_s_pi_eco.rst).
   nets in an hour, and the incremental route of the repaired nets
   overflowed in the central column between bank pairs 1 and 2, which left
   setup at -265.8 ps and hold at -53.1 ps (runs/pass_v.rst, Global route).
-  Setup repair alone (pass_x) ended at -437.5 ps the same way. pass_z takes
-  the first route, which had no overflow (-123.3 ps), to the detailed router
-  without repair, for the ECO's flavour swaps to repair setup on extracted
-  parasitics; it is not judged yet. Until a route of main's RTL is judged, sign-off's rtl check
-  fails on pass_s, whose registers lack the PI tuning and the shaper mend.
+  Setup repair alone (pass_x) ended at -437.5 ps the same way. pass_z is
+  the first route without that repair (no overflow, setup -123.3 ps, hold
+  -13.4 ps), meant for the detailed router and the ECO's flavour swaps; it
+  also lacks the test nets' rebuffering and slew repair (1,506 slew pins,
+  worst 0.707 ns on a scan input) and is not routed. Until a route of main's
+  RTL is judged, sign-off's rtl check fails on pass_s, whose registers lack
+  the PI tuning and the shaper mend.
 - The crossings check failed in the whole run on pass_s: the register
   port's reg_clk synchronizer of the core reset (the repair of register
   accesses across a core reset) had no crossing entry. The entry is in the
