@@ -211,9 +211,12 @@ check-views: $(KIT_TT_LIBS)
 
 # Project checks. check-floorplan reads the database after global placement unless
 # CHECK_DB names another, and judges keep-outs by cell centres until it is legalized.
+# FLOORPLAN_CASE names a script from tests/cases that changes the database in the check's
+# session: scan_cut_link.tcl must fail it, and scan_deep_link.tcl must pass.
 CHECK_DB ?= $(BUILD_DIR)/5_1_gpl.odb
 MEASURE_DB ?= $(BUILD_DIR)/final.odb
-export CHECK_DB MEASURE_DB
+FLOORPLAN_CASE ?=
+export CHECK_DB MEASURE_DB FLOORPLAN_CASE
 
 # The checks read a database and never build it: a database named from an earlier stage,
 # or a THREADS that differs from the build's, would otherwise rerun the flow up to it.

@@ -28,35 +28,40 @@ proc result {ok what {key ""}} {
   }
 }
 
-# Return the flop whose SI the net reaches, through buffers that repair added, or the output port it reaches
-proc scan_successor {net} {
-  set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-    set next_nets {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return [list $inst ""]
-        }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next_nets [$output getNet]
-            }
-          }
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        if {[string match "$::scan_out_port*" [$bterm getName]]} {
-          return [list "" [$bterm getName]]
-        }
+# Trace a net back to what drives it, through buffers and inverters that synthesis or
+# repair added: a scan flop's QN, an input port, or anything else, which is named. Each
+# net has one driver, so the trace is exact at any depth of a repair's buffer tree. It
+# replaced a forward search from each QN that gave up after eight buffer levels.
+proc scan_source {net} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list "" "" "an unconnected pin"]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list "" [$bterm getName] ""]
       }
     }
-    set nets $next_nets
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" "" "net [$net getName] without a driver"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      return [list $inst "" ""]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return [list "" "" "[$inst getName] ($master)"]
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  return {"" ""}
+  return [list "" "" "a loop of buffers at [$net getName]"]
 }
 
 # Run every check at the top level, where the settings and their procedures live
@@ -68,6 +73,12 @@ set status [catch {
     error "$database does not exist"
   }
   read_db $database
+  # FLOORPLAN_CASE names a script from tests/cases that breaks the database in this
+  # session, to see the check fail
+  if {[info exists ::env(FLOORPLAN_CASE)] && $::env(FLOORPLAN_CASE) ne ""} {
+    puts "check_floorplan: applying $::env(FLOORPLAN_CASE)"
+    source $::env(FLOORPLAN_CASE)
+  }
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set die [$block getDieArea]
@@ -235,36 +246,75 @@ set status [catch {
       incr scan_flops
     }
   }
+  # Each scan input's source, and each output port's, traced back
+  set successor {}
+  set chain_first {}
+  set chain_last {}
+  set shared {}
+  set foreign_sources {}
+  foreach inst $cells {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [scan_source [[$inst findITerm SI] getNet]] source port other
+    if {$source ne ""} {
+      if {[dict exists $successor $source]} {
+        lappend shared [$source getName]
+      }
+      dict set successor $source $inst
+    } elseif {$port ne ""} {
+      dict lappend chain_first $port $inst
+    } else {
+      lappend foreign_sources "[$inst getName]/SI from $other"
+    }
+  }
+  result [expr {[llength $shared] == 0}] "[llength $shared] flops feed more than one scan input [lrange $shared 0 3]"
+  result [expr {[llength $foreign_sources] == 0}] \
+    "[llength $foreign_sources] scan inputs fed by neither a scan flop nor a port [lrange $foreign_sources 0 3]"
   set seen {}
   set chains 0
   set orders {}
   for {set index 0} {$index < $scan_chain_count} {incr index} {
-    set port [$block findBTerm "$scan_in_port\[$index\]"]
-    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set in_name "$scan_in_port\[$index\]"
+    set out_port [$block findBTerm "$scan_out_port\[$index\]"]
+    set last ""
+    set out_source "no port"
+    if {$out_port ne "NULL"} {
+      lassign [scan_source [$out_port getNet]] last port other
+      set out_source [expr {$last ne "" ? [$last getName] : ($port ne "" ? "port $port" : $other)}]
+    }
+    set firsts [expr {[dict exists $chain_first $in_name] ? [dict get $chain_first $in_name] : {}}]
+    set current [expr {[llength $firsts] == 1 ? [lindex $firsts 0] : ""}]
     set length 0
     set domains {}
     set ends_on_port 0
-    while {$net ne "NULL" && $length <= $scan_flops} {
-      lassign [scan_successor $net] next port
-      if {$next eq ""} {
-        set ends_on_port [expr {$port eq "$scan_out_port\[$index\]"}]
+    set stop "$in_name feeds [llength $firsts] scan inputs"
+    while {$current ne "" && $length <= $scan_flops} {
+      if {[dict exists $seen $current]} {
+        set stop "[$current getName] is in another chain"
         break
       }
-      if {[dict exists $seen $next]} {
-        break
-      }
-      dict set seen $next 1
-      dict lappend orders $index $next
-      lappend domains [clock_domain [$next findITerm CLK]]
+      dict set seen $current 1
+      dict lappend orders $index $current
+      lappend domains [clock_domain [$current findITerm CLK]]
       incr length
-      set net [[$next findITerm QN] getNet]
+      if {$current eq $last} {
+        set ends_on_port 1
+        break
+      }
+      if {![dict exists $successor $current]} {
+        set stop "[$current getName] feeds no scan input, and $scan_out_port\[$index\] comes from $out_source"
+        break
+      }
+      set current [dict get $successor $current]
     }
     set domains [lsort -unique $domains]
     set ok [expr {$ends_on_port && $length > 0 && [llength $domains] == 1}]
     if {$ok} {
       incr chains
     }
-    result $ok "chain $index: $length flops, domain $domains, ends on $scan_out_port\[$index\]: $ends_on_port"
+    set why [expr {$ends_on_port ? "" : " ($stop)"}]
+    result $ok "chain $index: $length flops, domain $domains, ends on $scan_out_port\[$index\]: $ends_on_port$why"
     result [expr {$length <= $scan_chain_max_length}] \
       "chain $index: $length flops against at most $scan_chain_max_length" check_floorplan.chain_length
   }
