@@ -14,6 +14,8 @@ THREADS    ?= 4
 ROUTE_THREADS ?= 12
 N_CLIENTS  ?=
 REPAIR_TIMING ?= 1
+# Repair on the global routes (flow/global_route.tcl says why it is off)
+GLOBAL_ROUTE_REPAIR ?= 0
 ROUTE_END_ITERATION ?=
 ALLOW_ROUTE_MARKERS ?= 0
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
@@ -31,7 +33,7 @@ SETTINGS   := flow/settings.tcl flow/layer_rc.tcl
 SHELL      := bash
 .SHELLFLAGS := -eo pipefail -c
 
-export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING PYTHON_EXE ROUTE_END_ITERATION ALLOW_ROUTE_MARKERS
+export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING GLOBAL_ROUTE_REPAIR PYTHON_EXE ROUTE_END_ITERATION ALLOW_ROUTE_MARKERS
 
 # Each OpenROAD stage's wall time and peak resident memory go to logs/peak_memory.txt
 # where GNU time is installed (it is not needed for the build).
@@ -113,7 +115,7 @@ $(STAMP_DIR)/shift: $(BUILD_DIR)/6_cts.odb flow/shift_hold.tcl $(SETTINGS) const
 	$(call update_stamp,$(THREADS))
 
 $(STAMP_DIR)/groute: $(BUILD_DIR)/6_1_shift.odb flow/global_route.tcl flow/global_route_options.tcl flow/test_nets.tcl flow/clock_nets.tcl flow/port_buffers.tcl $(SETTINGS) constraints/func.sdc FORCE
-	$(call update_stamp,$(THREADS) $(REPAIR_TIMING))
+	$(call update_stamp,$(THREADS) $(REPAIR_TIMING) $(GLOBAL_ROUTE_REPAIR))
 
 $(STAMP_DIR)/route: $(BUILD_DIR)/7_1_groute.odb flow/route.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ALLOW_ROUTE_MARKERS))

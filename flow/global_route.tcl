@@ -79,7 +79,14 @@ report_slack_summary groute $report_dir/global_route_timing_before_repair.txt
 # end of pass_n's repair rerouted the nets that it had touched without the
 # resistance-aware layers, and hold at FF fell from -7.4 ps on the first routes to
 # -96.0 ps (TNS -43.0 ns), where placement parasitics of the same database gave -2.8 ps.
-if {$::env(REPAIR_TIMING)} {
+# The repair runs only with GLOBAL_ROUTE_REPAIR=1. On the placement of main's RTL (pass_v)
+# the first route had no overflow and -123.3 ps of setup, and each repair tried here ended
+# in a congested incremental route between bank pairs 1 and 2: design and setup repair at
+# -265.8 ps, setup repair alone at -437.5 ps. The first route goes to the detailed router
+# as it is, without the test nets' rebuffering and design repair on these routes either
+# (pass_z: 1,506 pins over the slew limit on them), and the ECO repairs on the extracted
+# route.
+if {$::env(REPAIR_TIMING) && $::env(GLOBAL_ROUTE_REPAIR)} {
   global_route -start_incremental {*}$global_route_options
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent \
