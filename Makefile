@@ -16,6 +16,8 @@ N_CLIENTS  ?=
 REPAIR_TIMING ?= 1
 # Repair on the global routes (flow/global_route.tcl says why it is off)
 GLOBAL_ROUTE_REPAIR ?= 0
+# Delay cells for the hold endpoints that the ECO's swaps leave (flow/eco.tcl)
+ECO_DELAY_CELLS ?= 1
 ROUTE_END_ITERATION ?=
 ALLOW_ROUTE_MARKERS ?= 0
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
@@ -33,7 +35,7 @@ SETTINGS   := flow/settings.tcl flow/layer_rc.tcl
 SHELL      := bash
 .SHELLFLAGS := -eo pipefail -c
 
-export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING GLOBAL_ROUTE_REPAIR PYTHON_EXE ROUTE_END_ITERATION ALLOW_ROUTE_MARKERS
+export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING GLOBAL_ROUTE_REPAIR ECO_DELAY_CELLS PYTHON_EXE ROUTE_END_ITERATION ALLOW_ROUTE_MARKERS
 
 # Each OpenROAD stage's wall time and peak resident memory go to logs/peak_memory.txt
 # where GNU time is installed (it is not needed for the build).
@@ -121,7 +123,7 @@ $(STAMP_DIR)/route: $(BUILD_DIR)/7_1_groute.odb flow/route.tcl $(SETTINGS) const
 	$(call update_stamp,$(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ALLOW_ROUTE_MARKERS))
 
 $(STAMP_DIR)/eco: $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/eco_buffers.tcl flow/eco_route.tcl flow/global_route_options.tcl flow/extract.tcl $(SETTINGS) constraints/func.sdc FORCE
-	$(call update_stamp,$(ROUTE_THREADS) $(REPAIR_TIMING))
+	$(call update_stamp,$(ROUTE_THREADS) $(REPAIR_TIMING) $(ECO_DELAY_CELLS))
 
 $(STAMP_DIR)/finish: $(BUILD_DIR)/7_2_eco.odb flow/finish.tcl scripts/merge_gds.py $(SETTINGS) FORCE
 	$(call update_stamp,$(THREADS))

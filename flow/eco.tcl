@@ -354,8 +354,16 @@ puts [format "eco: %d standard cells, %d SLVT (%.2f%%)" $total $slvt [expr {100.
 # again; the check below stops the stage if that ever fails.
 set moved [check_placement -verbose]
 
-# Hold endpoints that no swap mends get delay cells, which are legalized and routed
-source flow/eco_buffers.tcl
+# Hold endpoints that no swap mends get delay cells, which are legalized and routed.
+# ECO_DELAY_CELLS=0 stops after the swaps, so that nothing is routed again: the ECO's
+# detailed route on pass_s's route crashed with jemalloc and, without it, stopped on a
+# pin without access point (DRT-1231) with the machine's memory full.
+if {$::env(ECO_DELAY_CELLS)} {
+  source flow/eco_buffers.tcl
+} else {
+  set hold_cells {}
+  puts "eco: no delay cells (ECO_DELAY_CELLS=0)"
+}
 close $swap_log
 if {![design_is_routed -verbose]} {
   error "eco: a net lost its route"
