@@ -168,8 +168,10 @@ $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
 	  flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log,$(ROUTE_THREADS))
 
 # The ECO's router holds the whole routed design, so it runs at the router's thread count
+# The ECO's slew phase crashed (signal 11) with jemalloc on pass_z's route and ran without
+# it, so jemalloc is loaded only where the ECO routes its delay cells.
 $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco
-	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(if $(filter 0,$(ECO_DELAY_CELLS)),,$(ROUTE_ALLOCATOR)) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_2_eco.log,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/finish
