@@ -413,10 +413,10 @@ assumes the macro powers of the specification:
      - 169.4 mW (sign-off power check, pass_i), an estimate because the
        macros' share rests on their typical-only views
 
-Sign-off's ``ir`` check in the whole run on pass_s, with each bump feeding
-the M9 straps under its pad, measures 1.70% (11.9 mV) on ``VDD`` and 1.72%
-(12.1 mV) on ``VSS``, within the block's share. No route of the current RTL
-has been measured.
+Sign-off's ``ir`` check in the whole run on pass_z, the route of main's
+RTL, with each bump feeding the M9 straps under its pad, measures 1.75%
+(12.2 mV) on ``VDD`` and 1.67% (11.7 mV) on ``VSS``, within the block's
+share.
 
 Hand-off views
 --------------

@@ -450,7 +450,7 @@ stage is routed. A dash means that the stage does not give the figure.
      - pass_v's
      - Pass v
    * - pass_z: pass_v's tree, global route without repair (REPAIR_TIMING=0)
-     - global route, not routed
+     - global route
      - -123.3 at global route
      - -25.319 at global route
      - -13.4 at global route
@@ -458,3 +458,12 @@ stage is routed. A dash means that the stage does not give the figure.
      - -
      - pass_v's
      - Pass v
+   * - pass_z routed and finished without ECO (main's RTL)
+     - final; whole sign-off run stopped before its end
+     - -183.9 extracted (finishing)
+     - -43.476 extracted (finishing)
+     - -22.6 extracted (finishing)
+     - -
+     - no router marker; sign-off drc passes
+     - 26,355 standard cells
+     - Pass z
