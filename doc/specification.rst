@@ -152,7 +152,10 @@ cells held and the credits outstanding over all clients, and returns a
 credit only while that count, the credit included, stays at or below the 256
 cells of the buffer. The free cells therefore cover every outstanding credit,
 whatever order you write the quotas in. At most one credit is returned per
-cycle, and deficits are served round robin over the clients.
+cycle, and deficits are served round robin over the clients. A returned
+credit counts for the words sampled after the edge at which the queue manager
+takes it: a word sampled at that same edge spends a credit held before the
+return, and is dropped as above when the queue manager held none.
 
 The queue manager resets its credit counters for this block to zero with
 ``core_rst_n``. After a core reset the block therefore issues every client's

@@ -1002,7 +1002,9 @@ module ofs_cell_writer #(
         returned        = credit_valid & (credit_client == CLIENT_BITS'(c));
         cells_held[c]   <= step(cells_held[c], opened[c], freed[c]);
         credits[c]      <= step(credits[c], returned, opened[c]);
-        credit_empty[c] <= step(credits[c], returned, opened[c]) == 8'd0;
+        // A word that the ingress samples at the edge that takes a return spends a credit
+        // held before it, so the return counts for the check only from the next edge.
+        credit_empty[c] <= step(credits[c], 1'b0, opened[c]) == 8'd0;
         deficit[c]      <= (({1'b0, cells_held[c]} + {1'b0, credits[c]}) <= {1'b0, cfg_quota[8*c +: 8]})
                          & (credits[c] < cfg_quota[8*c +: 8]);
       end
