@@ -45,6 +45,10 @@ module ofs_tb_queue_manager (
   int  garbage_count = 0;
   int unsigned credits_received = 0;
   int  forced_client = -1;
+  int  edge_client = -1;
+  bit  edge_sent = 0;
+  int  edge_credits = -1;
+  real edge_time = 0.0;
   int  malformed_next = 0;
   int  run_pair = 0;
 
@@ -204,7 +208,15 @@ module ofs_tb_queue_manager (
           budget[c] += longint'(load[c]);
 
       chosen = -1;
-      if (forced_client >= 0) begin
+      if (edge_client >= 0 && !edge_sent && ing_crd_valid && int'(ing_crd_client) == edge_client) begin
+        // Send one word without a credit, so that it is sampled at the edge that takes
+        // this return. The return counts only from the next edge, so the word is dropped.
+        if (credits[edge_client] != 0 || !opens_cell(edge_client))
+          bench_fail($sformatf("client %0d: the word at its credit return would not open a cell without a credit (%0d credits, %0d words sent)",
+                               edge_client, credits[edge_client], words_sent[edge_client]));
+        drive_word(edge_client, 1, 1, 0, 0);
+        edge_sent = 1;
+      end else if (forced_client >= 0) begin
         drive_word(forced_client, 1, 1, 0, 0);
         forced_client = -1;
       end else if (enabled) begin
@@ -260,6 +272,14 @@ module ofs_tb_queue_manager (
       if (n_clients > 0 && credits[client] > quota[client])
         bench_fail($sformatf("client %0d: credit return takes the queue manager to %0d credits, above its quota of %0d",
                              client, credits[client], quota[client]));
+    end
+
+    // Record the credits kept at the edge that takes the uncredited word
+    if (edge_sent) begin
+      edge_credits = credits[edge_client];
+      edge_time = $realtime;
+      edge_client = -1;
+      edge_sent = 0;
     end
   end
 

@@ -2046,6 +2046,90 @@ module safranbolu_ofs_tb;
     finish_run();
   endtask
 
+  // Send a word without a credit at the edge that takes a credit return of its client
+  // The client first spends every credit on cells at RATE 0, so that the queue manager holds
+  // none and the return that meets the word is the first one after the reads start.
+  task automatic test_credit_edge();
+    int client = 10;
+    int packets;
+    int waited = 0;
+    int unsigned drops_before;
+    int unsigned drops_after;
+    int unsigned value;
+    start_block();
+
+    // Spend the quota and the cell beyond it on packets of 64 bytes
+    packets = (quota[client] + 1) * CELL_WORDS / 2;
+    queue_manager.min_length[client] = 64;
+    queue_manager.max_length[client] = 64;
+    queue_manager.backlogged[client] = 1;
+    queue_manager.packet_limit[client] = packets;
+    queue_manager.active[client] = 1;
+    queue_manager.enabled = 1;
+    $display("bench: client %0d spends its credits on %0d packets of 64 bytes at RATE 0, QUOTA %0d", client, packets,
+             quota[client]);
+    while (queue_manager.packet_remaining[client] != 0 || queue_manager.packet_limit[client] != 0) begin
+      #(10.0);
+      waited++;
+      if (waited > 500)
+        bench_fail($sformatf("client %0d sends only %0d words of its credited packets", client, queue_manager.words_sent[client]));
+    end
+    #(300.0);
+    management.read(client_address(client, CREDITS_OFFSET), value);
+    $display("bench: %0d words sent, CREDITS reads %0d cells held and %0d credits, queue manager holds %0d",
+             queue_manager.words_sent[client], value[7:0], value[15:8], queue_manager.credits[client]);
+    if (queue_manager.credits[client] != 0 || value[7:0] != 8'(quota[client] + 1) || value[15:8] != 8'd0)
+      bench_fail($sformatf("client %0d: CREDITS reads %0d cells held and %0d credits with the queue manager at %0d, expected %0d, 0 and 0",
+                           client, value[7:0], value[15:8], queue_manager.credits[client], quota[client] + 1));
+    management.read(DROP_CREDIT_COUNT_ADDRESS, drops_before);
+
+    // Arm the uncredited word
+    queue_manager.edge_client = client;
+    $display("bench: RATE 20000 on client %0d, a word without a credit waits for its first credit return", client);
+    set_rate(client, 20000);
+    waited = 0;
+    while (queue_manager.edge_client >= 0) begin
+      #(10.0);
+      waited++;
+      if (waited > 500)
+        bench_fail($sformatf("client %0d gets no credit return in 5000 ns at RATE 20000", client));
+    end
+
+    // Check that the queue manager keeps the return taken with the word
+    $display("bench: word without a credit sampled with the credit return at %0.1f ns, credits held by the queue manager: %0d",
+             queue_manager.edge_time, queue_manager.edge_credits);
+    if (queue_manager.edge_credits != 1)
+      bench_fail($sformatf("client %0d: queue manager holds %0d credits after the edge that took the word and the return, expected 1",
+                           client, queue_manager.edge_credits));
+    management.read(DROP_CREDIT_COUNT_ADDRESS, drops_after);
+    $display("bench: DROP_CREDIT_COUNT %0d before the word, %0d after", drops_before, drops_after);
+    if (drops_after - drops_before != 1)
+      bench_fail($sformatf("DROP_CREDIT_COUNT rose by %0d with a word of client %0d sent without a credit at the edge that took its credit return, expected 1",
+                           drops_after - drops_before, client));
+
+    // Let the reads return the quota, each return checked against QUOTA
+    wait_delivered(client, 5000.0, "of the credited packets");
+    wait_quota_issued(client);
+    #(300.0);
+    $display("bench: cells read at %0.1f ns, queue manager holds %0d credits of client %0d at QUOTA %0d", now_ns(),
+             queue_manager.credits[client], client, quota[client]);
+
+    // Send the next packet across two cells, which the dropped word must not have shifted
+    queue_manager.min_length[client] = 200;
+    queue_manager.max_length[client] = 200;
+    queue_manager.packet_limit[client] = 1;
+    waited = 0;
+    while (queue_manager.packet_remaining[client] != 0 || queue_manager.packet_limit[client] != 0) begin
+      #(10.0);
+      waited++;
+      if (waited > 500)
+        bench_fail($sformatf("client %0d cannot send its packet of 200 bytes", client));
+    end
+    wait_delivered(client, 5000.0, "of the packet after the dropped word");
+    $display("bench: packet of 200 bytes delivered at %0.1f ns", now_ns());
+    finish_run();
+  endtask
+
   function automatic string open_cells(int first);
     string text = "";
     for (int c = first; c < n_clients; c++)
@@ -2107,6 +2191,7 @@ module safranbolu_ofs_tb;
       "client_rates": test_client_rates();
       "stage_hold": test_stage_hold();
       "row_forward": test_row_forward();
+      "credit_edge": test_credit_edge();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
