@@ -182,10 +182,11 @@ Each point below names the run record or commit that holds its evidence.
   twelve runs in design.json (workload, capacity, each reset alone, resize,
   malformed and short packets, a load step, a client near empty, clients in
   phase and backpressure) pass at 24 clients in sign-off's bench check.
-  Thirteen more runs stand in the extra bench, because the bench check
+  Fourteen more runs stand in the extra bench, because the bench check
   takes at most twelve: fill_runs, quota_one, quota_move, reset_cfg_access,
   stage_runs, reset_config, stage_depth, ack_reset, report_catchup,
-  client_rates, stage_hold, row_forward and resize_handover. Sign-off's coverage and mutants
+  client_rates, stage_hold, row_forward, resize_handover and credit_edge.
+  Sign-off's coverage and mutants
   checks run them; the bench check does not. make bench-clients runs
   reset_config at 32 and 40 clients (201,070 and 200,914 Mb/s on 5816bd5),
   in CI.
@@ -253,7 +254,11 @@ a failing test:
   Resize);
 - the shaper's count for the client under resize of b97eaa5, for the
   resize_handover run, in which that client was granted ahead of its bucket
-  at the start of a resize on bbaec99 (runs/pass_v.rst).
+  at the start of a resize on bbaec99 (runs/pass_v.rst);
+- the credit check of f7c4da8, for the credit_edge run, in which a word
+  sent without a credit at the edge that took its client's credit return
+  was stored on 1b7bd33 and the queue manager then held QUOTA + 1 credits
+  (runs/pass_zc.rst).
 
 ## What is open
 
