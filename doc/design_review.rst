@@ -333,10 +333,12 @@ Implementation budgets
        specification's.
      - ``make ir-drop`` on the placement for the share, sign-off ``ir``
        check for the 3%
-     - open: the whole sign-off run on pass_z, the route of main's RTL
-       (judged from main's checkout at 4e591cd), gives 1.75% on ``VDD``
-       (12.2 mV) and 1.67% on ``VSS`` (11.7 mV) with the feed points under
-       each bump's pad, within the share.
+     - open: the last whole sign-off run, on pass_z (the route of the RTL
+       before the credit check mend, judged from main's checkout at
+       4e591cd), gives 1.75% on ``VDD`` (12.2 mV) and 1.67% on ``VSS``
+       (11.7 mV) with the feed points under each bump's pad, within the
+       share. pass_zc, the layout of main's RTL, has the same grid and
+       placement and has not been measured by it yet.
    * - D7
      - With M9 straps 50 um apart for each net, the 0.018 um followpin
        rails (27.8 ohm/um for M1 and M2 together) carry 1.7 uA/um over

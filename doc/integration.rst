@@ -11,8 +11,8 @@ provide, and how you use the hand-off views. The ports and registers are
 defined in the SAFRANBOLU-OFS interface specification.
 
 Every measured figure below names the run that made it. The block is not
-signed off, and the figures of the last routed pass (pass_l) miss several
-targets, which are listed under Open items. The macros have a typical
+signed off, and the figures of the last routed pass (pass_zc, the layout of
+main's RTL) miss several targets, which are listed under Open items. The macros have a typical
 Liberty view only, so every figure that depends on a macro's timing is an
 estimate and is marked as one.
 
@@ -23,8 +23,8 @@ Pins are placed on the side of their interface, on M4 on the west and east
 edges and on M5 on the north and south edges. The flow places them again
 after global placement, next to the logic that they serve, so the positions
 move from run to run and you must take them from the LEF abstract of the
-release. The table gives run pass_j (commit 09df5be, after global
-placement), measured from the die's lower-left corner.
+release. The table gives the pins of pass_zc (pass_v's global placement,
+which pass_z and pass_zc share), measured from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -37,23 +37,23 @@ placement), measured from the die's lower-left corner.
    * - west
      - ``ing_*``, ``core_rst_n``
      - 278
-     - y 3.6 to 220.4, ``ing_data`` from y 121.8
-     - ``core_rst_n`` at y 71.0
+     - y 3.6 to 220.4, ``ing_data`` from y 113.3
+     - ``core_rst_n`` at y 44.4
    * - east
      - ``egr_*``, ``odu_clk``, ``odu_rst_n``
      - 282
-     - y 2.0 to 70.6
-     - ``odu_clk`` at y 48.3, ``odu_rst_n`` at y 66.3
+     - y 2.1 to 63.3
+     - ``odu_clk`` at y 43.6, ``odu_rst_n`` at y 63.3
    * - north
      - ``cfg_*``, ``reg_clk``, ``reg_rst_n``
      - 85
-     - x 264.5 to 355.2
-     - ``reg_clk`` at x 305.6, ``reg_rst_n`` at x 279.9
+     - x 255.9 to 355.2
+     - ``reg_clk`` at x 279.7, ``reg_rst_n`` at x 288.3
    * - south
      - ``dft_*``, ``scan_clk``, ``core_clk``
      - 36
-     - x 4.0 to 334.4
-     - ``core_clk`` at x 183.6, ``scan_clk`` at x 305.8
+     - x 4.1 to 342.6
+     - ``core_clk`` at x 183.6, ``scan_clk`` at x 279.9
 
 The north pins stay east of the bank row, which covers most of that edge.
 Note that ``core_clk`` enters within 5 um of the middle of the south edge,
@@ -104,23 +104,22 @@ each corner, beside the insertion.
      - at FF
      - Run
    * - ``core_clk``
-     - 392.2 ps
-     - 317.3 ps
-     - 280.1 ps
-     - pass_l, make measure on final.odb, extracted
+     - 387.6 ps
+     - 310.2 ps
+     - 272.9 ps
+     - pass_zc, make measure on final.odb, extracted
    * - ``odu_clk``
-     - 245.5 ps
-     - 187.7 ps
-     - 157.6 ps
+     - 151.5 ps
+     - 118.2 ps
+     - 101.4 ps
      - same
    * - mean arrival over the registers, ``core_clk`` / ``odu_clk``
-     - 335.0 / 228.9 ps
-     - 263.5 / 173.4 ps
-     - 226.5 / 144.2 ps
+     - 315.7 / 144.5 ps
+     - 252.2 / 112.0 ps
+     - 219.2 / 95.5 ps
      - same
 
-These figures are from pass_l (route of 838235c, finishing of 1d6ec73).
-``core_clk`` is within 350 ps at TT and FF and 42.2 ps over it at SS, so a
+``core_clk`` is within 350 ps at TT and FF and 37.6 ps over it at SS, so a
 neighbour built to 350 ps cannot yet match it at SS (see Open items). The
 final release will give these figures again from its own database.
 
@@ -302,7 +301,7 @@ Scan
 
 The block has 16 scan chains, from ``dft_si[i]`` to ``dft_so[i]``, each
 inside one clock domain, so no lockup latch is needed. The chain lengths of
-run pass_l, traced by ``make scan-shift`` on its final netlist, are:
+run pass_zc, traced by ``make scan-shift`` on its final netlist, are:
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +311,7 @@ run pass_l, traced by ``make scan-shift`` on its final netlist, are:
      - Flops a chain
    * - ``core_clk``
      - 0 to 10, 12, 14 and 15
-     - 1,901 to 1,904
+     - 1,952 to 1,954
    * - ``odu_clk``
      - 13
      - 600
@@ -321,8 +320,8 @@ run pass_l, traced by ``make scan-shift`` on its final netlist, are:
      - 78
 
 Stitching is by placement, so the numbering of the chains and their exact
-lengths can change from one layout to the next. A shift takes 1,904
-``scan_clk`` cycles on pass_l, 19 us at 100 MHz.
+lengths can change from one layout to the next. A shift takes 1,954
+``scan_clk`` cycles on pass_zc, 19.5 us at 100 MHz.
 The chip's test controller must hold ``dft_mode`` and ``dft_se`` and drive
 ``scan_clk`` as follows:
 
@@ -413,10 +412,11 @@ assumes the macro powers of the specification:
      - 169.4 mW (sign-off power check, pass_i), an estimate because the
        macros' share rests on their typical-only views
 
-Sign-off's ``ir`` check in the whole run on pass_z, the route of main's
-RTL, with each bump feeding the M9 straps under its pad, measures 1.75%
-(12.2 mV) on ``VDD`` and 1.67% (11.7 mV) on ``VSS``, within the block's
-share.
+Sign-off's ``ir`` check in the last whole run, on pass_z (the route of the
+RTL before the credit check mend), with each bump feeding the M9 straps
+under its pad, measures 1.75% (12.2 mV) on ``VDD`` and 1.67% (11.7 mV) on
+``VSS``, within the block's share. pass_zc has the same grid and placement
+and has not been measured yet.
 
 Hand-off views
 --------------
@@ -434,9 +434,9 @@ warning.
 
 ``make measure`` writes the two reports that go with the views, the clock
 report and the hold-buffer report, into ``build/safranbolu_ofs/reports/``.
-In pass_l the hold buffers took 990.1 um2, 3.80% of the standard-cell area
+In pass_zc the hold buffers take 470.0 um2, 1.78% of the standard-cell area
 against a limit of 10% (``make measure`` on its final database), of which
-the 31.4 um2 on macro inputs is an estimate because the macros' hold checks
+the 4.5 um2 on macro inputs is an estimate because the macros' hold checks
 come from their typical-only view.
 
 .. list-table::
@@ -491,27 +491,25 @@ Open items
 ----------
 
 These items are open in the runs named, and the chip must plan for them.
-pass_l is the fifth full pass (route of 838235c, finishing of 1d6ec73), and
-post_l2 the same route after ``make eco`` (9df9f16).
+pass_zc is the layout of main's RTL: pass_z's global route with the credit
+check mend carried in by ECO, routed, then make eco's cell swaps
+(runs/pass_zc.rst).
 
-* The block is not signed off. After the ECO, setup at SS in ``func`` is
-  -8.2 ps at 4 endpoints, hold at FF -8.7 ps at 6 endpoints (the
-  ``ing_empty`` inputs), hold in ``shift`` -20.9 ps at FF, and the output
-  hold of ``shift`` -67.7 ps at FF on 279 of 327 outputs (sign-off slack
-  check on post_l2). The figures include macro paths and are estimates
+* The block is not signed off. After the swaps, setup at SS in ``func`` is
+  -56.3 ps on 4 paths and hold at FF -18.8 ps on 70 paths under the 10 ps
+  target (the flow's finishing timing of pass_zc), and 1,562 pins are over
+  the slew limit at SS. The figures include macro paths and are estimates
   there.
-* The ``core_clk`` insertion of pass_l is 392.2 ps at SS against 350 ps
-  (317.3 ps at TT, 280.1 ps at FF), and its skew over register and macro
-  clock pins 132.1 ps at SS against 80 ps (``make measure`` on pass_l). The
-  queue manager's tree must match the insertion at each corner that the
-  delivered models carry.
-* The ingress port registers of pass_l sit up to +52.4 ps from the mean
-  ``core_clk`` arrival and the ``odu_clk`` output gate -91.3 ps from its
-  mean, against 25 ps, so the port budgets above do not yet hold at every
-  port.
-* Eight bank-pair and link macro clock pins arrive 9.0 to 26.2 ps after the
-  mean at SS, where each is scheduled early, so the macro read paths have
-  less margin than planned.
+* The ``core_clk`` insertion of pass_zc is 387.6 ps at SS against 350 ps
+  (310.2 ps at TT, 272.9 ps at FF), and its skew over register clock pins
+  100.1 ps at SS and 82.5 ps at TT against 80 ps (``make measure`` on
+  pass_zc). The queue manager's tree must match the insertion at each
+  corner that the delivered models carry.
+* The ingress port registers of pass_zc sit up to +27.7 ps from the mean
+  ``core_clk`` arrival at SS against 25 ps (+23.9 ps at TT, +22.2 ps at
+  FF), so the ingress budget does not yet hold at every port at SS. The
+  ``odu_clk`` and ``reg_clk`` port registers are within 10.1 ps of their
+  means.
 * The macros have a typical Liberty view only and no layout in the kit.
   Every timing figure through a macro and the macro powers above are
   estimates, and the GDS holds the macros as empty cells.
@@ -520,5 +518,8 @@ post_l2 the same route after ``make eco`` (9df9f16).
   have. Such a top must set the budgets above in its own constraints.
 * Capture (``dft_mode`` = 1, ``dft_se`` = 0) is not a signed mode, and no
   timing of it is delivered.
-* The committed views come from pass_l's final database, not from a
-  signed-off one, and ``make check-views`` has not passed on them.
+* The committed views come from pass_zc's final database, not from a
+  signed-off one, and ``make check-views`` fails its model part on them:
+  6 of 9 clock-to-output arcs are 6.3 to 14.0 ps later through the models
+  than in the block's own timing (``cfg_ack`` 458.9 against 444.9 ps at
+  SS).

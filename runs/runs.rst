@@ -467,3 +467,12 @@ stage is routed. A dash means that the stage does not give the figure.
      - no router marker; sign-off drc passes
      - 26,355 standard cells
      - Pass z
+   * - pass_zc: pass_z's global route with the credit check ECO, routed, make eco's swaps, finished (main's RTL)
+     - final; no whole sign-off run yet
+     - -56.3 extracted after the swaps (finishing), -197.2 before
+     - -0.127 extracted after the swaps (finishing), -41.909 before
+     - -18.8 extracted after the swaps (finishing), -26.4 before
+     - 0
+     - no router marker
+     - 26,356 standard cells
+     - Pass zc

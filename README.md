@@ -11,9 +11,9 @@ project's own Yosys and OpenROAD scripts driven by make.
 
 ![Routed layout by unit at 24 clients](runs/layout.png)
 
-*Run pass_z (main's RTL: the RTL repairs, the PI reset tuning and the
-shaper mend) routed and finished without an ECO, drawn by make
-layout-picture from final.odb:
+*Run pass_zc (main's RTL: the RTL repairs, the PI reset tuning, the
+shaper mend and the credit check mend) routed and finished after make
+eco's swaps, drawn by make layout-picture from final.odb:
 the bank pairs and the link memory along the north edge, the context and
 egress register files along the south edge, standard cells shaded by the
 unit that most of each 2 um tile belongs to, clock-tree buffers in red, the
@@ -25,27 +25,25 @@ floorplan stays readable.*
 **Status: not signed off.** Main's RTL carries the repairs of
 runs/rtl_repairs.rst (fill bytes inside packets, QUOTA 1, quota moves,
 register accesses across a core reset, staging holds and the 40-client
-reset configuration), the PI loop's reset tuning and the shaper's count for
-the client under resize (b97eaa5), each with a testbench run that fails
-without it. pass_z lays all of them out once (runs/pass_z.rst): pass_v's
-synthesis, placement and tree, its first global route without the repair on
-the routes, and a detailed route with no marker, finished without an ECO.
-A whole sign-off run on pass_z from main's checkout at 4e591cd (its views
-and pending rows) was stopped at landing, after about 2 h 27 min, before it
-ended (runs/pass_z.rst, Whole sign-off run). In it lock, rebuilt, size,
-structure, design, bench (18 of 18), coverage, mutants, equiv, gatesim,
-placement, rtl (7 of 7), crossings (12 of 12), drc (3 of 3), grid, power,
-parasitics, corners, macros (15 of 15) and ir (1.75% on VDD and 1.67% on
-VSS, within the block's 2.0% share) pass. slack is open: func setup at SS
--183.9 ps (814 endpoints, TNS -43.46 ns), output setup -26.0 ps, func and
-shift hold -22.6 ps at FF, with no ECO applied. electrical is open: 2,195
-pins over the slew limit at SS and 2 over the capacitance limit, since the
-repair on the global routes was left out. exceptions, constrained, clocks,
-sdc, lvs and routing had not reported. Run alone on the same database, lvs
-passes (7 of 7 items, 469 s), and routing had not ended when it was stopped
-at landing too (5 of its 16 tiles checked, one at a time). make eco's
-flavour swaps on the same route (zeco, not judged) give -40.5 ps of setup
-and -18.6 ps of hold in the flow's own timing.
+reset configuration), the PI loop's reset tuning, the shaper's count for
+the client under resize (b97eaa5) and the credit check of f7c4da8, each
+with a testbench run that fails without it. pass_zc lays all of them out
+once (runs/pass_zc.rst): pass_v's synthesis, placement and tree, and
+pass_z's first global route without the repair on the routes, with the
+credit check carried in by ECO (make eco-credit-return), then a detailed
+route with no marker, make eco's swaps and finishing. Its views are in
+views/. In the flow's own timing pass_zc has -56.3 ps of setup at SS and
+-18.8 ps of hold at FF after the swaps, and 1,562 pins over the slew limit.
+No whole sign-off run has judged pass_zc yet: its equiv check passes
+against the synthesis of f7c4da8, and its slack, electrical and ir checks
+had not reported when the session had to land. The last whole run, on pass_z
+(the layout before the credit check mend) from main's checkout at 4e591cd,
+was stopped at landing before it ended (runs/pass_z.rst, Whole sign-off
+run): lock, rebuilt, size, structure, design, bench, coverage, mutants,
+equiv, gatesim, placement, rtl, crossings, drc, grid, power, parasitics,
+corners, macros and ir (1.75% on VDD and 1.67% on VSS) passed, slack and
+electrical were open, and exceptions, constrained, clocks, sdc, lvs and
+routing had not reported.
 
 ## Implementation
 
@@ -53,9 +51,10 @@ Each point below names the run record or commit that holds its evidence.
 
 - **Synthesis** elaborates on one thread, because two four-thread runs of
   the same sources gave different netlists (runs/eighth_pass.rst, Synthesis
-  does not repeat). It still does not repeat across checkouts: main's RTL
-  gave 151,364, 151,956 and 152,021 cells in three (runs/pass_z.rst,
-  Synthesis does not repeat across checkouts). Every register that is read
+  does not repeat). It still does not repeat across checkouts: the RTL of
+  b97eaa5 gave 151,364, 151,956 and 152,021 cells in three (runs/pass_z.rst,
+  Synthesis does not repeat across checkouts), and f7c4da8 gave 151,842.
+  Every register that is read
   keeps its RTL name for sign-off's rtl check (run record Register names
   and merges in synthesis).
 - **Floorplan and power grid.** The die keeps the RTL freeze's outline of
@@ -88,8 +87,8 @@ Each point below names the run record or commit that holds its evidence.
   and extracted on pass_s, core_clk insertion is 358.2 / 285.4 / 249.0 ps,
   skew 82.7 / 64.2 / 56.3 ps and the ingress port registers +35.7 ps at
   SS, against pass_r's 393.0 ps, 114.9 ps and +65.3 ps with the same tree.
-  On pass_z (main's RTL) they are 387.3 / 310.0 / 271.0 ps, 100.1 / 82.8 /
-  75.1 ps and +27.5 ps (make measure on each final.odb).
+  On pass_zc (main's RTL) they are 387.6 / 310.2 / 272.9 ps, 100.1 / 82.5 /
+  76.5 ps and +27.7 ps (make measure on each final.odb).
 - **Shift hold.** The shift stage repairs the hold of the scan ports, the
   chain hops and the paths from the odu_clk and reg_clk inputs, whose
   registers take scan_clk through delay chains. With those inputs left out,
@@ -125,20 +124,28 @@ Each point below names the run record or commit that holds its evidence.
   of the gated-clock trees, and its last phase swaps the drivers of pins over
   the slew limit to SLVT where hold allows (runs/pass_v.rst, ECO timing and
   slew). ECO_DELAY_CELLS=0 stops after the swaps, so that nothing is routed
-  again; on pass_z's route that run crashed in the slew phase before
-  writing its database (runs/pass_z.rst, ECO). scripts/eco_pi_reset.tcl, which carried the PI loop's reset tuning
-  into pass_s's global route (runs/pass_s_pi_eco.rst), is outside the build
+  again; on pass_z's route it ran without jemalloc (zeco), which f89c934
+  makes the rule (runs/pass_z.rst, ECO).
+- **Functional ECOs.** make eco-credit-return (scripts/eco_credit_return.tcl)
+  carries the credit check mend of f7c4da8 into a database of an older RTL:
+  it rebuilds each client's credit_empty D logic and removes the old logic.
+  pass_zc is pass_z's global route patched this way and routed whole, since
+  the detailed router stopped on an untouched scan-enable pin (DRT-1231)
+  when the ECO ran on zeco's routed database (runs/pass_zc.rst). A layout
+  of main's RTL from synthesis needs neither it nor
+  scripts/eco_pi_reset.tcl, which carried the PI loop's reset tuning into
+  pass_s's global route (runs/pass_s_pi_eco.rst) and is outside the build
   and CI: it runs at bbaec99, as make eco-pi-reset.
 - **Finishing and views.** Finishing renames each net that bears a cell's
   name, which made extracted parasitics unreadable (STA-1652). make views
   runs the abstract and corner sessions side by side, then the two mode
   sessions (13 min 24 s on pass_r's database against about 64 min one after
-  another). The views in views/ are those of pass_z's final database
-  (4e591cd), which sign-off's rebuilt check compares (6 of 6 in its whole
-  run). make check-views on them passes its netlist and both mode parts and
-  fails its model part on 6 of 9 arcs: the clock-to-output through the
-  models is 6.3 to 13.9 ps later than the block's own timing (cfg_ack 457.4
-  against 443.5 ps at SS), against a tolerance of 2%.
+  another). The views in views/ are those of pass_zc's final database,
+  which sign-off's rebuilt check compares. make check-views on them passes
+  its netlist and both mode parts and fails its model part on 6 of 9 arcs:
+  the clock-to-output through the models is 6.3 to 14.0 ps later than the
+  block's own timing (cfg_ack 458.9 against 444.9 ps at SS), against a
+  tolerance of 2%.
 - **Measurements.** make measure takes skew over the register clock pins,
   with clock gates as nodes of the tree (run record Skew over register and
   macro clock pins). make ir-drop fails a rail over the 3% limit or over the
@@ -153,25 +160,25 @@ Each point below names the run record or commit that holds its evidence.
 | Client data delivered (workload run) | at least 200,000 Mb/s | 201,282 Mb/s at 24 clients; reset_config 201,070 Mb/s at 32 and 200,914 Mb/s at 40 clients | sign-off bench check on the RTL of 5816bd5; make bench-clients on 5816bd5 |
 | Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check on the RTL of 5816bd5 |
 | Line and branch coverage | at least 90% | 99.49% of lines (2,320 of 2,332), 98.26% of branches (734 of 747), no exclusion | sign-off coverage check on c66983e (make ci-function) |
-| Setup at SS, core_clk | slack at least 0 | -183.9 ps, 814 of 57,949 endpoints (TNS -43.46 ns), no ECO; output setup -26.0 ps (3 of 311 outputs, ing_crd_client); make eco's swaps on the same route: -40.5 ps in the flow's own timing (zeco, not judged) | sign-off slack check, whole sign-off run on pass_z (main's RTL routed and finished without ECO, from main's checkout at 4e591cd); eco log of zeco |
-| Setup at SS, odu_clk and reg_clk | slack at least 0 | +77.8 ps and +451.1 ps after extraction (flow's own timing) | finishing log of pass_z |
-| Hold at SS and FF | slack at least 0 | func -22.6 ps at FF (161 endpoints), -19.7 ps at SS, -17.9 ps at TT, bank-pair read data into the next bank pair's scan inputs; shift -22.6 ps at FF (162 endpoints), the same hops; no ECO | sign-off slack check, whole sign-off run on pass_z (main's RTL routed and finished without ECO, from main's checkout at 4e591cd) |
-| Pulse width | slack at least 0 | met | sign-off slack check, whole sign-off run on pass_z (main's RTL routed and finished without ECO, from main's checkout at 4e591cd) |
+| Setup at SS, core_clk | slack at least 0 | pass_zc: -56.3 ps after make eco's swaps (TNS -0.127 ns, 4 paths that no swap mends), -197.2 ps before them, in the flow's own timing. pass_z (no ECO), sign-off: -183.9 ps, 814 of 57,949 endpoints (TNS -43.46 ns); output setup -26.0 ps (3 of 311 outputs, ing_crd_client) | finishing log of pass_zc; sign-off slack check, whole sign-off run on pass_z from main's checkout at 4e591cd |
+| Setup at SS, odu_clk and reg_clk | slack at least 0 | +79.4 ps and +450.0 ps after extraction (flow's own timing) | finishing log of pass_zc |
+| Hold at SS and FF | slack at least 0 | pass_zc: -18.8 ps at FF after make eco's swaps (TNS -0.389 ns, 70 paths under the 10 ps target that need delay cells) in the flow's own timing. pass_z (no ECO), sign-off: func -22.6 ps at FF (161 endpoints), -19.7 ps at SS, -17.9 ps at TT, bank-pair read data into the next bank pair's scan inputs; shift -22.6 ps at FF (162 endpoints), the same hops | finishing log of pass_zc; sign-off slack check, whole sign-off run on pass_z from main's checkout at 4e591cd |
+| Pulse width | slack at least 0 | met on pass_z | sign-off slack check, whole sign-off run on pass_z from main's checkout at 4e591cd |
 | Die outline | rectangle 1.59 to 1.61 | 357.264 x 223.290 um, 1.600 | final database of pass_i, 2de5ce1 |
-| Utilization | 52% | 52.35% of the 76,053.5 um2 core (pass_z, frozen die) | make measure on final.odb of pass_z (main's RTL, routed and finished without ECO) |
-| Cells | about 146,000 at 24 clients, at most 292,000 | 151,364 synthesized at 24 clients for main's RTL (pass_v, b97eaa5; other checkouts of the same RTL gave 151,956 and 152,021, runs/pass_z.rst), 177,188 placed and routed (make measure's Vt count, fillers and taps excluded) | synthesized netlist of pass_v; make measure on final.odb of pass_z (main's RTL, routed and finished without ECO) |
-| SLVT share | at most 25% of cells | 2.06% of 177,188 cells (no ECO) | make measure on final.odb of pass_z (main's RTL, routed and finished without ECO) |
-| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 387.3 ps at SS, 310.0 ps at TT, 271.0 ps at FF; odu_clk 151.4 / 118.0 / 101.2 ps (routed and extracted) | make measure on final.odb of pass_z (main's RTL, routed and finished without ECO) |
-| Skew among balanced sinks | at most 80 ps | over register clock pins: core_clk 100.1 / 82.8 / 75.1 ps, odu_clk 16.6 / 14.5 / 13.8 ps at SS / TT / FF | make measure on final.odb of pass_z (main's RTL, routed and finished without ECO) |
-| Port registers near the mean arrival | within 25 ps | core_clk +27.5 ps at SS (ingress port data), +23.8 at TT, +22.1 at FF; odu_clk -9.7 ps, reg_clk +2.1 ps | make measure on final.odb of pass_z (main's RTL, routed and finished without ECO) |
-| Hold buffers | under 10% of standard-cell area | 6,447 buffers, 470.0 um2, 1.78% of 26,355.4 um2: macro inputs 4.5, scan 387.0, ports 16.0, early offsets 0, other 62.5 um2 | make measure on final.odb of pass_z (main's RTL, routed and finished without ECO) |
-| Static IR drop | at most 3% per rail | 1.75% on VDD (12.2 mV) and 1.67% on VSS (11.7 mV), feed points under the pad: met | sign-off ir check, whole sign-off run on pass_z (main's RTL routed and finished without ECO, from main's checkout at 4e591cd) |
-| Static IR drop, the block's share (design review D6) | at most 2.0% per rail | 1.75% on VDD and 1.67% on VSS: met. Estimate on pass_r's placement: 1.92% on VSS, 1.37% on VDD | sign-off ir check, whole sign-off run on pass_z (main's RTL routed and finished without ECO, from main's checkout at 4e591cd); make ir-drop on pass_r's 5_place.odb (72d1036) |
+| Utilization | 52% | 52.35% of the 76,053.5 um2 core (pass_zc, frozen die) | make measure on final.odb of pass_zc (main's RTL: pass_z's global route with the credit check ECO, routed, make eco's swaps) |
+| Cells | about 146,000 at 24 clients, at most 292,000 | 151,842 synthesized at 24 clients for main's RTL (f7c4da8; pass_v's synthesis of b97eaa5 gave 151,364, and other checkouts of one RTL differ, runs/pass_z.rst), 177,206 placed and routed in pass_zc (make measure's Vt count, fillers and taps excluded) | synthesis of f7c4da8 that judges pass_zc (runs/pass_zc.rst); make measure on final.odb of pass_zc (main's RTL: pass_z's global route with the credit check ECO, routed, make eco's swaps) |
+| SLVT share | at most 25% of cells | 5.73% of 177,206 cells (after make eco's swaps) | make measure on final.odb of pass_zc (main's RTL: pass_z's global route with the credit check ECO, routed, make eco's swaps) |
+| Insertion delay, core_clk and odu_clk | at most 350 ps | core_clk 387.6 ps at SS, 310.2 ps at TT, 272.9 ps at FF; odu_clk 151.5 / 118.2 / 101.4 ps (routed and extracted) | make measure on final.odb of pass_zc (main's RTL: pass_z's global route with the credit check ECO, routed, make eco's swaps) |
+| Skew among balanced sinks | at most 80 ps | over register clock pins: core_clk 100.1 / 82.5 / 76.5 ps, odu_clk 17.1 / 15.0 / 14.3 ps at SS / TT / FF | make measure on final.odb of pass_zc (main's RTL: pass_z's global route with the credit check ECO, routed, make eco's swaps) |
+| Port registers near the mean arrival | within 25 ps | core_clk +27.7 ps at SS (ingress port data), +23.9 at TT, +22.2 at FF; odu_clk -10.1 ps, reg_clk +2.1 ps | make measure on final.odb of pass_zc (main's RTL: pass_z's global route with the credit check ECO, routed, make eco's swaps) |
+| Hold buffers | under 10% of standard-cell area | 6,447 buffers, 470.0 um2, 1.78% of 26,356.4 um2: macro inputs 4.5, scan 387.0, ports 16.0, early offsets 0, other 62.5 um2 | make measure on final.odb of pass_zc (main's RTL: pass_z's global route with the credit check ECO, routed, make eco's swaps) |
+| Static IR drop | at most 3% per rail | pass_z: 1.75% on VDD (12.2 mV) and 1.67% on VSS (11.7 mV), feed points under the pad: met; pass_zc (same grid and placement) not measured yet | sign-off ir check, whole sign-off run on pass_z (the RTL before the credit check mend, routed and finished without ECO, from main's checkout at 4e591cd) |
+| Static IR drop, the block's share (design review D6) | at most 2.0% per rail | pass_z: 1.75% on VDD and 1.67% on VSS: met; pass_zc not measured yet. Estimate on pass_r's placement: 1.92% on VSS, 1.37% on VDD | sign-off ir check, whole sign-off run on pass_z (the RTL before the credit check mend, routed and finished without ECO, from main's checkout at 4e591cd); make ir-drop on pass_r's 5_place.odb (72d1036) |
 | Layers | signal M1 to M7, power M8 and M9 | held by the flow settings and the floorplan check | CI, on its own placed database |
-| Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,952 to 1,954 flops; all shift correctly | make scan-shift on final.v of pass_z (132 s) |
-| Routing | no open or short | pass_z: no router marker or antenna violation after 9 iterations, every net routed (2,121,211 um, 2,754,773 vias); sign-off's routing check: not reported: the whole run and a run of it alone were both stopped at landing before it ended (5 of 16 tiles checked alone) | route log of pass_z; whole sign-off run on pass_z (main's RTL routed and finished without ECO, from main's checkout at 4e591cd) |
-| DRC | the kit's deck clean | pass (3 of 3 items) on pass_z (166 of 828 windows drawn, 140,981 markers in 17 rules that stock blocks break too and are not judged); post_l2 fails (2 of 9, see What is open) | whole sign-off run on pass_z (main's RTL routed and finished without ECO, from main's checkout at 4e591cd); whole run on post_l2 |
-| LVS, antennas | clean | LVS trace passes (7 of 7 items) on pass_z; the kit has no antenna rules (antenna check N/A) | lvs check run alone on pass_z's final database from the checkout at 4e591cd (469 s); the whole run had not reported it when stopped |
+| Scan | 16 chains of at most 2,000 flops, one domain each, balanced within it | 16 chains, one domain each, core chains of 1,952 to 1,954 flops; all shift correctly | make scan-shift on final.v of pass_zc (146 s) |
+| Routing | no open or short | pass_zc: no router marker or antenna violation after 7 iterations, every net routed (2,125,237 um, 2,760,397 vias); sign-off's routing check: not run on pass_zc, and on pass_z the whole run and a run of it alone were both stopped at landing before it ended | route log of pass_zc; whole sign-off run on pass_z from main's checkout at 4e591cd |
+| DRC | the kit's deck clean | pass (3 of 3 items) on pass_z (166 of 828 windows drawn, 140,981 markers in 17 rules that stock blocks break too and are not judged); not run on pass_zc; post_l2 fails (2 of 9, see What is open) | whole sign-off run on pass_z from main's checkout at 4e591cd; whole run on post_l2 |
+| LVS, antennas | clean | LVS trace passes (7 of 7 items) on pass_z, not run on pass_zc; the kit has no antenna rules (antenna check N/A) | lvs check run alone on pass_z's final database from the checkout at 4e591cd (469 s) |
 
 ## What is closed
 
@@ -193,16 +200,22 @@ Each point below names the run record or commit that holds its evidence.
 - The full RTL of every unit at full size, with all 17 macros behind
   wrappers and the project's own simulation models of the three macro types.
   The RTL is frozen at 0f18f2f, with the changes listed under RTL freeze.
-- Sign-off's function checks on main's RTL and benches (make ci-function
-  on c66983e): lock, design, bench 18 of 18 items, coverage 99.49% of lines
+- Sign-off's bench, coverage and mutants checks on the RTL and benches of
+  10f85bf, credit_edge in the extra bench (--only bench,coverage,mutants,
+  2,310 s):
+  bench 18 of 18, coverage 99.4% of lines and 97.9% of branches by the
+  design.json runs alone, mutants 86.7% over all modules and 85.0% in
+  control logic by them, with survivors 2, 29, 97 and 98 as before.
+- Sign-off's function checks on the RTL and benches of c66983e (make
+  ci-function): lock, design, bench 18 of 18 items, coverage 99.49% of lines
   and 98.26% of branches with the extra bench (99.4% and 97.9% by the
   design.json runs alone), and mutants 28 of 30 over all modules and 18 of
   20 in control logic, with survivors 2 and 97 equivalent at the ports and
   29 and 98 (the reader's fetch order) argued (runs/mutant_survivors.rst).
   By the design.json runs alone the draw is 86.7% over all modules and
   85.0% in control logic, above their bars of 85% and 70%.
-- In the whole sign-off run on pass_z (main's RTL routed and finished
-  without ECO, from main's checkout at 4e591cd): lock, rebuilt (6 of 6 on
+- In the whole sign-off run on pass_z (the RTL before the credit check
+  mend, routed and finished without ECO, from main's checkout at 4e591cd): lock, rebuilt (6 of 6 on
   the views built from it), size, structure, design, bench (18 of 18),
   coverage, mutants, equiv (the final netlist against pass_v's synthesis),
   gatesim (24 of 24, the bench on both netlists), placement, rtl (7 of 7),
@@ -215,16 +228,19 @@ Each point below names the run record or commit that holds its evidence.
   The ir check passes (2 of 2): 1.75% on VDD (12.2 mV) and 1.67% on VSS
   (11.7 mV), within the block's 2.0% share of design review D6, on the
   finished database itself.
-- Scan shift (make scan-shift) passes on all 16 chains of pass_z's final.v
-  (132 s), and the four-state reset run (make reset-x) passes on the RTL of
+- On pass_zc, sign-off's equiv check passes (6 of 6) against the synthesis
+  of f7c4da8, and on zeco patched by the same ECO its rtl check passes
+  against f7c4da8's RTL (7 of 7; runs/pass_zc.rst).
+- Scan shift (make scan-shift) passes on all 16 chains of pass_zc's final.v
+  (146 s), and the four-state reset run (make reset-x) passes on the RTL of
   2de5ce1.
 - The flow from RTL to GDS (make finish), with scan replacement and
   stitching by location, timing-driven placement, the clock tree, global and
   detailed route and finishing, the views (make views) and the project's
   measurements (make measure): clock report with its table of scheduled
-  sinks, hold-buffer shares, SLVT share and utilization. On pass_z,
+  sinks, hold-buffer shares, SLVT share and utilization. On pass_zc,
   utilization (52.35%), hold buffers (1.78% of the standard-cell area),
-  SLVT share (2.06%), every scheduled macro clock pin, odu_clk's and
+  SLVT share (5.73%), every scheduled macro clock pin, odu_clk's and
   reg_clk's clock targets, and core_clk's insertion at TT and FF and skew
   at FF meet their targets.
 
@@ -263,16 +279,24 @@ a failing test:
 ## What is open
 
 Every item below stands in signoff/pending or in the run records, with the
-run that measured it. pass_z is the route of main's RTL, finished without
-an ECO and judged from main's checkout at 4e591cd (runs/pass_z.rst).
+run that measured it. pass_zc is the layout of main's RTL (runs/pass_zc.rst),
+and pass_z, the route of the RTL before the credit check mend, is the last
+layout that a whole sign-off run judged (from main's checkout at 4e591cd,
+stopped before its end; runs/pass_z.rst).
 
-- Main's RTL is routed once, as pass_z (runs/pass_z.rst): pass_v's
-  synthesis, placement and tree, its first global route without the repair
-  on the routes (no overflow), and a detailed route with no marker. Without
-  that repair the test nets were not rebuffered and the design was not
-  repaired on the routes, so 1,506 pins were over the slew limit on the
-  global routes. pass_z is finished without an ECO.
-- Synthesis does not repeat across checkouts: main's RTL gave 151,364,
+- No whole sign-off run has judged pass_zc. The run takes longer than the
+  time left in a session after the layout (over 2 h 27 min on pass_z
+  without ending, its routing check checking one of 16 tiles at a time), so
+  sign-off on pass_zc has run only its equiv check (6 of 6) and the checks
+  named below.
+- pass_zc is pass_v's synthesis, placement and tree with the credit check
+  ECO, its first global route without the repair on the routes (no
+  overflow), and a detailed route with no marker. Without that repair the
+  test nets were not rebuffered and the design was not repaired on the
+  routes, so 1,506 pins were over the slew limit on pass_z's global routes.
+  Its synthesized netlist for sign-off is a synthesis of f7c4da8, not the
+  netlist that was placed (runs/pass_zc.rst).
+- Synthesis does not repeat across checkouts: b97eaa5's RTL gave 151,364,
   151,956 and 152,021 cells in three checkouts, each repeating in its own
   (runs/pass_z.rst, Synthesis does not repeat across checkouts). CI and a
   clean checkout therefore place and stitch their own netlist, not pass_v's,
@@ -280,22 +304,21 @@ an ECO and judged from main's checkout at 4e591cd (runs/pass_z.rst).
   scan chain that it could not trace on its own placement; the check now
   traces each scan input back to its driver at any depth, and the cause in
   CI's placement was not seen here.
-- Timing after routing, no ECO applied (whole sign-off run on pass_z):
-  func setup at SS -183.9 ps (814 of 57,949 endpoints, TNS -43.46 ns, cell
-  reader position to record_ends), output setup at SS -26.0 ps (3 of 311,
-  ing_crd_client), func hold at FF -22.6 ps (161 endpoints, bank-pair read
-  data into the next bank pair's scan inputs), shift hold at FF -22.6 ps
-  (162 endpoints, the same hops); shift hold from the ports, which pass_s
-  missed by 54.3 ps, no longer fails. Electrical: 2,195 pins over the slew
-  limit at SS (1,062 at TT, 816 at FF; worst 0.747 ns on a placement
-  buffer's input and a scan input) and 2 over the capacitance limit, since
-  the global route's repair was left out. make eco's flavour swaps alone on
-  this route (zeco, runs/pass_z.rst, ECO) reach -40.5 ps of setup and
-  -18.6 ps of hold and leave 1,556 slew pins in the flow's own timing; that
-  database is not the one judged.
-- Clock tree: routed on pass_z, core_clk misses insertion at SS by 37.3 ps
-  (387.3 ps), skew at SS by 20.1 ps (100.1 ps) and at TT by 2.8 ps
-  (82.8 ps), and the ingress port registers at SS by 2.5 ps (+27.5 ps);
+- Timing after routing and make eco's swaps (pass_zc, the flow's own
+  timing): func setup at SS -56.3 ps (4 paths that no swap mends, TNS
+  -0.127 ns), hold at FF -18.8 ps (70 paths under the 10 ps target, TNS
+  -0.389 ns), 1,562 pins over the slew limit at SS (worst 0.730 ns on a
+  placement buffer's input) and 2 over the capacitance limit, since the
+  global route's repair was left out. Before the swaps pass_zc read
+  -197.2 ps and -26.4 ps. The last sign-off slack check, on pass_z without
+  an ECO, gave func setup -183.9 ps, output setup -26.0 ps (3 of 311,
+  ing_crd_client) and func and shift hold -22.6 ps at FF, bank-pair read
+  data into the next bank pair's scan inputs; shift hold from the ports no
+  longer failed. The remaining setup and hold need resizing and delay cells,
+  and so an ECO detailed route (next item).
+- Clock tree: routed on pass_zc, core_clk misses insertion at SS by 37.6 ps
+  (387.6 ps), skew at SS by 20.1 ps (100.1 ps) and at TT by 2.5 ps
+  (82.5 ps), and the ingress port registers at SS by 2.7 ps (+27.7 ps);
   pass_s's tree had missed by 8.2 ps, 2.7 ps and 10.7 ps. The buffer tree's
   eight stages cost 251 ps of cell delay, which no cluster or buffer size
   removed, and an inverter tree was slower (run records Clock tree
@@ -316,26 +339,30 @@ an ECO and judged from main's checkout at 4e591cd (runs/pass_z.rst).
   checked).
 - Mutant survivors 29 and 98 (the reader's fetch order) are argued, not
   killed (runs/mutant_survivors.rst, After the RTL repairs).
-- make eco's detailed route on a routed database. On pass_s's route, after
-  the swaps and 55 delay cells, the router crashed while reading the design
-  (signal 11 in ``setAccessPoints``) with jemalloc, as make eco runs it. At
-  8 threads without jemalloc it started and stopped on DRT-1231 at
-  ``u_grant_engine.u_shaper.older_tokens[16]_reg/SE``, the untouched
-  scan-enable pin on which the PI reset ECO had stopped too; the run was
-  stopped there with the machine's memory full (runs/pass_v.rst, ECO timing
-  and slew). No ECO database has been routed since pass_o.
+- A detailed route of ECO cells on a routed database read in a new
+  session. On pass_s's route, after the swaps and 55 delay cells, the
+  router crashed while reading the design (signal 11 in
+  ``setAccessPoints``) with jemalloc, and without it stopped on DRT-1231 at
+  ``u_grant_engine.u_shaper.older_tokens[16]_reg/SE`` (runs/pass_v.rst, ECO
+  timing and slew). The credit check ECO on zeco's route stopped the same
+  way on ``u_packet_buffer.u_cell_writer.slot_client[11][2]_reg/SE``, a pin
+  3 um or more from any new cell, with the stored access points dropped
+  too (runs/pass_zc.rst). No ECO database has been routed since pass_o. The
+  flow of the kit's own scripts repairs antennas and routes again in the
+  router's own session, which no pass here has tried.
 - make check-views fails its model part on 6 of 9 clock-to-output arcs of
-  pass_z's views (6.3 to 13.9 ps later through the models than the block's
-  own timing).
+  pass_zc's views (6.3 to 14.0 ps later through the models than the block's
+  own timing, cfg_ack 458.9 against 444.9 ps at SS) and passes its netlist
+  and both mode parts.
 - No database after make eco has been judged by drc and lvs since post_l2
   failed them on wires that the ECO's extraction had reordered
   (runs/fifth_pass.rst, Whole run on post_l2); the ECO extracts in a session
   of its own since (fd2fe63).
 - The detailed router needs swap at every thread count tried (6, 8, 12),
-  with a peak of 48.9 GB on pass_s and 47.1 GB on pass_z. Synthesis to
+  with a peak of 48.9 GB on pass_s and 49.0 GB on pass_zc. Synthesis to
   global route took 3 h 6 min on pass_v at 4 threads (its global-route
   stage alone 1 h 58 min, of which the first route is about 50 min) and
-  pass_z's route 2 h 36 min at 12, so a clean-checkout make signoff needs
+  pass_zc's route 2 h 45 min at 12, so a clean-checkout make signoff needs
   about 5 hours before finishing, views and the sign-off run (over 2 h
   20 min on pass_z without ending),
   and has not been run.
