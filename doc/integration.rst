@@ -496,9 +496,9 @@ check mend carried in by ECO, routed, then make eco's cell swaps
 (runs/pass_zc.rst).
 
 * The block is not signed off. After the swaps, setup at SS in ``func`` is
-  -56.3 ps on 4 paths and hold at FF -18.8 ps on 70 paths under the 10 ps
-  target (the flow's finishing timing of pass_zc), and 1,562 pins are over
-  the slew limit at SS. The figures include macro paths and are estimates
+  -56.3 ps at 5 endpoints and hold at FF -18.8 ps at 31 endpoints (34 in
+  ``shift``), and 1,557 pins are over the slew limit at SS (sign-off's
+  slack and electrical checks on pass_zc, run alone). The figures include macro paths and are estimates
   there.
 * The ``core_clk`` insertion of pass_zc is 387.6 ps at SS against 350 ps
   (310.2 ps at TT, 272.9 ps at FF), and its skew over register clock pins

@@ -48,8 +48,11 @@ no new cell is near (3 um or more away)::
 A second try with the database's stored access points dropped first, so
 that the router computed every pin's access afresh (513 unique instances,
 no pin without an access point in its pin access), stopped on the same pin
-at 10% of the first iteration, so the stored points are not the cause. The
-cause is not found. As for the PI reset ECO of pass_u, the ECO then ran on
+at 10% of the first iteration, so the stored points are not the cause.
+``pin_access`` alone on the same patched database (a probe outside the
+repository) gives that pin a preferred access point, so the router stops
+after its pin access, in the routing of an iteration. The cause is not
+found. As for the PI reset ECO of pass_u, the ECO then ran on
 pass_z's global-route database instead, and make route routes the whole
 design.
 
@@ -125,9 +128,32 @@ Sign-off
 ``signoff run signoff/safranbolu_ofs.toml --only slack,electrical,ir,equiv
 -j 6`` on pass_zc's build folder, from main's checkout with f7c4da8's RTL:
 equiv passes (6 of 6 items, 138 s; the final netlist against the synthesis
-of f7c4da8). Its timing sessions ran one mode and corner at a time, and
-slack, electrical and ir had not reported when the run was stopped at
-landing, after about 1 h 30 min.
+of f7c4da8), and slack and electrical are open after 4,006 s (its timing
+sessions ran one mode and corner at a time)::
+
+  fail setup/func/SS: -0.056253 ns, u_packet_buffer.u_cell_reader.store[2474]_reg/QN to
+       u_packet_buffer.u_cell_reader.record_ends[12]_reg/D; 5 of 57949 endpoints miss, by 0.1298 ns in all
+  fail hold/func/FF: -0.018792 ns, u_packet_buffer.g_pair[3].u_bank_pair.read_data[241]_reg/QN to
+       u_packet_buffer.g_pair[2].u_bank_pair.read_data[241]_reg/SI; 31 of 57942 endpoints miss
+  fail slew/func/SS: 1557 pins over; worst place51465/A 0.7297 ns (at most 0.32)
+
+============================ ============================== ==============================
+slack item                   pass_z, no ECO (whole run)     pass_zc, after the swaps
+============================ ============================== ==============================
+func setup at SS             -183.9 ps, 814 endpoints       -56.3 ps, 5 endpoints
+output setup at SS           -26.0 ps, 3 of 311             met
+func hold SS / TT / FF       -19.7 / -17.9 / -22.6 ps       -1.0 / -7.5 / -18.8 ps
+                             (9 / 26 / 161 endpoints)       (1 / 6 / 31 endpoints)
+shift hold SS / TT / FF      -19.7 / -17.9 / -22.6 ps       -5.2 / -7.5 / -18.8 ps
+                             (12 / 28 / 162 endpoints)      (2 / 10 / 34 endpoints)
+slew pins SS / TT / FF       2,195 / 1,062 / 816            1,557 / 890 / 775
+capacitance pins             2                              2
+============================ ============================== ==============================
+
+The hold misses are the bank-pair read data scan hops of pass_z, and one
+shift hop at SS from ``dft_si[5]``. The run read the pending rows of pass_z,
+which it printed as the reasons. ir had not reported when the run was
+stopped at landing.
 
 Not run
 -------

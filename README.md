@@ -35,8 +35,10 @@ route with no marker, make eco's swaps and finishing. Its views are in
 views/. In the flow's own timing pass_zc has -56.3 ps of setup at SS and
 -18.8 ps of hold at FF after the swaps, and 1,562 pins over the slew limit.
 No whole sign-off run has judged pass_zc yet: its equiv check passes
-against the synthesis of f7c4da8, and its slack, electrical and ir checks
-had not reported when the session had to land. The last whole run, on pass_z
+against the synthesis of f7c4da8, and its slack and electrical checks are
+open (--only run): func setup -56.3 ps at SS on 5 endpoints, func and shift
+hold -18.8 ps at FF on 31 and 34, output setup met, 1,557 pins over the
+slew limit at SS and 2 over the capacitance limit. The last whole run, on pass_z
 (the layout before the credit check mend) from main's checkout at 4e591cd,
 was stopped at landing before it ended (runs/pass_z.rst, Whole sign-off
 run): lock, rebuilt, size, structure, design, bench, coverage, mutants,
@@ -160,9 +162,9 @@ Each point below names the run record or commit that holds its evidence.
 | Client data delivered (workload run) | at least 200,000 Mb/s | 201,282 Mb/s at 24 clients; reset_config 201,070 Mb/s at 32 and 200,914 Mb/s at 40 clients | sign-off bench check on the RTL of 5816bd5; make bench-clients on 5816bd5 |
 | Words granted per 1,000 core cycles (capacity run) | at least 1,000 | 1,000 | sign-off bench check on the RTL of 5816bd5 |
 | Line and branch coverage | at least 90% | 99.49% of lines (2,320 of 2,332), 98.26% of branches (734 of 747), no exclusion | sign-off coverage check on c66983e (make ci-function) |
-| Setup at SS, core_clk | slack at least 0 | pass_zc: -56.3 ps after make eco's swaps (TNS -0.127 ns, 4 paths that no swap mends), -197.2 ps before them, in the flow's own timing. pass_z (no ECO), sign-off: -183.9 ps, 814 of 57,949 endpoints (TNS -43.46 ns); output setup -26.0 ps (3 of 311 outputs, ing_crd_client) | finishing log of pass_zc; sign-off slack check, whole sign-off run on pass_z from main's checkout at 4e591cd |
+| Setup at SS, core_clk | slack at least 0 | pass_zc after make eco's swaps: -56.3 ps, 5 of 57,949 endpoints (TNS -0.130 ns), output setup met; -197.2 ps before the swaps in the flow's own timing. pass_z (no ECO): -183.9 ps, 814 endpoints, output setup -26.0 ps | sign-off slack check on pass_zc (--only slack,electrical,ir,equiv from main's checkout at 88e7f53); finishing log of pass_zc; whole sign-off run on pass_z |
 | Setup at SS, odu_clk and reg_clk | slack at least 0 | +79.4 ps and +450.0 ps after extraction (flow's own timing) | finishing log of pass_zc |
-| Hold at SS and FF | slack at least 0 | pass_zc: -18.8 ps at FF after make eco's swaps (TNS -0.389 ns, 70 paths under the 10 ps target that need delay cells) in the flow's own timing. pass_z (no ECO), sign-off: func -22.6 ps at FF (161 endpoints), -19.7 ps at SS, -17.9 ps at TT, bank-pair read data into the next bank pair's scan inputs; shift -22.6 ps at FF (162 endpoints), the same hops | finishing log of pass_zc; sign-off slack check, whole sign-off run on pass_z from main's checkout at 4e591cd |
+| Hold at SS and FF | slack at least 0 | pass_zc after make eco's swaps: func -1.0 / -7.5 / -18.8 ps at SS / TT / FF (1 / 6 / 31 endpoints), bank-pair read data into the next bank pair's scan inputs; shift -5.2 / -7.5 / -18.8 ps (2 / 10 / 34). pass_z (no ECO): func and shift -22.6 ps at FF | sign-off slack check on pass_zc (--only run, as above); whole sign-off run on pass_z |
 | Pulse width | slack at least 0 | met on pass_z | sign-off slack check, whole sign-off run on pass_z from main's checkout at 4e591cd |
 | Die outline | rectangle 1.59 to 1.61 | 357.264 x 223.290 um, 1.600 | final database of pass_i, 2de5ce1 |
 | Utilization | 52% | 52.35% of the 76,053.5 um2 core (pass_zc, frozen die) | make measure on final.odb of pass_zc (main's RTL: pass_z's global route with the credit check ECO, routed, make eco's swaps) |
@@ -304,12 +306,13 @@ stopped before its end; runs/pass_z.rst).
   scan chain that it could not trace on its own placement; the check now
   traces each scan input back to its driver at any depth, and the cause in
   CI's placement was not seen here.
-- Timing after routing and make eco's swaps (pass_zc, the flow's own
-  timing): func setup at SS -56.3 ps (4 paths that no swap mends, TNS
-  -0.127 ns), hold at FF -18.8 ps (70 paths under the 10 ps target, TNS
-  -0.389 ns), 1,562 pins over the slew limit at SS (worst 0.730 ns on a
-  placement buffer's input) and 2 over the capacitance limit, since the
-  global route's repair was left out. Before the swaps pass_zc read
+- Timing after routing and make eco's swaps (pass_zc, sign-off's slack and
+  electrical checks run alone): func setup at SS -56.3 ps (5 endpoints,
+  cell reader store to record_ends), func hold -18.8 ps at FF (31
+  endpoints) and shift hold -18.8 ps (34), the bank-pair read data scan
+  hops; 1,557 pins over the slew limit at SS (worst 0.730 ns on a placement
+  buffer's input) and 2 over the capacitance limit, since the global
+  route's repair was left out. Before the swaps pass_zc read
   -197.2 ps and -26.4 ps. The last sign-off slack check, on pass_z without
   an ECO, gave func setup -183.9 ps, output setup -26.0 ps (3 of 311,
   ing_crd_client) and func and shift hold -22.6 ps at FF, bank-pair read
