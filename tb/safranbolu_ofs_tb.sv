@@ -851,6 +851,12 @@ module safranbolu_ofs_tb;
     management.write(client_address(n_clients, RATE_OFFSET), 32'h1234);
     management.expect_read(client_address(n_clients, RATE_OFFSET), 0, 32'hFFFF_FFFF, "RATE of a client above N_CLIENTS");
     management.expect_read(client_address(5, RATE_OFFSET) + 2, rate[5], 32'hFFFF_FFFF, "RATE of client 5 with address bit 1 set");
+    // CM_LIMITS has fields at 8:0 and 24:16 only. The write sets every other bit and keeps
+    // both fields at their reset values, so the client's traffic is not changed.
+    management.expect_read(client_address(5, CM_LIMITS_OFFSET), 32'h0100_0000, 32'hFFFF_FFFF, "CM_LIMITS of client 5 at reset");
+    management.write(client_address(5, CM_LIMITS_OFFSET), 32'hFF00_FE00);
+    management.expect_read(client_address(5, CM_LIMITS_OFFSET), 32'h0100_0000, 32'hFFFF_FFFF,
+                           "CM_LIMITS of client 5 after a write of 0xFF00FE00");
     #(2000.0);
     finish_run();
   endtask
