@@ -202,12 +202,14 @@ Each point below names the run record or commit that holds its evidence.
 - The full RTL of every unit at full size, with all 17 macros behind
   wrappers and the project's own simulation models of the three macro types.
   The RTL is frozen at 0f18f2f, with the changes listed under RTL freeze.
-- Sign-off's bench, coverage and mutants checks on the RTL and benches of
-  10f85bf, credit_edge in the extra bench (--only bench,coverage,mutants,
-  2,310 s):
-  bench 18 of 18, coverage 99.4% of lines and 97.9% of branches by the
-  design.json runs alone, mutants 86.7% over all modules and 85.0% in
-  control logic by them, with survivors 2, 29, 97 and 98 as before.
+- Sign-off's function checks on the RTL and benches of 7e192d9, where
+  reset_reg reads CM_LIMITS with all 32 bits compared at reset and after a
+  write that sets every unnamed bit (make ci-function, 14 threads):
+  lock, design, bench 18 of 18, coverage 99.4% of lines and 97.9% of
+  branches by the design.json runs alone, mutants 86.7% over all modules
+  and 85.0% in control logic by them, with survivors 2, 29, 97 and 98 as
+  before. That CM_LIMITS read fails on a copy of the RTL whose read value
+  sets bit 9 (reads 0x01000200 at reset, expected 0x01000000).
 - Sign-off's function checks on the RTL and benches of c66983e (make
   ci-function): lock, design, bench 18 of 18 items, coverage 99.49% of lines
   and 98.26% of branches with the extra bench (99.4% and 97.9% by the
