@@ -8,15 +8,18 @@ BUILD_DIR  ?= build/$(DESIGN)
 # and 40% of the first iteration with 6 threads (pass_m, first try), 20.4, 38.0 and 32.2 GB
 # with 8 (pass_l) and 21.8, 40.0 and 33.9 GB with 12 (pass_m). At 12 it also held up to 22 GB
 # in swap in the second iteration, and pass_o's peaked at 47.4 GB with up to 13.8 GB in
-# swap. No thread count brings it under 40 GB, so swap stays needed. The stages before it take 4, so that a pass can reach global routing beside
-# another pass's detailed routing.
+# swap. No thread count brings it under 40 GB, so swap stays needed. The router and the ECO
+# take 14 of the 15 cores. The stages before them take 4, so that a pass can reach global
+# routing beside another pass's detailed routing.
 THREADS    ?= 4
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 N_CLIENTS  ?=
 REPAIR_TIMING ?= 1
-# Repair on the global routes (flow/global_route.tcl says why it is off)
-GLOBAL_ROUTE_REPAIR ?= 0
-# Delay cells for the hold endpoints that the ECO's swaps leave (flow/eco.tcl)
+# Repair on the global routes
+GLOBAL_ROUTE_REPAIR ?= 1
+# Repair of the routed design with new and resized cells after the ECO's swaps, and
+# delay cells for the hold endpoints that it leaves (flow/eco_repair.tcl)
+ECO_REPAIR ?= 1
 ECO_DELAY_CELLS ?= 1
 ROUTE_END_ITERATION ?=
 ALLOW_ROUTE_MARKERS ?= 0
@@ -35,7 +38,7 @@ SETTINGS   := flow/settings.tcl flow/layer_rc.tcl
 SHELL      := bash
 .SHELLFLAGS := -eo pipefail -c
 
-export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING GLOBAL_ROUTE_REPAIR ECO_DELAY_CELLS PYTHON_EXE ROUTE_END_ITERATION ALLOW_ROUTE_MARKERS
+export BUILD_DIR THREADS N_CLIENTS RTL_FILES KIT_DIR REPAIR_TIMING GLOBAL_ROUTE_REPAIR ECO_REPAIR ECO_DELAY_CELLS PYTHON_EXE ROUTE_END_ITERATION ALLOW_ROUTE_MARKERS
 
 # Each OpenROAD stage's wall time and peak resident memory go to logs/peak_memory.txt
 # where GNU time is installed (it is not needed for the build).
@@ -122,8 +125,8 @@ $(STAMP_DIR)/groute: $(BUILD_DIR)/6_1_shift.odb flow/global_route.tcl flow/globa
 $(STAMP_DIR)/route: $(BUILD_DIR)/7_1_groute.odb flow/route.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call update_stamp,$(ROUTE_THREADS) $(ROUTE_END_ITERATION) $(ALLOW_ROUTE_MARKERS))
 
-$(STAMP_DIR)/eco: $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/eco_buffers.tcl flow/eco_route.tcl flow/global_route_options.tcl flow/extract.tcl $(SETTINGS) constraints/func.sdc FORCE
-	$(call update_stamp,$(ROUTE_THREADS) $(REPAIR_TIMING) $(ECO_DELAY_CELLS))
+$(STAMP_DIR)/eco: $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/routed_design.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/test_nets.tcl flow/global_route_options.tcl flow/extract.tcl $(SETTINGS) constraints/func.sdc FORCE
+	$(call update_stamp,$(ROUTE_THREADS) $(REPAIR_TIMING) $(ECO_REPAIR) $(ECO_DELAY_CELLS))
 
 $(STAMP_DIR)/finish: $(BUILD_DIR)/7_2_eco.odb flow/finish.tcl scripts/merge_gds.py $(SETTINGS) FORCE
 	$(call update_stamp,$(THREADS))
@@ -167,11 +170,11 @@ $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
 	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_ALLOCATOR) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log,$(ROUTE_THREADS))
 
-# The ECO's router holds the whole routed design, so it runs at the router's thread count
-# The ECO's slew phase crashed (signal 11) with jemalloc on pass_z's route and ran without
-# it, so jemalloc is loaded only where the ECO routes its delay cells.
+# The ECO's router holds the whole routed design, so it runs at the router's thread count.
+# It runs without jemalloc, with which its swaps (pass_z) and its router's reading of the
+# design (pass_s) crashed (signal 11).
 $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco
-	$(call timed,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(if $(filter 0,$(ECO_DELAY_CELLS)),,$(ROUTE_ALLOCATOR)) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	$(call timed,THREADS=$(ROUTE_THREADS) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_2_eco.log,$(ROUTE_THREADS))
 
 # The credit check mend of f7c4da8 by metal ECO, for a routed database of an RTL without it

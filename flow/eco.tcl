@@ -2,16 +2,15 @@
 #
 # The kit's LVT, RVT and SLVT cells of one function and size share the outline and every
 # pin shape, so a cell swapped to another flavour keeps its place, its routes and its
-# extracted parasitics, and the routed database needs no new route. Setup is repaired by
-# swapping cells of failing setup paths at SS to SLVT, and hold by swapping cells of
-# failing hold paths at FF one flavour slower (SLVT to LVT to RVT). Paths share most of
-# their cells, so one flavour a round moved few paths (pass_l: 755 failing endpoints gave
-# 55 cells in the first round and 40 in the second, at about 7 minutes a round). A swap that makes
-# the other check fail through the same cell is undone. Resizing and moves would need the
-# detailed router for thousands of nets (pass_l's first try of a buffering ECO had the
-# router rework the whole die), so only the hold endpoints that no swap mends get delay
-# cells, and only their nets are routed again.
+# extracted parasitics. Setup is repaired first by swapping cells of failing setup paths
+# at SS to SLVT, and hold by swapping cells of failing hold paths at FF one flavour slower
+# (SLVT to LVT to RVT). Paths share most of their cells, so one flavour a round moved few
+# paths (pass_l: 755 failing endpoints gave 55 cells in the first round and 40 in the
+# second). A swap that makes the other check fail through the same cell is undone. What
+# the swaps leave, and the slew misses, are then repaired with new and resized cells,
+# whose nets alone are routed again (flow/eco_repair.tcl).
 source flow/settings.tcl
+source flow/routed_design.tcl
 set_thread_count $thread_count
 
 # ECO settings. Only this stage reads them.
@@ -29,13 +28,6 @@ set block [ord::get_db_block]
 set start_time [clock seconds]
 proc progress {step} {
   puts [format "eco: %s at %d s" $step [expr {[clock seconds] - $::start_time}]]
-}
-
-# Extract a database in a session of its own, which must never write a database after it
-proc extract_in_session {db spef} {
-  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef $openroad -no_init -no_splash -exit \
-    -threads $::thread_count flow/extract.tcl >@ stdout 2>@ stderr
 }
 
 # Time the routed design on its extracted parasitics. The swaps change no wire, so the
@@ -61,18 +53,6 @@ proc flavour_of {master_name} {
     return [list $base $flavour]
   }
   return {}
-}
-proc master_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
 }
 set swap_cache {}
 proc swap_master {master_name step} {
@@ -354,15 +334,11 @@ puts [format "eco: %d standard cells, %d SLVT (%.2f%%)" $total $slvt [expr {100.
 # again; the check below stops the stage if that ever fails.
 set moved [check_placement -verbose]
 
-# Hold endpoints that no swap mends get delay cells, which are legalized and routed.
-# ECO_DELAY_CELLS=0 stops after the swaps, so that nothing is routed again: the ECO's
-# detailed route on pass_s's route crashed with jemalloc and, without it, stopped on a
-# pin without access point (DRT-1231) with the machine's memory full.
-if {$::env(ECO_DELAY_CELLS)} {
-  source flow/eco_buffers.tcl
-} else {
-  set hold_cells {}
-  puts "eco: no delay cells (ECO_DELAY_CELLS=0)"
+# Repair what no swap mends with new and resized cells, and route their nets again
+set repaired 0
+if {$::env(ECO_REPAIR)} {
+  source flow/eco_repair.tcl
+  set repaired 1
 }
 close $swap_log
 if {![design_is_routed -verbose]} {
@@ -371,8 +347,8 @@ if {![design_is_routed -verbose]} {
 write_db $build_dir/7_2_eco.odb
 puts "eco: wrote $build_dir/7_2_eco.odb"
 
-# Time the result, on new parasitics where delay cells were routed
-if {[llength $hold_cells]} {
+# Time the result, on new parasitics where the repair routed new nets
+if {$repaired} {
   extract_in_session $build_dir/7_2_eco.odb $build_dir/7_2_eco.spef
   read_spef -corner ss $build_dir/7_2_eco.spef
   read_spef -corner ff $build_dir/7_2_eco.spef

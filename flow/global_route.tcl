@@ -68,38 +68,35 @@ progress "global route done"
 estimate_parasitics -global_routing
 report_slack_summary groute $report_dir/global_route_timing_before_repair.txt
 
-# Repair setup on the global routes. The detailed routes added about 80 ps to the worst
-# setup path of pass_i, so the slack is won here, where the cells can still move.
-# Hold is not repaired here: it is repaired after the tree on placement parasitics, and
-# what remains after routing is repaired by the ECO stage on extracted parasitics. In
-# pass_k, hold repair on the global routes (822 endpoints, each buffer rerouted
-# incrementally) had not finished one iteration after 30 minutes.
+# Repair setup and the test nets on the global routes. The detailed routes added about
+# 80 ps to the worst setup path of pass_i, so the slack is won here, where the cells can
+# still move. Hold is left to the tree stage and to the ECO on extracted parasitics, and
+# slew to the ECO as well: design repair inside the incremental route reran the global
+# router for every repeater (an hour on pass_v) and its buffers crowded the column
+# between bank pairs 1 and 2.
 # The incremental calls carry the first call's options (global_route_options.tcl),
-# since each global_route call sets every option from its own flags. Without them, the
-# end of pass_n's repair rerouted the nets that it had touched without the
-# resistance-aware layers, and hold at FF fell from -7.4 ps on the first routes to
-# -96.0 ps (TNS -43.0 ns), where placement parasitics of the same database gave -2.8 ps.
-# The repair runs only with GLOBAL_ROUTE_REPAIR=1. On the placement of main's RTL (pass_v)
-# the first route had no overflow and -123.3 ps of setup, and each repair tried here ended
-# in a congested incremental route between bank pairs 1 and 2: design and setup repair at
-# -265.8 ps, setup repair alone at -437.5 ps. The first route goes to the detailed router
-# as it is, without the test nets' rebuffering and design repair on these routes either
-# (pass_z: 1,506 pins over the slew limit on them), and the ECO repairs on the extracted
-# route.
+# since each global_route call sets every option from its own flags.
 if {$::env(REPAIR_TIMING) && $::env(GLOBAL_ROUTE_REPAIR)} {
   global_route -start_incremental {*}$global_route_options
-  repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent \
     -max_iterations $repair_max_iterations
+  progress "setup repair on global routes done"
 
-  # Rebuffer the test nets on the global routes. Design repair skips them in func, where
-  # dft_mode is constant, and pass_o's dft_se leaves reached 395 ps at the staging-slot
-  # gates' SE pins against the 320 ps limit after the placement and tree repairs.
+  # Rebuffer the test nets. Design repair skips them in func, where dft_mode is constant,
+  # and pass_o's dft_se leaves reached 395 ps at the staging-slot gates' SE pins.
   repair_test_nets $test_net_margin_percent
   detailed_placement
   global_connect
   global_route -end_incremental {*}$global_route_options \
     -congestion_report_file $report_dir/route_congestion_incremental.rpt
+  estimate_parasitics -global_routing
+  report_slack_summary groute_incremental $report_dir/global_route_timing_incremental.txt
+
+  # Route every net again. Nets rerouted one at a time after the repair ended in
+  # congestion between bank pairs 1 and 2 on pass_v and pass_x (GRT-0115), where the
+  # full route of the same placement had no overflow.
+  global_route {*}$global_route_options \
+    -congestion_report_file $report_dir/route_congestion_repaired.rpt
   progress "repair on global routes done"
   estimate_parasitics -global_routing
 }

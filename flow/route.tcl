@@ -12,6 +12,10 @@ set ::clock_tree_built 1
 read_timing_views {ss ff}
 file mkdir $report_dir
 
+# Rename nets that bear a cell's name, so that the extractions of the ECO stage need
+# no database of their own (STA-1652)
+puts "route: [rename_nets_apart_from_cells] nets renamed apart from cells of the same name"
+
 # Route in detail. A trial run may stop the router earlier (make route ROUTE_END_ITERATION=N).
 if {$::env(ROUTE_END_ITERATION) ne ""} {
   set route_end_iteration $::env(ROUTE_END_ITERATION)
