@@ -50,7 +50,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 # what it frees, which ran the machine out of memory; jemalloc gives it back between batches.
 ROUTE_ALLOCATOR ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
-.PHONY: all synth scan floorplan pdn gpl place cts shift groute route eco eco-credit-return finish views check-views check-floorplan utilization \
+.PHONY: all synth scan floorplan pdn gpl place cts shift groute route eco finish views check-views check-floorplan utilization \
   measure ir-drop bench-clients scan-shift reset-x picture layout-picture unit-picture ci ci-function ci-early signoff clean FORCE
 all: finish
 
@@ -176,14 +176,6 @@ $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
 $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco
 	$(call timed,THREADS=$(ROUTE_THREADS) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  flow/eco.tcl 2>&1 | tee $(LOG_DIR)/7_2_eco.log,$(ROUTE_THREADS))
-
-# The credit check mend of f7c4da8 by metal ECO, for a routed database of an RTL without it
-# (runs/pass_zc.rst): make eco-credit-return ECO_DB_IN=routed.odb ECO_DB_OUT=patched.odb.
-# A layout of main's RTL has the mend already and never runs it.
-eco-credit-return:
-	@test -n "$(ECO_DB_IN)" -a -n "$(ECO_DB_OUT)" || { echo "eco-credit-return: set ECO_DB_IN and ECO_DB_OUT"; exit 1; }
-	$(call timed,ECO_DB_IN=$(ECO_DB_IN) ECO_DB_OUT=$(ECO_DB_OUT) THREADS=$(ROUTE_THREADS) $(PEAK) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	  scripts/eco_credit_return.tcl 2>&1 | tee $(LOG_DIR)/eco_credit_return.log,$(ROUTE_THREADS))
 
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/finish
 	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/8_finish.log)

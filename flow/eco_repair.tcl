@@ -12,6 +12,7 @@ set eco_hold_buffer_percent 1
 set eco_hold_buffer_target_ps 5
 set eco_hold_buffer_cell HB1xp67_ASAP7_75t_R
 set eco_hold_buffer_rounds 3
+set eco_hold_buffer_limit 200
 # A delay cell goes in only where the endpoint keeps this much setup slack at SS (ps)
 set eco_hold_buffer_setup_guard_ps 40
 
@@ -59,7 +60,7 @@ proc hold_endpoints {target} {
 proc insert_hold_cells {round} {
   set inserted {}
   set index 0
-  foreach pin [hold_endpoints $::eco_hold_buffer_target_ps] {
+  foreach pin [lrange [hold_endpoints $::eco_hold_buffer_target_ps] 0 [expr {$::eco_hold_buffer_limit - 1}]] {
     if {[pin_slack $pin max] < $::eco_hold_buffer_setup_guard_ps} {
       puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [format %.1f [pin_slack $pin max]] ps"
       continue

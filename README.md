@@ -99,45 +99,47 @@ Each point below names the run record or commit that holds its evidence.
 - **Global route and repair.** Slew and capacitance are repaired with 20%
   and 10% margins ahead of global routing. Every global-route call,
   incremental or not, assigns layers by resistance too
-  (runs/eighth_pass.rst, Hold on the global routes). The repair on the
-  global routes (design, setup and test-net repair in an incremental route)
-  runs only with GLOBAL_ROUTE_REPAIR=1: on main's RTL each version of it
-  ended in a congested incremental route (runs/pass_v.rst, Global route),
-  so the first route goes to the detailed router as it is (pass_z), and
-  hold is repaired after the tree and in the ECO. The estimates
-  use layer figures fitted to pass_o's extraction (flow/layer_rc.tcl,
-  runs/eighth_pass.rst, Setup lost after routing). With them, routing cost
-  pass_r 32.5 ps and pass_s 35.8 ps of setup against their global routes,
-  where pass_o lost 149.1 ps.
-- **Detailed route.** The stage fails on any router marker, antenna
-  violation or unrouted net (runs/eighth_pass.rst, Detailed route).
+  (runs/eighth_pass.rst, Hold on the global routes). After the first route,
+  setup is repaired and the test nets are rebuffered on the global routes in
+  an incremental route, and then every net is routed again in a full global
+  route (7a8568a). On pass_v and pass_x the incremental route of the
+  repaired nets ended in congestion between bank pairs 1 and 2, where the
+  full route of the same placement had no overflow (runs/pass_v.rst, Global
+  route). Design repair is left to the ECO, because inside the incremental
+  route it reran the router for every repeater (an hour on pass_v). The
+  estimates use layer figures fitted to pass_o's extraction
+  (flow/layer_rc.tcl, runs/eighth_pass.rst, Setup lost after routing).
+- **Detailed route.** The stage renames each net that bears a cell's name,
+  which made extracted parasitics unreadable (STA-1652), and fails on any
+  router marker, antenna violation or unrouted net (runs/eighth_pass.rst,
+  Detailed route).
 - **ECO.** make eco times the route on parasitics extracted in a session of
   its own. It swaps cells of failing setup paths at SS to SLVT, up to an
   SLVT share of 20%, and of failing hold paths at FF one flavour slower,
-  never in a clock network, and the swaps keep every outline and pin. A hold
-  endpoint that no swap mends gets a delay cell at its pin where setup
-  allows, and only the nets of the new cells and of pins left without access
-  (DRT-1231) are routed again. pass_o's ECO routed 91 delay cells with no
-  marker (runs/eighth_pass.rst, ECO), placed at their endpoint cell's
-  origin, and two of them drive 477 and 495 ps of slew. Placement at the pin
-  has not run on a routed database, and no pass of the repaired RTL has run
-  make eco. The ECO renames nets that bear a cell's name before it extracts,
-  as finishing does, since the timer otherwise dropped 1,001 parasitic nodes
-  of the gated-clock trees, and its last phase swaps the drivers of pins over
-  the slew limit to SLVT where hold allows (runs/pass_v.rst, ECO timing and
-  slew). ECO_DELAY_CELLS=0 stops after the swaps, so that nothing is routed
-  again; on pass_z's route it ran without jemalloc (zeco), which f89c934
-  makes the rule (runs/pass_z.rst, ECO).
+  never in a clock network, and then the drivers of pins over the slew limit
+  to SLVT where hold allows. These swaps keep every outline and pin. It then
+  repairs slew, capacitance, setup and hold with new and resized cells, puts
+  a delay cell at the pin of each hold endpoint that this leaves where setup
+  allows, legalizes the new cells with every other cell locked, and routes
+  again the nets whose pins or cells changed and every scan-enable net
+  (flow/eco_repair.tcl). Each router session started on a routed database of
+  pass_m to pass_zc stopped on a scan flop's SE pin without an access point
+  (DRT-1231), on nets that the ECO had not touched. A net whose pin the
+  router still names is routed again, at most three times. A trial on the
+  kit's gcd design found that a second detailed route in the router's own
+  session routes every net again, so the ECO keeps a session of its own. It
+  runs without jemalloc, with which its swaps and its router's reading of the
+  design crashed (runs/pass_z.rst, ECO; runs/pass_v.rst, ECO timing and
+  slew). This version of the stage has not yet run on a routed database.
 - **Functional ECOs.** make eco-credit-return (scripts/eco_credit_return.tcl)
   carries the credit check mend of f7c4da8 into a database of an older RTL:
   it rebuilds each client's credit_empty D logic and removes the old logic.
-  pass_zc is pass_z's global route patched this way and routed whole, since
-  the detailed router stopped on an untouched scan-enable pin (DRT-1231)
-  when the ECO ran on zeco's routed database (runs/pass_zc.rst). A layout
-  of main's RTL from synthesis needs neither it nor
-  scripts/eco_pi_reset.tcl, which carried the PI loop's reset tuning into
-  pass_s's global route (runs/pass_s_pi_eco.rst) and is outside the build
-  and CI: it runs at bbaec99, as make eco-pi-reset.
+  pass_zc is pass_z's global route patched this way and routed whole
+  (runs/pass_zc.rst). A layout of main's RTL from synthesis needs neither it
+  nor scripts/eco_pi_reset.tcl, which carried the PI loop's reset tuning
+  into pass_s's global route (runs/pass_s_pi_eco.rst). Both are outside the
+  build and CI, and run at 370040d as make eco-credit-return and at bbaec99
+  as make eco-pi-reset.
 - **Finishing and views.** Finishing renames each net that bears a cell's
   name, which made extracted parasitics unreadable (STA-1652). make views
   runs the abstract and corner sessions side by side, then the two mode
