@@ -151,8 +151,13 @@ $(BUILD_DIR)/3_floorplan.odb: $(STAMP_DIR)/floorplan
 $(BUILD_DIR)/4_pdn.odb: $(STAMP_DIR)/pdn
 	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/4_pdn.log)
 
+# A global placement that diverges (GPL-0324) goes back to an earlier iteration whose cells
+# still crowd, and pass_za's then met 69,452 overflows in its first global route. Such a
+# placement fails the stage.
 $(BUILD_DIR)/5_1_gpl.odb: $(STAMP_DIR)/gpl
 	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/5_1_gpl.log)
+	@if grep -q 'GPL-0324' $(LOG_DIR)/5_1_gpl.log; then \
+	  rm -f $@; echo "gpl: global placement diverged (GPL-0324), see $(LOG_DIR)/5_1_gpl.log"; exit 1; fi
 
 $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
 	$(call timed,$(PEAK) $(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/5_place.log)

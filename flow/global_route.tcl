@@ -56,15 +56,28 @@ detailed_placement
 global_connect
 progress "design repair with margins done"
 
+# Overflowing edges that a route's congestion report lists
+proc congested_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report r]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
 # Route globally. A few dozen overflowing edges at the bank-pair channel mouths are left
 # to the detailed router, which resolves them, where fifty more rerouting passes took
 # fifty minutes and did not.
 # Assign layers by wire resistance as well. The router holds only the nets that drive
 # tree buffers to the clock layers, and without this 93% of the ungated leaf wire ran on
 # M2 and M3. Clock nets and critical signal nets then move up to M5 to M7.
+file delete $report_dir/route_congestion.rpt
 global_route {*}$global_route_options \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
-progress "global route done"
+set first_congestion [congested_edges $report_dir/route_congestion.rpt]
+progress "global route done, $first_congestion congested edges"
 estimate_parasitics -global_routing
 report_slack_summary groute $report_dir/global_route_timing_before_repair.txt
 
@@ -87,18 +100,25 @@ if {$::env(REPAIR_TIMING) && $::env(GLOBAL_ROUTE_REPAIR)} {
   repair_test_nets $test_net_margin_percent
   detailed_placement
   global_connect
+  file delete $report_dir/route_congestion_incremental.rpt
   global_route -end_incremental {*}$global_route_options \
     -congestion_report_file $report_dir/route_congestion_incremental.rpt
+  set incremental_congestion [congested_edges $report_dir/route_congestion_incremental.rpt]
+  progress "repair on global routes done, $incremental_congestion congested edges"
   estimate_parasitics -global_routing
-  report_slack_summary groute_incremental $report_dir/global_route_timing_incremental.txt
 
-  # Route every net again. Nets rerouted one at a time after the repair ended in
-  # congestion between bank pairs 1 and 2 on pass_v and pass_x (GRT-0115), where the
-  # full route of the same placement had no overflow.
-  global_route {*}$global_route_options \
-    -congestion_report_file $report_dir/route_congestion_repaired.rpt
-  progress "repair on global routes done"
-  estimate_parasitics -global_routing
+  # Route every net again where the incremental route added congestion. Nets rerouted one
+  # at a time after the repair ended in congestion between bank pairs 1 and 2 on pass_v
+  # and pass_x (GRT-0115), where the full route of the same placement had no overflow.
+  if {$incremental_congestion > $first_congestion} {
+    report_slack_summary groute_incremental $report_dir/global_route_timing_incremental.txt
+    file delete $report_dir/route_congestion_repaired.rpt
+    global_route {*}$global_route_options \
+      -congestion_report_file $report_dir/route_congestion_repaired.rpt
+    progress "full route of the repaired design done,\
+      [congested_edges $report_dir/route_congestion_repaired.rpt] congested edges"
+    estimate_parasitics -global_routing
+  }
 }
 report_slack_summary groute $report_dir/global_route_timing.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/global_route_electrical.txt

@@ -155,7 +155,7 @@ set m9_resistance 8.9e-3
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set power_layers {M8 M9}
-set place_density 0.62
+set place_density 0.55
 set place_timing_driven 1
 set repair_tns_percent 20
 set repair_max_iterations 300
