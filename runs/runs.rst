@@ -476,3 +476,30 @@ stage is routed. A dash means that the stage does not give the figure.
      - no router marker
      - 26,356 standard cells
      - Pass zc
+   * - pass_za: main's RTL from synthesis, flow of 7a8568a (placement diverged)
+     - first global route, stopped
+     - -704.4 at global route
+     - -201.475 at global route
+     - -142.1 at global route
+     - 22
+     - -
+     - 25,259 standard cells
+     - Pass za
+   * - pass_za's first global route without congestion passes (diagnosis)
+     - first global route
+     - -85.8 at global route
+     - -4.052 at global route
+     - -13.6 at global route
+     - 69,452
+     - -
+     - 25,259 standard cells
+     - Pass za
+   * - pass_za's first global route with M6 and M7 not reserved (diagnosis)
+     - first global route
+     - -397.6 at global route
+     - -133.046 at global route
+     - -68.4 at global route
+     - 1
+     - -
+     - 25,259 standard cells
+     - Pass za

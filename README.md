@@ -47,6 +47,15 @@ corners, macros and ir (1.75% on VDD and 1.67% on VSS) passed, slack and
 electrical were open, and exceptions, constrained, clocks, sdc, lvs and
 routing had not reported.
 
+pass_zc was laid out by a flow that routed without repair on the global
+routes and could not route an ECO's new cells. The flow of 139fa06 mends
+both (Implementation, below), and its first layout of main's RTL from
+synthesis has not reached a detailed route yet. In pass_za the global
+placement diverged and the first global route lost the tree's timing
+(-704.4 ps of setup, -142.1 ps of hold), which the flow now stops and
+avoids by placing at a density of 0.55 (runs/pass_za.rst). pass_zb places
+the same RTL at that density.
+
 ## Implementation
 
 Each point below names the run record or commit that holds its evidence.
@@ -69,7 +78,10 @@ Each point below names the run record or commit that holds its evidence.
   under a bump's pad, and with them make ir-drop on pass_r's placement
   (afb4f22) gives 1.92% on VSS and 1.37% on VDD (72d1036). Sign-off's ir
   check on pass_z's finished database gives 1.75% on VDD and 1.67% on VSS.
-- **Placement and port buffers.** Every signal port gets a buffer
+- **Placement and port buffers.** Global placement is timing- and
+  routability-driven at a density of 0.55, and the stage fails when the
+  placer diverges (GPL-0324), since pass_za's diverged placement at 0.62
+  overflowed its global route (runs/pass_za.rst). Every signal port gets a buffer
   (`insert_buffer` for the ports under case analysis, named without bus
   brackets, which no pass has used yet), and pass_n's placement left no port
   meeting logic directly (runs/seventh_pass.rst). The dft_mode and dft_se
@@ -397,7 +409,7 @@ hold repair of the scan ports and chains), `make groute`,
 `make finish` (GDS), `make views` and `make check-views`, `make measure`,
 `make ir-drop` (the project's own static drop estimate), `make layout-picture`,
 `make unit-picture` and `make signoff`. The flow runs at 4 threads and the detailed router and
-the ECO at 12 (THREADS and ROUTE_THREADS); a run repeats exactly only at the
+the ECO at 14 (THREADS and ROUTE_THREADS); a run repeats exactly only at the
 same counts. Results
 go to `build/safranbolu_ofs/`. A stage reruns when the content of its inputs
 changes.
