@@ -48,13 +48,18 @@ electrical were open, and exceptions, constrained, clocks, sdc, lvs and
 routing had not reported.
 
 pass_zc was laid out by a flow that routed without repair on the global
-routes and could not route an ECO's new cells. The flow of 139fa06 mends
-both (Implementation, below), and its first layout of main's RTL from
-synthesis has not reached a detailed route yet. In pass_za the global
+routes and could not route an ECO's new cells. The flow of 139fa06 changes
+both (Implementation, below). Its first layout of main's RTL from synthesis
+has not reached a detailed route yet, so neither change has been proven on
+a routed layout. In pass_za the global
 placement diverged and the first global route lost the tree's timing
 (-704.4 ps of setup, -142.1 ps of hold), which the flow now stops and
 avoids by placing at a density of 0.55 (runs/pass_za.rst). pass_zb places
-the same RTL at that density.
+the same RTL at that density with the flow of 139fa06, and its first global
+route has no overflow, -113.1 ps of setup at SS and -13.3 ps of hold at FF
+(runs/pass_zb.rst). Its repair on the global routes, detailed route, ECO
+and sign-off have not run yet, so the layout figures below still come from
+pass_zc and the runs that they name.
 
 ## Implementation
 
