@@ -22,6 +22,7 @@ placement            524 s        setup -4.0 ps at SS, hold -14.8 ps at FF
 tree                 1,939 s      setup +0.5 ps, hold +0.6 ps
 shift                358 s        no shift endpoint below 0
 first global route   2,209 s      no overflow, 2,519,230 um of wire
+repair on the routes 631 s        setup -18.5 ps, no congested edge
 ==================== ============ ==========================================
 
 First global route
@@ -45,9 +46,35 @@ database with M5 reserved at 0.1 and M6 and M7 not at all. It uses 4% less
 wire and gains 19.3 ps of setup. The flow keeps its reservations, since the
 route has no overflow with them.
 
+Repair on the global routes
+---------------------------
+
+The stage then repaired setup and rebuffered the test nets in an
+incremental route (3,305 s for the whole stage at 4 threads)::
+
+  [INFO RSZ-0051] Resized 1776 instances: 38 up, 0 up match, 0 down, 1738 VT
+  [INFO RSZ-0040] Inserted 13 buffers.
+  repair_test_nets: 686 nets, 27 buffers added
+  groute: repair on global routes done, 0 congested edges at 3098 s
+
+The incremental route ended with no congested edge, so the full second
+route did not run.
+
+=============================== ================== ==================
+core_clk                        first route        after the repair
+=============================== ================== ==================
+setup at SS                     -113.1 ps          -18.5 ps
+setup TNS at SS                 -32.757 ns         -0.130 ns
+hold at FF                      -13.3 ps           -13.3 ps
+=============================== ================== ==================
+
+odu_clk is at +37.8 / +10.8 ps and reg_clk at +401.4 / +12.7 ps. 829 pins
+are over the slew limit at SS on the global routes and one over the
+capacitance limit, the worst a placement buffer's input at 619.6 ps
+(reports/global_route_electrical.txt), which is left to the ECO.
+
 Not run
 -------
 
-At the time of writing the stage's repair on the global routes was
-running. The detailed route, the ECO, finishing, views and sign-off have
-not run on pass_zb.
+The detailed route, the ECO, finishing, views and sign-off have not run on
+pass_zb. Its global-route database is the input of the next route.

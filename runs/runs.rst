@@ -504,9 +504,9 @@ stage is routed. A dash means that the stage does not give the figure.
      - 25,259 standard cells
      - Pass za
    * - pass_zb: main's RTL from synthesis at density 0.55, flow of 139fa06
-     - first global route (repair running)
-     - -113.1 at global route
-     - -32.757 at global route
+     - global route with its repair
+     - -18.5 at global route (-113.1 before the repair)
+     - -0.130 at global route (-32.757 before)
      - -13.3 at global route
      - 0
      - -

@@ -55,11 +55,12 @@ a routed layout. In pass_za the global
 placement diverged and the first global route lost the tree's timing
 (-704.4 ps of setup, -142.1 ps of hold), which the flow now stops and
 avoids by placing at a density of 0.55 (runs/pass_za.rst). pass_zb places
-the same RTL at that density with the flow of 139fa06, and its first global
-route has no overflow, -113.1 ps of setup at SS and -13.3 ps of hold at FF
-(runs/pass_zb.rst). Its repair on the global routes, detailed route, ECO
-and sign-off have not run yet, so the layout figures below still come from
-pass_zc and the runs that they name.
+the same RTL at that density with the flow of 139fa06. Its first global
+route has no overflow, and the repair on the global routes took setup at SS
+from -113.1 ps to -18.5 ps with no congested edge, leaving hold at FF at
+-13.3 ps and 829 pins over the slew limit for the ECO (runs/pass_zb.rst).
+Its detailed route, ECO and sign-off have not run yet, so the layout
+figures below still come from pass_zc and the runs that they name.
 
 ## Implementation
 
@@ -118,12 +119,15 @@ Each point below names the run record or commit that holds its evidence.
   incremental or not, assigns layers by resistance too
   (runs/eighth_pass.rst, Hold on the global routes). After the first route,
   setup is repaired and the test nets are rebuffered on the global routes in
-  an incremental route, and then every net is routed again in a full global
-  route (7a8568a). On pass_v and pass_x the incremental route of the
+  an incremental route, and every net is routed again in a full global
+  route when the incremental route ends with more congested edges than the
+  first (7a8568a, 139fa06). On pass_v and pass_x the incremental route of the
   repaired nets ended in congestion between bank pairs 1 and 2, where the
   full route of the same placement had no overflow (runs/pass_v.rst, Global
-  route). Design repair is left to the ECO, because inside the incremental
-  route it reran the router for every repeater (an hour on pass_v). The
+  route). On pass_zb the repair took setup at SS from -113.1 ps to -18.5 ps
+  and its incremental route had no congested edge (runs/pass_zb.rst).
+  Design repair is left to the ECO, because inside the incremental route it
+  reran the router for every repeater (an hour on pass_v). The
   estimates use layer figures fitted to pass_o's extraction
   (flow/layer_rc.tcl, runs/eighth_pass.rst, Setup lost after routing).
 - **Detailed route.** The stage renames each net that bears a cell's name,
